@@ -1,0 +1,79 @@
+Design review
+=============
+
+The plan was reviewed twice before the RTL, by reading and arithmetic alone.
+Each row below is a fault shown with a concrete case, the fix now in the
+specification, and the test or run that covers it.
+Runs named ``test=...`` are runs of the top-level testbench (``tb/isonzo_tb.sv``).
+
+First review
+------------
+
+====  ===================================================  ========  ==========================================  =====================
+id    failing case                                         severity  fix                                         covered by
+====  ===================================================  ========  ==========================================  =====================
+R1    with the reference 10 ppm fast the peak moves 0.38   high      refinement over the winning bin and both    ``test=drift``
+      samples a burst; after 16 bursts it lies outside               neighbours, tracking of position and drift
+      the winning bin and a fixed tracked sample loses               every burst
+      11 dB in two bursts
+R2    a cell 15 kHz off wins lane +2; after the frequency  high      after the load, tracking and every later    ``test=lane2``
+      word moves it to 0 Hz, lane +2 sums the segments               check use the centre lane
+      to zero and no strobe comes
+R3    the pocket east of u_fft (0.085 mm2) cannot hold     high      pss_corr beside bin_comb, lanes in H1 and   first placement's
+      fe_decim and pss_corr (0.105 mm2)                              the pocket, area table per region           density map,
+                                                                                                                 floorplan check
+R4    DMRS needs the full cell ID, which SSS settles only  medium    two capture passes: SSS first, then DMRS    ``test=lowsnr``
+      after the last capture burst                                   for the decided cell ID
+R5    a capture 0.26 us off turns the 127 SSS subcarriers  medium    each SSS RE times the conjugate PSS RE on   ``test=timing``
+      by 178 degrees and loses 3.8 dB; at 0.52 us it                 the same subcarrier before the transform
+      nulls
+R6    a core reset after two of three payload words        high      framers in the pkt_clk domain count words,  ``test=resets``
+      leaves the host's third word to be taken as a                  discard the rest of a packet and pad a
+      header                                                         report after a core reset
+R7    a reacquisition starts with the old frequency word   high      every start first loads the centre word     ``test=reacquire``
+      still applied, and the capture runs 22 kHz off
+R8    with nine lanes, lanes +4 and -4 give the same       medium    FREQ_HYPOTHESES is 5 or 7                   ``test=lanes``
+      energy, and a cell at +28 kHz may be captured 58
+      kHz off
+R9    a configuration written at bin 5,000 of a search     medium    start copies the configuration; configure   ``test=busy``
+      changes the period under the running bin counter               and start during a search answer BUSY
+R10   u_fft's port 1 face and the idle port pins of the    medium    15 um from every macro to the core edge,    first global route's
+      outer macros have no room to the core edge; dout1              u_fft raised for a 35 um channel            congestion map,
+      of u_fft sees 29 fF against a 27.6 fF limit                                                                electrical check
+R11   the core sized from the area before scan gives 53%   medium    core from the scanned netlist with taps,    floorplan check in CI
+      utilization; the tools' option counts the macros               set by coordinates
+====  ===================================================  ========  ==========================================  =====================
+
+Second review
+-------------
+
+====  ===================================================  ========  ==========================================  =====================
+id    failing case                                         severity  fix                                         covered by
+====  ===================================================  ========  ==========================================  =====================
+S1    a cell 1.75 kHz from the nearest lane turns the      high      the complex products are loaded into the    ``test=residual``
+      product of SSS and conjugate PSS by 90 degrees;                Hadamard transform and each shift scores
+      with real parts alone every SSS energy is noise                ``I^2 + Q^2``
+S2    a peak drifting at -0.38 samples a burst reaches     high      tracking keeps a fractional position and a  ``test=drift``
+      sample 99 while the strobe still follows 100, 83               drift per burst and predicts each burst's
+      cycles after the peak sample                                   tracked sample
+S3    a core reset clears the report FIFO's write pointer  high      each side stops, clears and acknowledges    ``test=resets``
+      while the packet side still reads; the packet side             in turn through synchronizers; the packet
+      compares 0 with 5 and sends an old word as a                   side clears on pkt_clk edges
+      header; pkt_rst_n alone can replay an old command
+S4    refinement from one burst lets noise win about a     medium    refinement sums each sample and lane over   ``test=lowsnr``
+      third of the time for a weak cell                              the configured refine bursts in u_comb
+S5    a strong cell saturates its 6-bit bins and those of  medium    one block exponent for the search; a bin    ``test=saturate``
+      its neighbours, and the first maximum then picks               reaching 32 halves every bin and energy
+      the wrong bin                                                  from the next burst on
+S6    with five lanes a 10 ppm reference (22 kHz) is       medium    START carries a centre frequency, loaded    ``test=reacquire``
+      beyond a single pass, and every pass loads 0                   instead of 0 and added to the lane offset
+====  ===================================================  ========  ==========================================  =====================
+
+Open weaknesses
+---------------
+
+The refinement sums do not shift each lane's samples by the drift that its
+frequency implies, so a weak cell with a large offset spreads over up to 6
+samples in 16 refine bursts. The root stored with each bin is that of the last
+burst with a nonzero contribution, so for a weak cell it can be wrong; the
+refinement uses it to choose the root whose lanes it sums.

@@ -1,0 +1,357 @@
+Isonzo-CS specification
+=======================
+
+Isonzo-CS finds a private 5G RedCap cell for an industrial time-sync receiver.
+It takes 12-bit I/Q at 3.84 Msps from the digital front end, decimates it to
+1.92 Msps and searches the primary synchronization signal (PSS) over up to 16
+bursts of the 20 ms SSB period. It then refines the timing and frequency of the
+winner, tracks it with a timing strobe, captures the SSB on later bursts,
+transforms it and identifies the cell group, the SSB index and the cell ID.
+The block is one flat sky130hd level, ``isonzo``, with nine SRAM macros, clocked
+at 83.33 MHz (12.0 ns) and closed at ss_100C_1v60 with 5% OCV.
+
+The ports, packets, registers and resets are specified in the interface
+document (``doc/interface.rst``). This document gives the function, the exact
+arithmetic that the reference model and the RTL share, the units, the memories,
+the clocking and the floorplan.
+
+Rates
+-----
+
+An input sample arrives at most once every 21 core cycles, on average every
+21.7. A decimated sample arrives on average every 43.4 cycles and never less
+than 42 cycles after the previous one. Every unit on the search path finishes
+one decimated sample in 42 cycles. A bin is 4 decimated samples (2.08 us,
+173.6 cycles), and the 20 ms period is 9,600 bins or 38,400 decimated samples.
+The search period is configurable (``period_bins``, 40 to 9,600), so that tests
+can run short periods; a burst below means one search period.
+
+Search
+------
+
+Decimation
+~~~~~~~~~~
+
+Input samples are numbered from 0 after the core reset. The half-band filter has
+the 11 taps ``h = [3, 0, -25, 0, 150, 256, 150, 0, -25, 0, 3] / 512``. After
+each odd input ``n`` it delivers one decimated sample
+
+``y = sat((sum(h[i] * 512 * x[n-i]) + 256) >>> 9)``
+
+for I and Q alike, with inputs before 0 taken as 0 and ``sat`` limiting to
+-2047..2047, so that a later negation never overflows. Decimated sample ``k``
+is delivered after input ``2k+1``. The delay from the input's ``fe_valid`` to
+delivery is fixed.
+
+PSS correlation
+~~~~~~~~~~~~~~~
+
+The three PSS roots (N_ID2 = 0, 1, 2) are held as 128 phase indices each.
+The reference model builds them from the m-sequence of TS 38.211 section 7.4.2.2:
+the 127 BPSK values on subcarriers -63 to 63, a 128-point inverse DFT, and the
+nearest multiple of 90 degrees of each time sample
+(``q = floor((angle_deg + 45) / 90) mod 4``, angle in 0..360). A committed script
+writes them as the package ``pss_ref_pkg``.
+
+Phase indices use the natural binary representation of Z4 (0 = 00, 1 = 01,
+2 = 10, 3 = 11), following chapter 3 of the thesis on multiplier architectures
+for Galois rings. Products of reference symbols add their indices mod 4,
+conjugation negates the index mod 4, and index ``q`` turns a sample by
+``q * 90`` degrees:
+
+=====  ==================  ============
+q      turn                (I, Q) becomes
+=====  ==================  ============
+0      0                   (I, Q)
+1      90                  (-Q, I)
+2      180                 (-I, -Q)
+3      270                 (Q, -I)
+=====  ==================  ============
+
+For the window that ends with decimated sample ``t``, segment ``k`` (0..3) of
+root ``r`` is
+
+``S[r][k](t) = sum over n = 0..31 of turn(x[t-127+32k+n], -q[r][32k+n] mod 4)``
+
+an exact 17-bit signed sum for I and for Q. The 12 sums of a sample are formed
+in 32 cycles by 12 lanes, one per root and segment.
+
+Frequency lanes
+~~~~~~~~~~~~~~~
+
+``FREQ_HYPOTHESES`` lanes ``m = -(F-1)/2 .. (F-1)/2`` test offsets of
+``m * 7.5 kHz``. A 32-sample segment lasts 16.67 us, so one lane step turns
+segment ``k`` by ``k * 45`` degrees, and lane ``m`` undoes it:
+
+``Y[r][m] = sum over k of rot(S[r][k], (-m*k) mod 8)``
+
+where ``rot(v, a)`` turns by ``a * 45`` degrees. Even ``a`` is the 90-degree table
+above with ``q = a/2``. Odd ``a`` first turns by 45 degrees,
+
+``(I, Q) -> (((I - Q) * 181) >>> 8, ((I + Q) * 181) >>> 8)``
+
+and then by ``(a-1)/2`` quarter turns. 181/256 stands for 1/sqrt(2). ``Y`` is
+20 bits signed. The energy is
+
+``E[r][m] = (Y_I >>> 4)^2 + (Y_Q >>> 4)^2``
+
+an unsigned 32-bit value. One root is done per cycle, so the 3 roots take 3
+cycles. The best hypothesis of the sample is the first maximum in the order
+root 0..2, then lane -(F-1)/2 upwards (a later equal energy does not replace
+an earlier one). Lanes +4 and -4 would give the same energy, so F is 5 or 7.
+
+Bins and combining
+~~~~~~~~~~~~~~~~~~
+
+Decimated samples of a search are counted from 0. Sample 0 is the first one
+completed by an odd input whose ``fe_valid`` comes at least 2 cycles after the
+``fe_freq_load`` pulse that starts the search. Within a burst, sample ``s`` (0 .. 4P-1 for a period of P bins) falls
+in bin ``s / 4``. A bin's energy in one burst is the largest best energy of its
+4 samples, with the root of the first such sample.
+
+Bins are combined in a block floating point with one exponent ``x`` for the
+whole search, so that a strong cell does not saturate them. The configured
+scale shift is ``sigma``. With ``c = min(63, Ebin >> (sigma + x))``, the stored
+6-bit value becomes
+
+- in the first burst: ``c``
+- in later bursts: ``min(63, (old >> h) + c)``
+
+where ``h`` is 1 when any bin stored in the previous burst reached 32, and the
+exponent of the burst is the previous exponent plus ``h``. The root field is
+overwritten with the burst's root whenever ``c`` is not 0. The leak field of the
+configuration is read as reserved: the base revision adds without decay.
+
+Bin ``b`` is byte ``b mod 4`` of word ``w = b / 4``, and word ``w`` is at
+address ``w / 5`` of bin macro ``w mod 5``, so a short period reaches all five.
+Each byte holds the energy in bits 5:0 and the root in bits 7:6.
+
+After the last search burst the winner is the first bin of largest energy
+(lowest index).
+
+Refinement
+~~~~~~~~~~
+
+The 10 ppm reference moves the peak by up to 0.38 decimated samples a burst, so
+the refinement covers the winning bin and the bin on each side: 12 samples
+(indices ``4(b-1) .. 4(b+1)+3`` modulo ``4P``), all F lanes of the winning root.
+Over the configured number of refine bursts the energies ``E >> sigma`` of each
+sample and lane are summed (saturating at 2^32 - 1) in the combining memory.
+The best (sample, lane) is then the first maximum in the order sample, lane.
+
+The lane sets the frequency word: ``fe_freq_word = centre + m * 128`` (modulo
+2^16), where ``centre`` came with the start command. Its ``fe_freq_load`` pulse
+comes exactly one cycle after the delivery of sample 8 of the first burst after
+the refinement, so the front end applies the word from input 18 of that burst. One lane step is 128 NCO steps of 58.59375 Hz. From then on the front
+end removes the offset, so tracking, capture and every later check use the
+centre lane (m = 0) of the winning root.
+
+Tracking and the strobe
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Tracking keeps a peak position ``p`` and a drift per burst ``d``, both signed
+with 8 fractional bits, in decimated samples modulo ``4P``. The burst after the
+refinement loads the frequency word, and tracking begins with the burst after
+that. The refined sample ``r`` stands for the middle of the ``R`` refine bursts,
+so tracking starts from ``d = m * D_LANE`` and
+``p = r * 256 + (((R + 3) * d) >>> 1)``. ``D_LANE = -34`` is 0.131 samples a
+burst for each 7.5 kHz lane step at 2.2 GHz, because a reference 10 ppm fast
+makes the carrier appear 22 kHz low and the period 0.38 samples long.
+
+Before each tracking burst the tracked sample is ``u = (p + 128) >> 8``. During
+the burst the centre-lane energies ``Em, E0, Ep`` of samples ``u-1, u, u+1`` are
+measured. After it
+
+- ``e = (128 * (Ep - Em)) / (Em + E0 + Ep)``, truncated toward zero (0 when the
+  sum is 0), the measured offset in 1/256 sample
+- ``i = u * 256 + e - p``, the innovation, taken modulo ``4P * 256`` into the
+  range ``-4P * 128 .. 4P * 128 - 1``
+- ``p = p + (i >>> 1) + d`` and ``d = d + (i >>> 3)``, modulo ``4P * 256`` for
+  ``p``
+
+``ts_strobe`` pulses for one cycle a fixed ``STROBE_LATENCY`` cycles after the
+decimator delivered sample ``u``, when ``(E0 >> sigma) >= lock_threshold``.
+The latency is the pipeline depth, at most 56 cycles, and does not depend on
+data. The testbench measures it from the ``fe_valid`` of input ``2u+1``, which
+also counts the decimator's fixed delay.
+
+SSB capture and identification
+------------------------------
+
+Capture
+~~~~~~~
+
+The SSB is captured at 3.84 Msps on a tracking burst. The PSS symbol begins
+with the input that follows the delivery of decimated sample ``u - 130`` (taken
+modulo ``4P``, so it may fall in the previous burst). Symbol ``l`` (0..3) is the
+256 inputs from ``274 * l`` inputs after that (cyclic prefix of 18 removed).
+Raw samples go to the capture memories as 16-bit I and Q, symbols 0 and 1 in
+``u_cap0`` and 2 and 3 in ``u_cap1``, at ``(l mod 2) * 256 + n``.
+
+A capture starts only when the transform of the previous one has finished,
+otherwise it waits for the next burst.
+
+Transform
+~~~~~~~~~
+
+Each symbol is copied to ``u_fft`` in bit-reversed order and transformed by a
+radix-2 decimation-in-time FFT of 256 points, in place, one butterfly every two
+cycles, with twiddles ``round(16384 * cos)`` and ``round(-16384 * sin)`` of
+``2 pi k / 256``. The butterfly products are rounded (``+8192 >>> 14``), the
+outputs of the even stages (0, 2, 4, 6) are halved with ``>>> 1``, and every
+output saturates to 16 bits, so the result is the DFT divided by 16. The 240
+subcarriers -119..120 are written back as resource elements (RE) 0..239 of the
+symbol, at the symbol's first 240 addresses in the capture memory. The PSS
+occupies subcarriers -63..63 around the frequency that the lanes centre, which
+is SSB subcarrier 119, so subcarrier ``k`` is RE ``k + 119`` and the PSS and SSS
+lie at REs 56..182.
+
+SSS search
+~~~~~~~~~~
+
+The SSS occupies REs 56..182 of symbol 2, as the PSS does in symbol 0. Each SSS
+RE is multiplied by the conjugate of the PSS RE on the same subcarrier and by
+``d_PSS`` of the tracked root, which removes the channel and any timing phase
+ramp. For each of the three cell-group thirds ``g`` (``m0 = 15g + 5 N_ID2``) the
+products are multiplied by ``1 - 2 x0((n + m0) mod 127)`` and loaded, as complex
+values, into ``u_fft`` in the order that turns the cyclic correlation with
+``x1`` into a 128-point fast Hadamard transform. The same engine runs the
+transform with unit twiddles. All 112 cyclic shifts ``m1`` are read back and
+``I^2 + Q^2`` is added to the energy of ``N_ID1 = 112g + m1`` in ``u_comb``.
+Loading the complex products keeps the energy when a residual frequency offset
+(up to 3.75 kHz after the lane correction) turns the products by up to 190
+degrees between PSS and SSS.
+
+PBCH DMRS search
+~~~~~~~~~~~~~~~~
+
+For the decided cell ID, the 144 DMRS REs (symbols 1 and 3: every fourth RE
+from ``N_ID mod 4``; symbol 2: the same pattern in REs 0..47 and 192..239) are
+turned by the conjugate phase index of each of the 8 SSB-index hypotheses
+(Gold sequence of TS 38.211 section 7.4.1.4.1 with L_max = 4, ``i_SSB`` 0..7 as
+two bits of SSB index and the half-frame bit). The coherent sums of 12
+consecutive DMRS are squared and added into the hypothesis's energy in
+``u_comb``.
+
+Passes
+~~~~~~
+
+Capture runs in two passes of the configured number of capture bursts. The
+first combines the 336 SSS energies and decides ``N_ID1`` as the first maximum,
+which with the root gives ``N_ID = 3 N_ID1 + N_ID2``. The second combines the 8
+DMRS energies for that cell ID, because the DMRS sequence and its subcarrier
+offset both depend on it, and decides the SSB index. A capture count of 0 ends
+the acquisition after the refinement.
+
+Units and pipeline
+------------------
+
+=============  =============  ==========================================================
+unit           module         function
+=============  =============  ==========================================================
+front end      fe_decim       pin registers, half-band filter time-shared over the inputs
+correlator     pss_corr       128-sample window in flops, 12 rotate-and-accumulate lanes
+lanes          freq_comb      F frequency lanes, squares, maximum over roots and lanes
+bins           bin_comb       bin maximum, read-modify-write of the bins, winner scan,
+                              refinement sums, tracking energies, ``ts_strobe``
+capture        ssb_capture    raw symbols to the capture memories, capture sequencing
+transform      fft_engine     256-point FFT and 128-point Hadamard transform in ``u_fft``
+SSS            sss_search     SSS products, Hadamard loading, 336 energies
+DMRS           dmrs_search    8 Gold generators, derotation, 8 energies
+packets        pkt_if         framers, asynchronous FIFOs, decoder, configuration,
+                              reports, memory read-back
+sequencer      acq_ctrl       states, sample and bin counters, tracking filter,
+                              frequency word
+=============  =============  ==========================================================
+
+SRAMs sit behind the wrappers ``sram_512x32`` and ``sram_256x32``, clock gates
+behind ``clock_gate`` (``sky130_fd_sc_hd__sdlclkp`` with ``test_mode`` on SCE),
+and synchronizers behind ``sync_2ff`` and ``reset_sync``.
+
+Memories
+--------
+
+All nine are the kit's 1RW+1R macros. Their read data comes after the falling
+edge, so each wrapper registers it at the macro's pins, and any multiplexer
+follows one cycle later: a read requested in cycle ``n`` gives data in cycle
+``n + 2``.
+
+===============  ==================================  ====================================
+instance         macro                               contents
+===============  ==================================  ====================================
+u_bins0..4       sky130_sram_2kbyte_1rw1r_32x512_8   9,600 bins, 4 a word
+u_cap0, u_cap1   sky130_sram_2kbyte_1rw1r_32x512_8   raw symbols, then their 960 REs
+u_fft            sky130_sram_1kbyte_1rw1r_32x256_8   FFT and Hadamard working storage
+u_comb           sky130_sram_2kbyte_1rw1r_32x512_8   refinement sums (words 0..83), SSS
+                                                     energies (0..335), DMRS energies
+                                                     (336..343)
+===============  ==================================  ====================================
+
+Words hold I in bits 31:16 and Q in bits 15:0 wherever they hold samples. Port
+1 is used by ``u_fft`` alone (reads); elsewhere it has ``csb1`` tied high and
+its clock and address tied low.
+
+Clocks, resets and modes
+------------------------
+
+==========  ==========  ==========  ===========================================
+clock       port        period      domain
+==========  ==========  ==========  ===========================================
+core_clk    core_clk    12.0 ns     everything but the packet side of the FIFOs
+pkt_clk     pkt_clk     20.0 ns     framers and the packet side of the FIFOs
+shift       both ports  40.0 ns     scan shift
+==========  ==========  ==========  ===========================================
+
+The modes are func and shift. Uncertainty is 0.36 ns for setup and 0.05 ns for
+hold in every mode, with 5% OCV and 10% on the SRAMs, which have a typical view
+only. Resets, their lengths and their effects are in the interface document.
+
+Every flop is scanned, in 8 chains: chain 7 holds the pkt_clk flops and chains
+0 to 6 the core_clk flops, balanced within 10%. In ``test_mode`` the
+synchronizers of the resets are bypassed and every clock gate is open.
+
+Floorplan
+---------
+
+The macros cover 2.467 mm2. The estimate of 37,000 cells is about 0.43 mm2
+before scan and 0.49 mm2 with scan flops and taps. At 46% of the core less the
+macros, the core is about 3.54 mm2, close to 2,380 by 1,490 um at 1.6:1. The
+core is set by coordinates from the first scanned netlist, because the tools'
+utilization option counts the macros (and would read about 84%).
+
+The macros form a 3 by 3 grid with two vertical channels (V1, V2) and two
+horizontal ones (H1, H2):
+
+::
+
+   +--------+ V1 +--------+ V2 +--------+
+   | cap0   |    | bins0  |    | bins1  |   row 2
+   +--------+    +--------+    +--------+
+   ===== H2: pss_corr, bin_comb, pkt_if =====   ts_strobe (east)
+   | cap1   |    | bins2  |    | bins3  |   row 1
+   +--------+    +--------+    +--------+
+   ===== H1: freq_comb lanes, acq_ctrl ======
+   | comb   |    | fft |  FE   | bins4  |   row 0
+   +--------+    +-----+ pocket+--------+
+   packets at the west mouths of H1 and H2, front end on the south edge
+
+Each macro is turned so that its port 0 corner faces the channel of the logic
+that drives it, keeps at least 15 um to the core edge for taps and the ties of
+its idle port, and sits with its top edge 0.8 um above a multiple of 6.9 um.
+Channels are at least 60 um wide. ``u_fft`` is raised so that its south face has
+a channel of at least 35 um for its port 1 pins and read flops. The regions and
+their planned fill are:
+
+==========================  =========  ===========================================  ==============
+region                      area       logic                                        utilization
+==========================  =========  ===========================================  ==============
+pocket east of u_fft        0.094 mm2  fe_decim, front-end flops, 2 lanes           64%
+H1 and V2 in row 0          0.28 mm2   5 lanes, half of acq_ctrl and pkt_if         43%
+H2 and V2 in rows 1 and 2   0.345 mm2  pss_corr, bin_comb, rest of acq_ctrl/pkt_if  46%
+V1                          0.22 mm2   ssb_capture, fft_engine, sss/dmrs_search     45%
+==========================  =========  ===========================================  ==============
+
+The power grid is met1 rails, met4 vertical straps in the channels and met5
+horizontal straps across the block, which are the chip's grid and the block's
+supply pins. Signals use met1 to met4. Static drop stays within 2% per rail with
+6 mW in every macro.
