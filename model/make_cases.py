@@ -1,0 +1,267 @@
+#!/usr/bin/env python3
+"""Writes the top-level test cases under tests/cases from the scenario and the block model."""
+
+import argparse
+import os
+import sys
+import time
+from dataclasses import dataclass
+from pathlib import Path
+
+# One BLAS thread is enough for the small matrices of the SSB synthesis, and it
+# keeps the run on one core of the shared machine.
+for variable in ("OPENBLAS_NUM_THREADS", "OMP_NUM_THREADS", "MKL_NUM_THREADS"):
+    os.environ.setdefault(variable, "1")
+
+import numpy as np  # noqa: E402
+
+# no bytecode caches beside the sources
+sys.dont_write_bytecode = True
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+from isonzo_model import Config, bin_words, lane_offsets, nco_words, run  # noqa: E402
+from scenario import Scenario  # noqa: E402
+
+LANE_HZ = 7500.0
+PPM_HZ = 2200.0
+FULL_PERIOD_BINS = 9600
+STATE_TRACKING = 6
+
+
+@dataclass
+class Case:
+    name: str
+    purpose: str
+    config: Config
+    scenario: Scenario
+
+
+def clock_error(offset_hz, period_bins):
+    """Clock error that gives the offset, with the period error stretched so that
+    one short burst drifts as far as a 20 ms burst does."""
+    return dict(clock_ppm=-offset_hz / PPM_HZ, drift_scale=FULL_PERIOD_BINS / period_bins)
+
+
+def short_period(period_bins, bursts, offset_hz=0.0, **settings):
+    return Scenario(period_bins=period_bins, bursts=bursts, **clock_error(offset_hz, period_bins), **settings)
+
+
+def lane_case(m):
+    name = "lane_0" if m == 0 else f"lane_{'m' if m < 0 else 'p'}{abs(m)}"
+    residual = 300.0 if m <= 0 else -300.0
+    return Case(
+        name, f"offset of lane {m:+d} (design review R8)",
+        Config(period_bins=160, search_bursts=1, refine_bursts=1, scale_shift=15, lock_threshold=4, cadence=22),
+        short_period(160, 5, offset_hz=m * LANE_HZ + residual, cell_id=3 * (40 + 17 * (m + 3)) + (m + 3) % 3,
+                     pss_start=120 + 6 * (m + 3), snr_db=15.0, rms_lsb=250.0, seed=40 + m))
+
+
+def all_cases():
+    cases = [
+        Case("workload", "sustained input at the fastest cadence",
+             Config(period_bins=200, search_bursts=4, refine_bursts=2, scale_shift=15, lock_threshold=8, cadence=21),
+             short_period(200, 10, offset_hz=8000.0, cell_id=301, pss_start=410, snr_db=20.0, rms_lsb=400.0,
+                          seed=11)),
+        Case("acquire", "full acquisition, one capture a pass",
+             Config(period_bins=512, search_bursts=2, refine_bursts=1, capture_bursts=1, scale_shift=16,
+                    lock_threshold=2, cadence=22),
+             short_period(512, 6, offset_hz=-7000.0, cell_id=517, ssb_index=1, half_frame=1, pss_start=1200,
+                          snr_db=10.0, rms_lsb=200.0, seed=3)),
+        Case("drift", "+10 ppm reference, peak followed over many short bursts (design review R1)",
+             Config(period_bins=144, search_bursts=2, refine_bursts=1, scale_shift=15, lock_threshold=4, cadence=22),
+             Scenario(period_bins=144, bursts=28, clock_ppm=10.0, drift_scale=FULL_PERIOD_BINS / 144,
+                      cell_id=2, pss_start=24, snr_db=15.0, rms_lsb=250.0, seed=5)),
+        Case("lane2", "offset of two lanes, through tracking (design review R2)",
+             Config(period_bins=160, search_bursts=2, refine_bursts=1, scale_shift=15, lock_threshold=4, cadence=23),
+             short_period(160, 10, offset_hz=15000.0, cell_id=100, pss_start=90, snr_db=12.0, rms_lsb=250.0,
+                          seed=6)),
+        Case("lowsnr", "one capture alone picks a wrong cell group, two capture bursts a pass (design review R4)",
+             Config(period_bins=512, search_bursts=2, refine_bursts=1, capture_bursts=2, scale_shift=16,
+                    lock_threshold=1, cadence=22),
+             short_period(512, 8, offset_hz=2500.0, cell_id=731, ssb_index=2, half_frame=0, pss_start=2100,
+                          snr_db=-7.0, rms_lsb=200.0, seed=100)),
+        Case("timing", "half a decimated sample of timing error and two paths (design review R5)",
+             Config(period_bins=512, search_bursts=2, refine_bursts=1, capture_bursts=1, scale_shift=16,
+                    lock_threshold=2, cadence=22),
+             short_period(512, 6, offset_hz=-1200.0, cell_id=908, ssb_index=3, half_frame=1, pss_start=1601,
+                          snr_db=10.0, rms_lsb=200.0, paths=[(0.0, 1.0), (3.0, 0.5 * np.exp(2.0j))], seed=8)),
+        Case("reacquire", "offset of three lanes, acquired twice in a row (design review R7)",
+             Config(period_bins=512, search_bursts=2, refine_bursts=1, capture_bursts=1, scale_shift=16,
+                    lock_threshold=2, cadence=22),
+             short_period(512, 6, offset_hz=22000.0, cell_id=44, ssb_index=0, half_frame=1, pss_start=900,
+                          snr_db=10.0, rms_lsb=200.0, seed=9)),
+    ]
+    cases += [lane_case(m) for m in lane_offsets(7)]
+    cases += [
+        Case("residual", "1.75 kHz off the nearest lane, full acquisition",
+             Config(period_bins=512, search_bursts=2, refine_bursts=1, capture_bursts=1, scale_shift=16,
+                    lock_threshold=2, cadence=22),
+             short_period(512, 6, offset_hz=LANE_HZ + 1750.0, cell_id=250, ssb_index=1, half_frame=0,
+                          pss_start=2500, snr_db=10.0, rms_lsb=200.0, seed=10)),
+        Case("saturate", "strong cell, bins held by the block exponent",
+             Config(period_bins=200, search_bursts=6, refine_bursts=1, scale_shift=15, lock_threshold=32,
+                    cadence=22),
+             short_period(200, 10, offset_hz=-3000.0, cell_id=1001, pss_start=300, snr_db=25.0, rms_lsb=400.0,
+                          seed=12)),
+    ]
+    return cases
+
+
+def intent_misses(case, result):
+    """What keeps a case from testing what it is meant to test."""
+    config, scenario = case.config, case.scenario
+    misses = []
+    centre_lane = (config.freq_hypotheses - 1) // 2
+    lane = centre_lane + int(np.round(scenario.carrier_offset_hz / LANE_HZ))
+    if result.root != scenario.cell_id % 3:
+        misses.append(f"root {result.root}, scenario {scenario.cell_id % 3}")
+    if result.lane != lane:
+        misses.append(f"lane {result.lane}, scenario {lane}")
+    peak = scenario.ssb_start(0) / 2 + 129
+    if abs(result.winner_bin - int(peak // 4)) > 1:
+        misses.append(f"winner bin {result.winner_bin}, SSB in bin {int(peak // 4)}")
+    if not any(entry.strobe for entry in result.tracking):
+        misses.append("no strobe expected in any tracking burst")
+    if config.capture_bursts:
+        if result.cell_id != scenario.cell_id:
+            misses.append(f"cell ID {result.cell_id}, scenario {scenario.cell_id}")
+        if result.ssb_index != scenario.ssb_hypothesis:
+            misses.append(f"SSB index {result.ssb_index}, scenario {scenario.ssb_hypothesis}")
+    if case.name == "lowsnr":
+        if int(np.argmax(result.sss_energies[0])) == scenario.cell_id // 3:
+            misses.append("the first capture alone already finds the cell group")
+    if case.name == "saturate" and result.exponent == 0:
+        misses.append("the block exponent stays 0")
+    return misses
+
+
+def expect_words(config, result):
+    captured = config.capture_bursts > 0
+    word1 = STATE_TRACKING | captured << 9 | captured << 10 | result.exponent << 12 | result.root << 16 \
+        | result.lane << 20
+    mask1 = 0x7 | 1 << 9 | 1 << 10 | 0xF << 12 | 0x3 << 16 | 0x7 << 20
+    word2 = result.winner_bin | result.winner_energy << 16
+    mask2 = 0x3FFF | 0x3F << 16
+    word3 = (result.cell_id << 16) if captured else 0
+    mask3 = (0x3FF << 16) if captured else 0
+    word4 = result.ssb_index if captured else 0
+    mask4 = 0x7 if captured else 0
+    words = [word1, mask1, word2, mask2, word3, mask3, word4, mask4, result.freq_word, result.word_input,
+             len(result.tracking)]
+    samples = 4 * config.period_bins
+    for entry in result.tracking:
+        words.append(entry.strobe << 31 | (entry.burst * samples + entry.sample))
+    return words
+
+
+def write_hex(path, words):
+    path.write_text("".join(f"{word & 0xFFFFFFFF:08x}\n" for word in words))
+
+
+def write_case(out, case):
+    start = time.time()
+    config, scenario = case.config, case.scenario
+    input_i, input_q = scenario.input_words()
+    result = run(config, input_i, input_q, scenario.bursts)
+
+    folder = out / case.name
+    folder.mkdir(parents=True, exist_ok=True)
+    word0, word1 = config.configure_words()
+    write_hex(folder / "setup.hex", [len(input_i), word0, word1, config.centre, config.cadence, scenario.bursts])
+    write_hex(folder / "input.hex", ((input_i & 0xFFFF) << 16) | (input_q & 0xFFFF))
+    write_hex(folder / "expect.hex", expect_words(config, result))
+    write_hex(folder / "bins.hex", bin_words(result.bins_energy, result.bins_root))
+    return result, time.time() - start
+
+
+def offset_text(scenario):
+    return f"{scenario.carrier_offset_hz / 1000:+.2f}"
+
+
+def summary(rows):
+    header = ["case", "P", "S/R/C", "bursts", "cell", "SSB", "kHz", "SNR dB", "root", "lane", "bin",
+              "energy", "exp", "word", "cell found", "SSB found", "strobes"]
+    table = [header]
+    for case, result in rows:
+        config, scenario = case.config, case.scenario
+        strobes = sum(entry.strobe for entry in result.tracking)
+        captured = config.capture_bursts > 0
+        table.append([
+            case.name, str(config.period_bins),
+            f"{config.search_bursts}/{config.refine_bursts}/{config.capture_bursts}", str(scenario.bursts),
+            str(scenario.cell_id), str(scenario.ssb_hypothesis), offset_text(scenario), f"{scenario.snr_db:g}",
+            str(result.root), str(result.lane), str(result.winner_bin), str(result.winner_energy),
+            str(result.exponent), f"0x{result.freq_word:04x}",
+            str(result.cell_id) if captured else "-", str(result.ssb_index) if captured else "-",
+            f"{strobes}/{len(result.tracking)}"])
+    widths = [max(len(row[i]) for row in table) for i in range(len(header))]
+    rule = "  ".join("=" * w for w in widths)
+    lines = [rule, "  ".join(h.ljust(w) for h, w in zip(header, widths)), rule]
+    lines += ["  ".join(v.ljust(w) for v, w in zip(row, widths)) for row in table[1:]]
+    lines.append(rule)
+    return [line.rstrip() for line in lines]
+
+
+def write_summary(out, rows):
+    lines = [
+        "Test cases",
+        "==========",
+        "",
+        "Generated by ``model/make_cases.py``; do not edit. Regenerate with",
+        "``python3 model/make_cases.py --out tests/cases``.",
+        "",
+        "Each case is a scenario of ``bursts`` periods of P bins and the expected",
+        "results of the block model. S/R/C are the search, refine and capture bursts,",
+        "cell and SSB give the scenario's cell ID and SSB index (half-frame bit in",
+        "bit 2), kHz is the carrier offset before the front end, root and lane are the",
+        "acquired N_ID2 and lane index (3 is the centre lane), bin and energy the",
+        "search winner, exp the block exponent and word the refined ``fe_freq_word``.",
+        "The strobes column counts the tracking bursts that expect ``ts_strobe``.",
+        "",
+    ]
+    lines += summary(rows)
+    width = max(len(case.name) for case, _ in rows)
+    rule = "=" * width + "  " + "=" * max(len(case.purpose) for case, _ in rows)
+    lines += ["", "The cases test the following:", "", rule, "case".ljust(width) + "  purpose", rule]
+    lines += [case.name.ljust(width) + "  " + case.purpose for case, _ in rows]
+    lines += [rule, ""]
+    (out / "README.rst").write_text("\n".join(lines))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("--only", nargs="*", help="case names to write")
+    args = parser.parse_args()
+
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    write_hex(out / "nco.hex", nco_words())
+
+    cases = all_cases()
+    if args.only:
+        cases = [case for case in cases if case.name in args.only]
+    rows = []
+    failed = []
+    for case in cases:
+        result, seconds = write_case(out, case)
+        rows.append((case, result))
+        misses = intent_misses(case, result)
+        for miss in misses:
+            print(f"{case.name}: {miss}")
+        if misses:
+            failed.append(case.name)
+        print(f"{case.name:10s} {seconds:6.2f} s  root {result.root} lane {result.lane} bin {result.winner_bin} "
+              f"energy {result.winner_energy} exp {result.exponent} word 0x{result.freq_word:04x} "
+              f"cell {result.cell_id} ssb {result.ssb_index} "
+              f"strobes {sum(entry.strobe for entry in result.tracking)}/{len(result.tracking)}")
+    if not args.only:
+        write_summary(out, rows)
+    if failed:
+        print(f"cases that miss their purpose: {' '.join(failed)}")
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,170 @@
+#!/usr/bin/env python3
+"""Self-test of the block model; runs under pytest or as a plain script."""
+
+import os
+import sys
+from dataclasses import replace
+from pathlib import Path
+
+for variable in ("OPENBLAS_NUM_THREADS", "OMP_NUM_THREADS", "MKL_NUM_THREADS"):
+    os.environ.setdefault(variable, "1")
+
+import numpy as np  # noqa: E402
+
+MODEL = Path(__file__).resolve().parent
+# no bytecode caches beside the sources
+sys.dont_write_bytecode = True
+sys.path.insert(0, str(MODEL))
+
+import isonzo_model as model  # noqa: E402
+import pss_reference  # noqa: E402
+import ssb_tables  # noqa: E402
+from make_cases import all_cases, intent_misses  # noqa: E402
+from scenario import SSS_X0, SSS_X1, Scenario  # noqa: E402
+
+CLEAN_CONFIG = model.Config(period_bins=512, search_bursts=2, refine_bursts=1, capture_bursts=1,
+                            scale_shift=16, lock_threshold=2)
+CLEAN_SCENARIO = Scenario(period_bins=512, bursts=8, cell_id=662, ssb_index=2, half_frame=1, pss_start=1400,
+                          clock_ppm=10.0, drift_scale=9600 / 512, snr_db=20.0, rms_lsb=200.0, seed=21)
+
+
+def peak_sample(scenario, burst):
+    """Decimated sample, within its burst, at which the PSS window is aligned."""
+    start = scenario.ssb_start(burst) - burst * scenario.period_inputs
+    return start / 2 + 129
+
+
+def acquisition_misses(scenario, config, result):
+    misses = []
+    if result.cell_id != scenario.cell_id:
+        misses.append(f"cell ID {result.cell_id}, scenario {scenario.cell_id}")
+    if result.ssb_index != scenario.ssb_hypothesis:
+        misses.append(f"SSB index {result.ssb_index}, scenario {scenario.ssb_hypothesis}")
+    if result.root != scenario.cell_id % 3:
+        misses.append(f"root {result.root}, scenario {scenario.cell_id % 3}")
+    peak_bin = int(peak_sample(scenario, 0) // 4)
+    if abs(result.winner_bin - peak_bin) > 1:
+        misses.append(f"winner bin {result.winner_bin}, SSB in bin {peak_bin}")
+    for entry in result.tracking:
+        error = entry.sample - peak_sample(scenario, entry.burst)
+        if abs(error) > 1.0:
+            misses.append(f"burst {entry.burst}: tracked sample {entry.sample} is {error:+.2f} from the peak")
+    return misses
+
+
+def test_nco_table():
+    cos, sin = model.nco_table()
+    assert (cos[0], sin[0]) == (16384, 0)
+    assert (cos[256], sin[256]) == (0, 16384)
+    assert (cos[512], sin[512]) == (-16384, 0)
+    assert len(model.nco_words()) == 1024
+
+
+def test_decimator_impulse():
+    impulse = np.zeros(40, dtype=np.int64)
+    impulse[11] = 512 * 4
+    impulse[24] = 512 * 4
+    dec_i, dec_q = model.decimate(impulse, -impulse)
+    expected = np.zeros(20, dtype=np.int64)
+    for k in range(20):
+        for position in (11, 24):
+            tap = 2 * k + 1 - position
+            if 0 <= tap < len(model.HALF_BAND):
+                expected[k] += model.HALF_BAND[tap] * 4
+    assert np.array_equal(dec_i, expected)
+    assert np.array_equal(dec_q, -expected)
+
+
+def test_segment_sums_against_direct_sum():
+    rng = np.random.default_rng(4)
+    dec_i = rng.integers(-2047, 2048, 300)
+    dec_q = rng.integers(-2047, 2048, 300)
+    sums_i, sums_q = model.segment_sums(dec_i, dec_q)
+    samples = dec_i + 1j * dec_q
+    for root in range(3):
+        reference = np.exp(0.5j * np.pi * np.array(pss_reference.phase_indices(root)))
+        for t in (127, 200, 299):
+            window = samples[t - 127:t + 1] * np.conj(reference)
+            for k in range(4):
+                direct = np.sum(window[32 * k:32 * k + 32])
+                assert (round(direct.real), round(direct.imag)) == (sums_i[root, k, t], sums_q[root, k, t])
+
+
+def test_lane_matches_offset():
+    # a PSS turned by lane 2's offset peaks in lane 2 of its own root
+    samples = pss_reference.pss_time(1)
+    turned = samples * np.exp(2j * np.pi * 15000 * np.arange(128) / 1.92e6)
+    scale = 1500 / np.max(np.abs(turned))
+    dec = np.round(np.concatenate((turned * scale, np.zeros(4))))
+    sums_i, sums_q = model.segment_sums(dec.real.astype(np.int64), dec.imag.astype(np.int64))
+    energies = model.lane_energies(sums_i, sums_q, 7)
+    best_energy, best_root, best_lane = model.best_hypothesis(energies[:, :, 127:128])
+    assert (best_root[0], best_lane[0]) == (1, 5)
+
+
+def test_fft_matches_dft():
+    rng = np.random.default_rng(5)
+    sample_i = rng.integers(-2047, 2048, 256)
+    sample_q = rng.integers(-2047, 2048, 256)
+    out_i, out_q = model.fft256(sample_i, sample_q)
+    error = out_i + 1j * out_q - np.fft.fft(sample_i + 1j * sample_q) / 16
+    assert np.sqrt(np.mean(np.abs(error) ** 2)) < 4
+    assert np.max(np.abs(error)) < 16
+
+
+def test_hadamard_matches_direct_correlation():
+    rng = np.random.default_rng(6)
+    values = rng.normal(size=127) + 1j * rng.normal(size=127)
+    x1 = 1 - 2 * SSS_X1
+    direct = [np.sum(values * x1[(np.arange(127) + m1) % 127]) for m1 in range(112)]
+    assert np.allclose(model.hadamard_correlation(values), direct)
+
+
+def test_tables_match_the_standard_sequences():
+    assert list(ssb_tables.x0_sequence()) == list(SSS_X0)
+    assert list(ssb_tables.x1_sequence()) == list(SSS_X1)
+    for root in range(3):
+        assert list(1 - 2 * np.array(ssb_tables.pss_sequence_bits(root))) == list(pss_reference.pss_sequence(root))
+    cos, sin = ssb_tables.twiddles()
+    k = np.arange(128)
+    assert cos == list(np.floor(16384 * np.cos(2 * np.pi * k / 256) + 0.5).astype(int))
+    assert sin == list(np.floor(-16384 * np.sin(2 * np.pi * k / 256) + 0.5).astype(int))
+
+
+def test_pss_package_unchanged():
+    committed = (MODEL.parent / "rtl" / "pss_ref_pkg.sv").read_text()
+    assert pss_reference.package_text() == committed
+
+
+def test_clean_acquisition():
+    input_i, input_q = CLEAN_SCENARIO.input_words()
+    result = model.run(CLEAN_CONFIG, input_i, input_q, CLEAN_SCENARIO.bursts)
+    misses = acquisition_misses(CLEAN_SCENARIO, CLEAN_CONFIG, result)
+    assert misses == [], "; ".join(misses)
+    assert all(entry.strobe for entry in result.tracking), "a tracking burst without a strobe"
+
+
+def test_cases_meet_their_purpose():
+    for case in all_cases():
+        input_i, input_q = case.scenario.input_words()
+        result = model.run(case.config, input_i, input_q, case.scenario.bursts)
+        misses = intent_misses(case, result)
+        assert misses == [], f"{case.name}: {'; '.join(misses)}"
+
+
+def main():
+    tests = [(name, function) for name, function in globals().items() if name.startswith("test_")]
+    failed = 0
+    for name, function in tests:
+        try:
+            function()
+            print(f"PASS {name}")
+        except Exception as error:  # every failure is reported, the run goes on
+            failed += 1
+            print(f"FAIL {name}: {type(error).__name__} {error}")
+    print(f"{len(tests) - failed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
