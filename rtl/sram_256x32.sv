@@ -1,0 +1,78 @@
+// 256 x 32 memory macro with registered read data
+module sram_256x32 #(
+  parameter bit USE_PORT1 = 1'b1
+) (
+  input  logic        clk,
+  input  logic        cs0,
+  input  logic        we0,
+  input  logic [3:0]  wmask0,
+  input  logic [7:0]  addr0,
+  input  logic [31:0] wdata0,
+  output logic [31:0] rdata0,
+  input  logic        cs1,
+  input  logic [7:0]  addr1,
+  output logic [31:0] rdata1
+);
+
+  logic [31:0] macro_dout0;
+  logic [31:0] macro_dout1;
+  logic        macro_clk1;
+  logic        macro_csb1;
+  logic [7:0]  macro_addr1;
+  logic        read0_pending;
+
+  sky130_sram_1kbyte_1rw1r_32x256_8 u_sram (
+    .clk0   (clk),
+    .csb0   (~cs0),
+    .web0   (~we0),
+    .wmask0 (wmask0),
+    .addr0  (addr0),
+    .din0   (wdata0),
+    .dout0  (macro_dout0),
+    .clk1   (macro_clk1),
+    .csb1   (macro_csb1),
+    .addr1  (macro_addr1),
+    .dout1  (macro_dout1)
+  );
+
+  // port 0 read capture
+  always_ff @(posedge clk) begin
+    read0_pending <= cs0 & ~we0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (read0_pending) begin
+      rdata0 <= macro_dout0;
+    end
+  end
+
+  if (USE_PORT1) begin : g_port1
+    logic read1_pending;
+
+    assign macro_clk1 = clk;
+    assign macro_csb1 = ~cs1;
+    assign macro_addr1 = addr1;
+
+    // port 1 read capture
+    always_ff @(posedge clk) begin
+      read1_pending <= cs1;
+    end
+
+    always_ff @(posedge clk) begin
+      if (read1_pending) begin
+        rdata1 <= macro_dout1;
+      end
+    end
+  end else begin : g_port1_idle
+    // port 1 tied off
+    assign macro_clk1 = 1'b0;
+    assign macro_csb1 = 1'b1;
+    assign macro_addr1 = '0;
+    assign rdata1 = '0;
+
+    // The idle port's inputs and read pins are left unread on purpose.
+    logic unused_port1;
+    assign unused_port1 = ^{cs1, addr1, macro_dout1};
+  end
+
+endmodule
