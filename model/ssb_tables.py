@@ -102,11 +102,12 @@ def package_text():
     lines += table_lines("HADAMARD_LOAD", 7, hadamard_load(), 128)
     lines += ["", "  // Hadamard address of cyclic shift m1 (entries 112 up unused)"]
     lines += table_lines("HADAMARD_READ", 7, hadamard_read(), 128)
-    lines += ["", "  // x0(i) at bit i"]
-    lines.append(f"  localparam logic [126:0] SSS_X0 = 127'h{bits_word(x0_sequence()):032x};")
-    lines += ["", "  // d_PSS(n) of root N_ID2 is negative where bit n is set"]
-    lines.append("  localparam logic [126:0] PSS_SEQUENCE [3] = '{")
-    rows = [f"    127'h{bits_word(pss_sequence_bits(nid2)):032x}" for nid2 in range(3)]
+    lines += ["", "  // x0(i) at bit i (bit 127 unused)"]
+    lines.append(f"  localparam logic [127:0] SSS_X0 = 128'h{bits_word(x0_sequence()):032x};")
+    lines += ["", "  // d_PSS(n) of root N_ID2 is negative where bit n is set (root 3 unused)"]
+    lines.append("  localparam logic [127:0] PSS_SEQUENCE [4] = '{")
+    rows = [f"    128'h{bits_word(pss_sequence_bits(nid2)):032x}" for nid2 in range(3)]
+    rows.append("    128'h0")
     lines.append(",\n".join(rows))
     lines += ["  };", "", "endpackage", ""]
     return "\n".join(lines)
