@@ -1,0 +1,238 @@
+// Alpha-beta filter of the tracked peak position, one update per tracking burst.
+// Position p and drift d are kept in 1/256 sample modulo 4P * 256; keeping d modulo the
+// same period changes no later position. An update divides 128 (Ep - Em) by the sum of
+// the three energies with a restoring divider (8 quotient bits, one a cycle), forms the
+// innovation and the new p and d in a few more cycles, and publishes the next tracked
+// sample u, its successor and the capture sample 18 cycles after the measure pulse.
+module track_filter (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic clear,
+  input  logic [15:0] burst_samples,
+
+  input  logic init,
+  input  logic [15:0] init_sample,
+  input  logic signed [3:0] init_offset,
+  input  logic [4:0] init_span,
+
+  input  logic measure,
+  input  logic [31:0] energy_minus,
+  input  logic [31:0] energy_centre,
+  input  logic [31:0] energy_plus,
+
+  output logic done,
+  output logic [15:0] tracked_sample,
+  output logic [15:0] after_sample,
+  output logic after_wraps,
+  output logic [15:0] capture_sample,
+  output logic capture_early
+);
+
+  localparam int CAPTURE_LEAD = 130;
+  localparam int QUOTIENT_BITS = 8;
+
+  typedef enum logic [3:0] {
+    STEP_IDLE,
+    STEP_TOTAL,
+    STEP_DIVIDE,
+    STEP_ERROR,
+    STEP_INNOVATION,
+    STEP_WRAP,
+    STEP_ADVANCE,
+    STEP_ADVANCE_WRAP,
+    STEP_DRIFT,
+    STEP_DRIFT_WRAP,
+    STEP_ROUND,
+    STEP_PUBLISH
+  } step_t;
+
+  step_t step;
+  logic [2:0] divide_count;
+
+  logic [23:0] modulus;
+  logic [23:0] half_modulus;
+
+  assign modulus = {burst_samples, 8'd0};
+  assign half_modulus = {1'b0, burst_samples, 7'd0};
+
+  // sequence
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step <= STEP_IDLE;
+      divide_count <= '0;
+    end else if (clear) begin
+      step <= STEP_IDLE;
+    end else if (init) begin
+      step <= STEP_ROUND;
+    end else if (measure) begin
+      step <= STEP_TOTAL;
+    end else begin
+      case (step)
+        STEP_TOTAL: begin
+          step <= STEP_DIVIDE;
+          divide_count <= '0;
+        end
+        STEP_DIVIDE: begin
+          divide_count <= divide_count + 3'd1;
+          if (divide_count == 3'(QUOTIENT_BITS - 1)) step <= STEP_ERROR;
+        end
+        STEP_ERROR: step <= STEP_INNOVATION;
+        STEP_INNOVATION: step <= STEP_WRAP;
+        STEP_WRAP: step <= STEP_ADVANCE;
+        STEP_ADVANCE: step <= STEP_ADVANCE_WRAP;
+        STEP_ADVANCE_WRAP: step <= STEP_DRIFT;
+        STEP_DRIFT: step <= STEP_DRIFT_WRAP;
+        STEP_DRIFT_WRAP: step <= STEP_ROUND;
+        STEP_ROUND: step <= STEP_PUBLISH;
+        default: step <= STEP_IDLE;
+      endcase
+    end
+  end
+
+  // energy sum and neighbour difference, both taken in the measure cycle
+  logic [32:0] outer_difference;
+  logic [33:0] total;
+  logic negative;
+
+  always_ff @(posedge clk) begin
+    if (measure) begin
+      total <= {2'b00, energy_minus} + {2'b00, energy_centre} + {2'b00, energy_plus};
+      outer_difference <= {1'b0, energy_plus} - {1'b0, energy_minus};
+    end
+    if (step == STEP_TOTAL) begin
+      negative <= outer_difference[32];
+    end
+  end
+
+  // |Ep - Em| * 128 / total, restoring, so that the quotient truncates toward zero
+  logic [34:0] remainder;
+  logic [34:0] trial;
+  logic [34:0] trial_rest;
+  logic [QUOTIENT_BITS-1:0] quotient;
+
+  assign trial = (divide_count == 3'd0) ? remainder : {remainder[33:0], 1'b0};
+  assign trial_rest = trial - {1'b0, total};
+
+  always_ff @(posedge clk) begin
+    if (step == STEP_TOTAL) begin
+      remainder <= {2'b00, outer_difference[32] ? -outer_difference : outer_difference};
+    end else if (step == STEP_DIVIDE) begin
+      remainder <= trial_rest[34] ? trial : trial_rest;
+      quotient <= {quotient[QUOTIENT_BITS-2:0], ~trial_rest[34]};
+    end
+  end
+
+  // innovation i = u * 256 + e - p, into -M/2 .. M/2 - 1
+  logic signed [8:0] error;
+  logic signed [25:0] innovation;
+  logic [23:0] position;
+  logic [23:0] drift;
+  logic [15:0] centre_sample;
+
+  always_ff @(posedge clk) begin
+    case (step)
+      STEP_ERROR: begin
+        if (total == 34'd0) error <= '0;
+        else if (negative) error <= -$signed({1'b0, quotient});
+        else error <= $signed({1'b0, quotient});
+      end
+      STEP_INNOVATION: begin
+        innovation <= $signed({2'b00, centre_sample, 8'd0}) + 26'(error) - $signed({2'b00, position});
+      end
+      // u is p rounded, so u * 256 - p stays within half a sample unless the rounding
+      // wrapped u to 0, which leaves it near -M. Only that side needs the correction.
+      STEP_WRAP: begin
+        if (innovation < -$signed({2'b00, half_modulus})) innovation <= innovation + $signed({2'b00, modulus});
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // p + (i >>> 1) + d and d + (i >>> 3), each brought back into 0 .. M - 1
+  logic signed [25:0] moved;
+  logic signed [25:0] drift_next;
+
+  always_ff @(posedge clk) begin
+    case (step)
+      STEP_ADVANCE: begin
+        moved <= $signed({2'b00, position}) + (innovation >>> 1);
+        drift_next <= $signed({2'b00, drift}) + (innovation >>> 3);
+      end
+      STEP_ADVANCE_WRAP: begin
+        if (moved < 26'sd0) moved <= moved + $signed({2'b00, modulus});
+        else if (moved >= $signed({2'b00, modulus})) moved <= moved - $signed({2'b00, modulus});
+        if (drift_next < 26'sd0) drift_next <= drift_next + $signed({2'b00, modulus});
+        else if (drift_next >= $signed({2'b00, modulus})) drift_next <= drift_next - $signed({2'b00, modulus});
+      end
+      STEP_DRIFT: begin
+        moved <= moved + $signed({2'b00, drift});
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // filter state
+  logic signed [9:0] drift_start;
+  logic signed [15:0] lead;
+  logic signed [25:0] position_start;
+
+  assign drift_start = 10'(init_offset) * 10'(isonzo_pkg::DRIFT_PER_LANE);
+
+  // the refined sample stands for the middle of the refine bursts, (R + 3) / 2 bursts back
+  assign lead = (16'($signed({1'b0, init_span})) * 16'(drift_start)) >>> 1;
+  assign position_start = $signed({2'b00, init_sample, 8'd0}) + 26'(lead);
+
+  always_ff @(posedge clk) begin
+    if (init) begin
+      if (position_start < 26'sd0) position <= 24'(position_start + $signed({2'b00, modulus}));
+      else if (position_start >= $signed({2'b00, modulus})) position <= 24'(position_start - $signed({2'b00, modulus}));
+      else position <= 24'(position_start);
+      if (drift_start < 10'sd0) drift <= modulus + 24'(drift_start);
+      else drift <= 24'(drift_start);
+    end else if (step == STEP_DRIFT_WRAP) begin
+      if (moved >= $signed({2'b00, modulus})) position <= 24'(moved - $signed({2'b00, modulus}));
+      else position <= 24'(moved);
+      drift <= 24'(drift_next);
+    end
+  end
+
+  // u = (p + 128) >> 8, modulo 4P
+  logic [16:0] rounded;
+
+  assign rounded = 17'(({1'b0, position} + 25'd128) >> 8);
+
+  always_ff @(posedge clk) begin
+    if (step == STEP_ROUND) begin
+      centre_sample <= (rounded == {1'b0, burst_samples}) ? 16'd0 : rounded[15:0];
+    end
+  end
+
+  // next tracked sample, its successor and the capture start
+  logic [15:0] last_sample;
+
+  assign last_sample = burst_samples - 16'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done <= 1'b0;
+      tracked_sample <= '0;
+      after_sample <= '0;
+      after_wraps <= 1'b0;
+      capture_sample <= '0;
+      capture_early <= 1'b0;
+    end else begin
+      done <= (step == STEP_PUBLISH) & ~clear & ~init & ~measure;
+      if (step == STEP_PUBLISH) begin
+        tracked_sample <= centre_sample;
+        after_wraps <= centre_sample == last_sample;
+        after_sample <= (centre_sample == last_sample) ? 16'd0 : centre_sample + 16'd1;
+        capture_early <= centre_sample < 16'(CAPTURE_LEAD);
+        if (centre_sample < 16'(CAPTURE_LEAD)) capture_sample <= centre_sample + burst_samples - 16'(CAPTURE_LEAD);
+        else capture_sample <= centre_sample - 16'(CAPTURE_LEAD);
+      end
+    end
+  end
+
+endmodule

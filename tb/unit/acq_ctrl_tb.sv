@@ -1,0 +1,582 @@
+// Unit testbench of acq_ctrl and track_filter
+`timescale 1ns/1ps
+module acq_ctrl_tb;
+
+  import isonzo_pkg::*;
+
+  localparam real PERIOD_NS = 12.0;
+  localparam int DECIMATOR_DELAY = 3;
+  localparam int MEASURE_DELAY = 38;
+  localparam int SSB_CYCLES = 2500;
+  localparam int TRACK_BURSTS = 12;
+
+  logic clk = 1'b0;
+  logic rst_n;
+  int errors = 0;
+  int checks = 0;
+
+  always #(PERIOD_NS / 2.0) clk = ~clk;
+
+  logic [13:0] cfg_period_bins;
+  logic [3:0] cfg_search_bursts;
+  logic [3:0] cfg_refine_bursts;
+  logic [4:0] cfg_capture_bursts;
+  logic [4:0] cfg_scale_shift;
+  logic [1:0] cfg_leak;
+  logic [15:0] cfg_lock_threshold;
+  logic start_req;
+  logic [15:0] start_centre;
+  logic abort_req;
+  logic acq_busy;
+  logic [31:0] status_word1;
+  logic [31:0] status_word2;
+  logic [31:0] status_word3;
+  logic [31:0] status_word4;
+  logic in_valid;
+  logic in_odd;
+  logic dec_valid;
+  logic [15:0] fe_freq_word;
+  logic fe_freq_load;
+  logic acq_start;
+  logic acq_stop;
+  logic [15:0] burst_samples;
+  logic [4:0] scale_shift;
+  logic [15:0] lock_threshold;
+  logic sample_search;
+  logic sample_refine;
+  logic sample_track;
+  logic [15:0] sample_index;
+  logic sample_burst;
+  logic [2:0] sample_macro;
+  logic [8:0] sample_address;
+  logic burst_first;
+  logic burst_last;
+  logic track_enable;
+  logic [15:0] track_sample;
+  logic track_burst;
+  logic [15:0] after_sample;
+  logic after_burst;
+  logic [13:0] winner_bin;
+  logic [5:0] winner_energy;
+  logic [1:0] winner_root;
+  logic [3:0] exponent;
+  logic [15:0] refine_sample;
+  logic [2:0] refine_lane;
+  logic track_measured;
+  logic [31:0] energy_minus;
+  logic [31:0] energy_centre;
+  logic [31:0] energy_plus;
+  logic [15:0] tracked_energy;
+  logic locked;
+  logic bin_busy;
+  logic cap_start;
+  logic cap_pass;
+  logic cap_first;
+  logic cap_last;
+  logic [9:0] cell_id;
+  logic cap_busy;
+  logic cap_done;
+  logic [9:0] sss_cell_id;
+  logic sss_valid;
+  logic [2:0] ssb_index;
+  logic ssb_valid;
+  logic [1:0] mem_owner;
+
+  acq_ctrl dut (.*);
+
+  task automatic check(string name, longint seen, longint wanted);
+    checks++;
+    if (seen != wanted) begin
+      errors++;
+      $display("ERROR %s: %0d, expected %0d at %0t", name, seen, wanted, $time);
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Scenario and reference
+  //--------------------------------------------------------------------------
+
+  int period;
+  int samples;
+  int search_bursts;
+  int refine_bursts;
+  int capture_bursts;
+  int centre;
+  int refined;
+  int lane;
+  int cadence;
+  int settle;
+  longint track_energy [TRACK_BURSTS][3];
+  bit steer;
+  longint after_absolute [TRACK_BURSTS];
+  int model_u [TRACK_BURSTS];
+
+  // the specification's filter, run ahead over the energies that the bench will report
+  task automatic model_filter();
+    longint modulus;
+    longint position;
+    longint drift;
+    longint total;
+    longint difference;
+    longint error;
+    longint innovation;
+    int u;
+    bit steered;
+    steered = 0;
+    modulus = longint'(samples) * 256;
+    position = longint'(refined) * 256;
+    drift = longint'(lane - CENTRE_LANE) * DRIFT_PER_LANE;
+    for (int j = 0; j < TRACK_BURSTS; j++) begin
+      u = int'(((position + 128) >> 8) % samples);
+      model_u[j] = u;
+      after_absolute[j] = longint'(settle + 1 + j) * samples + u + 1;
+      // Steered bursts get the energies whose error leaves p exactly half a sample
+      // past a sample, where u must round up.
+      if (steer && !steered) begin
+        for (int e = -128; e <= 128; e++) begin
+          innovation = longint'(u) * 256 + e - position;
+          innovation = ((innovation + modulus / 2) % modulus + modulus) % modulus - modulus / 2;
+          if ((((position + (innovation >>> 1) + drift) % modulus + modulus) % modulus) % 256 == 128) begin
+            if (e < 0) track_energy[j] = '{-e, 128 + e, 0};
+            else track_energy[j] = '{0, 128 - e, e};
+            steered = 1;
+            break;
+          end
+        end
+      end
+      total = track_energy[j][0] + track_energy[j][1] + track_energy[j][2];
+      difference = 128 * (track_energy[j][2] - track_energy[j][0]);
+      if (total == 0) error = 0;
+      else if (difference < 0) error = -((-difference) / total);
+      else error = difference / total;
+      innovation = longint'(u) * 256 + error - position;
+      innovation = ((innovation + modulus / 2) % modulus + modulus) % modulus - modulus / 2;
+      position = ((position + (innovation >>> 1) + drift) % modulus + modulus) % modulus;
+      drift = drift + (innovation >>> 3);
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Front end: one input every cadence cycles, a decimated sample 3 cycles after an odd one
+  //--------------------------------------------------------------------------
+
+  longint cycle;
+  longint input_index;
+  logic [DECIMATOR_DELAY-1:0] odd_delay;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    odd_delay <= {odd_delay[DECIMATOR_DELAY-2:0], in_valid & in_odd};
+  end
+
+  assign dec_valid = odd_delay[DECIMATOR_DELAY-1];
+
+  initial begin
+    in_valid = 1'b0;
+    in_odd = 1'b0;
+    input_index = 0;
+    @(posedge rst_n);
+    forever begin
+      repeat (cadence - 1) @(negedge clk);
+      @(negedge clk);
+      in_valid = 1'b1;
+      in_odd = input_index[0];
+      input_index++;
+      @(negedge clk);
+      in_valid = 1'b0;
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // Sample numbering, contexts, the load pulses and the capture starts
+  //--------------------------------------------------------------------------
+
+  longint load_cycle;
+  bit waiting_zero;
+  longint zero_cycle;
+  longint absolute;
+  bit counting;
+  bit expect_cap;
+  int cap_issued;
+  bit ssb_busy;
+  int loads_seen;
+  int loads_expected;
+  longint expected_load_cycle;
+  int caps_seen;
+  int caps_in_run;
+  int measures;
+  int u_checked;
+  int zero_checks;
+
+  function automatic int burst_of(longint sample);
+    return int'(sample / samples);
+  endfunction
+
+  // bin_comb's side: it compares the sample with the targets at its lane_valid, 37 cycles
+  // after dec_valid, and measures at the sample after the tracked one
+  task automatic emulate_measure(input longint sample);
+    int j;
+    repeat (MEASURE_DELAY - 2) @(negedge clk);
+    if (!(sample_track && track_enable && sample_index == after_sample && sample_burst == after_burst)) return;
+    j = burst_of(sample - 1) - settle - 1;
+    if (j < 0 || j >= TRACK_BURSTS) return;
+    u_checked++;
+    check("tracked sample u", track_sample, model_u[j]);
+    check("measured after u", (sample - 1) % samples, model_u[j]);
+    check("u in its burst", burst_of(sample - 1), settle + 1 + j);
+    @(negedge clk);
+    track_measured = 1'b1;
+    energy_minus = 32'(track_energy[j][0]);
+    energy_centre = 32'(track_energy[j][1]);
+    energy_plus = 32'(track_energy[j][2]);
+    @(negedge clk);
+    track_measured = 1'b0;
+    energy_minus = $urandom();
+    energy_centre = $urandom();
+    energy_plus = $urandom();
+    measures++;
+  endtask
+
+  bit context_due;
+
+  always @(negedge clk) begin
+    if (rst_n) begin
+      // the context of the sample delivered in the cycle before
+      if (context_due && counting) begin
+        check("sample_index", sample_index, absolute % samples);
+        check("sample_macro", sample_macro, (absolute % samples / 16) % 5);
+        check("sample_address", sample_address, (absolute % samples / 16) / 5);
+        check("sample_search", sample_search, burst_of(absolute) < search_bursts);
+        check("sample_refine", sample_refine, burst_of(absolute) >= search_bursts && burst_of(absolute) < settle);
+        check("sample_track", sample_track, burst_of(absolute) >= settle);
+        if (burst_of(absolute) < search_bursts) begin
+          check("burst_first search", burst_first, burst_of(absolute) == 0);
+          check("burst_last search", burst_last, burst_of(absolute) == search_bursts - 1);
+        end else if (burst_of(absolute) < settle) begin
+          check("burst_first refine", burst_first, burst_of(absolute) == search_bursts);
+          check("burst_last refine", burst_last, burst_of(absolute) == settle - 1);
+        end
+        if (absolute % samples == 0) begin
+          if (burst_of(absolute) < search_bursts) check("state search", status_word1[2:0], STATE_SEARCH);
+          else if (burst_of(absolute) < settle) check("state refine", status_word1[2:0], STATE_REFINE);
+          else if (burst_of(absolute) == settle) check("state settle", status_word1[2:0], STATE_SETTLE);
+          if (burst_of(absolute) <= settle) check("mem_owner search", mem_owner, OWNER_SEARCH);
+          if (burst_of(absolute) <= settle) check("acq_busy search", acq_busy, 1);
+        end
+        if (burst_of(absolute) > settle) begin
+          fork
+            emulate_measure(absolute);
+          join_none
+        end
+      end
+      if (context_due && !counting) begin
+        check("no context before sample 0", sample_search | sample_refine | sample_track, 0);
+      end
+      context_due = dec_valid;
+
+      // load pulses: the start's and the settle burst's, one cycle after sample 8
+      if (fe_freq_load) begin
+        loads_seen++;
+        load_cycle = cycle;
+        if (cycle == expected_load_cycle) begin
+          check("refined fe_freq_word", fe_freq_word, (centre + (lane - CENTRE_LANE) * 128) & 16'hFFFF);
+        end else begin
+          check("start fe_freq_word", fe_freq_word, start_centre);
+          waiting_zero = 1;
+          counting = 0;
+        end
+      end
+
+      // sample 0 is completed by the first odd input whose pin fe_valid is 2 cycles after the pulse
+      if (in_valid && in_odd && waiting_zero && cycle - 1 >= load_cycle + 2) begin
+        waiting_zero = 0;
+        zero_cycle = cycle + DECIMATOR_DELAY;
+      end
+      if (dec_valid && cycle == zero_cycle) begin
+        counting = 1;
+        absolute = -1;
+      end
+      if (dec_valid && counting) begin
+        absolute++;
+        if (burst_of(absolute) == settle && absolute % samples == 8) expected_load_cycle = cycle + 1;
+        if (expect_cap) begin
+          errors++;
+          $display("ERROR missing cap_start at %0t", $time);
+        end
+        // A capture start can follow only a tracked sample that is known by then: the first
+        // from the load at sample 8 of the settle burst, later ones from the measurement of
+        // the burst before, two samples ahead at least.
+        for (int j = 0; j < TRACK_BURSTS; j++) begin
+          if (absolute == longint'(settle + 1 + j) * samples + model_u[j] - 130 && cap_issued < 2 * capture_bursts &&
+              !ssb_busy && absolute >= (j == 0 ? longint'(settle) * samples + 10 : after_absolute[j - 1] + 2)) begin
+            expect_cap = 1;
+          end
+        end
+      end
+
+      if (cap_start) begin
+        caps_seen++;
+        if (!expect_cap) begin
+          errors++;
+          $display("ERROR unexpected cap_start at %0t", $time);
+        end
+        check("cap_pass", cap_pass, cap_issued >= capture_bursts);
+        check("cap_first", cap_first, cap_issued % capture_bursts == 0);
+        check("cap_last", cap_last, cap_issued % capture_bursts == capture_bursts - 1);
+        check("mem_owner at cap_start", mem_owner, OWNER_SSB);
+        expect_cap = 0;
+        cap_issued++;
+        caps_in_run++;
+      end
+    end
+  end
+
+  // SSB path stand-in
+  initial begin
+    cap_busy = 1'b0;
+    cap_done = 1'b0;
+    sss_cell_id = '0;
+    sss_valid = 1'b0;
+    ssb_index = '0;
+    ssb_valid = 1'b0;
+    ssb_busy = 0;
+    forever begin
+      @(negedge clk);
+      if (cap_start) begin
+        ssb_busy = 1;
+        cap_busy = 1'b1;
+        if (cap_first && !cap_pass) sss_valid = 1'b0;
+        if (cap_first) ssb_valid = 1'b0;
+        repeat (SSB_CYCLES) @(negedge clk);
+        if (cap_last && !cap_pass) begin
+          sss_cell_id = 10'd301;
+          sss_valid = 1'b1;
+        end
+        if (cap_last && cap_pass) begin
+          ssb_index = 3'd5;
+          ssb_valid = 1'b1;
+        end
+        cap_busy = 1'b0;
+        cap_done = 1'b1;
+        ssb_busy = 0;
+        @(negedge clk);
+        cap_done = 1'b0;
+      end
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // Runs
+  //--------------------------------------------------------------------------
+
+  task automatic configure(input int bin_count, input int search, input int refine, input int capture,
+                           input int centre_word, input int refined_sample, input int refined_lane);
+    period = bin_count;
+    samples = 4 * bin_count;
+    search_bursts = search;
+    refine_bursts = refine;
+    capture_bursts = capture;
+    centre = centre_word;
+    refined = refined_sample;
+    lane = refined_lane;
+    settle = search + refine;
+    cap_issued = 0;
+    caps_in_run = 0;
+    @(negedge clk);
+    counting = 0;
+    context_due = 0;
+    cfg_period_bins = 14'(bin_count);
+    cfg_search_bursts = 4'(search - 1);
+    cfg_refine_bursts = 4'(refine - 1);
+    cfg_capture_bursts = 5'(capture);
+    refine_sample = 16'(refined_sample);
+    refine_lane = 3'(refined_lane);
+    model_filter();
+  endtask
+
+  task automatic start();
+    @(negedge clk);
+    counting = 0;
+    context_due = 0;
+    start_req = 1'b1;
+    start_centre = 16'(centre);
+    @(negedge clk);
+    start_req = 1'b0;
+    loads_expected++;
+  endtask
+
+  task automatic wait_bursts(input int burst_count);
+    longint goal;
+    goal = longint'(burst_count) * samples;
+    wait (counting && absolute >= goal);
+  endtask
+
+  initial begin
+    rst_n = 1'b0;
+    cadence = 21;
+    cfg_period_bins = 14'd9600;
+    cfg_search_bursts = 4'd15;
+    cfg_refine_bursts = 4'd3;
+    cfg_capture_bursts = 5'd4;
+    cfg_scale_shift = 5'd16;
+    cfg_leak = 2'd0;
+    cfg_lock_threshold = 16'd1;
+    start_req = 1'b0;
+    start_centre = '0;
+    abort_req = 1'b0;
+    winner_bin = 14'd17;
+    winner_energy = 6'd45;
+    winner_root = 2'd2;
+    exponent = 4'd3;
+    refine_sample = '0;
+    refine_lane = '0;
+    track_measured = 1'b0;
+    energy_minus = '0;
+    energy_centre = '0;
+    energy_plus = '0;
+    tracked_energy = 16'd1234;
+    locked = 1'b1;
+    bin_busy = 1'b0;
+    cycle = 0;
+    odd_delay = '0;
+    waiting_zero = 0;
+    counting = 0;
+    context_due = 0;
+    zero_cycle = -1;
+    load_cycle = -100;
+    expected_load_cycle = -1;
+    expect_cap = 0;
+    loads_seen = 0;
+    loads_expected = 0;
+    caps_seen = 0;
+    measures = 0;
+    u_checked = 0;
+    zero_checks = 0;
+    steer = 0;
+    for (int j = 0; j < TRACK_BURSTS; j++) begin
+      track_energy[j][0] = $urandom();
+      track_energy[j][1] = $urandom();
+      track_energy[j][2] = $urandom() >> $urandom_range(31, 0);
+    end
+    track_energy[0] = '{0, 0, 0};
+    track_energy[1] = '{0, 0, 32'hFFFF_FFFF};
+    track_energy[2] = '{32'hFFFF_FFFF, 0, 0};
+    repeat (3) @(negedge clk);
+    check("fe_freq_word after reset", fe_freq_word, 0);
+    check("state after reset", status_word1[2:0], STATE_IDLE);
+    rst_n = 1'b1;
+    repeat (5) @(negedge clk);
+    check("owner after reset", mem_owner, OWNER_READBACK);
+
+    // A: full acquisition, the first capture in the settle burst (u < 130), two captures a pass
+    configure(40, 2, 2, 2, 16'hFF40, 20, 6);
+    start();
+    wait_bursts(settle + 1);
+    loads_expected++;
+    check("state after settle", status_word1[2:0], STATE_SSS);
+    wait (status_word1[2:0] == STATE_TRACK);
+    repeat (10) @(negedge clk);
+    check("cell_valid", status_word1[9], 1);
+    check("ssb_valid", status_word1[10], 1);
+    check("cell_id", status_word3[25:16], 301);
+    check("ssb_index", status_word4[2:0], 5);
+    check("lane", status_word1[22:20], 6);
+    check("root", status_word1[17:16], 2);
+    check("exponent", status_word1[15:12], 3);
+    check("winner_bin", status_word2[13:0], 17);
+    check("winner_energy", status_word2[21:16], 45);
+    check("tracked_energy", status_word4[31:16], 1234);
+    check("acq_busy in tracking", acq_busy, 0);
+    check("captures", caps_seen, 4);
+    wait_bursts(settle + 8);
+
+    // abort stops tracking and keeps the word
+    @(negedge clk);
+    abort_req = 1'b1;
+    @(negedge clk);
+    abort_req = 1'b0;
+    repeat (3) @(negedge clk);
+    check("state after abort", status_word1[2:0], STATE_IDLE);
+    check("track_enable after abort", track_enable, 0);
+    check("word kept by abort", fe_freq_word, (centre + (lane - CENTRE_LANE) * 128) & 16'hFFFF);
+    counting = 0;
+
+    // B: captures on bursts where u >= 130, lane 0, from idle at another cadence
+    cadence = 23;
+    steer = 1;
+    configure(48, 2, 1, 1, 16'h0100, 150, 0);
+    steer = 0;
+    start();
+    loads_expected++;
+    wait (status_word1[2:0] == STATE_TRACK);
+    wait_bursts(settle + 6);
+    check("captures B", caps_seen, 6);
+    check("cell_id B", status_word3[25:16], 301);
+
+    // C: restart from tracking, capture count 0, the tracked sample at the end of the burst and
+    // pushed across it to 0, 1, 2 ... by a later neighbour that is always the larger
+    cadence = 22;
+    for (int j = 0; j < TRACK_BURSTS; j++) track_energy[j] = '{0, 1000, 4000};
+    configure(40, 1, 1, 0, 16'h1234, 159, 3);
+    start();
+    loads_expected++;
+    wait_bursts(settle + 1);
+    check("state C", status_word1[2:0], STATE_TRACK);
+    check("cell_valid C", status_word1[9], 0);
+    check("acq_busy C", acq_busy, 0);
+    wait_bursts(settle + 10);
+
+    // C2: captures while the tracked sample crosses from the end of the burst to 0
+    for (int j = 0; j < TRACK_BURSTS; j++) track_energy[j] = '{0, 1000, 4000};
+    configure(40, 1, 1, 3, 16'h0042, 157, 3);
+    start();
+    loads_expected++;
+    wait_bursts(settle + 11);
+    check("captures C2", caps_in_run, 6);
+
+    // E: starts at every phase of two input periods, each cut after its first samples
+    cadence = 21;
+    for (int phase = 0; phase < 2 * cadence; phase++) begin
+      @(negedge clk);
+      abort_req = 1'b1;
+      @(negedge clk);
+      abort_req = 1'b0;
+      counting = 0;
+      wait (in_valid && in_odd);
+      repeat (phase) @(negedge clk);
+      configure(40, 1, 1, 0, phase, 60, 3);
+      start();
+      wait (counting && absolute >= 2);
+      zero_checks++;
+    end
+
+    // D: start at several phases against the inputs, each aborted after the first burst
+    for (int phase = 0; phase < 6; phase++) begin
+      @(negedge clk);
+      abort_req = 1'b1;
+      @(negedge clk);
+      abort_req = 1'b0;
+      counting = 0;
+      repeat (phase * 7 + 3) @(negedge clk);
+      configure(40, 2, 1, 0, phase, 60, 3);
+      start();
+      wait_bursts(1);
+    end
+
+    repeat (100) @(negedge clk);
+    check("load pulses", loads_seen, loads_expected);
+    check("tracking bursts checked", u_checked >= 25, 1);
+    check("sample 0 phases", zero_checks, 42);
+    $display("acq_ctrl_tb: %0d loads, %0d captures, %0d tracked bursts, %0d checks", loads_seen, caps_seen, u_checked, checks);
+    if (errors == 0) $display("acq_ctrl_tb PASS");
+    else $error("acq_ctrl_tb FAIL, %0d errors", errors);
+    $finish;
+  end
+
+  initial begin
+    #80ms;
+    $error("acq_ctrl_tb FAIL, watchdog");
+    $finish;
+  end
+
+endmodule
