@@ -206,9 +206,17 @@ settle, SSS, DMRS  BUSY      BUSY   OK     OK      BUSY
 tracking           OK        OK     OK     OK      OK
 =================  ========  =====  =====  ======  ====
 
-ABORT leaves ``fe_freq_word`` as it is and stops the strobe. Nothing else can
-meet on one resource from outside: the engine owns the memories while it runs,
-and READ reaches them only when it does not.
+ABORT leaves ``fe_freq_word`` as it is and stops the strobe. An ABORT during
+the SSS or DMRS pass lets the capture burst under way finish its transforms
+(at most 40,000 cycles while the front end keeps delivering samples). Until
+then STATUS reads idle, but CONFIGURE, START and READ still answer BUSY.
+Nothing else can meet on one resource from outside: the engine owns the
+memories while it runs, and READ reaches them only when it does not.
+
+Where several status codes apply, the first of OPCODE, LENGTH, BUSY and VALUE
+is reported. The status code stands in bits 7:0 of its word, and the other
+bits are 0. A command that was executed before a reset keeps its effect even
+when its report is lost.
 
 Resets
 ------
