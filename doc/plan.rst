@@ -153,10 +153,12 @@ Tracking keeps a peak position ``p`` and a drift per burst ``d``, both signed
 with 8 fractional bits, in decimated samples modulo ``4P``. The burst after the
 refinement loads the frequency word, and tracking begins with the burst after
 that. The refined sample ``r`` stands for the middle of the ``R`` refine bursts,
-so tracking starts from ``d = m * D_LANE`` and
-``p = r * 256 + (((R + 3) * d) >>> 1)``. ``D_LANE = -34`` is 0.131 samples a
-burst for each 7.5 kHz lane step at 2.2 GHz, because a reference 10 ppm fast
-makes the carrier appear 22 kHz low and the period 0.38 samples long.
+so tracking starts from ``d = (W * D_LANE) >>> 7`` and
+``p = r * 256 + (((R + 3) * d) >>> 1)``, where ``W`` is the refined frequency
+word taken as signed. ``D_LANE = -34`` is 0.131 samples a burst for each
+7.5 kHz (128 steps of the word) at 2.2 GHz, because a reference 10 ppm fast
+makes the carrier appear 22 kHz low and the period 0.38 samples long. The whole
+word counts, since a centre word also stands for reference error.
 
 Before each tracking burst the tracked sample is ``u = (p + 128) >> 8``. During
 the burst the centre-lane energies ``Em, E0, Ep`` of samples ``u-1, u, u+1`` are

@@ -14,7 +14,7 @@ HALF_BAND = (3, 0, -25, 0, 150, 256, 150, 0, -25, 0, 3)
 DECIMATED_LIMIT = 2047
 LANE_STEP_WORD = 128
 D_LANE = -34
-FREQ_HYPOTHESES = 7
+FREQ_HYPOTHESES = 5
 ENERGY_LIMIT = (1 << 32) - 1
 BIN_LIMIT = 63
 CAPTURE_LEAD = 130
@@ -262,10 +262,12 @@ def divide_toward_zero(numerator, denominator):
     return quotient if (numerator >= 0) == (denominator > 0) else -quotient
 
 
-def track(centre_energies, refined_sample, lane_offset, first_burst, bursts, config):
+def track(centre_energies, refined_sample, freq_word, first_burst, bursts, config):
     samples = 4 * config.period_bins
     modulus = samples * 256
-    drift = lane_offset * D_LANE
+    # the whole word counts, since a centre word also stands for reference error
+    signed_word = freq_word - 0x10000 if freq_word & 0x8000 else freq_word
+    drift = (signed_word * D_LANE) >> 7
     # the refined sample stands for the middle of the refine bursts
     position = (refined_sample * 256 + (((config.refine_bursts + 3) * drift) >> 1)) % modulus
     result = []
@@ -402,7 +404,7 @@ def run(config, input_i, input_q, bursts):
     fe_i, fe_q = front_end(input_i, input_q, words)
     energies = search_energies(fe_i, fe_q, config.freq_hypotheses)
 
-    tracking = track(energies[root, centre_lane], refined_sample, lane_offset, settle + 1, bursts, config)
+    tracking = track(energies[root, centre_lane], refined_sample, freq_word, settle + 1, bursts, config)
     result = Result(stored, roots, exponent, winner, int(stored[winner]), root, sums, refined_sample,
                     lane, freq_word, word_input, tracking)
     if config.capture_bursts == 0:

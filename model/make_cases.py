@@ -19,7 +19,7 @@ import numpy as np  # noqa: E402
 sys.dont_write_bytecode = True
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from isonzo_model import Config, bin_words, lane_offsets, nco_words, run  # noqa: E402
+from isonzo_model import FREQ_HYPOTHESES, LANE_STEP_WORD, Config, bin_words, lane_offsets, nco_words, run  # noqa: E402
 from scenario import Scenario  # noqa: E402
 
 LANE_HZ = 7500.0
@@ -68,7 +68,8 @@ def all_cases():
              short_period(512, 6, offset_hz=-7000.0, cell_id=517, ssb_index=1, half_frame=1, pss_start=1200,
                           snr_db=10.0, rms_lsb=200.0, seed=3)),
         Case("drift", "+10 ppm reference, peak followed over many short bursts (design review R1)",
-             Config(period_bins=144, search_bursts=2, refine_bursts=1, scale_shift=15, lock_threshold=4, cadence=22),
+             Config(period_bins=144, search_bursts=2, refine_bursts=1, scale_shift=15, lock_threshold=4, cadence=22,
+                    centre=(-2 * LANE_STEP_WORD) & 0xFFFF),
              Scenario(period_bins=144, bursts=28, clock_ppm=10.0, drift_scale=FULL_PERIOD_BINS / 144,
                       cell_id=2, pss_start=24, snr_db=15.0, rms_lsb=250.0, seed=5)),
         Case("lane2", "offset of two lanes, through tracking (design review R2)",
@@ -85,13 +86,13 @@ def all_cases():
                     lock_threshold=2, cadence=22),
              short_period(512, 6, offset_hz=-1200.0, cell_id=908, ssb_index=3, half_frame=1, pss_start=1601,
                           snr_db=10.0, rms_lsb=200.0, paths=[(0.0, 1.0), (3.0, 0.5 * np.exp(2.0j))], seed=8)),
-        Case("reacquire", "offset of three lanes, acquired twice in a row (design review R7)",
+        Case("reacquire", "22 kHz offset, searched around a centre 15 kHz up, acquired twice in a row (R7)",
              Config(period_bins=512, search_bursts=2, refine_bursts=1, capture_bursts=1, scale_shift=16,
-                    lock_threshold=2, cadence=22),
+                    lock_threshold=2, cadence=22, centre=2 * LANE_STEP_WORD),
              short_period(512, 6, offset_hz=22000.0, cell_id=44, ssb_index=0, half_frame=1, pss_start=900,
                           snr_db=10.0, rms_lsb=200.0, seed=9)),
     ]
-    cases += [lane_case(m) for m in lane_offsets(7)]
+    cases += [lane_case(m) for m in lane_offsets(FREQ_HYPOTHESES)]
     cases += [
         Case("residual", "1.75 kHz off the nearest lane, full acquisition",
              Config(period_bins=512, search_bursts=2, refine_bursts=1, capture_bursts=1, scale_shift=16,
@@ -112,7 +113,8 @@ def intent_misses(case, result):
     config, scenario = case.config, case.scenario
     misses = []
     centre_lane = (config.freq_hypotheses - 1) // 2
-    lane = centre_lane + int(np.round(scenario.carrier_offset_hz / LANE_HZ))
+    centre_hz = (config.centre - 0x10000 if config.centre & 0x8000 else config.centre) * LANE_HZ / LANE_STEP_WORD
+    lane = centre_lane + int(np.round((scenario.carrier_offset_hz - centre_hz) / LANE_HZ))
     if result.root != scenario.cell_id % 3:
         misses.append(f"root {result.root}, scenario {scenario.cell_id % 3}")
     if result.lane != lane:
@@ -214,7 +216,7 @@ def write_summary(out, rows):
         "results of the block model. S/R/C are the search, refine and capture bursts,",
         "cell and SSB give the scenario's cell ID and SSB index (half-frame bit in",
         "bit 2), kHz is the carrier offset before the front end, root and lane are the",
-        "acquired N_ID2 and lane index (3 is the centre lane), bin and energy the",
+        f"acquired N_ID2 and lane index ({(FREQ_HYPOTHESES - 1) // 2} is the centre lane), bin and energy the",
         "search winner, exp the block exponent and word the refined ``fe_freq_word``.",
         "The strobes column counts the tracking bursts that expect ``ts_strobe``.",
         "",

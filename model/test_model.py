@@ -22,8 +22,9 @@ import ssb_tables  # noqa: E402
 from make_cases import all_cases, intent_misses  # noqa: E402
 from scenario import SSS_X0, SSS_X1, Scenario  # noqa: E402
 
+# a centre word 15 kHz down brings the 22 kHz of a 10 ppm reference within the lanes
 CLEAN_CONFIG = model.Config(period_bins=512, search_bursts=2, refine_bursts=1, capture_bursts=1,
-                            scale_shift=16, lock_threshold=2)
+                            scale_shift=16, lock_threshold=2, centre=(-2 * model.LANE_STEP_WORD) & 0xFFFF)
 CLEAN_SCENARIO = Scenario(period_bins=512, bursts=8, cell_id=662, ssb_index=2, half_frame=1, pss_start=1400,
                           clock_ppm=10.0, drift_scale=9600 / 512, snr_db=20.0, rms_lsb=200.0, seed=21)
 

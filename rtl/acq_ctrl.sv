@@ -289,7 +289,7 @@ module acq_ctrl (
     .burst_samples(burst_samples),
     .init(settle_load),
     .init_sample(refine_sample),
-    .init_offset(lane_offset),
+    .init_word(refined_word),
     .init_span(5'(refine_last) + 5'd4),
     .measure(track_measured),
     .energy_minus(energy_minus),

@@ -1,7 +1,7 @@
 package isonzo_pkg;
 
   // sizing
-  localparam int FREQ_HYPOTHESES = 7;
+  localparam int FREQ_HYPOTHESES = 5;
   localparam int LANE_BITS = 3;
   localparam int CENTRE_LANE = (FREQ_HYPOTHESES - 1) / 2;
 

@@ -12,7 +12,7 @@ module track_filter (
 
   input  logic init,
   input  logic [15:0] init_sample,
-  input  logic signed [3:0] init_offset,
+  input  logic signed [15:0] init_word,
   input  logic [4:0] init_span,
 
   input  logic measure,
@@ -174,14 +174,17 @@ module track_filter (
   end
 
   // filter state
-  logic signed [9:0] drift_start;
-  logic signed [15:0] lead;
+  logic signed [22:0] drift_scaled;
+  logic signed [15:0] drift_start;
+  logic signed [21:0] lead;
   logic signed [25:0] position_start;
 
-  assign drift_start = 10'(init_offset) * 10'(isonzo_pkg::DRIFT_PER_LANE);
+  // the whole frequency word counts, since a centre word also stands for reference error
+  assign drift_scaled = 23'(init_word) * 23'(isonzo_pkg::DRIFT_PER_LANE);
+  assign drift_start = 16'(drift_scaled >>> 7);
 
   // the refined sample stands for the middle of the refine bursts, (R + 3) / 2 bursts back
-  assign lead = (16'($signed({1'b0, init_span})) * 16'(drift_start)) >>> 1;
+  assign lead = (22'($signed({1'b0, init_span})) * 22'(drift_start)) >>> 1;
   assign position_start = $signed({2'b00, init_sample, 8'd0}) + 26'(lead);
 
   always_ff @(posedge clk) begin
@@ -189,7 +192,7 @@ module track_filter (
       if (position_start < 26'sd0) position <= 24'(position_start + $signed({2'b00, modulus}));
       else if (position_start >= $signed({2'b00, modulus})) position <= 24'(position_start - $signed({2'b00, modulus}));
       else position <= 24'(position_start);
-      if (drift_start < 10'sd0) drift <= modulus + 24'(drift_start);
+      if (drift_start < 16'sd0) drift <= modulus + 24'(drift_start);
       else drift <= 24'(drift_start);
     end else if (step == STEP_DRIFT_WRAP) begin
       if (moved >= $signed({2'b00, modulus})) position <= 24'(moved - $signed({2'b00, modulus}));
