@@ -38,6 +38,7 @@ SIGNOFF_CONFIG ?= signoff/isonzo.toml
 export THREADS LIB_SLOW TECH_LEF CELL_LEF SRAM_LIBS SRAM_LEFS DONT_USE SIGNOFF_SDC_DIR SDC TOP
 
 include tools/tools.mk
+include verify.mk
 
 .PHONY: all kit synth floorplan pdn place ci-flow picture congestion clean check-floorplan test-floorplan-check test-timing-check equiv early FORCE
 

@@ -120,12 +120,15 @@ module acq_ctrl_tb;
     longint difference;
     longint error;
     longint innovation;
+    longint word;
     int u;
     bit steered;
     steered = 0;
     modulus = longint'(samples) * 256;
-    position = longint'(refined) * 256;
-    drift = longint'(lane - CENTRE_LANE) * DRIFT_PER_LANE;
+    word = longint'($signed(16'((centre + (lane - CENTRE_LANE) * 128) & 16'hFFFF)));
+    drift = (word * DRIFT_PER_LANE) >>> 7;
+    position = longint'(refined) * 256 + ((longint'(refine_bursts + 3) * drift) >>> 1);
+    position = (position % modulus + modulus) % modulus;
     for (int j = 0; j < TRACK_BURSTS; j++) begin
       u = int'(((position + 128) >> 8) % samples);
       model_u[j] = u;
