@@ -31,24 +31,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 12.0, "target_ns": 12.0},
-    {"port": "pkt_clk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "core_clk",
+      "period_ns": 12.0,
+      "target_ns": 12.0
+    },
+    {
+      "port": "pkt_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "pkt_rst_n", "active": "low"}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "pkt_rst_n",
+      "active": "low"
+    }
+  ],
   "bench": {
     "top": "isonzo_tb",
-    "files": ["tb/isonzo_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "files": [
+      "tb/isonzo_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 32,
+    "plusargs": [
+      "+test=workload",
+      "+test=acquire",
+      "+test=drift",
+      "+test=lane2",
+      "+test=lowsnr",
+      "+test=timing",
+      "+test=reacquire",
+      "+test=lanes",
+      "+test=busy",
+      "+test=packets",
+      "+test=reset_framing",
+      "+test=reset_sweep"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/isonzo_model.py",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "sky130_sram_1kbyte_1rw1r_32x256_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/isonzo_func.sdc"]},
-  "goal": {"figure": "bench_sample_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/isonzo_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_sample_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

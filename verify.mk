@@ -6,7 +6,7 @@ UNIT_BENCHES := async_fifo_tb clock_gate_tb sram_512x32_tb sync_2ff_tb pkt_if_tb
 UNIT_MODELS := $(sort $(wildcard tb/models/*.v)) tb/unit/front_model_pkg.sv
 UNIT_JOBS ?= 4
 
-.PHONY: model-test unit bench-signoff ci $(addprefix unit-,$(UNIT_BENCHES))
+.PHONY: model-test unit bench-signoff ci ci-steps handoff $(addprefix unit-,$(UNIT_BENCHES))
 
 model-test:
 	python3 model/test_model.py
@@ -32,4 +32,19 @@ unit: $(addprefix unit-,$(UNIT_BENCHES))
 bench-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
-ci: model-test unit bench-signoff ci-flow
+CI_STEPS := model-test unit bench-signoff ci-flow
+
+ci: $(CI_STEPS)
+
+ci-steps:
+	@echo $(CI_STEPS)
+
+# Pin order for the neighbouring blocks
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_DEF ?= $(PLACED_DEF)
+
+$(HANDOFF_DIR)/pin_order.txt: $(HANDOFF_DEF) flow/pin_order.py
+	@mkdir -p $(HANDOFF_DIR)
+	python3 flow/pin_order.py $(HANDOFF_DEF) --out $@
+
+handoff: $(HANDOFF_DIR)/pin_order.txt

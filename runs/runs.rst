@@ -1,0 +1,21 @@
+Runs
+====
+
+One row a run that decided something. WNS and TNS are setup at ss_100C_1v60
+with 5% OCV and 0.36 ns uncertainty, in ns; hold is the worst hold slack in ns;
+overflow is the global router's total; area is the standard-cell area in um2
+(macros excluded). A dash means the stage did not measure it.
+
+=====  ========  ======================  ==============  ======  ======  =====  ========  ===  =======  =========================
+run    commit    stage reached           cells           WNS     TNS     hold   overflow  DRC  area     record
+=====  ========  ======================  ==============  ======  ======  =====  ========  ===  =======  =========================
+r01    04ecace   synthesis, F = 7        41,182          -       -       -      -         -    459,960  ``r01_lane_count.rst``
+r02    4c607ab   synthesis, F = 5        38,591          -       -       -      -         -    435,540  ``r01_lane_count.rst``
+r03    04ecace   placement, F = 7        41,182          +0.79   0.0     0.27   1,200     -    -        ``r02_first_placement.rst``
+r04    04ecace   trial global route      41,182          -0.10   -0.10   -      474       -    -        ``r02_first_placement.rst``
+r05    1304cec   placement, F = 5        38,591          +0.23   0.0     0.27   -         -    -        ``r03_five_lanes_placed.rst``
+=====  ========  ======================  ==============  ======  ======  =====  ========  ===  =======  =========================
+
+Cell counts are all cells of the synthesized netlist, the nine macros included.
+Placement WNS and TNS are after the placement step's timing repair; the
+records give them before it too. Hold at placement is with ideal clocks.
