@@ -27,7 +27,7 @@ R4    DMRS needs the full cell ID, which SSS settles only  medium    two capture
 R5    a capture 0.26 us off turns the 127 SSS subcarriers  medium    each SSS RE times the conjugate PSS RE on   ``test=timing``
       by 178 degrees and loses 3.8 dB; at 0.52 us it                 the same subcarrier before the transform
       nulls
-R6    a core reset after two of three payload words        high      framers in the pkt_clk domain count words,  ``test=resets``
+R6    a core reset after two of three payload words        high      framers in the pkt_clk domain count words,  ``test=reset_framing``
       leaves the host's third word to be taken as a                  discard the rest of a packet and pad a
       header                                                         report after a core reset
 R7    a reacquisition starts with the old frequency word   high      every start first loads the centre word     ``test=reacquire``
@@ -50,19 +50,21 @@ Second review
 ====  ===================================================  ========  ==========================================  =====================
 id    failing case                                         severity  fix                                         covered by
 ====  ===================================================  ========  ==========================================  =====================
-S1    a cell 1.75 kHz from the nearest lane turns the      high      the complex products are loaded into the    ``test=residual``
+S1    a cell 1.75 kHz from the nearest lane turns the      high      the complex products are loaded into the    ``test=timing``
+                                                                                                                 (residual case)
       product of SSS and conjugate PSS by 90 degrees;                Hadamard transform and each shift scores
       with real parts alone every SSS energy is noise                ``I^2 + Q^2``
 S2    a peak drifting at -0.38 samples a burst reaches     high      tracking keeps a fractional position and a  ``test=drift``
       sample 99 while the strobe still follows 100, 83               drift per burst and predicts each burst's
       cycles after the peak sample                                   tracked sample
-S3    a core reset clears the report FIFO's write pointer  high      each side stops, clears and acknowledges    ``test=resets``
+S3    a core reset clears the report FIFO's write pointer  high      each side stops, clears and acknowledges    ``test=reset_sweep``
       while the packet side still reads; the packet side             in turn through synchronizers; the packet
       compares 0 with 5 and sends an old word as a                   side clears on pkt_clk edges
       header; pkt_rst_n alone can replay an old command
 S4    refinement from one burst lets noise win about a     medium    refinement sums each sample and lane over   ``test=lowsnr``
       third of the time for a weak cell                              the configured refine bursts in u_comb
-S5    a strong cell saturates its 6-bit bins and those of  medium    one block exponent for the search; a bin    ``test=saturate``
+S5    a strong cell saturates its 6-bit bins and those of  medium    one block exponent for the search; a bin    ``test=busy``
+                                                                                                                 (saturate case)
       its neighbours, and the first maximum then picks               reaching 32 halves every bin and energy
       the wrong bin                                                  from the next burst on
 S6    with five lanes a 10 ppm reference (22 kHz) is       medium    START carries a centre frequency, loaded    ``test=reacquire``
