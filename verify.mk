@@ -30,7 +30,7 @@ $(addprefix unit-,$(UNIT_BENCHES)): unit-%: $(UNIT_BUILD)/%.built
 unit: $(addprefix unit-,$(UNIT_BENCHES))
 
 bench-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 CI_STEPS := model-test unit bench-signoff ci-flow
 
