@@ -32,7 +32,7 @@ unit: $(addprefix unit-,$(UNIT_BENCHES))
 bench-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
-CI_STEPS := model-test unit bench-signoff ci-flow
+CI_STEPS := model-test unit bench-signoff ci-flow gate-checks
 
 ci: $(CI_STEPS)
 
@@ -48,3 +48,101 @@ $(HANDOFF_DIR)/pin_order.txt: $(HANDOFF_DEF) flow/pin_order.py
 	python3 flow/pin_order.py $(HANDOFF_DEF) --out $@
 
 handoff: $(HANDOFF_DIR)/pin_order.txt
+
+# Gate-level checks of a netlist
+include tools/sim.mk
+
+GATE_BUILD := build/gate
+GATE_NETLIST ?= $(PLACED_NETLIST)
+GATE_CHAINS ?= $(LAYOUT_DIR)/7_scan_stitch.chains
+GATE_CELL_PINS := $(SC_DIR)/verilog/sky130_fd_sc_hd__blackbox.v
+SCAN_DIR := $(GATE_BUILD)/scan
+XCHECK_DIR := $(GATE_BUILD)/xcheck
+MUTANT_DIR := $(GATE_BUILD)/mutants
+
+.PHONY: scan-shift xcheck test-scan-shift test-xcheck
+
+# $(1) netlist, $(2) chain file, $(3) folder for the chain table
+chain_table = python3 -B checks/scan_chains.py --netlist $(1) --chains $(2) --cell-models $(GATE_CELL_PINS) --out $(3)
+
+# $(1) mutant name, $(2) fault
+netlist_mutant = python3 -B checks/netlist_mutant.py --netlist $(GATE_NETLIST) --cell-models $(GATE_CELL_PINS) \
+  --out $(MUTANT_DIR)/$(1).v $(2)
+
+# The chain table gives each chain's length and inversion parity, traced in the netlist
+# and held to the stitching stage's chain file. A run passes only on exit 0 with the
+# testbench's own PASS line.
+scan-shift:
+	@rm -rf $(SCAN_DIR)
+	$(call chain_table,$(GATE_NETLIST),$(GATE_CHAINS),$(SCAN_DIR))
+	@$(call gate_sim,$(SCAN_DIR),$(GATE_NETLIST),scan_shift_tb,tb/gate/scan_shift_tb.sv,$(SCAN_DIR)); status=$$?; \
+	  $(call gate_sim_log,$(SCAN_DIR),14); \
+	  if [ $$status -ne 0 ] || ! grep -q '^scan shift: PASS' $(SCAN_DIR)/sim.log; then \
+	    echo "scan-shift: FAIL (exit $$status)"; exit 1; fi
+
+xcheck:
+	@rm -rf $(XCHECK_DIR)
+	@test -f $(GATE_NETLIST) || { echo "xcheck: FAIL no netlist $(GATE_NETLIST)"; exit 1; }
+	@$(call gate_sim,$(XCHECK_DIR),$(GATE_NETLIST),xcheck_tb,tb/gate/xcheck_tb.sv,tb/gate); status=$$?; \
+	  $(call gate_sim_log,$(XCHECK_DIR),14); \
+	  if [ $$status -ne 0 ] || ! grep -q '^xcheck: PASS' $(XCHECK_DIR)/sim.log; then \
+	    echo "xcheck: FAIL (exit $$status)"; exit 1; fi
+
+# $(1) netlist, $(2) chain file, $(3) mutant name, $(4) a line that the table must print
+define expect_table_failure
+@if $(call chain_table,$(1),$(2),$(MUTANT_DIR)/$(3)_table) > $(MUTANT_DIR)/$(3)_table.log 2>&1 \
+  || ! grep -qE '$(4)' $(MUTANT_DIR)/$(3)_table.log; then \
+  tail -5 $(MUTANT_DIR)/$(3)_table.log; echo "$(3): the chain table did not fail as it must"; exit 1; \
+else grep 'FAIL' $(MUTANT_DIR)/$(3)_table.log; echo "$(3): the chain table failed, as it must"; fi
+endef
+
+# $(1) run folder, $(2) netlist, $(3) testbench top and file stem, $(4) include folder,
+# $(5) a line of the testbench that the fault must bring. The run must fail with it.
+define expect_gate_failure
+@$(call gate_sim,$(1),$(2),$(3),tb/gate/$(3).sv,$(4)); status=$$?; \
+  $(call gate_sim_log,$(1),14); \
+  if [ $$status -eq 0 ] || ! grep -qE '$(5)' $(1)/sim.log; then \
+    echo "$(notdir $(1)): the check did not fail as it must (exit $$status)"; exit 1; \
+  else echo "$(notdir $(1)): the check failed, as it must"; fi
+endef
+
+# A chain file with a wrong length and a netlist with a cut link must stop the chain
+# table, and the cut link must fail the shift with the good netlist's table. A flop
+# without scan enable passes the table but must fail the shift. An inverter put into a
+# chain must turn up as odd parity, pass the shift with it and fail it without.
+test-scan-shift: scan-shift
+	@rm -rf $(MUTANT_DIR)/long* $(MUTANT_DIR)/cut* $(MUTANT_DIR)/no_enable* $(MUTANT_DIR)/inverter*
+	@mkdir -p $(MUTANT_DIR)
+	awk '$$1 == "chain" && $$2 == 2 { $$6 = $$6 + 1 } { print }' $(GATE_CHAINS) > $(MUTANT_DIR)/long.chains
+	$(call expect_table_failure,$(GATE_NETLIST),$(MUTANT_DIR)/long.chains,long,FAIL chain 2 length)
+
+	$(call netlist_mutant,cut,--cut-link 3 700)
+	$(call expect_table_failure,$(MUTANT_DIR)/cut.v,$(GATE_CHAINS),cut,FAIL chain 3)
+	$(call expect_gate_failure,$(MUTANT_DIR)/cut,$(MUTANT_DIR)/cut.v,scan_shift_tb,$(SCAN_DIR),^scan shift: chain 3 .* FAIL$$)
+
+	$(call netlist_mutant,no_enable,--drop-scan-enable 5 100)
+	$(call chain_table,$(MUTANT_DIR)/no_enable.v,$(GATE_CHAINS),$(MUTANT_DIR)/no_enable)
+	$(call expect_gate_failure,$(MUTANT_DIR)/no_enable,$(MUTANT_DIR)/no_enable.v,scan_shift_tb,$(MUTANT_DIR)/no_enable,^scan shift: chain 5 .* FAIL$$)
+
+	$(call netlist_mutant,inverter,--add-inverter 7 200)
+	$(call chain_table,$(MUTANT_DIR)/inverter.v,$(GATE_CHAINS),$(MUTANT_DIR)/inverter)
+	@grep -qE '^7 +pkt_clk +[0-9]+ +1 ' $(MUTANT_DIR)/inverter/chains.txt || { echo "inverter: parity of chain 7 is not odd"; exit 1; }
+	@$(call gate_sim,$(MUTANT_DIR)/inverter,$(MUTANT_DIR)/inverter.v,scan_shift_tb,tb/gate/scan_shift_tb.sv,$(MUTANT_DIR)/inverter); status=$$?; \
+	  if [ $$status -ne 0 ] || ! grep -q '^scan shift: PASS' $(MUTANT_DIR)/inverter/sim.log; then \
+	    $(call gate_sim_log,$(MUTANT_DIR)/inverter,14); echo "inverter: the shift failed with odd parity"; exit 1; \
+	  else echo "inverter: the shift passed with odd parity on chain 7"; fi
+	$(call expect_gate_failure,$(MUTANT_DIR)/inverter_even,$(MUTANT_DIR)/inverter.v,scan_shift_tb,$(SCAN_DIR),^scan shift: chain 7 .* FAIL$$)
+
+# A flop of fe_freq_word without its reset must leave that output unknown, and a
+# winner_bin flop without its reset must leave the STATUS report with unknown bits.
+test-xcheck: xcheck
+	@rm -rf $(MUTANT_DIR)/freq_word* $(MUTANT_DIR)/winner*
+	$(call netlist_mutant,freq_word,--drop-reset-port fe_freq_word[0])
+	$(call expect_gate_failure,$(MUTANT_DIR)/freq_word,$(MUTANT_DIR)/freq_word.v,xcheck_tb,tb/gate,xcheck: fe_freq_word is)
+
+	$(call netlist_mutant,winner,--drop-reset-flop 'u_bin_comb.winner_bin[3]$$_DFFE_PP0P_')
+	$(call expect_gate_failure,$(MUTANT_DIR)/winner,$(MUTANT_DIR)/winner.v,xcheck_tb,tb/gate,xcheck: report word 2 .* has unknown bits)
+
+# Gate-level checks of the placed netlist and their bad inputs
+.PHONY: gate-checks
+gate-checks: scan-shift xcheck test-scan-shift test-xcheck
