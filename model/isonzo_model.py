@@ -1,12 +1,11 @@
-"""Bit-exact model of the isonzo search path, with the SSB path at decision level."""
+"""Bit-exact model of isonzo, from the front end to the memory contents after the capture passes."""
 
 from dataclasses import dataclass, field
 
 import numpy as np
 
-import ssb_tables
+import ssb_vectors
 from pss_reference import phase_indices
-from scenario import dmrs_positions, dmrs_sequence
 
 NCO_SIZE = 1024
 NCO_SCALE = 16384
@@ -18,13 +17,8 @@ FREQ_HYPOTHESES = 5
 ENERGY_LIMIT = (1 << 32) - 1
 BIN_LIMIT = 63
 CAPTURE_LEAD = 130
-SYMBOL_SPACING = 274
-FFT_POINTS = 256
-SSB_RES = 240
-
-# RE 0 is FFT subcarrier -119, not -120. The lane correction centres the PSS on
-# DC, and the SSS and DMRS searches expect it at REs 56 to 182.
-FIRST_RE_SUBCARRIER = -119
+SYMBOL_SPACING = ssb_vectors.SYMBOL_STRIDE
+SYMBOL_LENGTH = ssb_vectors.SYMBOL_LENGTH
 
 
 @dataclass
@@ -76,6 +70,9 @@ class Result:
     dmrs_energies: list = field(default_factory=list)
     cell_id: int = None
     ssb_index: int = None
+    capture_words: list = field(default_factory=list)
+    fft_words: list = field(default_factory=list)
+    comb_words: list = field(default_factory=list)
 
 
 # NCO table and front end
@@ -287,91 +284,25 @@ def track(centre_energies, refined_sample, freq_word, first_burst, bursts, confi
     return result
 
 
-# SSB transform and searches
+# SSB path
 
-def bit_reverse(value, bits):
-    return int(format(value, f"0{bits}b")[::-1], 2)
-
-
-def saturate16(value):
-    return np.clip(value, -32768, 32767)
+def pack(value_i, value_q):
+    return ((value_i & 0xFFFF) << 16) | (value_q & 0xFFFF)
 
 
-def fft256(sample_i, sample_q):
-    order = [bit_reverse(n, 8) for n in range(FFT_POINTS)]
-    data_i = np.array(sample_i, dtype=np.int64)[order]
-    data_q = np.array(sample_q, dtype=np.int64)[order]
-    twiddle_i, twiddle_q = (np.array(table, dtype=np.int64) for table in ssb_tables.twiddles())
-    for stage in range(8):
-        half = 1 << stage
-        span = 2 * half
-        top = np.array([g + k for g in range(0, FFT_POINTS, span) for k in range(half)])
-        bottom = top + half
-        step = (top % span) * (FFT_POINTS // span)
-        w_i = twiddle_i[step]
-        w_q = twiddle_q[step]
-        b_i = data_i[bottom]
-        b_q = data_q[bottom]
-        product_i = (b_i * w_i - b_q * w_q + 8192) >> 14
-        product_q = (b_i * w_q + b_q * w_i + 8192) >> 14
-        sum_i = data_i[top] + product_i
-        sum_q = data_q[top] + product_q
-        difference_i = data_i[top] - product_i
-        difference_q = data_q[top] - product_q
-        if stage % 2 == 0:
-            sum_i, sum_q, difference_i, difference_q = (v >> 1 for v in (sum_i, sum_q, difference_i, difference_q))
-        data_i[top] = saturate16(sum_i)
-        data_q[top] = saturate16(sum_q)
-        data_i[bottom] = saturate16(difference_i)
-        data_q[bottom] = saturate16(difference_q)
-    return data_i, data_q
+def combined(per_burst):
+    """Word-by-word sums of the bursts as u_comb holds them, saturating at 2^32 - 1."""
+    return [min(ENERGY_LIMIT, sum(values)) for values in zip(*per_burst)]
 
 
-def resource_elements(fe_i, fe_q, start):
-    """240 REs of each of the 4 symbols captured from input start, as complex integers."""
-    res = np.zeros((4, SSB_RES), dtype=complex)
-    bins = (np.arange(SSB_RES) + FIRST_RE_SUBCARRIER) % FFT_POINTS
-    for symbol in range(4):
-        first = start + SYMBOL_SPACING * symbol
-        out_i, out_q = fft256(fe_i[first:first + FFT_POINTS], fe_q[first:first + FFT_POINTS])
-        res[symbol] = out_i[bins] + 1j * out_q[bins]
-    return res
-
-
-def hadamard_correlation(values):
-    """Cyclic correlation of 127 values with 1 - 2 x1 at the 112 shifts, through the
-    128-point Hadamard transform and the load and read orders of the RTL tables."""
-    data = np.zeros(128, dtype=complex)
-    data[ssb_tables.hadamard_load()] = values
-    for stage in range(7):
-        top = np.array([i for i in range(128) if not i >> stage & 1])
-        bottom = top | 1 << stage
-        data[top], data[bottom] = data[top] + data[bottom], data[top] - data[bottom]
-    return data[ssb_tables.hadamard_read()]
-
-
-def sss_energies(res, root):
-    n = np.arange(127)
-    x0 = np.array(ssb_tables.x0_sequence())
-    sign = 1 - 2 * np.array(ssb_tables.pss_sequence_bits(root))
-    products = res[2, 56:183] * np.conj(res[0, 56:183]) * sign
-    energies = np.zeros(336)
-    for group in range(3):
-        m0 = 15 * group + 5 * root
-        correlation = hadamard_correlation(products * (1 - 2 * x0[(n + m0) % 127]))
-        energies[112 * group:112 * group + 112] = np.abs(correlation) ** 2
-    return energies
-
-
-def dmrs_energies(res, cell_id):
-    positions = dmrs_positions(cell_id)
-    received = np.array([res[symbol, k] for symbol, k in positions])
-    energies = np.zeros(8)
-    for hypothesis in range(8):
-        derotated = received * np.conj(dmrs_sequence(cell_id, hypothesis))
-        sums = derotated.reshape(12, 12).sum(axis=1)
-        energies[hypothesis] = np.sum(np.abs(sums) ** 2)
-    return energies
+def capture_burst(fe_i, fe_q, start):
+    """Capture memories, resource elements and u_fft after the capture from input start."""
+    stop = start + ssb_vectors.CAPTURE_INPUTS
+    inputs = list(zip(fe_i[start:stop].tolist(), fe_q[start:stop].tolist()))
+    memories, elements = ssb_vectors.capture_memories(inputs)
+    last_symbol = inputs[3 * SYMBOL_SPACING:3 * SYMBOL_SPACING + SYMBOL_LENGTH]
+    transform = [pack(value_i, value_q) for value_i, value_q in ssb_vectors.fft_exact(last_symbol)]
+    return memories, elements, transform
 
 
 # Whole acquisition
@@ -414,15 +345,27 @@ def run(config, input_i, input_q, bursts):
     starts = [2 * (entry.burst * samples + entry.sample - CAPTURE_LEAD) + 2 for entry in result.tracking]
     starts = [start for start in starts if start >= word_input]
     needed = 2 * config.capture_bursts
-    if len(starts) < needed or starts[needed - 1] + 3 * SYMBOL_SPACING + FFT_POINTS > total_inputs:
+    if len(starts) < needed or starts[needed - 1] + ssb_vectors.CAPTURE_INPUTS > total_inputs:
         raise ValueError("scenario too short for both capture passes")
     result.capture_inputs = starts[:needed]
 
-    result.sss_energies = [sss_energies(resource_elements(fe_i, fe_q, start), root)
-                           for start in result.capture_inputs[:config.capture_bursts]]
-    result.cell_id = 3 * int(np.argmax(np.sum(result.sss_energies, axis=0))) + root
+    captures = [capture_burst(fe_i, fe_q, start) for start in result.capture_inputs]
 
-    result.dmrs_energies = [dmrs_energies(resource_elements(fe_i, fe_q, start), result.cell_id)
-                            for start in result.capture_inputs[config.capture_bursts:]]
-    result.ssb_index = int(np.argmax(np.sum(result.dmrs_energies, axis=0)))
+    # SSS pass
+    result.sss_energies = [ssb_vectors.sss_energies(elements, root)
+                           for _, elements, _ in captures[:config.capture_bursts]]
+    sss_total = combined(result.sss_energies)
+    result.cell_id = 3 * ssb_vectors.first_maximum(sss_total) + root
+
+    # DMRS pass, on the cell ID of the SSS pass
+    result.dmrs_energies = [[sum(groups) for groups in ssb_vectors.dmrs_energies(elements, result.cell_id)]
+                            for _, elements, _ in captures[config.capture_bursts:]]
+    dmrs_total = combined(result.dmrs_energies)
+    result.ssb_index = ssb_vectors.first_maximum(dmrs_total)
+
+    # memories after the last capture burst
+    memories, _, transform = captures[-1]
+    result.capture_words = memories[0] + memories[1]
+    result.fft_words = transform
+    result.comb_words = sss_total + dmrs_total
     return result

@@ -173,6 +173,12 @@ def write_case(out, case):
     write_hex(folder / "input.hex", ((input_i & 0xFFFF) << 16) | (input_q & 0xFFFF))
     write_hex(folder / "expect.hex", expect_words(config, result))
     write_hex(folder / "bins.hex", bin_words(result.bins_energy, result.bins_root))
+    memories = {"caps.hex": result.capture_words, "fft.hex": result.fft_words, "comb.hex": result.comb_words}
+    for name, words in memories.items():
+        if config.capture_bursts:
+            write_hex(folder / name, words)
+        else:
+            (folder / name).unlink(missing_ok=True)
     return result, time.time() - start
 
 
@@ -204,6 +210,49 @@ def summary(rows):
     return [line.rstrip() for line in lines]
 
 
+FILE_NOTES = """
+Files
+-----
+
+Every file holds one 32-bit word of 8 hex digits a line. ``nco.hex`` is shared
+by the cases and holds the 1,024 entries of the front end's NCO table, cosine in
+bits 31:16 and sine in bits 15:0 (Q14). Each case folder holds:
+
+==========  ===================================================================
+file        words
+==========  ===================================================================
+setup.hex   input count, CONFIGURE words 0 and 1, START centre word, input
+            cadence in core cycles, bursts
+input.hex   one received input a line, I in bits 31:16 and Q in bits 15:0
+            (8 units per fe LSB), before the front end's frequency correction
+expect.hex  STATUS words 1 to 4, each followed by its mask, the refined
+            ``fe_freq_word``, the input from which it applies, the number of
+            tracking bursts, then one word a tracking burst with the expected
+            strobe in bit 31 and ``burst * 4P + u`` in bits 27:0
+bins.hex    the P/4 bin words after the search, bin ``b`` in byte ``b mod 4``
+            of word ``b / 4``
+caps.hex    ``u_cap0`` words 0 to 511, then ``u_cap1`` words 0 to 511
+fft.hex     ``u_fft`` words 0 to 255
+comb.hex    ``u_comb`` words 0 to 343
+==========  ===================================================================
+
+The last three files belong to the cases that capture, and give the memories as
+the last burst of the DMRS pass leaves them. In a capture memory, word
+``(l mod 2) * 256 + r`` of symbol ``l`` holds RE ``r`` for ``r`` up to 239, and
+above that the symbol's raw input ``r``, sign-extended from 12 to 16 bits.
+``u_fft`` holds the transform of symbol 3 in natural order. ``u_comb`` holds the
+SSS energies of ``N_ID1`` 0 to 335 summed over the SSS pass, then the DMRS
+energies of i_SSB 0 to 7 summed over the DMRS pass, each saturating at
+2^32 - 1. The testbench reads all of these words back at the end of the case and
+compares each of them.
+
+The model captures on every tracking burst from the first one whose capture
+start (the input after sample ``u - 130``) comes at or after the input from which
+the refined word applies, with the SSS pass first. This holds while each capture
+is processed within its burst, which the periods of 512 bins of these cases allow.
+"""
+
+
 def write_summary(out, rows):
     lines = [
         "Test cases",
@@ -226,7 +275,9 @@ def write_summary(out, rows):
     rule = "=" * width + "  " + "=" * max(len(case.purpose) for case, _ in rows)
     lines += ["", "The cases test the following:", "", rule, "case".ljust(width) + "  purpose", rule]
     lines += [case.name.ljust(width) + "  " + case.purpose for case, _ in rows]
-    lines += [rule, ""]
+    lines += [rule]
+    lines += FILE_NOTES.splitlines()
+    lines.append("")
     (out / "README.rst").write_text("\n".join(lines))
 
 

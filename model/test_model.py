@@ -19,6 +19,7 @@ sys.path.insert(0, str(MODEL))
 import isonzo_model as model  # noqa: E402
 import pss_reference  # noqa: E402
 import ssb_tables  # noqa: E402
+import ssb_vectors  # noqa: E402
 from make_cases import all_cases, intent_misses  # noqa: E402
 from scenario import SSS_X0, SSS_X1, Scenario  # noqa: E402
 
@@ -103,12 +104,32 @@ def test_lane_matches_offset():
     assert (best_root[0], best_lane[0]) == (1, 5)
 
 
+def hex_words(path):
+    lines = path.read_text().splitlines()
+    return [int(line, 16) for line in lines if line and not line.startswith("//")]
+
+
+def signed16(value):
+    return value - 0x10000 if value & 0x8000 else value
+
+
+def hadamard_correlation(values):
+    """Cyclic correlation with 1 - 2 x1 through the Hadamard load and read orders."""
+    data = np.zeros(128, dtype=complex)
+    data[ssb_tables.hadamard_load()] = values
+    for stage in range(7):
+        top = np.array([i for i in range(128) if not i >> stage & 1])
+        bottom = top | 1 << stage
+        data[top], data[bottom] = data[top] + data[bottom], data[top] - data[bottom]
+    return data[ssb_tables.hadamard_read()]
+
+
 def test_fft_matches_dft():
     rng = np.random.default_rng(5)
     sample_i = rng.integers(-2047, 2048, 256)
     sample_q = rng.integers(-2047, 2048, 256)
-    out_i, out_q = model.fft256(sample_i, sample_q)
-    error = out_i + 1j * out_q - np.fft.fft(sample_i + 1j * sample_q) / 16
+    spectrum = np.array([complex(*value) for value in ssb_vectors.fft_exact(list(zip(sample_i, sample_q)))])
+    error = spectrum - np.fft.fft(sample_i + 1j * sample_q) / 16
     assert np.sqrt(np.mean(np.abs(error) ** 2)) < 4
     assert np.max(np.abs(error)) < 16
 
@@ -118,7 +139,38 @@ def test_hadamard_matches_direct_correlation():
     values = rng.normal(size=127) + 1j * rng.normal(size=127)
     x1 = 1 - 2 * SSS_X1
     direct = [np.sum(values * x1[(np.arange(127) + m1) % 127]) for m1 in range(112)]
-    assert np.allclose(model.hadamard_correlation(values), direct)
+    assert np.allclose(hadamard_correlation(values), direct)
+
+
+def test_capture_matches_unit_vectors():
+    # unit vectors of the SSB path
+    folder = MODEL.parent / "tests" / "cases" / "unit_ssb" / "case0"
+    inputs = hex_words(folder / "inputs.hex")
+    _, nid2, cell_id, _, bursts = hex_words(folder / "setup.hex")
+    fe_i = np.array([signed16(word >> 16) for word in inputs])
+    fe_q = np.array([signed16(word & 0xFFFF) for word in inputs])
+    memories, elements, _ = model.capture_burst(fe_i, fe_q, 0)
+    assert memories[0] == hex_words(folder / "cap0.hex")
+    assert memories[1] == hex_words(folder / "cap1.hex")
+    sss = ssb_vectors.sss_energies(elements, nid2)
+    dmrs = [sum(groups) for groups in ssb_vectors.dmrs_energies(elements, cell_id)]
+    assert model.combined([sss] * bursts) + model.combined([dmrs] * bursts) == hex_words(folder / "comb.hex")
+
+
+def test_combining_saturates():
+    assert model.combined([[1, 2], [3, model.ENERGY_LIMIT - 1]]) == [4, model.ENERGY_LIMIT]
+
+
+def test_capture_case_memories():
+    case = next(case for case in all_cases() if case.name == "acquire")
+    input_i, input_q = case.scenario.input_words()
+    result = model.run(case.config, input_i, input_q, case.scenario.bursts)
+    assert len(result.capture_words) == 1024 and len(result.fft_words) == 256 and len(result.comb_words) == 344
+    assert 3 * ssb_vectors.first_maximum(result.comb_words[:336]) + result.root == result.cell_id
+    assert ssb_vectors.first_maximum(result.comb_words[336:]) == result.ssb_index
+    # REs 0 to 239 of symbol 3 are bins 137 upwards of the last transform
+    for re in (0, 118, 119, 239):
+        assert result.capture_words[768 + re] == result.fft_words[(re + 137) % 256]
 
 
 def test_tables_match_the_standard_sequences():

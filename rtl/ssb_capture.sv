@@ -2,7 +2,7 @@
 // as four symbols of 256 samples with the cyclic prefix of 18 dropped between
 // them, and written to u_cap0 (symbols 0, 1) and u_cap1 (symbols 2, 3). Each symbol
 // is then copied to u_fft in bit-reversed order, transformed, and its subcarriers
-// -120..119 written back as REs 0..239. Last, the SSS or the DMRS search of the
+// -119..120 written back as REs 0..239. Last, the SSS or the DMRS search of the
 // pass runs on the REs, and cap_done reports the end of the burst.
 module ssb_capture (
   input  logic clk,
