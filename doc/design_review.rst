@@ -62,6 +62,7 @@ S3    a core reset clears the report FIFO's write pointer  high      each side s
       compares 0 with 5 and sends an old word as a                   side clears on pkt_clk edges
       header; pkt_rst_n alone can replay an old command
 S4    refinement from one burst lets noise win about a     medium    refinement sums each sample and lane over   ``test=lowsnr``
+                                                                                                                 (weak case)
       third of the time for a weak cell                              the configured refine bursts in u_comb
 S5    a strong cell saturates its 6-bit bins and those of  medium    one block exponent for the search; a bin    ``test=busy``
                                                                                                                  (saturate case)

@@ -5,7 +5,7 @@ import argparse
 import os
 import sys
 import time
-from dataclasses import dataclass
+from dataclasses import dataclass, replace
 from pathlib import Path
 
 # One BLAS thread is enough for the small matrices of the SSB synthesis, and it
@@ -99,6 +99,10 @@ def all_cases():
                     lock_threshold=2, cadence=22),
              short_period(512, 6, offset_hz=LANE_HZ + 1750.0, cell_id=250, ssb_index=1, half_frame=0,
                           pss_start=2500, snr_db=10.0, rms_lsb=200.0, seed=10)),
+        Case("weak", "weak cell: one refine burst picks a wrong lane and sample, four find them",
+             Config(period_bins=160, search_bursts=4, refine_bursts=4, scale_shift=13, lock_threshold=1, cadence=22),
+             short_period(160, 11, offset_hz=LANE_HZ + 1000.0, cell_id=612, pss_start=500, snr_db=-9.5,
+                          rms_lsb=250.0, seed=118)),
         Case("saturate", "strong cell, bins held by the block exponent",
              Config(period_bins=200, search_bursts=6, refine_bursts=1, scale_shift=15, lock_threshold=32,
                     cadence=22),
@@ -132,6 +136,10 @@ def intent_misses(case, result):
     if case.name == "lowsnr":
         if int(np.argmax(result.sss_energies[0])) == scenario.cell_id // 3:
             misses.append("the first capture alone already finds the cell group")
+    if case.name == "weak":
+        single = run(replace(config, refine_bursts=1), *scenario.input_words(), scenario.bursts)
+        if (single.lane, single.refined_sample) == (result.lane, result.refined_sample):
+            misses.append("one refine burst already finds the lane and sample")
     if case.name == "saturate" and result.exponent == 0:
         misses.append("the block exponent stays 0")
     return misses
