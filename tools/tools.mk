@@ -18,6 +18,11 @@ define pnr_command
 $(PNR_TOOL) -exit -no_splash $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 endef
 
+# A layout script whose exit status the caller judges: script, log file.
+define pnr_status
+$(PNR_TOOL) -exit -no_splash $(1) > $(2) 2>&1
+endef
+
 comma := ,
 space := $(subst ,, )
 
@@ -53,3 +58,9 @@ endef
 
 # Messages of the layout tool that a timing check counts as SDC faults
 SDC_FAULT_PATTERN := ^\[(WARNING|ERROR) STA-
+
+# The tools that no package provides must be on the path.
+.PHONY: check-tools
+check-tools:
+	@for command in $(SYNTH_TOOL) $(PNR_TOOL) $(EQUIV_TOOL) poppy; do \
+	  command -v $$command > /dev/null || { echo "missing tool: $$command"; exit 1; }; done
