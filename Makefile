@@ -1,5 +1,7 @@
 # Isonzo-CS block build
 
+.DEFAULT_GOAL := all
+
 THREADS ?= 8
 PDK_ROOT ?= /opt/pdk
 DESIGN_JSON ?= design.json
@@ -19,6 +21,10 @@ SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_MACROS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 
 LIB_SLOW := $(SC_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+LIB_FAST := $(SC_DIR)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+RCX_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
+RCX_MAX := $(RCX_DIR)/rules.openrcx.sky130A.max.calibre
+RCX_MIN := $(RCX_DIR)/rules.openrcx.sky130A.min.calibre
 TECH_LEF := $(SC_DIR)/techlef/sky130_fd_sc_hd__nom.tlef
 CELL_LEF := $(SC_DIR)/lef/sky130_fd_sc_hd.lef
 SRAM_LIBS := $(foreach macro,$(SRAM_MACROS),$(KIT_DIR)/$(macro)_TT_1p8V_25C.lib)
@@ -27,6 +33,7 @@ DONT_USE := sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_
 SIGNOFF_SDC_DIR := /opt/signoff
 
 SDC := constraints/isonzo_func.sdc
+SDC_SHIFT := constraints/isonzo_shift.sdc
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 # Without the design file the synthesis stamp names it, and make stops there.
 design_field = $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("$(1)") or []))'),$(DESIGN_JSON))
@@ -35,12 +42,13 @@ RTL_INCLUDES := $(filter-out $(DESIGN_JSON),$(call design_field,inc))
 
 SIGNOFF_CONFIG ?= signoff/isonzo.toml
 
-export THREADS LIB_SLOW TECH_LEF CELL_LEF SRAM_LIBS SRAM_LEFS DONT_USE SIGNOFF_SDC_DIR SDC TOP
+export THREADS LIB_SLOW LIB_FAST RCX_MAX RCX_MIN TECH_LEF CELL_LEF SRAM_LIBS SRAM_LEFS DONT_USE SIGNOFF_SDC_DIR SDC SDC_SHIFT TOP
 
 include tools/tools.mk
 include verify.mk
 
 .PHONY: all kit synth floorplan pdn place ci-flow picture congestion clean check-floorplan test-floorplan-check test-timing-check equiv early FORCE
+.PHONY: cts route final gds check-clock-tree test-clock-tree-check signoff signoff-quick
 
 all: place
 
@@ -70,7 +78,8 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.inputs $(SYNTH_DIR)/files.f
 synth: $(SYNTH_NETLIST)
 
 # Layout stages, each from the database of the one before
-STAGES := 1_floorplan 2_macros 3_pins 4_scan_swap 5_pdn 6_global_place 7_scan_stitch 8_placed
+STAGES := 1_floorplan 2_macros 3_pins 4_scan_swap 5_pdn 6_global_place 7_scan_stitch 8_placed \
+  9_clock_tree 10_global_route 11_detail_route 12_eco 13_antenna 14_fill
 SCRIPT_1_floorplan := flow/floorplan.tcl
 SCRIPT_2_macros := flow/macros.tcl
 SCRIPT_3_pins := flow/pins.tcl
@@ -79,6 +88,12 @@ SCRIPT_5_pdn := flow/pdn.tcl
 SCRIPT_6_global_place := flow/global_place.tcl
 SCRIPT_7_scan_stitch := flow/scan_stitch.tcl
 SCRIPT_8_placed := flow/detail_place.tcl
+SCRIPT_9_clock_tree := flow/clock_tree.tcl
+SCRIPT_10_global_route := flow/global_route.tcl
+SCRIPT_11_detail_route := flow/detail_route.tcl
+SCRIPT_12_eco := flow/eco.tcl
+SCRIPT_13_antenna := flow/antenna_eco.tcl
+SCRIPT_14_fill := flow/fill.tcl
 
 # $(1) stage, $(2) stage before it
 define layout_stage
@@ -96,6 +111,25 @@ $(eval $(call layout_stage,5_pdn,4_scan_swap))
 $(eval $(call layout_stage,6_global_place,5_pdn))
 $(eval $(call layout_stage,7_scan_stitch,6_global_place))
 $(eval $(call layout_stage,8_placed,7_scan_stitch))
+$(eval $(call layout_stage,9_clock_tree,8_placed))
+$(eval $(call layout_stage,10_global_route,9_clock_tree))
+$(eval $(call layout_stage,11_detail_route,10_global_route))
+$(eval $(call layout_stage,12_eco,11_detail_route))
+$(eval $(call layout_stage,14_fill,13_antenna))
+
+# Antenna sinks of the routed ECO by OpenROAD's checker, then a buffer before each of them
+FLOW_HOME ?= /opt/orfs/flow
+ANTENNA_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+export ANTENNA_LEFS
+$(eval $(call stamp_rule,$(LAYOUT_DIR)/12_eco.sinks.inputs,$(LAYOUT_DIR)/12_eco.odb flow/antenna_sinks.tcl $(SRAM_LEFS) $(ANTENNA_LEFS)))
+$(LAYOUT_DIR)/12_eco.sinks: $(LAYOUT_DIR)/12_eco.sinks.inputs
+	DEF=$(LAYOUT_DIR)/12_eco.def SINKS=$@ openroad -exit -no_splash flow/antenna_sinks.tcl > $(LOG_DIR)/antenna_sinks.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/antenna_sinks.log; exit 1; }
+	@grep -E '^Antenna' $(LOG_DIR)/antenna_sinks.log
+$(eval $(call stamp_rule,$(LAYOUT_DIR)/13_antenna.inputs,$(LAYOUT_DIR)/12_eco.odb $(LAYOUT_DIR)/12_eco.sinks $(SCRIPT_13_antenna) flow/settings.tcl $(SDC_FILES) $(SRAM_LIBS) $(SRAM_LEFS),$(THREADS)))
+$(LAYOUT_DIR)/13_antenna.odb: $(LAYOUT_DIR)/13_antenna.inputs
+	STAGE_IN=$(LAYOUT_DIR)/12_eco.odb STAGE_IN_SINKS=$(LAYOUT_DIR)/12_eco.sinks STAGE_OUT=$(LAYOUT_DIR)/13_antenna \
+	  $(call pnr_command,$(SCRIPT_13_antenna),$(LOG_DIR)/13_antenna.log)
 
 PLACED_DEF := $(LAYOUT_DIR)/8_placed.def
 PLACED_NETLIST := $(LAYOUT_DIR)/8_placed.v
@@ -103,6 +137,27 @@ PLACED_NETLIST := $(LAYOUT_DIR)/8_placed.v
 floorplan: $(LAYOUT_DIR)/4_scan_swap.odb
 pdn: $(LAYOUT_DIR)/5_pdn.odb
 place: $(LAYOUT_DIR)/8_placed.odb
+cts: $(LAYOUT_DIR)/9_clock_tree.odb
+route: $(LAYOUT_DIR)/12_eco.odb
+
+# Final database, DEF, netlists and parasitics
+FINAL := $(LAYOUT_DIR)/final
+$(eval $(call stamp_rule,$(LAYOUT_DIR)/final.inputs,$(LAYOUT_DIR)/14_fill.odb flow/final.tcl flow/settings.tcl $(SDC_FILES) $(SRAM_LIBS) $(SRAM_LEFS),$(THREADS)))
+$(FINAL).odb $(FINAL).def $(FINAL).v &: $(LAYOUT_DIR)/final.inputs
+	STAGE_IN=$(LAYOUT_DIR)/14_fill.odb STAGE_OUT=$(FINAL) \
+	  $(call pnr_command,flow/final.tcl,$(LOG_DIR)/final.log)
+final: $(FINAL).def
+
+# GDS: the final DEF with the kit's cell and SRAM layouts merged in
+CELL_GDS := $(SC_DIR)/gds/sky130_fd_sc_hd.gds
+SRAM_GDS := $(foreach macro,$(SRAM_MACROS),$(SRAM_KIT)/gds/$(macro).gds)
+PYTHON_EXE ?= python3
+$(eval $(call stamp_rule,$(LAYOUT_DIR)/gds.inputs,$(FINAL).def flow/gds.py $(SRAM_LEFS)))
+$(FINAL).gds: $(LAYOUT_DIR)/gds.inputs
+	$(PYTHON_EXE) flow/gds.py --def $(FINAL).def --top $(TOP) \
+	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)) $(addprefix --gds ,$(CELL_GDS) $(SRAM_GDS)) \
+	  --out $@ > $(LOG_DIR)/gds.log 2>&1 || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
+gds: $(FINAL).gds
 
 # Warnings and errors while the constraints are read
 sdc_faults = awk '/^SDC read begin/{inside=1} /^SDC read end/{inside=0} inside' $(1) | grep -cE '$(SDC_FAULT_PATTERN)'
@@ -152,6 +207,37 @@ ci-flow: $(REPORT_DIR)/timing.ok
 	$(MAKE) early
 	$(MAKE) check-floorplan
 
+# Clock skew and insertion delay at the SRAM clock pins against their address and data flops
+CLOCK_CHECK_LIMIT ?= 0.25
+check-clock-tree: $(FINAL).odb
+	@mkdir -p $(REPORT_DIR)
+	STAGE_IN=$(FINAL).odb REPORT_DIR=$(REPORT_DIR) CLOCK_CHECK_LIMIT=$(CLOCK_CHECK_LIMIT) \
+	  $(call pnr_command,checks/clock_tree_check.tcl,$(LOG_DIR)/check_clock_tree.log)
+	@grep -E '^(Clock|SRAM|Flops)' $(LOG_DIR)/check_clock_tree.log
+
+# The check must fail on the routed design with a late SRAM clock pin, and on a design without a tree.
+test-clock-tree-check: $(FINAL).odb
+	@mkdir -p $(BUILD)/test_clock_tree
+	STAGE_IN=$(FINAL).odb STAGE_OUT=$(BUILD)/test_clock_tree/late_sram \
+	  $(call pnr_command,checks/late_sram_clock.tcl,$(LOG_DIR)/test_clock_tree_build.log)
+	@for input in $(BUILD)/test_clock_tree/late_sram.odb $(LAYOUT_DIR)/8_placed.odb; do \
+	  if STAGE_IN=$$input REPORT_DIR=$(BUILD)/test_clock_tree CLOCK_CHECK_LIMIT=$(CLOCK_CHECK_LIMIT) \
+	    $(call pnr_status,checks/clock_tree_check.tcl,$(LOG_DIR)/test_clock_tree.log); then \
+	    echo "clock tree check passed the bad input $$input"; exit 1; \
+	  elif ! grep -q '^FAULT:' $(LOG_DIR)/test_clock_tree.log; then \
+	    echo "clock tree check stopped on $$input without judging it"; tail -5 $(LOG_DIR)/test_clock_tree.log; exit 1; \
+	  else echo "clock tree check failed the bad input $$input, as it must: $$(grep -m1 '^FAULT:' $(LOG_DIR)/test_clock_tree.log)"; fi; \
+	done
+
+# Sign-off of the final layout
+# The own clock tree check runs after the command, whatever the verdict, and either failure fails the target.
+signoff: $(FINAL).def $(FINAL).gds
+	signoff run $(SIGNOFF_CONFIG); status=$$?; \
+	  $(MAKE) check-clock-tree || status=1; exit $$status
+
+signoff-quick: $(FINAL).def
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical --out $(BUILD)/signoff_quick
+
 # Trial global route for the congestion map; not part of CI
 congestion: $(LAYOUT_DIR)/8_placed.odb
 	@mkdir -p $(REPORT_DIR)
@@ -172,3 +258,4 @@ picture: $(PICTURE)
 
 clean:
 	rm -rf $(BUILD)
+include eco.mk

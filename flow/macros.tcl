@@ -61,14 +61,16 @@ for {set column 0} {$column < 3} {incr column} {
 }
 
 # Rows: row 2 against the north keep-out, row 0 against the south one with u_fft raised,
-# and row 1 halfway so that both horizontal channels are equal.
-set row2_top [top_on_grid [expr {$core_y1 - $macro_edge_keepout}] down]
+# and row 1 halfway between them. The north keep-out is the narrower one, since the ties of
+# the idle ports there need fewer tracks than the strips beside the west and east faces.
+set row2_top [top_on_grid [expr {$core_y1 - $north_edge_keepout}] down]
 set row0_top [top_on_grid [expr {$core_y0 + $macro_edge_keepout + $wide_height}] up]
 set fft_top [top_on_grid [expr {$core_y0 + $fft_south_channel + $fft_height}] up]
 set row0_ceiling [expr {max($row0_top, $fft_top)}]
 set row2_bottom [expr {$row2_top - $wide_height}]
 set row1_bottom [expr {$row0_ceiling + ($row2_bottom - $row0_ceiling - $wide_height) / 2.0}]
-set row1_top [top_on_grid [expr {$row1_bottom + $wide_height}] down]
+# H1 carries the frequency lanes, the densest logic, so it takes the odd grid step.
+set row1_top [top_on_grid [expr {$row1_bottom + $wide_height}] up]
 set channel_h1 [expr {$row1_top - $wide_height - $row0_ceiling}]
 set channel_h2 [expr {$row2_top - $wide_height - $row1_top}]
 if {min($channel_h1, $channel_h2) < $min_channel} {

@@ -1,15 +1,9 @@
 # Isonzo-CS sign-off, variants base and eco
-include = "signoff/isonzo.limits.toml"
+include = ["signoff/isonzo.limits.toml", "signoff/$variant.toml"]
 name = "isonzo-$variant"
-design = "design.json"
 
 [vars]
 variant = "base"
-build = "build/isonzo"
-
-[files]
-synth = "$build/synth/synth.v"
-def = "$build/layout/8_placed.def"
 
 [[mode]]
 name = "func"
@@ -90,3 +84,34 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
+
+# Crossings between core_clk and pkt_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pkt_if.u_command_fifo.read_gray", "u_pkt_if.u_command_fifo.write_gray", "u_pkt_if.u_report_fifo.read_gray", "u_pkt_if.u_report_fifo.write_gray", "u_pkt_if.u_core_link.state", "u_pkt_if.u_pkt_link.state"]
+reason = "the FIFO pointers are Gray coded and the clear handshake changes one bit a step, each into a two-flop synchronizer of the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_pkt_if.u_command_fifo.storage", "u_pkt_if.u_report_fifo.storage"]
+reason = "FIFO words are read only once the synchronized write pointer shows them written, and stand still until then"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_core_reset.stage1_q", "u_core_reset.stage2_q"]
+reason = "the core reset is asserted asynchronously and released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["pkt_rst_n"]
+to = ["u_pkt_if.u_pkt_reset_sync.stage1_q", "u_pkt_if.u_pkt_reset_sync.stage2_q"]
+reason = "the packet reset is asserted asynchronously and released through its own synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["core_rst_n", "pkt_rst_n", "u_pkt_if.u_command_fifo.storage", "u_pkt_if.u_report_fifo.storage"]
+reason = "in shift test_mode bypasses the reset synchronizers so that the tester holds the resets, and no word moves between the domains while the chains shift"

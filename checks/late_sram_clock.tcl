@@ -1,0 +1,15 @@
+# Bad input for the clock tree check: u_bins0 clocked late through a chain of delay cells
+source [file join [file dirname [info script]] .. flow settings.tcl]
+read_libraries
+read_db $::env(STAGE_IN)
+
+# Filler cells make way for the delay cells.
+remove_fillers
+
+for {set stage 0} {$stage < 4} {incr stage} {
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkdlybuf4s50_1 -load_pins [get_pins u_bins0.u_sram/clk0] \
+    -buffer_name late_sram_clock_$stage -net_name late_sram_clock_$stage
+}
+detailed_placement
+
+write_db $::env(STAGE_OUT).odb

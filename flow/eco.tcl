@@ -1,0 +1,42 @@
+# Timing and routing ECO on the routed design, on extracted parasitics of both corners
+source [file join [file dirname [info script]] settings.tcl]
+read_built_stage
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+set_placement_padding -masters $npc_cells -left 1 -right 1
+
+proc count_violations {} {
+  with_output_to_variable text { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+  regexp -all {VIOLATED} $text
+}
+
+extract_corners $::env(STAGE_OUT).before
+report_corners "Routed"
+puts "Routed: [count_violations] slew, capacitance and fanout violations"
+detailed_route -check_only -output_drc $::env(STAGE_OUT).before.drc.rpt
+
+# Repair on the routed wires; touched nets lose their wires and are routed again. Antenna
+# repeaters go in first, so that the slew repair sees the nets that they cut.
+for {set round 1} {$round <= 3} {incr round} {
+  global_route -start_incremental
+  repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
+  repair_design_every_net 1
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
+    -output_drc $::env(STAGE_OUT).drc.rpt -verbose 1
+
+  extract_corners $::env(STAGE_OUT).round$round
+  report_corners "ECO round $round"
+  set left [count_violations]
+  puts "ECO round $round: $left slew, capacitance and fanout violations"
+  if {$left == 0 && [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} break
+}
+
+check_antennas -report_file $::env(STAGE_OUT).antenna.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+write_stage
