@@ -218,7 +218,10 @@ def combine_bins(best_energy, best_root, config):
             stored = fresh
             roots = np.where(fresh != 0, bin_root, 0)
         else:
-            stored = np.minimum(BIN_LIMIT, (stored >> halve) + fresh)
+            kept = stored >> halve
+            if config.leak:
+                kept = kept - (kept >> (config.leak + 1))
+            stored = np.minimum(BIN_LIMIT, kept + fresh)
             roots = np.where(fresh != 0, bin_root, roots)
     return stored, roots, exponent
 

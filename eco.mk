@@ -1,0 +1,138 @@
+# Leaky revision of the bin update, beside the frozen base revision
+
+ECO_BUILD := build/isonzo-eco
+
+# The revision's synthesis runs the base rules with BUILD in the revision's folder,
+# where the rules below would name the base's final files a second time.
+ifneq ($(BUILD),$(ECO_BUILD))
+
+ECO_DESIGN := eco/design.json
+ECO_LAYOUT := $(ECO_BUILD)/layout
+ECO_LOGS := $(ECO_BUILD)/logs
+ECO_FINAL := $(ECO_LAYOUT)/final
+ECO_CHAINS := $(ECO_LAYOUT)/final.chains
+ECO_SIGNOFF := $(ECO_BUILD)/signoff
+
+# The ECO starts from the base revision's final database and its chain file.
+ECO_BASE ?= build/isonzo/layout/final
+ECO_BASE_CHAINS ?= build/isonzo/layout/7_scan_stitch.chains
+ECO_MAX_ADDED ?= 150
+ECO_MAX_MOVED ?= 400
+
+.PHONY: eco eco-sources eco-synth eco-layout eco-gds eco-equiv eco-compare test-eco-compare
+.PHONY: eco-scan-shift eco-bench eco-logic eco-early test-kept-nets test-eco-bench eco-checks
+
+eco: eco-gds eco-compare
+
+# Own checks of the revision and their bad inputs
+eco-checks: eco-compare test-eco-compare test-kept-nets test-eco-bench eco-equiv eco-scan-shift
+
+# Patched copies of the RTL and the testbench
+ECO_SOURCES := $(ECO_BUILD)/sources.stamp
+$(eval $(call stamp_rule,$(ECO_BUILD)/sources.inputs,$(wildcard rtl/*.sv tb/*.sv tb/*.svh) eco/leak_rtl.patch eco/leak_bench.patch))
+$(ECO_SOURCES): $(ECO_BUILD)/sources.inputs
+	rm -rf $(ECO_BUILD)/rtl $(ECO_BUILD)/tb
+	mkdir -p $(ECO_BUILD)/tb
+	cp -r rtl $(ECO_BUILD)/rtl
+	cp tb/*.sv tb/*.svh $(ECO_BUILD)/tb/
+	patch -p1 -s -d $(ECO_BUILD) --no-backup-if-mismatch < eco/leak_rtl.patch
+	patch -p1 -s -d $(ECO_BUILD) --no-backup-if-mismatch < eco/leak_bench.patch
+	touch $@
+eco-sources: $(ECO_SOURCES)
+
+# The leak run must fail on the base RTL, which reads the leak field as reserved.
+ECO_BENCH_TEST := $(ECO_BUILD)/test_bench
+test-eco-bench: $(ECO_SOURCES)
+	@mkdir -p $(ECO_BENCH_TEST)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module isonzo_tb \
+	  -Mdir $(ECO_BENCH_TEST)/obj +incdir+$(ECO_BUILD)/tb $(RTL_FILES) $(sort $(wildcard tb/models/*.v)) \
+	  $(ECO_BUILD)/tb/isonzo_tb.sv > $(ECO_BENCH_TEST)/build.log 2>&1 || { tail -20 $(ECO_BENCH_TEST)/build.log; exit 1; }
+	@$(ECO_BENCH_TEST)/obj/Visonzo_tb +test=leak > $(ECO_BENCH_TEST)/run.log 2>&1; \
+	  if grep -q '^BENCH PASS' $(ECO_BENCH_TEST)/run.log; then \
+	    echo "the leak run passed on the base RTL"; exit 1; \
+	  elif grep -q 'MISMATCH eco_leak_quarter: bin word' $(ECO_BENCH_TEST)/run.log; then \
+	    echo "the leak run failed on the base RTL, as it must: $$(grep -m1 'MISMATCH eco_leak_quarter' $(ECO_BENCH_TEST)/run.log)"; \
+	  else tail -5 $(ECO_BENCH_TEST)/run.log; echo "the leak run did not fail on the bins as it must"; exit 1; fi
+
+# Synthesis of the patched RTL by the base revision's own rules, in the revision's folder
+eco-synth: $(ECO_SOURCES)
+	$(MAKE) synth BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_DESIGN)
+
+# Nets of the halved bin value in the base netlist, found by simulation
+ECO_KEPT := $(ECO_LAYOUT)/kept_nets.txt
+KEPT_NETS = python3 -B eco/kept_nets.py --liberty $(LIB_SLOW) --cell-models $(GATE_CELL_PINS)
+$(eval $(call stamp_rule,$(ECO_LAYOUT)/kept_nets.inputs,$(ECO_BASE).v eco/kept_nets.py checks/netlist.py))
+$(ECO_KEPT): $(ECO_LAYOUT)/kept_nets.inputs
+	$(KEPT_NETS) --netlist $(ECO_BASE).v --out $@
+
+# The finder must fail on a base netlist in which one stored bit reads its neighbour
+# in place of itself, and on one whose halving reads another register.
+test-kept-nets: $(ECO_KEPT)
+	@mkdir -p $(ECO_BUILD)/test_kept
+	sed -e '/\.Q(\\u_bins0\.rdata0\[1\] )/!s/(\\u_bins0\.rdata0\[1\] )/(\\u_bins0.rdata0[2] )/' \
+	  $(ECO_BASE).v > $(ECO_BUILD)/test_kept/swapped.v
+	@if $(KEPT_NETS) --netlist $(ECO_BUILD)/test_kept/swapped.v --out $(ECO_BUILD)/test_kept/kept.txt \
+	  > $(ECO_BUILD)/test_kept/kept.log 2>&1 || ! grep -q 'FAIL no net carries kept_energy' $(ECO_BUILD)/test_kept/kept.log; then \
+	  cat $(ECO_BUILD)/test_kept/kept.log; echo "kept net finder did not fail the swapped netlist as it must"; exit 1; \
+	else echo "kept net finder failed the swapped netlist, as it must: $$(grep -m1 FAIL $(ECO_BUILD)/test_kept/kept.log)"; fi
+	sed -e '/\.Q(\\u_bin_comb\.halve )/!s/(\\u_bin_comb\.halve )/(\\u_bin_comb.update_first )/' \
+	  $(ECO_BASE).v > $(ECO_BUILD)/test_kept/unselected.v
+	@if $(KEPT_NETS) --netlist $(ECO_BUILD)/test_kept/unselected.v --out $(ECO_BUILD)/test_kept/kept.txt \
+	  > $(ECO_BUILD)/test_kept/kept.log 2>&1; then \
+	  echo "kept net finder passed a netlist without the halving"; exit 1; \
+	else echo "kept net finder failed the bad netlist, as it must: $$(grep -m1 FAIL $(ECO_BUILD)/test_kept/kept.log)"; fi
+
+# The ECO on the routed base database
+$(eval $(call stamp_rule,$(ECO_LAYOUT)/final.inputs,$(ECO_BASE).odb $(ECO_BASE_CHAINS) $(ECO_KEPT) eco/leak_eco.tcl flow/settings.tcl $(SDC_FILES) $(SRAM_LIBS) $(SRAM_LEFS),$(THREADS)))
+$(ECO_FINAL).odb $(ECO_FINAL).def $(ECO_FINAL).v $(ECO_CHAINS) &: $(ECO_LAYOUT)/final.inputs
+	@mkdir -p $(ECO_LOGS)
+	STAGE_IN=$(ECO_BASE).odb STAGE_OUT=$(ECO_FINAL) BASE_CHAINS=$(ECO_BASE_CHAINS) ECO_CHAINS=$(ECO_CHAINS) \
+	  KEPT_NETS=$(ECO_KEPT) $(call pnr_command,eco/leak_eco.tcl,$(ECO_LOGS)/leak_eco.log)
+	@grep -E '^(ECO|Scan)' $(ECO_LOGS)/leak_eco.log
+eco-layout: $(ECO_FINAL).def
+
+$(eval $(call stamp_rule,$(ECO_LAYOUT)/gds.inputs,$(ECO_FINAL).def flow/gds.py $(SRAM_LEFS)))
+$(ECO_FINAL).gds: $(ECO_LAYOUT)/gds.inputs
+	$(PYTHON_EXE) flow/gds.py --def $(ECO_FINAL).def --top $(TOP) \
+	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)) $(addprefix --gds ,$(CELL_GDS) $(SRAM_GDS)) \
+	  --out $@ > $(ECO_LOGS)/gds.log 2>&1 || { tail -20 $(ECO_LOGS)/gds.log; exit 1; }
+eco-gds: $(ECO_FINAL).gds
+
+# Equivalence of the ECO netlist and the patched RTL
+eco-equiv: $(ECO_FINAL).v
+	$(MAKE) eco-synth
+	$(call equiv_command,$(ECO_BUILD)/equiv,$(ECO_BUILD)/synth/reference.v,$(ECO_BUILD)/synth/stages,$(ECO_FINAL).v)
+
+# Cells added, removed, resized and moved against the base, and the frozen macros and pins
+ECO_COMPARE = python3 -B checks/eco_compare.py --max-added $(ECO_MAX_ADDED) --max-moved $(ECO_MAX_MOVED)
+eco-compare: $(ECO_FINAL).def
+	$(ECO_COMPARE) --base $(ECO_BASE).def --eco $(ECO_FINAL).def --report $(ECO_LAYOUT)/compare.txt
+
+# The comparison must fail on a DEF with a moved macro and on one with too many new cells.
+test-eco-compare: $(ECO_FINAL).def
+	@mkdir -p $(ECO_BUILD)/test_compare
+	python3 -B checks/eco_compare.py --make-bad $(ECO_FINAL).def --out $(ECO_BUILD)/test_compare
+	@for bad in moved_macro many_cells; do \
+	  if $(ECO_COMPARE) --base $(ECO_BASE).def --eco $(ECO_BUILD)/test_compare/$$bad.def \
+	    > $(ECO_BUILD)/test_compare/$$bad.log 2>&1; then \
+	    echo "eco comparison passed the bad DEF $$bad"; exit 1; \
+	  else echo "eco comparison failed the bad DEF $$bad, as it must: $$(grep -m1 FAIL $(ECO_BUILD)/test_compare/$$bad.log)"; fi; \
+	done
+
+# Scan shift through every chain of the ECO netlist
+eco-scan-shift: $(ECO_FINAL).v $(ECO_CHAINS)
+	$(MAKE) scan-shift GATE_NETLIST=$(ECO_FINAL).v GATE_CHAINS=$(ECO_CHAINS) GATE_BUILD=$(ECO_BUILD)/gate
+
+# Sign-off of the eco variant, one group at a time
+ECO_SIGNOFF_RUN = signoff run $(SIGNOFF_CONFIG) -D variant=eco -D base=$(ECO_BASE)
+eco-bench: $(ECO_SOURCES)
+	$(ECO_SIGNOFF_RUN) --only lock,design,bench --out $(ECO_SIGNOFF)/bench
+
+eco-logic: $(ECO_FINAL).def
+	$(MAKE) eco-synth
+	$(ECO_SIGNOFF_RUN) --only frozen,equiv --out $(ECO_SIGNOFF)/logic
+
+eco-early: $(ECO_FINAL).def
+	$(ECO_SIGNOFF_RUN) --early $(ECO_FINAL).def --out $(ECO_SIGNOFF)/early
+
+endif
