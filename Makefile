@@ -48,7 +48,7 @@ include tools/tools.mk
 include verify.mk
 
 .PHONY: all kit synth floorplan pdn place ci-flow picture congestion clean check-floorplan test-floorplan-check test-timing-check equiv early FORCE
-.PHONY: cts route final gds check-clock-tree test-clock-tree-check signoff signoff-quick
+.PHONY: cts route final gds check-clock-tree test-clock-tree-check signoff-base signoff-quick
 
 all: place
 
@@ -229,9 +229,9 @@ test-clock-tree-check: $(FINAL).odb
 	  else echo "clock tree check failed the bad input $$input, as it must: $$(grep -m1 '^FAULT:' $(LOG_DIR)/test_clock_tree.log)"; fi; \
 	done
 
-# Sign-off of the final layout
+# Sign-off of the base revision's final layout
 # The own clock tree check runs after the command, whatever the verdict, and either failure fails the target.
-signoff: $(FINAL).def $(FINAL).gds
+signoff-base: $(FINAL).def $(FINAL).gds
 	signoff run $(SIGNOFF_CONFIG); status=$$?; \
 	  $(MAKE) check-clock-tree || status=1; exit $$status
 

@@ -41,7 +41,7 @@ ci-steps:
 
 # Pin order for the neighbouring blocks
 HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_DEF ?= $(PLACED_DEF)
+HANDOFF_DEF ?= $(LAYOUT_DIR)/final.def
 
 $(HANDOFF_DIR)/pin_order.txt: $(HANDOFF_DEF) flow/pin_order.py
 	@mkdir -p $(HANDOFF_DIR)
@@ -146,3 +146,58 @@ test-xcheck: xcheck
 # Gate-level checks of the placed netlist and their bad inputs
 .PHONY: gate-checks
 gate-checks: scan-shift xcheck test-scan-shift test-xcheck
+
+# Sign-off of both revisions, then the project's own checks on their final layouts.
+# Every part runs whatever the verdict of the one before, and any failure fails the target.
+FINAL_NETLIST := $(LAYOUT_DIR)/final.v
+FINAL_CHAINS := $(LAYOUT_DIR)/7_scan_stitch.chains
+
+.PHONY: signoff signoff-eco own-checks final-gate-checks
+
+signoff-eco: eco
+	$(MAKE) eco-synth
+	signoff run $(SIGNOFF_CONFIG) -D variant=eco
+
+final-gate-checks: $(FINAL_NETLIST)
+	$(MAKE) scan-shift GATE_NETLIST=$(FINAL_NETLIST) GATE_CHAINS=$(FINAL_CHAINS) GATE_BUILD=build/gate_final
+	$(MAKE) xcheck GATE_NETLIST=$(FINAL_NETLIST) GATE_BUILD=build/gate_final
+
+own-checks:
+	@status=0; \
+	for target in check-floorplan test-floorplan-check test-timing-check test-clock-tree-check \
+	    final-gate-checks gate-checks eco-checks; do \
+	  $(MAKE) $$target || { echo "own check $$target: FAIL"; status=1; }; \
+	done; exit $$status
+
+signoff:
+	@status=0; \
+	for target in signoff-base signoff-eco own-checks handoff-views handoff-eco; do \
+	  $(MAKE) $$target || { echo "$$target: FAIL"; status=1; }; \
+	done; exit $$status
+
+# Hand-off views of the base revision: GDS, LEF, Liberty and SPEF of each corner,
+# netlist and SDC
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_RCX_ss_100C_1v60 := $(RCX_MAX)
+VIEW_RCX_tt_025C_1v80 := $(RCX_DIR)/rules.openrcx.sky130A.nom.calibre
+VIEW_RCX_ff_n40C_1v95 := $(RCX_MIN)
+VIEW_LIB_ss_100C_1v60 := $(LIB_SLOW)
+VIEW_LIB_tt_025C_1v80 := $(SC_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+VIEW_LIB_ff_n40C_1v95 := $(LIB_FAST)
+
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(LAYOUT_DIR)/final.odb flow/views.tcl
+	@mkdir -p $(HANDOFF_DIR) $(LOG_DIR)
+	STAGE_IN=$(LAYOUT_DIR)/final.odb VIEW_DIR=$(HANDOFF_DIR) VIEW_OUT=$(HANDOFF_DIR)/$(TOP)_$* VIEW_CORNER=$* \
+	  VIEW_LIB=$(VIEW_LIB_$*) VIEW_RCX=$(VIEW_RCX_$*) $(call pnr_command,flow/views.tcl,$(LOG_DIR)/views_$*.log)
+
+handoff-views: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib) $(HANDOFF_DIR)/pin_order.txt
+	cp $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v $(HANDOFF_DIR)/
+	cp constraints/*.sdc $(HANDOFF_DIR)/
+	@ls $(HANDOFF_DIR)
+
+# The same views of the ECO revision
+handoff-eco: eco
+	$(MAKE) handoff-views LAYOUT_DIR=build/isonzo-eco/layout HANDOFF_DIR=build/isonzo-eco/handoff \
+	  LOG_DIR=build/isonzo-eco/logs HANDOFF_DEF=build/isonzo-eco/layout/final.def
+
+.PHONY: handoff-views handoff-eco

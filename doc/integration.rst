@@ -17,7 +17,10 @@ at the mouths of the two horizontal channels, ``pkt_in_*`` at the upper one
 and ``pkt_out_*`` at the lower one, with ``pkt_clk`` and ``pkt_rst_n`` beside
 them. ``ts_strobe`` leaves the east edge at the upper channel. The test pins
 are on the north edge. The pin order along each edge is written by
-``make handoff`` into ``build/isonzo/handoff/pin_order.txt``.
+``make handoff`` into ``build/isonzo/handoff/pin_order.txt``. The pin placer
+chose the order within each interface's span for the block's own wiring, so
+the buses are not in bit order (``fe_i`` and ``fe_q`` interleave on the south
+edge); a neighbour should take the order from that file.
 
 Signal pins are on met2 to met4. The block uses met1 to met4 for signals, and
 met5 only for its horizontal supply straps, which are its supply pins

@@ -312,6 +312,31 @@ Every flop is scanned, in 8 chains: chain 7 holds the pkt_clk flops and chains
 0 to 6 the core_clk flops, balanced within 10%. In ``test_mode`` the
 synchronizers of the resets are bypassed and every clock gate is open.
 
+Leaky revision
+--------------
+
+The ECO revision makes each bin lose a share of its value before the new
+energy is added, chosen by the leak field of the configuration (0 none, 1 a
+quarter, 2 an eighth, 3 a sixteenth). With ``k = old >> h`` after the block
+exponent's halving, the stored value becomes
+``min(63, k - (k >> (leak + 1)) + c)`` for a leak field other than 0, and
+``min(63, k + c)`` for 0. The field is copied into a working register at START
+like the rest of the configuration. The kept value is registered before the
+add, so the bin is written one cycle later than in the base revision; the
+update still takes one access every 173 cycles.
+
+The change is a patch of the RTL and an ECO on the routed base database.
+Macros, pins, clock tree and power grid are frozen, at most 150 cells may be
+added and 400 moved, and the new flops join existing clock leaves and scan
+chains.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 76c0176. A later change needs a reason from a
+report, a review or a failing test, and the ECO revision's change stands as a
+patch beside the frozen sources.
+
 Floorplan
 ---------
 
