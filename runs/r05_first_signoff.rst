@@ -35,7 +35,7 @@ Causes and fixes, all in the flow:
   while the flow timed func alone. Every stage from the tree on now loads
   both modes at both corners.
 
-Run r07, the full sign-off of the flow with these fixes (commit e770c89),
+Run r07, the full sign-off of the flow with these fixes (commit 25efbb8),
 passed 29 checks and failed only ``record``, which needs a run with
 ``--record``:
 

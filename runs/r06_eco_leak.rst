@@ -2,7 +2,7 @@ Leaky combining by ECO
 ======================
 
 The ECO revision adds the leak to the bin update on the routed base database
-(run r08, commit 7095992). Two findings shaped it.
+(run r08, commit 7b4b952). Two findings shaped it.
 
 Synthesis of the base had removed the decoder's ``payload_leak`` and
 ``cfg_leak`` registers, since nothing read them, so the ECO adds them back
