@@ -2,7 +2,8 @@ First full sign-off
 ===================
 
 Run r06 was the first full ``signoff run signoff/isonzo.toml`` of the routed
-base revision, about 21 minutes. It passed 23 checks and failed 7:
+base revision, about 21 minutes, on the flow as it stood before the fixes
+below (never committed in that state). It passed 23 checks and failed 7:
 
 ::
 

@@ -14,7 +14,7 @@ r02    4c607ab   synthesis, F = 5        38,591          -       -       -      
 r03    04ecace   placement, F = 7        41,182          +0.79   0.0     0.27   1,200     -    -        ``r02_first_placement.rst``
 r04    04ecace   trial global route      41,182          -0.10   -0.10   -      474       -    -        ``r02_first_placement.rst``
 r05    1304cec   placement, F = 5        38,591          +0.23   0.0     0.27   -         -    -        ``r03_five_lanes_placed.rst``
-r06    25efbb8   full sign-off, run 1    45,800 placed   +0.216  0.0     0.052  0         5    556,680  ``r05_first_signoff.rst``
+r06    -         full sign-off, run 1    45,800 placed   +0.216  0.0     0.052  0         5    556,680  ``r05_first_signoff.rst``
 r07    25efbb8   full sign-off, run 3    47,000 placed   +0.323  0.0     0.148  0         0    562,728  ``r05_first_signoff.rst``
 r08    7b4b952   ECO, leaky combining    47,054 placed   +0.521  0.0     0.157  0         0    -        ``r06_eco_leak.rst``
 =====  ========  ======================  ==============  ======  ======  =====  ========  ===  =======  =========================
