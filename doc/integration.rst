@@ -8,7 +8,7 @@ the front end and the packet interconnect.
 Outline and pins
 ----------------
 
-The block is a rectangle of about 2,437 by 1,534 um (core 2,416 by 1,512 um),
+The block is a rectangle of 2,416 by 1,520 um (core 2,396 by 1,499 um),
 the long edges north and south. The front-end pins leave the south edge at
 the pocket east of ``u_fft``, so the front end should sit south of that point
 with its flops close to the edge: the budgets leave 4.2 ns in each direction

@@ -4,7 +4,7 @@ Isonzo-CS interface
 This document gives what is seen at the ports of ``isonzo``: the signals, the
 packets and their fields, the registers behind them, the resets, and the
 outcome wherever two requests can meet on one resource. The function behind
-the fields is in the specification (``doc/plan.rst``).
+the fields is in the Isonzo-CS specification.
 
 Ports
 -----

@@ -11,7 +11,7 @@ The block is one flat sky130hd level, ``isonzo``, with nine SRAM macros, clocked
 at 83.33 MHz (12.0 ns) and closed at ss_100C_1v60 with 5% OCV.
 
 The ports, packets, registers and resets are specified in the interface
-document (``doc/interface.rst``). This document gives the function, the exact
+document (Isonzo-CS interface). This document gives the function, the exact
 arithmetic that the reference model and the RTL share, the units, the memories,
 the clocking and the floorplan.
 
@@ -344,7 +344,10 @@ The macros cover 2.467 mm2. The estimate of 37,000 cells is about 0.43 mm2
 before scan and 0.49 mm2 with scan flops and taps. At 46% of the core less the
 macros, the core is about 3.54 mm2, close to 2,380 by 1,490 um at 1.6:1. The
 core is set by coordinates from the first scanned netlist, because the tools'
-utilization option counts the macros (and would read about 84%).
+utilization option counts the macros (and would read about 84%). The netlist
+with five lanes has 9,881 flops and 497,402 um2 of cells once they are scan
+flops, so the core is 2,396.14 by 1,498.72 um (3.591 mm2) for 45.9% with the
+taps, inside a die of 2,416.38 by 1,520.48 um.
 
 The macros form a 3 by 3 grid with two vertical channels (V1, V2) and two
 horizontal ones (H1, H2):

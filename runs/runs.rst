@@ -17,6 +17,7 @@ r05    1304cec   placement, F = 5        38,591          +0.23   0.0     0.27   
 r06    -         full sign-off, run 1    45,800 placed   +0.216  0.0     0.052  0         5    556,680  ``r05_first_signoff.rst``
 r07    25efbb8   full sign-off, run 3    47,000 placed   +0.323  0.0     0.148  0         0    562,728  ``r05_first_signoff.rst``
 r08    7b4b952   ECO, leaky combining    47,054 placed   +0.521  0.0     0.157  0         0    -        ``r06_eco_leak.rst``
+r09    25efbb8   sign-off PASS, base     47,000 placed   +0.323  0.0     0.148  0         0    562,728  ``r07_base_signoff.rst``
 =====  ========  ======================  ==============  ======  ======  =====  ========  ===  =======  =========================
 
 Cell counts are all cells of the synthesized netlist, the nine macros included.

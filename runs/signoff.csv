@@ -1,0 +1,17 @@
+name,figure,value
+isonzo-base,bench_sample_cycles,42
+isonzo-base,bench_strobe_cycles,47
+isonzo-base,cell_area_um2,562728
+isonzo-base,core_area_um2,3.59114e+06
+isonzo-base,die_area_um2,3.67406e+06
+isonzo-base,excepted_endpoints,3750
+isonzo-base,exceptions,13
+isonzo-base,hold_slack_ns,0.148116
+isonzo-base,max_delays_ns,10
+isonzo-base,period_ns,12
+isonzo-base,power_mw,102.559
+isonzo-base,setup_slack_ns,0.32331
+isonzo-base,strobe_cycles_spread,0
+isonzo-base,synth_cells,38582
+isonzo-base,timed_endpoints,58017
+isonzo-base,wire_length_um,3.25617e+06
