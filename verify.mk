@@ -175,8 +175,9 @@ signoff:
 	  $(MAKE) $$target || { echo "$$target: FAIL"; status=1; }; \
 	done; exit $$status
 
-# Hand-off views of the base revision: GDS, LEF, Liberty and SPEF of each corner,
-# netlist and SDC
+# Hand-off views of a final layout: GDS, LEF, Liberty and SPEF of each corner,
+# netlist, SDC and pin order. views-only reads a layout that is already built,
+# so that the ECO revision's views never call the base revision's stages.
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_RCX_ss_100C_1v60 := $(RCX_MAX)
 VIEW_RCX_tt_025C_1v80 := $(RCX_DIR)/rules.openrcx.sky130A.nom.calibre
@@ -184,20 +185,32 @@ VIEW_RCX_ff_n40C_1v95 := $(RCX_MIN)
 VIEW_LIB_ss_100C_1v60 := $(LIB_SLOW)
 VIEW_LIB_tt_025C_1v80 := $(SC_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 VIEW_LIB_ff_n40C_1v95 := $(LIB_FAST)
+VIEW_LAYOUT ?= $(LAYOUT_DIR)
+VIEW_DIR ?= $(HANDOFF_DIR)
+VIEW_LOGS ?= $(LOG_DIR)
 
-$(HANDOFF_DIR)/$(TOP)_%.lib: $(LAYOUT_DIR)/final.odb flow/views.tcl
-	@mkdir -p $(HANDOFF_DIR) $(LOG_DIR)
-	STAGE_IN=$(LAYOUT_DIR)/final.odb VIEW_DIR=$(HANDOFF_DIR) VIEW_OUT=$(HANDOFF_DIR)/$(TOP)_$* VIEW_CORNER=$* \
-	  VIEW_LIB=$(VIEW_LIB_$*) VIEW_RCX=$(VIEW_RCX_$*) $(call pnr_command,flow/views.tcl,$(LOG_DIR)/views_$*.log)
+views-only:
+	@test -f $(VIEW_LAYOUT)/final.odb || { echo "no final layout in $(VIEW_LAYOUT)"; exit 1; }
+	@mkdir -p $(VIEW_DIR) $(VIEW_LOGS)
+	@for corner in $(VIEW_CORNERS); do \
+	  case $$corner in \
+	    ss_100C_1v60) lib=$(VIEW_LIB_ss_100C_1v60); rcx=$(VIEW_RCX_ss_100C_1v60) ;; \
+	    tt_025C_1v80) lib=$(VIEW_LIB_tt_025C_1v80); rcx=$(VIEW_RCX_tt_025C_1v80) ;; \
+	    ff_n40C_1v95) lib=$(VIEW_LIB_ff_n40C_1v95); rcx=$(VIEW_RCX_ff_n40C_1v95) ;; \
+	  esac; \
+	  echo "views of $(VIEW_LAYOUT) at $$corner"; \
+	  STAGE_IN=$(VIEW_LAYOUT)/final.odb VIEW_DIR=$(VIEW_DIR) VIEW_OUT=$(VIEW_DIR)/$(TOP)_$$corner VIEW_CORNER=$$corner \
+	    VIEW_LIB=$$lib VIEW_RCX=$$rcx $(call pnr_command,flow/views.tcl,$(VIEW_LOGS)/views_$$corner.log); \
+	done
+	python3 flow/pin_order.py $(VIEW_LAYOUT)/final.def --out $(VIEW_DIR)/pin_order.txt
+	cp $(VIEW_LAYOUT)/final.gds $(VIEW_LAYOUT)/final.v $(VIEW_DIR)/
+	cp constraints/*.sdc $(VIEW_DIR)/
+	@ls $(VIEW_DIR)
 
-handoff-views: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib) $(HANDOFF_DIR)/pin_order.txt
-	cp $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v $(HANDOFF_DIR)/
-	cp constraints/*.sdc $(HANDOFF_DIR)/
-	@ls $(HANDOFF_DIR)
+handoff-views: $(FINAL).odb $(FINAL).gds
+	$(MAKE) views-only
 
-# The same views of the ECO revision
 handoff-eco: eco
-	$(MAKE) handoff-views LAYOUT_DIR=build/isonzo-eco/layout HANDOFF_DIR=build/isonzo-eco/handoff \
-	  LOG_DIR=build/isonzo-eco/logs HANDOFF_DEF=build/isonzo-eco/layout/final.def
+	$(MAKE) views-only VIEW_LAYOUT=build/isonzo-eco/layout VIEW_DIR=build/isonzo-eco/handoff VIEW_LOGS=build/isonzo-eco/logs
 
-.PHONY: handoff-views handoff-eco
+.PHONY: views-only handoff-views handoff-eco

@@ -18,6 +18,7 @@ r06    -         full sign-off, run 1    45,800 placed   +0.216  0.0     0.052  
 r07    25efbb8   full sign-off, run 3    47,000 placed   +0.323  0.0     0.148  0         0    562,728  ``r05_first_signoff.rst``
 r08    7b4b952   ECO, leaky combining    47,054 placed   +0.521  0.0     0.157  0         0    -        ``r06_eco_leak.rst``
 r09    25efbb8   sign-off PASS, base     47,000 placed   +0.323  0.0     0.148  0         0    562,728  ``r07_base_signoff.rst``
+r10    7b4b952   sign-off PASS, ECO      47,054 placed   +0.322  0.0     0.148  0         0    563,580  ``r08_eco_signoff.rst``
 =====  ========  ======================  ==============  ======  ======  =====  ========  ===  =======  =========================
 
 Cell counts are all cells of the synthesized netlist, the nine macros included.
