@@ -207,7 +207,7 @@ views-only:
 	cp constraints/*.sdc $(VIEW_DIR)/
 	@ls $(VIEW_DIR)
 
-handoff-views: $(FINAL).odb $(FINAL).gds
+handoff-views: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.gds
 	$(MAKE) views-only
 
 handoff-eco: eco
