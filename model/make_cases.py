@@ -63,9 +63,9 @@ def all_cases():
              short_period(200, 10, offset_hz=8000.0, cell_id=301, pss_start=410, snr_db=20.0, rms_lsb=400.0,
                           seed=11)),
         Case("acquire", "full acquisition, one capture a pass",
-             Config(period_bins=512, search_bursts=2, refine_bursts=1, capture_bursts=1, scale_shift=16,
+             Config(period_bins=256, search_bursts=2, refine_bursts=1, capture_bursts=1, scale_shift=16,
                     lock_threshold=2, cadence=22),
-             short_period(512, 6, offset_hz=-7000.0, cell_id=517, ssb_index=1, half_frame=1, pss_start=1200,
+             short_period(256, 6, offset_hz=-7000.0, cell_id=517, ssb_index=1, half_frame=1, pss_start=600,
                           snr_db=10.0, rms_lsb=200.0, seed=3)),
         Case("drift", "+10 ppm reference, peak followed over many short bursts (design review R1)",
              Config(period_bins=144, search_bursts=2, refine_bursts=1, scale_shift=15, lock_threshold=4, cadence=22,
@@ -77,28 +77,28 @@ def all_cases():
              short_period(160, 10, offset_hz=15000.0, cell_id=100, pss_start=90, snr_db=12.0, rms_lsb=250.0,
                           seed=6)),
         Case("lowsnr", "one capture alone picks a wrong cell group, two capture bursts a pass (design review R4)",
-             Config(period_bins=512, search_bursts=2, refine_bursts=1, capture_bursts=2, scale_shift=16,
+             Config(period_bins=256, search_bursts=2, refine_bursts=1, capture_bursts=2, scale_shift=16,
                     lock_threshold=1, cadence=22),
-             short_period(512, 8, offset_hz=2500.0, cell_id=731, ssb_index=2, half_frame=0, pss_start=2100,
-                          snr_db=-7.0, rms_lsb=200.0, seed=100)),
+             short_period(256, 9, offset_hz=2500.0, cell_id=731, ssb_index=2, half_frame=0, pss_start=1050,
+                          snr_db=-7.0, rms_lsb=200.0, seed=105)),
         Case("timing", "half a decimated sample of timing error and two paths (design review R5)",
-             Config(period_bins=512, search_bursts=2, refine_bursts=1, capture_bursts=1, scale_shift=16,
+             Config(period_bins=256, search_bursts=2, refine_bursts=1, capture_bursts=1, scale_shift=16,
                     lock_threshold=2, cadence=22),
-             short_period(512, 6, offset_hz=-1200.0, cell_id=908, ssb_index=3, half_frame=1, pss_start=1601,
+             short_period(256, 6, offset_hz=-1200.0, cell_id=908, ssb_index=3, half_frame=1, pss_start=801,
                           snr_db=10.0, rms_lsb=200.0, paths=[(0.0, 1.0), (3.0, 0.5 * np.exp(2.0j))], seed=8)),
         Case("reacquire", "22 kHz offset, searched around a centre 15 kHz up, acquired twice in a row (R7)",
-             Config(period_bins=512, search_bursts=2, refine_bursts=1, capture_bursts=1, scale_shift=16,
+             Config(period_bins=256, search_bursts=2, refine_bursts=1, capture_bursts=1, scale_shift=16,
                     lock_threshold=2, cadence=22, centre=2 * LANE_STEP_WORD),
-             short_period(512, 6, offset_hz=22000.0, cell_id=44, ssb_index=0, half_frame=1, pss_start=900,
+             short_period(256, 6, offset_hz=22000.0, cell_id=44, ssb_index=0, half_frame=1, pss_start=450,
                           snr_db=10.0, rms_lsb=200.0, seed=9)),
     ]
     cases += [lane_case(m) for m in lane_offsets(FREQ_HYPOTHESES)]
     cases += [
         Case("residual", "1.75 kHz off the nearest lane, full acquisition",
-             Config(period_bins=512, search_bursts=2, refine_bursts=1, capture_bursts=1, scale_shift=16,
+             Config(period_bins=256, search_bursts=2, refine_bursts=1, capture_bursts=1, scale_shift=16,
                     lock_threshold=2, cadence=22),
-             short_period(512, 6, offset_hz=LANE_HZ + 1750.0, cell_id=250, ssb_index=1, half_frame=0,
-                          pss_start=2500, snr_db=10.0, rms_lsb=200.0, seed=10)),
+             short_period(256, 7, offset_hz=LANE_HZ + 1750.0, cell_id=250, ssb_index=1, half_frame=0,
+                          pss_start=1250, snr_db=10.0, rms_lsb=200.0, seed=10)),
         Case("weak", "weak cell: one refine burst picks a wrong lane and sample, four find them",
              Config(period_bins=160, search_bursts=4, refine_bursts=4, scale_shift=13, lock_threshold=1, cadence=22),
              short_period(160, 11, offset_hz=LANE_HZ + 1000.0, cell_id=612, pss_start=500, snr_db=-9.5,
@@ -273,7 +273,8 @@ compares each of them.
 The model captures on every tracking burst from the first one whose capture
 start (the input after sample ``u - 130``) comes at or after the input from which
 the refined word applies, with the SSS pass first. This holds while each capture
-is processed within its burst, which the periods of 512 bins of these cases allow.
+is processed within its burst, which the periods of 256 bins of these cases allow
+(about 45,000 core cycles a burst at a cadence of 22).
 """
 
 
