@@ -1,13 +1,14 @@
 Buses in bit order: a failed trial
 ==================================
 
-Run r12 tried the front-end and packet buses in bit order on the flow of
-commit 8bf06f1, whose layout scripts later commits keep. The pin stage kept its regions by edge and added four ordered
-groups (``set_io_pin_constraint -group -order``): fe_valid, fe_i[0..11] and
-fe_q[0..11]; fe_freq_load and fe_freq_word[0..15]; pkt_in_data[0..31] with its
-valid and ready; pkt_out_data[0..31] with its valid and ready. The pins came out
-in that order within their regions, west to east and south to north. The run
-stopped at global route. The change was not committed.
+Run r12 tried the front-end and packet buses in bit order on the flow of commit
+8bf06f1, whose layout scripts later commits keep. The pin stage kept its regions
+by edge and added four ordered groups (``set_io_pin_constraint -group -order``):
+fe_valid, fe_i[0..11] and fe_q[0..11]; fe_freq_load and fe_freq_word[0..15];
+pkt_in_data[0..31] with its valid and ready; pkt_out_data[0..31] with its valid
+and ready. The pins came out in that order within their regions, west to east
+and south to north. The run stopped at global route. The change was not
+committed.
 
 =============================================  ==================  ==================
 global route                                   flow as committed   buses in order

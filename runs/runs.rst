@@ -19,6 +19,10 @@ r07    25efbb8   full sign-off, run 3    47,000 placed   +0.323  0.0     0.148  
 r08    7b4b952   ECO, leaky combining    47,054 placed   +0.521  0.0     0.157  0         0    -        ``r06_eco_leak.rst``
 r09    25efbb8   sign-off PASS, base     47,000 placed   +0.323  0.0     0.148  0         0    562,728  ``r07_base_signoff.rst``
 r10    7b4b952   sign-off PASS, ECO      47,054 placed   +0.322  0.0     0.148  0         0    563,580  ``r08_eco_signoff.rst``
+r11    a03ba92   bench sign-off only     -               -       -       -      -         -    -        ``r09_bench_time.rst``
+r12    8bf06f1   global route, buses     -               -       -       -      58 short  -    -        ``r10_pin_order.rst``
+r13    a03ba92   sign-off PASS, base     47,000 placed   +0.323  0.0     0.148  0         0    562,728  ``r11_clean_signoff.rst``
+r14    a03ba92   sign-off PASS, ECO      47,054 placed   +0.322  0.0     0.148  0         0    563,580  ``r11_clean_signoff.rst``
 =====  ========  ======================  ==============  ======  ======  =====  ========  ===  =======  =========================
 
 Cell counts are all cells of the synthesized netlist, the nine macros included.
@@ -28,3 +32,8 @@ Sign-off rows give the worst setup and hold slack over both modes and all
 corners as the sign-off command measured them; r08's figures are the ECO
 stage's own. ``r04_routing.rst`` records the congestion work between r05 and
 r06.
+
+r12's overflow is the global router's count of gcell edges still short of
+tracks when it stopped. r13 and r14 are one ``make signoff`` from a clean
+checkout, which rebuilt both layouts from the sources and gave the figures of
+r09 and r10 again.

@@ -18,7 +18,9 @@ SRAM macros in a 3 by 3 grid, logic in the channels, met5 supply straps across.
 ## Targets and results
 
 Sign-off figures are from the full `signoff run` of the base revision at
-commit 25efbb8 (run r09, SIGNOFF PASS, recorded in `runs/signoff.csv`); the other rows name their run.
+commit 25efbb8 (run r09, SIGNOFF PASS, recorded in `runs/signoff.csv`), which a
+`make signoff` from a clean checkout of commit a03ba92 gave again (runs r13 and
+r14, with the record compared); the other rows name their run.
 
 | target | specification | base revision | run |
 |---|---|---|---|
@@ -53,7 +55,8 @@ report, a review or a failing test; the ECO revision's change is a patch in
 Closed: the specification, interface and review table (`doc/`), the
 reference model and its cases, the full RTL (frozen), the unit benches, the
 top-level testbench (12 runs against the model, 99.5% of lines and 98.0% of
-branches covered, 29 of 30 mutants and 17 of 20 in control logic caught),
+branches covered, 29 of 30 mutants and 17 of 20 in control logic caught, run
+r11),
 constraints for both modes, the flow from synthesis to GDS, and the ECO
 revision. Both revisions give SIGNOFF PASS (runs r09 and r10 at commits
 25efbb8 and 7b4b952), and `signoff/pending` is empty. `make signoff` also
@@ -62,12 +65,18 @@ each corner, netlist, GDS, SDC and the pin order.
 
 Open, and listed where they stand:
 
-- The top-level bench takes 44 to 57 s for its 12 runs on a loaded machine,
-  over the 40 s that sign-off aims at (a note, not a failure).
+- The top-level bench's 12 runs take 41 s of CPU one at a time (63 s before
+  the changes of run r11), but the sign-off command, which runs them side by
+  side, reports 60 to 77 s on this host: over its 40 s aim (a note, not a
+  failure). The slowest runs are busy, lanes and drift.
+- Four mutants survive (21, 92, 99 and 100 of the draw). Each is argued in
+  `runs/r09_bench_time.rst` to change no output; that is reasoning, not a
+  proof, and no test catches them.
 - The DRC deck ran without the metal density rules, and no metal fill is
   drawn.
 - The pin placer chose the pin order, so the front-end and packet buses are
-  not in bit order (integration notes, Outline and pins).
+  not in bit order (integration notes, Outline and pins). A trial with the
+  buses in order failed global routing in the east column (run r12).
 - The refinement does not shift each lane's samples by its drift, and a
   bin's stored root is that of its last burst (design review, Open
   weaknesses).
