@@ -18,7 +18,7 @@ gcell edges short of free tracks               0                   58
 tightest area (um), share of what fits         (924.6, 427.8),     (1752.6, 1476.6),
                                                137%                138%
 wire length (um)                               4,405,650           4,310,003
-result                                         routed              GRT-0116
+result                                         routed              stopped, congested
 =============================================  ==================  ==================
 
 The router also reported 842 nets that must cross the edge of the area east of
