@@ -4,30 +4,38 @@ UNIT_BUILD := build/unit
 UNIT_BENCHES := async_fifo_tb clock_gate_tb sram_512x32_tb sync_2ff_tb pkt_if_tb fe_decim_tb pss_corr_tb \
   freq_comb_tb front_chain_tb bin_comb_tb acq_ctrl_tb fft_engine_tb ssb_capture_tb
 UNIT_MODELS := $(sort $(wildcard tb/models/*.v)) tb/unit/front_model_pkg.sv
-UNIT_JOBS ?= 4
+UNIT_FILES = $(RTL_FILES) $(UNIT_MODELS) tb/unit/$*.sv
 
-.PHONY: model-test unit bench-signoff ci ci-steps handoff $(addprefix unit-,$(UNIT_BENCHES))
+.PHONY: model-test unit unit-alternate bench-signoff ci ci-steps handoff
+.PHONY: $(addprefix unit-,$(UNIT_BENCHES)) $(addprefix unit-alternate-,$(UNIT_BENCHES))
 
 model-test:
 	python3 model/test_model.py
 
-# Each unit bench is built with the whole RTL and run from the project's root. It passes
-# when it exits 0, prints a line ending in PASS and no line with FAIL or an error.
-$(UNIT_BUILD)/%.built: $(RTL_FILES) $(UNIT_MODELS) tb/unit/%.sv
-	@mkdir -p $(UNIT_BUILD)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(UNIT_JOBS) --top-module $* \
-	  -Mdir $(UNIT_BUILD)/$* $(RTL_FILES) $(UNIT_MODELS) tb/unit/$*.sv > $(UNIT_BUILD)/$*.build.log 2>&1 \
-	  || { tail -20 $(UNIT_BUILD)/$*.build.log; exit 1; }
-	touch $@
+# A unit bench passes when the simulator exits 0 and the log has a line with PASS and
+# none with FAIL or an error. $(1) log, $(2) bench, $(3) exit status, $(4) error lines
+define unit_verdict
+if [ $(3) -ne 0 ] || grep -qiE 'FAIL|$(4)' $(1) || ! grep -qE 'PASS' $(1); then \
+  tail -20 $(1); echo "unit bench $(2): FAIL (exit $(3))"; exit 1; \
+else echo "unit bench $(2): PASS"; fi
+endef
 
-$(addprefix unit-,$(UNIT_BENCHES)): unit-%: $(UNIT_BUILD)/%.built
-	@$(UNIT_BUILD)/$*/V$* > $(UNIT_BUILD)/$*.log 2>&1; status=$$?; \
-	  if [ $$status -ne 0 ] || grep -qiE 'FAIL|%Error|\$$error' $(UNIT_BUILD)/$*.log \
-	     || ! grep -qE 'PASS' $(UNIT_BUILD)/$*.log; then \
-	    tail -20 $(UNIT_BUILD)/$*.log; echo "unit bench $*: FAIL"; exit 1; \
-	  else echo "unit bench $*: PASS"; fi
+# Each bench runs with the whole RTL from the project's root. It must also translate
+# in the sign-off bench's simulator, so that it can be run there.
+$(addprefix unit-,$(UNIT_BENCHES)): unit-%:
+	@$(call unit_verilator_translate,$(UNIT_BUILD)/translate,$*,$(UNIT_FILES)) || { \
+	  tail -20 $(UNIT_BUILD)/translate/$*.translate.log; echo "unit bench $*: FAIL, no translation"; exit 1; }
+	@$(call unit_sim,$(UNIT_BUILD),$*,$(UNIT_FILES)); status=$$?; \
+	  $(call unit_verdict,$(UNIT_BUILD)/$*.log,$*,$$status,$(unit_sim_errors))
 
 unit: $(addprefix unit-,$(UNIT_BENCHES))
+
+# The same benches built and run in the sign-off bench's simulator, outside CI
+$(addprefix unit-alternate-,$(UNIT_BENCHES)): unit-alternate-%:
+	@$(call unit_verilator,$(UNIT_BUILD)/alternate,$*,$(UNIT_FILES)); status=$$?; \
+	  $(call unit_verdict,$(UNIT_BUILD)/alternate/$*.log,$*,$$status,$(unit_verilator_errors))
+
+unit-alternate: $(addprefix unit-alternate-,$(UNIT_BENCHES))
 
 bench-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
