@@ -48,7 +48,7 @@ include tools/tools.mk
 include verify.mk
 
 .PHONY: all kit synth floorplan pdn place ci-flow picture congestion clean check-floorplan test-floorplan-check test-timing-check equiv early FORCE
-.PHONY: cts route final gds check-clock-tree test-clock-tree-check signoff-base signoff-quick
+.PHONY: cts route final gds check-clock-tree test-clock-tree-check signoff-base signoff-quick check-sram-pins test-sram-pins-check
 
 all: place
 
@@ -61,11 +61,12 @@ $(1): $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-# Kit views
+# Kit views, with the SRAM inputs held to a transition that the channel drivers meet
+SRAM_PIN_TRANSITION := 0.20
 KIT_STAMP := $(KIT_DIR)/views.inputs
-$(eval $(call stamp_rule,$(KIT_STAMP),flow/kit/sram_views.py $(foreach macro,$(SRAM_MACROS),$(SRAM_KIT)/lef/$(macro).lef $(SRAM_KIT)/lib/$(macro)_TT_1p8V_25C.lib)))
+$(eval $(call stamp_rule,$(KIT_STAMP),flow/kit/sram_views.py $(foreach macro,$(SRAM_MACROS),$(SRAM_KIT)/lef/$(macro).lef $(SRAM_KIT)/lib/$(macro)_TT_1p8V_25C.lib),$(SRAM_PIN_TRANSITION)))
 $(SRAM_LIBS) $(SRAM_LEFS) &: $(KIT_STAMP)
-	python3 flow/kit/sram_views.py --kit $(SRAM_KIT) --out $(KIT_DIR)
+	python3 flow/kit/sram_views.py --kit $(SRAM_KIT) --out $(KIT_DIR) --transition $(SRAM_PIN_TRANSITION)
 kit: $(SRAM_LIBS) $(SRAM_LEFS)
 
 # Synthesis
@@ -203,6 +204,7 @@ test-floorplan-check: kit
 ci-flow: $(REPORT_DIR)/timing.ok
 	$(MAKE) test-timing-check
 	$(MAKE) test-floorplan-check
+	$(MAKE) test-sram-pins-check
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) check-floorplan
@@ -228,6 +230,22 @@ test-clock-tree-check: $(FINAL).odb
 	    echo "clock tree check stopped on $$input without judging it"; tail -5 $(LOG_DIR)/test_clock_tree.log; exit 1; \
 	  else echo "clock tree check failed the bad input $$input, as it must: $$(grep -m1 '^FAULT:' $(LOG_DIR)/test_clock_tree.log)"; fi; \
 	done
+
+# Worst transition at the SRAM inputs of the final layout, at the slow and the fast corner
+SRAM_PIN_DIR := $(REPORT_DIR)/sram_pins
+check-sram-pins: $(FINAL).odb
+	@mkdir -p $(SRAM_PIN_DIR)
+	STAGE_IN=$(FINAL).odb PIN_CORNER=ss_100C_1v60 PIN_LIB=$(LIB_SLOW) PIN_SPEF=$(FINAL).max.spef PIN_REPORT=$(SRAM_PIN_DIR)/ss_100C_1v60.csv \
+	  $(call pnr_command,flow/sram_pins.tcl,$(LOG_DIR)/sram_pins_ss.log)
+	STAGE_IN=$(FINAL).odb PIN_CORNER=ff_n40C_1v95 PIN_LIB=$(LIB_FAST) PIN_SPEF=$(FINAL).min.spef PIN_REPORT=$(SRAM_PIN_DIR)/ff_n40C_1v95.csv \
+	  $(call pnr_command,flow/sram_pins.tcl,$(LOG_DIR)/sram_pins_ff.log)
+	python3 checks/sram_pins.py $(SRAM_PIN_DIR)/ss_100C_1v60.csv $(SRAM_PIN_DIR)/ff_n40C_1v95.csv --limit $(SRAM_PIN_TRANSITION)
+
+# The check must fail on the figures of a layout without the limit.
+test-sram-pins-check:
+	@if python3 checks/sram_pins.py tests/cases/sram_pins_bad/ss_100C_1v60.csv --limit $(SRAM_PIN_TRANSITION) > /dev/null; then \
+	  echo "SRAM pin check passed transitions over the limit"; exit 1; \
+	else echo "SRAM pin check failed the layout without the limit, as it must"; fi
 
 # Sign-off of the base revision's final layout
 # The own clock tree check runs after the command, whatever the verdict, and either failure fails the target.

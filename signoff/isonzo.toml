@@ -25,7 +25,7 @@ lef = "$build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 # The SRAMs' 0.04 ns transition limit on address and mask pins is met by no cell.
 [[timing.macro_pin]]
 name = ["u_*.u_sram/addr0*", "u_*.u_sram/addr1*", "u_*.u_sram/wmask0*"]
-reason = "the kit's SRAM views ask 0.04 ns on address and mask pins, which no sky130hd driver meets; the SDC's max transition holds them"
+reason = "the kit's SRAM views ask 0.04 ns on address and mask pins, the last point of their tables, which no sky130hd driver meets; the layout repairs every SRAM input to 0.20 ns from its copy of the views and the project's SRAM pin check holds the final layout to it, so timing at these pins is extrapolated from a typical-only table and is an estimate"
 
 # Ports that the limits leave open in a mode: functional ports in shift, scan ports in func
 [[timing.port]]
