@@ -48,7 +48,7 @@ include tools/tools.mk
 include verify.mk
 
 .PHONY: all kit synth floorplan pdn place ci-flow picture congestion clean check-floorplan test-floorplan-check test-timing-check equiv early FORCE
-.PHONY: cts route final gds check-clock-tree test-clock-tree-check signoff-base signoff-quick check-sram-pins test-sram-pins-check
+.PHONY: cts route final gds check-clock-tree test-clock-tree-check signoff-base signoff-quick check-sram-pins test-sram-pins-check check-reset-tree
 
 all: place
 
@@ -246,6 +246,11 @@ test-sram-pins-check:
 	@if python3 checks/sram_pins.py tests/cases/sram_pins_bad/ss_100C_1v60.csv --limit $(SRAM_PIN_TRANSITION) > /dev/null; then \
 	  echo "SRAM pin check passed transitions over the limit"; exit 1; \
 	else echo "SRAM pin check failed the layout without the limit, as it must"; fi
+
+# Reset distribution of the final layout: depth, insertion delay, recovery and removal
+check-reset-tree: $(FINAL).odb
+	STAGE_IN=$(FINAL).odb REPORT_SPEF=$(FINAL) $(call pnr_command,flow/reset_report.tcl,$(LOG_DIR)/reset_report.log)
+	@grep -E '^Reset' $(LOG_DIR)/reset_report.log
 
 # Sign-off of the base revision's final layout
 # The own clock tree check runs after the command, whatever the verdict, and either failure fails the target.

@@ -33,8 +33,13 @@ proc add_cell {master name connections} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   if {$inst eq "NULL"} { error "cannot create $name of $master" }
+  # The reset tree's nets are held against repair, so a new flop joins its model's
+  # leaf with the hold lifted for the connection.
   foreach {pin net} $connections {
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
     [$inst findITerm $pin] connect $net
+    $net setDoNotTouch $held
     touch $net
   }
   lappend ::added $inst

@@ -5,6 +5,12 @@ read_stage
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 estimate_parasitics -placement
 
+# Reset trees of both domains, which repair leaves alone from here on
+source [file join [file dirname [info script]] reset_tree.tcl]
+build_reset_tree core u_core_reset.stage2_q*
+build_reset_tree packet u_pkt_if.u_pkt_reset_sync.stage2_q*
+estimate_parasitics -placement
+
 # Slew, capacitance and fanout; this also builds the buffer tree of scan_en.
 repair_design
 

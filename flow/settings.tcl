@@ -49,6 +49,10 @@ set min_clock_layer met3
 # Placement
 set place_density 0.52
 set fifo_padding 4
+set reset_leaf_sinks 24
+set reset_leaf_span 600.0
+set reset_leaf_buffer sky130_fd_sc_hd__buf_8
+set reset_branch_buffer sky130_fd_sc_hd__buf_16
 
 # Scan
 set scan_chains 8
