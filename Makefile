@@ -48,7 +48,7 @@ include tools/tools.mk
 include verify.mk
 
 .PHONY: all kit synth floorplan pdn place ci-flow picture congestion clean check-floorplan test-floorplan-check test-timing-check equiv early FORCE
-.PHONY: cts route final gds check-clock-tree test-clock-tree-check signoff-base signoff-quick check-sram-pins test-sram-pins-check check-reset-tree
+.PHONY: cts route final gds check-clock-tree test-clock-tree-check signoff-base signoff-quick test-pin-order-check check-pin-order check-sram-pins test-sram-pins-check check-reset-tree
 
 all: place
 
@@ -201,9 +201,25 @@ test-floorplan-check: kit
 	  echo "floorplan check passed a bad floorplan"; exit 1; \
 	else echo "floorplan check failed the bad floorplan, as it must"; fi
 
+# Designed order of the neighbours' buses. The routed layout does not have it yet, so
+# this check fails there and stays out of CI and the own checks (README, open items).
+check-pin-order: $(FINAL).def
+	python3 checks/pin_order_check.py $(FINAL).def
+
+# The check must pass the designed order of run r16 and fail it with two bits exchanged.
+test-pin-order-check:
+	@mkdir -p $(BUILD)/test_pin_order
+	python3 checks/pin_order_check.py tests/cases/pin_order/designed.def > $(BUILD)/test_pin_order/good.log \
+	  || { cat $(BUILD)/test_pin_order/good.log; echo "pin order check failed the designed order"; exit 1; }
+	python3 checks/swap_pins.py tests/cases/pin_order/designed.def 'fe_i[3]' 'fe_i[4]' --out $(BUILD)/test_pin_order/swapped.def
+	@if python3 checks/pin_order_check.py $(BUILD)/test_pin_order/swapped.def > $(BUILD)/test_pin_order/bad.log; then \
+	  echo "pin order check passed a bus out of order"; exit 1; \
+	else echo "pin order check failed the swapped bus, as it must: $$(grep -m1 '^FAIL' $(BUILD)/test_pin_order/bad.log)"; fi
+
 ci-flow: $(REPORT_DIR)/timing.ok
 	$(MAKE) test-timing-check
 	$(MAKE) test-floorplan-check
+	$(MAKE) test-pin-order-check
 	$(MAKE) test-sram-pins-check
 	$(MAKE) equiv
 	$(MAKE) early

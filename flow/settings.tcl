@@ -31,6 +31,10 @@ set mouth_blockage_depth 30.0
 # Pins
 set pin_hor_layer met3
 set pin_ver_layer met2
+set designed_pin_order 0
+set pin_pitch_south 4.6
+set pin_pitch_west 2.72
+set pin_group_gap 9.2
 
 # Power grid
 set power_net VPWR
