@@ -64,3 +64,6 @@ SDC_FAULT_PATTERN := ^\[(WARNING|ERROR) STA-
 check-tools:
 	@for command in $(SYNTH_TOOL) $(PNR_TOOL) $(EQUIV_TOOL) poppy; do \
 	  command -v $$command > /dev/null || { echo "missing tool: $$command"; exit 1; }; done
+
+# Equivalence proofs of surviving mutants
+include tools/mutants.mk
