@@ -49,13 +49,48 @@ ci-steps:
 
 # Pin order for the neighbouring blocks
 HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_DEF ?= $(LAYOUT_DIR)/final.def
+PIN_ORDER_DOC := doc/pin_order.rst
+PIN_ORDER_BASE ?= $(LAYOUT_DIR)/final.def
+PIN_ORDER_ECO ?= build/isonzo-eco/layout/final.def
+PIN_ORDER_BUILD ?= build/pin_order
+pin_order_doc = python3 -B flow/pin_order.py --base $(1) --eco $(2) --doc $(3)
 
-$(HANDOFF_DIR)/pin_order.txt: $(HANDOFF_DEF) flow/pin_order.py
-	@mkdir -p $(HANDOFF_DIR)
-	python3 flow/pin_order.py $(HANDOFF_DEF) --out $@
+.PHONY: pin-order-doc check-pin-order-doc test-pin-order-doc
 
-handoff: $(HANDOFF_DIR)/pin_order.txt
+handoff: handoff-views
+
+# The document is written from the final layouts of both revisions, whose pins must be equal.
+pin-order-doc:
+	$(call pin_order_doc,$(PIN_ORDER_BASE),$(PIN_ORDER_ECO),$(PIN_ORDER_DOC))
+
+check-pin-order-doc:
+	@mkdir -p $(PIN_ORDER_BUILD)
+	$(call pin_order_doc,$(PIN_ORDER_BASE),$(PIN_ORDER_ECO),$(PIN_ORDER_BUILD)/pin_order.rst)
+	@if diff -u $(PIN_ORDER_DOC) $(PIN_ORDER_BUILD)/pin_order.rst > $(PIN_ORDER_BUILD)/doc.diff; then \
+	  echo "pin order document: equal to the final layouts"; \
+	else head -20 $(PIN_ORDER_BUILD)/doc.diff; \
+	  echo "pin order document: FAIL, it differs from the final layouts (make pin-order-doc)"; exit 1; fi
+
+# The comparison must fail on a document with two pins swapped, and the generator must
+# fail on an ECO layout with one pin moved by a track.
+test-pin-order-doc: check-pin-order-doc
+	awk '/^[0-9]+ +fe_i\[0\] /{ held = $$0; next } held && /^[0-9]+ +fe_i\[1\] /{ print; print held; held = ""; next } { print }' \
+	  $(PIN_ORDER_DOC) > $(PIN_ORDER_BUILD)/swapped.rst
+	@if diff -q $(PIN_ORDER_DOC) $(PIN_ORDER_BUILD)/swapped.rst > /dev/null; then echo "the bad document is not changed"; exit 1; fi
+	@if $(MAKE) -s check-pin-order-doc PIN_ORDER_DOC=$(PIN_ORDER_BUILD)/swapped.rst > $(PIN_ORDER_BUILD)/swapped.log 2>&1; then \
+	  echo "pin order comparison passed a document with two pins swapped"; exit 1; \
+	elif ! grep -q 'FAIL, it differs' $(PIN_ORDER_BUILD)/swapped.log; then \
+	  tail -5 $(PIN_ORDER_BUILD)/swapped.log; echo "pin order comparison stopped without judging the document"; exit 1; \
+	else echo "pin order comparison failed the document with two pins swapped, as it must"; fi
+	awk '/^PINS /{ inside = 1 } /^END PINS/{ inside = 0 } \
+	  inside && /^ *- ts_strobe /{ pin = 1 } inside && pin && /PLACED/{ $$5 = $$5 + 460; pin = 0 } { print }' \
+	  $(PIN_ORDER_ECO) > $(PIN_ORDER_BUILD)/moved.def
+	@if $(call pin_order_doc,$(PIN_ORDER_BASE),$(PIN_ORDER_BUILD)/moved.def,$(PIN_ORDER_BUILD)/moved.rst) \
+	  > $(PIN_ORDER_BUILD)/moved.log 2>&1; then \
+	  echo "pin order generator passed an ECO layout with a moved pin"; exit 1; \
+	elif ! grep -q 'FAIL.*ts_strobe' $(PIN_ORDER_BUILD)/moved.log; then \
+	  cat $(PIN_ORDER_BUILD)/moved.log; echo "pin order generator stopped without naming the moved pin"; exit 1; \
+	else echo "pin order generator failed the moved pin, as it must: $$(grep -m1 FAIL $(PIN_ORDER_BUILD)/moved.log)"; fi
 
 # Gate-level checks of a netlist
 include tools/sim.mk
@@ -172,7 +207,8 @@ final-gate-checks: $(FINAL_NETLIST)
 
 own-checks:
 	@status=0; \
-	for target in check-floorplan test-floorplan-check test-timing-check test-clock-tree-check \
+	for target in check-floorplan test-floorplan-check test-pin-order-check test-timing-check test-clock-tree-check \
+	    check-sram-pins test-sram-pins-check check-reset-tree \
 	    final-gate-checks gate-checks eco-checks; do \
 	  $(MAKE) $$target || { echo "own check $$target: FAIL"; status=1; }; \
 	done; exit $$status
@@ -183,42 +219,221 @@ signoff:
 	  $(MAKE) $$target || { echo "$$target: FAIL"; status=1; }; \
 	done; exit $$status
 
-# Hand-off views of a final layout: GDS, LEF, Liberty and SPEF of each corner,
-# netlist, SDC and pin order. views-only reads a layout that is already built,
-# so that the ECO revision's views never call the base revision's stages.
+# Hand-off views of a final layout: GDS, abstract LEF, both netlists, and the SPEF,
+# Liberty and resolved SDC of each corner, with the pin order, a read-back of every view
+# and a manifest. views-only reads a layout that is already built, so that the ECO
+# revision's views never call the base revision's stages.
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_MODES := func shift
 VIEW_RCX_ss_100C_1v60 := $(RCX_MAX)
 VIEW_RCX_tt_025C_1v80 := $(RCX_DIR)/rules.openrcx.sky130A.nom.calibre
 VIEW_RCX_ff_n40C_1v95 := $(RCX_MIN)
 VIEW_LIB_ss_100C_1v60 := $(LIB_SLOW)
 VIEW_LIB_tt_025C_1v80 := $(SC_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 VIEW_LIB_ff_n40C_1v95 := $(LIB_FAST)
+VIEW_SDC_func := $(SDC)
+VIEW_SDC_shift := $(SDC_SHIFT)
 VIEW_LAYOUT ?= $(LAYOUT_DIR)
 VIEW_DIR ?= $(HANDOFF_DIR)
 VIEW_LOGS ?= $(LOG_DIR)
+VIEW_REVISION ?= base
+VIEW_SIGNOFF ?= build/signoff/isonzo-base/report.json
+VIEW_STARTED := $(shell date -u +%Y%m%dT%H%M%SZ)
+VIEW_RUN ?= handoff-$(VIEW_REVISION)-$(VIEW_STARTED)
+VIEW_MACROS ?= 9
+VIEW_THREADS ?= 4
+# The resolved SDC names the reference register that the layout tool found nearest the mean
+# clock arrival, and sign-off picks its own in its run. On the base layout the two picks
+# moved the worst slack by at most 0.5 ps, and the check allows 1 ps.
+VIEW_TOLERANCE_NS ?= 0.001
+VIEW_WORK = $(VIEW_DIR)/../handoff_work
+VIEW_SCRIPT_ENV = TOP=$(TOP) THREADS=$(VIEW_THREADS) STAGE_IN=$(VIEW_LAYOUT)/final.odb VIEW_DEF=$(VIEW_LAYOUT)/final.def
+
+.PHONY: views-only views-readback handoff-views handoff-eco test-handoff-checks
+
+# $(1) corner. The three extractions run side by side, one thread each.
+view_spef = VIEW_DEF=$(VIEW_LAYOUT)/final.def VIEW_RCX=$(VIEW_RCX_$(1)) VIEW_SPEF=$(VIEW_DIR)/$(TOP)_$(1).spef openroad -exit -no_splash -threads 1 flow/extract.tcl > $(VIEW_LOGS)/extract_$(1).log 2>&1 & jobs="$$jobs $$!";
+
+# $(1) mode, $(2) corner
+define view_sdc
+$(VIEW_SCRIPT_ENV) VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_LIB=$(VIEW_LIB_$(2)) VIEW_SPEF=$(VIEW_DIR)/$(TOP)_$(2).spef \
+  VIEW_MODE_SDC=$(VIEW_SDC_$(1)) VIEW_SDC=$(VIEW_DIR)/$(TOP)_$(1)_$(2).sdc \
+  $(call pnr_command,flow/write_sdc.tcl,$(VIEW_LOGS)/write_sdc_$(1)_$(2).log)
+
+endef
+
+# $(1) corner
+define view_model
+$(VIEW_SCRIPT_ENV) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$(1) VIEW_LIB=$(VIEW_LIB_$(1)) VIEW_SPEF=$(VIEW_DIR)/$(TOP)_$(1).spef \
+  VIEW_SDC=$(VIEW_DIR)/$(TOP)_func_$(1).sdc VIEW_OUT=$(VIEW_DIR)/$(TOP)_$(1) \
+  $(call pnr_command,flow/views.tcl,$(VIEW_LOGS)/views_$(1).log)
+
+endef
 
 views-only:
-	@test -f $(VIEW_LAYOUT)/final.odb || { echo "no final layout in $(VIEW_LAYOUT)"; exit 1; }
-	@mkdir -p $(VIEW_DIR) $(VIEW_LOGS)
-	@for corner in $(VIEW_CORNERS); do \
-	  case $$corner in \
-	    ss_100C_1v60) lib=$(VIEW_LIB_ss_100C_1v60); rcx=$(VIEW_RCX_ss_100C_1v60) ;; \
-	    tt_025C_1v80) lib=$(VIEW_LIB_tt_025C_1v80); rcx=$(VIEW_RCX_tt_025C_1v80) ;; \
-	    ff_n40C_1v95) lib=$(VIEW_LIB_ff_n40C_1v95); rcx=$(VIEW_RCX_ff_n40C_1v95) ;; \
-	  esac; \
-	  echo "views of $(VIEW_LAYOUT) at $$corner"; \
-	  STAGE_IN=$(VIEW_LAYOUT)/final.odb VIEW_DIR=$(VIEW_DIR) VIEW_OUT=$(VIEW_DIR)/$(TOP)_$$corner VIEW_CORNER=$$corner \
-	    VIEW_LIB=$$lib VIEW_RCX=$$rcx $(call pnr_command,flow/views.tcl,$(VIEW_LOGS)/views_$$corner.log); \
-	done
+	@for file in final.odb final.def final.gds final.v final.pg.v; do \
+	  test -f $(VIEW_LAYOUT)/$$file || { echo "no $$file in $(VIEW_LAYOUT)"; exit 1; }; done
+	rm -rf $(VIEW_DIR) $(VIEW_WORK)
+	@mkdir -p $(VIEW_DIR) $(VIEW_LOGS) $(VIEW_WORK)
+	@jobs=""; $(foreach corner,$(VIEW_CORNERS),$(call view_spef,$(corner))) \
+	  status=0; for job in $$jobs; do wait $$job || status=1; done; \
+	  for corner in $(VIEW_CORNERS); do grep -q '^\*D_NET' $(VIEW_DIR)/$(TOP)_$$corner.spef 2> /dev/null \
+	    || { tail -5 $(VIEW_LOGS)/extract_$$corner.log; echo "extraction at $$corner: FAIL"; status=1; }; done; \
+	  exit $$status
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call view_sdc,$(mode),$(corner))))
+	$(foreach corner,$(VIEW_CORNERS),$(call view_model,$(corner)))
 	python3 flow/pin_order.py $(VIEW_LAYOUT)/final.def --out $(VIEW_DIR)/pin_order.txt
-	cp $(VIEW_LAYOUT)/final.gds $(VIEW_LAYOUT)/final.v $(VIEW_DIR)/
-	cp constraints/*.sdc $(VIEW_DIR)/
-	@ls $(VIEW_DIR)
+	cp $(VIEW_LAYOUT)/final.gds $(VIEW_LAYOUT)/final.v $(VIEW_LAYOUT)/final.pg.v $(VIEW_DIR)/
+	@status=0; $(MAKE) views-readback VIEW_RUN=$(VIEW_RUN) || status=1; \
+	  $(MAKE) test-handoff-checks || status=1; \
+	  $(call write_manifest,$(VIEW_DIR)); echo "wrote $(VIEW_DIR)/MANIFEST.csv"; exit $$status
 
 handoff-views: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.gds
 	$(MAKE) views-only
 
+# The pin order document is checked here, once both revisions have a final layout.
 handoff-eco: eco
-	$(MAKE) views-only VIEW_LAYOUT=build/isonzo-eco/layout VIEW_DIR=build/isonzo-eco/handoff VIEW_LOGS=build/isonzo-eco/logs
+	@status=0; $(MAKE) views-only VIEW_LAYOUT=build/isonzo-eco/layout VIEW_DIR=build/isonzo-eco/handoff \
+	  VIEW_LOGS=build/isonzo-eco/logs VIEW_REVISION=eco VIEW_SIGNOFF=build/signoff/isonzo-eco/report.json || status=1; \
+	  $(MAKE) test-pin-order-doc || status=1; exit $$status
 
-.PHONY: views-only handoff-views handoff-eco
+# Read-back of every view in fresh sessions. Each step prints PASS or FAIL lines, and a
+# step that stops without one counts as failed. The boundary session sets the budgets at
+# the clock ports, because their reference registers are inside the block, so its slacks
+# are printed and not judged.
+VIEW_BOUNDARY_NOTE := Boundary slacks count the port budgets from the clock ports, not from the block's mean clock arrival, and are not judged.
+
+# $(1) what was read, $(2) log; after a command whose exit status is in $$status
+define readback_record
+grep -E '^(PASS|FAIL) ' $(2) >> $(VIEW_WORK)/results.txt; \
+if [ $$status -ne 0 ] && ! grep -q '^FAIL ' $(2); then echo "FAIL $(1): stopped with exit $$status, see $(2)" >> $(VIEW_WORK)/results.txt; fi; \
+if ! grep -qE '^(PASS|FAIL) ' $(2); then echo "FAIL $(1): no result, see $(2)" >> $(VIEW_WORK)/results.txt; fi
+endef
+
+# $(1) mode, $(2) corner, $(3) folder of the SDC, $(4) folder of the log. The read-back
+# knows neither the helper nor the project's procs.
+readback_sdc_session = env -u SIGNOFF_SDC_DIR VIEW_LIB=$(VIEW_LIB_$(2)) VIEW_DEF=$(VIEW_LAYOUT)/final.def VIEW_SPEF=$(VIEW_DIR)/$(TOP)_$(2).spef VIEW_SDC=$(3)/$(TOP)_$(1)_$(2).sdc openroad -exit -no_splash -threads 1 flow/readback_sdc.tcl > $(4)/readback_sdc_$(1)_$(2).log 2>&1 & jobs="$$jobs $$!";
+
+# $(1) corner
+define readback_boundary
+@mkdir -p $(VIEW_WORK)/$(1)
+@status=0; python3 -B checks/boundary_views.py --lef $(VIEW_DIR)/$(TOP).lef --macro $(TOP) --sdc $(VIEW_DIR)/$(TOP)_func_$(1).sdc \
+  --wrapper $(VIEW_WORK)/$(1)/wrapper.v --boundary-sdc $(VIEW_WORK)/$(1)/boundary.sdc > $(VIEW_LOGS)/readback_boundary_$(1).log 2>&1 \
+  && TOP=$(TOP) THREADS=$(VIEW_THREADS) VIEW_LEF=$(VIEW_DIR)/$(TOP).lef VIEW_LIB=$(VIEW_LIB_$(1)) VIEW_MODEL=$(VIEW_DIR)/$(TOP)_$(1).lib \
+  VIEW_WRAPPER=$(VIEW_WORK)/$(1)/wrapper.v VIEW_PINS=$(VIEW_WORK)/$(1)/lef_pins.txt VIEW_BOUNDARY_SDC=$(VIEW_WORK)/$(1)/boundary.sdc \
+  $(call pnr_status,flow/readback_boundary.tcl,$(VIEW_LOGS)/readback_boundary_$(1).tcl.log) || status=$$?; \
+  cat $(VIEW_LOGS)/readback_boundary_$(1).tcl.log >> $(VIEW_LOGS)/readback_boundary_$(1).log 2> /dev/null; \
+  faults=$$($(call sdc_faults,$(VIEW_LOGS)/readback_boundary_$(1).log)); \
+  [ "$$faults" = 0 ] || echo "FAIL boundary SDC at $(1): $$faults warnings or errors while reading" >> $(VIEW_WORK)/results.txt; \
+  $(call readback_record,LEF and Liberty at $(1),$(VIEW_LOGS)/readback_boundary_$(1).log)
+
+endef
+
+# $(1) netlist, $(2) 1 where every supply pin must be on a net
+define readback_netlist
+@status=0; TOP=$(TOP) THREADS=$(VIEW_THREADS) VIEW_MACROS=$(VIEW_MACROS) VIEW_SUPPLIES=$(2) VIEW_NETLIST=$(VIEW_DIR)/$(1) \
+  $(call pnr_status,flow/readback_netlist.tcl,$(VIEW_LOGS)/readback_$(1).log) || status=$$?; \
+  $(call readback_record,netlist $(1),$(VIEW_LOGS)/readback_$(1).log)
+
+endef
+
+views-readback:
+	@rm -rf $(VIEW_WORK) && mkdir -p $(VIEW_WORK) $(VIEW_LOGS) && touch $(VIEW_WORK)/results.txt
+	@$(foreach mode,$(VIEW_MODES),jobs=""; $(foreach corner,$(VIEW_CORNERS),$(call readback_sdc_session,$(mode),$(corner),$(VIEW_DIR),$(VIEW_LOGS))) \
+	  for job in $$jobs; do wait $$job; done;) true
+	@status=0; python3 -B checks/sdc_readback.py --sdc-dir $(VIEW_DIR) --logs $(VIEW_LOGS) --report $(VIEW_SIGNOFF) --top $(TOP) \
+	  --modes $(VIEW_MODES) --corners $(VIEW_CORNERS) --tolerance $(VIEW_TOLERANCE_NS) > $(VIEW_LOGS)/readback_sdc.log 2>&1 || status=$$?; \
+	  $(call readback_record,resolved SDC,$(VIEW_LOGS)/readback_sdc.log)
+	$(foreach corner,$(VIEW_CORNERS),$(call readback_boundary,$(corner)))
+	$(call readback_netlist,final.v,0)
+	$(call readback_netlist,final.pg.v,1)
+	@status=0; $(PYTHON_EXE) -B checks/gds_pins.py --gds $(VIEW_DIR)/final.gds --lef $(VIEW_DIR)/$(TOP).lef --top $(TOP) \
+	  > $(VIEW_LOGS)/readback_gds.log 2>&1 || status=$$?; \
+	  $(call readback_record,GDS,$(VIEW_LOGS)/readback_gds.log)
+	@{ echo "Read-back of the $(VIEW_REVISION) hand-off views of $(VIEW_LAYOUT), run $(VIEW_RUN)"; echo; \
+	  cat $(VIEW_WORK)/results.txt; echo; sed -n '/^Worst slack/,$$p' $(VIEW_LOGS)/readback_sdc.log; echo; \
+	  echo "$(VIEW_BOUNDARY_NOTE)"; } > $(VIEW_DIR)/readback.txt
+	@cat $(VIEW_DIR)/readback.txt
+	@if grep -q '^FAIL ' $(VIEW_WORK)/results.txt; then echo "hand-off read-back: FAIL"; exit 1; \
+	  else echo "hand-off read-back: every view read"; fi
+
+# $(1) folder. Every file but the manifest itself, with the commit of the sources.
+define write_manifest
+commit=$$(git rev-parse HEAD)$$(test -z "$$(git status --porcelain)" || echo +dirty); \
+{ echo "file,revision,kind,corner,mode,sha256,commit,run"; \
+  for path in $(1)/*; do \
+    file=$${path##*/}; stem=$${file#$(TOP)_}; corner=-; mode=-; \
+    case $$file in \
+      MANIFEST.csv) continue ;; \
+      final.gds) kind=gds ;; \
+      $(TOP).lef) kind=abstract_lef ;; \
+      final.v) kind=netlist ;; \
+      final.pg.v) kind=netlist_with_supplies ;; \
+      *.lib) kind=liberty; corner=$${stem%.lib} ;; \
+      *.spef) kind=spef; corner=$${stem%.spef} ;; \
+      *.sdc) kind=sdc; mode=$${stem%%_*}; corner=$${stem#*_}; corner=$${corner%.sdc} ;; \
+      pin_order.txt) kind=pin_order ;; \
+      readback.txt) kind=readback ;; \
+      *) kind=unlisted ;; \
+    esac; \
+    echo "$$file,$(VIEW_REVISION),$$kind,$$corner,$$mode,$$(sha256sum $$path | cut -d' ' -f1),$$commit,$(VIEW_RUN)"; \
+  done; } > $(1)/MANIFEST.csv
+endef
+
+# Every read-back must fail once on a bad copy of its view: an SDC with a changed clock
+# uncertainty, an SDC that still calls the helper, a sign-off report without the figure,
+# a GDS without a pin, a LEF without a pin and a netlist with a cell that no library has.
+VIEW_BAD = $(VIEW_WORK)/bad
+VIEW_BAD_CORNER := ss_100C_1v60
+VIEW_BAD_SDC = $(VIEW_BAD)/sdc/$(TOP)_func_$(VIEW_BAD_CORNER).sdc
+sdc_judge = python3 -B checks/sdc_readback.py --top $(TOP) --modes func --corners $(VIEW_BAD_CORNER) --tolerance $(VIEW_TOLERANCE_NS)
+
+# $(1) name of the bad input, $(2) log of the check, $(3) a line that the check must print.
+# The check has just run, with its exit status in $$status.
+define expect_view_failure
+if [ $$status -eq 0 ]; then echo "$(1): the check passed a bad input"; exit 1; \
+elif ! grep -qE '$(3)' $(2); then tail -5 $(2); echo "$(1): the check stopped without naming the fault"; exit 1; \
+else echo "$(1): the check failed, as it must: $$(grep -m1 -E '$(3)' $(2))"; fi
+endef
+
+test-handoff-checks:
+	@rm -rf $(VIEW_BAD) && mkdir -p $(VIEW_BAD)/sdc $(VIEW_BAD)/logs $(VIEW_BAD)/figure
+	sed 's/^set_clock_uncertainty -setup 0.360000 core_clk$$/set_clock_uncertainty -setup 0.370000 core_clk/' \
+	  $(VIEW_DIR)/$(TOP)_func_$(VIEW_BAD_CORNER).sdc > $(VIEW_BAD_SDC)
+	@! cmp -s $(VIEW_BAD_SDC) $(VIEW_DIR)/$(TOP)_func_$(VIEW_BAD_CORNER).sdc || { echo "the bad SDC is not changed"; exit 1; }
+	@jobs=""; $(call readback_sdc_session,func,$(VIEW_BAD_CORNER),$(VIEW_BAD)/sdc,$(VIEW_BAD)/logs) wait $$jobs
+	@status=0; $(sdc_judge) --sdc-dir $(VIEW_BAD)/sdc --logs $(VIEW_BAD)/logs --report $(VIEW_SIGNOFF) \
+	  > $(VIEW_BAD)/changed.log 2>&1 || status=$$?; \
+	  $(call expect_view_failure,SDC with a changed uncertainty,$(VIEW_BAD)/changed.log,^FAIL sdc .*worst setup slack)
+	@{ cat $(VIEW_DIR)/$(TOP)_func_$(VIEW_BAD_CORNER).sdc; echo 'set_input_delay {*}[at_mean_arrival core_clk] -max 7.8 [get_ports fe_valid]'; } \
+	  > $(VIEW_BAD_SDC)
+	@status=0; $(sdc_judge) --sdc-dir $(VIEW_BAD)/sdc --logs $(VIEW_BAD)/logs --report $(VIEW_SIGNOFF) --standard-only \
+	  > $(VIEW_BAD)/helper.log 2>&1 || status=$$?; \
+	  $(call expect_view_failure,SDC that calls the helper,$(VIEW_BAD)/helper.log,^FAIL sdc .*at_mean_arrival)
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); del report["figures"]["setup_slack_func_$(VIEW_BAD_CORNER)_ns"]; \
+	  json.dump(report, open(sys.argv[2], "w"))' $(VIEW_SIGNOFF) $(VIEW_BAD)/figure/report.json
+	@status=0; $(sdc_judge) --sdc-dir $(VIEW_DIR) --logs $(VIEW_LOGS) --report $(VIEW_BAD)/figure/report.json \
+	  > $(VIEW_BAD)/figure.log 2>&1 || status=$$?; \
+	  $(call expect_view_failure,sign-off report without the figure,$(VIEW_BAD)/figure.log,^FAIL sdc .*has no figure setup_slack_func)
+	$(PYTHON_EXE) -B checks/gds_pins.py --gds $(VIEW_DIR)/final.gds --lef $(VIEW_DIR)/$(TOP).lef --top $(TOP) \
+	  --remove-pin 'fe_q[3]' --out $(VIEW_BAD)/no_pin.gds
+	@status=0; $(PYTHON_EXE) -B checks/gds_pins.py --gds $(VIEW_BAD)/no_pin.gds --lef $(VIEW_DIR)/$(TOP).lef --top $(TOP) \
+	  > $(VIEW_BAD)/gds.log 2>&1 || status=$$?; \
+	  $(call expect_view_failure,GDS without a pin,$(VIEW_BAD)/gds.log,^FAIL gds .*pin fe_q\[3\])
+	awk '/^  PIN fe_q\[3\]$$/{ skip = 1 } !skip { print } /^  END fe_q\[3\]$$/{ skip = 0 }' $(VIEW_DIR)/$(TOP).lef > $(VIEW_BAD)/$(TOP).lef
+	@mkdir -p $(VIEW_BAD)/boundary
+	@status=0; python3 -B checks/boundary_views.py --lef $(VIEW_BAD)/$(TOP).lef --macro $(TOP) \
+	  --sdc $(VIEW_DIR)/$(TOP)_func_$(VIEW_BAD_CORNER).sdc --wrapper $(VIEW_BAD)/boundary/wrapper.v \
+	  --boundary-sdc $(VIEW_BAD)/boundary/boundary.sdc > $(VIEW_BAD)/boundary.log 2>&1 \
+	  && TOP=$(TOP) THREADS=$(VIEW_THREADS) VIEW_LEF=$(VIEW_BAD)/$(TOP).lef VIEW_LIB=$(VIEW_LIB_$(VIEW_BAD_CORNER)) \
+	  VIEW_MODEL=$(VIEW_DIR)/$(TOP)_$(VIEW_BAD_CORNER).lib VIEW_WRAPPER=$(VIEW_BAD)/boundary/wrapper.v \
+	  VIEW_PINS=$(VIEW_BAD)/boundary/lef_pins.txt VIEW_BOUNDARY_SDC=$(VIEW_BAD)/boundary/boundary.sdc \
+	  $(call pnr_status,flow/readback_boundary.tcl,$(VIEW_BAD)/boundary.tcl.log) || status=$$?; \
+	  cat $(VIEW_BAD)/boundary.tcl.log >> $(VIEW_BAD)/boundary.log; \
+	  if grep -q '^FAIL ' $(VIEW_BAD)/boundary.log; then status=1; fi; \
+	  $(call expect_view_failure,LEF without a pin,$(VIEW_BAD)/boundary.log,^FAIL lef/liberty .*fe_q\[3\])
+	sed '0,/^ sky130_fd_sc_hd__buf_2 /s// sky130_fd_sc_hd__buf_99 /' $(VIEW_DIR)/final.v > $(VIEW_BAD)/final.v
+	@! cmp -s $(VIEW_BAD)/final.v $(VIEW_DIR)/final.v || { echo "the bad netlist is not changed"; exit 1; }
+	@status=0; TOP=$(TOP) THREADS=$(VIEW_THREADS) VIEW_MACROS=$(VIEW_MACROS) VIEW_SUPPLIES=0 VIEW_NETLIST=$(VIEW_BAD)/final.v \
+	  $(call pnr_status,flow/readback_netlist.tcl,$(VIEW_BAD)/netlist.log) || status=$$?; \
+	  $(call expect_view_failure,netlist with an unknown cell,$(VIEW_BAD)/netlist.log,buf_99)
