@@ -1,7 +1,8 @@
 Design review
 =============
 
-The plan was reviewed twice before the RTL, by reading and arithmetic alone.
+The plan was reviewed twice before the RTL, by reading and arithmetic alone,
+and the layout once after its first sign-off.
 Each row below is a fault shown with a concrete case, the fix now in the
 specification, and the test or run that covers it.
 Runs named ``test=...`` are runs of the top-level testbench (``tb/isonzo_tb.sv``).
@@ -70,6 +71,40 @@ S5    a strong cell saturates its 6-bit bins and those of  medium    one block e
       the wrong bin                                                  from the next burst on
 S6    with five lanes a 10 ppm reference (22 kHz) is       medium    START carries a centre frequency, loaded    ``test=reacquire``
       beyond a single pass, and every pass loads 0                   instead of 0 and added to the lane offset
+====  ===================================================  ========  ==========================================  =====================
+
+Layout review
+-------------
+
+The third review read the closed layout's constraints, flow scripts, run
+records and integration notes as the block's hand-off would be read.
+
+====  ===================================================  ========  ==========================================  =====================
+id    failing case                                         severity  fix                                         covered by
+====  ===================================================  ========  ==========================================  =====================
+L1    nets into the SRAMs reach 1.35 ns at ss against      high      the layout holds every SRAM input but the   ``check-sram-pins``,
+      views whose tables end at 0.04 ns, so every setup              clocks to 0.20 ns; figures on those pins    run r19
+      and hold figure at those pins is read 34 times                 are marked as estimates
+      beyond the table; the SDC comment said the views
+      had no limit
+L2    repair grew the core reset into a chain 17 buffers   medium    a buffer tree built at placement from the   ``check-reset-tree``,
+      deep below the synchronizer (21 from the port),                synchronizer's mux, held against repair     run r19
+      with insertion from 2.0 to 5.2 ns and the
+      tightest shift path at +0.32 ns
+L3    the pin placer ordered the buses, ``fe_i`` and       medium    designed order as a flow option with its    runs r16 to r18,
+      ``fe_q`` interleave and the packet buses run out               check; three floorplan changes failed       ``check-pin-order``
+      of order, which moves crossings into the chip                  global routing inside the outline, so it    (fails, open)
+                                                                     stays open
+L4    both mode SDC files source the sign-off helper by    medium    the hand-off writes each mode's and         ``make handoff``,
+      an absolute path, which the chip's timer lacks                 corner's constraints from the timer, read   read-back
+                                                                     back with no helper at equal slack
+L5    four mutants (21, 92, 99, 100) survive and are       low       each was tried at its module's ports by     ``make mutant-proofs``,
+      argued equivalent by reading alone                             the equivalence checker: 21 and 100 differ  run r15 (all four
+                                                                     there in cycles that no reader takes, 92    still open)
+                                                                     and 99 stay undecided; no test can tell
+                                                                     them apart, so all four stay listed
+L6    the outline was no sign-off bound, so a floorplan    low       locked goal of at most 3,675,000 um2 of     sign-off goals
+      change could grow it unseen                                    die
 ====  ===================================================  ========  ==========================================  =====================
 
 Open weaknesses

@@ -1,38 +1,216 @@
 Integration notes
 =================
 
-Isonzo-CS is delivered as a hard block with its GDS, LEF, Liberty views,
-netlist, SPEF and SDC. This note is for the chip team that places it next to
-the front end and the packet interconnect.
+Isonzo-CS is delivered as one flat hard block, ``isonzo``, with nine SRAM
+macros inside. There is no hierarchy to integrate below it. This note is for
+the chip team that places it next to the front end and the packet
+interconnect.
 
 Outline and pins
 ----------------
 
-The block is a rectangle of 2,416 by 1,520 um (core 2,396 by 1,499 um),
-the long edges north and south. The front-end pins leave the south edge at
-the pocket east of ``u_fft``, so the front end should sit south of that point
-with its flops close to the edge: the budgets leave 4.2 ns in each direction
-inside the block and the same outside. The packet streams leave the west edge
-at the mouths of the two horizontal channels, ``pkt_in_*`` at the upper one
-and ``pkt_out_*`` at the lower one, with ``pkt_clk`` and ``pkt_rst_n`` beside
-them. ``ts_strobe`` leaves the east edge at the upper channel. The test pins
-are on the north edge. The pin order along each edge is written by
-``make handoff`` into ``build/isonzo/handoff/pin_order.txt``. The pin placer
-chose the order within each interface's span for the block's own wiring, so
-the buses are not in bit order (``fe_i`` and ``fe_q`` interleave on the south
-edge); a neighbour should take the order from that file.
+The die is a rectangle of 2,416.38 by 1,520.48 um with the long edges north
+and south. The core, where the rows are, is 2,396.14 by 1,498.72 um and starts
+10.12 um in from the west edge and 10.88 um up from the south edge. The block
+routes its own wires in that margin too, so it is not free space.
 
-Signal pins are on met2 to met4. The block uses met1 to met4 for signals, and
-met5 only for its horizontal supply straps, which are its supply pins
-(``VPWR`` and ``VGND``). The chip's grid connects to them from above.
+Every signal pin sits on the die edge. The south and north pins are met2
+(0.14 by 0.485 um) and the west and east pins met3 (0.8 by 0.3 um).
+
+=====  ====  ====================  =================================================
+edge   pins  span (um)             ports
+=====  ====  ====================  =================================================
+south  44    1,347.11 to 1,558.71  ``fe_*``, ``core_clk``, ``core_rst_n``
+west   70    508.98 to 1,061.14    ``pkt_in_*``, ``pkt_out_*``, ``pkt_clk``,
+                                   ``pkt_rst_n``
+north  18    20.47 to 2,395.91     ``test_mode``, ``scan_en``, ``scan_in``,
+                                   ``scan_out``
+east   1     1,063.86              ``ts_strobe``
+=====  ====  ====================  =================================================
+
+The front-end pins leave the south edge at the pocket east of ``u_fft``, so
+the front end should sit south of that point with its flops close to the edge.
+The budgets give the block 4.2 ns of the 12.0 ns period in each direction and
+leave 7.8 ns to the front end and the wires between. The packet streams leave the west edge at the mouths of the two
+horizontal channels, ``pkt_out_*`` with ``pkt_clk`` and ``pkt_rst_n`` at the
+lower one (H1) and ``pkt_in_*`` at the upper one (H2). ``ts_strobe`` leaves the
+east edge at H2.
+
+Pin order
+~~~~~~~~~
+
+The buses are not in bit order. We designed an order with every bus in bit
+order at a fixed pitch, but it failed global routing inside the locked outline
+in runs r16 to r18, each with a different floorplan or placement change. The
+delivered pins are therefore in the order the pin placer chose for the block's
+own wiring. A neighbour must take the order from the Pin order document, which
+lists all 133 pins with their positions, or from ``pin_order.txt`` in the
+hand-off. The tables below give each bus's span and how its bits run.
+Positions are pin centres, counted from the west end of the south edge and from
+the south end of the west edge.
+
+South edge, front-end neighbour, bits listed west to east (met2, 0.92 um
+pitch at the closest, every second track):
+
+================  ======================  ==========================================
+bus               span (um)               bits from west to east
+================  ======================  ==========================================
+fe_freq_word      1,347.11 to 1,448.31    10 11 12 13 14 15 2 3 4 5 6 7 8 9 0 1
+fe_i              1,359.99 to 1,417.95    0 1 2 3 4 5 6 11 9 7 8 10
+fe_q              1,364.59 to 1,389.43    0 1 2 3 4 5 6 11 7 8 9 10
+core_rst_n        1,373.79
+fe_valid          1,384.83
+core_clk          1,390.35
+fe_freq_load      1,558.71
+================  ======================  ==========================================
+
+The spans overlap, because ``fe_i`` and ``fe_q`` interleave with each other
+and with ``fe_freq_word``. For example, from 1,359.99 um east the first five
+pins are ``fe_i[0]`` to ``fe_i[4]``, then ``fe_q[0]`` to ``fe_q[2]``, then
+``fe_i[5]``.
+
+West edge, packet neighbour, bits listed south to north (met3, 1.36 um pitch
+at the closest, every second track):
+
+================  ======================  ==========================================
+bus               span (um)               bits from south to north
+================  ======================  ==========================================
+pkt_rst_n         508.98
+pkt_out_valid     510.34
+pkt_out_ready     511.70
+pkt_out_data      513.06 to 555.22        9 8 7 6 5 4 3 31 30 2 29 28 27 26 25 24
+                                          23 22 21 20 1 19 18 17 16 15 14 13 12
+                                          11 10 0
+pkt_clk           556.58
+pkt_in_data       989.06 to 1,061.14      24 29 30 31 12 14 15 5 23 11 16 8 27 1 3
+                                          13 17 9 21 2 4 18 6 10 7 25 0 20 28 26
+                                          22 19
+pkt_in_ready      1,018.98
+pkt_in_valid      1,020.34
+================  ======================  ==========================================
+
+Going north, ``pkt_out_data`` counts down, first bits 9 to 3 and then bits 31
+to 10, with bits 2, 1 and 0 set in among them. ``pkt_in_data`` has no run of
+more than three bits, and ``pkt_in_ready`` and ``pkt_in_valid`` sit among its
+bits.
+
+Layers and what may go over the block
+-------------------------------------
+
+The block uses met1 to met4 for signals and the clock tree, and met5 only for
+its supply straps. The straps are its only met5 shapes. No signal of the block
+is on met5.
+
+The chip must not route over the block on met1 to met4, nor put met5 of its
+own over the block anywhere but on the straps. The abstract LEF says the same
+to the chip's tools, because it obstructs every layer from li1 to met5 over
+the whole outline beside the pin shapes (seen in an abstract written from the
+run r19 layout with the hand-off's options).
+
+Halo
+~~~~
+
+The pins are on the die edge and the block's wires fill its margin, so a
+neighbour's wire can reach a pin only from outside the die, straight on the
+pin's layer. Because the buses are not in bit order, the chip needs a channel
+outside the south and west edges in which to put them back in order. If every
+wire of the edge is given its own track across that channel, the channel needs
+one track per pin:
+
+======  =============================  ====================  ============
+edge    pins and layer                 tracks across it      halo
+======  =============================  ====================  ============
+south   44 on met2                     44 on met3, 0.68 um   30 um
+west    70 on met3                     70 on met2, 0.46 um   32.2 um
+======  =============================  ====================  ============
+
+So the chip should keep its cells and other blocks at least 30 um off the south
+edge from x = 1,347 to 1,559 um and 32.2 um off the west edge from y = 509 to
+1,061 um. A router that also uses met1 and met4 for the reordering will need
+less. The north and east pins need room for one wire each and no reordering.
 
 Clocks and resets
 -----------------
 
-``core_clk`` runs at 83.33 MHz and ``pkt_clk`` at 50 MHz, with no phase
-relation. Both must run while either reset is low, and each reset must stay
-low for at least 480 ns. The resets are asserted asynchronously and released
-inside through synchronizers, so they need no timing relation to the clocks.
+``core_clk`` (south edge) runs at 83.33 MHz and ``pkt_clk`` (west edge) at
+50 MHz, with no phase relation. Each clock has a tree of its own inside the
+block, from the pin to 9,517 core_clk registers and 364 pkt_clk registers in
+the base revision.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The insertion delay was measured on the final layout of the base revision, run
+r19, by ``flow/clock_latency.tcl``. Each corner was timed in a session of its
+own with the functional constraints, the clock pin driven by ``buf_2`` as in
+the port constraints, and the 5% OCV derate taken off. The figures are the
+rising-edge arrival at the register clock pins, counted from the clock pin of
+the block.
+
+Two sets of parasitics were read. The layout's own SPEF (maximum rules at
+ss_100C_1v60, minimum at ff_n40C_1v95) is what the layout stages timed. The
+hand-off's SPEF is extracted from the final DEF in OpenROAD, as sign-off's is,
+and for this note we extracted the DEF the same way with the maximum, nominal
+and minimum rules. On the same DEF the layout's SPEF gives insertion delays 2%
+to 8% shorter, so the chip should take the OpenROAD rows, which match the
+hand-off views.
+
+=============  ========  ==========  ========  =========  ========  =====================
+corner         clock     parasitics  min (ns)  mean (ns)  max (ns)  SRAM clock pins (ns)
+=============  ========  ==========  ========  =========  ========  =====================
+ss_100C_1v60   core_clk  OpenROAD    3.979     4.169      4.435     4.032 to 4.292 (est.)
+ss_100C_1v60   core_clk  layout      3.902     4.039      4.251     3.917 to 4.109 (est.)
+tt_025C_1v80   core_clk  OpenROAD    2.203     2.320      2.472     2.238 to 2.394 (est.)
+ff_n40C_1v95   core_clk  OpenROAD    1.473     1.536      1.623     1.481 to 1.590 (est.)
+ff_n40C_1v95   core_clk  layout      1.407     1.473      1.531     1.426 to 1.508 (est.)
+ss_100C_1v60   pkt_clk   OpenROAD    1.779     1.798      1.824     none
+ss_100C_1v60   pkt_clk   layout      1.659     1.674      1.692     none
+tt_025C_1v80   pkt_clk   OpenROAD    1.012     1.024      1.040     none
+ff_n40C_1v95   pkt_clk   OpenROAD    0.680     0.689      0.699     none
+ff_n40C_1v95   pkt_clk   layout      0.626     0.632      0.639     none
+=============  ========  ==========  ========  =========  ========  =====================
+
+The SRAM clock pins are the ten live ones (``clk0`` of every macro and
+``clk1`` of ``u_fft``). The other eight ``clk1`` pins are tied low. The SRAMs
+have a typical view only, so the load of their clock pins and every figure of
+those pins are estimates.
+
+The same script on the ECO revision's final layout, which keeps every cell of
+that base layout in place, gave the same figures within 3 ps, as its tree is
+frozen. The differences are all later, by 1 ps on the core_clk mean and max at
+tt (2.321 and 2.473 ns) and with the layout's SPEF at ff (1.474 and 1.532 ns),
+by 1 and 3 ps on the core_clk mean and max at ss with OpenROAD's parasitics
+(4.170 and 4.438 ns), and by 1 ps on the pkt_clk minimum at ff with OpenROAD's
+parasitics (0.681 ns). Its 13 added flops join existing leaves of the tree.
+
+The port budgets below count from the mean arrival at the block's registers.
+The chip's tree should therefore reach each clock pin earlier than the
+neighbour's registers by the mean insertion delay of the table, so that the
+block's registers and the neighbour's see the same edge.
+
+Resets
+~~~~~~
+
+Each reset is asserted asynchronously and released inside through a
+synchronizer on its own clock, so neither needs a timing relation to the
+clocks. Both clocks must run while either reset is low, and each reset must
+stay low for at least 480 ns (24 cycles of pkt_clk, 40 of core_clk). A reset of
+one domain alone does the following at the ports (Isonzo-CS interface,
+section Resets):
+
+=================  ====================================  =================================
+port               core_rst_n alone                      pkt_rst_n alone
+=================  ====================================  =================================
+fe_freq_word       0                                     unaffected
+ts_strobe          no pulse                              unaffected
+pkt_in_ready       low within 3 pkt_clk cycles           low at once
+pkt_out_*          report under way padded to its        ``pkt_out_valid`` low at once
+                   length with 0 words
+=================  ====================================  =================================
+
+Either reset empties both FIFOs and drops the command under way with no
+report. ``pkt_in_ready`` rises within 16 pkt_clk cycles after both resets have
+ended, and the first word offered in that cycle is accepted.
 
 Front end
 ---------
@@ -69,14 +247,39 @@ scan_in, scan_en, scan_out      shift (40 ns)   10 ns           10 ns
 
 Inputs are taken as driven by ``sky130_fd_sc_hd__buf_2`` and outputs as loaded
 with 15 fF. Delays count from the mean clock arrival at the block's registers.
+Every input is taken by a flop and every output comes from a flop, so no port
+path passes through a macro and the budgets do not rest on the SRAM views. In
+func mode ``scan_out[0]`` to ``scan_out[6]`` are given 6.0 ns on core_clk and
+``scan_out[7]`` 10 ns on pkt_clk, because the last flop of each chain is a
+functional register.
 
 Power
 -----
 
-The static drop inside the block is designed to stay within 2% of the supply
-on each rail, measured from its met5 pins, with 6 mW in every macro. That is
-the block's share: the drop of the chip's grid from the bumps to those pins
-adds to it and must be budgeted at the chip level.
+The supply pins are the met5 straps, ``VPWR`` and ``VGND``, 56 of each. They
+run across the core from x = 10.12 to 2,406.26 um, 1.6 um wide, and alternate
+between the two nets every 13.6 um, so each net has a strap every 27.2 um. One
+strap of each net, next to the south and north core edges, is broken into
+pieces. Under them are met4 straps in the channels and met1 rails. There is no
+routing layer above met5, so the chip's grid can join the straps only on met5,
+for example by laying its own straps over them at the same place and width and
+carrying them past the west and east edges.
+
+The static drop inside the block must stay within 2% of the supply on each
+rail, measured from its met5 pins, with 6 mW in every macro. That is the
+block's share as the specification gives it. The drop of the chip's grid from
+the bumps to those pins adds to it and must be budgeted at the chip level. The
+project README (Targets and results) gives the measured drop with its run,
+0.044% in run r09 with every met5 strap fed, so the chip must feed every strap
+for the block's figure to hold.
+
+Fill and density
+----------------
+
+Filler cells are placed in every gap of the rows. No metal fill is drawn in
+the block, and its DRC ran without the metal density rules. Metal fill and the
+density check must therefore be done at the chip level, over the block's
+shapes too.
 
 Test
 ----
@@ -85,4 +288,48 @@ Every flop is on one of 8 scan chains, ``scan_in[i]`` to ``scan_out[i]``.
 Chain 7 holds the pkt_clk flops and chains 0 to 6 the core_clk flops, so no
 chain changes clock. With ``test_mode`` high every clock gate is open and the
 reset synchronizers pass the reset pins straight through. Shift runs at 25 MHz
-on both clock pins with ``scan_en`` high.
+on both clock pins with ``scan_en`` high. ``test_mode`` and ``scan_en`` must be
+tied or driven to 0 in functional use.
+
+ECO revision
+------------
+
+The ECO revision adds leaky bin combining. At the ports it changes one thing:
+the 2-bit ``leak`` field, bits 9:8 of CONFIGURE payload word 1, which the base
+revision reads as reserved, selects how much each bin loses before the new
+energy is added (0 none, 1 a quarter, 2 an eighth, 3 a sixteenth). A START
+copies it into the working configuration with the other fields. A host that
+writes 0 there sees the base revision's behaviour.
+
+Nothing else at the interface moves. The Pin order document compared the 133
+signal pins of both revisions by name, layer, shape, position and orientation
+and found them equal, and the macros, clock tree and power grid are frozen.
+The ECO revision can take the base revision's place without a change to the
+chip's floorplan, grid or clock tree, with its own hand-off views.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views of the base revision in
+``build/isonzo/handoff``, and ``make handoff-eco`` those of the ECO revision in
+``build/isonzo-eco/handoff``:
+
+========================  ==============================================================
+file                      contents
+========================  ==============================================================
+final.gds                 layout
+isonzo.lef                abstract, written at tt, with every occupied layer obstructed
+isonzo_CORNER.lib         timing model at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95,
+                          one corner a session, from the corner's resolved func SDC
+                          without its driving cells
+final.v, final.pg.v       netlist without and with the supply pins
+isonzo_CORNER.spef        parasitics from the final DEF, maximum rules at ss, nominal
+                          at tt, minimum at ff
+isonzo_MODE_CORNER.sdc    resolved constraints for func and shift at each corner
+pin_order.txt             pins along each edge
+readback.txt              every view read back in a fresh session, PASS or FAIL a line
+MANIFEST.csv              each file with its kind, corner, mode, sha256, commit and run
+========================  ==============================================================
+
+The hand-off views are written from the final layout, not from the
+specification's figures, and this note does not replace them.

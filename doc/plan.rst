@@ -293,6 +293,18 @@ Words hold I in bits 31:16 and Q in bits 15:0 wherever they hold samples. Port
 1 is used by ``u_fft`` alone (reads); elsewhere it has ``csb1`` tied high and
 its clock and address tied low.
 
+The macros' Liberty is typical only, and its input transition index ends at
+0.04 ns, which is also the limit it sets on address and mask pins. No sky130hd
+cell meets that at ss_100C_1v60, so the layout holds every SRAM input but the
+clocks to 0.20 ns instead. Every input is 6.9 fF. The longest net into a macro
+is a shared address bit of the bin macros, which reaches two port 0 faces across
+V2 (153 um) and up to 86 um along each face, about 330 um of wire or 66 fF at
+0.2 fF/um. A buf_12 drives that net's 80 fF at about 0.16 ns at the slow corner,
+and a buffer at each face halves the load, so 0.20 ns leaves room for the
+wire's resistance and the repair's 10% slew margin. Setup and hold at these pins
+are still read from a typical table beyond its last point, so every figure on
+them is an estimate.
+
 Clocks, resets and modes
 ------------------------
 
@@ -311,6 +323,17 @@ only. Resets, their lengths and their effects are in the interface document.
 Every flop is scanned, in 8 chains: chain 7 holds the pkt_clk flops and chains
 0 to 6 the core_clk flops, balanced within 10%. In ``test_mode`` the
 synchronizers of the resets are bypassed and every clock gate is open.
+
+Each reset leaves its synchronizer through the test-mode bypass mux and reaches
+its registers (1,459 in the core domain, 90 in the packet domain) through a
+buffer tree that the layout builds at placement. A buf_16 trunk stands at the
+mux. Each branch (buf_16) drives up to four parts, cut in halves along the
+longer side of their registers' box, and each leaf (buf_8) drives at most 24
+registers within 600 um of half perimeter, which keeps its transition near
+0.5 ns at the slow corner. Each buffer sits on the register nearest the middle
+of what it drives, so it lands in a channel row. The tree is sized for its
+loads and later repair leaves it alone. The core tree has five levels below the
+trunk.
 
 Leaky revision
 --------------

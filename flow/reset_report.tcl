@@ -1,11 +1,6 @@
 # Depth, sinks and insertion delay of the reset distribution, with recovery and removal slack
 source [file join [file dirname [info script]] settings.tcl]
-read_corner_libraries
-read_db $::env(STAGE_IN)
-set ::clock_tree_built 1
-read_mode_constraints
-define_scenes
-read_layer_rc
+read_built_stage
 if {[info exists ::env(REPORT_SPEF)]} {
   foreach mode {func shift} {
     read_spef -corner ${mode}_$::slow_corner $::env(REPORT_SPEF).max.spef

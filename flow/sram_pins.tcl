@@ -35,3 +35,15 @@ foreach inst [get_cells -hierarchical u_*.u_sram] {
   }
 }
 close $out
+
+# Worst setup and hold slack of the paths that end at each macro's inputs
+foreach inst [get_cells -hierarchical u_*.u_sram] {
+  set macro [get_full_name $inst]
+  set pins [get_pins $macro/*]
+  set figures {}
+  foreach side {max min} {
+    set paths [find_timing_paths -to $pins -path_delay $side]
+    lappend figures [expr {[llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "none"}]
+  }
+  puts [format "SRAM slack %s %-15s setup %s ns, hold %s ns" $::env(PIN_CORNER) $macro {*}$figures]
+}

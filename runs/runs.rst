@@ -23,6 +23,12 @@ r11    a03ba92   bench sign-off only     -               -       -       -      
 r12    8bf06f1   global route, buses     -               -       -       -      58 short  -    -        ``r10_pin_order.rst``
 r13    a03ba92   sign-off PASS, base     47,000 placed   +0.323  0.0     0.148  0         0    562,728  ``r11_clean_signoff.rst``
 r14    a03ba92   sign-off PASS, ECO      47,054 placed   +0.322  0.0     0.148  0         0    563,580  ``r11_clean_signoff.rst``
+r15    864b83f   mutant proofs           -               -       -       -      -         -    -        ``r12_mutants.rst``
+r16    -         global route, buses A   38,582          -       -       -      22 short  -    -        ``r13_bus_order.rst``
+r17    -         global route, buses B   38,582          -       -       -      198 short -    -        ``r13_bus_order.rst``
+r18    -         global route, buses C   38,582          -       -       -      226 short -    -        ``r13_bus_order.rst``
+r19    367472c   sign-off PASS, base     46,413 placed   +0.319  0.0     0.151  0         0    558,049  ``r14_closure.rst``
+r20    367472c   sign-off PASS, ECO      46,468 placed   +0.319  0.0     0.151  0         0    558,901  ``r14_closure.rst``
 =====  ========  ======================  ==============  ======  ======  =====  ========  ===  =======  =========================
 
 Cell counts are all cells of the synthesized netlist, the nine macros included.
@@ -32,6 +38,13 @@ Sign-off rows give the worst setup and hold slack over both modes and all
 corners as the sign-off command measured them; r08's figures are the ECO
 stage's own. ``r04_routing.rst`` records the congestion work between r05 and
 r06.
+
+r16 to r18 ran on copies of the working tree that were never committed; their
+overflow is the count of gcell edges short of tracks when the router stopped.
+r19's layout comes from the flow of commit 367472c with the reset tree and the
+SRAM limit; its database was built before the pin stage gained the designed
+order as an option that is off, which changes no command that runs. Placed cell
+counts from r19 on are sign-off's ``placed_cells``.
 
 r12's overflow is the global router's count of gcell edges still short of
 tracks when it stopped. r13 and r14 are one ``make signoff`` from a clean
