@@ -47,7 +47,7 @@ export THREADS LIB_SLOW LIB_FAST RCX_MAX RCX_MIN TECH_LEF CELL_LEF SRAM_LIBS SRA
 include tools/tools.mk
 include verify.mk
 
-.PHONY: all kit synth floorplan pdn place ci-flow picture congestion clean check-floorplan test-floorplan-check test-timing-check equiv early FORCE
+.PHONY: all kit synth floorplan pdn place ci-flow picture routed-picture congestion clean check-floorplan test-floorplan-check test-timing-check equiv early FORCE
 .PHONY: cts route final gds check-clock-tree test-clock-tree-check signoff-base signoff-quick test-pin-order-check check-pin-order check-sram-pins test-sram-pins-check check-reset-tree
 
 all: place
@@ -294,6 +294,14 @@ $(PICTURE): $(LAYOUT_DIR)/8_placed.odb flow/picture.tcl
 	  openroad -exit -no_splash flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1 || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
 	convert $(REPORT_DIR)/placed_full.png -colors 16 PNG8:$@
 picture: $(PICTURE)
+
+# Small picture of the final base revision for the README, committed with this rule as its generator
+ROUTED_PICTURE := doc/images/isonzo_routed.png
+routed-picture: $(FINAL).def flow/picture.tcl
+	@mkdir -p $(REPORT_DIR) $(LOG_DIR)
+	QT_QPA_PLATFORM=offscreen DEF=$(FINAL).def PICTURE=$(abspath $(REPORT_DIR))/routed_full.png \
+	  openroad -exit -no_splash flow/picture.tcl > $(LOG_DIR)/picture_routed.log 2>&1 || { tail -20 $(LOG_DIR)/picture_routed.log; exit 1; }
+	convert $(REPORT_DIR)/routed_full.png -resize 800x -colors 16 PNG8:$(ROUTED_PICTURE)
 
 clean:
 	rm -rf $(BUILD)

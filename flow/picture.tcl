@@ -1,4 +1,4 @@
-# Placement picture from the placed DEF
+# Picture of a placed or final DEF, cells and macros without wires
 foreach lef [concat [list $::env(TECH_LEF) $::env(CELL_LEF)] $::env(SRAM_LEFS)] { read_lef $lef }
 read_def $::env(DEF)
 
