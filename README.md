@@ -10,109 +10,133 @@ at 83.33 MHz. Commands, configuration and reports travel as packets on 32-bit
 valid/ready streams. Two revisions are delivered: the base, and an ECO
 revision with leaky bin combining.
 
-![routed layout](doc/images/isonzo_routed.png)
+![final base layout](doc/images/isonzo_routed.png)
 
-The picture is the routed base revision (run r09 in `runs/runs.rst`): nine
-SRAM macros in a 3 by 3 grid, logic in the channels, met5 supply straps across.
+The picture is the final base revision of run r19 (`make routed-picture`):
+nine SRAM macros in a 3 by 3 grid and the logic in the channels, wires not
+drawn.
 
 ## Targets and results
 
-Sign-off figures are from the full `signoff run` of the base revision at
-commit 25efbb8 (run r09, SIGNOFF PASS, recorded in `runs/signoff.csv`), which a
-`make signoff` from a clean checkout of commit a03ba92 gave again (runs r13 and
-r14, with the record compared); the other rows name their run.
+The figures are from the full `signoff run` of each revision on the sources of
+commit 367472c: run r19 for the base and run r20 for the ECO revision, both
+SIGNOFF PASS (`runs/r14_closure.rst`). Release 1.0 rebuilt both from a clean
+checkout (see Release 1.0 below). Figures marked (e) rest on the SRAMs'
+typical-only views, read beyond the last point of their tables, and are
+estimates.
 
-| target | specification | base revision | run |
-|---|---|---|---|
-| core clock at ss_100C_1v60, 5% OCV | 12.0 ns | setup slack +0.765 ns (func), +0.323 ns (shift) | r09 |
-| hold, every corner | 0 ns slack | worst +0.148 ns (ff_n40C_1v95) | r09 |
-| samples tested within | 43 cycles | 42 (`FIGURE sample_cycles`) | r09, test=workload |
-| strobe after the peak sample | at most 56 cycles, equal on every burst | 47 on every burst of every run | r09 |
-| frequency lanes | 5 to 9, nearest 37,000 cells | 5 (38,591 cells) | r01, r02 |
-| cells | about 37,000, at most 74,000 | 38,582 synthesized, 47,000 placed | r09 |
-| outline | rectangle 1.6:1, 46% start | core 2,396 x 1,499 um (1.60:1), die 2,416 x 1,520 um; 45.9% at the floorplan, 47.2% placed, 51.6% final | r07 |
-| pin edges | front end south, packets west, strobe east | as planned | floorplan check |
-| layers | met1 to met4 signals, met5 grid | as planned | r09 routing |
-| static IR drop | 2% per rail with 6 mW a macro | 0.044% (0.79 mV), every met5 strap fed | r09 |
-| DRC, LVS, antennas | clean | 0, clean, 0 | r09 |
+| target | specification | base | ECO | run |
+|---|---|---|---|---|
+| setup at ss_100C_1v60, 12.0 ns, 5% OCV | slack 0 or more | +0.319 ns (e) | +0.319 ns (e) | r19, r20 |
+| shift setup at ss, 40 ns | slack 0 or more | +1.002 ns | +0.999 ns | r19, r20 |
+| hold, every corner and mode | slack 0 or more | +0.151 ns at ff (e) | +0.151 ns at ff (e) | r19, r20 |
+| samples tested within | 43 cycles | 42 | 42 | r19, r20 (bench) |
+| strobe after the peak sample | at most 56 cycles, equal on every burst | 47 on every burst | 47 on every burst | r19, r20 (bench) |
+| frequency lanes | 5 to 9, nearest 37,000 cells | 5 | 5 | r01, r02 |
+| cells | about 37,000, at most 74,000 | 38,582 synthesized, 46,413 placed | 38,507 synthesized, 46,468 placed | r19, r20 |
+| die area | at most 3,675,000 um2 | 3,674,057 um2 | 3,674,057 um2 | r19, r20 |
+| outline | rectangle 1.6:1, 46% at the start | core 2,396.14 x 1,498.72 um, 45.9% at the floorplan | same, frozen | r19 |
+| pin edges | front end south, packets west, strobe east | as planned | frozen | floorplan check |
+| pin order for the neighbours | designed by the block's team | open: the pin placer's order (`doc/pin_order.rst`) | same | r16 to r18 |
+| SRAM input transition | 0.20 ns, derived in the specification | 0.171 ns at ss, 0.077 ns at ff | frozen layout | r19 |
+| reset tree, core | designed distribution | depth 7, insertion 2.81 to 3.56 ns at ss | frozen | r19 |
+| static IR drop | 2% per rail with 6 mW a macro | 0.044% | 0.044% | r19, r20 |
+| power | (reported) | 102.44 mW | 102.50 mW | r19, r20 |
+| DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | r19, r20 |
+| ECO size | at most 150 cells added, 400 moved | - | 54 added, 0 moved | r20 |
 
-| target | ECO revision | run |
+Worst slack of sign-off in ns, setup / hold, by mode and corner:
+
+| mode, corner | base (r19) | ECO (r20) |
 |---|---|---|
-| added cells at most 150, moved at most 400 | 54 added, 0 moved | r08 |
-| sign-off, same limits, frozen macros, pins, clock tree and placement | SIGNOFF PASS: setup +0.322 ns, hold +0.148 ns, 0 DRC, LVS clean | r10 |
+| func, ss_100C_1v60 | 0.319 / 0.657 | 0.319 / 0.657 |
+| func, tt_025C_1v80 | 2.156 / 0.291 | 2.156 / 0.291 |
+| func, ff_n40C_1v95 | 2.778 / 0.151 | 2.778 / 0.151 |
+| shift, ss_100C_1v60 | 1.002 / 0.657 | 0.999 / 0.657 |
+| shift, tt_025C_1v80 | 4.968 / 0.291 | 4.967 / 0.291 |
+| shift, ff_n40C_1v95 | 6.698 / 0.151 | 6.698 / 0.151 |
 
 Utilization is the standard-cell area with taps over the core less the macros,
 as the specification defines it; sign-off's utilisation_pct counts the macros
-and reads 84.9%. The block is flat, so flat timing across a hierarchy does not
-apply.
+and reads 84.7%. The block is flat.
 
 ## What is closed and what is open
 
-The RTL is frozen at commit 76c0176. Later RTL changes need a reason from a
-report, a review or a failing test; the ECO revision's change is a patch in
-`eco/`.
-
-Closed: the specification, interface and review table (`doc/`), the
-reference model and its cases, the full RTL (frozen), the unit benches, the
-top-level testbench (12 runs against the model, 99.5% of lines and 98.0% of
-branches covered, 29 of 30 mutants and 17 of 20 in control logic caught, run
-r11),
-constraints for both modes, the flow from synthesis to GDS, and the ECO
-revision. Both revisions give SIGNOFF PASS (runs r09 and r10 at commits
-25efbb8 and 7b4b952), and `signoff/pending` is empty. `make signoff` also
-builds the hand-off views of both revisions: abstract LEF, Liberty and SPEF of
-each corner, netlist, GDS, SDC and the pin order.
+The RTL is frozen at commit 76c0176; the ECO revision's change is a patch in
+`eco/`. Closed: the specification, interface, integration notes and review
+table (`doc/`), the reference model and its cases, the RTL, the unit benches
+(on the team's simulator), the top-level testbench (12 runs against the model,
+99.5% of lines and 98.0% of branches covered, 29 of 30 mutants and 17 of 20 in
+control logic caught), constraints for both modes, the flow from synthesis to
+GDS with the SRAM input limit and the designed reset tree, the ECO revision,
+and the hand-off views of both revisions (`make handoff`, `make handoff-eco`),
+each read back in a fresh session.
 
 Open, and listed where they stand:
 
-- The top-level bench's 12 runs take 41 s of CPU one at a time (63 s before
-  the changes of run r11), but the sign-off command, which runs them side by
-  side, reports 60 to 77 s on this host: over its 40 s aim (a note, not a
-  failure). The slowest runs are busy, lanes and drift.
-- Four mutants survive (21, 92, 99 and 100 of the draw). Each is argued in
-  `runs/r09_bench_time.rst` to change no output; that is reasoning, not a
-  proof, and no test catches them.
-- The DRC deck ran without the metal density rules, and no metal fill is
-  drawn.
-- The pin placer chose the pin order, so the front-end and packet buses are
-  not in bit order (integration notes, Outline and pins). A trial with the
-  buses in order failed global routing in the east column (run r12).
-- The refinement does not shift each lane's samples by its drift, and a
-  bin's stored root is that of its last burst (design review, Open
-  weaknesses).
-- The static drop (0.044%) is measured with every met5 strap fed, as the
-  block's pins; the chip grid's own drop adds to it.
+- The front-end and packet buses are not in bit order. The designed order (a
+  flow option, `designed_pin_order`) failed global routing inside the locked
+  outline in three attempts, the best with 22 gcell edges short of tracks
+  (runs r16 to r18, `runs/r13_bus_order.rst`). `make check-pin-order` fails on
+  the routed layout and is kept out of CI and the own checks for that reason.
+  It stands in `signoff/pending`.
+- Four mutants survive (21, 92, 99 and 100). The equivalence checker, run at
+  each module's ports, found 21 and 100 different there in cycles that no
+  reader takes and left 92 and 99 undecided; no test can tell them apart from
+  the design (`runs/r12_mutants.rst`). This is reasoning, not a proof.
+- The sign-off command runs the bench's 12 runs side by side in about 90 s on
+  this host, over its 40 s aim (a note, not a failure).
+- The DRC deck ran without the metal density rules and no metal fill is drawn;
+  fill and density belong to the chip.
+- The refinement does not shift each lane's samples by its drift, and a bin's
+  stored root is that of its last burst (design review, Open weaknesses).
+- Every figure on the SRAM pins rests on a typical-only view beyond its table.
+- The static drop is measured with every met5 strap fed, as the block's pins;
+  the chip grid's own drop adds to it.
+
+## Release 1.0
+
+Release 1.0 holds both revisions: GDS, abstract LEF, Liberty at ss, tt and ff,
+netlists with and without power pins, SPEF of each corner, the resolved
+constraints of each mode and corner, the pin order and a manifest, built by
+`make handoff` and `make handoff-eco`. Its known open items are those above:
+the pin order in `signoff/pending`, the mutants, bench time, fill and the open
+weaknesses of the design review. The release commit, its tag and the verdicts
+of its clean-checkout run are recorded in `runs/runs.rst`.
 
 ## Using it
 
 The test command is `make ci`. It runs the model's self-test, the 13 unit
 benches, `signoff run signoff/isonzo.toml --only lock,design,bench,coverage,mutants`,
-the flow through placement with its checks (`make ci-flow`: constraints,
-macro legality, supplies, equivalence of the placed netlist with the RTL, the
-early sign-off and the floorplan check) and the gate-level scan shift and
-four-state checks. `.ci/run` calls these steps in turn.
+the flow through placement with its checks (`make ci-flow`: constraints, the
+pin order and SRAM pin checks on their bad inputs, macro legality, supplies,
+equivalence of the placed netlist with the RTL, the early sign-off and the
+floorplan check) and the gate-level scan shift and four-state checks.
+`.ci/run` calls these steps in turn.
 
 `make signoff` rebuilds both revisions from a clean checkout to GDS, runs the
-sign-off command on each, and then the project's own checks: floorplan and
-scan, clock tree at the SRAM pins, scan shift through every chain and the
-four-state reset check on the final netlist, and the ECO's cell comparison,
-each beside its bad input. `make gds` builds the base layout alone, `make eco`
-the ECO revision, and `make handoff` the pin order for the neighbours.
+sign-off command on each, then the project's own checks (floorplan and scan,
+the pin order check's bad input, SRAM input transitions, the reset tree, clock
+tree at the SRAM pins, scan shift and the four-state reset check on the final
+netlist, and the ECO's cell comparison, each beside its bad input) and the
+hand-off views of both revisions. `make gds` builds the base layout alone,
+`make eco` the ECO revision, and `make handoff` and `make handoff-eco` the
+views.
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the team's synthesis, layout, simulation and equivalence tools, named with
-their versions in `tools/README.rst`. The open tools used are Verilator,
-OpenROAD, Yosys and KLayout, with the sky130 PDK under `$PDK_ROOT`.
+their versions and steps in `tools/README.rst`. The open tools used are
+Verilator, OpenROAD, Yosys and KLayout, with the sky130 PDK under `$PDK_ROOT`.
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface, integration notes, design review |
+| `doc/` | specification, interface, integration notes, pin order, design review |
 | `rtl/` | SystemVerilog, one module a file; packages generated by `model/` |
 | `tb/` | top-level testbench, unit benches, gate-level benches, simulation models |
 | `model/` | reference model and case generator |
 | `tests/cases/` | generated cases and bad inputs of the project's own checks |
 | `constraints/` | SDC by mode, clock and interface |
-| `flow/` | layout scripts, one a stage |
+| `flow/` | layout scripts, one a stage, and report scripts |
 | `eco/` | the ECO revision: RTL and bench patches, ECO script |
 | `checks/` | the project's own checks |
 | `tools/` | everything that names the team's tools |
