@@ -112,6 +112,17 @@ each pair, which is the 3,750. Each matches only what its comment names: the
 D input is tied and starts no path, and the FIFO exceptions end only in the
 registers that take a word after the synchronized pointer shows it.
 
+Routing
+-------
+
+The global route of r19 ended its first pass with 2 gcell edges short of
+tracks and the tightest area at 139% of what detailed routing can fill, near
+(924.6, 1035.0) um where H2 meets V1, against 0 edges and 137% near
+(924.6, 427.8) um before the change. After the repairs at global route the
+router counted 6 and then 7 edges short. Detailed routing ended with 0
+violations, and sign-off's DRC and LVS are clean, but the routing margin that
+the bus order needed is smaller than before, not larger.
+
 ECO revision
 ------------
 

@@ -29,6 +29,9 @@ r17    -         global route, buses B   38,582          -       -       -      
 r18    -         global route, buses C   38,582          -       -       -      226 short -    -        ``r13_bus_order.rst``
 r19    367472c   sign-off PASS, base     46,413 placed   +0.319  0.0     0.151  0         0    558,049  ``r14_closure.rst``
 r20    367472c   sign-off PASS, ECO      46,468 placed   +0.319  0.0     0.151  0         0    558,901  ``r14_closure.rst``
+r21    6dbaea2   make signoff, clean     46,413 placed   +0.319  0.0     0.151  0         0    558,049  ``r15_release.rst``
+r22    6dbaea2   --release PASS, base    46,413 placed   +0.319  0.0     0.151  0         0    558,049  ``r15_release.rst``
+r23    6dbaea2   --release PASS, ECO     46,468 placed   +0.319  0.0     0.151  0         0    558,901  ``r15_release.rst``
 =====  ========  ======================  ==============  ======  ======  =====  ========  ===  =======  =========================
 
 Cell counts are all cells of the synthesized netlist, the nine macros included.

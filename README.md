@@ -84,7 +84,7 @@ Open, and listed where they stand:
   each module's ports, found 21 and 100 different there in cycles that no
   reader takes and left 92 and 99 undecided; no test can tell them apart from
   the design (`runs/r12_mutants.rst`). This is reasoning, not a proof.
-- The sign-off command runs the bench's 12 runs side by side in about 90 s on
+- The sign-off command runs the bench's 12 runs side by side in 63 to 90 s on
   this host, over its 40 s aim (a note, not a failure).
 - The DRC deck ran without the metal density rules and no metal fill is drawn;
   fill and density belong to the chip.
@@ -101,8 +101,10 @@ netlists with and without power pins, SPEF of each corner, the resolved
 constraints of each mode and corner, the pin order and a manifest, built by
 `make handoff` and `make handoff-eco`. Its known open items are those above:
 the pin order in `signoff/pending`, the mutants, bench time, fill and the open
-weaknesses of the design review. The release commit, its tag and the verdicts
-of its clean-checkout run are recorded in `runs/runs.rst`.
+weaknesses of the design review. The release commit is 6dbaea2, tagged `v1.0`.
+On it, `make signoff` from a clean checkout (run r21) and `signoff run --release`
+of each revision (runs r22 and r23) gave SIGNOFF PASS for both revisions, with
+every figure equal to the table above (`runs/r15_release.rst`).
 
 ## Using it
 
