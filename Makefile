@@ -48,6 +48,8 @@ include tools/tools.mk
 include verify.mk
 
 .PHONY: all kit synth floorplan pdn place ci-flow picture routed-picture congestion clean check-floorplan test-floorplan-check test-timing-check equiv early FORCE
+
+.PHONY: edge-nets
 .PHONY: cts route final gds check-clock-tree test-clock-tree-check signoff-base signoff-quick test-pin-order-check check-pin-order check-sram-pins test-sram-pins-check check-reset-tree
 
 all: place
@@ -95,10 +97,13 @@ SCRIPT_11_detail_route := flow/detail_route.tcl
 SCRIPT_12_eco := flow/eco.tcl
 SCRIPT_13_antenna := flow/antenna_eco.tcl
 SCRIPT_14_fill := flow/fill.tcl
+# Scripts that a stage sources, which count among its inputs
+SOURCED_6_global_place := flow/regions.tcl
+SOURCED_8_placed := flow/reset_tree.tcl
 
 # $(1) stage, $(2) stage before it
 define layout_stage
-$(eval $(call stamp_rule,$(LAYOUT_DIR)/$(1).inputs,$(if $(2),$(LAYOUT_DIR)/$(2).odb,$(SYNTH_NETLIST)) $(SCRIPT_$(1)) flow/settings.tcl $(SDC_FILES) $(SRAM_LIBS) $(SRAM_LEFS),$(THREADS)))
+$(eval $(call stamp_rule,$(LAYOUT_DIR)/$(1).inputs,$(if $(2),$(LAYOUT_DIR)/$(2).odb,$(SYNTH_NETLIST)) $(SCRIPT_$(1)) $(SOURCED_$(1)) flow/settings.tcl $(SDC_FILES) $(SRAM_LIBS) $(SRAM_LEFS),$(THREADS)))
 $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).inputs
 	@mkdir -p $(LOG_DIR)
 	NETLIST=$(SYNTH_NETLIST) STAGE_IN=$(LAYOUT_DIR)/$(2).odb STAGE_OUT=$(LAYOUT_DIR)/$(1) \
@@ -283,6 +288,12 @@ congestion: $(LAYOUT_DIR)/8_placed.odb
 	STAGE_IN=$(LAYOUT_DIR)/8_placed.odb REPORT_DIR=$(REPORT_DIR) \
 	  $(call pnr_command,flow/congestion.tcl,$(LOG_DIR)/congestion.log)
 	grep -E 'overflow|Total|GRT-' $(LOG_DIR)/congestion.log | tail -20
+
+# Nets across the crowded areas' edges against their tracks, for the run records
+edge-nets: $(LAYOUT_DIR)/8_placed.odb
+	@mkdir -p $(LOG_DIR)
+	DEF=$(PLACED_DEF) $(call pnr_command,flow/edge_nets.tcl,$(LOG_DIR)/edge_nets.log)
+	@grep '^Edge' $(LOG_DIR)/edge_nets.log
 
 # Placement picture
 PICTURE := $(BUILD)/isonzo_placed.png

@@ -10,14 +10,14 @@ def bits(name, width):
     return [f"{name}[{bit}]" for bit in range(width)]
 
 
-# Edge, pitch in um and pins bit 0 first, west to east on the south edge and
-# south to north on the west edge
+# Edge and pins bit 0 first, west to east on the south edge and south to north on
+# the west edge. Each group keeps one pitch, whichever the pin stage was given.
 PIN_GROUPS = [
-    ("front end samples", "south", 4.6, ["fe_valid"] + bits("fe_i", 12) + bits("fe_q", 12)),
-    ("frequency word", "south", 4.6, ["fe_freq_load"] + bits("fe_freq_word", 16)),
-    ("core clock and reset", "south", 4.6, ["core_rst_n", "core_clk"]),
-    ("packets in", "west", 2.72, bits("pkt_in_data", 32) + ["pkt_in_valid", "pkt_in_ready"]),
-    ("packets out", "west", 2.72, ["pkt_rst_n", "pkt_clk"] + bits("pkt_out_data", 32) + ["pkt_out_valid", "pkt_out_ready"]),
+    ("front end samples", "south", ["fe_valid"] + bits("fe_i", 12) + bits("fe_q", 12)),
+    ("frequency word", "south", ["fe_freq_load"] + bits("fe_freq_word", 16)),
+    ("core clock and reset", "south", ["core_rst_n", "core_clk"]),
+    ("packets in", "west", bits("pkt_in_data", 32) + ["pkt_in_valid", "pkt_in_ready"]),
+    ("packets out", "west", ["pkt_rst_n", "pkt_clk"] + bits("pkt_out_data", 32) + ["pkt_out_valid", "pkt_out_ready"]),
 ]
 PITCH_TOLERANCE = 0.005
 
@@ -44,7 +44,7 @@ def main():
     args = parser.parse_args()
     die, pins = read_pins(args.def_file)
     failures = 0
-    for group, edge, pitch, names in PIN_GROUPS:
+    for group, edge, names in PIN_GROUPS:
         missing = [name for name in names if name not in pins]
         if missing:
             print(f"FAIL  {group}: {', '.join(missing)} not placed")
@@ -54,6 +54,11 @@ def main():
                     if (edge == "south" and abs(pins[name][1] - die[1]) > 1.0) or (edge == "west" and abs(pins[name][0] - die[0]) > 1.0)]
         axis = 0 if edge == "south" else 1
         positions = [pins[name][axis] for name in names]
+        pitch = round(positions[1] - positions[0], 3)
+        if pitch <= 0:
+            print(f"FAIL  {group}: {names[1]} is not beyond {names[0]} on the {edge} edge")
+            failures += 1
+            continue
         wrong = [(names[index], names[index + 1], second - first)
                  for index, (first, second) in enumerate(zip(positions, positions[1:]))
                  if abs(second - first - pitch) > PITCH_TOLERANCE]
@@ -62,7 +67,7 @@ def main():
             detail += f", {off_edge[0]} is not on the {edge} edge"
         if wrong:
             first, second, step = wrong[0]
-            detail += f", {first} to {second} is {step:.3f} um, planned {pitch} um ({len(wrong)} steps off)"
+            detail += f", {first} to {second} is {step:.3f} um against the first step of {pitch} um ({len(wrong)} steps off)"
         passed = not wrong and not off_edge
         failures += not passed
         print(f"{'PASS' if passed else 'FAIL'}  {detail}{' at a pitch of ' + str(pitch) + ' um' if passed else ''}")

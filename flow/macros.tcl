@@ -69,8 +69,8 @@ set fft_top [top_on_grid [expr {$core_y0 + $fft_south_channel + $fft_height}] up
 set row0_ceiling [expr {max($row0_top, $fft_top)}]
 set row2_bottom [expr {$row2_top - $wide_height}]
 set row1_bottom [expr {$row0_ceiling + ($row2_bottom - $row0_ceiling - $wide_height) / 2.0}]
-# H1 carries the frequency lanes, the densest logic, so it takes the odd grid step.
-set row1_top [top_on_grid [expr {$row1_bottom + $wide_height}] up]
+# H1 takes the odd grid step unless the settings give it to H2 (run r26).
+set row1_top [top_on_grid [expr {$row1_bottom + $wide_height}] [expr {$wide_channel eq "h2" ? "down" : "up"}]]
 set channel_h1 [expr {$row1_top - $wide_height - $row0_ceiling}]
 set channel_h2 [expr {$row2_top - $wide_height - $row1_top}]
 if {min($channel_h1, $channel_h2) < $min_channel} {

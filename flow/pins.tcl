@@ -5,18 +5,6 @@ read_stage
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-proc macro_box {wrapper} {
-  set block [ord::get_db_block]
-  set dbu [$block getDefUnits]
-  foreach inst [$block getInsts] {
-    if {[regexp "^${wrapper}\[./\]u_sram\$" [$inst getName]]} {
-      set box [$inst getBBox]
-      return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($dbu)} }]
-    }
-  }
-  error "no macro in $wrapper"
-}
-
 proc span {low high} { format "%.2f-%.2f" $low $high }
 
 lassign [macro_box u_fft] fft_x0 fft_y0 fft_x1 fft_y1
@@ -55,7 +43,7 @@ proc place_group {names edge layer start pitch} {
   return $position
 }
 
-# The designed order failed global routing inside the outline (runs r16 to r18), so the
+# The designed order missed the global-route gate (runs r16 to r18 and r24 to r26), so the
 # pin placer orders each interface's span until the floorplan gives the buses room.
 if {$designed_pin_order} {
   # Front end in the pocket east of u_fft: samples, frequency word, then clock and reset

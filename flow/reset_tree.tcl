@@ -118,9 +118,19 @@ proc build_reset_tree {label flop_pattern} {
   set flops [get_cells $flop_pattern]
   if {[llength $flops] != 1} { error "reset tree $label: $flop_pattern matches [llength $flops] cells" }
   set flop [sta::sta_to_db_inst $flops]
+  # The mux hangs on the flop's output, or behind a buffer that placement put there.
   set mux ""
-  foreach iterm [[[$flop findITerm Q] getNet] getITerms] {
-    if {[regexp {^sky130_fd_sc_hd__mux2_[0-9]+$} [[[$iterm getInst] getMaster] getName]]} { set mux [$iterm getInst] }
+  set nets [list [[$flop findITerm Q] getNet]]
+  foreach iterm [[lindex $nets 0] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [reset_is_buffer $inst]} {
+      lappend nets [[$inst findITerm X] getNet]
+    }
+  }
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {[regexp {^sky130_fd_sc_hd__mux2_[0-9]+$} [[[$iterm getInst] getMaster] getName]]} { set mux [$iterm getInst] }
+    }
   }
   if {$mux eq ""} { error "reset tree $label: no bypass mux on the output of [$flop getName]" }
   set root [[$mux findITerm X] getNet]

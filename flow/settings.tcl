@@ -27,14 +27,17 @@ set macro_top_pitch 6.9
 set macro_top_offset 0.8
 set macro_halo 4.0
 set mouth_blockage_depth 30.0
+# The channel that takes the odd 6.9 um grid step between the macro rows (h1 or h2)
+set wide_channel h1
 
 # Pins
 set pin_hor_layer met3
 set pin_ver_layer met2
+# The designed order with the pitches of run r26 (off, runs r16 to r18 and r24 to r26)
 set designed_pin_order 0
-set pin_pitch_south 4.6
-set pin_pitch_west 2.72
-set pin_group_gap 9.2
+set pin_pitch_south 0.92
+set pin_pitch_west 2.04
+set pin_group_gap 1.84
 
 # Power grid
 set power_net VPWR
@@ -57,6 +60,29 @@ set reset_leaf_sinks 24
 set reset_leaf_span 600.0
 set reset_leaf_buffer sky130_fd_sc_hd__buf_8
 set reset_branch_buffer sky130_fd_sc_hd__buf_16
+
+# Placement regions (flow/regions.tcl), as run r25 tried them on the search path.
+# Boxes are rectangles x0 y0 x1 y1 on the channel grid: x0 y0 x1 y1 are the core's
+# edges, v1_x0 to v2_x1 the vertical channels, h1_y0 to h2_y1 the horizontal ones,
+# fft_x1 the east face of u_fft. A unit takes the first pattern that its names match.
+set placement_regions 0
+set region_type INCLUSIVE
+set region_fanout_limit 64
+set region_named_only {}
+set region_relief_density 0.65
+set region_boxes {
+  front   {fft_x1 y0 v2_x1 h1_y0  v2_x0 h1_y0 x1 h1_y1}
+  lanes   {v2_x0 h1_y1 v2_x1 h2_y0  v2_x0 h2_y1 v2_x1 y1}
+  bins    {v1_x1 h2_y0 x1 h2_y1}
+}
+set region_units {
+  u_fe_decim.*                  front
+  u_pss_corr.*                  front
+  u_freq_comb.*                 lanes
+  u_bin_comb.*                  bins
+  u_bins?.*                     bins
+  u_*                           free
+}
 
 # Scan
 set scan_chains 8
@@ -84,6 +110,19 @@ set antenna_buffer sky130_fd_sc_hd__buf_8
 
 # Fill
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+# Outline of a wrapper's macro in um: x0 y0 x1 y1
+proc macro_box {wrapper} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  foreach inst [$block getInsts] {
+    if {[regexp "^${wrapper}\[./\]u_sram\$" [$inst getName]]} {
+      set box [$inst getBBox]
+      return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($dbu)} }]
+    }
+  }
+  error "no macro in $wrapper"
+}
 
 proc read_libraries {} {
   read_lef $::env(TECH_LEF)
