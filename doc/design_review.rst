@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed twice before the RTL, by reading and arithmetic alone,
-and the layout once after its first sign-off.
+the layout once after its first sign-off, and the region plan once at global
+route.
 Each row below is a fault shown with a concrete case, the fix now in the
 specification, and the test or run that covers it.
 Runs named ``test=...`` are runs of the top-level testbench (``tb/isonzo_tb.sv``).
@@ -105,6 +106,48 @@ L5    four mutants (21, 92, 99, 100) survive and are       low       each was tr
                                                                      them apart, so all four stay listed
 L6    the outline was no sign-off bound, so a floorplan    low       locked goal of at most 3,675,000 um2 of     sign-off goals
       change could grow it unseen                                    die
+====  ===================================================  ========  ==========================================  =====================
+
+Region plan review
+------------------
+
+The fourth review took the region plan of run r25 and the widened H2 of the
+trials before r26, with the specification's floorplan section, and worked its
+cases on the placed designs by counts of its own. It was read before any of them
+went past global route.
+
+====  ===================================================  ========  ==========================================  =====================
+id    failing case                                         severity  fix                                         covered by
+====  ===================================================  ========  ==========================================  =====================
+P1    the table's fills were planned for seven lanes;      high      table recounted on the netlist in the       run r24 (placement
+      with five and pss_corr at 132,576 um2, H2 and V2               floorplan section; regions sized from the   log), specification
+      come to 63% and V1 to 62%, and the lanes region                placement log, not the estimate
+      of r25 to about 82% after repair
+P2    of r25's 630 nets across H2 between V1 and V2,       high      open: the bins region should start at V2    runs r25, r26
+      about 165 are needed by the data flow; the rest                and H2 there hold only the read flops of
+      come from bin_comb, acq_ctrl, the read-back                    bins0 and bins2; a plan of that kind
+      multiplexer and read flops placed there                        (trial before r26) still stopped at H2
+P3    the front region puts pss_corr in H1 east of V2,     medium    open: r26 keeps H1 east free of regions;    run r26
+      where overflow grows from 495 to 2,122; its root               the unregistered root multiplexer of
+      multiplexer is split between units, so 368 nets                pss_corr belongs with pss_corr
+      join pss_corr and the lanes, not 136
+P4    the read flops of bins1, bins3 and bins4 sit 0.6     medium    open: fenced at their faces in one trial,   ``r16_region_plan.rst``
+      to 1.5 mm from their data pins in every run                    which did not pass the gate; timing has
+                                                                     2.8 ns to spare by estimate
+P5    the registers of fe_freq_word and fe_freq_load sit   medium    open: assign ``u_acq_ctrl.fe_freq*`` to     specification,
+      up to 1.7 mm from their pins behind two buffers,               the front end's region; sign-off's port     run r19 (port
+      against the front end's placement rule                         budgets pass with 1.4 ns or more by         budgets)
+                                                                     estimate
+P6    H1 and H2 together are fixed at 208.82 um by the     medium    the die reshaped within the same area       run r26
+      keep-outs, so widening H2 only takes from H1                   (aspect 1.582) gives both 107.86 um, at
+                                                                     the cost of 6.6 um in each vertical
+                                                                     channel
+P7    region boxes include halos and mouth blockages,      low       open: boxes to leave them out               ``r16_region_plan.rst``
+      and the shared bin nets are 880 to 1,372 um long
+      against the 330 um that the SRAM slew argument
+      assumed
+P8    the floorplan table and the settings' comment        low       both rewritten                              specification,
+      did not describe what was run                                                                              ``flow/settings.tcl``
 ====  ===================================================  ========  ==========================================  =====================
 
 Open weaknesses

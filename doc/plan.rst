@@ -301,7 +301,10 @@ is a shared address bit of the bin macros, which reaches two port 0 faces across
 V2 (153 um) and up to 86 um along each face, about 330 um of wire or 66 fF at
 0.2 fF/um. A buf_12 drives that net's 80 fF at about 0.16 ns at the slow corner,
 and a buffer at each face halves the load, so 0.20 ns leaves room for the
-wire's resistance and the repair's 10% slew margin. Setup and hold at these pins
+wire's resistance and the repair's 10% slew margin. In the placed layout these
+nets reach all five bin macros over 880 to 1,372 um each, three to four times
+that estimate; the repair buffers them, and the final layout's worst SRAM input
+transition is 0.171 ns (run r19). Setup and hold at these pins
 are still read from a typical table beyond its last point, so every figure on
 them is an estimate.
 
@@ -393,16 +396,32 @@ that drives it, keeps at least 15 um to the core edge for taps and the ties of
 its idle port, and sits with its top edge 0.8 um above a multiple of 6.9 um.
 Channels are at least 60 um wide. ``u_fft`` is raised so that its south face has
 a channel of at least 35 um for its port 1 pins and read flops. The regions and
-their planned fill are:
+their fill, planned for seven lanes and recounted on the netlist with five
+(scanned cells, before taps and repair), are:
 
-==========================  =========  ===========================================  ==============
-region                      area       logic                                        utilization
-==========================  =========  ===========================================  ==============
-pocket east of u_fft        0.094 mm2  fe_decim, front-end flops, 2 lanes           64%
-H1 and V2 in row 0          0.28 mm2   5 lanes, half of acq_ctrl and pkt_if         43%
-H2 and V2 in rows 1 and 2   0.345 mm2  pss_corr, bin_comb, rest of acq_ctrl/pkt_if  46%
-V1                          0.22 mm2   ssb_capture, fft_engine, sss/dmrs_search     45%
-==========================  =========  ===========================================  ==============
+==========================  =========  ===========================================  =======  ========
+region                      area       logic                                        planned  netlist
+==========================  =========  ===========================================  =======  ========
+pocket east of u_fft        0.094 mm2  fe_decim, front-end flops, 2 lanes           64%      40%
+H1 and V2 in row 0          0.28 mm2   lanes, half of acq_ctrl and pkt_if           43%      38%
+H2 and V2 in rows 1 and 2   0.345 mm2  pss_corr, bin_comb, rest of acq_ctrl/pkt_if  46%      63%
+V1                          0.22 mm2   ssb_capture, fft_engine, sss/dmrs_search     45%      62%
+==========================  =========  ===========================================  =======  ========
+
+``pss_corr`` came out at 132,576 um2, a third over its estimate, and the table
+no longer holds it in H2. The flow carries regions as an option that is off.
+Held as fences through global placement, every region plan tried so far failed
+global routing (runs r24 and r25): cells pile up at the borders between regions,
+and H2 between V1 and V2, which only its two mouths can reach, takes about 600
+tracks, fewer than the nets that each filling tried so far brought there. The released
+placement is therefore flat, and the timing-driven placer puts ``pss_corr`` in
+the pocket, V2 in row 0 and H1 east of V2, the lanes in V2 and H2 east of V2,
+``bin_comb`` in H2 and ``acq_ctrl`` at the top of V1. Two rules of the plan are
+not met by that placement: the read flops of ``u_bins1``, ``u_bins3`` and
+``u_bins4`` sit 0.6 to 1.5 mm from their data pins (Memories), and the registers
+of ``fe_freq_word`` and ``fe_freq_load`` about 1.7 mm from their pins, behind two
+buffers, where the front end's flops should sit within a few rows of theirs.
+Sign-off's timing and port budgets pass on both.
 
 The power grid is met1 rails, met4 vertical straps in the channels and met5
 horizontal straps across the block, which are the chip's grid and the block's

@@ -6,33 +6,36 @@ with 5% OCV and 0.36 ns uncertainty, in ns; hold is the worst hold slack in ns;
 overflow is the global router's total; area is the standard-cell area in um2
 (macros excluded). A dash means the stage did not measure it.
 
-=====  ========  ======================  ==============  ======  ======  =====  ========  ===  =======  =========================
-run    commit    stage reached           cells           WNS     TNS     hold   overflow  DRC  area     record
-=====  ========  ======================  ==============  ======  ======  =====  ========  ===  =======  =========================
-r01    04ecace   synthesis, F = 7        41,182          -       -       -      -         -    459,960  ``r01_lane_count.rst``
-r02    4c607ab   synthesis, F = 5        38,591          -       -       -      -         -    435,540  ``r01_lane_count.rst``
-r03    04ecace   placement, F = 7        41,182          +0.79   0.0     0.27   1,200     -    -        ``r02_first_placement.rst``
-r04    04ecace   trial global route      41,182          -0.10   -0.10   -      474       -    -        ``r02_first_placement.rst``
-r05    1304cec   placement, F = 5        38,591          +0.23   0.0     0.27   -         -    -        ``r03_five_lanes_placed.rst``
-r06    -         full sign-off, run 1    45,800 placed   +0.216  0.0     0.052  0         5    556,680  ``r05_first_signoff.rst``
-r07    25efbb8   full sign-off, run 3    47,000 placed   +0.323  0.0     0.148  0         0    562,728  ``r05_first_signoff.rst``
-r08    7b4b952   ECO, leaky combining    47,054 placed   +0.521  0.0     0.157  0         0    -        ``r06_eco_leak.rst``
-r09    25efbb8   sign-off PASS, base     47,000 placed   +0.323  0.0     0.148  0         0    562,728  ``r07_base_signoff.rst``
-r10    7b4b952   sign-off PASS, ECO      47,054 placed   +0.322  0.0     0.148  0         0    563,580  ``r08_eco_signoff.rst``
-r11    a03ba92   bench sign-off only     -               -       -       -      -         -    -        ``r09_bench_time.rst``
-r12    8bf06f1   global route, buses     -               -       -       -      58 short  -    -        ``r10_pin_order.rst``
-r13    a03ba92   sign-off PASS, base     47,000 placed   +0.323  0.0     0.148  0         0    562,728  ``r11_clean_signoff.rst``
-r14    a03ba92   sign-off PASS, ECO      47,054 placed   +0.322  0.0     0.148  0         0    563,580  ``r11_clean_signoff.rst``
-r15    864b83f   mutant proofs           -               -       -       -      -         -    -        ``r12_mutants.rst``
-r16    -         global route, buses A   38,582          -       -       -      22 short  -    -        ``r13_bus_order.rst``
-r17    -         global route, buses B   38,582          -       -       -      198 short -    -        ``r13_bus_order.rst``
-r18    -         global route, buses C   38,582          -       -       -      226 short -    -        ``r13_bus_order.rst``
-r19    367472c   sign-off PASS, base     46,413 placed   +0.319  0.0     0.151  0         0    558,049  ``r14_closure.rst``
-r20    367472c   sign-off PASS, ECO      46,468 placed   +0.319  0.0     0.151  0         0    558,901  ``r14_closure.rst``
-r21    6dbaea2   make signoff, clean     46,413 placed   +0.319  0.0     0.151  0         0    558,049  ``r15_release.rst``
-r22    6dbaea2   --release PASS, base    46,413 placed   +0.319  0.0     0.151  0         0    558,049  ``r15_release.rst``
-r23    6dbaea2   --release PASS, ECO     46,468 placed   +0.319  0.0     0.151  0         0    558,901  ``r15_release.rst``
-=====  ========  ======================  ==============  ======  ======  =====  ========  ===  =======  =========================
+=====  ========  ======================  ==============  ======  ======  =====  =========  ===  =======  =========================
+run    commit    stage reached           cells           WNS     TNS     hold   overflow   DRC  area     record
+=====  ========  ======================  ==============  ======  ======  =====  =========  ===  =======  =========================
+r01    04ecace   synthesis, F = 7        41,182          -       -       -      -          -    459,960  ``r01_lane_count.rst``
+r02    4c607ab   synthesis, F = 5        38,591          -       -       -      -          -    435,540  ``r01_lane_count.rst``
+r03    04ecace   placement, F = 7        41,182          +0.79   0.0     0.27   1,200      -    -        ``r02_first_placement.rst``
+r04    04ecace   trial global route      41,182          -0.10   -0.10   -      474        -    -        ``r02_first_placement.rst``
+r05    1304cec   placement, F = 5        38,591          +0.23   0.0     0.27   -          -    -        ``r03_five_lanes_placed.rst``
+r06    -         full sign-off, run 1    45,800 placed   +0.216  0.0     0.052  0          5    556,680  ``r05_first_signoff.rst``
+r07    25efbb8   full sign-off, run 3    47,000 placed   +0.323  0.0     0.148  0          0    562,728  ``r05_first_signoff.rst``
+r08    7b4b952   ECO, leaky combining    47,054 placed   +0.521  0.0     0.157  0          0    -        ``r06_eco_leak.rst``
+r09    25efbb8   sign-off PASS, base     47,000 placed   +0.323  0.0     0.148  0          0    562,728  ``r07_base_signoff.rst``
+r10    7b4b952   sign-off PASS, ECO      47,054 placed   +0.322  0.0     0.148  0          0    563,580  ``r08_eco_signoff.rst``
+r11    a03ba92   bench sign-off only     -               -       -       -      -          -    -        ``r09_bench_time.rst``
+r12    8bf06f1   global route, buses     -               -       -       -      58 short   -    -        ``r10_pin_order.rst``
+r13    a03ba92   sign-off PASS, base     47,000 placed   +0.323  0.0     0.148  0          0    562,728  ``r11_clean_signoff.rst``
+r14    a03ba92   sign-off PASS, ECO      47,054 placed   +0.322  0.0     0.148  0          0    563,580  ``r11_clean_signoff.rst``
+r15    864b83f   mutant proofs           -               -       -       -      -          -    -        ``r12_mutants.rst``
+r16    -         global route, buses A   38,582          -       -       -      22 short   -    -        ``r13_bus_order.rst``
+r17    -         global route, buses B   38,582          -       -       -      198 short  -    -        ``r13_bus_order.rst``
+r18    -         global route, buses C   38,582          -       -       -      226 short  -    -        ``r13_bus_order.rst``
+r19    367472c   sign-off PASS, base     46,413 placed   +0.319  0.0     0.151  0          0    558,049  ``r14_closure.rst``
+r20    367472c   sign-off PASS, ECO      46,468 placed   +0.319  0.0     0.151  0          0    558,901  ``r14_closure.rst``
+r21    6dbaea2   make signoff, clean     46,413 placed   +0.319  0.0     0.151  0          0    558,049  ``r15_release.rst``
+r22    6dbaea2   --release PASS, base    46,413 placed   +0.319  0.0     0.151  0          0    558,049  ``r15_release.rst``
+r23    6dbaea2   --release PASS, ECO     46,468 placed   +0.319  0.0     0.151  0          0    558,901  ``r15_release.rst``
+r24    -         global route, fences A  38,582          -       -       -      51,664     -    -        ``r16_region_plan.rst``
+r25    -         global route, fences B  38,582          -       -       -      1,276      -    -        ``r16_region_plan.rst``
+r26    -         global route, buses D   38,582          +0.113  0.0     -      2 short    -    -        ``r16_region_plan.rst``
+=====  ========  ======================  ==============  ======  ======  =====  =========  ===  =======  =========================
 
 Cell counts are all cells of the synthesized netlist, the nine macros included.
 Placement WNS and TNS are after the placement step's timing repair; the
@@ -44,6 +47,10 @@ r06.
 
 r16 to r18 ran on copies of the working tree that were never committed; their
 overflow is the count of gcell edges short of tracks when the router stopped.
+r24 to r26 ran on such copies too; their overflow is the count of gcell edges
+short of tracks at the first pass (r24, r25, where the router stopped) or after
+the repairs (r26), and r26's WNS is the router's estimate after the repairs.
+Their settings can be set again in the committed flow (``r16_region_plan.rst``).
 r19's layout comes from the flow of commit 367472c with the reset tree and the
 SRAM limit; its database was built before the pin stage gained the designed
 order as an option that is off, which changes no command that runs. Placed cell
