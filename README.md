@@ -37,7 +37,8 @@ estimates.
 | die area | at most 3,675,000 um2 | 3,674,057 um2 | 3,674,057 um2 | r19, r20 |
 | outline | rectangle 1.6:1, 46% at the start | core 2,396.14 x 1,498.72 um, 45.9% at the floorplan | same, frozen | r19 |
 | pin edges | front end south, packets west, strobe east | as planned | frozen | floorplan check |
-| pin order for the neighbours | designed by the block's team | open: the pin placer's order (`doc/pin_order.rst`) | same | r16 to r18 |
+| pin order for the neighbours | designed by the block's team | open: the pin placer's order (`doc/pin_order.rst`) | same | r16 to r18, r24 to r26 |
+| placement by region | the specification's region plan | open: flat placement; every region plan missed global route | same | r24, r25 |
 | SRAM input transition | 0.20 ns, derived in the specification | 0.171 ns at ss, 0.077 ns at ff | frozen layout | r19 |
 | reset tree, core | designed distribution | depth 7, insertion 2.81 to 3.56 ns at ss | frozen | r19 |
 | static IR drop | 2% per rail with 6 mW a macro | 0.044% | 0.044% | r19, r20 |
@@ -75,11 +76,24 @@ each read back in a fresh session.
 Open, and listed where they stand:
 
 - The front-end and packet buses are not in bit order. The designed order (a
-  flow option, `designed_pin_order`) failed global routing inside the locked
-  outline in three attempts, the best with 22 gcell edges short of tracks
-  (runs r16 to r18, `runs/r13_bus_order.rst`). `make check-pin-order` fails on
-  the routed layout and is kept out of CI and the own checks for that reason.
-  It stands in `signoff/pending`.
+  flow option, `designed_pin_order`) missed the global-route gate (no gcell
+  edge short of tracks after the first pass or the repairs, tightest area below
+  r19's 139%) in every attempt (runs r16 to r18, r25 and r26). The best, run
+  r26, puts the buses in order at the pin placer's own pitch on a die reshaped
+  within the locked area, and ends with 0, 0 and 2 edges short and 139%
+  (`runs/r16_region_plan.rst`; r16 to r18 in `runs/r13_bus_order.rst`).
+  `make check-pin-order` fails on the routed layout and is kept out of CI and
+  the own checks for that reason. It stands in `signoff/pending`.
+- The placement does not follow the specification's region plan. The flow
+  carries regions as an option (`placement_regions`); held as fences through
+  global placement, every plan tried failed global routing, the best (run r25)
+  at 200% with 1,276 edges short, so the released placement is flat
+  (`runs/r16_region_plan.rst`, design review P1 to P8).
+- The read flops of `u_bins1`, `u_bins3` and `u_bins4` sit 0.6 to 1.5 mm from
+  their memories' data pins, and the registers of `fe_freq_word` and
+  `fe_freq_load` about 1.7 mm from their pins behind two buffers, against the
+  specification's placement rules; sign-off's timing and port budgets pass on
+  both (design review P4, P5).
 - Four mutants survive (21, 92, 99 and 100). The equivalence checker, run at
   each module's ports, found 21 and 100 different there in cycles that no
   reader takes and left 92 and 99 undecided; no test can tell them apart from
