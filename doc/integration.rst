@@ -41,7 +41,10 @@ Pin order
 
 The buses are not in bit order. We designed an order with every bus in bit
 order at a fixed pitch, but it failed global routing inside the locked outline
-in runs r16 to r18, each with a different floorplan or placement change. The
+in runs r16 to r18, each with a different floorplan or placement change, and
+missed the global-route gate again in runs r25 and r26, the last at the pin
+placer's own pitch on a reshaped die. Release 1.1 changes nothing at the
+boundary: pins, views and timing are those of release 1.0. The
 delivered pins are therefore in the order the pin placer chose for the block's
 own wiring. A neighbour must take the order from the Pin order document, which
 lists all 133 pins with their positions, or from ``pin_order.txt`` in the

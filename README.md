@@ -108,6 +108,17 @@ Open, and listed where they stand:
 - The static drop is measured with every met5 strap fed, as the block's pins;
   the chip grid's own drop adds to it.
 
+## Release 1.1
+
+Release 1.1 holds the same views of both revisions as release 1.0, rebuilt from
+its sources: the layout, the pins and every sign-off figure are unchanged. It
+adds the placement regions and the designed pin order as flow options that are
+off, the count of nets across the crowded areas (`make edge-nets`), the records
+of runs r24 to r26 and the review of the region plan. The buses stay in the pin
+placer's order and the placement stays flat, both open above. The release
+commit is tagged `v1.1`; its clean-checkout `make signoff` and `signoff run
+--release` of each revision are recorded in `runs/r17_release.rst`.
+
 ## Release 1.0
 
 Release 1.0 holds both revisions: GDS, abstract LEF, Liberty at ss, tt and ff,
