@@ -35,6 +35,9 @@ r23    6dbaea2   --release PASS, ECO     46,468 placed   +0.319  0.0     0.151  
 r24    -         global route, fences A  38,582          -       -       -      51,664     -    -        ``r16_region_plan.rst``
 r25    -         global route, fences B  38,582          -       -       -      1,276      -    -        ``r16_region_plan.rst``
 r26    -         global route, buses D   38,582          +0.113  0.0     -      2 short    -    -        ``r16_region_plan.rst``
+r27    d14f409   make signoff, clean     46,413 placed   +0.319  0.0     0.151  0          0    558,049  ``r17_release.rst``
+r28    d14f409   --release PASS, base    46,413 placed   +0.319  0.0     0.151  0          0    558,049  ``r17_release.rst``
+r29    d14f409   --release PASS, ECO     46,468 placed   +0.319  0.0     0.151  0          0    558,901  ``r17_release.rst``
 =====  ========  ======================  ==============  ======  ======  =====  =========  ===  =======  =========================
 
 Cell counts are all cells of the synthesized netlist, the nine macros included.

@@ -116,8 +116,10 @@ adds the placement regions and the designed pin order as flow options that are
 off, the count of nets across the crowded areas (`make edge-nets`), the records
 of runs r24 to r26 and the review of the region plan. The buses stay in the pin
 placer's order and the placement stays flat, both open above. The release
-commit is tagged `v1.1`; its clean-checkout `make signoff` and `signoff run
---release` of each revision are recorded in `runs/r17_release.rst`.
+commit is d14f409, tagged `v1.1`. On it, `make signoff` from a clean checkout
+(run r27) and `signoff run --release` of each revision (runs r28 and r29) gave
+SIGNOFF PASS for both revisions, with every figure equal to the table above but
+the simulation wall time (`runs/r17_release.rst`).
 
 ## Release 1.0
 
