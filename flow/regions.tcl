@@ -107,6 +107,7 @@ proc build_regions {} {
   set grid [region_grid]
 
   set label [region_members $block]
+  set ::region_label $label
   set unit_area [dict create]
   set unit_count [dict create]
   set area [dict create]
@@ -128,6 +129,7 @@ proc build_regions {} {
   }
 
   set ::region_groups [dict create]
+  set ::region_rects [dict create]
   foreach {region boxes} $::region_boxes {
     set db_region [odb::dbRegion_create $block $region]
     $db_region setRegionType $::region_type
@@ -140,6 +142,7 @@ proc build_regions {} {
       odb::dbBox_create $db_region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
         [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
       set room [expr {$room + ($x1 - $x0) * ($y1 - $y0)}]
+      dict lappend ::region_rects $region [list $x0 $y0 $x1 $y1]
       puts [format "Region %-8s box (%.1f, %.1f) (%.1f, %.1f)" $region $x0 $y0 $x1 $y1]
     }
     dict set ::region_groups $region [odb::dbGroup_create $db_region $region]
@@ -208,4 +211,50 @@ proc release_regions {before} {
     incr released
   }
   puts "Released $released regions; moved $moved cells that placement added to the middle of their pins"
+}
+
+# The plan's regions without building them: each unit's cells and each region's
+# rectangles, for report_region_share on a placement made without regions.
+proc region_plan {} {
+  set block [ord::get_db_block]
+  set grid [region_grid]
+  set ::region_label [region_members $block]
+  set ::region_rects [dict create]
+  foreach {region boxes} $::region_boxes {
+    foreach {bx0 by0 bx1 by1} $boxes {
+      dict lappend ::region_rects $region [list [region_value $grid $bx0] [region_value $grid $by0] \
+        [region_value $grid $bx1] [region_value $grid $by1]]
+    }
+  }
+}
+
+# How far the placement follows the plan once the regions are gone: for each region,
+# the share of its cells' area that lies inside its boxes, judged by each cell's centre.
+proc report_region_share {{title placed}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set inside [dict create]
+  set total [dict create]
+  dict for {name index} $::region_label {
+    set region [lindex $::region_units [expr {2 * $index + 1}]]
+    if {![dict exists $::region_rects $region]} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set area [expr {[$box getDX] * [$box getDY] / double($dbu * $dbu)}]
+    dict set total $region [expr {([dict exists $total $region] ? [dict get $total $region] : 0.0) + $area}]
+    foreach rect [dict get $::region_rects $region] {
+      lassign $rect x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        dict set inside $region [expr {([dict exists $inside $region] ? [dict get $inside $region] : 0.0) + $area}]
+        break
+      }
+    }
+  }
+  dict for {region area} $total {
+    set held [expr {[dict exists $inside $region] ? [dict get $inside $region] : 0.0}]
+    puts [format "Region share, %s: %-10s %9.0f of %9.0f um2 inside (%.1f%%)" $title $region $held $area [expr {100.0 * $held / $area}]]
+  }
 }
