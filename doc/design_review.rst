@@ -123,21 +123,26 @@ P1    the table's fills were planned for seven lanes;      high      table recou
       with five and pss_corr at 132,576 um2, H2 and V2               floorplan section; regions sized from the   log), specification
       come to 63% and V1 to 62%, and the lanes region                placement log, not the estimate
       of r25 to about 82% after repair
-P2    of r25's 630 nets across H2 between V1 and V2,       high      open: the bins region should start at V2    runs r25, r26
-      about 165 are needed by the data flow; the rest                and H2 there hold only the read flops of
-      come from bin_comb, acq_ctrl, the read-back                    bins0 and bins2; a plan of that kind
-      multiplexer and read flops placed there                        (trial before r26) still stopped at H2
+P2    of r25's 630 nets across H2 between V1 and V2,       high      open: the bins region should start at V2    runs r25, r26,
+      about 165 are needed by the data flow; the rest                and H2 there hold only the read flops of    r32 to r35
+      come from bin_comb, acq_ctrl, the read-back                    bins0 and bins2; plans of that kind (a
+      multiplexer and read flops placed there                        trial before r26, blockages of H2's middle
+                                                                     and of the dead ends) stopped at H2 or the
+                                                                     east column
 P3    the front region puts pss_corr in H1 east of V2,     medium    open: r26 keeps H1 east free of regions;    run r26
       where overflow grows from 495 to 2,122; its root               the unregistered root multiplexer of
       multiplexer is split between units, so 368 nets                pss_corr belongs with pss_corr
       join pss_corr and the lanes, not 136
-P4    the read flops of bins1, bins3 and bins4 sit 0.6     medium    open: fenced at their faces in one trial,   ``r16_region_plan.rst``
-      to 1.5 mm from their data pins in every run                    which did not pass the gate; timing has
-                                                                     2.8 ns to spare by estimate
-P5    the registers of fe_freq_word and fe_freq_load sit   medium    open: assign ``u_acq_ctrl.fe_freq*`` to     specification,
-      up to 1.7 mm from their pins behind two buffers,               the front end's region; sign-off's port     run r19 (port
-      against the front end's placement rule                         budgets pass with 1.4 ns or more by         budgets)
-                                                                     estimate
+P4    the read flops of bins1, bins3 and bins4 sit 0.6     medium    open: fenced at their faces in one trial    runs r31, r35
+      to 1.5 mm from their data pins in every run                    and held at their pins through global
+                                                                     placement in r35 (``anchor_registers``);
+                                                                     neither passed the gate; timing has 2.8 ns
+                                                                     to spare by estimate
+P5    the registers of fe_freq_word and fe_freq_load sit   medium    open: held 12 um inside their ports         specification,
+      up to 1.7 mm from their pins behind two buffers,               through global placement in r35, and in     run r19 (port
+      against the front end's placement rule                         the front region of every plan; neither     budgets), runs
+                                                                     passed the gate; sign-off's port budgets    r31, r35
+                                                                     pass with 1.4 ns or more by estimate
 P6    H1 and H2 together are fixed at 208.82 um by the     medium    the die reshaped within the same area       run r26
       keep-outs, so widening H2 only takes from H1                   (aspect 1.582) gives both 107.86 um, at
                                                                      the cost of 6.6 um in each vertical

@@ -423,6 +423,21 @@ of ``fe_freq_word`` and ``fe_freq_load`` about 1.7 mm from their pins, behind tw
 buffers, where the front end's flops should sit within a few rows of theirs.
 Sign-off's timing and port budgets pass on both.
 
+The flow states the search path of this plan as two regions, revised to where
+the netlist's logic goes: the front end (``fe_decim``, ``pss_corr`` and the
+``fe_freq`` registers) in the pocket, V2 in row 0 and H1 east of V1, and the
+lanes in V2 in rows 1 and 2 and in H2 east of V2. The table above puts
+``pss_corr`` in H2 and two lanes in the pocket; at 132,576 um2 ``pss_corr``
+does not fit beside ``bin_comb``, and every placement puts it along the path
+from the front-end pins to the lanes. After global placement the flow reports
+the share of each region's cell area inside it: 88.5% for the front end and
+77.7% for the lanes in the released layout (run r36). The placer is not given
+the regions. Fences, guides, registers anchored at their pins and blockages of
+the dead ends or of H2 each missed the global-route gate (runs r24, r25 and r30
+to r35), and the released flow itself routes with one seed of the placer in
+three (run r30): in the 1.6:1 outline with met1 to met4 the block has no margin
+of horizontal tracks.
+
 The power grid is met1 rails, met4 vertical straps in the channels and met5
 horizontal straps across the block, which are the chip's grid and the block's
 supply pins. Signals use met1 to met4. Static drop stays within 2% per rail with

@@ -38,6 +38,13 @@ r26    -         global route, buses D   38,582          +0.113  0.0     -      
 r27    d14f409   make signoff, clean     46,413 placed   +0.319  0.0     0.151  0          0    558,049  ``r17_release.rst``
 r28    d14f409   --release PASS, base    46,413 placed   +0.319  0.0     0.151  0          0    558,049  ``r17_release.rst``
 r29    d14f409   --release PASS, ECO     46,468 placed   +0.319  0.0     0.151  0          0    558,901  ``r17_release.rst``
+r30    -         global route, seeds     38,582          -       -       -      2          -    -        ``r18_draws.rst``
+r31    -         global route, fences C  38,582          -       -       -      411        -    -        ``r18_draws.rst``
+r32    -         global route, fences D  38,582          -       -       -      312        -    -        ``r18_draws.rst``
+r33    -         global route, guides    38,582          -       -       -      2          -    -        ``r18_draws.rst``
+r34    -         global route, outline   38,582          +0.483  0.0     -      0 short    -    -        ``r18_draws.rst``
+r35    -         global route, anchors   38,582          -2.844  -       -      0 short    -    -        ``r18_draws.rst``
+r36    1b0aa0f   final DEF, rebuilt      46,413 placed   -       -       -      -          -    -        ``r18_draws.rst``
 =====  ========  ======================  ==============  ======  ======  =====  =========  ===  =======  =========================
 
 Cell counts are all cells of the synthesized netlist, the nine macros included.
@@ -54,6 +61,13 @@ r24 to r26 ran on such copies too; their overflow is the count of gcell edges
 short of tracks at the first pass (r24, r25, where the router stopped) or after
 the repairs (r26), and r26's WNS is the router's estimate after the repairs.
 Their settings can be set again in the committed flow (``r16_region_plan.rst``).
+r30 to r35 ran on such copies as well, each a set of runs with seeds 1 to 3 of
+the placer; their overflow is the best run's count of gcell edges short (at the
+first pass where the router stopped, after the repairs where it routed), and
+WNS that best run's estimate after the repairs: r34 at an aspect ratio of 1.52,
+outside the specification's outline, and r35 with the placer's order and seed 3.
+r36 rebuilt the released base layout with the committed flow up to the final
+DEF, which equals r19's.
 r19's layout comes from the flow of commit 367472c with the reset tree and the
 SRAM limit; its database was built before the pin stage gained the designed
 order as an option that is off, which changes no command that runs. Placed cell

@@ -38,7 +38,7 @@ estimates.
 | outline | rectangle 1.6:1, 46% at the start | core 2,396.14 x 1,498.72 um, 45.9% at the floorplan | same, frozen | r19 |
 | pin edges | front end south, packets west, strobe east | as planned | frozen | floorplan check |
 | pin order for the neighbours | designed by the block's team | open: the pin placer's order (`doc/pin_order.rst`) | same | r16 to r18, r24 to r26 |
-| placement by region | the specification's region plan | open: flat placement; every region plan missed global route | same | r24, r25 |
+| placement by region | the specification's region plan | open: flat placement, 88.5% of the front end and 77.7% of the lanes inside the plan's regions; no enforced plan routed | same | r24, r25, r30 to r36 |
 | SRAM input transition | 0.20 ns, derived in the specification | 0.171 ns at ss, 0.077 ns at ff | frozen layout | r19 |
 | reset tree, core | designed distribution | depth 7, insertion 2.81 to 3.56 ns at ss | frozen | r19 |
 | static IR drop | 2% per rail with 6 mW a macro | 0.044% | 0.044% | r19, r20 |
@@ -82,18 +82,33 @@ Open, and listed where they stand:
   r26, puts the buses in order at the pin placer's own pitch on a die reshaped
   within the locked area, and ends with 0, 0 and 2 edges short and 139%
   (`runs/r16_region_plan.rst`; r16 to r18 in `runs/r13_bus_order.rst`).
-  `make check-pin-order` fails on the routed layout and is kept out of CI and
-  the own checks for that reason. It stands in `signoff/pending`.
-- The placement does not follow the specification's region plan. The flow
-  carries regions as an option (`placement_regions`); held as fences through
-  global placement, every plan tried failed global routing, the best (run r25)
-  at 200% with 1,276 edges short, so the released placement is flat
-  (`runs/r16_region_plan.rst`, design review P1 to P8).
+  With the read registers of the bin memories anchored at their pins, the
+  designed order completed global routing with two seeds of three, with 3 to
+  10 edges still short after the repairs (run r35). `make check-pin-order`
+  fails on the routed layout and is kept out of CI and the own checks for that
+  reason. It stands in `signoff/pending`.
+- The placement does not follow the specification's region plan by
+  construction. The flow states the plan's search path as regions
+  (`region_boxes` in `flow/settings.tcl`) and reports after global placement
+  how much of each the placement holds: the released placement keeps 88.5% of
+  the front end's cell area and 77.7% of the lanes' inside their regions (run
+  r36), with nothing holding them there. Every way of giving the placer the plan
+  (fences, fences then spreading, guides, registers anchored at their pins,
+  blockages of the dead ends and of H2) missed the global-route gate at the
+  specification's outline (runs r24, r25, r30 to r35). The same settings give
+  different results with other seeds of the placer: the released flow routes
+  with one seed of three, so the layout has no routing margin, and which
+  channel mouth overflows is a matter of the draw (`runs/r18_draws.rst`). At an
+  aspect ratio of 1.52, outside the 1.6:1 outline, with the dead ends blocked,
+  the designed order ran with no gcell edge short in one seed of three, and in
+  one more with the read registers anchored, though never below 139%.
 - The read flops of `u_bins1`, `u_bins3` and `u_bins4` sit 0.6 to 1.5 mm from
   their memories' data pins, and the registers of `fe_freq_word` and
   `fe_freq_load` about 1.7 mm from their pins behind two buffers, against the
   specification's placement rules; sign-off's timing and port budgets pass on
-  both (design review P4, P5).
+  both (design review P4, P5). The flow can hold them at their pins through
+  global placement (`anchor_registers`, off); no run with it passed the
+  global-route gate (run r35).
 - Four mutants survive (21, 92, 99 and 100). The equivalence checker, run at
   each module's ports, found 21 and 100 different there in cycles that no
   reader takes and left 92 and 99 undecided; no test can tell them apart from
@@ -120,6 +135,12 @@ commit is d14f409, tagged `v1.1`. On it, `make signoff` from a clean checkout
 (run r27) and `signoff run --release` of each revision (runs r28 and r29) gave
 SIGNOFF PASS for both revisions, with every figure equal to the table above but
 the simulation wall time (`runs/r17_release.rst`).
+
+Since release 1.1, the flow reports the share of the region plan that the
+placement holds and has more options that are off (anchored registers, guides,
+blockages of the dead ends and of H2, the placer's seed), with the records of
+runs r30 to r35 (`runs/r18_draws.rst`). The flow of commit 1b0aa0f rebuilds the
+released base layout to the same final DEF (run r36).
 
 ## Release 1.0
 
