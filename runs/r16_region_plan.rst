@@ -75,8 +75,9 @@ r24, ``u_freq_comb`` in V2 in rows 1 and 2, ``u_bin_comb`` and the wrappers in
 H2), the rest free, and after the regions are released the placement goes on
 and spreads only what lies above a density of 0.65. Wire falls 9% below the
 flat flow's, but the logic crowds H2 between V1 and V2 (633 nets on the
-router's 607 tracks) and the V2 mouth of H2 (200%). This is the table now in
-``flow/settings.tcl``. On the same plan the designed order (r25d) stopped in the
+router's 607 tracks) and the V2 mouth of H2 (200%). This was the table of
+``flow/settings.tcl`` up to commit d14f409; commit 1b0aa0f replaced it with the
+revised one of ``r18_draws.rst``. On the same plan the designed order (r25d) stopped in the
 same gcell, (1725.0, 1076.4), and at the same edge: the regions, not the pins,
 set where the congestion lies. Without regions r16 to r18 moved it from the
 middle column to the east column and the south mouth.
@@ -150,7 +151,7 @@ What stays open
 The bus order stays open with r26's figure (0, 0 and 2 edges short, 139%), the
 region plan with r25's (200%). No attempt was taken to detailed routing, since
 none passed the gate, and timing was read at global route only. The trials ran
-on copies of the working tree; the committed settings give r25 with
+on copies of the working tree; the settings of commit d14f409 give r25 with
 ``placement_regions 1`` and r26 with ``designed_pin_order 1`` and
 ``aspect_ratio 1.582``. The front-end output registers ``u_acq_ctrl.fe_freq_*``
 sit 1.5 to 1.7 mm from their pins in every run, r19 included, which the plan's
