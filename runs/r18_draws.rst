@@ -1,4 +1,4 @@
-Placement draws, anchors, guides and the outline: runs r30 to r36
+Placement draws, anchors, guides and the outline: runs r30 to r38
 =================================================================
 
 The region review (design review, P2 to P5) proposed a plan in which H2 between
@@ -207,6 +207,31 @@ area and 77.7% of the lanes' inside their regions. The flat placement follows
 the plan's search path to that degree by itself; nothing in the flow holds it
 there.
 
+Two runs at 1.52 taken to sign-off (r37, r38)
+---------------------------------------------
+
+To learn whether the lower aspect ratio closes at all, two of the runs above
+went on to detailed routing and the sign-off command, on their copies of the
+tree (so the sign-off run compared no lock and is no sign-off of the project).
+Both have the designed order at an aspect ratio of 1.52 with the east dead
+ends blocked.
+
+=====  ========================  ======  ==========  ===========  ===========  ===================================================
+run    settings                  seed    placed      setup, ns    hold, ns     sign-off
+=====  ========================  ======  ==========  ===========  ===========  ===================================================
+r37    no anchors                1       45,521      +0.558       +0.155       FAIL: electrical (6 slew and 2 load misses at the
+                                                                               fe_freq_word port buffers, worst 2.064 ns against
+                                                                               1.5), record; drc, lvs, antenna, ir PASS
+r38    read registers anchored   3       45,343      -3.230       +0.097       FAIL: slack (23 endpoints, u_acq_ctrl.centre_word to
+                                                                               u_track_filter.position), record; electrical, drc,
+                                                                               lvs, antenna PASS
+=====  ========================  ======  ==========  ===========  ===========  ===================================================
+
+Detailed routing ended with 0 violations in both, so the outline gives the
+designed order room that the 1.6:1 outline does not; neither run closed, and
+record fails in both since their wire length differs from the recorded one.
+The outline is the specification's, so these layouts are not released.
+
 What stays open
 ---------------
 
@@ -217,7 +242,8 @@ gate. The block is at the limit of its horizontal tracks in the 1.6:1 outline
 with met1 to met4: every run asks more than detailed routing can fill in 11 to
 15% of the die, and which channel mouth overflows changes with the seed. A
 layout with margin needs more horizontal tracks (a lower aspect ratio than the
-specification's, which gave the first designed-order run with no edge short),
+specification's, which gave the first designed-order runs with no edge short
+and routed two of them with no violation, r37 and r38, though neither closed),
 less traffic between the channels (an RTL change that these runs do not scope),
 or another arrangement of the macros. The released layout stays r19's, the
 bus order and the region plan stay open, and the options stay off.

@@ -45,6 +45,8 @@ r33    -         global route, guides    38,582          -       -       -      
 r34    -         global route, outline   38,582          +0.483  0.0     -      0 short    -    -        ``r18_draws.rst``
 r35    -         global route, anchors   38,582          -2.844  -       -      0 short    -    -        ``r18_draws.rst``
 r36    1b0aa0f   final DEF, rebuilt      46,413 placed   -       -       -      -          -    -        ``r18_draws.rst``
+r37    -         sign-off FAIL, 1.52     45,521 placed   +0.558  0.0     0.155  0          0    562,460  ``r18_draws.rst``
+r38    -         sign-off FAIL, 1.52     45,343 placed   -3.230  -51.62  0.097  0          0    553,790  ``r18_draws.rst``
 =====  ========  ======================  ==============  ======  ======  =====  =========  ===  =======  =========================
 
 Cell counts are all cells of the synthesized netlist, the nine macros included.
@@ -67,7 +69,9 @@ first pass where the router stopped, after the repairs where it routed), and
 WNS that best run's estimate after the repairs: r34 at an aspect ratio of 1.52,
 outside the specification's outline, and r35 with the placer's order and seed 3.
 r36 rebuilt the released base layout with the committed flow up to the final
-DEF, which equals r19's.
+DEF, which equals r19's. r37 and r38 took two runs of r34 at an aspect ratio of
+1.52, outside the specification's outline, through detailed routing and the
+sign-off command on their copies of the tree; neither passed.
 r19's layout comes from the flow of commit 367472c with the reset tree and the
 SRAM limit; its database was built before the pin stage gained the designed
 order as an option that is off, which changes no command that runs. Placed cell

@@ -38,7 +38,7 @@ estimates.
 | outline | rectangle 1.6:1, 46% at the start | core 2,396.14 x 1,498.72 um, 45.9% at the floorplan | same, frozen | r19 |
 | pin edges | front end south, packets west, strobe east | as planned | frozen | floorplan check |
 | pin order for the neighbours | designed by the block's team | open: the pin placer's order (`doc/pin_order.rst`) | same | r16 to r18, r24 to r26 |
-| placement by region | the specification's region plan | open: flat placement, 88.5% of the front end and 77.7% of the lanes inside the plan's regions; no enforced plan routed | same | r24, r25, r30 to r36 |
+| placement by region | the specification's region plan | open: flat placement, 88.5% of the front end and 77.7% of the lanes inside the plan's regions; no plan given to the placer passed the global-route gate | same | r24, r25, r30 to r38 |
 | SRAM input transition | 0.20 ns, derived in the specification | 0.171 ns at ss, 0.077 ns at ff | frozen layout | r19 |
 | reset tree, core | designed distribution | depth 7, insertion 2.81 to 3.56 ns at ss | frozen | r19 |
 | static IR drop | 2% per rail with 6 mW a macro | 0.044% | 0.044% | r19, r20 |
@@ -101,7 +101,10 @@ Open, and listed where they stand:
   channel mouth overflows is a matter of the draw (`runs/r18_draws.rst`). At an
   aspect ratio of 1.52, outside the 1.6:1 outline, with the dead ends blocked,
   the designed order ran with no gcell edge short in one seed of three, and in
-  one more with the read registers anchored, though never below 139%.
+  one more with the read registers anchored, though never below 139%; taken
+  through sign-off on copies of the tree, both routed with no violation and
+  neither passed (r37: slew at the fe_freq_word port buffers, r38: setup
+  -3.230 ns).
 - The read flops of `u_bins1`, `u_bins3` and `u_bins4` sit 0.6 to 1.5 mm from
   their memories' data pins, and the registers of `fe_freq_word` and
   `fe_freq_load` about 1.7 mm from their pins behind two buffers, against the
@@ -139,7 +142,7 @@ the simulation wall time (`runs/r17_release.rst`).
 Since release 1.1, the flow reports the share of the region plan that the
 placement holds and has more options that are off (anchored registers, guides,
 blockages of the dead ends and of H2, the placer's seed), with the records of
-runs r30 to r35 (`runs/r18_draws.rst`). The flow of commit 1b0aa0f rebuilds the
+runs r30 to r38 (`runs/r18_draws.rst`). The flow of commit 1b0aa0f rebuilds the
 released base layout to the same final DEF (run r36).
 
 ## Release 1.0
