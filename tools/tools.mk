@@ -67,3 +67,8 @@ check-tools:
 
 # Equivalence proofs of surviving mutants
 include tools/mutants.mk
+
+# Global-route figures of a layout build for the run records: build folder, name.
+define route_figures
+python3 tools/route_figures.py $(1) --name $(2)
+endef
