@@ -52,13 +52,12 @@ set core_target [expr {$macro_area + $logic_area}]
 set core_width [expr {sqrt($core_target * $aspect_ratio)}]
 set core_height [expr {$core_width / $aspect_ratio}]
 
-# Smallest core that holds the four turned columns, the band with u_fft turned, and the gap
+# Smallest core that holds the four turned columns, the band with a turned memory and
+# its channel, and the gap between the rows
 set wide [$db findMaster sky130_sram_2kbyte_1rw1r_32x512_8]
-set fft [$db findMaster sky130_sram_1kbyte_1rw1r_32x256_8]
 set column_width [expr {[$wide getHeight] / double($dbu)}]
 set memory_height [expr {[$wide getWidth] / double($dbu)}]
-set fft_width [expr {[$fft getHeight] / double($dbu)}]
-set columns_width [expr {2 * $macro_edge_keepout + 4 * $column_width + 2 * $inner_channel + $fft_width + 2 * $min_channel}]
+set columns_width [expr {2 * $macro_edge_keepout + 5 * $column_width + $west_channel + $east_channel + $min_channel}]
 set columns_height [expr {$north_edge_keepout + $south_edge_keepout + 2 * $memory_height + $min_gap}]
 if {$core_width < $columns_width || $core_height < $columns_height} {
   puts "Floorplan: the columns need more than [format %.0f $core_width] x [format %.0f $core_height] um, so the core is grown and utilization falls below target"

@@ -18,7 +18,7 @@ foreach inst [$block getInsts] {
   }
   dict set macros $wrapper $inst
 }
-if {[dict size $macros] != [expr {[llength $macro_columns] / 4 + 1}]} {
+if {[dict size $macros] != [llength $macro_places] / 4} {
   error "found [dict size $macros] macros: [dict keys $macros]"
 }
 
@@ -44,52 +44,62 @@ proc top_on_grid {top direction} {
 # Columns: the outer ones against the west and east keep-outs, the inner ones an inner
 # channel further in, and the band between the inner columns.
 lassign [placed_size [dict get $macros u_bins0] R90] column_width memory_height
-lassign [placed_size [dict get $macros u_fft] $fft_orient] fft_width fft_height
 set column_x [list \
   [expr {$core_x0 + $macro_edge_keepout}] \
-  [expr {$core_x0 + $macro_edge_keepout + $column_width + $inner_channel}] \
-  [expr {$core_x1 - $macro_edge_keepout - 2 * $column_width - $inner_channel}] \
+  [expr {$core_x0 + $macro_edge_keepout + $column_width + $west_channel}] \
+  [expr {$core_x1 - $macro_edge_keepout - 2 * $column_width - $east_channel}] \
   [expr {$core_x1 - $macro_edge_keepout - $column_width}]]
 set band_x0 [expr {[lindex $column_x 1] + $column_width}]
 set band_x1 [lindex $column_x 2]
 set band_width [expr {$band_x1 - $band_x0}]
-set fft_channel [expr {($band_width - $fft_width) / 2.0}]
-if {$fft_channel < $min_channel} {
-  error "u_fft leaves [format %.1f $fft_channel] um on each side in a band of [format %.1f $band_width] um"
-}
 
 # Rows: the north row against the north keep-out, the south row against the south one.
 # Both rows hold the same four columns, so the supply rings of every memory lie on two
 # lines across the block for each row.
 set north_top [top_on_grid [expr {$core_y1 - $north_edge_keepout}] down]
 set south_top [top_on_grid [expr {$core_y0 + $south_edge_keepout + $memory_height}] up]
-set row_y [dict create north [expr {$north_top - $memory_height}] south [expr {$south_top - $memory_height}]]
-set gap [expr {[dict get $row_y north] - $south_top}]
-if {$gap < $min_gap} {
-  error "the gap between the rows is [format %.1f $gap] um, below $min_gap um"
+set south_y [expr {$south_top - $memory_height}]
+set gap_y0 $south_top
+set gap_y1 [expr {$north_top - $memory_height}]
+if {$gap_y1 - $gap_y0 < $min_gap} {
+  error "the gap between the rows is [format %.1f [expr {$gap_y1 - $gap_y0}]] um, below $min_gap um"
 }
 
-foreach {wrapper column row orient} $macro_columns {
+# Tops sit on the row's top line, so a shorter macro leaves its opening at the core edge.
+# A column macro sits on its column's west edge. A band macro stands against the inner
+# west column (band) or in the middle of the band (centre), and the band beside it must
+# keep the minimum channel.
+set boxes [dict create]
+foreach {wrapper column row orient} $macro_places {
   set inst [dict get $macros $wrapper]
-  set x [lindex $column_x $column]
-  set y [dict get $row_y $row]
+  lassign [placed_size $inst $orient] width height
+  switch -- $column {
+    band {
+      set x $band_x0
+      set channel [expr {$band_width - $width}]
+    }
+    centre {
+      set x [expr {$band_x0 + ($band_width - $width) / 2.0}]
+      set channel [expr {($band_width - $width) / 2.0}]
+    }
+    default {
+      set x [lindex $column_x $column]
+      set channel $min_channel
+    }
+  }
+  if {$channel < $min_channel} {
+    error "$wrapper leaves [format %.1f $channel] um of the band beside it"
+  }
+  set y [expr {$row eq "north" ? $north_top - $height : $south_top - $height}]
   # DEF places a turned macro by the lower left corner of its outline.
   $inst setOrient $orient
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus FIRM
-  puts [format "Macro %-8s %-5s at (%.2f, %.2f) top %.2f" $wrapper $orient $x $y [expr {$y + $memory_height}]]
+  dict set boxes $wrapper [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+  puts [format "Macro %-8s %-5s at (%.2f, %.2f) top %.2f" $wrapper $orient $x $y [expr {$y + $height}]]
 }
-
-# u_fft at the north end of the band, centred
-set fft_x [expr {$band_x0 + $fft_channel}]
-set fft_y [expr {$north_top - $fft_height}]
-set inst [dict get $macros u_fft]
-$inst setOrient $fft_orient
-$inst setLocation [expr {round($fft_x * $dbu)}] [expr {round($fft_y * $dbu)}]
-$inst setPlacementStatus FIRM
-puts [format "Macro %-8s %-5s at (%.2f, %.2f) top %.2f" u_fft $fft_orient $fft_x $fft_y $north_top]
-puts [format "Band %.1f um wide from x %.1f, u_fft channels %.1f um, inner channels %.1f um, gap %.1f um" \
-  $band_width $band_x0 $fft_channel $inner_channel $gap]
+puts [format "Band %.1f um wide from x %.1f, channels %.1f um west and %.1f um east, gap %.1f um" \
+  $band_width $band_x0 $west_channel $east_channel [expr {$gap_y1 - $gap_y0}]]
 
 # Rows around the macros and taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell \
@@ -104,18 +114,29 @@ proc blockage {x0 y0 x1 y1} {
   $blockage setSoft
 }
 
-# The gaps between the memories of a column are the only east-west ways out of the outer
-# columns, so they take no cells. Neither do the keep-outs outside the columns, which
-# hold taps and the ties of the idle ports only.
-set gap_y0 $south_top
-set gap_y1 [dict get $row_y north]
-foreach x $column_x {
+# The gap between the rows is the only east-west way out of the outer columns, so it
+# takes no cells there. Neither do the keep-outs outside the macros, which hold taps
+# and the ties of the idle ports only.
+foreach column $free_gap_columns {
+  set x [lindex $column_x $column]
   blockage $x $gap_y0 [expr {$x + $column_width}] $gap_y1
-  blockage $x $core_y0 [expr {$x + $column_width}] [dict get $row_y south]
-  blockage $x $north_top [expr {$x + $column_width}] $core_y1
+}
+dict for {wrapper box} $boxes {
+  lassign $box x0 y0 x1 y1
+  if {$y1 >= $north_top} {
+    blockage $x0 $y1 $x1 $core_y1
+  } elseif {$y0 <= $south_y} {
+    blockage $x0 $core_y0 $x1 $y0
+  }
 }
 blockage $core_x0 $core_y0 [lindex $column_x 0] $core_y1
 blockage [expr {[lindex $column_x 3] + $column_width}] $core_y0 $core_x1 $core_y1
-blockage $fft_x $north_top [expr {$fft_x + $fft_width}] $core_y1
+
+# The east channel reaches the band only through the gaps, so only a strip along the
+# port faces of the outer east column takes cells, for their read and write registers.
+if {$east_channel_strip > 0} {
+  set x0 [expr {[lindex $column_x 2] + $column_width}]
+  blockage $x0 $core_y0 [expr {[lindex $column_x 3] - $east_channel_strip}] $core_y1
+}
 
 write_stage

@@ -1,4 +1,4 @@
-# Pin placement by interface, from the macro grid
+# Pin placement by interface, from the macro columns
 source [file join [file dirname [info script]] settings.tcl]
 read_stage
 
@@ -8,13 +8,13 @@ set dbu [$block getDefUnits]
 proc span {low high} { format "%.2f-%.2f" $low $high }
 
 # Band between the inner columns and the gap between the rows
-lassign [macro_box u_bins4] bins4_x0 bins4_y0 bins4_x1 bins4_y1
-lassign [macro_box u_bins2] bins2_x0 bins2_y0 bins2_x1 bins2_y1
+lassign [macro_box u_comb] comb_x0 comb_y0 comb_x1 comb_y1
+lassign [macro_box u_bins0] bins0_x0 bins0_y0 bins0_x1 bins0_y1
 lassign [macro_box u_cap0] cap0_x0 cap0_y0 cap0_x1 cap0_y1
 lassign [macro_box u_cap1] cap1_x0 cap1_y0 cap1_x1 cap1_y1
 lassign [macro_box u_bins1] bins1_x0 bins1_y0 bins1_x1 bins1_y1
 lassign [macro_box u_bins3] bins3_x0 bins3_y0 bins3_x1 bins3_y1
-set band [list $bins4_x1 $bins2_x0]
+set band [list $comb_x1 $bins0_x0]
 set west_gap [list $cap1_y1 $cap0_y0]
 set east_gap [list $bins3_y1 $bins1_y0]
 

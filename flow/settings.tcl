@@ -23,28 +23,32 @@ set macro_edge_keepout 20.0
 set north_edge_keepout 15.0
 set south_edge_keepout 15.0
 set min_channel 60.0
-set inner_channel 60.0
+set west_channel 60.0
+set east_channel 60.0
 set min_gap 60.0
+# Columns whose gap takes no cells, and the depth of the east channel that takes cells (0: all)
+set free_gap_columns {0 1 2 3}
+set east_channel_strip 0
 set macro_top_pitch 6.9
 set macro_top_offset 0.8
 set macro_halo 4.0
-# Column, row and orientation of each 512x32 wrapper. Port 0 is the bottom face and the
-# lower part of the left face of an unturned macro, and port 1 is idle on these eight.
-# Turned, the long face with port 0 looks at the logic that drives it, and the short
-# face with its address and controls looks at the gap between the two memories of the
-# column: R90 and MYR90 put port 0 on the east face, MXR90 and R270 on the west.
-set macro_columns {
-  u_cap0  0 north R90
-  u_cap1  0 south MYR90
-  u_comb  1 north R90
-  u_bins4 1 south MYR90
-  u_bins0 2 north MXR90
-  u_bins2 2 south R270
-  u_bins1 3 north MXR90
-  u_bins3 3 south R270
+# Column (0 to 3 from the west, band or centre), row and orientation of each macro. Port 0
+# of a 512x32 memory is the bottom face and the lower part of the left face unturned,
+# and its port 1 is idle. Turned, the long face with port 0 looks at the logic that
+# drives it, and the short face with the address and controls looks at the gap between
+# the rows: R90 and MYR90 put port 0 on the east face, MXR90 and R270 on the west.
+# u_fft uses both ports, and R90 puts its port 1 on the west face.
+set macro_places {
+  u_cap0  0      north R90
+  u_cap1  0      south MYR90
+  u_comb  1      north R90
+  u_bins4 1      south MYR90
+  u_fft   centre north R90
+  u_bins0 2      north MXR90
+  u_bins2 2      south R270
+  u_bins1 3      north MXR90
+  u_bins3 3      south R270
 }
-# u_fft uses both ports: port 0 looks east and port 1 west across the band's side channels.
-set fft_orient R90
 
 # Pins
 set pin_hor_layer met3
@@ -244,4 +248,9 @@ proc write_stage {} {
   global_connect
   write_db $::env(STAGE_OUT).odb
   write_def $::env(STAGE_OUT).def
+}
+
+# Settings of a recorded trial on top of these (make SETTINGS_EXTRA=file)
+if {[info exists ::env(SETTINGS_EXTRA)] && $::env(SETTINGS_EXTRA) ne ""} {
+  source $::env(SETTINGS_EXTRA)
 }
