@@ -53,7 +53,7 @@ include verify.mk
 
 .PHONY: all kit synth floorplan pdn place ci-flow picture routed-picture congestion clean check-floorplan test-floorplan-check test-timing-check equiv early FORCE
 
-.PHONY: edge-nets read-paths
+.PHONY: edge-nets read-paths supply-drop pin-access
 .PHONY: cts route final gds check-clock-tree test-clock-tree-check signoff-base signoff-quick test-pin-order-check check-pin-order check-sram-pins test-sram-pins-check check-reset-tree
 
 all: place
@@ -63,8 +63,8 @@ all: place
 define stamp_rule
 $(1): $(2) FORCE
 	@mkdir -p $$(dir $$@)
-	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.new.$$$$$$$$; { sha256sum $(2); echo '$(3)'; } | sha256sum > $$$$new; \
+	  if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 # Kit views, with the SRAM inputs held to a transition that the channel drivers meet
@@ -304,6 +304,15 @@ read-paths: $(LAYOUT_DIR)/8_placed.odb
 	STAGE_IN=$(LAYOUT_DIR)/8_placed.odb $(call pnr_command,flow/read_paths.tcl,$(LOG_DIR)/read_paths.log)
 	@grep -E '^(Placed|Read path)' $(LOG_DIR)/read_paths.log
 
+# Supply check and static drop of the placed floorplan, and pin access of every
+# instance pin, for the run records
+supply-drop: $(LAYOUT_DIR)/8_placed.odb
+	@mkdir -p $(LOG_DIR)
+	STAGE_IN=$(LAYOUT_DIR)/8_placed.odb $(call pnr_command,flow/supply_drop.tcl,$(LOG_DIR)/supply_drop.log)
+pin-access: $(LAYOUT_DIR)/8_placed.odb
+	@mkdir -p $(LOG_DIR)
+	STAGE_IN=$(LAYOUT_DIR)/8_placed.odb $(call pnr_command,flow/pin_access.tcl,$(LOG_DIR)/pin_access.log)
+
 # Global-route trials of the floorplan arrangements in runs/arrangements, one build
 # folder each, outside CI. A global route that stops is recorded, not failed; a
 # missing log fails the figures.
@@ -315,7 +324,7 @@ arrangement-%: $(SYNTH_NETLIST) kit
 	cp -a $(SYNTH_DIR) $(ARRANGEMENT_ROOT)/$*/synth
 	cp -a $(KIT_DIR) $(ARRANGEMENT_ROOT)/$*/kit
 	-$(MAKE) BUILD=$(ARRANGEMENT_ROOT)/$* SETTINGS_EXTRA=runs/arrangements/$*.tcl $(ARRANGEMENT_ROOT)/$*/layout/10_global_route.odb
-	$(MAKE) BUILD=$(ARRANGEMENT_ROOT)/$* SETTINGS_EXTRA=runs/arrangements/$*.tcl edge-nets read-paths
+	$(MAKE) BUILD=$(ARRANGEMENT_ROOT)/$* SETTINGS_EXTRA=runs/arrangements/$*.tcl edge-nets read-paths supply-drop pin-access
 	$(call route_figures,$(ARRANGEMENT_ROOT)/$*,$*) | tee $(ARRANGEMENT_ROOT)/$*/figures.txt
 
 # Placement picture

@@ -68,6 +68,8 @@ set strap5_width 1.6
 set strap5_pitch 27.2
 # Longer than the core, so that each ring line's grid draws a single pair
 set ring_pair_pitch 3000.0
+# Power of each macro for the static drop of a placed floorplan, in watts
+set macro_power 0.006
 
 # Routing
 set min_signal_layer met1
