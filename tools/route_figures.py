@@ -31,7 +31,7 @@ def main():
 
     wire = need(r"HPWL after\s+([\d.]+)", placed, "placed wire length")[-1]
     routed = need(r"GRT-0018\] Total wirelength: (\d+)", route, "routed wire length")[0]
-    passes = need(r"GRT-9012\] (\d+)% of the die asks for more than detailed routing can fill, up to (\d+)%.*?and (\d+) gcell edges short",
+    passes = need(r"GRT-9012\] (\d+)% of the die asks for more than detailed routing can fill, up to (\d+)% near (\([\d., ]+\)) um.*?and (\d+) gcell edges short",
                   route, "congestion summary")
     stop = re.search(r"GRT-1285\] (\d+) nets must cross the edge of the area from \(([\d.]+), ([\d.]+)\) to \(([\d.]+), ([\d.]+)\) um, "
                      r"but at these settings the router counts (\d+)", route)
@@ -43,8 +43,8 @@ def main():
 
     print(f"Arrangement run {args.name}")
     print(f"  wire length: placed {float(wire) / 1e6:.2f} m, first global route {int(routed) / 1e6:.2f} m")
-    for index, (share, tightest, short) in enumerate(passes):
-        print(f"  pass {index + 1}: {short} gcell edges short, {share}% of the die over capacity, tightest {tightest}%")
+    for index, (share, tightest, where, short) in enumerate(passes):
+        print(f"  pass {index + 1}: {short} gcell edges short, {share}% of the die over capacity, tightest {tightest}% near {where} um")
     print(f"  global route {'finished its repairs' if finished else 'stopped after the first pass'}")
     if stop:
         nets, x0, y0, x1, y1, tracks = stop.groups()
