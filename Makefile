@@ -338,6 +338,12 @@ $(PICTURE): $(LAYOUT_DIR)/8_placed.odb flow/picture.tcl
 	convert $(REPORT_DIR)/placed_full.png -colors 16 PNG8:$@
 picture: $(PICTURE)
 
+# Small placement picture of an arrangement trial for its record, committed with this rule as its generator
+arrangement-picture-%:
+	$(MAKE) BUILD=$(ARRANGEMENT_ROOT)/$* SETTINGS_EXTRA=runs/arrangements/$*.tcl picture
+	@mkdir -p runs/images
+	convert $(ARRANGEMENT_ROOT)/$*/reports/placed_full.png -resize 600x -colors 16 PNG8:runs/images/$*.png
+
 # Small picture of the final base revision for the README, committed with this rule as its generator
 ROUTED_PICTURE := doc/images/isonzo_routed.png
 routed-picture: $(FINAL).def flow/picture.tcl
