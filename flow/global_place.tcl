@@ -16,6 +16,15 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 set fifo_flops [get_cells {u_pkt_if.u_report_fifo.storage* u_pkt_if.u_command_fifo.storage*}]
 set_placement_padding -instances $fifo_flops -left $fifo_padding -right $fifo_padding
 
-global_placement -timing_driven -random_seed $place_seed -density $place_density
+# Units held in the channels through global placement (flow/regions.tcl), or flat
+if {$placement_regions} {
+  source [file join [file dirname [info script]] regions.tcl]
+  build_regions
+  set before [lmap inst [[ord::get_db_block] getInsts] { $inst getName }]
+  global_placement -timing_driven -random_seed $place_seed -keep_resize_below_overflow 0 -density $place_density
+  release_regions $before
+} else {
+  global_placement -timing_driven -random_seed $place_seed -density $place_density
+}
 
 write_stage

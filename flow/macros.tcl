@@ -101,6 +101,40 @@ foreach {wrapper column row orient} $macro_places {
 puts [format "Band %.1f um wide from x %.1f, channels %.1f um west and %.1f um east, gap %.1f um" \
   $band_width $band_x0 $west_channel $east_channel [expr {$gap_y1 - $gap_y0}]]
 
+# Rows in the gaps of the columns are cut out before the taps when the settings ask it.
+if {!$gap_rows} {
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < round($gap_y0 * $dbu) || [$box yMax] > round($gap_y1 * $dbu)} continue
+    set origin_x [$box xMin]
+    set site [$row getSite]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set pieces {}
+    set start $origin_x
+    foreach x $column_x {
+      set cut_x0 [expr {round($x * $dbu)}]
+      set cut_x1 [expr {round(($x + $column_width) * $dbu)}]
+      lappend pieces $start $cut_x0
+      set start $cut_x1
+    }
+    lappend pieces $start [$box xMax]
+    set y [$box yMin]
+    odb::dbRow_destroy $row
+    set index 0
+    foreach {x0 x1} $pieces {
+      set sites [expr {($x1 - $x0) / $site_width}]
+      if {$sites <= 0} continue
+      set x0 [expr {$origin_x + int(ceil(double($x0 - $origin_x) / $site_width)) * $site_width}]
+      set sites [expr {($x1 - $x0) / $site_width}]
+      if {$sites <= 0} continue
+      odb::dbRow_create $block ${name}_$index $site $x0 $y $orient HORIZONTAL $sites $site_width
+      incr index
+    }
+  }
+}
+
 # Rows around the macros and taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo

@@ -28,6 +28,8 @@ set east_channel 60.0
 set min_gap 60.0
 # Columns whose gap takes no cells, and the depth of the east channel that takes cells (0: all)
 set free_gap_columns {0 1 2 3}
+# Rows in the gaps (1) or none, so that no rail, tap or strap via takes their tracks (0)
+set gap_rows 1
 set east_channel_strip 0
 set macro_top_pitch 6.9
 set macro_top_offset 0.8
@@ -81,6 +83,14 @@ set place_density 0.65
 # The placer's seed (its default is 1)
 set place_seed 1
 set fifo_padding 4
+# Units held in regions through global placement (flow/regions.tcl): boxes x0 y0 x1 y1
+# of named coordinates, and unit patterns, the first match taking a cell
+set placement_regions 0
+set region_type INCLUSIVE
+set region_fanout_limit 64
+set region_named_only {}
+set region_boxes {}
+set region_units {}
 set reset_leaf_sinks 24
 set reset_leaf_span 600.0
 set reset_leaf_buffer sky130_fd_sc_hd__buf_8
