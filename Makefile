@@ -321,8 +321,8 @@ arrangement-%: $(SYNTH_NETLIST) kit
 	@test -f runs/arrangements/$*.tcl || { echo "no settings runs/arrangements/$*.tcl"; exit 1; }
 	rm -rf $(ARRANGEMENT_ROOT)/$*
 	mkdir -p $(ARRANGEMENT_ROOT)/$*
-	cp -a $(SYNTH_DIR) $(ARRANGEMENT_ROOT)/$*/synth
-	cp -a $(KIT_DIR) $(ARRANGEMENT_ROOT)/$*/kit
+	rsync -a --exclude '*.new.*' $(SYNTH_DIR)/ $(ARRANGEMENT_ROOT)/$*/synth/
+	rsync -a --exclude '*.new.*' $(KIT_DIR)/ $(ARRANGEMENT_ROOT)/$*/kit/
 	-$(MAKE) BUILD=$(ARRANGEMENT_ROOT)/$* SETTINGS_EXTRA=runs/arrangements/$*.tcl $(ARRANGEMENT_ROOT)/$*/layout/10_global_route.odb
 	$(MAKE) BUILD=$(ARRANGEMENT_ROOT)/$* SETTINGS_EXTRA=runs/arrangements/$*.tcl edge-nets read-paths supply-drop pin-access
 	$(call route_figures,$(ARRANGEMENT_ROOT)/$*,$*) | tee $(ARRANGEMENT_ROOT)/$*/figures.txt
