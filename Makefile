@@ -42,11 +42,7 @@ RTL_INCLUDES := $(filter-out $(DESIGN_JSON),$(call design_field,inc))
 
 SIGNOFF_CONFIG ?= signoff/isonzo.toml
 
-# Layout settings, with the settings of a recorded trial on top (runs/arrangements)
-SETTINGS_EXTRA ?=
-SETTINGS := flow/settings.tcl $(SETTINGS_EXTRA)
-
-export SETTINGS_EXTRA THREADS LIB_SLOW LIB_FAST RCX_MAX RCX_MIN TECH_LEF CELL_LEF SRAM_LIBS SRAM_LEFS DONT_USE SIGNOFF_SDC_DIR SDC SDC_SHIFT TOP
+export THREADS LIB_SLOW LIB_FAST RCX_MAX RCX_MIN TECH_LEF CELL_LEF SRAM_LIBS SRAM_LEFS DONT_USE SIGNOFF_SDC_DIR SDC SDC_SHIFT TOP
 
 include tools/tools.mk
 include verify.mk
@@ -102,11 +98,12 @@ SCRIPT_12_eco := flow/eco.tcl
 SCRIPT_13_antenna := flow/antenna_eco.tcl
 SCRIPT_14_fill := flow/fill.tcl
 # Scripts that a stage sources, which count among its inputs
+SOURCED_6_global_place := flow/regions.tcl flow/anchors.tcl
 SOURCED_8_placed := flow/reset_tree.tcl
 
 # $(1) stage, $(2) stage before it
 define layout_stage
-$(eval $(call stamp_rule,$(LAYOUT_DIR)/$(1).inputs,$(if $(2),$(LAYOUT_DIR)/$(2).odb,$(SYNTH_NETLIST)) $(SCRIPT_$(1)) $(SOURCED_$(1)) $(SETTINGS) $(SDC_FILES) $(SRAM_LIBS) $(SRAM_LEFS),$(THREADS)))
+$(eval $(call stamp_rule,$(LAYOUT_DIR)/$(1).inputs,$(if $(2),$(LAYOUT_DIR)/$(2).odb,$(SYNTH_NETLIST)) $(SCRIPT_$(1)) $(SOURCED_$(1)) flow/settings.tcl $(SDC_FILES) $(SRAM_LIBS) $(SRAM_LEFS),$(THREADS)))
 $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).inputs
 	@mkdir -p $(LOG_DIR)
 	NETLIST=$(SYNTH_NETLIST) STAGE_IN=$(LAYOUT_DIR)/$(2).odb STAGE_OUT=$(LAYOUT_DIR)/$(1) \
@@ -135,7 +132,7 @@ $(LAYOUT_DIR)/12_eco.sinks: $(LAYOUT_DIR)/12_eco.sinks.inputs
 	DEF=$(LAYOUT_DIR)/12_eco.def SINKS=$@ openroad -exit -no_splash flow/antenna_sinks.tcl > $(LOG_DIR)/antenna_sinks.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/antenna_sinks.log; exit 1; }
 	@grep -E '^Antenna' $(LOG_DIR)/antenna_sinks.log
-$(eval $(call stamp_rule,$(LAYOUT_DIR)/13_antenna.inputs,$(LAYOUT_DIR)/12_eco.odb $(LAYOUT_DIR)/12_eco.sinks $(SCRIPT_13_antenna) $(SETTINGS) $(SDC_FILES) $(SRAM_LIBS) $(SRAM_LEFS),$(THREADS)))
+$(eval $(call stamp_rule,$(LAYOUT_DIR)/13_antenna.inputs,$(LAYOUT_DIR)/12_eco.odb $(LAYOUT_DIR)/12_eco.sinks $(SCRIPT_13_antenna) flow/settings.tcl $(SDC_FILES) $(SRAM_LIBS) $(SRAM_LEFS),$(THREADS)))
 $(LAYOUT_DIR)/13_antenna.odb: $(LAYOUT_DIR)/13_antenna.inputs
 	STAGE_IN=$(LAYOUT_DIR)/12_eco.odb STAGE_IN_SINKS=$(LAYOUT_DIR)/12_eco.sinks STAGE_OUT=$(LAYOUT_DIR)/13_antenna \
 	  $(call pnr_command,$(SCRIPT_13_antenna),$(LOG_DIR)/13_antenna.log)
@@ -151,7 +148,7 @@ route: $(LAYOUT_DIR)/12_eco.odb
 
 # Final database, DEF, netlists and parasitics
 FINAL := $(LAYOUT_DIR)/final
-$(eval $(call stamp_rule,$(LAYOUT_DIR)/final.inputs,$(LAYOUT_DIR)/14_fill.odb flow/final.tcl $(SETTINGS) $(SDC_FILES) $(SRAM_LIBS) $(SRAM_LEFS),$(THREADS)))
+$(eval $(call stamp_rule,$(LAYOUT_DIR)/final.inputs,$(LAYOUT_DIR)/14_fill.odb flow/final.tcl flow/settings.tcl $(SDC_FILES) $(SRAM_LIBS) $(SRAM_LEFS),$(THREADS)))
 $(FINAL).odb $(FINAL).def $(FINAL).v &: $(LAYOUT_DIR)/final.inputs
 	STAGE_IN=$(LAYOUT_DIR)/14_fill.odb STAGE_OUT=$(FINAL) \
 	  $(call pnr_command,flow/final.tcl,$(LOG_DIR)/final.log)
@@ -172,7 +169,7 @@ gds: $(FINAL).gds
 sdc_faults = awk '/^SDC read begin/{inside=1} /^SDC read end/{inside=0} inside' $(1) | grep -cE '$(SDC_FAULT_PATTERN)'
 
 # Checks of the placed design
-$(eval $(call stamp_rule,$(REPORT_DIR)/timing.inputs,$(LAYOUT_DIR)/8_placed.odb flow/check_placed.tcl $(SETTINGS) $(SDC_FILES),$(THREADS)))
+$(eval $(call stamp_rule,$(REPORT_DIR)/timing.inputs,$(LAYOUT_DIR)/8_placed.odb flow/check_placed.tcl flow/settings.tcl $(SDC_FILES),$(THREADS)))
 $(REPORT_DIR)/timing.ok: $(REPORT_DIR)/timing.inputs
 	@mkdir -p $(REPORT_DIR)
 	STAGE_IN=$(LAYOUT_DIR)/8_placed.odb REPORT_DIR=$(REPORT_DIR) \
@@ -313,20 +310,6 @@ pin-access: $(LAYOUT_DIR)/8_placed.odb
 	@mkdir -p $(LOG_DIR)
 	STAGE_IN=$(LAYOUT_DIR)/8_placed.odb $(call pnr_command,flow/pin_access.tcl,$(LOG_DIR)/pin_access.log)
 
-# Global-route trials of the floorplan arrangements in runs/arrangements, one build
-# folder each, outside CI. A global route that stops is recorded, not failed; a
-# missing log fails the figures.
-ARRANGEMENT_ROOT ?= build/arrangements
-arrangement-%: $(SYNTH_NETLIST) kit
-	@test -f runs/arrangements/$*.tcl || { echo "no settings runs/arrangements/$*.tcl"; exit 1; }
-	rm -rf $(ARRANGEMENT_ROOT)/$*
-	mkdir -p $(ARRANGEMENT_ROOT)/$*
-	rsync -a --exclude '*.new.*' $(SYNTH_DIR)/ $(ARRANGEMENT_ROOT)/$*/synth/
-	rsync -a --exclude '*.new.*' $(KIT_DIR)/ $(ARRANGEMENT_ROOT)/$*/kit/
-	-$(MAKE) BUILD=$(ARRANGEMENT_ROOT)/$* SETTINGS_EXTRA=runs/arrangements/$*.tcl $(ARRANGEMENT_ROOT)/$*/layout/10_global_route.odb
-	$(MAKE) BUILD=$(ARRANGEMENT_ROOT)/$* SETTINGS_EXTRA=runs/arrangements/$*.tcl edge-nets read-paths supply-drop pin-access
-	$(call route_figures,$(ARRANGEMENT_ROOT)/$*,$*) | tee $(ARRANGEMENT_ROOT)/$*/figures.txt
-
 # Placement picture
 PICTURE := $(BUILD)/isonzo_placed.png
 # The viewer draws single cells only from about 1200 pixels across, so the
@@ -337,12 +320,6 @@ $(PICTURE): $(LAYOUT_DIR)/8_placed.odb flow/picture.tcl
 	  openroad -exit -no_splash flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1 || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
 	convert $(REPORT_DIR)/placed_full.png -colors 16 PNG8:$@
 picture: $(PICTURE)
-
-# Small placement picture of an arrangement trial for its record, committed with this rule as its generator
-arrangement-picture-%:
-	$(MAKE) BUILD=$(ARRANGEMENT_ROOT)/$* SETTINGS_EXTRA=runs/arrangements/$*.tcl picture
-	@mkdir -p runs/images
-	convert $(ARRANGEMENT_ROOT)/$*/reports/placed_full.png -resize 600x -colors 16 PNG8:runs/images/$*.png
 
 # Small picture of the final base revision for the README, committed with this rule as its generator
 ROUTED_PICTURE := doc/images/isonzo_routed.png

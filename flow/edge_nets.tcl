@@ -1,7 +1,6 @@
-# Nets across the edges of the areas that the floorplan reaches only through its
-# gaps and strips, against the routing tracks that cross those edges: west and east
-# of the middle of each column, and the band north of its macro's south face. Reads a
-# placed or routed DEF (DEF) and prints one line an area.
+# Nets across the edges of the crowded areas of the floorplan, against the routing
+# tracks that cross those edges: the east column, H2 of the middle column and H1
+# at u_bins4. Reads a placed or routed DEF (DEF) and prints one line an area.
 #
 # A net crosses when it has pins both inside and outside the area. Tracks are
 # counted on the preferred direction of each signal layer that crosses a side, met1
@@ -42,26 +41,15 @@ proc macro_of {wrapper} {
   }
   error "no macro in $wrapper"
 }
-proc middle_x {wrapper} {
-  set box [macro_of $wrapper]
-  expr {([$box xMin] + [$box xMax]) / 2}
-}
-# The band's macro is the one between the inner columns.
-set band_x0 [[macro_of u_comb] xMax]
-set band_x1 [[macro_of u_bins0] xMin]
-set band_macro ""
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  if {[[$inst getMaster] isBlock] && [$box xMin] >= $band_x0 && [$box xMax] <= $band_x1} { set band_macro $box }
-}
-if {$band_macro eq ""} { error "no macro in the band" }
-lassign $core_box core_x0 core_y0 core_x1 core_y1
+set bins0 [macro_of u_bins0]
+set bins1 [macro_of u_bins1]
+set bins2 [macro_of u_bins2]
+set bins3 [macro_of u_bins3]
+set bins4 [macro_of u_bins4]
 set areas [list \
-  west_outer [list $core_x0 $core_y0 [middle_x u_cap0] $core_y1] \
-  west_inner [list $core_x0 $core_y0 [middle_x u_comb] $core_y1] \
-  east_inner [list [middle_x u_bins0] $core_y0 $core_x1 $core_y1] \
-  east_outer [list [middle_x u_bins1] $core_y0 $core_x1 $core_y1] \
-  band_north [list $band_x0 [$band_macro yMin] $band_x1 $core_y1]]
+  east_column [list [$bins4 xMin] [$bins4 yMax] [lindex $core_box 2] [lindex $core_box 3]] \
+  h2_middle [list [$bins2 xMin] [$bins2 yMin] [$bins0 xMax] [$bins0 yMin]] \
+  h1_bins4 [list [$bins4 xMin] [$bins4 yMax] [lindex $core_box 2] [$bins3 yMin]]]
 
 proc tracks_across {x0 y0 x1 y1} {
   set total 0.0

@@ -52,16 +52,18 @@ set core_target [expr {$macro_area + $logic_area}]
 set core_width [expr {sqrt($core_target * $aspect_ratio)}]
 set core_height [expr {$core_width / $aspect_ratio}]
 
-# Smallest core that holds the four turned columns, the band with a turned memory and
-# its channel, and the gap between the rows
+# Smallest core that holds the macro grid with its keep-outs and channels
 set wide [$db findMaster sky130_sram_2kbyte_1rw1r_32x512_8]
-set column_width [expr {[$wide getHeight] / double($dbu)}]
-set memory_height [expr {[$wide getWidth] / double($dbu)}]
-set columns_width [expr {2 * $macro_edge_keepout + 5 * $column_width + $west_channel + $east_channel + $min_channel}]
-set columns_height [expr {$north_edge_keepout + $south_edge_keepout + 2 * $memory_height + $min_gap}]
-if {$core_width < $columns_width || $core_height < $columns_height} {
-  puts "Floorplan: the columns need more than [format %.0f $core_width] x [format %.0f $core_height] um, so the core is grown and utilization falls below target"
-  set core_width [expr {max($core_width, $columns_width, $columns_height * $aspect_ratio)}]
+set fft [$db findMaster sky130_sram_1kbyte_1rw1r_32x256_8]
+set wide_width [expr {[$wide getWidth] / double($dbu)}]
+set wide_height [expr {[$wide getHeight] / double($dbu)}]
+set fft_height [expr {[$fft getHeight] / double($dbu)}]
+set grid_width [expr {2 * $macro_edge_keepout + 3 * $wide_width + 2 * $min_channel}]
+set row0_height [expr {max($macro_edge_keepout + $wide_height, $fft_south_channel + $fft_height)}]
+set grid_height [expr {$row0_height + 2 * $wide_height + 2 * $min_channel + $macro_edge_keepout + 2 * $macro_top_pitch}]
+if {$core_width < $grid_width || $core_height < $grid_height} {
+  puts "Floorplan: the macro grid needs more than [format %.0f $core_width] x [format %.0f $core_height] um, so the core is grown and utilization falls below target"
+  set core_width [expr {max($core_width, $grid_width, $grid_height * $aspect_ratio)}]
   set core_height [expr {$core_width / $aspect_ratio}]
 }
 

@@ -1,9 +1,10 @@
-# Placement regions in the channels, found by the unit hierarchy
+# Placement regions of the floorplan plan, found by the unit hierarchy
 #
 # The placer keeps cells of no region out of every region, so a unit left free can
 # use only the space that no region covers.
 
-# Named coordinates in um: the core's edges, the west and east channels and the band.
+# The channel grid from the macros: x edges of the columns and V1, V2; y edges of the
+# rows and H1, H2. Returns a dict of named coordinates in um.
 proc region_grid {} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
@@ -11,12 +12,22 @@ proc region_grid {} {
   set grid [dict create \
     x0 [expr {[$core xMin] / double($dbu)}] y0 [expr {[$core yMin] / double($dbu)}] \
     x1 [expr {[$core xMax] / double($dbu)}] y1 [expr {[$core yMax] / double($dbu)}]]
-  dict set grid west_x0 [lindex [macro_box u_cap0] 2]
-  dict set grid west_x1 [lindex [macro_box u_comb] 0]
-  dict set grid band_x0 [lindex [macro_box u_comb] 2]
-  dict set grid band_x1 [lindex [macro_box u_bins0] 0]
-  dict set grid east_x0 [lindex [macro_box u_bins0] 2]
-  dict set grid east_x1 [lindex [macro_box u_bins1] 0]
+  lassign [macro_box u_cap0] cap0_x0 cap0_y0 cap0_x1 cap0_y1
+  lassign [macro_box u_cap1] cap1_x0 cap1_y0 cap1_x1 cap1_y1
+  lassign [macro_box u_bins0] bins0_x0 bins0_y0 bins0_x1 bins0_y1
+  lassign [macro_box u_bins1] bins1_x0 bins1_y0 bins1_x1 bins1_y1
+  lassign [macro_box u_fft] fft_x0 fft_y0 fft_x1 fft_y1
+  lassign [macro_box u_comb] comb_x0 comb_y0 comb_x1 comb_y1
+  dict set grid v1_x0 $cap0_x1
+  dict set grid v1_x1 $bins0_x0
+  dict set grid v2_x0 $bins0_x1
+  dict set grid v2_x1 $bins1_x0
+  dict set grid fft_x1 $fft_x1
+  dict set grid fft_y0 $fft_y0
+  dict set grid h1_y0 [expr {max($comb_y1, $fft_y1)}]
+  dict set grid h1_y1 $cap1_y0
+  dict set grid h2_y0 $cap1_y1
+  dict set grid h2_y1 $cap0_y0
   return $grid
 }
 
@@ -200,4 +211,50 @@ proc release_regions {before} {
     incr released
   }
   puts "Released $released regions; moved $moved cells that placement added to the middle of their pins"
+}
+
+# The plan's regions without building them: each unit's cells and each region's
+# rectangles, for report_region_share on a placement made without regions.
+proc region_plan {} {
+  set block [ord::get_db_block]
+  set grid [region_grid]
+  set ::region_label [region_members $block]
+  set ::region_rects [dict create]
+  foreach {region boxes} $::region_boxes {
+    foreach {bx0 by0 bx1 by1} $boxes {
+      dict lappend ::region_rects $region [list [region_value $grid $bx0] [region_value $grid $by0] \
+        [region_value $grid $bx1] [region_value $grid $by1]]
+    }
+  }
+}
+
+# How far the placement follows the plan once the regions are gone: for each region,
+# the share of its cells' area that lies inside its boxes, judged by each cell's centre.
+proc report_region_share {{title placed}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set inside [dict create]
+  set total [dict create]
+  dict for {name index} $::region_label {
+    set region [lindex $::region_units [expr {2 * $index + 1}]]
+    if {![dict exists $::region_rects $region]} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set area [expr {[$box getDX] * [$box getDY] / double($dbu * $dbu)}]
+    dict set total $region [expr {([dict exists $total $region] ? [dict get $total $region] : 0.0) + $area}]
+    foreach rect [dict get $::region_rects $region] {
+      lassign $rect x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        dict set inside $region [expr {([dict exists $inside $region] ? [dict get $inside $region] : 0.0) + $area}]
+        break
+      }
+    }
+  }
+  dict for {region area} $total {
+    set held [expr {[dict exists $inside $region] ? [dict get $inside $region] : 0.0}]
+    puts [format "Region share, %s: %-10s %9.0f of %9.0f um2 inside (%.1f%%)" $title $region $held $area [expr {100.0 * $held / $area}]]
+  }
 }

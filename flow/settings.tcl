@@ -21,43 +21,26 @@ set tap_distance 14
 set core_margin 10.0
 set macro_edge_keepout 20.0
 set north_edge_keepout 15.0
-set south_edge_keepout 15.0
 set min_channel 60.0
-set west_channel 60.0
-set east_channel 60.0
-set min_gap 60.0
-# Columns whose gap takes no cells, and the depth of the east channel that takes cells (0: all)
-set free_gap_columns {0 1 2 3}
-# Rows in the gaps (1) or none, so that no rail, tap or strap via takes their tracks (0)
-set gap_rows 1
-set east_channel_strip 0
+set fft_south_channel 40.0
 set macro_top_pitch 6.9
 set macro_top_offset 0.8
 set macro_halo 4.0
-# Column (0 to 3 from the west, band or centre), row and orientation of each macro. Port 0
-# of a 512x32 memory is the bottom face and the lower part of the left face unturned,
-# and its port 1 is idle. Turned, the long face with port 0 looks at the logic that
-# drives it, and the short face with the address and controls looks at the gap between
-# the rows: R90 and MYR90 put port 0 on the east face, MXR90 and R270 on the west.
-# u_fft uses both ports, and R90 puts its port 1 on the west face.
-set macro_places {
-  u_cap0  0      north R90
-  u_cap1  0      south MYR90
-  u_comb  1      north R90
-  u_bins4 1      south MYR90
-  u_fft   centre north R90
-  u_bins0 2      north MXR90
-  u_bins2 2      south R270
-  u_bins1 3      north MXR90
-  u_bins3 3      south R270
-}
+set mouth_blockage_depth 30.0
+# Reach of logic into the east ends of H1 and H2 from V2 (0: no blockage there)
+set dead_end_reach 0
+# Depth of the strips along the faces of u_bins0 and u_bins2 that take logic in H2 between V1 and V2 (0: all of it)
+set h2_face_strip 0
+# The channel that takes the odd 6.9 um grid step between the macro rows (h1 or h2)
+set wide_channel h1
 
 # Pins
 set pin_hor_layer met3
 set pin_ver_layer met2
-# Two router tracks a pin on both edges
+# The designed order with the pitches of run r26 (off, runs r16 to r18 and r24 to r26)
+set designed_pin_order 0
 set pin_pitch_south 0.92
-set pin_pitch_west 1.36
+set pin_pitch_west 2.04
 set pin_group_gap 1.84
 
 # Power grid
@@ -68,8 +51,6 @@ set strap4_width 1.6
 set strap4_pitch 27.14
 set strap5_width 1.6
 set strap5_pitch 27.2
-# Longer than the core, so that each ring line's grid draws a single pair
-set ring_pair_pitch 3000.0
 # Power of each macro for the static drop of a placed floorplan, in watts
 set macro_power 0.006
 
@@ -79,22 +60,48 @@ set max_signal_layer met4
 set min_clock_layer met3
 
 # Placement
-set place_density 0.65
+set place_density 0.52
 # The placer's seed (its default is 1)
 set place_seed 1
 set fifo_padding 4
-# Units held in regions through global placement (flow/regions.tcl): boxes x0 y0 x1 y1
-# of named coordinates, and unit patterns, the first match taking a cell
-set placement_regions 0
-set region_type INCLUSIVE
-set region_fanout_limit 64
-set region_named_only {}
-set region_boxes {}
-set region_units {}
 set reset_leaf_sinks 24
 set reset_leaf_span 600.0
 set reset_leaf_buffer sky130_fd_sc_hd__buf_8
 set reset_branch_buffer sky130_fd_sc_hd__buf_16
+
+# Read registers of the memory wrappers and the front-end output registers held at
+# their pins through global placement (flow/anchors.tcl)
+set anchor_registers 0
+set anchor_wrappers {u_bins0 u_bins1 u_bins2 u_bins3 u_bins4}
+set anchor_depth 8.0
+set anchor_port_depth 12.0
+
+# Placement regions (flow/regions.tcl): the search path of the floorplan plan, as the
+# netlist and the placements of runs r19 to r35 place it. Boxes are rectangles x0 y0 x1 y1
+# on the channel grid: x0 y0 x1 y1 are the core's edges, v1_x0 to v2_x1 the vertical
+# channels, h1_y0 to h2_y1 the horizontal ones, fft_x1 the east face of u_fft. A unit
+# takes the first pattern that its names match. With placement_regions 0 the placer
+# is not given them, and global placement reports the share of each that it holds.
+set placement_regions 0
+set region_type INCLUSIVE
+# fence: the regions hold through global placement; guide: only through its first, wire-length step
+set region_mode fence
+set region_fanout_limit 64
+set region_named_only {}
+set region_relief_density 0.65
+# Options of the placement inside the regions
+set region_place_options {-keep_resize_below_overflow 0}
+set region_boxes {
+  front   {fft_x1 y0 v2_x1 h1_y0  v2_x0 h1_y0 x1 h1_y1  v1_x1 h1_y0 v2_x0 h1_y1}
+  lanes   {v2_x0 h1_y1 v2_x1 y1  v2_x1 h2_y0 x1 h2_y1}
+}
+set region_units {
+  u_acq_ctrl.fe_freq*           front
+  u_fe_decim.*                  front
+  u_pss_corr.*                  front
+  u_freq_comb.*                 lanes
+  u_*                           free
+}
 
 # Scan
 set scan_chains 8
@@ -260,9 +267,4 @@ proc write_stage {} {
   global_connect
   write_db $::env(STAGE_OUT).odb
   write_def $::env(STAGE_OUT).def
-}
-
-# Settings of a recorded trial on top of these (make SETTINGS_EXTRA=file)
-if {[info exists ::env(SETTINGS_EXTRA)] && $::env(SETTINGS_EXTRA) ne ""} {
-  source $::env(SETTINGS_EXTRA)
 }

@@ -1,2 +1,0 @@
-source [file join [file dirname [info script]] columns_fenced.tcl]
-set place_seed 2

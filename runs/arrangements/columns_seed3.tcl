@@ -1,1 +1,0 @@
-set place_seed 3
