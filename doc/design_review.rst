@@ -2,8 +2,8 @@ Design review
 =============
 
 The plan was reviewed twice before the RTL, by reading and arithmetic alone,
-the layout once after its first sign-off, and the region plan once at global
-route.
+the layout once after its first sign-off, the region plan once at global
+route, and the arrangement of turned memories in columns twice.
 Each row below is a fault shown with a concrete case, the fix now in the
 specification, and the test or run that covers it.
 Runs named ``test=...`` are runs of the top-level testbench (``tb/isonzo_tb.sv``).
@@ -154,6 +154,66 @@ P7    region boxes include halos and mouth blockages,      low       open: boxes
 P8    the floorplan table and the settings' comment        low       both rewritten                              specification,
       did not describe what was run                                                                              ``flow/settings.tcl``
 ====  ===================================================  ========  ==========================================  =====================
+
+Turned-column reviews
+---------------------
+
+The plan's proposal of turned memories in columns was read by arithmetic before
+any layout (A1 to A4). The Floorplan section's account of the three arrangements
+was then read by counts of its own on the placed designs of runs r39 to r41,
+after their global routes (B1 to B9), and run r42 tried its first finding.
+
+====  ===================================================  ========  ==========================================  =====================
+id    failing case                                         severity  fix                                         covered by
+====  ===================================================  ========  ==========================================  =====================
+A1    turned, a memory's met4 ring stripes run east-west   high      a met5 pair over each line of ring stripes  runs r39 to r41
+      3.4 um apart; a 27.2 um met5 pitch meets at most               of every memory, built before the regular   (supply check, drop
+      one, so one rail of each turned memory stays open              straps, which give way                      0.18% before routing)
+A2    the band holds its 0.51 mm2 of cells at 77%, and     high      open: fill and tracks stated in the         runs r39 to r41
+      the rest goes to the channels and gaps, which reach            Floorplan section; the gaps take no cells   (edge-nets)
+      the band through about 340 tracks                              from global placement; every arrangement
+                                                                     put more nets across a cut than it has
+                                                                     tracks
+A3    u_fft unturned at the band's north end leaves 45 um  medium    u_fft turned, 86.2 um on each side; the     run r39 (macro stage)
+      on each side, below the 60 um minimum                          band north of it still carries 659 to 906
+                                                                     nets on 683 tracks
+A4    five bin memories and four east places: bin_comb's   medium    u_bins4 in the inner west column; placed    run r39 (read-paths)
+      46 shared nets span about 1.4 mm                               setup at ss +0.367 to +0.594 ns, bin
+                                                                     memory inputs 5.43 ns or more
+B1    with the placer free the channels take about 0.09    medium    the split held in the channels by regions   run r42
+      mm2 of band logic; a min-cut split of the netlist              (FIFOs, framers and capture registers
+      puts 0.036 mm2 beyond each cut with 341 and 397                west, FFT engine and outer read registers
+      nets, under 491 tracks                                         east); the placer then turned the band
+                                                                     over and the route failed worse
+B2    in arrangements 2 and 3 u_bins4 stands against       medium    open in those arrangements, which the       runs r40, r41
+      u_comb with no space, so 35 pins of their idle                 released grid does not use: a band macro
+      ports touch; the placed-design check passes                    must keep two halos from a column, and the
+      touching boxes                                                 overlap test must take touching as a fault
+B3    the gaps keep rows, rails, taps and met4 strap       medium    rows cut out of the gaps in run r42, where  run r42
+      vias, so the router gives a gap about 293 tracks               the band logic then failed before the cuts
+      against the 361 that edge-nets counts                          mattered; 491 given as an upper bound
+B4    the section said arrangement 2 moved the crowding    low       text corrected: the 60 um east channel      runs r40
+      to the east cut; its router stopped inside the east            with four port 0 faces stopped the route
+      channel
+B5    the section gave 0.18 mm2 of logic in the channels;  low       text corrected: about 0.09 mm2, 64.4% of    run r39
+      the runs put 0.09 mm2 there, and the fill against              the free rows
+      the placer's free rows is 64.4%
+B6    the gaps hold 205 to 224 cells (port and repair      low       text corrected: soft blockages keep global  run r39
+      buffers, a few logic cells) and u_fft's north                  placement out, not buffers and ties
+      keep-out 18 to 22
+B7    ts_strobe's register sits 1,185 to 1,248 um from     low       no fix, the arrangement is not released;    run r39 (placed
+      its pin, with no free site nearer than 450 um, and             at placement the strobe has 4.89 ns, the    timing by counts of
+      the front-end registers 47 to 1,178 um from theirs             front end 2.22 ns or more                   the review)
+B8    the pin-access log counts standard-cell pins only,   low       stated in the record; no arrangement        run r39
+      not the 1,105 macro signal pins                                reached detailed routing
+B9    r39 had no record, seven probe runs were unnamed,    low       ``r19_turned_columns.rst`` records all      runs r39 to r42
+      and band_north came from an uncommitted script                 runs; edge-nets committed with it
+====  ===================================================  ========  ==========================================  =====================
+
+The drop of 0.18% before routing feeds every met5 strap, as sign-off does at
+the block's pins. Fed from the straps' two ends only, the review estimates
+about 0.8% per rail, and from one end 2.4%, over the limit; the chip's feed
+points are not given to the block.
 
 Open weaknesses
 ---------------

@@ -442,3 +442,98 @@ The power grid is met1 rails, met4 vertical straps in the channels and met5
 horizontal straps across the block, which are the chip's grid and the block's
 supply pins. Signals use met1 to met4. Static drop stays within 2% per rail with
 6 mW in every macro.
+
+Turned memories in columns
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the grid every north-south cut crosses three memories (1,250 of 1,499 um), so
+east-west wires have only H1, H2 and the edge strips, while met4 stays
+two-thirds empty. We therefore tried arrangements with the eight 512x32 memories
+turned by 90 degrees (416.54 by 683.1 um), two to a column in four columns, and
+the logic in a band over the full height between the inner columns. The outline,
+the layers, the pins' edges and every target stay as above. Three arrangements
+were built and judged at global route with three placer seeds each (runs r39 to
+r41). None passed, so the grid stays the released floorplan.
+
+Arrangement 1 places the macros as follows (um, core from 10.12, 10.88 to
+2,406.26, 1,509.60):
+
+==============  ====================  ======================  ======================
+column or area  x                     macros, north / south   port 0 faces
+==============  ====================  ======================  ======================
+outer west      30.12 to 446.66       u_cap0 / u_cap1         east, the west channel
+west channel    446.66 to 506.66      (cells)
+inner west      506.66 to 923.20      u_comb / u_bins4        east, the band
+band            923.20 to 1,493.18    u_fft at its north end  west (port 1) and east
+inner east      1,493.18 to 1,909.72  u_bins0 / u_bins2       west, the band
+east channel    1,909.72 to 1,969.72  (cells)
+outer east      1,969.72 to 2,386.26  u_bins1 / u_bins3       west, the east channel
+==============  ====================  ======================  ======================
+
+The rows run from 28.40 to 711.50 and from 808.10 to 1,491.20 um, so each column
+has a gap of 96.6 um between its memories, and the tops keep the 6.9 um grid.
+u_fft is turned too and centred at the band's north end, with 86.2 um on each
+side. The short face of each memory, with its address and controls, faces the
+gap. Global placement puts no cells in the gaps and the keep-outs outside the
+memories, but their soft blockages still take port buffers, repair buffers and
+ties (205 to 224 cells in the gaps of run r39).
+
+The band cannot hold the logic. With the netlist's 513,867 um2 of scanned cells
+and taps:
+
+=================================  =========  ===================
+area                               size       fill with all cells
+=================================  =========  ===================
+band less u_fft                    0.664 mm2  77%
+band and both channels             0.843 mm2  61%
+core less macros, grid above       1.124 mm2  46%
+gaps, no cells                     0.161 mm2
+=================================  =========  ===================
+
+Against the rows that placement may use, the fill is 64.4%, so the flow's
+density of 0.65 barely fits, and the placer puts about 0.09 mm2 of logic in the
+channels, which reach the band only through the gaps and the keep-out strips.
+A cut through the middle of a column crosses at most 491 tracks there (met1 at
+the router's 80% and met3, counted by ``make edge-nets``). The router counts
+fewer in a gap, about 293, because the gaps keep rows, rails, taps and the met4
+straps' vias. The plan's review expected about 260 nets through the west
+gap and 145 through the east one. The placed netlists of run r39 put 487 to 580
+nets across the west cut, 615 to 695 across the east cut, and 659 to 906 into
+the band north of u_fft's south face, which has 683 tracks.
+
+Arrangement 2 groups the memories by data flow. The capture group (u_cap0,
+u_cap1, u_comb, u_fft) takes the west side, with u_comb's port 0 and u_fft's
+port 1 on the west channel and u_fft in the inner west column's south place, top on
+the row line, which opens 203 um between the channel and the band at the south
+edge. u_bins4 moves into the band's north end against u_comb, with a channel of
+153.4 um east of it, and the four other bin memories keep the east columns.
+In arrangement 2 the router stopped in the east channel itself, which carries
+four memories' port 0 faces in 60 um. Arrangement 3 is arrangement 2 with only a
+20 um strip along the outer east memories' faces taking cells in the east
+channel; it stopped at the east cut. Both put ``u_bins4`` against ``u_comb``
+with no space, so the idle port 1 pins of the two memories touch, a fault of
+the macro stage that a halo on both sides removes.
+
+Each line of the turned memories' met4 ring stripes gets a met5 pair, one strap
+over vssd1 and one over vccd1, 3.4 um apart (the power-grid script of commit 19fa419). The pairs are
+built before the regular straps, which give way where they would touch them.
+Every memory's supply is then connected, and the drop on the placed floorplan
+is 0.18% per rail with 6 mW in each macro and the cells at the tool's default
+activity, fed from every met5 strap as sign-off feeds the block's pins
+(``make supply-drop``, not a sign-off figure). The pins stand in the
+designed bit order from the first run: the front end centred on the band's
+south edge at 0.92 um, the packets in the west gap at 1.36 um (out to the
+south, in to the north), the strobe in the east gap and the test pins over the
+band.
+
+The runs name the cause. Turned columns take the gaps and keep-outs from the
+logic, so the fill rises from 46% to 61% or more and the placer fills the
+channels, and every cut through a column has at most 491 horizontal tracks.
+With the placer free, every arrangement put more nets across some cut than it
+has tracks. The data flow alone needs fewer: the outer east memories' registers
+give 249 nets across the east cut, and the capture memories' registers with
+the packet pins 337 across the west cut. A split of the netlist found by
+min-cut puts about 0.036 mm2 beyond each cut with 341 and 397 nets, at the
+price of a band three points denser. Held in the channels by regions on
+arrangement 1 (run r42), with no rows in the gaps, that split made the placer
+turn the band over, and 16,433 to 30,791 edges were short.

@@ -6,9 +6,9 @@ with 5% OCV and 0.36 ns uncertainty, in ns; hold is the worst hold slack in ns;
 overflow is the global router's total; area is the standard-cell area in um2
 (macros excluded). A dash means the stage did not measure it.
 
-=====  ========  ======================  ==============  ======  ======  =====  =========  ===  =======  =========================
+=====  ========  ======================  ==============  ======  ======  =====  =========  ===  =======  ===========================
 run    commit    stage reached           cells           WNS     TNS     hold   overflow   DRC  area     record
-=====  ========  ======================  ==============  ======  ======  =====  =========  ===  =======  =========================
+=====  ========  ======================  ==============  ======  ======  =====  =========  ===  =======  ===========================
 r01    04ecace   synthesis, F = 7        41,182          -       -       -      -          -    459,960  ``r01_lane_count.rst``
 r02    4c607ab   synthesis, F = 5        38,591          -       -       -      -          -    435,540  ``r01_lane_count.rst``
 r03    04ecace   placement, F = 7        41,182          +0.79   0.0     0.27   1,200      -    -        ``r02_first_placement.rst``
@@ -47,7 +47,11 @@ r35    -         global route, anchors   38,582          -2.844  -       -      
 r36    1b0aa0f   final DEF, rebuilt      46,413 placed   -       -       -      -          -    -        ``r18_draws.rst``
 r37    -         sign-off FAIL, 1.52     45,521 placed   +0.558  0.0     0.155  0          0    562,460  ``r18_draws.rst``
 r38    -         sign-off FAIL, 1.52     45,343 placed   -3.230  -51.62  0.097  0          0    553,790  ``r18_draws.rst``
-=====  ========  ======================  ==============  ======  ======  =====  =========  ===  =======  =========================
+r39    19fa419   global route, columns   38,582          +0.367  0.0     -      3,822      -    -        ``r19_turned_columns.rst``
+r40    19fa419   global route, clusters  38,582          +0.415  0.0     -      5,597      -    -        ``r19_turned_columns.rst``
+r41    19fa419   global route, strip     38,582          +0.768  0.0     -      2,830      -    -        ``r19_turned_columns.rst``
+r42    33ffee9   global route, regions   38,582          +0.366  0.0     -      16,433     -    -        ``r19_turned_columns.rst``
+=====  ========  ======================  ==============  ======  ======  =====  =========  ===  =======  ===========================
 
 Cell counts are all cells of the synthesized netlist, the nine macros included.
 Placement WNS and TNS are after the placement step's timing repair; the
@@ -72,6 +76,11 @@ r36 rebuilt the released base layout with the committed flow up to the final
 DEF, which equals r19's. r37 and r38 took two runs of r34 at an aspect ratio of
 1.52, outside the specification's outline, through detailed routing and the
 sign-off command on their copies of the tree; neither passed.
+r39 to r41 are the three arrangements of turned memories in columns, and r42
+arrangement 1 with regions in its channels, each a set of runs with seeds 1 to
+3 from the committed flow (``make arrangement-NAME``);
+their overflow is the best run's count of gcell edges short at the first pass,
+where the router stopped in every run, and WNS is that run's placed setup slack.
 r19's layout comes from the flow of commit 367472c with the reset tree and the
 SRAM limit; its database was built before the pin stage gained the designed
 order as an option that is off, which changes no command that runs. Placed cell

@@ -37,7 +37,7 @@ estimates.
 | die area | at most 3,675,000 um2 | 3,674,057 um2 | 3,674,057 um2 | r19, r20 |
 | outline | rectangle 1.6:1, 46% at the start | core 2,396.14 x 1,498.72 um, 45.9% at the floorplan | same, frozen | r19 |
 | pin edges | front end south, packets west, strobe east | as planned | frozen | floorplan check |
-| pin order for the neighbours | designed by the block's team | open: the pin placer's order (`doc/pin_order.rst`) | same | r16 to r18, r24 to r26 |
+| pin order for the neighbours | designed by the block's team | open: the pin placer's order (`doc/pin_order.rst`) | same | r16 to r18, r24 to r26, r39 to r42 |
 | placement by region | the specification's region plan | open: flat placement, 88.5% of the front end and 77.7% of the lanes inside the plan's regions; no plan given to the placer passed the global-route gate | same | r24, r25, r30 to r38 |
 | SRAM input transition | 0.20 ns, derived in the specification | 0.171 ns at ss, 0.077 ns at ff | frozen layout | r19 |
 | reset tree, core | designed distribution | depth 7, insertion 2.81 to 3.56 ns at ss | frozen | r19 |
@@ -87,6 +87,17 @@ Open, and listed where they stand:
   10 edges still short after the repairs (run r35). `make check-pin-order`
   fails on the routed layout and is kept out of CI and the own checks for that
   reason. It stands in `signoff/pending`.
+- No floorplan routes with margin at every placer seed. The grid routes with
+  one seed of three (run r30). Three arrangements of turned memories in
+  columns, with the logic in a band over the full height and the buses in the
+  designed bit order, were judged at global route with three seeds each (runs
+  r39 to r41, `runs/r19_turned_columns.rst`): every run stopped at the first
+  pass with 1,254 to 10,053 gcell edges short and 7 to 16% of the die over
+  capacity, and a probe that held units in the channels by regions (r42) did
+  worse. Turned columns take the gaps and keep-outs from the logic, so the
+  fill rises from 46% to 61% or more, and each cut through a column has about
+  490 horizontal tracks, fewer than the nets that every arrangement put across
+  it. The grid stays the released floorplan, and the pin order stays open.
 - The placement does not follow the specification's region plan by
   construction. The flow states the plan's search path as regions
   (`region_boxes` in `flow/settings.tcl`) and reports after global placement
@@ -143,7 +154,14 @@ Since release 1.1, the flow reports the share of the region plan that the
 placement holds and has more options that are off (anchored registers, guides,
 blockages of the dead ends and of H2, the placer's seed), with the records of
 runs r30 to r38 (`runs/r18_draws.rst`). The flow of commit 1b0aa0f rebuilds the
-released base layout to the same final DEF (run r36).
+released base layout to the same final DEF (run r36). The arrangements of
+turned memories in columns (runs r39 to r41) were built by the flow of commit
+19fa419 and the probe r42 by that of 33ffee9, where `make arrangement-NAME`
+rebuilds each run from its settings in `runs/arrangements`. The flow then
+returned to the released grid (commit 57fcc38, which rebuilds the released
+base layout to the same final DEF), with reports of the placed floorplan's
+supply, drop, pin access and read paths added (`make supply-drop`,
+`make pin-access`, `make read-paths`).
 
 ## Release 1.0
 
