@@ -47,7 +47,7 @@ export THREADS LIB_SLOW LIB_FAST RCX_MAX RCX_MIN TECH_LEF CELL_LEF SRAM_LIBS SRA
 include tools/tools.mk
 include verify.mk
 
-.PHONY: all kit synth floorplan pdn place ci-flow picture routed-picture congestion clean check-floorplan test-floorplan-check test-timing-check equiv early FORCE
+.PHONY: all kit synth floorplan pdn place ci-flow picture routed-picture congestion clean check-floorplan test-floorplan-check test-timing-check test-macro-check equiv early FORCE
 
 .PHONY: edge-nets read-paths supply-drop pin-access
 .PHONY: cts route final gds check-clock-tree test-clock-tree-check signoff-base signoff-quick test-pin-order-check check-pin-order check-sram-pins test-sram-pins-check check-reset-tree
@@ -187,6 +187,18 @@ test-timing-check: $(LAYOUT_DIR)/8_placed.odb
 	  if [ $$faults -eq 0 ]; then echo "timing check passed constraints that match nothing"; exit 1; \
 	  else echo "timing check found $$faults SDC faults in the bad constraints, as it must"; fi
 
+# The macro check must fail on the placed design with u_bins4 moved against u_fft.
+test-macro-check: $(LAYOUT_DIR)/8_placed.odb
+	@mkdir -p $(BUILD)/test_macros
+	STAGE_IN=$(LAYOUT_DIR)/8_placed.odb STAGE_OUT=$(BUILD)/test_macros/close \
+	  $(call pnr_command,checks/close_macros.tcl,$(LOG_DIR)/test_macros_build.log)
+	@if STAGE_IN=$(BUILD)/test_macros/close.odb REPORT_DIR=$(BUILD)/test_macros \
+	  $(call pnr_status,flow/check_placed.tcl,$(LOG_DIR)/test_macros.log); then \
+	  echo "placed design check passed macros that touch"; exit 1; \
+	elif ! grep -q 'FAULT: macros .* closer than two halos' $(LOG_DIR)/test_macros.log; then \
+	  echo "placed design check stopped without judging the macros"; tail -5 $(LOG_DIR)/test_macros.log; exit 1; \
+	else echo "placed design check failed the touching macros, as it must: $$(grep -m1 'closer than two halos' $(LOG_DIR)/test_macros.log)"; fi
+
 equiv: $(LAYOUT_DIR)/8_placed.odb
 	$(call equiv_command,$(EQUIV_DIR),$(SYNTH_DIR)/reference.v,$(SYNTH_DIR)/stages,$(PLACED_NETLIST))
 
@@ -223,6 +235,7 @@ test-pin-order-check:
 
 ci-flow: $(REPORT_DIR)/timing.ok
 	$(MAKE) test-timing-check
+	$(MAKE) test-macro-check
 	$(MAKE) test-floorplan-check
 	$(MAKE) test-pin-order-check
 	$(MAKE) test-sram-pins-check

@@ -185,10 +185,10 @@ B1    with the placer free the channels take about 0.09    medium    the split h
       puts 0.036 mm2 beyond each cut with 341 and 397                west, FFT engine and outer read registers
       nets, under 491 tracks                                         east); the placer then turned the band
                                                                      over and the route failed worse
-B2    in arrangements 2 and 3 u_bins4 stands against       medium    open in those arrangements, which the       runs r40, r41
-      u_comb with no space, so 35 pins of their idle                 released grid does not use: a band macro
-      ports touch; the placed-design check passes                    must keep two halos from a column, and the
-      touching boxes                                                 overlap test must take touching as a fault
+B2    in arrangements 2 and 3 u_bins4 stands against       medium    the placed-design check takes macros        runs r40, r41,
+      u_comb with no space, so 35 pins of their idle                 closer than two halos as a fault; those     ``make
+      ports touch; the placed-design check passes                    arrangements are not released               test-macro-check``
+      touching boxes
 B3    the gaps keep rows, rails, taps and met4 strap       medium    rows cut out of the gaps in run r42, where  run r42
       vias, so the router gives a gap about 293 tracks               the band logic then failed before the cuts
       against the 361 that edge-nets counts                          mattered; 491 given as an upper bound

@@ -67,12 +67,17 @@ foreach inst [$block getInsts] {
     lappend faults "macro [$inst getName] leaves the core"
   }
 }
+# Two macros closer than both their halos leave no room for pin access between them,
+# and touching faces short their pins.
+set spacing [expr {round(2 * $macro_halo * [$block getDefUnits])}]
 for {set i 0} {$i < [llength $macros]} {incr i} {
   for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
     set a [[lindex $macros $i] getBBox]
     set b [[lindex $macros $j] getBBox]
-    if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
-      lappend faults "macros [[lindex $macros $i] getName] and [[lindex $macros $j] getName] overlap"
+    set gap_x [expr {max([$b xMin] - [$a xMax], [$a xMin] - [$b xMax])}]
+    set gap_y [expr {max([$b yMin] - [$a yMax], [$a yMin] - [$b yMax])}]
+    if {max($gap_x, $gap_y) < $spacing} {
+      lappend faults "macros [[lindex $macros $i] getName] and [[lindex $macros $j] getName] overlap or stand closer than two halos"
     }
   }
 }

@@ -129,7 +129,9 @@ short and 232 to 529%, because the cells in the inner gaps talk to both sides.
 Arrangements 2 and 3 share a fault of the macro stage, found by the review of
 these runs (design review, B2): ``u_bins4`` stands against ``u_comb`` with no
 space, so 35 pins of their idle ports touch at x = 923.20 um. It changes no
-figure of global route, and a band macro would need two halos from the column.
+figure of global route. The placed-design check now takes macros closer than
+two halos as a fault (``make test-macro-check`` shows it failing on ``u_bins4``
+moved against ``u_fft``).
 
 Channel regions after the review (r42)
 --------------------------------------

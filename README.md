@@ -180,7 +180,8 @@ every figure equal to the table above (`runs/r15_release.rst`).
 The test command is `make ci`. It runs the model's self-test, the 13 unit
 benches, `signoff run signoff/isonzo.toml --only lock,design,bench,coverage,mutants`,
 the flow through placement with its checks (`make ci-flow`: constraints, the
-pin order and SRAM pin checks on their bad inputs, macro legality, supplies,
+pin order and SRAM pin checks on their bad inputs, macro legality and spacing
+with its bad input, supplies,
 equivalence of the placed netlist with the RTL, the early sign-off and the
 floorplan check) and the gate-level scan shift and four-state checks.
 `.ci/run` calls these steps in turn.
