@@ -98,7 +98,6 @@ SCRIPT_12_eco := flow/eco.tcl
 SCRIPT_13_antenna := flow/antenna_eco.tcl
 SCRIPT_14_fill := flow/fill.tcl
 # Scripts that a stage sources, which count among its inputs
-SOURCED_6_global_place := flow/regions.tcl flow/anchors.tcl
 SOURCED_8_placed := flow/reset_tree.tcl
 
 # $(1) stage, $(2) stage before it

@@ -116,27 +116,4 @@ foreach {y0 y1} [list $row0_ceiling [expr {$row1_top - $wide_height}] $row1_top 
   soft_blockage [expr {$core_x1 - $mouth_blockage_depth}] $y0 $core_x1 $y1
 }
 
-# The east ends of H1 and H2 lead only to the faces of the east column's macros, so
-# logic placed there sends every net out through the channels' mouths at V2. Beyond
-# $dead_end_reach from V2 they get a soft blockage too (0 leaves them open).
-if {$dead_end_reach > 0} {
-  set east_x0 [expr {[lindex $column_x 2] + $dead_end_reach}]
-  foreach {y0 y1} [list $row0_ceiling [expr {$row1_top - $wide_height}] $row1_top [expr {$row2_top - $wide_height}]] {
-    soft_blockage $east_x0 $y0 [expr {$core_x1 - $mouth_blockage_depth}] $y1
-  }
-  puts [format "Dead ends: soft blockages east of x = %.1f um in H1 and H2" $east_x0]
-}
-
-# H2 between V1 and V2 lies between the port 0 faces of u_bins0 and u_bins2. With
-# $h2_face_strip above 0, only strips of that depth along both faces take logic,
-# and the band between them is kept for wires.
-if {$h2_face_strip > 0} {
-  set band_x0 [expr {[lindex $column_x 1] + $mouth_blockage_depth}]
-  set band_x1 [expr {[lindex $column_x 1] + $wide_width - $mouth_blockage_depth}]
-  set band_y0 [expr {$row1_top + $h2_face_strip}]
-  set band_y1 [expr {$row2_top - $wide_height - $h2_face_strip}]
-  soft_blockage $band_x0 $band_y0 $band_x1 $band_y1
-  puts [format "H2 band: soft blockage (%.1f, %.1f) (%.1f, %.1f)" $band_x0 $band_y0 $band_x1 $band_y1]
-}
-
 write_stage

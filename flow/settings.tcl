@@ -27,21 +27,12 @@ set macro_top_pitch 6.9
 set macro_top_offset 0.8
 set macro_halo 4.0
 set mouth_blockage_depth 30.0
-# Reach of logic into the east ends of H1 and H2 from V2 (0: no blockage there)
-set dead_end_reach 0
-# Depth of the strips along the faces of u_bins0 and u_bins2 that take logic in H2 between V1 and V2 (0: all of it)
-set h2_face_strip 0
 # The channel that takes the odd 6.9 um grid step between the macro rows (h1 or h2)
 set wide_channel h1
 
 # Pins
 set pin_hor_layer met3
 set pin_ver_layer met2
-# The designed order with the pitches of run r26 (off, runs r16 to r18 and r24 to r26)
-set designed_pin_order 0
-set pin_pitch_south 0.92
-set pin_pitch_west 2.04
-set pin_group_gap 1.84
 
 # Power grid
 set power_net VPWR
@@ -68,40 +59,6 @@ set reset_leaf_sinks 24
 set reset_leaf_span 600.0
 set reset_leaf_buffer sky130_fd_sc_hd__buf_8
 set reset_branch_buffer sky130_fd_sc_hd__buf_16
-
-# Read registers of the memory wrappers and the front-end output registers held at
-# their pins through global placement (flow/anchors.tcl)
-set anchor_registers 0
-set anchor_wrappers {u_bins0 u_bins1 u_bins2 u_bins3 u_bins4}
-set anchor_depth 8.0
-set anchor_port_depth 12.0
-
-# Placement regions (flow/regions.tcl): the search path of the floorplan plan, as the
-# netlist and the placements of runs r19 to r35 place it. Boxes are rectangles x0 y0 x1 y1
-# on the channel grid: x0 y0 x1 y1 are the core's edges, v1_x0 to v2_x1 the vertical
-# channels, h1_y0 to h2_y1 the horizontal ones, fft_x1 the east face of u_fft. A unit
-# takes the first pattern that its names match. With placement_regions 0 the placer
-# is not given them, and global placement reports the share of each that it holds.
-set placement_regions 0
-set region_type INCLUSIVE
-# fence: the regions hold through global placement; guide: only through its first, wire-length step
-set region_mode fence
-set region_fanout_limit 64
-set region_named_only {}
-set region_relief_density 0.65
-# Options of the placement inside the regions
-set region_place_options {-keep_resize_below_overflow 0}
-set region_boxes {
-  front   {fft_x1 y0 v2_x1 h1_y0  v2_x0 h1_y0 x1 h1_y1  v1_x1 h1_y0 v2_x0 h1_y1}
-  lanes   {v2_x0 h1_y1 v2_x1 y1  v2_x1 h2_y0 x1 h2_y1}
-}
-set region_units {
-  u_acq_ctrl.fe_freq*           front
-  u_fe_decim.*                  front
-  u_pss_corr.*                  front
-  u_freq_comb.*                 lanes
-  u_*                           free
-}
 
 # Scan
 set scan_chains 8

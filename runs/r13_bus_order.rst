@@ -19,7 +19,8 @@ The cause
 
 Run r12 stopped with 842 nets that had to cross into the area east of x =
 1,704 um and north of y = 442 um against 814 tracks. Counting the placed
-design of the committed flow (``flow/region_nets.tcl`` on its
+design of the committed flow (``flow/region_nets.tcl``, which commit 4428438
+holds, on its
 ``8_placed.odb``) gave 746 nets crossing that edge. Only 39 of them are
 SRAM pins. The rest are logic that the placer spread into the east ends of H1
 and H2, which lead nowhere but to the faces of ``u_bins1``, ``u_bins3`` and

@@ -7,8 +7,10 @@ buses in bit order on it. Each attempt was judged at global route against a
 gate: no gcell edge short of tracks after the first pass or after the repairs,
 and the tightest area below the 139% of run r19. All three missed it, so the
 released flow stays flat with the pin placer's order, and the bus order and the
-region plan stay open. The regions and the designed order are flow options that
-are off (``placement_regions``, ``designed_pin_order``).
+region plan stay open. The regions and the designed order were flow options,
+off in the released flow (``placement_regions``, ``designed_pin_order``); they
+left the flow after release 1.1, and commit 4428438 (or the tag v1.1) holds
+them with ``flow/regions.tcl``.
 
 How the regions are built
 -------------------------

@@ -10,9 +10,11 @@ that the flow has of giving the placer a plan, each judged at global route as in
 with other seeds of the placer, which showed that one run says little: at this
 floorplan a single placement decides whether global routing closes. No run
 changed the released layout. All ran on copies of the working tree at 4 threads
-from the netlist of the released flow; the options they used are now in
-``flow/settings.tcl`` and are off (``dead_end_reach``, ``h2_face_strip``,
-``anchor_registers``, ``region_mode``, ``place_seed``).
+from the netlist of the released flow; the options they used were in
+``flow/settings.tcl``, off in the released flow (``dead_end_reach``,
+``h2_face_strip``, ``anchor_registers``, ``region_mode``, ``place_seed``).
+All but ``place_seed`` left the flow after release 1.1; commit 4428438 (or
+the tag v1.1) holds them.
 
 Each cell of the tables gives the gcell edges short of tracks after the first
 pass, the first repair and the second repair, and the tightest area (the

@@ -76,7 +76,7 @@ each read back in a fresh session.
 Open, and listed where they stand:
 
 - The front-end and packet buses are not in bit order. The designed order (a
-  flow option, `designed_pin_order`) missed the global-route gate (no gcell
+  flow option until commit 4428438, `designed_pin_order`) missed the global-route gate (no gcell
   edge short of tracks after the first pass or the repairs, tightest area below
   r19's 139%) in every attempt (runs r16 to r18, r25 and r26). The best, run
   r26, puts the buses in order at the pin placer's own pitch on a die reshaped
@@ -120,9 +120,9 @@ Open, and listed where they stand:
   their memories' data pins, and the registers of `fe_freq_word` and
   `fe_freq_load` about 1.7 mm from their pins behind two buffers, against the
   specification's placement rules; sign-off's timing and port budgets pass on
-  both (design review P4, P5). The flow can hold them at their pins through
-  global placement (`anchor_registers`, off); no run with it passed the
-  global-route gate (run r35).
+  both (design review P4, P5). The flow of commit 4428438 could hold them at
+  their pins through global placement (`anchor_registers`); no run with it
+  passed the global-route gate (run r35).
 - Four mutants survive (21, 92, 99 and 100). The equivalence checker, run at
   each module's ports, found 21 and 100 different there in cycles that no
   reader takes and left 92 and 99 undecided; no test can tell them apart from
