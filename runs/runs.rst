@@ -51,6 +51,7 @@ r39    19fa419   global route, columns   38,582          +0.367  0.0     -      
 r40    19fa419   global route, clusters  38,582          +0.415  0.0     -      5,597      -    -        ``r19_turned_columns.rst``
 r41    19fa419   global route, strip     38,582          +0.768  0.0     -      2,830      -    -        ``r19_turned_columns.rst``
 r42    33ffee9   global route, regions   38,582          +0.366  0.0     -      16,433     -    -        ``r19_turned_columns.rst``
+r43    862389c   final DEF, rebuilt      46,413 placed   -       -       -      -          -    -        ``r20_spares.rst``
 =====  ========  ======================  ==============  ======  ======  =====  =========  ===  =======  ===========================
 
 Cell counts are all cells of the synthesized netlist, the nine macros included.
@@ -78,9 +79,12 @@ DEF, which equals r19's. r37 and r38 took two runs of r34 at an aspect ratio of
 sign-off command on their copies of the tree; neither passed.
 r39 to r41 are the three arrangements of turned memories in columns, and r42
 arrangement 1 with regions in its channels, each a set of runs with seeds 1 to
-3 from the committed flow (``make arrangement-NAME``);
+3 from the flow of their commit (``make arrangement-NAME``);
 their overflow is the best run's count of gcell edges short at the first pass,
 where the router stopped in every run, and WNS is that run's placed setup slack.
+r43 rebuilt the released base layout from an empty build folder with the flow
+without the options that the released layout does not use, up to the final DEF,
+which equals r19's.
 r19's layout comes from the flow of commit 367472c with the reset tree and the
 SRAM limit; its database was built before the pin stage gained the designed
 order as an option that is off, which changes no command that runs. Placed cell

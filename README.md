@@ -161,7 +161,11 @@ rebuilds each run from its settings in `runs/arrangements`. The flow then
 returned to the released grid (commit 57fcc38, which rebuilds the released
 base layout to the same final DEF), with reports of the placed floorplan's
 supply, drop, pin access and read paths added (`make supply-drop`,
-`make pin-access`, `make read-paths`).
+`make pin-access`, `make read-paths`). The options that the released layout does not use
+(anchored registers, regions, blockages of the dead ends and of H2, the
+designed pin order, the arrangements) left the flow at commit 862389c, which
+rebuilt the released base layout from an empty build folder to the same final
+DEF, sha256 de8298f8 (run r43).
 
 ## Release 1.0
 
