@@ -49,8 +49,8 @@ include verify.mk
 
 .PHONY: all kit synth floorplan pdn place ci-flow picture routed-picture congestion clean check-floorplan test-floorplan-check test-timing-check test-macro-check equiv early FORCE
 
-.PHONY: edge-nets read-paths supply-drop pin-access
-.PHONY: cts route final gds check-clock-tree test-clock-tree-check signoff-base signoff-quick test-pin-order-check check-pin-order check-sram-pins test-sram-pins-check check-reset-tree
+.PHONY: edge-nets read-paths supply-drop pin-access spare-leaves spare-map
+.PHONY: cts route final gds check-clock-tree test-clock-tree-check check-spare-clocks test-spare-clocks-check signoff-base signoff-quick test-pin-order-check check-pin-order check-sram-pins test-sram-pins-check check-reset-tree
 
 all: place
 
@@ -122,6 +122,16 @@ $(eval $(call layout_stage,11_detail_route,10_global_route))
 $(eval $(call layout_stage,12_eco,11_detail_route))
 $(eval $(call layout_stage,14_fill,13_antenna))
 
+# Spare cells on the routed base, with every base cell locked (flow/spares.tcl)
+SPARE_INPUTS := $(LAYOUT_DIR)/14_fill.odb flow/spares.tcl flow/spare_settings.tcl flow/scan_procs.tcl flow/settings.tcl \
+  $(LAYOUT_DIR)/10_global_route.congestion.rpt $(LAYOUT_DIR)/7_scan_stitch.chains $(SDC_FILES) $(SRAM_LIBS) $(SRAM_LEFS)
+$(eval $(call stamp_rule,$(LAYOUT_DIR)/15_spares.inputs,$(SPARE_INPUTS),$(THREADS)))
+$(LAYOUT_DIR)/15_spares.odb $(LAYOUT_DIR)/15_spares.chains $(LAYOUT_DIR)/15_spares.sites &: $(LAYOUT_DIR)/15_spares.inputs
+	STAGE_IN=$(LAYOUT_DIR)/14_fill.odb STAGE_OUT=$(LAYOUT_DIR)/15_spares \
+	  CONGESTION_REPORT=$(LAYOUT_DIR)/10_global_route.congestion.rpt BASE_CHAINS=$(LAYOUT_DIR)/7_scan_stitch.chains \
+	  $(call pnr_command,flow/spares.tcl,$(LOG_DIR)/15_spares.log)
+	@grep -E '^Spares: ([0-9]+ (cells in|base nets)|type|worst|farthest|chain)' $(LOG_DIR)/15_spares.log
+
 # Antenna sinks of the routed ECO by OpenROAD's checker, then a buffer before each of them
 FLOW_HOME ?= /opt/orfs/flow
 ANTENNA_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
@@ -147,9 +157,9 @@ route: $(LAYOUT_DIR)/12_eco.odb
 
 # Final database, DEF, netlists and parasitics
 FINAL := $(LAYOUT_DIR)/final
-$(eval $(call stamp_rule,$(LAYOUT_DIR)/final.inputs,$(LAYOUT_DIR)/14_fill.odb flow/final.tcl flow/settings.tcl $(SDC_FILES) $(SRAM_LIBS) $(SRAM_LEFS),$(THREADS)))
+$(eval $(call stamp_rule,$(LAYOUT_DIR)/final.inputs,$(LAYOUT_DIR)/15_spares.odb flow/final.tcl flow/settings.tcl $(SDC_FILES) $(SRAM_LIBS) $(SRAM_LEFS),$(THREADS)))
 $(FINAL).odb $(FINAL).def $(FINAL).v &: $(LAYOUT_DIR)/final.inputs
-	STAGE_IN=$(LAYOUT_DIR)/14_fill.odb STAGE_OUT=$(FINAL) \
+	STAGE_IN=$(LAYOUT_DIR)/15_spares.odb STAGE_OUT=$(FINAL) \
 	  $(call pnr_command,flow/final.tcl,$(LOG_DIR)/final.log)
 final: $(FINAL).def
 
@@ -280,6 +290,32 @@ test-sram-pins-check:
 	  echo "SRAM pin check passed transitions over the limit"; exit 1; \
 	else echo "SRAM pin check failed the layout without the limit, as it must"; fi
 
+# Each spare flop's clock leaf and driver, no clock gate between it and core_clk, a leaf
+# of register clock pins alone, and its clock against its chain neighbours'
+SPARE_CLOCK_GAP ?= 0.30
+check-spare-clocks: $(FINAL).odb
+	@mkdir -p $(REPORT_DIR)
+	STAGE_IN=$(FINAL).odb REPORT_DIR=$(REPORT_DIR) SPARE_CLOCK_GAP=$(SPARE_CLOCK_GAP) \
+	  $(call pnr_command,checks/spare_clocks.tcl,$(LOG_DIR)/spare_clocks.log)
+	@grep -E '^Spare clocks' $(LOG_DIR)/spare_clocks.log
+
+# The check must fail on the final layout with one spare flop on a gated leaf, and with
+# one on a clock net that also feeds clock gates.
+test-spare-clocks-check: $(FINAL).odb
+	@mkdir -p $(BUILD)/test_spare_clocks
+	@for bad in gated:'gated by' trunk:'also drives'; do \
+	  kind=$${bad%%:*}; says=$${bad#*:}; \
+	  SPARE_BAD=$$kind STAGE_IN=$(FINAL).odb STAGE_OUT=$(BUILD)/test_spare_clocks/$$kind \
+	    $(call pnr_status,checks/gated_spare.tcl,$(LOG_DIR)/test_spare_clocks_$$kind.build.log) \
+	    || { tail -5 $(LOG_DIR)/test_spare_clocks_$$kind.build.log; exit 1; }; \
+	  if STAGE_IN=$(BUILD)/test_spare_clocks/$$kind.odb REPORT_DIR=$(BUILD)/test_spare_clocks SPARE_CLOCK_GAP=$(SPARE_CLOCK_GAP) \
+	    $(call pnr_status,checks/spare_clocks.tcl,$(LOG_DIR)/test_spare_clocks_$$kind.log); then \
+	    echo "spare clock check passed the bad input $$kind"; exit 1; \
+	  elif ! grep -q "^FAULT: .*$$says" $(LOG_DIR)/test_spare_clocks_$$kind.log; then \
+	    echo "spare clock check stopped without judging the bad input $$kind"; tail -5 $(LOG_DIR)/test_spare_clocks_$$kind.log; exit 1; \
+	  else echo "spare clock check failed the bad input $$kind, as it must: $$(grep -m1 "^FAULT: .*$$says" $(LOG_DIR)/test_spare_clocks_$$kind.log)"; fi; \
+	done
+
 # Reset distribution of the final layout: depth, insertion delay, recovery and removal
 check-reset-tree: $(FINAL).odb
 	STAGE_IN=$(FINAL).odb REPORT_SPEF=$(FINAL) $(call pnr_command,flow/reset_report.tcl,$(LOG_DIR)/reset_report.log)
@@ -321,6 +357,22 @@ supply-drop: $(LAYOUT_DIR)/8_placed.odb
 pin-access: $(LAYOUT_DIR)/8_placed.odb
 	@mkdir -p $(LOG_DIR)
 	STAGE_IN=$(LAYOUT_DIR)/8_placed.odb $(call pnr_command,flow/pin_access.tcl,$(LOG_DIR)/pin_access.log)
+
+# Insertion delay and skew at the leaves that took spare flops, before and after the spare stage
+spare-leaves: $(FINAL).odb $(LAYOUT_DIR)/15_spares.odb
+	@mkdir -p $(LOG_DIR)
+	for side in 14_fill final; do \
+	  STAGE_IN=$(LAYOUT_DIR)/$$side.odb SPARE_LEAVES=$(LAYOUT_DIR)/15_spares.leaves \
+	    $(call pnr_status,flow/spare_leaves.tcl,$(LOG_DIR)/spare_leaves_$$side.log) || { tail -20 $(LOG_DIR)/spare_leaves_$$side.log; exit 1; }; \
+	done
+	@grep '^Leaf' $(LOG_DIR)/spare_leaves_14_fill.log | sed 's/^/before /'
+	@grep '^Leaf' $(LOG_DIR)/spare_leaves_final.log | sed 's/^/after  /'
+
+# Map of the spare cells over the base's congestion, committed with this rule as its generator
+SPARE_MAP := doc/images/spare_sites.png
+spare-map: $(LAYOUT_DIR)/15_spares.sites
+	python3 flow/spare_map.py --sites $(LAYOUT_DIR)/15_spares.sites --congestion $(LAYOUT_DIR)/10_global_route.congestion.rpt \
+	  $(if $(wildcard $(ECO_MAP_REPORT)),--used $(ECO_MAP_REPORT)) --out $(SPARE_MAP)
 
 # Placement picture
 PICTURE := $(BUILD)/isonzo_placed.png

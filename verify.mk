@@ -193,7 +193,7 @@ gate-checks: scan-shift xcheck test-scan-shift test-xcheck
 # Sign-off of both revisions, then the project's own checks on their final layouts.
 # Every part runs whatever the verdict of the one before, and any failure fails the target.
 FINAL_NETLIST := $(LAYOUT_DIR)/final.v
-FINAL_CHAINS := $(LAYOUT_DIR)/7_scan_stitch.chains
+FINAL_CHAINS := $(LAYOUT_DIR)/15_spares.chains
 
 .PHONY: signoff signoff-eco own-checks final-gate-checks
 
@@ -208,7 +208,7 @@ final-gate-checks: $(FINAL_NETLIST)
 own-checks:
 	@status=0; \
 	for target in check-floorplan test-floorplan-check test-pin-order-check test-timing-check test-clock-tree-check \
-	    check-sram-pins test-sram-pins-check check-reset-tree \
+	    check-sram-pins test-sram-pins-check check-reset-tree check-spare-clocks test-spare-clocks-check \
 	    final-gate-checks gate-checks eco-checks; do \
 	  $(MAKE) $$target || { echo "own check $$target: FAIL"; status=1; }; \
 	done; exit $$status
