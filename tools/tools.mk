@@ -13,6 +13,9 @@ $(SYNTH_TOOL) ref --top $(TOP) --lib $(LIB_SLOW) $(addprefix --lib ,$(SRAM_LIBS)
   --findings $(1)/reference.found -o $(1)/reference.v -f $(3) > $(1)/reference.log 2>&1 || { tail -20 $(1)/reference.log; exit 1; }
 endef
 
+# Options of the layout tool that layout scripts take from a hook
+export ROUTE_HOOKS := tools/route_hooks.tcl
+
 # A layout stage: script, log file.
 define pnr_command
 $(PNR_TOOL) -exit -no_splash $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
