@@ -13,19 +13,17 @@ ECO_FINAL := $(ECO_LAYOUT)/final
 ECO_CHAINS := $(ECO_LAYOUT)/final.chains
 ECO_SIGNOFF := $(ECO_BUILD)/signoff
 
-# The ECO starts from the base revision's final database and its chain file.
+# The change starts from the base revision's final database and its chain file.
 ECO_BASE ?= build/isonzo/layout/final
-ECO_BASE_CHAINS ?= build/isonzo/layout/7_scan_stitch.chains
-ECO_MAX_ADDED ?= 150
-ECO_MAX_MOVED ?= 400
+ECO_BASE_CHAINS ?= build/isonzo/layout/15_spares.chains
 
-.PHONY: eco eco-sources eco-synth eco-layout eco-gds eco-equiv eco-compare test-eco-compare
+.PHONY: eco eco-sources eco-synth eco-layout eco-gds eco-equiv check-mask-layers test-mask-layers-check
 .PHONY: eco-scan-shift eco-bench eco-logic eco-early test-kept-nets test-eco-bench eco-checks
 
-eco: eco-gds eco-compare
+eco: eco-gds
 
 # Own checks of the revision and their bad inputs
-eco-checks: eco-compare test-eco-compare test-kept-nets test-eco-bench eco-equiv eco-scan-shift
+eco-checks: check-mask-layers test-mask-layers-check test-kept-nets test-eco-bench eco-equiv eco-scan-shift
 
 # Patched copies of the RTL and the testbench
 ECO_SOURCES := $(ECO_BUILD)/sources.stamp
@@ -82,13 +80,27 @@ test-kept-nets: $(ECO_KEPT)
 	  echo "kept net finder passed a netlist without the halving"; exit 1; \
 	else echo "kept net finder failed the bad netlist, as it must: $$(grep -m1 FAIL $(ECO_BUILD)/test_kept/kept.log)"; fi
 
-# The ECO on the routed base database
-$(eval $(call stamp_rule,$(ECO_LAYOUT)/final.inputs,$(ECO_BASE).odb $(ECO_BASE_CHAINS) $(ECO_KEPT) eco/leak_eco.tcl flow/settings.tcl $(SDC_FILES) $(SRAM_LIBS) $(SRAM_LEFS),$(THREADS)))
-$(ECO_FINAL).odb $(ECO_FINAL).def $(ECO_FINAL).v $(ECO_CHAINS) &: $(ECO_LAYOUT)/final.inputs
+# The change in metal alone on the base's spare cells, routed on met1 to met4
+ECO_MAP_REPORT := $(ECO_LAYOUT)/routed.map.rpt
+$(eval $(call stamp_rule,$(ECO_LAYOUT)/routed.inputs,$(ECO_BASE).odb $(ECO_KEPT) eco/leak_metal.tcl flow/scan_procs.tcl tools/route_hooks.tcl flow/settings.tcl $(SDC_FILES) $(SRAM_LIBS) $(SRAM_LEFS),$(THREADS)))
+$(ECO_LAYOUT)/routed.odb $(ECO_LAYOUT)/routed.def $(ECO_MAP_REPORT) &: $(ECO_LAYOUT)/routed.inputs
 	@mkdir -p $(ECO_LOGS)
-	STAGE_IN=$(ECO_BASE).odb STAGE_OUT=$(ECO_FINAL) BASE_CHAINS=$(ECO_BASE_CHAINS) ECO_CHAINS=$(ECO_CHAINS) \
-	  KEPT_NETS=$(ECO_KEPT) $(call pnr_command,eco/leak_eco.tcl,$(ECO_LOGS)/leak_eco.log)
-	@grep -E '^(ECO|Scan)' $(ECO_LOGS)/leak_eco.log
+	STAGE_IN=$(ECO_BASE).odb STAGE_OUT=$(ECO_LAYOUT)/routed KEPT_NETS=$(ECO_KEPT) \
+	  $(call pnr_command,eco/leak_metal.tcl,$(ECO_LOGS)/leak_metal.log)
+	@grep -E '^ECO: ' $(ECO_LOGS)/leak_metal.log
+
+# Antenna sinks of the routed change by OpenROAD's checker, then a free spare diode at each
+$(eval $(call stamp_rule,$(ECO_LAYOUT)/routed.sinks.inputs,$(ECO_LAYOUT)/routed.def flow/antenna_sinks.tcl $(SRAM_LEFS) $(ANTENNA_LEFS)))
+$(ECO_LAYOUT)/routed.sinks: $(ECO_LAYOUT)/routed.sinks.inputs
+	DEF=$(ECO_LAYOUT)/routed.def SINKS=$@ openroad -exit -no_splash flow/antenna_sinks.tcl > $(ECO_LOGS)/antenna_sinks.log 2>&1 \
+	  || { tail -20 $(ECO_LOGS)/antenna_sinks.log; exit 1; }
+	@grep -E '^Antenna' $(ECO_LOGS)/antenna_sinks.log
+$(eval $(call stamp_rule,$(ECO_LAYOUT)/final.inputs,$(ECO_LAYOUT)/routed.odb $(ECO_LAYOUT)/routed.sinks $(ECO_BASE_CHAINS) flow/spare_diodes.tcl tools/route_hooks.tcl flow/settings.tcl $(SDC_FILES) $(SRAM_LIBS) $(SRAM_LEFS),$(THREADS)))
+$(ECO_FINAL).odb $(ECO_FINAL).def $(ECO_FINAL).v $(ECO_CHAINS) &: $(ECO_LAYOUT)/final.inputs
+	STAGE_IN=$(ECO_LAYOUT)/routed.odb STAGE_IN_SINKS=$(ECO_LAYOUT)/routed.sinks STAGE_OUT=$(ECO_FINAL) \
+	  $(call pnr_command,flow/spare_diodes.tcl,$(ECO_LOGS)/spare_diodes.log)
+	@grep -E '^Antenna' $(ECO_LOGS)/spare_diodes.log
+	cp $(ECO_BASE_CHAINS) $(ECO_CHAINS)
 eco-layout: $(ECO_FINAL).def
 
 $(eval $(call stamp_rule,$(ECO_LAYOUT)/gds.inputs,$(ECO_FINAL).def flow/gds.py $(SRAM_LEFS)))
@@ -103,21 +115,23 @@ eco-equiv: $(ECO_FINAL).v
 	$(MAKE) eco-synth
 	$(call equiv_command,$(ECO_BUILD)/equiv,$(ECO_BUILD)/synth/reference.v,$(ECO_BUILD)/synth/stages,$(ECO_FINAL).v)
 
-# Cells added, removed, resized and moved against the base, and the frozen macros and pins
-ECO_COMPARE = python3 -B checks/eco_compare.py --max-added $(ECO_MAX_ADDED) --max-moved $(ECO_MAX_MOVED)
-eco-compare: $(ECO_FINAL).def
-	$(ECO_COMPARE) --base $(ECO_BASE).def --eco $(ECO_FINAL).def --report $(ECO_LAYOUT)/compare.txt
+# Masks of the revision against the base's: all but mcon, met1 to met4 and via to via3
+# must be equal once merged
+MASK_LAYERS = $(PYTHON_EXE) -B checks/mask_layers.py --threads $(THREADS)
+check-mask-layers: $(ECO_FINAL).gds
+	$(MASK_LAYERS) --base $(ECO_BASE).gds --eco $(ECO_FINAL).gds > $(ECO_LAYOUT)/mask_layers.txt 2>&1 \
+	  || { grep -E 'FAIL' $(ECO_LAYOUT)/mask_layers.txt; exit 1; }
+	@tail -1 $(ECO_LAYOUT)/mask_layers.txt
 
-# The comparison must fail on a DEF with a moved macro and on one with too many new cells.
-test-eco-compare: $(ECO_FINAL).def
-	@mkdir -p $(ECO_BUILD)/test_compare
-	python3 -B checks/eco_compare.py --make-bad $(ECO_FINAL).def --out $(ECO_BUILD)/test_compare
-	@for bad in moved_macro many_cells; do \
-	  if $(ECO_COMPARE) --base $(ECO_BASE).def --eco $(ECO_BUILD)/test_compare/$$bad.def \
-	    > $(ECO_BUILD)/test_compare/$$bad.log 2>&1; then \
-	    echo "eco comparison passed the bad DEF $$bad"; exit 1; \
-	  else echo "eco comparison failed the bad DEF $$bad, as it must: $$(grep -m1 FAIL $(ECO_BUILD)/test_compare/$$bad.log)"; fi; \
-	done
+# The comparison must fail on the revision's GDS with one li1 box added.
+test-mask-layers-check: $(ECO_FINAL).gds
+	@mkdir -p $(ECO_BUILD)/test_mask
+	$(MASK_LAYERS) --eco $(ECO_FINAL).gds --base $(ECO_BASE).gds --make-bad $(ECO_BUILD)/test_mask/li1.gds
+	@if $(MASK_LAYERS) --base $(ECO_BASE).gds --eco $(ECO_BUILD)/test_mask/li1.gds > $(ECO_BUILD)/test_mask/li1.log 2>&1; then \
+	  echo "mask comparison passed an added li1 box"; exit 1; \
+	elif ! grep -q '^FAIL *67/20' $(ECO_BUILD)/test_mask/li1.log; then \
+	  tail -5 $(ECO_BUILD)/test_mask/li1.log; echo "mask comparison stopped without judging li1"; exit 1; \
+	else echo "mask comparison failed the added li1 box, as it must: $$(grep -m1 '^FAIL *67/20' $(ECO_BUILD)/test_mask/li1.log)"; fi
 
 # Scan shift through every chain of the ECO netlist
 eco-scan-shift: $(ECO_FINAL).v $(ECO_CHAINS)

@@ -17,7 +17,7 @@ leak 2 keeps 40 - 5 = 35 before ``c`` is added.
 
 The base revision stays as it is: ``make`` builds it from ``rtl/`` and ``flow/``,
 and the leaky revision is built beside it in ``build/isonzo-eco/`` from patched
-copies and the routed base database.
+copies and the routed base database, whose spare cells it takes.
 
 RTL
 ---
@@ -46,8 +46,9 @@ the new stage.
 
 The decoder's ``payload_leak`` and ``cfg_leak`` registers are in the base RTL
 already, but synthesis removed them from the base netlist since nothing read
-them. The revision therefore adds 13 flops: two for each of the three leak
-registers, six for the kept value and ``update_stage[4]``.
+them. The revision therefore needs 13 flops: two for each of the three leak
+registers, six for the kept value and ``update_stage[4]``. It takes them from the
+base's spare cells.
 
 ``leak_bench.patch`` adds the run ``leak`` to the testbench. It runs the cases
 ``eco_leak_none``, ``eco_leak_quarter``, ``eco_leak_eighth`` and
@@ -56,72 +57,34 @@ registers, six for the kept value and ``update_stage[4]``.
 model. The bench allows twelve runs, so ``design.json`` of the revision replaces
 the run ``lanes`` by ``leak``, which runs the lane cases after its own.
 
-Netlist change
---------------
+Netlist change in metal alone
+-----------------------------
 
-No tool computes the functional patch, so ``leak_eco.tcl`` writes it as cells
-on the routed base database. The nets that carry the halved value are found by
-``kept_nets.py``, which simulates the base netlist on random words and compares
-every net of the bin update's cone with ``kept_energy`` as the RTL defines it.
-It also checks that no gate behind those nets reads a stored energy bit any
-other way. Everything else is found by name and by structure: the registers of
-the same configuration word serve as models for clock leaf, scan enable, reset
-and enable mux, and the busy gate is the one load of ``update_stage[3]`` that
-reads stages 1 and 2 as well.
+The base carries spare cells (Isonzo-CS specification, section Spare cells), so
+the change is made in metal alone: ``leak_metal.tcl`` maps the patch onto spare
+cells of the routed base database, cuts their tie connections and wires them
+into the logic. It adds, removes, moves and resizes no cell, and only the nets
+whose pins changed lose their wires and are routed again on met1 to met4. The
+nets that carry the halved value are found by ``kept_nets.py``, which simulates
+the base netlist on random words and compares every net of the bin update's
+cone with ``kept_energy`` as the RTL defines it. Everything else is found by
+name and by structure: the registers of the same configuration word give the
+hold multiplexer's load net and the place of a new register, and the busy gate
+is the one load of ``update_stage[3]`` that reads stages 1 and 2 as well.
 
-The cells added in the run on the base database of ``build/isonzo/layout/final``
-(``make eco``, log ``build/isonzo-eco/logs/leak_eco.log``):
+Each function takes the nearest free spare of its type to the drivers of its
+inputs; the leak field's decode takes the spares beside the share that it
+feeds. The share and the subtraction are written in the spare types alone:
+nand2 pairs and a21oi for the share's complement, nor2, xor2 and a21oi with
+inverters for the borrow chain, xnor2 and a mux2 for the result. A register with
+reset and enable is an sdfrtp with a mux2 hold loop, and joins the nearest core
+reset leaf that stays within the reset tree's rules. The spare flops keep their
+clock leaves and scan links from the base, so the chains and the chain file do
+not change.
 
-================================  =====  =========================================
-group                             cells  cells used
-================================  =====  =========================================
-leak registers                    6      sedfxtp_1, sdfrtp_1, sdfrtp_2
-their hold muxes                  4      a22o_1
-leak decode, share, subtraction   34     nand2, nand3, and2b, xnor2, a21o, a221o,
-                                         mux2 and others, mostly at drive 2
-kept register, update_stage[4]    7      sedfxtp_2, sdfrtp_4
-inverters, busy gate              3      inv_2, or2_2
-================================  =====  =========================================
-
-Every base cell is LOCKED while the new cells are legalized, so none moves. The
-nets whose pins changed lose their wires, and the incremental global route and
-the detailed router route them again before the fill goes back in. Each group of
-new flops joins the chain of the nearest scan flop on the same clock leaf, ahead
-of it, and the chain file of the revision is the base's with those chains
-longer (chains 1 and 2 grow to 1,366 flops, within 10% of the others).
-
-Results
--------
-
-From ``make eco`` and the targets of ``make eco-checks`` on the base database above:
-
-===============================  ======================================================
-figure                           value
-===============================  ======================================================
-cells added, removed             54, 0 (``checks/eco_compare.py`` and sign-off's frozen)
-cells resized, moved             0, 0
-setup, ss_100C_1v60, func        0.521 ns worst, 1.945 ns on the leak path
-hold, ff_n40C_1v95, func         0.157 ns worst, 0.584 ns on the leak path
-router DRC, antenna              0 violations, 0 nets
-equivalence, patched RTL         proved (``make eco-equiv``)
-scan shift                       8 chains, 0 mismatches
-===============================  ======================================================
-
-The sign-off checks run on the variant eco, each with SIGNOFF PARTIAL as the
-verdict of a run with ``--only`` or ``--early``:
-
-=====================  ===========================  =========================================
-target                 checks                       result
-=====================  ===========================  =========================================
-make eco-bench         lock, design, bench          pass, 12 runs, the run ``leak`` included
-make eco-logic         frozen, equiv                pass, 13 added clock sinks under except,
-                                                    738 nets rerouted
-make eco-early         lock, placement, sdc,        pass
-                       constrained, exceptions
-=====================  ===========================  =========================================
-
-The whole sign-off of the variant (timing with extracted parasitics, gate
-simulation, coverage, mutants, DRC, LVS, power and drop) has not been run.
+After the route, OpenROAD's checker lists the antenna sinks with the platform
+LEF, as for the base, and ``flow/spare_diodes.tcl`` joins a free spare diode to
+each listed net next to its sink and routes it again.
 
 Make targets
 ------------
@@ -129,10 +92,10 @@ Make targets
 =================  ==========================================================
 target             what it does
 =================  ==========================================================
-eco                patched sources, kept nets, the ECO, GDS, comparison
+eco                patched sources, kept nets, the change in metal, GDS
 eco-synth          synthesis of the patched RTL (files.synth of the variant)
-eco-checks         comparison, equivalence, scan shift and the bad inputs of
-                   the project's own checks
+eco-checks         mask comparison, equivalence, scan shift and the bad
+                   inputs of the project's own checks
 eco-bench          sign-off lock, design and bench of the variant
 eco-logic          sign-off frozen and equiv of the variant
 eco-early          sign-off early run on the ECO's DEF

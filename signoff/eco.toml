@@ -1,5 +1,5 @@
-# Leaky revision: patched copies of the RTL and the testbench, and the ECO on the
-# base revision's final database
+# Leaky revision: patched copies of the RTL and the testbench, and the change in metal on
+# the base revision's spare cells
 design = "eco/design.json"
 
 [vars]
@@ -13,6 +13,10 @@ gds = "$build/layout/final.gds"
 
 [frozen]
 start = "$base.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_pkt_if.u_decoder.payload_leak*", "u_pkt_if.u_decoder.cfg_leak*", "u_acq_ctrl.leak*", "u_bin_comb.kept_energy*", "u_bin_comb.update_stage[4]*"]
-reason = "the leak field's payload, configuration and working registers, the registered kept value and the stage that commits one cycle after it are new flops on existing core_clk leaf nets, which the clock tree gains as sinks and nothing else"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
+# The check holds the layers that it names, and base_layers the cells and the fill in
+# their places. The chip grid's via4 and met5 are held here. li1 is held by the
+# project's mask comparison (make check-mask-layers): this check counts the li1
+# landing of every new mcon via as an li1 change, though it lies inside the pin.
+layers = ["via4", "met5"]
+reason = "the leaky change takes spare cells of the base and rewires them in mcon, met1 to met4 and via to via3 alone; every cell, the fill, li1, via4 and met5 stay"
