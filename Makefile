@@ -368,11 +368,13 @@ spare-leaves: $(FINAL).odb $(LAYOUT_DIR)/15_spares.odb
 	@grep '^Leaf' $(LOG_DIR)/spare_leaves_14_fill.log | sed 's/^/before /'
 	@grep '^Leaf' $(LOG_DIR)/spare_leaves_final.log | sed 's/^/after  /'
 
-# Map of the spare cells over the base's congestion, committed with this rule as its generator
-SPARE_MAP := doc/images/spare_sites.png
+# Maps of the spare cells over the base's congestion, the whole block and H2 east of V1,
+# committed with this rule as their generator
+SPARE_MAP = python3 flow/spare_map.py --sites $(LAYOUT_DIR)/15_spares.sites \
+  --congestion $(LAYOUT_DIR)/10_global_route.congestion.rpt $(if $(wildcard $(ECO_MAP_REPORT)),--used $(ECO_MAP_REPORT))
 spare-map: $(LAYOUT_DIR)/15_spares.sites
-	python3 flow/spare_map.py --sites $(LAYOUT_DIR)/15_spares.sites --congestion $(LAYOUT_DIR)/10_global_route.congestion.rpt \
-	  $(if $(wildcard $(ECO_MAP_REPORT)),--used $(ECO_MAP_REPORT)) --out $(SPARE_MAP)
+	$(SPARE_MAP) --out doc/images/spare_sites.png
+	$(SPARE_MAP) --scale 3 --window 700 940 1250 1110 --out doc/images/spare_sites_h2.png
 
 # Placement picture
 PICTURE := $(BUILD)/isonzo_placed.png

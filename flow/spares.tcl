@@ -2,7 +2,7 @@
 #
 # Every base cell is locked. The fill gives way, the spares are legalized into the free
 # sites of their clusters, only their own nets and the base nets that they join are
-# routed again, and the fill goes back. Gate inputs are tied low; each spare flop has D
+# routed again, and the fill goes back. Gate inputs are tied low and high by turns; a spare flop has D
 # tied low, its enable or reset tied inactive-high, its clock on a core_clk leaf that no
 # clock gate drives, and its scan pins in a chain of the core domain.
 source [file join [file dirname [info script]] settings.tcl]
@@ -410,24 +410,56 @@ foreach inst [$block getInsts] {
 note "Spares: [dict size $leaves] ungated core_clk leaves of [dict size $leaf_checked] register clock nets"
 if {[dict size $leaves] == 0} { error "no ungated core_clk leaf" }
 
-proc nearest_leaf {x y} {
-  set best ""
-  set best_distance 1e18
+
+# Worst transition at a leaf's register clock pins, on the placement's estimates
+proc leaf_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set value [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+    if {![string is double -strict $value]} { error "no transition at [[$iterm getInst] getName]" }
+    set worst [expr {max($worst, $value)}]
+  }
+  return $worst
+}
+
+# The nearest leaf within reach that takes the flop without a transition at its clock
+# pins worse than the worst leaf of the base; the flop's clock pin stays on it.
+proc attach_leaf {flop x y} {
+  set candidates {}
   dict for {name entry} $::leaves {
     lassign $entry net lx ly sinks added
     if {$added >= $::spare_leaf_added} continue
     set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-    if {$distance > $::spare_leaf_reach} continue
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best $name
-    }
+    if {$distance <= $::spare_leaf_reach} { lappend candidates [list $name $distance] }
   }
-  if {$best eq ""} { return "" }
-  set entry [dict get $::leaves $best]
-  dict set ::leaves $best [lreplace $entry 4 4 [expr {[lindex $entry 4] + 1}]]
-  list [lindex $entry 0] $best_distance
+  set clock [$flop findITerm CLK]
+  foreach candidate [lsort -real -index 1 $candidates] {
+    lassign $candidate name distance
+    set entry [dict get $::leaves $name]
+    set net [lindex $entry 0]
+    $clock connect $net
+    estimate_parasitics -placement
+    set slew [leaf_slew $net]
+    if {$slew > $::leaf_slew_limit} {
+      note [format "Spares: %s refused by %s, clock transition %.3f ns over %.3f ns" [$flop getName] $name $slew $::leaf_slew_limit]
+      $clock disconnect
+      continue
+    }
+    dict set ::leaves $name [lreplace $entry 4 4 [expr {[lindex $entry 4] + 1}]]
+    return [list $net $distance]
+  }
+  return ""
 }
+# No leaf may end with a worse clock transition than the worst leaf of the base, on the
+# placement's estimates at the slow corner.
+estimate_parasitics -placement
+set leaf_slew_limit 0.0
+dict for {name entry} $leaves {
+  set leaf_slew_limit [expr {max($leaf_slew_limit, [leaf_slew [lindex $entry 0]])}]
+  dict set base_slew $name [leaf_slew [lindex $entry 0]]
+}
+note [format "Spares: worst clock transition of the base's ungated leaves %.3f ns, estimated" $leaf_slew_limit]
 
 # Scan chains in shift order; spare flops go between two scan flops of a core chain.
 set chains [scan_chain_order]
@@ -492,9 +524,9 @@ foreach site $sites {
     if {[$inst findITerm CLK] ne "NULL"} {
       # A flop needs an ungated leaf within reach; without one the cluster has gates only.
       lassign [inst_centre $inst] fx fy
-      set leaf [nearest_leaf $fx $fy]
+      set leaf [attach_leaf $inst $fx $fy]
       if {$leaf eq ""} {
-        note [format "Spares: no ungated core_clk leaf within %.0f um of %s, which is left out" $::spare_leaf_reach [$inst getName]]
+        note [format "Spares: no ungated core_clk leaf within %.0f um takes %s, which is left out" $::spare_leaf_reach [$inst getName]]
         dict incr by_type [regsub {^sky130_fd_sc_hd__} $master ""] -1
         set spares [lsearch -all -inline -not -exact $spares $inst]
         odb::dbInst_destroy $inst
@@ -503,9 +535,14 @@ foreach site $sites {
       lappend flops [list $inst {*}$leaf]
       continue
     }
+    # Inputs alternate between the low and the high tie, so that two pins of one cell
+    # are never on one net: the router passes mcon cuts of one net closer than the cut
+    # spacing, which the rules forbid.
+    set tie $low
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal] && [lsearch -exact {POWER GROUND} [[$iterm getMTerm] getSigType]] < 0} {
-        $iterm connect $low
+        $iterm connect $tie
+        set tie [expr {$tie eq $low ? $high : $low}]
       }
     }
   }
@@ -526,7 +563,6 @@ foreach site $sites {
     set worst_leaf [expr {max($worst_leaf, $leaf_distance)}]
     note [format "Spares: flop %s on %s, %.1f um from the leaf's sinks" [$flop getName] [$leaf getName] $leaf_distance]
     dict set leaf_of_spare [$flop getName] [$leaf getName]
-    join_pin $flop CLK $leaf
     touch $leaf
     join_pin $flop D $low
     if {[$flop findITerm DE] ne "NULL"} { join_pin $flop DE $high }
@@ -548,7 +584,10 @@ dict for {type count} $by_type { note "Spares: type $type $count" }
 note [format "Spares: farthest clock leaf %.1f um and farthest scan link %.1f um from a spare flop" $worst_leaf $worst_link]
 dict for {name entry} $leaves {
   lassign $entry net lx ly sinks added
-  if {$added > 0} { note "Spares: leaf $name, $sinks sinks, $added spare flops" }
+  if {$added > 0} {
+    note [format "Spares: leaf %s, %d sinks, %d spare flops, transition %.3f to %.3f ns, estimated" $name $sinks $added \
+      [dict get $base_slew $name] [leaf_slew $net]]
+  }
 }
 
 # Every spare cell and its place, for the revision's report and the pictures
