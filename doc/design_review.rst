@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed twice before the RTL, by reading and arithmetic alone,
 the layout once after its first sign-off, the region plan once at global
-route, and the arrangement of turned memories in columns twice.
+route, the arrangement of turned memories in columns twice, and the spare
+cells twice before their first layout.
 Each row below is a fault shown with a concrete case, the fix now in the
 specification, and the test or run that covers it.
 Runs named ``test=...`` are runs of the top-level testbench (``tb/isonzo_tb.sv``).
@@ -214,6 +215,74 @@ The drop of 0.18% before routing feeds every met5 strap, as sign-off does at
 the block's pins. Fed from the straps' two ends only, the review estimates
 about 0.8% per rail, and from one end 2.4%, over the limit; the chip's feed
 points are not given to the block.
+
+Spare cell reviews
+------------------
+
+The plan's section on the spare cells and the metal-only revision was read by
+arithmetic against the released layout's records (S1 to S5; these ids are the
+plan review's, not those of the second review above). The specification's
+section Spare cells, with the planning run and the mapping of the leaky patch
+onto the planned spares, was then read by one reviewer who took no part in it,
+before any layout with spares was made, by working concrete cases on the
+planning run's and mapping run's reports and the released layout (T1 to T10).
+Every T finding was acted on before the first layout with spares (run r44).
+
+====  ===================================================  ========  ==========================================  =====================
+id    failing case                                         severity  fix                                         covered by
+====  ===================================================  ========  ==========================================  =====================
+S1    a spare flop on a gated clock leaf holds the new     high      spare flops on core_clk leaves that no      ``make
+      register idle, so every search runs with leak 0                clock gate drives, in chains 0 to 6         check-spare-clocks``
+                                                                                                                 with two bad inputs
+                                                                                                                 (own checks); the
+                                                                                                                 run ``leak`` on the
+                                                                                                                 revision
+S2    the mix did not fit the change by type, and a long   medium    group sized by type, sedfxtp and diodes in  mapping run before
+      new net to a small gate breaks the antenna rule                the mix, total restated; antennas cured in  layout (58 spares,
+      with no hop to met5                                            metal alone                                 all of the group);
+                                                                                                                 the revision's
+                                                                                                                 antenna check
+S3    spares inserted before the tree rerun the tree,      high      a stage on the routed base with every base  run r44 at global
+      repairs and routing of a layout that routes with               cell locked, only the spares' nets and the  and detailed route
+      one placer seed of three                                       nets they join routed again                 against r43 (r19),
+                                                                                                                 then sign-off
+S4    the group beside bin_comb sits in H2, the tightest   medium    group sited from the routed layout's        leak path of the
+      area; packed, it adds density, outside it the                  congestion, spread along H2 east of the     revision: setup and
+      kept bits cross the tightest cut twice                         peak, timed before layout                   hold at ss and ff
+S5    about a thousand idle cells against "every cell      medium    the reason in writing (Spare cells, Why     the revision's
+      serves the function", and a revision that reads 0              the block carries them); every revision     report of spares
+      added and 0 moved                                              reports the spares it used                  used
+T1    12 spare flops were clocked from nets that feed      high      a leaf is a net of register clock pins      ``make
+      clock gates and buffers, 0.5 to 0.86 ns early,                 alone; the clock check fails on any other   check-spare-clocks``
+      and their scan links would miss hold at ff                     load and on 0.3 ns from a chain neighbour   (bad input
+                                                                                                                 ``trunk``)
+T2    the stage reroutes 113 base nets, and the section    medium    scan links preferably on a chain buffer's   run r44, sign-off's
+      said that the released routing stays                           own net; the section counts the rerouted    frozen figure
+                                                                     nets, and sign-off's frozen check gives
+                                                                     them
+T3    the bin update's clusters were anchored west of the  medium    anchor between fresh_energy and the read    mapping run: 58 of
+      logic that the change joins; two sat at the peak of            registers of u_bins0 and u_bins2, 4 um2     58 spares from the
+      H2 and 9 functions took channel spares                         a um of distance in the site score          group, all within
+                                                                                                                 92 um
+T4    the decode beside the working registers sent         medium    decode on the spares nearest the kept       mapping run
+      three select nets across the H2 peak                           nets' drivers, so that only the two leak
+                                                                     bits cross
+T5    the leak path's +0.737 ns was an estimate, and the   medium    sentence corrected; the revision stands     routed leak path
+      capture clock's early arrival was derate that the              only with its sign-off figures              (leak_metal.tcl)
+      pessimism removal gives back                                                                               and sign-off
+T6    the clock report compared sinks within a leaf only   low       the clock check compares each spare with    ``make
+      and the clock check traced as the stage does                   its chain neighbours and reads the leaf's   check-spare-clocks``
+                                                                     loads                                       ``make spare-leaves``
+T7    figures of the section wrong or unsupported (47      low       corrected to the planning run's figures     the section
+      gates, 41 leaves, distances, overflow)
+T8    the used spares could not be told apart at the       low       a second map of H2 at six times the scale   the section's maps
+      picture's scale
+T9    the reset leaves that the new registers join were    low       recovery and removal of the new registers   mapping and routed
+      not timed                                                      in the revision's timing report             reports
+T10   a register map might be needed for equivalence,      low       the mapping asserts that the load net is    sign-off equiv of
+      and the hold multiplexer's load pin was checked in             shared by the word's bits; equivalence      the revision
+      part                                                           run on the revision
+====  ===================================================  ========  ==========================================  =====================
 
 Open weaknesses
 ---------------

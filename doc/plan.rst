@@ -356,6 +356,310 @@ Macros, pins, clock tree and power grid are frozen, at most 150 cells may be
 added and 400 moved, and the new flops join existing clock leaves and scan
 chains.
 
+Spare cells
+-----------
+
+Why the block carries them
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The requirements ask that every cell serve the function. The base carries about
+a thousand cells that serve none until a change uses them, and this is the
+reason in writing: the leaky combining is held back until the customer's field
+trials approve it, and other late changes of that size are to be expected in a
+block that goes to production. With spare cells in the base, such a change is
+made in metal alone: every shape of the base layers (wells, diffusion, poly,
+li1, implants, the cells and the fill in their places) stays, met5 and via4 stay
+as the chip's grid, and only the masks of mcon, met1, via, met2, via2, met3,
+via3 and met4 are made again. Without them the leaky change adds cells and needs
+a full mask set. Every revision built on the spares reports how many it used, by
+type, beside sign-off's frozen figures, which read 0 cells added and 0 moved for
+a metal-only change.
+
+Mix, count and area
+~~~~~~~~~~~~~~~~~~~
+
+The mix is sized by cell type from the leaky change, which needs 13 flops (8
+with an enable and no reset, 4 with both, 1 with a reset alone) and 45 gates in
+the spare types: 10 nand2, 8 nor2, 8 inverters, 5 a21oi, 3 xor2, 6 xnor2 and
+5 mux2 (4 of them the hold loops of the registers with reset and enable, since
+no scan flop of the kit has both). Every cell is of drive 2 but the tie cell and
+the diode, which the kit has in one size only. The cells of a cluster are:
+
+=========  ================================================================  ==========
+cluster    cells                                                             clusters
+=========  ================================================================  ==========
+decoder    1 sedfxtp, 1 sdfrtp, 1 mux2, 2 nand2, 2 nor2, 2 inv, 1 xor2,      4
+           1 xnor2, 1 a21oi, 1 o21ai, 2 buf, 1 delay, 3 diodes, 1 tie
+acq        2 sdfrtp, 1 mux2, 2 nand2, 2 nor2, 2 inv, 1 xor2, 1 xnor2,        4
+           1 a21oi, 1 o21ai, 2 buf, 1 delay, 3 diodes, 1 tie
+bins       2 sedfxtp, 1 mux2, 4 nand2, 3 nor2, 3 inv, 1 xor2, 2 xnor2,       6
+           2 a21oi, 1 o21ai, 1 buf, 1 delay, 2 diodes, 1 tie
+channel    1 sedfxtp, 1 sdfrtp, 2 mux2, 3 nand2, 2 nor2, 3 inv, 1 xor2,      30
+           1 xnor2, 1 a21oi, 1 o21ai, 2 buf, 1 delay, 4 diodes, 1 tie
+=========  ================================================================  ==========
+
+The delay cell is ``clkdlybuf4s25_2``, the kit's only delay cell of drive 2.
+The group beside the change holds at least twice what the change needs there,
+type by type: beside ``u_pkt_if``'s decoder 4 sedfxtp, 4 sdfrtp and 4 mux2 for
+2, 2 and 2; beside ``u_acq_ctrl`` 8 sdfrtp and 4 mux2 for 3 and 2 (the working
+registers and ``update_stage[4]``); beside ``u_bin_comb`` 12 sedfxtp, 24 nand2,
+18 nor2, 18 inverters, 12 a21oi, 6 xor2, 12 xnor2 and 6 mux2 for 6, 10, 8, 8, 5,
+3, 6 and 1. The channel clusters line every channel's centre line at a pitch of
+200 um; where a channel crossing or the group already has a cluster within 60 or
+100 um, the point is left out.
+
+A spare flop needs a core_clk leaf that no clock gate drives (below), within
+80 um, that takes it without a worse clock transition than the base's worst
+leaf. Where none does, the cluster keeps its gates and has no flops. That leaves
+out 36 flops of the channel clusters, most in H1, in H2 east of V2 and in V2,
+where ``u_pss_corr``, the lanes and the capture path are gated. A late change
+there that needs a register has to take one farther away, or add it.
+
+The planning run on the released layout (``SPARE_PLAN_ONLY=1`` of the spare
+stage, on the routed base of run r43) with the stage's final settings, which
+the stage then repeated cell for cell (run r46), gave 988 cells in 44
+clusters, 304 of them in the group's 14 clusters and 684 in 30 channel
+clusters:
+
+=============================  =====  ========
+cell                           count  um2
+=============================  =====  ========
+``sedfxtp_2``                  29     1,088.5
+``sdfrtp_2``                   23     748.2
+``mux2_2``                     74     833.3
+``nand2_2``                    130    813.3
+``nor2_2``                     94     588.1
+``inv_2``                      124    465.4
+``xor2_2``                     44     715.7
+``xnor2_2``                    50     813.3
+``a21oi_2``                    50     437.9
+``o21ai_2``                    44     385.4
+``buf_2``                      82     410.4
+``clkdlybuf4s25_2``            44     440.4
+``diode_2``                    156    390.4
+``conb_1``                     44     165.2
+all                            988    8,295.5
+=============================  =====  ========
+
+That is 2.2% of the base's 46,413 placed cells. The specification's
+utilization (standard-cell area with taps over the core less the macros,
+1,124,123 um2) rises from 49.6% in run r19 (558,049 um2) to 50.4%. The plan's
+review estimated about 1,100 cells in 52 clusters; sizing the group by type gave
+14 clusters in place of 16, and the crossings and the leaves took out the rest.
+
+Sites
+~~~~~
+
+The sites are chosen from the routed base, not from the netlist. Runs of
+abutting fill cells in each row are its free gaps; a gap counts for gates from
+2.3 um and takes a flop from 16 um. The gcells over capacity in the base's
+global route give the overflow; every one of them is short of horizontal
+tracks, none of vertical. A cluster's centre is the point, on a 5 um grid within
+the reach of its anchor, with the most free area in a 45 um square, less 40 um2
+for each track of overflow there and 4 um2 for each um from the anchor, at
+least 22 um from every other centre. It needs 1.5 times its own area free in
+that square and a free gap for each of its flops within 40 um. The group's parts
+are anchored on the registers that the change joins, each pattern's centre
+counting alike: the decoder's on ``payload_scale_shift`` and
+``cfg_scale_shift`` (748, 1,062), the working registers' on ``u_acq_ctrl``'s
+``scale_shift`` (847, 1,081), and the bin update's between the merge's input
+``fresh_energy`` and the read registers of ``u_bins0`` and ``u_bins2``, which
+feed the byte select and the halving (1,107, 1,009). Centres stay within 100 um
+of their anchor. The bin update's six clusters lie from x = 1,097 to 1,167 um,
+120 um and more east of the overflow peak of H2 (x = 900 to 1,050 um); the
+overflow in the square round each is 0 to 4 tracks. Each cluster has its own
+tie cell, so tie nets stay inside it. Legalized with every base cell locked,
+every spare lies within 43.0 um of its cluster's centre, with a site kept free
+on each side of it.
+
+.. image:: images/spare_sites.png
+   :width: 100%
+
+.. image:: images/spare_sites_h2.png
+   :width: 100%
+
+The maps show the macros in grey, the gcells short of horizontal tracks in the
+base's global route in red (darker where more are missing), the group's spares
+in blue, the channel clusters in green and, in black, the spares that the leaky
+change takes. The second is H2 from x = 700 to 1,250 um at six times the scale
+(``flow/spare_map.py``).
+
+Connections
+~~~~~~~~~~~
+
+- Tie: the inputs of a gate are tied low and high by turns to its cluster's
+  ``conb_1``, so that no two pins of one cell share a net (the router passes two
+  mcon cuts of one net closer than the cut spacing, which sign-off's rules
+  check); diodes are left open. Tie nets stay inside their cluster.
+- Clock: every spare flop's clock pin joins the nearest leaf of core_clk, a net
+  whose every load is a register clock pin and whose way back to the port,
+  through the tree's buffers, passes no ``dlclkp`` or ``sdlclkp``. A net that
+  also feeds clock gates or buffers lies higher in the tree, 0.5 to 0.9 ns
+  earlier, and is never taken. A leaf takes at most four spares, within 80 um
+  of the centre of its sinks, and only while the worst transition at its clock
+  pins, on the placement's estimates at the slow corner, stays within the worst
+  leaf of the base (0.222 ns). The leaves that gain sinks go from 20 or fewer to
+  24 or fewer.
+- D is tied low; a sedfxtp's enable and an sdfrtp's reset are tied high, so the
+  flop loads 0 at every edge and is known after the first one.
+- Scan: a cluster's flops go into a core-domain chain (0 to 6), never the
+  packet chain, ahead of a nearby scan flop, and take that flop's scan enable
+  net. The link is preferably one whose scan input comes from a chain buffer
+  that drives it alone, so that the net cut is part of the scan path only; a
+  link that is a register's output counts 80 um farther, and one on another
+  clock leaf than the cluster's first spare 40 um farther. The stage took 19
+  links of the first kind and 8 of the second, and put 8, 16, 24, 3 and 1 flops
+  into chains 0, 1, 2, 4 and 5, so the longest chain grows from 1,360 to 1,383
+  flops (1.7%).
+
+Insertion stage
+~~~~~~~~~~~~~~~
+
+``flow/spares.tcl`` runs as stage ``15_spares`` on the routed and filled base
+(``14_fill``), and the final stage reads its database. It removes the fill,
+locks every base cell, creates and legalizes the spares, wires them, lets only
+the nets whose pins changed lose their wires, routes them by the incremental
+global route and the detailed router, puts the fill back and writes the chain
+file with the longer chains and a list of each spare flop's leaf. The base nets
+that lose their wires are the leaves that gain sinks (28), the scan enable nets
+that gain pins and the scan links that take the spares (27), 78 in all. The detailed router may also move wires of nets beside them; sign-off's
+frozen check of the base against ``14_fill.def`` counts every rerouted net. The
+stage's settings stand in ``flow/spare_settings.tcl``, so that a change to them
+reruns this stage alone. The first two bases with spares (runs r44 and r45)
+failed sign-off on a leaf's clock transition and on the cut spacing of two
+tie pins, which set the leaf rule, the free site beside each spare and the ties
+by turns described here.
+
+How the checks treat them
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Repair: no stage after the spares repairs timing or slew, so no repair removes
+  or resizes them. A metal-only revision repairs with spare buffers and the
+  delay cells and by its choice of layers, and antennas with spare diodes.
+- Equivalence: a spare gate drives nothing, and a spare flop drives only the
+  next scan input, which the scan multiplexer leaves unselected while
+  ``scan_en`` is 0. The equivalence checks, which hold ``scan_en`` at 0, find
+  them unread.
+- Four-state check: a spare flop is unknown until the first clock edge and 0
+  after it; nothing that the check reads depends on it, since its only load is
+  an unselected scan input.
+- Scan shift: the spare flops are part of their chains, and the shift test runs
+  through every chain with the longer lengths.
+- Clocks: ``make check-spare-clocks`` lists each spare flop's leaf, its driver,
+  every clock gate on the way to the port and its clock arrival against the
+  flops before and after it in its chain, and fails on a gate, on a leaf that
+  drives anything but register clock pins, and on a difference over 0.3 ns.
+
+Cost
+~~~~
+
+52 clock sinks on 28 leaves (up to four each), against 9,881 registers: the
+tree's skew and insertion at those leaves are reported before and after the
+stage (``make spare-leaves``). The chains grow by up to 24 flops. The flops load
+0 at each edge, so their clock pins and internal nodes switch with the clock:
+about 0.5% of the registers' clock power, which sign-off's power check measures
+against run r19. The gates' inputs are tied and draw leakage only.
+
+The leaky change on the spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``eco/leak_metal.tcl`` maps the patch onto the spares: each new register and
+gate takes the nearest free spare of its type to the drivers of its inputs (a
+register to the model register of its word, or the driver of its data), cuts
+its ties and wires it in. The leak field's decode takes the spares nearest the
+kept nets' drivers, beside the share that it feeds ten times, so that only the
+two working register outputs cross H2. The share ``d = kept >> (leak + 1)`` is
+built as its complement from nand2 pairs and a21oi, the subtraction
+``kept - d`` as a borrow chain of nor2 (start), xor2 (pass) and a21oi with
+inverters, and the results by xnor2 and one mux2. The registers with reset join
+the nearest core reset leaf that stays within the reset tree's rules (at most
+24 sinks within 600 um). ``update_stage[4]`` takes the loads of
+``update_stage[3]`` but the scan path, the patch's own cells and the busy gate,
+which reads both stages through a nor2 and an inverter.
+
+The mapping run (``ECO_MAP_ONLY=1``) on the planning run's database, before any
+layout with spares, took 58 spares, all of the group: 8 sedfxtp, 5 sdfrtp,
+5 mux2, 10 nand2, 8 nor2, 8 inverters, 5 a21oi, 3 xor2 and 6 xnor2. Each row
+gives the distance from the spare to the point it serves (the model register,
+the centroid of its inputs' drivers, or for the decode the centroid of the kept
+nets' drivers):
+
+==============================  =========  =========================  =============
+function                        cell       spare                      distance (um)
+==============================  =========  =========================  =============
+``payload_leak[0]``             sedfxtp_2  ``spare_gd3_sedfxtp_2_0``  34.1
+``cfg_leak[0]``                 sdfrtp_2   ``spare_gd3_sdfrtp_2_0``   30.3
+``cfg_leak[0]_next``            mux2_2     ``spare_gd3_mux2_2_0``     10.0
+``leak[0]``                     sdfrtp_2   ``spare_ga1_sdfrtp_2_1``   34.5
+``leak[0]_next``                mux2_2     ``spare_gd2_mux2_2_0``     11.4
+``payload_leak[1]``             sedfxtp_2  ``spare_gd2_sedfxtp_2_0``  92.1
+``cfg_leak[1]``                 sdfrtp_2   ``spare_gd2_sdfrtp_2_0``   76.9
+``cfg_leak[1]_next``            mux2_2     ``spare_gd0_mux2_2_0``     42.9
+``leak[1]``                     sdfrtp_2   ``spare_ga1_sdfrtp_2_0``   35.5
+``leak[1]_next``                mux2_2     ``spare_gd1_mux2_2_0``     23.0
+``bin_leak_l0_n``               inv_2      ``spare_gb4_inv_2_2``      6.5
+``bin_leak_l1_n``               inv_2      ``spare_gb3_inv_2_1``      9.3
+``bin_leak_s2``                 nor2_2     ``spare_gb4_nor2_2_0``     17.6
+``bin_leak_s3``                 nor2_2     ``spare_gb4_nor2_2_2``     20.5
+``bin_leak_s4``                 nor2_2     ``spare_gb1_nor2_2_2``     25.9
+``bin_leak_x0_a``               nand2_2    ``spare_gb4_nand2_2_3``    4.6
+``bin_leak_x0_b``               nand2_2    ``spare_gb3_nand2_2_2``    9.5
+``bin_leak_x0``                 nand2_2    ``spare_gb4_nand2_2_1``    9.6
+``bin_leak_dn0``                a21oi_2    ``spare_gb4_a21oi_2_1``    4.4
+``bin_leak_kept_5``             inv_2      ``spare_gb1_inv_2_2``      5.0
+``bin_leak_x1_a``               nand2_2    ``spare_gb4_nand2_2_0``    6.5
+``bin_leak_x1_b``               nand2_2    ``spare_gb1_nand2_2_2``    7.5
+``bin_leak_x1``                 nand2_2    ``spare_gb3_nand2_2_1``    11.6
+``bin_leak_dn1``                a21oi_2    ``spare_gb3_a21oi_2_1``    9.7
+``bin_leak_d2_a``               nand2_2    ``spare_gb4_nand2_2_2``    18.4
+``bin_leak_d2_b``               nand2_2    ``spare_gb0_nand2_2_1``    24.7
+``bin_leak_d2``                 nand2_2    ``spare_gb0_nand2_2_3``    20.3
+``bin_leak_dn2``                inv_2      ``spare_gb0_inv_2_1``      5.9
+``bin_leak_dn3``                nand2_2    ``spare_gb3_nand2_2_0``    17.3
+``bin_leak_g0``                 nor2_2     ``spare_gb4_nor2_2_1``     14.0
+``bin_leak_g1``                 nor2_2     ``spare_gb3_nor2_2_0``     18.7
+``bin_leak_e1``                 xor2_2     ``spare_gb4_xor2_2_0``     13.8
+``bin_leak_g2``                 nor2_2     ``spare_gb0_nor2_2_2``     27.7
+``bin_leak_e2``                 xor2_2     ``spare_gb0_xor2_2_0``     17.7
+``bin_leak_g3``                 nor2_2     ``spare_gb3_nor2_2_2``     23.6
+``bin_leak_e3``                 xor2_2     ``spare_gb3_xor2_2_0``     18.2
+``bin_leak_bn2``                a21oi_2    ``spare_gb4_a21oi_2_0``    14.9
+``bin_leak_b2``                 inv_2      ``spare_gb4_inv_2_0``      5.0
+``bin_leak_bn3``                a21oi_2    ``spare_gb0_a21oi_2_1``    8.8
+``bin_leak_b3``                 inv_2      ``spare_gb0_inv_2_0``      14.2
+``bin_leak_bn4``                a21oi_2    ``spare_gb5_a21oi_2_0``    19.3
+``bin_leak_r0``                 xnor2_2    ``spare_gb4_xnor2_2_0``    11.8
+``bin_leak_r1``                 xnor2_2    ``spare_gb3_xnor2_2_0``    12.3
+``bin_leak_r2``                 xnor2_2    ``spare_gb4_xnor2_2_1``    6.9
+``bin_leak_r3``                 xnor2_2    ``spare_gb0_xnor2_2_0``    18.5
+``bin_leak_r4``                 xnor2_2    ``spare_gb3_xnor2_2_1``    24.9
+``bin_leak_high_agree``         xnor2_2    ``spare_gb1_xnor2_2_1``    31.3
+``bin_leak_r5``                 mux2_2     ``spare_gb4_mux2_2_0``     18.1
+``kept_energy[0]``              sedfxtp_2  ``spare_gb4_sedfxtp_2_0``  4.3
+``kept_energy[1]``              sedfxtp_2  ``spare_gb3_sedfxtp_2_0``  14.8
+``kept_energy[2]``              sedfxtp_2  ``spare_gb4_sedfxtp_2_1``  6.1
+``kept_energy[3]``              sedfxtp_2  ``spare_gb5_sedfxtp_2_0``  14.3
+``kept_energy[4]``              sedfxtp_2  ``spare_gb3_sedfxtp_2_1``  10.7
+``kept_energy[5]``              sedfxtp_2  ``spare_gb1_sedfxtp_2_0``  15.3
+``bin_leak_kept_register_n_5``  inv_2      ``spare_gb4_inv_2_1``      21.2
+``update_stage[4]``             sdfrtp_2   ``spare_ga0_sdfrtp_2_0``   43.9
+``bin_leak_busy_n``             nor2_2     ``spare_ga0_nor2_2_1``     51.6
+``bin_leak_busy``               inv_2      ``spare_ga0_inv_2_0``      6.4
+==============================  =========  =========================  =============
+
+The registers with reset join the core reset leaves ``reset_core_4``, ``_41``,
+``_2``, ``_38`` and ``_28``, which then have 24, 24, 24, 24 and 23 sinks within
+107 to 132 um. Timed on the placement's estimates at that mapping, the leak path
+from ``update_macro`` through the byte select and the halving (4.0 ns of base
+cells) and ten spare cells (3.5 ns, of which the mux2 that drives the kept
+register takes 0.89 ns) to the kept register has +1.745 ns of setup at
+ss_100C_1v60, against +1.945 ns in the revision of release 1.1. Its hold at
+ff_n40C_1v95 is +0.603 ns, the configuration's +0.311 ns, the commit from the
+kept register +4.567 ns of setup and +0.241 ns of hold, and the new registers'
+reset +7.854 ns of recovery and +0.848 ns of removal. These are estimates before
+routing; the revision's sign-off gives the figures, and the metal-only revision
+stands only with those.
+
 RTL freeze
 ----------
 
