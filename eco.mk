@@ -18,12 +18,12 @@ ECO_BASE ?= build/isonzo/layout/final
 ECO_BASE_CHAINS ?= build/isonzo/layout/15_spares.chains
 
 .PHONY: eco eco-sources eco-synth eco-layout eco-gds eco-equiv check-mask-layers test-mask-layers-check
-.PHONY: eco-scan-shift eco-bench eco-logic eco-early test-kept-nets test-eco-bench eco-checks
+.PHONY: eco-scan-shift eco-xcheck eco-bench eco-logic eco-early test-kept-nets test-eco-bench eco-checks
 
 eco: eco-gds
 
 # Own checks of the revision and their bad inputs
-eco-checks: check-mask-layers test-mask-layers-check test-kept-nets test-eco-bench eco-equiv eco-scan-shift
+eco-checks: check-mask-layers test-mask-layers-check test-kept-nets test-eco-bench eco-equiv eco-scan-shift eco-xcheck
 
 # Patched copies of the RTL and the testbench
 ECO_SOURCES := $(ECO_BUILD)/sources.stamp
@@ -136,6 +136,10 @@ test-mask-layers-check: $(ECO_FINAL).gds
 # Scan shift through every chain of the ECO netlist
 eco-scan-shift: $(ECO_FINAL).v $(ECO_CHAINS)
 	$(MAKE) scan-shift GATE_NETLIST=$(ECO_FINAL).v GATE_CHAINS=$(ECO_CHAINS) GATE_BUILD=$(ECO_BUILD)/gate
+
+# Four-state reset check of the ECO netlist
+eco-xcheck: $(ECO_FINAL).v
+	$(MAKE) xcheck GATE_NETLIST=$(ECO_FINAL).v GATE_BUILD=$(ECO_BUILD)/gate
 
 # Sign-off of the eco variant, one group at a time
 ECO_SIGNOFF_RUN = signoff run $(SIGNOFF_CONFIG) -D variant=eco -D base=$(ECO_BASE)
