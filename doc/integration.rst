@@ -138,7 +138,7 @@ Clocks and resets
 ``core_clk`` (south edge) runs at 83.33 MHz and ``pkt_clk`` (west edge) at
 50 MHz, with no phase relation. Each clock has a tree of its own inside the
 block, from the pin to 9,517 core_clk registers and 364 pkt_clk registers in
-the base revision.
+the base revision, and to the 52 spare flops beside them.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -185,6 +185,11 @@ tt (2.321 and 2.473 ns) and with the layout's SPEF at ff (1.474 and 1.532 ns),
 by 1 and 3 ps on the core_clk mean and max at ss with OpenROAD's parasitics
 (4.170 and 4.438 ns), and by 1 ps on the pkt_clk minimum at ff with OpenROAD's
 parasitics (0.681 ns). Its 13 added flops join existing leaves of the tree.
+
+The table is of run r19, before the spare cells. The spare stage put 52 spare
+flops on 28 leaves of core_clk, whose latest insertion delay at ss rose by
+0.003 to 0.055 ns, with the spread within each leaf at most 0.011 ns (``make
+spare-leaves`` on the base of run r46); the other leaves kept their sinks.
 
 The port budgets below count from the mean arrival at the block's registers.
 The chip's tree should therefore reach each clock pin earlier than the
@@ -309,6 +314,30 @@ signal pins of both revisions by name, layer, shape, position and orientation
 and found them equal, and the macros, clock tree and power grid are frozen.
 The ECO revision can take the base revision's place without a change to the
 chip's floorplan, grid or clock tree, with its own hand-off views.
+
+The ECO revision is a change in metal alone on the base's spare cells. Its
+layout has every cell and fill cell of the base in its place and the same
+li1, via4 and met5, so of the block's masks only mcon, met1, via, met2, via2,
+met3, via3 and met4 differ from the base's. Every pin shape and the power grid
+(met1 rails, met4 and met5 straps) are the base's.
+
+Spare cells
+-----------
+
+The base carries 988 spare cells in 44 clusters, so that a late change can be
+made in metal alone: 29 scan flops with enable (``sedfxtp_2``), 23 with reset
+(``sdfrtp_2``), 74 ``mux2_2``, 130 ``nand2_2``, 94 ``nor2_2``, 124 ``inv_2``,
+44 ``xor2_2``, 50 ``xnor2_2``, 50 ``a21oi_2``, 44 ``o21ai_2``, 82 ``buf_2``,
+44 ``clkdlybuf4s25_2``, 156 ``diode_2`` and one ``conb_1`` a cluster. Their
+instances are named ``spare_CLUSTER_TYPE_N``. Fourteen clusters lie in the V1
+and H2 crossing and along H2 east of it, beside the logic of the leaky change,
+and thirty along the channels at about 200 um. The ECO revision takes 58 of
+them. A spare gate's inputs are tied to its cluster's tie cell and its output
+is open; a spare flop loads 0 at every clock edge, sits on a core_clk leaf that
+no clock gate drives and is part of a scan chain of the core domain, so the
+chains are longer than in release 1.1 (chains 0 to 6 hold 1,360 to 1,383
+flops). To the chip the spares are ordinary cells of the block: they draw
+leakage and, for the flops, clock power, which the Liberty views include.
 
 Hand-off views
 --------------

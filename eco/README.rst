@@ -86,6 +86,36 @@ After the route, OpenROAD's checker lists the antenna sinks with the platform
 LEF, as for the base, and ``flow/spare_diodes.tcl`` joins a free spare diode to
 each listed net next to its sink and routes it again.
 
+Results
+-------
+
+From ``make eco`` and the targets of ``make eco-checks`` on the base of run r46,
+and the revision's sign-off (run r47, SIGNOFF PASS):
+
+=================================  ======================================================
+figure                             value
+=================================  ======================================================
+spares used                        58 of 988: 8 sedfxtp, 5 sdfrtp, 5 mux2, 10 nand2,
+                                   8 nor2, 8 inv, 5 a21oi, 3 xor2, 6 xnor2; the farthest
+                                   92.1 um from the point it serves
+cells added, removed               0, 0 (sign-off's frozen check)
+cells resized, moved               0, 0
+nets rerouted                      575 (97 on purpose)
+held layers                        base_layers, via4, met5 (frozen); 36 GDS layers but
+                                   mcon, met1 to met4 and via to via3 equal once merged
+                                   (``make check-mask-layers``)
+setup, ss_100C_1v60, func          0.318 ns worst, 1.677 ns on the leak path
+hold, ff_n40C_1v95, func           0.078 ns worst, 0.544 ns on the leak path
+router DRC, antenna                0 violations; 9 nets cured by metal bridges, no
+                                   spare diode needed
+equivalence, patched RTL           proved (``make eco-equiv``)
+scan shift, four-state check       8 chains, 0 mismatches; PASS
+=================================  ======================================================
+
+The slacks on the leak path are the layout's own extraction; sign-off's worst
+slack of the revision is given in the README's table. Release 1.1's revision
+added 54 cells and had 1.945 ns of setup and 0.584 ns of hold on the leak path.
+
 Make targets
 ------------
 

@@ -52,6 +52,10 @@ r40    19fa419   global route, clusters  38,582          +0.415  0.0     -      
 r41    19fa419   global route, strip     38,582          +0.768  0.0     -      2,830      -    -        ``r19_turned_columns.rst``
 r42    33ffee9   global route, regions   38,582          +0.366  0.0     -      16,433     -    -        ``r19_turned_columns.rst``
 r43    862389c   final DEF, rebuilt      46,413 placed   -       -       -      -          -    -        ``r20_spares.rst``
+r44    -         sign-off FAIL, spares   47,415 placed   -       -       -      -          1    -        ``r20_spares.rst``
+r45    -         sign-off FAIL, spares   47,406 placed   -       -       -      -          1    -        ``r20_spares.rst``
+r46    73c5bd4   sign-off PASS, spares   47,403 placed   +0.318  0.0     0.078  0          0    566,349  ``r20_spares.rst``
+r47    73c5bd4   sign-off PASS, metal    47,403 placed   +0.318  0.0     0.078  0          0    566,349  ``r20_spares.rst``
 =====  ========  ======================  ==============  ======  ======  =====  =========  ===  =======  ===========================
 
 Cell counts are all cells of the synthesized netlist, the nine macros included.
@@ -85,6 +89,10 @@ where the router stopped in every run, and WNS is that run's placed setup slack.
 r43 rebuilt the released base layout from an empty build folder with the flow
 without the options that the released layout does not use, up to the final DEF,
 which equals r19's.
+r44 to r46 ran the spare stage on r43's routed base; r44 and r45 on states of the
+stage that were never committed, whose sign-off runs were stopped before DRC
+with a clock transition and one cut spacing failed (DRC counts that rule's
+violation). r47 is the leaky revision in metal alone on r46's base.
 r19's layout comes from the flow of commit 367472c with the reset tree and the
 SRAM limit; its database was built before the pin stage gained the designed
 order as an option that is off, which changes no command that runs. Placed cell

@@ -7,59 +7,65 @@ the 20 ms SSB period, refines and tracks the winner with a timing strobe,
 captures the SSB through a 256-point FFT and identifies the cell ID and SSB
 index. It is one flat sky130hd block, `isonzo`, with nine SRAM macros, clocked
 at 83.33 MHz. Commands, configuration and reports travel as packets on 32-bit
-valid/ready streams. Two revisions are delivered: the base, and an ECO
-revision with leaky bin combining.
+valid/ready streams. Two revisions are delivered: the base, which carries 988
+spare cells, and an ECO revision with leaky bin combining, made in metal alone
+on those spares.
 
 ![final base layout](doc/images/isonzo_routed.png)
 
-The picture is the final base revision of run r19 (`make routed-picture`):
+The picture is the final base revision of run r46 (`make routed-picture`):
 nine SRAM macros in a 3 by 3 grid and the logic in the channels, wires not
-drawn.
+drawn. The spare cells' sites are mapped over the base's congestion in
+`doc/images/spare_sites.png` (specification, section Spare cells).
 
 ## Targets and results
 
 The figures are from the full `signoff run` of each revision on the sources of
-commit 367472c: run r19 for the base and run r20 for the ECO revision, both
-SIGNOFF PASS (`runs/r14_closure.rst`). Release 1.0 rebuilt both from a clean
-checkout (see Release 1.0 below). Figures marked (e) rest on the SRAMs'
-typical-only views, read beyond the last point of their tables, and are
-estimates.
+commit 73c5bd4: run r46 for the base with spare cells and run r47 for the ECO
+revision in metal alone, both SIGNOFF PASS (`runs/r20_spares.rst`). Figures
+marked (e) rest on the SRAMs' typical-only views, read beyond the last point of
+their tables, and are estimates.
 
 | target | specification | base | ECO | run |
 |---|---|---|---|---|
-| setup at ss_100C_1v60, 12.0 ns, 5% OCV | slack 0 or more | +0.319 ns (e) | +0.319 ns (e) | r19, r20 |
-| shift setup at ss, 40 ns | slack 0 or more | +1.002 ns | +0.999 ns | r19, r20 |
-| hold, every corner and mode | slack 0 or more | +0.151 ns at ff (e) | +0.151 ns at ff (e) | r19, r20 |
-| samples tested within | 43 cycles | 42 | 42 | r19, r20 (bench) |
-| strobe after the peak sample | at most 56 cycles, equal on every burst | 47 on every burst | 47 on every burst | r19, r20 (bench) |
+| setup at ss_100C_1v60, 12.0 ns, 5% OCV | slack 0 or more | +0.318 ns (e) | +0.318 ns (e) | r46, r47 |
+| shift setup at ss, 40 ns | slack 0 or more | +0.991 ns | +0.992 ns | r46, r47 |
+| hold, every corner and mode | slack 0 or more | +0.078 ns at ff | +0.078 ns at ff | r46, r47 |
+| samples tested within | 43 cycles | 42 | 42 | r46, r47 (bench) |
+| strobe after the peak sample | at most 56 cycles, equal on every burst | 47 on every burst | 47 on every burst | r46, r47 (bench) |
 | frequency lanes | 5 to 9, nearest 37,000 cells | 5 | 5 | r01, r02 |
-| cells | about 37,000, at most 74,000 | 38,582 synthesized, 46,413 placed | 38,507 synthesized, 46,468 placed | r19, r20 |
-| die area | at most 3,675,000 um2 | 3,674,057 um2 | 3,674,057 um2 | r19, r20 |
-| outline | rectangle 1.6:1, 46% at the start | core 2,396.14 x 1,498.72 um, 45.9% at the floorplan | same, frozen | r19 |
+| cells | about 37,000, at most 74,000 | 38,582 synthesized, 47,403 placed with 988 spares | 38,507 synthesized, 47,403 placed | r46, r47 |
+| die area | at most 3,675,000 um2 | 3,674,057 um2 | 3,674,057 um2 | r46, r47 |
+| outline | rectangle 1.6:1, 46% at the start | core 2,396.14 x 1,498.72 um, 45.9% at the floorplan, 50.4% final | same, frozen | r46 |
 | pin edges | front end south, packets west, strobe east | as planned | frozen | floorplan check |
 | pin order for the neighbours | designed by the block's team | open: the pin placer's order (`doc/pin_order.rst`) | same | r16 to r18, r24 to r26, r39 to r42 |
-| placement by region | the specification's region plan | open: flat placement, 88.5% of the front end and 77.7% of the lanes inside the plan's regions; no plan given to the placer passed the global-route gate | same | r24, r25, r30 to r38 |
-| SRAM input transition | 0.20 ns, derived in the specification | 0.171 ns at ss, 0.077 ns at ff | frozen layout | r19 |
-| reset tree, core | designed distribution | depth 7, insertion 2.81 to 3.56 ns at ss | frozen | r19 |
-| static IR drop | 2% per rail with 6 mW a macro | 0.044% | 0.044% | r19, r20 |
-| power | (reported) | 102.44 mW | 102.50 mW | r19, r20 |
-| DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | r19, r20 |
-| ECO size | at most 150 cells added, 400 moved | - | 54 added, 0 moved | r20 |
+| placement by region | the specification's region plan | open: flat placement, no plan given to the placer passed the global-route gate | same | r24, r25, r30 to r38 |
+| SRAM input transition | 0.20 ns, derived in the specification | 0.171 ns at ss, 0.077 ns at ff | frozen layout | r46 |
+| reset tree, core | designed distribution | depth 7, insertion 2.93 to 3.68 ns at ss | frozen | r46 |
+| static IR drop | 2% per rail with 6 mW a macro | 0.044% | 0.044% | r46, r47 |
+| power | (reported) | 102.74 mW | 102.74 mW | r46, r47 |
+| DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | r46, r47 |
+| spare cells | a metal-only path for late changes (specification) | 988 in 44 clusters | 58 used | r46, r47 |
+| ECO size | at most 150 cells added, 400 moved | - | 0 added, 0 moved, 575 nets rerouted; masks mcon to met4 only | r47 |
 
 Worst slack of sign-off in ns, setup / hold, by mode and corner:
 
-| mode, corner | base (r19) | ECO (r20) |
-|---|---|---|
-| func, ss_100C_1v60 | 0.319 / 0.657 | 0.319 / 0.657 |
-| func, tt_025C_1v80 | 2.156 / 0.291 | 2.156 / 0.291 |
-| func, ff_n40C_1v95 | 2.778 / 0.151 | 2.778 / 0.151 |
-| shift, ss_100C_1v60 | 1.002 / 0.657 | 0.999 / 0.657 |
-| shift, tt_025C_1v80 | 4.968 / 0.291 | 4.967 / 0.291 |
-| shift, ff_n40C_1v95 | 6.698 / 0.151 | 6.698 / 0.151 |
+| mode, corner | base (r46) | ECO (r47) | base of 1.1 (r19) |
+|---|---|---|---|
+| func, ss_100C_1v60 | 0.318 / 0.485 | 0.318 / 0.485 | 0.319 / 0.657 |
+| func, tt_025C_1v80 | 2.155 / 0.156 | 2.156 / 0.156 | 2.156 / 0.291 |
+| func, ff_n40C_1v95 | 2.774 / 0.078 | 2.775 / 0.078 | 2.778 / 0.151 |
+| shift, ss_100C_1v60 | 0.991 / 0.485 | 0.992 / 0.485 | 1.002 / 0.657 |
+| shift, tt_025C_1v80 | 4.963 / 0.156 | 4.964 / 0.156 | 4.968 / 0.291 |
+| shift, ff_n40C_1v95 | 6.695 / 0.078 | 6.696 / 0.078 | 6.698 / 0.151 |
+
+Every hold figure below r19's is the scan link from one spare flop,
+`spare_ch1_5_sdfrtp_2_0`, to `u_ssb_capture.issue_index[5]`, timed in both
+modes.
 
 Utilization is the standard-cell area with taps over the core less the macros,
 as the specification defines it; sign-off's utilisation_pct counts the macros
-and reads 84.7%. The block is flat.
+and reads 85.0%. The block is flat.
 
 ## What is closed and what is open
 
@@ -69,9 +75,20 @@ table (`doc/`), the reference model and its cases, the RTL, the unit benches
 (on the team's simulator), the top-level testbench (12 runs against the model,
 99.5% of lines and 98.0% of branches covered, 29 of 30 mutants and 17 of 20 in
 control logic caught), constraints for both modes, the flow from synthesis to
-GDS with the SRAM input limit and the designed reset tree, the ECO revision,
-and the hand-off views of both revisions (`make handoff`, `make handoff-eco`),
-each read back in a fresh session.
+GDS with the SRAM input limit and the designed reset tree, the spare cells (a
+stage on the routed base, designed and reviewed before their first layout,
+with the check of their clocks), the ECO revision as a change in metal alone
+on them, and the hand-off views of both revisions (`make handoff`, `make
+handoff-eco`), each read back in a fresh session.
+
+The revision's frozen check holds base_layers (the cells and the fill),
+placement, clock tree, pins, pin order and outline, and of the drawn layers
+via4 and met5. The check holds the layers that its `layers` key names, so
+naming mcon, met1 to met4 and via to via3 there would forbid the change itself.
+li1 is held by the project's mask comparison (`make check-mask-layers`), which
+finds every layer but mcon, met1 to met4 and via to via3 equal to the base's once
+merged: the frozen check counts the li1 landing of each new mcon via as an li1
+change (190 in a trial), though it lies inside the pin.
 
 Open, and listed where they stand:
 
@@ -136,6 +153,30 @@ Open, and listed where they stand:
 - Every figure on the SRAM pins rests on a typical-only view beyond its table.
 - The static drop is measured with every met5 strap fed, as the block's pins;
   the chip grid's own drop adds to it.
+- The spare flops stand only where an ungated core_clk leaf lies within 80 um
+  and takes them within the base's worst clock transition: 52 of the 91 in the
+  mix. East of V2, where `u_pss_corr`, the lanes and the capture path are
+  gated, the channel clusters have gates only, so a late change there that
+  needs a register has to take one farther away or add it.
+- The least hold margin is now +0.078 ns at ff, on the scan link from the spare
+  flop `spare_ch1_5_sdfrtp_2_0`, which sits on another clock leaf than its
+  chain neighbour (r19: +0.151 ns). The worst clock transition, 149.56 ps at
+  tt against the 150 ps limit, is the base's own (r19 read the same).
+- The spare stage's router also moved wires of nets beside the ones it routed
+  (1,297 nets rerouted by the frozen check's count, 78 of them on purpose).
+
+## Release 1.2
+
+Release 1.2 puts spare cells into the base and rebuilds the leaky revision as a
+change in metal alone on them. The base is release 1.1's routed layout, rebuilt
+to the same final DEF by the flow without its unused options (run r43), with
+988 spare cells inserted by a stage that locks every base cell and routes only
+their nets (run r46); the revision takes 58 of them and changes only the masks
+of mcon, met1 to met4 and via to via3 (run r47). The hand-off views of both
+revisions are rebuilt, and the integration notes say where the spares are. The
+release commit is tagged `v1.2`; its clean-checkout `make signoff` and
+`signoff run --release` of each revision are recorded in
+`runs/r20_spares.rst`. Release 1.1 stays buildable from its tag.
 
 ## Release 1.1
 
@@ -147,11 +188,11 @@ of runs r24 to r26 and the review of the region plan. The buses stay in the pin
 placer's order and the placement stays flat, both open above. The release
 commit is d14f409, tagged `v1.1`. On it, `make signoff` from a clean checkout
 (run r27) and `signoff run --release` of each revision (runs r28 and r29) gave
-SIGNOFF PASS for both revisions, with every figure equal to the table above but
-the simulation wall time (`runs/r17_release.rst`).
+SIGNOFF PASS for both revisions, with every figure equal to runs r19 and r20
+but the simulation wall time (`runs/r17_release.rst`).
 
-Since release 1.1, the flow reports the share of the region plan that the
-placement holds and has more options that are off (anchored registers, guides,
+Between releases 1.1 and 1.2, the flow reported the share of the region plan that the
+placement holds and had more options that were off (anchored registers, guides,
 blockages of the dead ends and of H2, the placer's seed), with the records of
 runs r30 to r38 (`runs/r18_draws.rst`). The flow of commit 1b0aa0f rebuilds the
 released base layout to the same final DEF (run r36). The arrangements of
@@ -177,7 +218,7 @@ the pin order in `signoff/pending`, the mutants, bench time, fill and the open
 weaknesses of the design review. The release commit is 6dbaea2, tagged `v1.0`.
 On it, `make signoff` from a clean checkout (run r21) and `signoff run --release`
 of each revision (runs r22 and r23) gave SIGNOFF PASS for both revisions, with
-every figure equal to the table above (`runs/r15_release.rst`).
+every figure equal to runs r19 and r20 (`runs/r15_release.rst`).
 
 ## Using it
 
@@ -193,11 +234,11 @@ floorplan check) and the gate-level scan shift and four-state checks.
 `make signoff` rebuilds both revisions from a clean checkout to GDS, runs the
 sign-off command on each, then the project's own checks (floorplan and scan,
 the pin order check's bad input, SRAM input transitions, the reset tree, clock
-tree at the SRAM pins, scan shift and the four-state reset check on the final
-netlist, and the ECO's cell comparison, each beside its bad input) and the
-hand-off views of both revisions. `make gds` builds the base layout alone,
-`make eco` the ECO revision, and `make handoff` and `make handoff-eco` the
-views.
+tree at the SRAM pins, the spare flops' clocks, scan shift and the four-state
+reset check on the final netlists, and the ECO revision's mask comparison, each
+beside its bad input) and the hand-off views of both revisions. `make gds`
+builds the base layout with its spare cells, `make eco` the ECO revision in
+metal alone, and `make handoff` and `make handoff-eco` the views.
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the team's synthesis, layout, simulation and equivalence tools, named with
@@ -213,7 +254,7 @@ Verilator, OpenROAD, Yosys and KLayout, with the sky130 PDK under `$PDK_ROOT`.
 | `tests/cases/` | generated cases and bad inputs of the project's own checks |
 | `constraints/` | SDC by mode, clock and interface |
 | `flow/` | layout scripts, one a stage, and report scripts |
-| `eco/` | the ECO revision: RTL and bench patches, ECO script |
+| `eco/` | the ECO revision: RTL and bench patches, the script of the change in metal |
 | `checks/` | the project's own checks |
 | `tools/` | everything that names the team's tools |
 | `signoff/` | sign-off configuration, locked limits, open items |
