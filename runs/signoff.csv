@@ -1,33 +1,33 @@
 name,figure,value
 isonzo-base,bench_sample_cycles,42
 isonzo-base,bench_strobe_cycles,47
-isonzo-base,cell_area_um2,562728
+isonzo-base,cell_area_um2,566349
 isonzo-base,core_area_um2,3.59114e+06
 isonzo-base,die_area_um2,3.67406e+06
 isonzo-base,excepted_endpoints,3750
 isonzo-base,exceptions,13
-isonzo-base,hold_slack_ns,0.148116
+isonzo-base,hold_slack_ns,0.078164
 isonzo-base,max_delays_ns,10
 isonzo-base,period_ns,12
-isonzo-base,power_mw,102.559
-isonzo-base,setup_slack_ns,0.32331
+isonzo-base,power_mw,102.738
+isonzo-base,setup_slack_ns,0.317977
 isonzo-base,strobe_cycles_spread,0
 isonzo-base,synth_cells,38582
-isonzo-base,timed_endpoints,58017
-isonzo-base,wire_length_um,3.25617e+06
+isonzo-base,timed_endpoints,58173
+isonzo-base,wire_length_um,3.22533e+06
 isonzo-eco,bench_sample_cycles,42
 isonzo-eco,bench_strobe_cycles,47
-isonzo-eco,cell_area_um2,563578
+isonzo-eco,cell_area_um2,566349
 isonzo-eco,core_area_um2,3.59114e+06
 isonzo-eco,die_area_um2,3.67406e+06
 isonzo-eco,excepted_endpoints,3768
 isonzo-eco,exceptions,13
-isonzo-eco,hold_slack_ns,0.148116
+isonzo-eco,hold_slack_ns,0.078164
 isonzo-eco,max_delays_ns,10
 isonzo-eco,period_ns,12
-isonzo-eco,power_mw,102.633
-isonzo-eco,setup_slack_ns,0.321598
+isonzo-eco,power_mw,102.74
+isonzo-eco,setup_slack_ns,0.317977
 isonzo-eco,strobe_cycles_spread,0
 isonzo-eco,synth_cells,38507
-isonzo-eco,timed_endpoints,58108
-isonzo-eco,wire_length_um,3.26225e+06
+isonzo-eco,timed_endpoints,58225
+isonzo-eco,wire_length_um,3.22944e+06
