@@ -166,3 +166,47 @@ cells added / moved                        54 / 0             0 / 0
 The revision's setup and hold per mode and corner equal the base's within
 0.001 ns (func ss 0.318/0.485, tt 2.156/0.156, ff 2.775/0.078; shift ss
 0.992/0.485, tt 4.964/0.156, ff 6.696/0.078).
+
+Release 1.2 (runs r48 to r52)
+-----------------------------
+
+Release 1.2 is commit baa1786, tagged ``v1.2``. Its figures in
+``runs/signoff.csv`` come from ``signoff run --record`` of the base in a clean
+clone that built both layouts with ``make gds``, ``make eco`` and
+``make eco-synth`` (run r48), and of the ECO revision on the build of r47 (run
+r49); the command refuses ``--record`` in a ``--release`` run. Both gave
+SIGNOFF PASS, and the clone's final DEFs equal those of r46 and r47 byte for
+byte (sha256 dd3d5fe2... for the base, 79438301... for the ECO revision), with
+its ``14_fill.def`` that of the released base of 1.1 (de8298f8...).
+
+Runs r51 and r52 are ``signoff run signoff/isonzo.toml --release`` on the base
+and the ECO revision in that clone, moved to the release commit, with an empty
+HOME. Both gave SIGNOFF PASS (31 passed). Every one of the 95 figures of each
+report equals the one of r46 and of r49 (whose figures are r47's), and so the
+README's table, but the wall time of the RTL simulations (35 and 43 s against
+54 and 48 s).
+
+::
+
+   SIGNOFF PASS isonzo-base: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS isonzo-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Run r50 is ``make signoff`` in a second clean clone of the release commit, with
+an empty HOME and an empty build folder. Its first attempt rebuilt both
+revisions to the same final DEFs, signed both off (SIGNOFF PASS) and passed
+every own check, then stopped in the hand-off views when the machine's disk
+filled up (``No space left on device``). After scratch folders of earlier runs
+were removed, ``make signoff`` ran again in the same clone and build folder and
+ended with exit 0 after 55 minutes: both sign-off runs PASS, every own check
+and its bad input (33 of them failed as they must), and both revisions'
+hand-off views read back, the pin order document equal to the final layouts.
+
+::
+
+   SIGNOFF PASS isonzo-base: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS isonzo-eco: 31 passed; not applicable: rebuilt, levels, faults
+   Spare clocks: 52 spare flops, each on an ungated core_clk leaf, within 0.30 ns of its chain neighbours
+   mask layers: 36 held layers equal, 15 metal-only layers compared
+   Verdict: EQUIVALENT (exit 0) (ECO netlist against the patched RTL)
+   scan shift: PASS 8 chains (placed, final base, ECO)
+   pin order document: equal to the final layouts

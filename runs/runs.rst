@@ -56,6 +56,11 @@ r44    -         sign-off FAIL, spares   47,415 placed   -       -       -      
 r45    -         sign-off FAIL, spares   47,406 placed   -       -       -      -          1    -        ``r20_spares.rst``
 r46    73c5bd4   sign-off PASS, spares   47,403 placed   +0.318  0.0     0.078  0          0    566,349  ``r20_spares.rst``
 r47    73c5bd4   sign-off PASS, metal    47,403 placed   +0.318  0.0     0.078  0          0    566,349  ``r20_spares.rst``
+r48    724d334   sign-off PASS, record   47,403 placed   +0.318  0.0     0.078  0          0    566,349  ``r20_spares.rst``
+r49    724d334   sign-off PASS, record   47,403 placed   +0.318  0.0     0.078  0          0    566,349  ``r20_spares.rst``
+r50    baa1786   make signoff            47,403 placed   +0.318  0.0     0.078  0          0    566,349  ``r20_spares.rst``
+r51    baa1786   release PASS, base      47,403 placed   +0.318  0.0     0.078  0          0    566,349  ``r20_spares.rst``
+r52    baa1786   release PASS, ECO       47,403 placed   +0.318  0.0     0.078  0          0    566,349  ``r20_spares.rst``
 =====  ========  ======================  ==============  ======  ======  =====  =========  ===  =======  ===========================
 
 Cell counts are all cells of the synthesized netlist, the nine macros included.
@@ -92,7 +97,8 @@ which equals r19's.
 r44 to r46 ran the spare stage on r43's routed base; r44 and r45 on states of the
 stage that were never committed, whose sign-off runs were stopped before DRC
 with a clock transition and one cut spacing failed (DRC counts that rule's
-violation). r47 is the leaky revision in metal alone on r46's base.
+violation). r47 is the leaky revision in metal alone on r46's base. r48 to
+r52 are the runs of release 1.2.
 r19's layout comes from the flow of commit 367472c with the reset tree and the
 SRAM limit; its database was built before the pin stage gained the designed
 order as an option that is off, which changes no command that runs. Placed cell

@@ -174,9 +174,13 @@ to the same final DEF by the flow without its unused options (run r43), with
 their nets (run r46); the revision takes 58 of them and changes only the masks
 of mcon, met1 to met4 and via to via3 (run r47). The hand-off views of both
 revisions are rebuilt, and the integration notes say where the spares are. The
-release commit is tagged `v1.2`; its clean-checkout `make signoff` and
-`signoff run --release` of each revision are recorded in
-`runs/r20_spares.rst`. Release 1.1 stays buildable from its tag.
+release commit is baa1786, tagged `v1.2`. On it, `signoff run --release` of
+each revision (runs r51 and r52) gave SIGNOFF PASS for both, with every figure
+equal to the table above but the simulation wall time, and `make signoff` from
+a clean checkout (run r50) ended with exit 0, a first attempt having stopped in
+the hand-off views on a full disk (`runs/r20_spares.rst`). The figures
+in `runs/signoff.csv` are those of `signoff run --record` (runs r48 and r49).
+Release 1.1 stays buildable from its tag.
 
 ## Release 1.1
 
