@@ -40,7 +40,7 @@ unit-alternate: $(addprefix unit-alternate-,$(UNIT_BENCHES))
 bench-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
-CI_STEPS := model-test unit bench-signoff ci-flow gate-checks
+CI_STEPS := model-test unit bench-signoff ci-flow gate-checks test-power-breakdown
 
 ci: $(CI_STEPS)
 
@@ -437,3 +437,22 @@ test-handoff-checks:
 	@status=0; TOP=$(TOP) THREADS=$(VIEW_THREADS) VIEW_MACROS=$(VIEW_MACROS) VIEW_SUPPLIES=0 VIEW_NETLIST=$(VIEW_BAD)/final.v \
 	  $(call pnr_status,flow/readback_netlist.tcl,$(VIEW_BAD)/netlist.log) || status=$$?; \
 	  $(call expect_view_failure,netlist with an unknown cell,$(VIEW_BAD)/netlist.log,buf_99)
+
+# The power breakdown reads a small table, and must stop on a row whose power it cannot parse.
+POWER_TEST := build/power_breakdown
+.PHONY: test-power-breakdown
+test-power-breakdown:
+	@mkdir -p $(POWER_TEST)
+	@printf 'instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\n' > $(POWER_TEST)/good.tsv
+	@printf 'u_bins0.u_sram\tsky130_sram_2kbyte_1rw1r_32x512_8\t0\t0\t0\t2.3e-3\n' >> $(POWER_TEST)/good.tsv
+	@printf 'clkbuf_0_core_clk\tsky130_fd_sc_hd__clkbuf_16\t0\t0\t0\t1.0e-4\n' >> $(POWER_TEST)/good.tsv
+	@printf 'u_bin_comb.history[0][1]$$_DFF_P_\tsky130_fd_sc_hd__sdfxtp_1\t0\t0\t0\t4.0e-6\n' >> $(POWER_TEST)/good.tsv
+	@printf 'u_bin_comb.u_feed_gate.u_cell\tsky130_fd_sc_hd__sdlclkp_2\t0\t0\t0\t3.0e-6\n' >> $(POWER_TEST)/good.tsv
+	@printf 'feed u_bin_comb.history*\n' > $(POWER_TEST)/groups.txt
+	@python3 checks/power_breakdown.py $(POWER_TEST)/good.tsv --groups $(POWER_TEST)/groups.txt > $(POWER_TEST)/good.log
+	@grep -qE '^design.s own power 2\.407 mW' $(POWER_TEST)/good.log || { cat $(POWER_TEST)/good.log; echo "power breakdown: wrong total"; exit 1; }
+	@sed 's/4.0e-6/four/' $(POWER_TEST)/good.tsv > $(POWER_TEST)/bad.tsv
+	@if python3 checks/power_breakdown.py $(POWER_TEST)/bad.tsv > $(POWER_TEST)/bad.log 2>&1; then \
+	  echo "power breakdown: a table with an unparsed row passed"; exit 1; \
+	elif grep -q 'unparsed power' $(POWER_TEST)/bad.log; then echo "power breakdown: the bad table failed, as it must"; \
+	else cat $(POWER_TEST)/bad.log; echo "power breakdown: stopped without naming the row"; exit 1; fi

@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed twice before the RTL, by reading and arithmetic alone,
 the layout once after its first sign-off, the region plan once at global
-route, the arrangement of turned memories in columns twice, and the spare
-cells twice before their first layout.
+route, the arrangement of turned memories in columns twice, the spare
+cells twice before their first layout, and the power recovery twice before
+the gated RTL.
 Each row below is a fault shown with a concrete case, the fix now in the
 specification, and the test or run that covers it.
 Runs named ``test=...`` are runs of the top-level testbench (``tb/isonzo_tb.sv``).
@@ -282,6 +283,78 @@ T9    the reset leaves that the new registers join were    low       recovery an
 T10   a register map might be needed for equivalence,      low       the mapping asserts that the load net is    sign-off equiv of
       and the hold multiplexer's load pin was checked in             shared by the word's bits; equivalence      the revision
       part                                                           run on the revision
+====  ===================================================  ========  ==========================================  =====================
+
+Power recovery reviews
+----------------------
+
+The plan's section on the power recovery was read by arithmetic against the
+requirements and the rest of the plan (G1 to G4). The specification's section
+Power was then read by one reviewer who took no part in it, before the RTL
+changed, by working concrete cases on the released RTL, the two simulation
+models, the leaky patch and the released layout's records, with Liberty tables
+of the kit read for the clock gate, the flops and the SRAM views (P1 to P8).
+Every P finding was acted on in the specification before the gated RTL was
+committed.
+
+====  ===================================================  ========  ==========================================  =====================
+id    failing case                                         severity  fix                                         covered by
+====  ===================================================  ========  ==========================================  =====================
+G1    the gated netlist is a new placement on a grid       high      each candidate judged at global route with  the global route of
+      that routes with one placer seed of three, and no              the cause read from the congestion map;     every candidate,
+      fallback was named                                             after three well-founded attempts release   recorded (power
+                                                                     1.2 stays and the goal stays open           record)
+G2    the plan's own figures end at 78.74 mW, above the    medium    register step set at 3.5 mW net from a      sign-off's power
+      goal                                                           pool of about 7 mW, memory step measured    after the memory
+                                                                     first                                       step and after the
+                                                                                                                 register step, with
+                                                                                                                 ``checks/
+                                                                                                                 power_breakdown.py``
+G3    a leaf added for the spares after the tree is        medium    no leaf after the tree; the wrappers'       ``make
+      unbalanced and costs power                                     capture registers and the registers         check-spare-clocks``
+                                                                     nearest a group without reach stay          and ``make
+                                                                     ungated; reach checked on the new tree      spare-leaves`` on
+                                                                     before the spare route                      the new base
+G4    the leaky patch no longer applies, and the 8-bit     medium    ``eco/`` rebased before the spare stage,    the leak bench and
+      rule would put its register behind a gate                      its registers enable flops on ungated       equivalence on the
+                                                                     leaves                                      rebased patch, the
+                                                                                                                 revision's frozen
+                                                                                                                 check
+P1    the gate adds 0.33 to 0.38 ns at ss and 0.10 to      medium    the section states the gate's delay and     ``make
+      0.12 ns at ff between the tree and the macro; if               how the tree treats it; the clock tree      check-clock-tree``
+      the tree puts its clock pin at leaf latency, the               check holds the macro pins within 0.25 ns   and sign-off's
+      macro clock is one gate late, which the read paths             of the capture flops                        timing of the new
+      and hold into the macros cannot absorb (r46: +0.318                                                        base
+      ns setup, +0.078 ns hold)
+P2    ``cfg_leak`` and ``payload_leak`` sat in the         medium    both stay enable flops on ``core_clk``      rebased leak bench
+      decoder's gated blocks and the patch's ``leak`` in             outside the gated blocks, and the patch's   and equivalence;
+      the gated working configuration, while the metal               ``leak`` has a block of its own             the revision's
+      change maps them onto ungated spare flops                                                                  frozen check
+P3    the spare group's anchors all lie in gated groups,   medium    reach counted on the new tree before the    ``make
+      and the read flops of the east memories sit far                spare route; registers near a group         spare-leaves``
+      from them, so the group may lose its ungated leaf              without reach stay ungated                  before the spare
+                                                                                                                 route
+P4    a gated macro keeps its registered select with the   medium    the gate also opens in the cycle after      the wrappers' unit
+      clock stopped low after each access and after                  every access and through reset, so that     bench: the model's
+      power-up, a state that neither the views nor the               the macro registers its deselect            registered select
+      models describe                                                                                            off two cycles
+                                                                                                                 after every access,
+                                                                                                                 and a bad input
+                                                                                                                 without it fails
+P5    the block exponent's enable uses the bin commit,     low       the block is named among the registers      the list in the
+      which the patch retimes, but it was not listed                 that stay ungated                           specification;
+      among the registers that stay ungated                                                                      equivalence of the
+                                                                                                                 revision
+P6    a read-back select loaded from the request and       low       loaded at the request's edge from the       every READ test of
+      memory registers would rise a cycle late, and READ             issue condition and the request's memory    the top-level
+      would return old data                                          number                                      testbench
+P7    the kit's model clears the read data after every     low       the section says the data are valid until   the wrappers' unit
+      edge, idle edges included, so "until the next                  the next edge, which is the deselect edge   bench; sign-off's
+      access" holds only for the project's model                     at which the capture register loads         bench on the kit's
+                                                                                                                 model
+P8    the read-back select and the deselect registers      low       the chains are stitched again with their    scan shift through
+      add flops, and the new placement stitches every                rules                                       every chain on the
+      chain again                                                                                                new base
 ====  ===================================================  ========  ==========================================  =====================
 
 Open weaknesses

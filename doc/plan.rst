@@ -660,6 +660,218 @@ reset +7.854 ns of recovery and +0.848 ns of removal. These are estimates before
 routing; the revision's sign-off gives the figures, and the metal-only revision
 stands only with those.
 
+Power
+-----
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's power on the bench's workload run (the PSS search of one case at the
+fastest input cadence, 4.11 ms at tt_025C_1v80, mode func) is 102.74 mW on the
+base with spare cells of release 1.2 (run r46). Of that, 54.0 mW is the 6 mW a
+macro that the limits charge for the supply check, so the design itself draws
+48.74 mW. By part, from run r46's instance table (``checks/power_breakdown.py``):
+
+==============================  =====  ======  ==============================================
+part                            cells  mW      what draws it
+==============================  =====  ======  ==============================================
+SRAM macros, their own views    9      21.76   2.32 mW each, 3.21 for u_fft: their views
+                                               charge every clock edge, and each wrapper
+                                               clocks its macro in every cycle
+clock tree buffers              751    9.50    the tree builder's buffers
+clock gates                     13     0.04
+flops                           9,881  14.20   among them registers that load rarely but
+                                               see every edge
+spare cells                     988    0.21
+other cells                            3.03
+all, the design's own share            48.74
+==============================  =====  ======  ==============================================
+
+By unit, flops and macros (the flat netlist keeps a unit's name on those
+only): u_fft 3.48 mW (3.21 its macro), u_pkt_if 3.12, u_pss_corr 2.71,
+u_bin_comb 2.68, each other memory 2.45 (2.32 its macro), u_acq_ctrl 2.24,
+u_freq_comb 1.23, u_ssb_capture 0.64, u_fe_decim 0.25.
+
+In the workload the five bin memories are selected in 0.085% of the cycles,
+u_comb in 0.05%, and u_cap0, u_cap1 and u_fft in none. The capture, transform
+and identification units draw almost nothing, since their clock gates stay
+closed through the search. An ungated flop at 83.33 MHz draws about 4 uW for
+its clock pin alone, whether it loads or not.
+
+The goal
+~~~~~~~~
+
+Sign-off's ``power_mw`` of the whole workload run, at its default corner and
+mode, is at most 78 mW: the design's own share at most 24 mW, 24.74 mW less than
+in release 1.2. The goal stands in the project's sign-off configuration. The
+workload, the top-level testbench and the power settings stay as released, and
+so do the function, the ports and pins, the floorplan and outline, the power
+grid, the scan chains, the reset tree, the SRAM input rule and every limit.
+
+Memory clocks
+~~~~~~~~~~~~~
+
+Each wrapper gates its macro's clock through ``clock_gate`` (the kit's
+sdlclkp), one gate a used port: u_fft's two ports have a gate each, and the
+idle port 1 of the other eight keeps its tied clock. The gate stands in the
+wrapper, between ``core_clk`` and the macro's clock pin, and nothing else hangs
+on its output. A macro then sees a clock edge only in a cycle in which its port
+reads or writes.
+
+- Enable. The gate's latch takes its enable in the low phase before the edge
+  it passes, and its clock comes before the leaves' clock, so the enable must be
+  early. Each port's enable (``clk_en0``, ``clk_en1`` of the wrapper) is the OR
+  of the registered chip selects of every unit that can own the port, one gate
+  from registers:
+
+  ==========  ============================================================  =====
+  port        registered selects                                            gate
+  ==========  ============================================================  =====
+  u_bins0..4  bin_comb's ``bins_cs[m]``, read-back select ``m``             or2
+  u_cap0      capture's own, SSS's and DMRS's select, read-back select 5    or4
+  u_cap1      the same for u_cap1, read-back select 6                       or4
+  u_comb      bin_comb's, SSS's and DMRS's ``comb_cs``, read-back select 8  or4
+  u_fft, 0    the transform's write select, capture's and SSS's load        or4
+              valid, read-back select 7
+  u_fft, 1    the transform's read select, capture's and SSS's fetch valid  or3
+  ==========  ============================================================  =====
+
+  The port's chip select is the owner's select (the owner multiplexer) and
+  each owner's select is one of the terms, so the enable is high in every
+  cycle in which the chip select is. It may also be high when a unit that
+  does not own the port selects it, which costs an idle edge and nothing else,
+  since the macro then sees its chip select off. The read-back select is a
+  one-hot register of the report encoder, loaded at the same edge as the read
+  request from the issue condition and the memory number that the request
+  takes, so that it equals ``rb_req & (rb_mem == m)``, today's select without
+  the owner term. The owner's decode stays on the chip select.
+- Deselect edge. The gate also opens in the cycle after every access (a
+  register of the port's chip select in the wrapper) and through reset (that
+  register is set by reset). The macro therefore registers its chip select off
+  at the edge after each access and during reset, as with the free clock, and
+  never rests selected with its clock stopped. This costs one more macro edge
+  an access.
+- Reads and writes. The macro registers its inputs at the rising edge that
+  the gate passes and reads or writes in that cycle's low phase. Its read data
+  are valid until shortly after its next edge, which is the deselect edge, and
+  the wrapper's read capture register loads at that edge, as with the free
+  clock. The capture register stays on the ungated ``core_clk``, so an ungated
+  leaf stays beside every memory. Back-to-back accesses keep the enable high,
+  and the gate passes every edge.
+- Reset. Every select register resets to 0 and the deselect register to 1, so
+  the gate is open through reset, passes one edge after it and then closes
+  until the first access. The macros' contents are not reset (interface
+  document).
+- Test mode. The gate's test enable is ``test_mode``: in scan shift and
+  capture every macro clock is open, as the other gates are.
+- Timing. The gate adds its own delay (0.33 to 0.38 ns at ss, 0.10 to 0.12 ns
+  at ff for sdlclkp_2) between the tree and the macro's clock pin. The tree
+  builder sees the gate's output net as a sink of the tree and balances the
+  gate's clock pin against the leaves, so the macro clock can arrive one gate
+  late. The half-period read path and hold into the macro pins are timed at
+  every corner by sign-off, and the project's clock tree check holds the
+  macro clock pins within 0.25 ns of the wrappers' capture flops. The enable
+  path is timed as a clock-gating check at ss and ff.
+
+This step is worth up to 21.7 mW and is built and measured first, on a layout
+of its own.
+
+Register groups
+~~~~~~~~~~~~~~~
+
+Registers that load rarely but see every edge move behind ``clock_gate`` in the
+RTL, where at least 8 bits share one enable. The gate's enable is the
+register's load condition, or a wider condition with the exact one kept as an
+enable inside the group where the exact one is deep logic. The pool is about
+7 mW with the tree branches above them. The groups:
+
+==============  =====================  =============================================  ====================================
+unit            gate                   registers                                      enable
+==============  =====================  =============================================  ====================================
+u_pkt_if        ``u_word_gate``        report FIFO storage, one gate a word           write to that word
+                (FIFO, 8)
+u_pkt_if        ``u_word_gate``        decoder header fields, first payload word,     a word leaves the command FIFO;
+                (decoder)              scale shift and lock threshold                 each field's load inside
+u_pkt_if        ``u_execute_gate``     configuration registers, start centre word     a command executes; the load inside
+u_pkt_if        ``u_header_gate``      encoder header word and status                 a report starts
+u_pkt_if        ``u_read_gate``        encoder read data                              read data arrive
+u_bin_comb      ``u_sample_gate``      best energy of the bin and its root            a search sample; the maximum inside
+u_bin_comb      ``u_closing_gate``     bin update's macro, address, byte, bin, flags  a bin closes
+u_bin_comb      ``u_fresh_gate``       fresh energy and root, bin address and mask    first update stage
+u_bin_comb      ``u_hold_gate``        lane hold, refine base, slot and flags         refine load or shift step
+u_bin_comb      ``u_shift_gate``       scaled lane                                    shift step
+u_bin_comb      ``u_request_gate``     combining address and write data               read or sum step
+u_bin_comb      ``u_best_gate``        best refinement sum                            sum step of the last refine burst;
+                                                                                      the comparison inside
+u_bin_comb      ``u_threshold_gate``   scaled threshold and its shift count           START or shifts left
+u_bin_comb      ``u_feed_gate``        tracking history                               a tracked lane value
+u_bin_comb      ``u_measured_gate``    tracked energy and lock flag                   START or a measurement
+u_acq_ctrl      ``u_start_gate``       working configuration                          START
+u_acq_ctrl      ``u_count_gate``       next sample, burst, macro and address          START or a counted sample
+u_acq_ctrl      ``u_delivery_gate``    the sample in flight and its purpose           START, ABORT or a decimated sample
+u_acq_ctrl      ``u_filter_gate``      the track filter's data path and its results   a measurement, the filter's start
+                                                                                      or one of its steps
+==============  =====================  =============================================  ====================================
+
+The goal needs at least 3.5 mW from this step, net of the new gates' own draw
+(about 4 uW each) and of the rebuilt tree's spread; the other units' rarely
+loaded registers are the reserve. Each group is reported with its bits, its
+enable, its load rate in the workload and its power before and after, from
+sign-off's figures.
+
+What stays ungated, and why:
+
+- the wrappers' read capture registers, which keep an ungated ``core_clk``
+  leaf beside every memory;
+- the leaky change's registers: the leak field of the command decoder's
+  payload and configuration (``payload_leak``, ``cfg_leak``), which the base
+  does not read, and the working copy that the patch adds to u_acq_ctrl; a
+  metal-only change can add no clock gate;
+- every register whose load the leaky change retimes: the bin write data, the
+  winner, the memory selects and the block exponent of u_bin_comb, whose
+  enables use the bin commit, since a rewired gate enable would move the gated
+  clock's timing;
+- registers nearest a group of spare flops that would otherwise have no
+  ungated leaf in reach (the spare stage's reach report on the new tree tells);
+- the packet domain, the reset synchronizers and the registers that load in
+  most cycles (pipelines, counters, state);
+- the gates that stand already (correlator window, lanes, FIR taps, capture
+  units), and the tree's rules at the SRAM pins and the reset tree.
+
+No clock leaf is added after the tree. The spare flops keep their rule (Spare
+cells): on ``core_clk`` leaves that no gate drives, their reach checked on the
+new base's tree before the spare route.
+
+Gates in test mode and at reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every new gate has ``test_mode`` on its test enable, so every gated flop shifts
+in scan. The new placement stitches the chains again with their rules (8
+chains, 0 to 6 core and 7 packet, balanced within 10%), and they gain the
+read-back select and the deselect registers. A gated register's enable
+comes from registers that reset, so after reset the gate is closed, and the
+four-state check after reset holds for the gated flops as for the enable flops
+that they were: a register without reset holds X until its first load either
+way.
+
+The leaky revision on the new base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patch in ``eco/`` is rebased on the gated RTL before the spare stage. Its
+new registers stay enable flops on ungated leaves, an exception to the 8-bit
+rule, because a metal-only change can add no gate and the tree is frozen.
+Its bench and equivalence run on the rebased patch.
+
+Layout and measurement
+~~~~~~~~~~~~~~~~~~~~~~
+
+The gated base is a new placement on the released grid, pins, outline and power
+grid, which routes with one placer seed of three. Each candidate is judged at
+global route; a cause found in the congestion map is fixed in the next run.
+After three well-founded attempts that do not route, release 1.2 stays the
+release and the goal stands open with its best figure. Each step's power is
+sign-off's ``power_mw`` on a layout of that step, with its breakdown by part.
+
 RTL freeze
 ----------
 
