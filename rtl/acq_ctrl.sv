@@ -6,6 +6,7 @@
 // filter, which places the tracked sample, the strobe window and the capture starts.
 module acq_ctrl (
   input  logic clk,
+  input  logic test_mode,
   input  logic rst_n,
 
   // configuration and commands
@@ -109,7 +110,17 @@ module acq_ctrl (
   logic [4:0] capture_bursts;
   logic [15:0] centre_word;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // working configuration, loaded at START
+  logic start_clk;
+
+  clock_gate u_start_gate (
+    .clk(clk),
+    .enable(start_req),
+    .test_mode(test_mode),
+    .gated_clk(start_clk)
+  );
+
+  always_ff @(posedge start_clk or negedge rst_n) begin
     if (!rst_n) begin
       burst_samples <= 16'(PERIOD_MAX_BINS * 4);
       last_sample <= 16'(PERIOD_MAX_BINS * 4 - 1);
@@ -119,7 +130,7 @@ module acq_ctrl (
       scale_shift <= '0;
       lock_threshold <= '0;
       centre_word <= '0;
-    end else if (start_req) begin
+    end else begin
       burst_samples <= {cfg_period_bins, 2'b00};
       last_sample <= {cfg_period_bins, 2'b00} - 16'd1;
       search_last <= cfg_search_bursts;
@@ -194,7 +205,16 @@ module acq_ctrl (
 
   assign burst_end = sample_event & next_is_last;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic count_clk;
+
+  clock_gate u_count_gate (
+    .clk(clk),
+    .enable(start_req | sample_event),
+    .test_mode(test_mode),
+    .gated_clk(count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       next_sample <= '0;
       next_burst <= 1'b0;
@@ -223,7 +243,16 @@ module acq_ctrl (
   end
 
   // context of the sample in flight, held until the next delivery
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic delivery_clk;
+
+  clock_gate u_delivery_gate (
+    .clk(clk),
+    .enable(start_req | abort_req | dec_valid),
+    .test_mode(test_mode),
+    .gated_clk(delivery_clk)
+  );
+
+  always_ff @(posedge delivery_clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_search <= 1'b0;
       sample_refine <= 1'b0;
@@ -284,6 +313,7 @@ module acq_ctrl (
 
   track_filter u_track_filter (
     .clk(clk),
+    .test_mode(test_mode),
     .rst_n(rst_n),
     .clear(start_req | abort_req),
     .burst_samples(burst_samples),

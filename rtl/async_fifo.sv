@@ -4,8 +4,10 @@
 // by the read side only under the synchronized write pointer.
 module async_fifo #(
   parameter int WIDTH = 32,
-  parameter int ADDRESS_BITS = 3
+  parameter int ADDRESS_BITS = 3,
+  parameter bit GATE_STORAGE = 1'b0
 ) (
+  input  logic                    test_mode,
   input  logic                    write_clk,
   input  logic                    write_rst_n,
   input  logic                    write_running,
@@ -66,9 +68,30 @@ module async_fifo #(
     end
   end
 
-  always_ff @(posedge write_clk) begin
-    if (write_enable) begin
-      storage[write_pointer[ADDRESS_BITS-1:0]] <= write_data;
+  // A word that is written once in many cycles gets a clock gate of its own.
+  if (GATE_STORAGE) begin : g_gated
+    for (genvar w = 0; w < DEPTH; w++) begin : g_word
+      logic word_clk;
+
+      clock_gate u_word_gate (
+        .clk(write_clk),
+        .enable(write_enable && write_pointer[ADDRESS_BITS-1:0] == ADDRESS_BITS'(w)),
+        .test_mode(test_mode),
+        .gated_clk(word_clk)
+      );
+
+      always_ff @(posedge word_clk) begin
+        storage[w] <= write_data;
+      end
+    end
+  end else begin : g_free
+    logic unused_test_mode;
+    assign unused_test_mode = test_mode;
+
+    always_ff @(posedge write_clk) begin
+      if (write_enable) begin
+        storage[write_pointer[ADDRESS_BITS-1:0]] <= write_data;
+      end
     end
   end
 

@@ -7,6 +7,7 @@
 // the tracked sample raises ts_strobe one cycle after its best_valid.
 module bin_comb (
   input  logic clk,
+  input  logic test_mode,
   input  logic rst_n,
 
   // acquisition
@@ -101,8 +102,17 @@ module bin_comb (
   assign bin_closing = best_valid & sample_search & (sample_index[1:0] == 2'd3);
 
   // bin maximum, the first sample of a bin always loads
-  always_ff @(posedge clk) begin
-    if (best_valid && sample_search && (sample_index[1:0] == 2'd0 || best_energy > bin_energy)) begin
+  logic sample_clk;
+
+  clock_gate u_sample_gate (
+    .clk(clk),
+    .enable(best_valid & sample_search),
+    .test_mode(test_mode),
+    .gated_clk(sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
+    if (sample_index[1:0] == 2'd0 || best_energy > bin_energy) begin
       bin_energy <= best_energy;
       bin_root <= best_root;
     end
@@ -154,26 +164,40 @@ module bin_comb (
   logic update_first;
   logic update_last;
 
-  always_ff @(posedge clk) begin
-    if (bin_closing) begin
-      update_macro <= sample_macro;
-      update_address <= sample_address;
-      update_byte <= sample_index[3:2];
-      update_bin <= sample_index[15:2];
-      update_first <= burst_first;
-      update_last <= burst_last;
-    end
+  logic closing_clk;
+
+  clock_gate u_closing_gate (
+    .clk(clk),
+    .enable(bin_closing),
+    .test_mode(test_mode),
+    .gated_clk(closing_clk)
+  );
+
+  always_ff @(posedge closing_clk) begin
+    update_macro <= sample_macro;
+    update_address <= sample_address;
+    update_byte <= sample_index[3:2];
+    update_bin <= sample_index[15:2];
+    update_first <= burst_first;
+    update_last <= burst_last;
   end
 
   // fresh energy c of the bin
   logic [5:0] fresh_energy;
   logic [1:0] fresh_root;
 
-  always_ff @(posedge clk) begin
-    if (update_stage[0]) begin
-      fresh_energy <= (|shift_out[31:6]) ? BIN_LIMIT : shift_out[5:0];
-      fresh_root <= bin_root;
-    end
+  logic fresh_clk;
+
+  clock_gate u_fresh_gate (
+    .clk(clk),
+    .enable(update_stage[0]),
+    .test_mode(test_mode),
+    .gated_clk(fresh_clk)
+  );
+
+  always_ff @(posedge fresh_clk) begin
+    fresh_energy <= (|shift_out[31:6]) ? BIN_LIMIT : shift_out[5:0];
+    fresh_root <= bin_root;
   end
 
   // stored byte, read two cycles after the request
@@ -248,11 +272,13 @@ module bin_comb (
     end
   end
 
+  always_ff @(posedge fresh_clk) begin
+    bins_addr <= update_address;
+    bins_wmask <= 4'b0001 << update_byte;
+  end
+
+  // The write data keep the free clock, since the leaky revision moves the commit.
   always_ff @(posedge clk) begin
-    if (update_stage[0]) begin
-      bins_addr <= update_address;
-      bins_wmask <= 4'b0001 << update_byte;
-    end
     if (bin_commit) begin
       bins_wdata <= {4{merged_root, merged_energy}};
     end
@@ -325,7 +351,16 @@ module bin_comb (
   assign read_lane = refine_step[3:1];
   assign write_lane = 3'((refine_step - 5'd3) >> 1);
 
-  always_ff @(posedge clk) begin
+  logic hold_clk;
+
+  clock_gate u_hold_gate (
+    .clk(clk),
+    .enable(refine_load | shift_step),
+    .test_mode(test_mode),
+    .gated_clk(hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
     if (refine_load) begin
       for (int k = 0; k < LANES; k++) begin
         lane_hold[k] <= lane_energy[k];
@@ -334,7 +369,7 @@ module bin_comb (
       refine_slot <= window_slot;
       refine_first <= burst_first;
       refine_last <= burst_last;
-    end else if (shift_step) begin
+    end else begin
       for (int k = 0; k < LANES - 1; k++) begin
         lane_hold[k] <= lane_hold[k+1];
       end
@@ -346,8 +381,17 @@ module bin_comb (
   logic [32:0] lane_total;
   logic [31:0] lane_sum;
 
-  always_ff @(posedge clk) begin
-    if (shift_step) scaled_lane <= shift_out;
+  logic shift_clk;
+
+  clock_gate u_shift_gate (
+    .clk(clk),
+    .enable(shift_step),
+    .test_mode(test_mode),
+    .gated_clk(shift_clk)
+  );
+
+  always_ff @(posedge shift_clk) begin
+    scaled_lane <= shift_out;
   end
 
   assign lane_total = {1'b0, refine_first ? 32'd0 : comb_rdata} + {1'b0, scaled_lane};
@@ -364,7 +408,16 @@ module bin_comb (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic request_clk;
+
+  clock_gate u_request_gate (
+    .clk(clk),
+    .enable(read_step | sum_step),
+    .test_mode(test_mode),
+    .gated_clk(request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     if (read_step) comb_addr <= {2'b00, refine_base + 7'(read_lane)};
     if (sum_step) begin
       comb_addr <= {2'b00, refine_base + 7'(write_lane)};
@@ -398,11 +451,18 @@ module bin_comb (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sum_step && refine_last) begin
-      if (!best_found || lane_sum > best_sum || (lane_sum == best_sum && refine_slot < best_slot)) begin
-        best_sum <= lane_sum;
-      end
+  logic best_clk;
+
+  clock_gate u_best_gate (
+    .clk(clk),
+    .enable(sum_step & refine_last),
+    .test_mode(test_mode),
+    .gated_clk(best_clk)
+  );
+
+  always_ff @(posedge best_clk) begin
+    if (!best_found || lane_sum > best_sum || (lane_sum == best_sum && refine_slot < best_slot)) begin
+      best_sum <= lane_sum;
     end
   end
 
@@ -422,7 +482,16 @@ module bin_comb (
   logic [32:0] threshold_scaled;
   logic [4:0] threshold_shifts;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic threshold_clk;
+
+  clock_gate u_threshold_gate (
+    .clk(clk),
+    .enable(acq_start | (threshold_shifts != 5'd0)),
+    .test_mode(test_mode),
+    .gated_clk(threshold_clk)
+  );
+
+  always_ff @(posedge threshold_clk or negedge rst_n) begin
     if (!rst_n) begin
       threshold_scaled <= '0;
       threshold_shifts <= '0;
@@ -456,12 +525,19 @@ module bin_comb (
 
   // Energies of the last three samples, newest first. The filter reads them at the
   // sample after the tracked one, so u-1 may lie in the previous burst and u+1 in the next.
-  always_ff @(posedge clk) begin
-    if (track_feed) begin
-      history[0] <= lane_energy[CENTRE];
-      history[1] <= history[0];
-      history[2] <= history[1];
-    end
+  logic feed_clk;
+
+  clock_gate u_feed_gate (
+    .clk(clk),
+    .enable(track_feed),
+    .test_mode(test_mode),
+    .gated_clk(feed_clk)
+  );
+
+  always_ff @(posedge feed_clk) begin
+    history[0] <= lane_energy[CENTRE];
+    history[1] <= history[0];
+    history[2] <= history[1];
   end
 
   assign energy_plus = history[0];
@@ -493,7 +569,16 @@ module bin_comb (
 
   assign centre_scaled = (|shift_out[31:16]) ? 16'hFFFF : shift_out[15:0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic measured_clk;
+
+  clock_gate u_measured_gate (
+    .clk(clk),
+    .enable(acq_start | track_measured),
+    .test_mode(test_mode),
+    .gated_clk(measured_clk)
+  );
+
+  always_ff @(posedge measured_clk or negedge rst_n) begin
     if (!rst_n) begin
       tracked_energy <= '0;
       locked <= 1'b0;

@@ -6,6 +6,7 @@ module cmd_decoder
   import isonzo_pkg::*;
 (
   input  logic        clk,
+  input  logic        test_mode,
   input  logic        rst_n,
   input  logic        running,
 
@@ -112,8 +113,18 @@ module cmd_decoder
     end
   end
 
+  // The header and payload registers load only as words leave the FIFO.
+  logic word_clk;
+
+  clock_gate u_word_gate (
+    .clk(clk),
+    .enable(fifo_read),
+    .test_mode(test_mode),
+    .gated_clk(word_clk)
+  );
+
   // header fields
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge word_clk or negedge rst_n) begin
     if (!rst_n) begin
       opcode <= 8'd0;
       tag <= 8'd0;
@@ -128,14 +139,29 @@ module cmd_decoder
   end
 
   // first payload word and the fields of the second
-  always_ff @(posedge clk) begin
+  always_ff @(posedge word_clk) begin
     if (fifo_read && phase == PAYLOAD && words_taken == 2'd0) begin
       payload0 <= fifo_data;
     end
     if (fifo_read && phase == PAYLOAD && words_taken == 2'd1) begin
       payload_scale_shift <= fifo_data[4:0];
-      payload_leak <= fifo_data[9:8];
       payload_lock_threshold <= fifo_data[31:16];
+    end
+  end
+
+  // The leak field keeps the free clock: the leaky revision reads it, and a metal-only
+  // change can add no clock gate.
+  always_ff @(posedge clk) begin
+    if (fifo_read && phase == PAYLOAD && words_taken == 2'd1) begin
+      payload_leak <= fifo_data[9:8];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_leak <= 2'd0;
+    end else if (applied && opcode == OP_CONFIGURE) begin
+      cfg_leak <= payload_leak;
     end
   end
 
@@ -175,15 +201,24 @@ module cmd_decoder
   assign report_read_address = payload0[16:8];
   assign report_read_count = payload0[31:24];
 
+  // The configuration and the start word load only when a command executes.
+  logic execute_clk;
+
+  clock_gate u_execute_gate (
+    .clk(clk),
+    .enable(execute),
+    .test_mode(test_mode),
+    .gated_clk(execute_clk)
+  );
+
   // configuration registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge execute_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_period_bins <= 14'(PERIOD_MAX_BINS);
       cfg_search_bursts <= 4'd15;
       cfg_refine_bursts <= 4'd3;
       cfg_capture_bursts <= 5'd4;
       cfg_scale_shift <= 5'd16;
-      cfg_leak <= 2'd0;
       cfg_lock_threshold <= 16'd1;
     end else if (applied && opcode == OP_CONFIGURE) begin
       cfg_period_bins <= payload0[13:0];
@@ -191,7 +226,6 @@ module cmd_decoder
       cfg_refine_bursts <= payload0[23:20];
       cfg_capture_bursts <= payload0[28:24];
       cfg_scale_shift <= payload_scale_shift;
-      cfg_leak <= payload_leak;
       cfg_lock_threshold <= payload_lock_threshold;
     end
   end
@@ -201,13 +235,17 @@ module cmd_decoder
     if (!rst_n) begin
       start_req <= 1'b0;
       abort_req <= 1'b0;
-      start_centre <= 16'd0;
     end else begin
       start_req <= applied && (opcode == OP_START);
       abort_req <= applied && (opcode == OP_ABORT);
-      if (applied && opcode == OP_START) begin
-        start_centre <= payload0[15:0];
-      end
+    end
+  end
+
+  always_ff @(posedge execute_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_centre <= 16'd0;
+    end else if (applied && opcode == OP_START) begin
+      start_centre <= payload0[15:0];
     end
   end
 

@@ -23,6 +23,8 @@ module fft_engine (
   output logic [7:0] fft_addr0,
   output logic [31:0] fft_wdata0,
   output logic fft_cs1,
+  output logic fft_clk_en0,
+  output logic fft_clk_en1,
   output logic [7:0] fft_addr1,
   input  logic [31:0] fft_rdata1
 );
@@ -296,6 +298,11 @@ module fft_engine (
   assign fft_addr0 = busy ? write_address : load_address;
   assign fft_wdata0 = busy ? write_data : load_data;
   assign fft_cs1 = busy ? read_cs : fetch_valid;
+
+  // Macro clock enables: every select that can reach a port, without the
+  // multiplexer, so that each is one gate from the registers.
+  assign fft_clk_en0 = write_cs | load_valid;
+  assign fft_clk_en1 = read_cs | fetch_valid;
   assign fft_addr1 = busy ? read_address : fetch_address;
 
 endmodule

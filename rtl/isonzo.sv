@@ -193,6 +193,7 @@ module isonzo (
 
   acq_ctrl u_acq_ctrl (
     .clk(core_clk),
+    .test_mode(test_mode),
     .rst_n(core_rst_sync_n),
     .cfg_period_bins(cfg_period_bins),
     .cfg_search_bursts(cfg_search_bursts),
@@ -275,6 +276,7 @@ module isonzo (
 
   bin_comb u_bin_comb (
     .clk(core_clk),
+    .test_mode(test_mode),
     .rst_n(core_rst_sync_n),
     .acq_start(acq_start),
     .acq_stop(acq_stop),
@@ -357,6 +359,8 @@ module isonzo (
   logic [31:0] ssb_fft_wdata0;
   logic [31:0] fft_rdata0;
   logic fft_cs1;
+  logic fft_clk_en0;
+  logic fft_clk_en1;
   logic [7:0] fft_addr1;
   logic [31:0] fft_rdata1;
 
@@ -404,6 +408,8 @@ module isonzo (
     .fft_wdata0(ssb_fft_wdata0),
     .fft_rdata0(fft_rdata0),
     .fft_cs1(fft_cs1),
+    .fft_clk_en0(fft_clk_en0),
+    .fft_clk_en1(fft_clk_en1),
     .fft_addr1(fft_addr1),
     .fft_rdata1(fft_rdata1)
   );
@@ -414,6 +420,7 @@ module isonzo (
 
   logic rb_req;
   logic [3:0] rb_mem;
+  logic [8:0] rb_select;
   logic [8:0] rb_addr;
   logic [31:0] rb_rdata;
 
@@ -447,6 +454,7 @@ module isonzo (
     .status_word4(status_word4),
     .rb_req(rb_req),
     .rb_mem(rb_mem),
+    .rb_select(rb_select),
     .rb_addr(rb_addr),
     .rb_rdata(rb_rdata)
   );
@@ -529,6 +537,21 @@ module isonzo (
   assign comb_wmask = search_owns ? search_comb_wmask : ssb_comb_wmask;
   assign comb_wdata = search_owns ? search_comb_wdata : ssb_comb_wdata;
 
+  // Macro clock enables. Each is the OR of every registered select that can reach the
+  // port, with no owner multiplexer, so it stays one gate from the flops. A select of a
+  // unit that does not own the port only costs the macro an idle edge.
+  logic [4:0] bins_clk_en;
+  logic cap0_clk_en;
+  logic cap1_clk_en;
+  logic comb_clk_en;
+  logic fft_port0_clk_en;
+
+  assign bins_clk_en = search_bins_cs | rb_select[4:0];
+  assign cap0_clk_en = ssb_cap0_cs | rb_select[MEMORY_CAP0];
+  assign cap1_clk_en = ssb_cap1_cs | rb_select[MEMORY_CAP1];
+  assign comb_clk_en = search_comb_cs | ssb_comb_cs | rb_select[MEMORY_COMB];
+  assign fft_port0_clk_en = fft_clk_en0 | rb_select[MEMORY_FFT];
+
   // Port 1 is idle on every macro but u_fft; its read data is never used.
   logic [31:0] idle_rdata1 [8];
   logic unused_rdata1;
@@ -538,6 +561,10 @@ module isonzo (
 
   sram_512x32 #(.USE_PORT1(1'b0)) u_bins0 (
     .clk(core_clk),
+    .rst_n(core_rst_sync_n),
+    .test_mode(test_mode),
+    .clk_en0(bins_clk_en[0]),
+    .clk_en1(1'b0),
     .cs0(bins_cs[0]),
     .we0(bins_we),
     .wmask0(search_bins_wmask),
@@ -551,6 +578,10 @@ module isonzo (
 
   sram_512x32 #(.USE_PORT1(1'b0)) u_bins1 (
     .clk(core_clk),
+    .rst_n(core_rst_sync_n),
+    .test_mode(test_mode),
+    .clk_en0(bins_clk_en[1]),
+    .clk_en1(1'b0),
     .cs0(bins_cs[1]),
     .we0(bins_we),
     .wmask0(search_bins_wmask),
@@ -564,6 +595,10 @@ module isonzo (
 
   sram_512x32 #(.USE_PORT1(1'b0)) u_bins2 (
     .clk(core_clk),
+    .rst_n(core_rst_sync_n),
+    .test_mode(test_mode),
+    .clk_en0(bins_clk_en[2]),
+    .clk_en1(1'b0),
     .cs0(bins_cs[2]),
     .we0(bins_we),
     .wmask0(search_bins_wmask),
@@ -577,6 +612,10 @@ module isonzo (
 
   sram_512x32 #(.USE_PORT1(1'b0)) u_bins3 (
     .clk(core_clk),
+    .rst_n(core_rst_sync_n),
+    .test_mode(test_mode),
+    .clk_en0(bins_clk_en[3]),
+    .clk_en1(1'b0),
     .cs0(bins_cs[3]),
     .we0(bins_we),
     .wmask0(search_bins_wmask),
@@ -590,6 +629,10 @@ module isonzo (
 
   sram_512x32 #(.USE_PORT1(1'b0)) u_bins4 (
     .clk(core_clk),
+    .rst_n(core_rst_sync_n),
+    .test_mode(test_mode),
+    .clk_en0(bins_clk_en[4]),
+    .clk_en1(1'b0),
     .cs0(bins_cs[4]),
     .we0(bins_we),
     .wmask0(search_bins_wmask),
@@ -603,6 +646,10 @@ module isonzo (
 
   sram_512x32 #(.USE_PORT1(1'b0)) u_cap0 (
     .clk(core_clk),
+    .rst_n(core_rst_sync_n),
+    .test_mode(test_mode),
+    .clk_en0(cap0_clk_en),
+    .clk_en1(1'b0),
     .cs0(cap0_cs),
     .we0(cap0_we),
     .wmask0(ssb_cap0_wmask),
@@ -616,6 +663,10 @@ module isonzo (
 
   sram_512x32 #(.USE_PORT1(1'b0)) u_cap1 (
     .clk(core_clk),
+    .rst_n(core_rst_sync_n),
+    .test_mode(test_mode),
+    .clk_en0(cap1_clk_en),
+    .clk_en1(1'b0),
     .cs0(cap1_cs),
     .we0(cap1_we),
     .wmask0(ssb_cap1_wmask),
@@ -629,6 +680,10 @@ module isonzo (
 
   sram_512x32 #(.USE_PORT1(1'b0)) u_comb (
     .clk(core_clk),
+    .rst_n(core_rst_sync_n),
+    .test_mode(test_mode),
+    .clk_en0(comb_clk_en),
+    .clk_en1(1'b0),
     .cs0(comb_cs),
     .we0(comb_we),
     .wmask0(comb_wmask),
@@ -642,6 +697,10 @@ module isonzo (
 
   sram_256x32 #(.USE_PORT1(1'b1)) u_fft (
     .clk(core_clk),
+    .rst_n(core_rst_sync_n),
+    .test_mode(test_mode),
+    .clk_en0(fft_port0_clk_en),
+    .clk_en1(fft_clk_en1),
     .cs0(fft_cs0),
     .we0(fft_we0),
     .wmask0(ssb_fft_wmask0),

@@ -38,6 +38,7 @@ module pkt_if (
   // memory read-back
   output logic        rb_req,
   output logic [3:0]  rb_mem,
+  output logic [8:0]  rb_select,
   output logic [8:0]  rb_addr,
   input  logic [31:0] rb_rdata
 );
@@ -125,6 +126,7 @@ module pkt_if (
   );
 
   async_fifo #(.WIDTH(32), .ADDRESS_BITS(3)) u_command_fifo (
+    .test_mode     (test_mode),
     .write_clk     (pkt_clk),
     .write_rst_n   (pkt_rst_n),
     .write_running (pkt_running),
@@ -143,6 +145,7 @@ module pkt_if (
 
   cmd_decoder u_decoder (
     .clk                 (core_clk),
+    .test_mode           (test_mode),
     .rst_n               (core_rst_n),
     .running             (core_running),
     .fifo_valid          (command_valid),
@@ -174,6 +177,7 @@ module pkt_if (
   // report path
   report_encoder u_encoder (
     .clk                 (core_clk),
+    .test_mode           (test_mode),
     .rst_n               (core_rst_n),
     .running             (core_running),
     .report_start        (report_start),
@@ -195,11 +199,13 @@ module pkt_if (
     .fifo_data           (report_data),
     .rb_req              (rb_req),
     .rb_mem              (rb_mem),
+    .rb_select           (rb_select),
     .rb_addr             (rb_addr),
     .rb_rdata            (rb_rdata)
   );
 
-  async_fifo #(.WIDTH(32), .ADDRESS_BITS(3)) u_report_fifo (
+  async_fifo #(.WIDTH(32), .ADDRESS_BITS(3), .GATE_STORAGE(1'b1)) u_report_fifo (
+    .test_mode     (test_mode),
     .write_clk     (core_clk),
     .write_rst_n   (core_rst_n),
     .write_running (core_running),

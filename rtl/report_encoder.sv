@@ -6,6 +6,7 @@
 // earlier read has claimed, so read data never waits.
 module report_encoder (
   input  logic        clk,
+  input  logic        test_mode,
   input  logic        rst_n,
   input  logic        running,
 
@@ -34,6 +35,7 @@ module report_encoder (
   // memory read-back
   output logic        rb_req,
   output logic [3:0]  rb_mem,
+  output logic [8:0]  rb_select,
   output logic [8:0]  rb_addr,
   input  logic [31:0] rb_rdata
 );
@@ -143,11 +145,20 @@ module report_encoder (
   end
 
   // report header and status
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic header_clk;
+
+  clock_gate u_header_gate (
+    .clk(clk),
+    .enable(encoder_idle && report_start),
+    .test_mode(test_mode),
+    .gated_clk(header_clk)
+  );
+
+  always_ff @(posedge header_clk or negedge rst_n) begin
     if (!rst_n) begin
       header_word <= 32'd0;
       status <= 8'd0;
-    end else if (encoder_idle && report_start) begin
+    end else begin
       header_word[31:24] <= report_opcode;
       header_word[23:16] <= report_tag;
       status <= report_status;
@@ -162,6 +173,10 @@ module report_encoder (
   end
 
   // read requests
+  logic [3:0] next_mem;
+
+  assign next_mem = (encoder_idle && report_start && report_read) ? report_read_memory : rb_mem;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rb_req <= 1'b0;
@@ -176,6 +191,20 @@ module report_encoder (
         rb_addr <= start_address;
       end else if (rb_req) begin
         rb_addr <= address_step;
+      end
+    end
+  end
+
+  // The request decoded by memory, a register of its own so that the memory clock
+  // gates take their enables straight from flops.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rb_select <= '0;
+    end else if (!running) begin
+      rb_select <= '0;
+    end else begin
+      for (int m = 0; m < 9; m++) begin
+        rb_select[m] <= issue && next_mem == 4'(m);
       end
     end
   end
@@ -200,10 +229,17 @@ module report_encoder (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (requested_d2) begin
-      read_data <= rb_rdata;
-    end
+  logic read_clk;
+
+  clock_gate u_read_gate (
+    .clk(clk),
+    .enable(requested_d2),
+    .test_mode(test_mode),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_data <= rb_rdata;
   end
 
 endmodule

@@ -51,6 +51,8 @@ module ssb_capture (
   input  logic [31:0] fft_rdata0,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic fft_cs1,
+  output logic fft_clk_en0,
+  output logic fft_clk_en1,
   output logic [7:0] fft_addr1,
   input  logic [31:0] fft_rdata1
 );
@@ -390,6 +392,8 @@ module ssb_capture (
     .fft_addr0(fft_addr0),
     .fft_wdata0(fft_wdata0),
     .fft_cs1(fft_cs1),
+    .fft_clk_en0(fft_clk_en0),
+    .fft_clk_en1(fft_clk_en1),
     .fft_addr1(fft_addr1),
     .fft_rdata1(fft_rdata1)
   );

@@ -6,6 +6,7 @@
 // sample u, its successor and the capture sample 18 cycles after the measure pulse.
 module track_filter (
   input  logic clk,
+  input  logic test_mode,
   input  logic rst_n,
   input  logic clear,
   input  logic [15:0] burst_samples,
@@ -89,12 +90,22 @@ module track_filter (
     end
   end
 
+  // The data path runs a few dozen cycles a burst, on a clock of its own.
+  logic filter_clk;
+
+  clock_gate u_filter_gate (
+    .clk(clk),
+    .enable(measure | init | (step != STEP_IDLE)),
+    .test_mode(test_mode),
+    .gated_clk(filter_clk)
+  );
+
   // energy sum and neighbour difference, both taken in the measure cycle
   logic [32:0] outer_difference;
   logic [33:0] total;
   logic negative;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge filter_clk) begin
     if (measure) begin
       total <= {2'b00, energy_minus} + {2'b00, energy_centre} + {2'b00, energy_plus};
       outer_difference <= {1'b0, energy_plus} - {1'b0, energy_minus};
@@ -113,7 +124,7 @@ module track_filter (
   assign trial = (divide_count == 3'd0) ? remainder : {remainder[33:0], 1'b0};
   assign trial_rest = trial - {1'b0, total};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge filter_clk) begin
     if (step == STEP_TOTAL) begin
       remainder <= {2'b00, outer_difference[32] ? -outer_difference : outer_difference};
     end else if (step == STEP_DIVIDE) begin
@@ -129,7 +140,7 @@ module track_filter (
   logic [23:0] drift;
   logic [15:0] centre_sample;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge filter_clk) begin
     case (step)
       STEP_ERROR: begin
         if (total == 34'd0) error <= '0;
@@ -153,7 +164,7 @@ module track_filter (
   logic signed [25:0] moved;
   logic signed [25:0] drift_next;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge filter_clk) begin
     case (step)
       STEP_ADVANCE: begin
         moved <= $signed({2'b00, position}) + (innovation >>> 1);
@@ -187,7 +198,7 @@ module track_filter (
   assign lead = (22'($signed({1'b0, init_span})) * 22'(drift_start)) >>> 1;
   assign position_start = $signed({2'b00, init_sample, 8'd0}) + 26'(lead);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge filter_clk) begin
     if (init) begin
       if (position_start < 26'sd0) position <= 24'(position_start + $signed({2'b00, modulus}));
       else if (position_start >= $signed({2'b00, modulus})) position <= 24'(position_start - $signed({2'b00, modulus}));
@@ -206,7 +217,7 @@ module track_filter (
 
   assign rounded = 17'(({1'b0, position} + 25'd128) >> 8);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge filter_clk) begin
     if (step == STEP_ROUND) begin
       centre_sample <= (rounded == {1'b0, burst_samples}) ? 16'd0 : rounded[15:0];
     end
@@ -220,13 +231,19 @@ module track_filter (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       done <= 1'b0;
+    end else begin
+      done <= (step == STEP_PUBLISH) & ~clear & ~init & ~measure;
+    end
+  end
+
+  always_ff @(posedge filter_clk or negedge rst_n) begin
+    if (!rst_n) begin
       tracked_sample <= '0;
       after_sample <= '0;
       after_wraps <= 1'b0;
       capture_sample <= '0;
       capture_early <= 1'b0;
     end else begin
-      done <= (step == STEP_PUBLISH) & ~clear & ~init & ~measure;
       if (step == STEP_PUBLISH) begin
         tracked_sample <= centre_sample;
         after_wraps <= centre_sample == last_sample;

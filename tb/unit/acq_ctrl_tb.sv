@@ -11,6 +11,7 @@ module acq_ctrl_tb;
   localparam int TRACK_BURSTS = 12;
 
   logic clk = 1'b0;
+  logic test_mode = 1'b0;
   logic rst_n;
   int errors = 0;
   int checks = 0;

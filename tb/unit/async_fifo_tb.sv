@@ -27,6 +27,7 @@ module async_fifo_tb;
   logic [31:0] up_word;
 
   async_fifo #(.WIDTH(32), .ADDRESS_BITS(3)) up_fifo (
+    .test_mode (1'b0),
     .write_clk (slow_clk), .write_rst_n (rst_n), .write_running (running), .write_clear (clear),
     .write_enable (up_write), .write_data (up_data), .write_free (up_free),
     .read_clk (fast_clk), .read_rst_n (rst_n), .read_running (running), .read_clear (clear),
@@ -41,7 +42,9 @@ module async_fifo_tb;
   logic        down_valid;
   logic [31:0] down_word;
 
-  async_fifo #(.WIDTH(32), .ADDRESS_BITS(3)) down_fifo (
+  // the report FIFO's build, a clock gate a word
+  async_fifo #(.WIDTH(32), .ADDRESS_BITS(3), .GATE_STORAGE(1'b1)) down_fifo (
+    .test_mode (1'b0),
     .write_clk (fast_clk), .write_rst_n (rst_n), .write_running (running), .write_clear (clear),
     .write_enable (down_write), .write_data (down_data), .write_free (down_free),
     .read_clk (slow_clk), .read_rst_n (rst_n), .read_running (running), .read_clear (clear),

@@ -14,6 +14,7 @@ module bin_comb_tb;
   localparam int BEST_DELAY = 40;
 
   logic clk = 1'b0;
+  logic test_mode = 1'b0;
   logic rst_n;
   int errors = 0;
 
