@@ -47,7 +47,7 @@ export THREADS LIB_SLOW LIB_FAST RCX_MAX RCX_MIN TECH_LEF CELL_LEF SRAM_LIBS SRA
 include tools/tools.mk
 include verify.mk
 
-.PHONY: all kit synth floorplan pdn place ci-flow picture routed-picture congestion clean check-floorplan test-floorplan-check test-timing-check test-macro-check equiv early FORCE
+.PHONY: all kit synth floorplan pdn place ci-flow picture routed-picture congestion measure-route clean check-floorplan test-floorplan-check test-timing-check test-macro-check equiv early FORCE
 
 .PHONY: edge-nets read-paths supply-drop pin-access spare-leaves spare-map
 .PHONY: cts route final gds check-clock-tree test-clock-tree-check check-spare-clocks test-spare-clocks-check signoff-base signoff-quick test-pin-order-check check-pin-order check-sram-pins test-sram-pins-check check-reset-tree
@@ -329,6 +329,12 @@ signoff-base: $(FINAL).def $(FINAL).gds
 
 signoff-quick: $(FINAL).def
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical --out $(BUILD)/signoff_quick
+
+# Wires for a power measurement of a layout that missed the global-route gate; never
+# signed off, and not part of CI
+measure-route: $(LAYOUT_DIR)/9_clock_tree.odb
+	STAGE_IN=$(LAYOUT_DIR)/9_clock_tree.odb STAGE_OUT=$(LAYOUT_DIR)/measure \
+	  $(call pnr_command,flow/measure_route.tcl,$(LOG_DIR)/measure.log)
 
 # Trial global route for the congestion map; not part of CI
 congestion: $(LAYOUT_DIR)/8_placed.odb

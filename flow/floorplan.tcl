@@ -69,6 +69,14 @@ if {$core_width < $grid_width || $core_height < $grid_height} {
 
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+
+# The released outline stands once the netlist changes, so that the macro grid, the pins
+# and the power grid stay where they were signed off.
+if {[llength $released_core] == 2} {
+  puts [format "Floorplan: the released core %.2f x %.2f um stands for %.2f x %.2f um from this netlist" \
+    {*}$released_core $core_width $core_height]
+  lassign $released_core core_width core_height
+}
 set margin_x [expr {round($core_margin / $site_width) * $site_width}]
 set margin_y [expr {round($core_margin / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]

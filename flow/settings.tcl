@@ -17,6 +17,8 @@ set dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_s
 # Floorplan
 set target_utilization 0.46
 set aspect_ratio 1.6
+# Core of the released outline (release 1.0 on), which the die keeps whatever the netlist's area
+set released_core {2396.14 1498.72}
 set tap_distance 14
 set core_margin 10.0
 set macro_edge_keepout 20.0
@@ -83,6 +85,8 @@ set layer_adjustment {met1 0.20}
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_ratio_margin 30
 set antenna_buffer sky130_fd_sc_hd__buf_8
+# Detailed-route passes of a measurement route, which is never signed off
+set measure_route_passes 4
 
 # Fill
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
