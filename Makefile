@@ -49,7 +49,7 @@ include verify.mk
 
 .PHONY: all kit synth floorplan pdn place ci-flow picture routed-picture congestion measure-route clean check-floorplan test-floorplan-check test-timing-check test-macro-check equiv early FORCE
 
-.PHONY: edge-nets read-paths supply-drop pin-access spare-leaves spare-map
+.PHONY: edge-nets read-paths supply-drop pin-access spare-leaves spare-map spare-reach gate-paths
 .PHONY: cts route final gds check-clock-tree test-clock-tree-check check-spare-clocks test-spare-clocks-check signoff-base signoff-quick test-pin-order-check check-pin-order check-sram-pins test-sram-pins-check check-reset-tree
 
 all: place
@@ -131,6 +131,15 @@ $(LAYOUT_DIR)/15_spares.odb $(LAYOUT_DIR)/15_spares.chains $(LAYOUT_DIR)/15_spar
 	  CONGESTION_REPORT=$(LAYOUT_DIR)/10_global_route.congestion.rpt BASE_CHAINS=$(LAYOUT_DIR)/7_scan_stitch.chains \
 	  $(call pnr_command,flow/spares.tcl,$(LOG_DIR)/15_spares.log)
 	@grep -E '^Spares: ([0-9]+ (cells in|base nets)|type|worst|farthest|chain)' $(LOG_DIR)/15_spares.log
+
+# Reach of the spare flops on the routed base's tree, before the spare route: the stage's
+# planning run, which places and connects the spares and stops ahead of routing
+spare-reach: $(LAYOUT_DIR)/14_fill.odb
+	@mkdir -p $(BUILD)/spare_plan
+	STAGE_IN=$(LAYOUT_DIR)/14_fill.odb STAGE_OUT=$(BUILD)/spare_plan/15_spares SPARE_PLAN_ONLY=1 \
+	  CONGESTION_REPORT=$(LAYOUT_DIR)/10_global_route.congestion.rpt BASE_CHAINS=$(LAYOUT_DIR)/7_scan_stitch.chains \
+	  $(call pnr_command,flow/spares.tcl,$(LOG_DIR)/spare_reach.log)
+	@grep -E '^Spares: (no ungated|[0-9]+ ungated|leaf |flop .* on |type sedfxtp|type sdfrtp|no free scan|farthest|worst clock)' $(LOG_DIR)/spare_reach.log
 
 # Antenna sinks of the routed ECO by OpenROAD's checker, then a buffer before each of them
 FLOW_HOME ?= /opt/orfs/flow
@@ -350,6 +359,16 @@ edge-nets: $(LAYOUT_DIR)/8_placed.odb
 	@grep '^Edge' $(LOG_DIR)/edge_nets.log
 
 # Placed setup slack and the worst read path of each memory, for the run records
+# Enable paths of the clock gates, read paths and input hold of the memories, at ss and ff
+# on the final layout's extracted wires
+gate-paths: $(FINAL).def
+	@mkdir -p $(LOG_DIR)
+	for corner in slow fast; do \
+	  VIEW_DEF=$(FINAL).def GATE_CORNER=$$corner openroad -exit -no_splash flow/gate_paths.tcl \
+	    > $(LOG_DIR)/gate_paths_$$corner.log 2>&1 || { tail -20 $(LOG_DIR)/gate_paths_$$corner.log; exit 1; }; \
+	  grep -E '^(Gates|Memory)' $(LOG_DIR)/gate_paths_$$corner.log; \
+	done
+
 read-paths: $(LAYOUT_DIR)/8_placed.odb
 	@mkdir -p $(LOG_DIR)
 	STAGE_IN=$(LAYOUT_DIR)/8_placed.odb $(call pnr_command,flow/read_paths.tcl,$(LOG_DIR)/read_paths.log)

@@ -425,16 +425,20 @@ proc leaf_slew {net} {
 
 # The nearest leaf within reach that takes the flop without a transition at its clock
 # pins worse than the worst leaf of the base; the flop's clock pin stays on it.
-proc attach_leaf {flop x y} {
+# A cluster's later flops try its first flop's leaf first, so that the shift path
+# between them stays on one clock branch.
+proc attach_leaf {flop x y {preferred ""}} {
   set candidates {}
   dict for {name entry} $::leaves {
     lassign $entry net lx ly sinks added
     if {$added >= $::spare_leaf_added} continue
     set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-    if {$distance <= $::spare_leaf_reach} { lappend candidates [list $name $distance] }
+    if {$distance <= $::spare_leaf_reach} {
+      lappend candidates [list $name $distance [expr {$name eq $preferred ? 0 : 1}]]
+    }
   }
   set clock [$flop findITerm CLK]
-  foreach candidate [lsort -real -index 1 $candidates] {
+  foreach candidate [lsort -integer -index 2 [lsort -real -index 1 $candidates]] {
     lassign $candidate name distance
     set entry [dict get $::leaves $name]
     set net [lindex $entry 0]
@@ -469,13 +473,28 @@ dict for {chain flops} $chains {
 }
 set chain_growth [dict create]
 set used_links [dict create]
+# The link flop takes its shift input from the cluster's last spare flop. On the spares'
+# own leaf that hold path has no skew; a link on another leaf is taken only where the
+# leaf has no free scan flop in reach, and is noted, since skew between leaves took
+# the base's least hold margin at ff in release 1.2.
 proc nearest_link {x y leaf} {
+  set best [nearest_link_on $x $y $leaf 1]
+  if {$best eq ""} {
+    set best [nearest_link_on $x $y $leaf 0]
+    if {$best ne ""} { note [format "Spares: no free scan flop on leaf %s, link on another leaf" [$leaf getName]] }
+  }
+  if {$best eq ""} { error "no scan link for spare flops near ($x, $y)" }
+  dict set ::used_links [[lindex $best 0] getName] 1
+  return $best
+}
+proc nearest_link_on {x y leaf same_leaf} {
   set best ""
   set best_distance 1e18
   dict for {chain flops} $::chains {
     if {$chain == $::scan_packet_chain} continue
     foreach flop [lrange $flops 1 end] {
       if {[dict exists $::used_links [$flop getName]]} continue
+      if {$same_leaf && [[$flop findITerm CLK] getNet] ne $leaf} continue
       # A scan input from a chain buffer that drives it alone is a net of the scan path
       # only; one straight from the flop before is that flop's output, whose other loads
       # are then routed again, so it costs a penalty.
@@ -494,14 +513,13 @@ proc nearest_link {x y leaf} {
       if {[[$flop findITerm CLK] getNet] ne $leaf} { set penalty [expr {$penalty + $::spare_other_leaf_penalty}] }
       lassign [inst_centre $flop] fx fy
       set distance [expr {abs($fx - $x) + abs($fy - $y) + $penalty}]
-      if {$distance < $best_distance} {
+      if {$distance < $best_distance && ($same_leaf == 0 || $distance <= $::spare_leaf_reach + $::spare_shared_link_penalty)} {
         set best_distance $distance
         set best $flop
       }
     }
   }
-  if {$best eq ""} { error "no scan link for spare flops near ($x, $y)" }
-  dict set ::used_links [$best getName] 1
+  if {$best eq ""} { return "" }
   list $best $best_distance
 }
 
@@ -524,7 +542,7 @@ foreach site $sites {
     if {[$inst findITerm CLK] ne "NULL"} {
       # A flop needs an ungated leaf within reach; without one the cluster has gates only.
       lassign [inst_centre $inst] fx fy
-      set leaf [attach_leaf $inst $fx $fy]
+      set leaf [attach_leaf $inst $fx $fy [expr {[llength $flops] ? [[lindex $flops 0 1] getName] : ""}]]
       if {$leaf eq ""} {
         note [format "Spares: no ungated core_clk leaf within %.0f um takes %s, which is left out" $::spare_leaf_reach [$inst getName]]
         dict incr by_type [regsub {^sky130_fd_sc_hd__} $master ""] -1
@@ -549,7 +567,7 @@ foreach site $sites {
   if {[llength $flops] == 0} continue
 
   # Scan: the cluster's flops go between a scan flop of a core chain and the one before it.
-  lassign [nearest_link $x $y [lindex $flops 0 1]] after link_distance
+  lassign [nearest_link $x $y [lindex $flops end 1]] after link_distance
   set worst_link [expr {max($worst_link, $link_distance)}]
   set chain [dict get $chain_of [$after getName]]
   set shift_net [[$after findITerm SCD] getNet]
