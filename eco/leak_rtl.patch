@@ -1,6 +1,6 @@
 --- a/rtl/acq_ctrl.sv
 +++ b/rtl/acq_ctrl.sv
-@@ -38,6 +38,7 @@
+@@ -39,6 +39,7 @@
    output logic [15:0] burst_samples,
    output logic [4:0] scale_shift,
    output logic [15:0] lock_threshold,
@@ -8,33 +8,25 @@
    output logic sample_search,
    output logic sample_refine,
    output logic sample_track,
-@@ -92,10 +93,6 @@
+@@ -93,9 +94,15 @@
    // 2 cycles after the pulse, which is the earliest input that may complete sample 0.
    localparam logic [1:0] ARM_DELAY = 2'd3;
  
 -  // The leak field only matters to the leaky revision of the bin update.
 -  logic unused_leak;
 -  assign unused_leak = ^cfg_leak;
--
++  // The leak field keeps the free clock. A metal-only revision can add no clock gate,
++  // so its register is an enable flop beside the gated working configuration.
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      leak <= '0;
++    end else if (start_req) begin
++      leak <= cfg_leak;
++    end
++  end
+ 
    logic [2:0] state;
    logic [3:0] burst_count;
- 
-@@ -118,6 +115,7 @@
-       capture_bursts <= '0;
-       scale_shift <= '0;
-       lock_threshold <= '0;
-+      leak <= '0;
-       centre_word <= '0;
-     end else if (start_req) begin
-       burst_samples <= {cfg_period_bins, 2'b00};
-@@ -127,6 +125,7 @@
-       capture_bursts <= cfg_capture_bursts;
-       scale_shift <= cfg_scale_shift;
-       lock_threshold <= cfg_lock_threshold;
-+      leak <= cfg_leak;
-       centre_word <= start_centre;
-     end
-   end
 --- a/rtl/bin_comb.sv
 +++ b/rtl/bin_comb.sv
 @@ -1,7 +1,8 @@
@@ -47,7 +39,7 @@
  // of the winning root at the 12 samples around the winner are summed into u_comb, and in
  // tracking the centre-lane energies around the tracked sample are kept for the filter and
  // the tracked sample raises ts_strobe one cycle after its best_valid.
-@@ -15,6 +16,7 @@
+@@ -16,6 +17,7 @@
    input  logic [15:0] burst_samples,
    input  logic [4:0] scale_shift,
    input  logic [15:0] lock_threshold,
@@ -55,7 +47,7 @@
  
    // sample in flight
    input  logic sample_search,
-@@ -94,7 +96,7 @@
+@@ -95,7 +97,7 @@
    //--------------------------------------------------------------------------
  
    logic bin_closing;
@@ -64,7 +56,7 @@
    logic [31:0] bin_energy;
    logic [1:0] bin_root;
  
-@@ -110,7 +112,7 @@
+@@ -120,7 +122,7 @@
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) update_stage <= '0;
@@ -73,7 +65,7 @@
    end
  
    // block exponent, stepped at the first sample of each burst
-@@ -193,16 +195,34 @@
+@@ -217,16 +219,34 @@
    assign stored_energy = update_first ? 6'd0 : stored_byte[5:0];
    assign stored_root = update_first ? 2'd0 : stored_byte[7:6];
  
@@ -121,7 +113,7 @@
    logic sample_search;
    logic sample_refine;
    logic sample_track;
-@@ -219,6 +220,7 @@
+@@ -220,6 +221,7 @@
      .burst_samples(burst_samples),
      .scale_shift(scale_shift),
      .lock_threshold(lock_threshold),
@@ -129,7 +121,7 @@
      .sample_search(sample_search),
      .sample_refine(sample_refine),
      .sample_track(sample_track),
-@@ -281,6 +283,7 @@
+@@ -283,6 +285,7 @@
      .burst_samples(burst_samples),
      .scale_shift(scale_shift),
      .lock_threshold(lock_threshold),
