@@ -201,18 +201,30 @@ proc load_of {word} {
 # Leak registers: payload and configuration in the decoder, working in acq_ctrl
 #----------------------------------------------------------------------------
 
+# The base gates the clocks of the registers beside the leak fields. Their loads are the
+# enables kept inside the gated groups, or the gate's enable where none is kept.
+proc gate_enable {gate} {
+  set inst [[ord::get_db_block] findInst $gate]
+  if {$inst eq "NULL"} { error "no clock gate $gate in the base database" }
+  pin_net $inst GATE
+}
+
 set payload_model [flop {u_pkt_if.u_decoder.payload_scale_shift\[0\]$_DFFE_PP_}]
 set config_model [flop {u_pkt_if.u_decoder.cfg_scale_shift\[0\]$_DFFE_PP0P_}]
-set working_model [flop {u_acq_ctrl.scale_shift\[0\]$_DFFE_PP0P_}]
+set working_model [flop {u_acq_ctrl.scale_shift\[0\]$_DFF_PP0_}]
 set config_load [load_of {u_pkt_if.u_decoder.cfg_scale_shift\[%d\]$_DFFE_PP0P_}]
-set working_load [load_of {u_acq_ctrl.scale_shift\[%d\]$_DFFE_PP0P_}]
+# The working configuration loads at START alone, the enable of its clock gate.
+set working_load [gate_enable u_acq_ctrl.u_start_gate.u_cell]
+# The payload fields keep their whole load condition as the enable inside their gated
+# group, so the leak field on the free clock takes the same enable net.
+set payload_load [pin_net $payload_model DE]
 
 set leak {}
 foreach k {0 1} {
   # payload word 1 bits 9:8 reach payload0 too, so its D nets are the FIFO's data bits
   set fifo_bit [pin_net [flop "u_pkt_if.u_decoder.payload0\\\[[expr {8 + $k}]\\\]\$_DFFE_PP_"] D]
   lassign [inst_centre $payload_model] x y
-  set payload [register payload_leak\[$k\] sedfxtp_2 $x $y [list D $fifo_bit DE [pin_net $payload_model DE]] 0]
+  set payload [register payload_leak\[$k\] sedfxtp_2 $x $y [list D $fifo_bit DE $payload_load] 0]
   lassign [inst_centre $config_model] x y
   set config [register cfg_leak\[$k\] sdfrtp_2 $x $y {} 1]
   hold_mux cfg_leak\[$k\] $config $config_load [pin_net $payload Q]
@@ -238,11 +250,25 @@ foreach line [split [string trim [read $channel]] \n] {
 }
 close $channel
 set kept_base $kept_found
+set kept_buffered [dict create]
 for {set k 0} {$k < 6} {incr k} {
   if {![dict exists $kept_found $k,true] && ![dict exists $kept_found $k,false]} { error "no net of kept_energy\[$k\]" }
 }
+# A kept bit feeds up to five gates of the share and the subtraction across the group's
+# clusters, so a true net from a base cell of the weakest drive takes a spare buffer
+# nearest its driver first.
 proc kept {k} {
-  if {[dict exists $::kept_found $k,true]} { return [lindex [dict get $::kept_found $k,true] 0] }
+  if {[dict exists $::kept_found $k,true]} {
+    set net [lindex [dict get $::kept_found $k,true] 0]
+    set driver [$net getFirstOutput]
+    if {![dict exists $::kept_buffered $k] && $driver ne "NULL"
+        && [regexp {_[01]$} [[[$driver getInst] getMaster] getName]]} {
+      set net [gate buf_2 bin_leak_kept_buffer_$k [list A $net X] [source_of $net]]
+      dict set ::kept_found $k,true [list $net]
+    }
+    dict set ::kept_buffered $k 1
+    return [lindex [dict get $::kept_found $k,true] 0]
+  }
   set net [gate inv_2 bin_leak_kept_$k [list A [lindex [dict get $::kept_found $k,false] 0] Y]]
   dict set ::kept_found $k,true [list $net]
   return $net
@@ -305,7 +331,8 @@ set result(5) [gate mux2_2 bin_leak_r5 [list A0 $high_agree A1 [kept 5] S $borro
 set stage3_flop [flop {u_bin_comb.update_stage\[3\]$_DFF_PP0_}]
 set stage3 [pin_net $stage3_flop Q]
 set patch_cells {}
-for {set k 0} {$k < 6} {incr k} {
+# The top bit ends the borrow chain, the longest path, so it takes the nearest flop first.
+for {set k 5} {$k >= 0} {incr k -1} {
   lassign [source_of $result($k)] x y
   set register [register kept_energy\[$k\] sedfxtp_2 $x $y [list D $result($k) DE $stage3] 0]
   set q [pin_net $register Q]
