@@ -12,7 +12,9 @@ and the tree count under '(flat)'.
 
 With --groups FILE, each line 'name pattern [pattern...]' (shell patterns on
 instance names) gives a register group, and its flops' and gates' power is
-printed too. The script fails on a missing or unreadable table, on a row it
+printed too. With --netlist and --activity (the final netlist and sign-off's
+activity/activity.tcl), each clock gate's enable is printed with the share of
+the run in which it is high, the load rate of the registers behind it. The script fails on a missing or unreadable table, on a row it
 cannot parse, and on a group pattern that matches nothing.
 """
 import argparse
@@ -61,6 +63,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("table", help="power/instances.tsv of a sign-off run")
     parser.add_argument("--groups", help="register groups: name and instance patterns a line")
+    parser.add_argument("--netlist", help="final netlist, for the clock gates' enable nets")
+    parser.add_argument("--activity", help="sign-off's activity/activity.tcl of the same run")
     parser.add_argument("--json", help="write the figures here too")
     args = parser.parse_args()
 
@@ -119,13 +123,45 @@ def main():
             groups[name] = {"patterns": patterns, "flops": flops, "gates": gates, "mw": watts * 1e3}
             print(f"{name:28s} {flops:6d} {gates:6d} {watts * 1e3:8.3f}")
 
+    gates = {}
+    if args.netlist or args.activity:
+        if not (args.netlist and args.activity):
+            sys.exit("power_breakdown: --netlist and --activity go together")
+        activity = {}
+        # Pin and port activity, one line each, then the script that applies it
+        with open(args.activity) as handle:
+            for number, line in enumerate(handle, start=1):
+                if not line.startswith("set "):
+                    break
+                match = re.match(r'set "::so::activity\((.*)\)" \{(\S+) (\S+)\}$', line.strip())
+                if not match:
+                    sys.exit(f"power_breakdown: {args.activity}:{number}: unparsed line")
+                activity[match.group(1).replace("\\", "")] = (float(match.group(2)), float(match.group(3)))
+        text = open(args.netlist).read()
+        for match in re.finditer(r"sky130_fd_sc_hd__s?dlclkp_\d+\s+\\?(\S+)\s*\((.*?)\);", text, re.S):
+            name, body = match.groups()
+            enable = re.search(r"\.GATE\(\\?([^\s)]+)\s*\)", body)
+            if not enable:
+                sys.exit(f"power_breakdown: clock gate {name} has no GATE net in {args.netlist}")
+            net = enable.group(1)
+            pin = f"{name}.GATE"
+            if pin not in activity:
+                sys.exit(f"power_breakdown: no activity for {pin}, the enable of {name}")
+            gates[name] = {"enable": net, "toggles_per_s": activity[pin][0], "high": activity[pin][1]}
+        if not gates:
+            sys.exit(f"power_breakdown: no clock gate in {args.netlist}")
+        print()
+        print(f"{'clock gate':60s} {'enable high':>12s}")
+        for name in sorted(gates):
+            print(f"{name:60s} {100 * gates[name]['high']:11.4f}%")
+
     if args.json:
         with open(args.json, "w") as handle:
             json.dump({"total_mw": total * 1e3,
                        "parts": {name: {"cells": parts[name][0], "mw": parts[name][1] * 1e3} for name in PARTS},
                        "units": {unit: {name: value * 1e3 for name, value in entry.items()}
                                  for unit, entry in units.items()},
-                       "groups": groups}, handle, indent=1)
+                       "groups": groups, "gates": gates}, handle, indent=1)
 
 
 if __name__ == "__main__":
