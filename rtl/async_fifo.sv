@@ -27,7 +27,8 @@ module async_fifo #(
   localparam int DEPTH = 1 << ADDRESS_BITS;
   localparam int POINTER_BITS = ADDRESS_BITS + 1;
 
-  logic [WIDTH-1:0]        storage [DEPTH];
+  // packed, so that the gated words stay registers and are never read as a memory
+  logic [DEPTH-1:0][WIDTH-1:0] storage;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] write_pointer_next;
   logic [POINTER_BITS-1:0] write_gray;
