@@ -14,10 +14,45 @@ report_corners "Routed"
 puts "Routed: [count_violations] slew, capacitance and fanout violations"
 detailed_route -check_only -output_drc $::env(STAGE_OUT).before.drc.rpt
 
+# Far clock sinks. A register far from its leaf buffer loads the whole leaf with a long
+# wire, so a buffer beside the leaf buffer takes the far registers of that leaf.
+proc buffer_far_sinks {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set count 0
+  foreach driver [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$driver getName]]} continue
+    set net [[$driver findITerm X] getNet]
+    set box [$driver getBBox]
+    set dx [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set dy [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+      set inst [$iterm getInst]
+      if {[regexp {dlclkp} [[$inst getMaster] getName]]} continue
+      set sink [$inst getBBox]
+      set distance [expr {abs(([$sink xMin] + [$sink xMax]) / 2.0 / $dbu - $dx) + abs(([$sink yMin] + [$sink yMax]) / 2.0 / $dbu - $dy)}]
+      if {$distance > $::clock_far_sink} {
+        lappend far "[$inst getName]/CLK"
+        puts [format "Far clock sink %s, %.0f um from %s" [$inst getName] $distance [$driver getName]]
+      }
+    }
+    if {[llength $far] == 0} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    insert_buffer -buffer_cell $::clock_far_buffer -load_pins [get_pins $far] -location [list $dx $dy] \
+      -buffer_name clkbuf_far_$count -net_name clknet_far_$count
+    incr count
+  }
+  puts "Far clock sinks: $count leaves buffered"
+}
+
 # Repair on the routed wires; touched nets lose their wires and are routed again. Antenna
 # repeaters go in first, so that the slew repair sees the nets that they cut.
 for {set round 1} {$round <= 3} {incr round} {
   global_route -start_incremental
+  if {$round == 1} { buffer_far_sinks }
   repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
   repair_design_every_net 1
   repair_timing -setup -setup_margin $setup_margin

@@ -75,6 +75,12 @@ set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_max_skew 0.15
 set clock_sink_cluster 20
+# A register clock pin farther than this from its leaf buffer, in um, gets a buffer of its
+# own at that leaf buffer in the routed ECO: the tree builder left single sinks 360 to
+# 590 um away, whose wire took every pin of their leaves past sign-off's 150 ps at tt
+# (run r58)
+set clock_far_sink 300.0
+set clock_far_buffer sky130_fd_sc_hd__clkbuf_16
 set hold_margin 0.10
 set setup_margin 0.05
 set slew_margin 10
