@@ -41,11 +41,54 @@ proc buffer_far_sinks {} {
     if {[llength $far] == 0} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    insert_buffer -buffer_cell $::clock_far_buffer -load_pins [get_pins $far] -location [list $dx $dy] \
+    # Halfway to the far registers, so that each half of the long wire has a driver of
+    # its own; at the leaf buffer the far pin of run r61 still saw 152.78 ps at tt.
+    set sx 0.0
+    set sy 0.0
+    foreach pin $far {
+      set sink [[[ord::get_db_block] findInst [regsub {/CLK$} $pin ""]] getBBox]
+      set sx [expr {$sx + ([$sink xMin] + [$sink xMax]) / 2.0 / $dbu}]
+      set sy [expr {$sy + ([$sink yMin] + [$sink yMax]) / 2.0 / $dbu}]
+    }
+    set bx [expr {($dx + $sx / [llength $far]) / 2.0}]
+    set by [expr {($dy + $sy / [llength $far]) / 2.0}]
+    insert_buffer -buffer_cell $::clock_far_buffer -load_pins [get_pins $far] -location [list $bx $by] \
       -buffer_name clkbuf_far_$count -net_name clknet_far_$count
     incr count
   }
   puts "Far clock sinks: $count leaves buffered"
+}
+
+# Port buffers stay out of the repair (each port keeps its own), so one whose output
+# breaks its slew or load limit on the routed wire, as fe_freq_word[6]'s buf_2 did with
+# 205.5 fF against 198.7 in run r61, takes the next size here.
+proc upsize_port_buffers {} {
+  with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+  set done [dict create]
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} { set pin [get_pins -quiet -of_objects [get_nets -quiet $name] -filter "direction == output"] }
+    foreach one $pin {
+      set iterm [sta::sta_to_db_pin $one]
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [llength [$net getBTerms]] == 0} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set inst [$driver getInst]
+      if {![$inst isDoNotTouch] || [dict exists $done [$inst getName]]} continue
+      if {![regexp {^sky130_fd_sc_hd__(clk)?buf_(\d+)$} [[$inst getMaster] getName] -> kind size]} continue
+      set next [dict get {1 2 2 4 4 8 6 8 8 12 12 16 16 16} $size]
+      if {$next == $size} continue
+      $inst setDoNotTouch 0
+      replace_cell [$inst getName] sky130_fd_sc_hd__buf_$next
+      $inst setDoNotTouch 1
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+      dict set done [$inst getName] 1
+      puts "Port buffer [$inst getName] on [$net getName]: [[$inst getMaster] getName]"
+    }
+  }
 }
 
 # Repair on the routed wires; touched nets lose their wires and are routed again. Antenna
@@ -53,6 +96,7 @@ proc buffer_far_sinks {} {
 for {set round 1} {$round <= 3} {incr round} {
   global_route -start_incremental
   if {$round == 1} { buffer_far_sinks }
+  upsize_port_buffers
   repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
   repair_design_every_net 1
   repair_timing -setup -setup_margin $setup_margin
