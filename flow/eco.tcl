@@ -91,11 +91,51 @@ proc upsize_port_buffers {} {
   }
 }
 
+# Early memory clocks. A gated memory clock that reaches its pin well before the flops
+# that capture its read data (u_fft's port 1 at -0.266 ns against the project's 0.25
+# ns limit in run r62) takes a clock buffer in front of the pin.
+set sram_clock_early 0.125
+set sram_clock_buffer sky130_fd_sc_hd__clkbuf_4
+proc delay_early_sram_clocks {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    foreach port {0 1} {
+      set clock [get_pins -quiet $name/clk$port]
+      set net [[sta::sta_to_db_pin $clock] getNet]
+      if {$net eq "NULL"} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![regexp {dlclkp} [[[$driver getInst] getMaster] getName]]} continue
+      set capture {}
+      foreach end [get_fanout -from [get_pins -quiet $name/dout$port*] -endpoints_only] {
+        set flop [regsub {/[^/]+$} [get_full_name $end] ""]
+        set pin [get_pins -quiet $flop/CLK]
+        if {[llength $pin] == 1} { lappend capture [get_property $pin arrival_max_rise] }
+      }
+      if {[llength $capture] == 0} continue
+      set mean [expr {[tcl::mathop::+ {*}$capture] / double([llength $capture])}]
+      set early [expr {$mean - [get_property $clock arrival_max_rise]}]
+      if {$early <= $::sram_clock_early} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+      insert_buffer -buffer_cell $::sram_clock_buffer -load_pins $clock \
+        -buffer_name clkbuf_sram_$count -net_name clknet_sram_$count
+      puts [format "SRAM clock %s/clk%d %.3f ns before its capture flops: %s" $name $port $early $::sram_clock_buffer]
+      incr count
+    }
+  }
+  puts "Early SRAM clocks: $count delayed"
+}
+
 # Repair on the routed wires; touched nets lose their wires and are routed again. Antenna
 # repeaters go in first, so that the slew repair sees the nets that they cut.
 for {set round 1} {$round <= 3} {incr round} {
   global_route -start_incremental
-  if {$round == 1} { buffer_far_sinks }
+  if {$round == 1} {
+    buffer_far_sinks
+    delay_early_sram_clocks
+  }
   upsize_port_buffers
   repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
   repair_design_every_net 1
