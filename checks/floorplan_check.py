@@ -371,10 +371,11 @@ def check_chains(design, lefs, report):
             elif pin == "A" and depth < 16:
                 master = components[component]["master"]
                 output = None
-                if re.search(r"__(buf|clkbuf|dly)", master):
-                    output = net_of.get((component, "X"))
-                elif re.search(r"__(inv|clkinv)", master):
+                # bufinv is an inverter (output Y) despite its name
+                if re.search(r"__(bufinv|inv|clkinv)_", master):
                     output = net_of.get((component, "Y"))
+                elif re.search(r"__(buf|bufbuf|clkbuf|clkdlybuf\w*|dly\w*)_", master):
+                    output = net_of.get((component, "X"))
                 if output:
                     reached.extend(through_buffers(output, depth + 1))
         return reached
