@@ -52,6 +52,8 @@ set spare_gap_flop 16.0
 # lie from the centre of its leaf's sinks; a cluster without such a leaf has no flops.
 set spare_leaf_added 4
 set spare_leaf_reach 80.0
+# Share of the base's worst leaf transition up to which a leaf takes spare flops
+set spare_leaf_slew_share 0.97
 # Extra distance, in um, of a scan link that is a register's output rather than a
 # chain buffer's net of its own
 set spare_shared_link_penalty 80.0

@@ -464,6 +464,10 @@ dict for {name entry} $leaves {
   dict set base_slew $name [leaf_slew [lindex $entry 0]]
 }
 note [format "Spares: worst clock transition of the base's ungated leaves %.3f ns, estimated" $leaf_slew_limit]
+# A share of it stays free for the wires of a later change beside the leaf: the leaky
+# revision's new nets took a spare leaf from 148.6 to 151.2 ps at tt (runs r63, r64).
+set leaf_slew_limit [expr {$leaf_slew_limit * $spare_leaf_slew_share}]
+note [format "Spares: a leaf takes spare flops up to %.3f ns, estimated" $leaf_slew_limit]
 
 # Scan chains in shift order; spare flops go between two scan flops of a core chain.
 set chains [scan_chain_order]
