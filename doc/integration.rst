@@ -137,59 +137,40 @@ Clocks and resets
 
 ``core_clk`` (south edge) runs at 83.33 MHz and ``pkt_clk`` (west edge) at
 50 MHz, with no phase relation. Each clock has a tree of its own inside the
-block, from the pin to 9,517 core_clk registers and 364 pkt_clk registers in
-the base revision, and to the 52 spare flops beside them.
+block, from the pin to 9,536 core_clk registers and 364 pkt_clk registers in
+the base revision, and to the 49 spare flops beside them. 49 clock gates stand
+in the core tree, ten of them at the memories.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
 
 The insertion delay was measured on the final layout of the base revision, run
-r19, by ``flow/clock_latency.tcl``. Each corner was timed in a session of its
+r65, by ``flow/clock_latency.tcl``. Each corner was timed in a session of its
 own with the functional constraints, the clock pin driven by ``buf_2`` as in
-the port constraints, and the 5% OCV derate taken off. The figures are the
-rising-edge arrival at the register clock pins, counted from the clock pin of
-the block.
+the port constraints, and the 5% OCV derate taken off, on parasitics extracted
+from the final DEF in OpenROAD with the maximum, nominal and minimum rules, as
+the hand-off's SPEF and sign-off's are. The figures are the rising-edge arrival
+at the register clock pins, counted from the clock pin of the block. The
+layout's own extraction was not run for this table.
 
-Two sets of parasitics were read. The layout's own SPEF (maximum rules at
-ss_100C_1v60, minimum at ff_n40C_1v95) is what the layout stages timed. The
-hand-off's SPEF is extracted from the final DEF in OpenROAD, as sign-off's is,
-and for this note we extracted the DEF the same way with the maximum, nominal
-and minimum rules. On the same DEF the layout's SPEF gives insertion delays 2%
-to 8% shorter, so the chip should take the OpenROAD rows, which match the
-hand-off views.
-
-=============  ========  ==========  ========  =========  ========  =====================
-corner         clock     parasitics  min (ns)  mean (ns)  max (ns)  SRAM clock pins (ns)
-=============  ========  ==========  ========  =========  ========  =====================
-ss_100C_1v60   core_clk  OpenROAD    3.979     4.169      4.435     4.032 to 4.292 (est.)
-ss_100C_1v60   core_clk  layout      3.902     4.039      4.251     3.917 to 4.109 (est.)
-tt_025C_1v80   core_clk  OpenROAD    2.203     2.320      2.472     2.238 to 2.394 (est.)
-ff_n40C_1v95   core_clk  OpenROAD    1.473     1.536      1.623     1.481 to 1.590 (est.)
-ff_n40C_1v95   core_clk  layout      1.407     1.473      1.531     1.426 to 1.508 (est.)
-ss_100C_1v60   pkt_clk   OpenROAD    1.779     1.798      1.824     none
-ss_100C_1v60   pkt_clk   layout      1.659     1.674      1.692     none
-tt_025C_1v80   pkt_clk   OpenROAD    1.012     1.024      1.040     none
-ff_n40C_1v95   pkt_clk   OpenROAD    0.680     0.689      0.699     none
-ff_n40C_1v95   pkt_clk   layout      0.626     0.632      0.639     none
-=============  ========  ==========  ========  =========  ========  =====================
+=============  ========  ========  =========  ========  =====================
+corner         clock     min (ns)  mean (ns)  max (ns)  SRAM clock pins (ns)
+=============  ========  ========  =========  ========  =====================
+ss_100C_1v60   core_clk  4.346     4.490      5.005     4.525 to 4.696 (est.)
+tt_025C_1v80   core_clk  2.409     2.488      2.780     2.479 to 2.573 (est.)
+ff_n40C_1v95   core_clk  1.582     1.637      1.823     1.624 to 1.687 (est.)
+ss_100C_1v60   pkt_clk   1.621     1.647      1.691     none
+tt_025C_1v80   pkt_clk   0.916     0.935      0.965     none
+ff_n40C_1v95   pkt_clk   0.612     0.625      0.645     none
+=============  ========  ========  =========  ========  =====================
 
 The SRAM clock pins are the ten live ones (``clk0`` of every macro and
-``clk1`` of ``u_fft``). The other eight ``clk1`` pins are tied low. The SRAMs
-have a typical view only, so the load of their clock pins and every figure of
-those pins are estimates.
-
-The same script on the ECO revision's final layout, which keeps every cell of
-that base layout in place, gave the same figures within 3 ps, as its tree is
-frozen. The differences are all later, by 1 ps on the core_clk mean and max at
-tt (2.321 and 2.473 ns) and with the layout's SPEF at ff (1.474 and 1.532 ns),
-by 1 and 3 ps on the core_clk mean and max at ss with OpenROAD's parasitics
-(4.170 and 4.438 ns), and by 1 ps on the pkt_clk minimum at ff with OpenROAD's
-parasitics (0.681 ns). Its 13 added flops join existing leaves of the tree.
-
-The table is of run r19, before the spare cells. The spare stage put 52 spare
-flops on 28 leaves of core_clk, whose latest insertion delay at ss rose by
-0.003 to 0.055 ns, with the spread within each leaf at most 0.011 ns (``make
-spare-leaves`` on the base of run r46); the other leaves kept their sinks.
+``clk1`` of ``u_fft``), each behind the clock gate of its wrapper. The other
+eight ``clk1`` pins are tied low. The SRAMs have a typical view only, so the
+load of their clock pins and every figure of those pins are estimates. The
+core_clk maximum is a register that the routed ECO gave a buffer of its own,
+far from its leaf buffer. The ECO revision keeps this tree, frozen, with its
+new registers on spare flops that the base already clocks.
 
 The port budgets below count from the mean arrival at the block's registers.
 The chip's tree should therefore reach each clock pin earlier than the
@@ -281,6 +262,16 @@ project README (Targets and results) gives the measured drop with its run,
 0.044% in run r09 with every met5 strap fed, so the chip must feed every strap
 for the block's figure to hold.
 
+The block's power is 73.25 mW on the workload run of the top-level testbench
+(the PSS search of one case at the fastest input cadence, 4.11 ms at
+tt_025C_1v80, mode func), by sign-off's figure of the base revision's run r62;
+54 mW of it is the 6 mW a macro that the specification charges for the supply
+check. The memories' clocks are gated inside their wrappers and the rarely
+loaded register groups behind clock gates of their own. All of this lies
+inside the block: its pins, their timing budgets, the clock and reset ports
+and the power pins are those of release 1.2, and the chip sees the same
+interface.
+
 Fill and density
 ----------------
 
@@ -324,19 +315,18 @@ met3, via3 and met4 differ from the base's. Every pin shape and the power grid
 Spare cells
 -----------
 
-The base carries 988 spare cells in 44 clusters, so that a late change can be
-made in metal alone: 29 scan flops with enable (``sedfxtp_2``), 23 with reset
-(``sdfrtp_2``), 74 ``mux2_2``, 130 ``nand2_2``, 94 ``nor2_2``, 124 ``inv_2``,
-44 ``xor2_2``, 50 ``xnor2_2``, 50 ``a21oi_2``, 44 ``o21ai_2``, 82 ``buf_2``,
-44 ``clkdlybuf4s25_2``, 156 ``diode_2`` and one ``conb_1`` a cluster. Their
-instances are named ``spare_CLUSTER_TYPE_N``. Fourteen clusters lie in the V1
-and H2 crossing and along H2 east of it, beside the logic of the leaky change,
-and thirty along the channels at about 200 um. The ECO revision takes 58 of
-them. A spare gate's inputs are tied to its cluster's tie cell and its output
-is open; a spare flop loads 0 at every clock edge, sits on a core_clk leaf that
-no clock gate drives and is part of a scan chain of the core domain, so the
-chains are longer than in release 1.1 (chains 0 to 6 hold 1,360 to 1,383
-flops). To the chip the spares are ordinary cells of the block: they draw
+The base carries 1,007 spare cells in 45 clusters, so that a late change can
+be made in metal alone: 26 scan flops with enable (``sedfxtp_2``), 23 with
+reset (``sdfrtp_2``), 76 ``mux2_2``, 133 ``nand2_2``, 96 ``nor2_2``, 127
+``inv_2``, 45 ``xor2_2``, 51 ``xnor2_2``, 51 ``a21oi_2``, 45 ``o21ai_2``, 84
+``buf_2``, 45 ``clkdlybuf4s25_2``, 160 ``diode_2`` and one ``conb_1`` a
+cluster (run r65). Their instances are named ``spare_CLUSTER_TYPE_N``. Fourteen
+clusters lie beside the logic of the leaky change, the others along the
+channels at about 200 um. The ECO revision takes 63 of them. A spare gate's
+inputs are tied to its cluster's tie cell and its output is open; a spare flop
+loads 0 at every clock edge, sits on a core_clk leaf that no clock gate drives
+and is part of a scan chain of the core domain (chains 0 to 6 hold 1,362 to
+1,382 flops). To the chip the spares are ordinary cells of the block: they draw
 leakage and, for the flops, clock power, which the Liberty views include.
 
 Hand-off views

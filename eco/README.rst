@@ -89,32 +89,37 @@ each listed net next to its sink and routes it again.
 Results
 -------
 
-From ``make eco`` and the targets of ``make eco-checks`` on the base of run r46,
-and the revision's sign-off (run r47, SIGNOFF PASS):
+From ``make eco`` and the targets of ``make eco-checks`` on the base of run r65,
+and the revision's sign-off (run r66, SIGNOFF PASS):
 
 =================================  ======================================================
 figure                             value
 =================================  ======================================================
-spares used                        58 of 988: 8 sedfxtp, 5 sdfrtp, 5 mux2, 10 nand2,
-                                   8 nor2, 8 inv, 5 a21oi, 3 xor2, 6 xnor2; the farthest
-                                   92.1 um from the point it serves
+spares used                        63 of 1,007: 8 sedfxtp, 5 sdfrtp, 5 mux2, 10 nand2,
+                                   8 nor2, 8 inv, 5 buf, 5 a21oi, 3 xor2, 6 xnor2; the
+                                   farthest 91.0 um from the point it serves
 cells added, removed               0, 0 (sign-off's frozen check)
 cells resized, moved               0, 0
-nets rerouted                      575 (97 on purpose)
+nets rerouted                      761 (102 on purpose)
 held layers                        base_layers, via4, met5 (frozen); 36 GDS layers but
                                    mcon, met1 to met4 and via to via3 equal once merged
                                    (``make check-mask-layers``)
-setup, ss_100C_1v60, func          0.318 ns worst, 1.677 ns on the leak path
-hold, ff_n40C_1v95, func           0.078 ns worst, 0.544 ns on the leak path
-router DRC, antenna                0 violations; 9 nets cured by metal bridges, no
-                                   spare diode needed
+leak path, layout's extraction     +0.743 ns of setup at ss, +0.557 ns of hold at ff
+router DRC, antenna                0 violations
 equivalence, patched RTL           proved (``make eco-equiv``)
 scan shift, four-state check       8 chains, 0 mismatches; PASS
 =================================  ======================================================
 
-The slacks on the leak path are the layout's own extraction; sign-off's worst
-slack of the revision is given in the README's table. Release 1.1's revision
-added 54 cells and had 1.945 ns of setup and 0.584 ns of hold on the leak path.
+The base gates the clocks of the registers beside the leak fields (the
+specification's section Power), while the leak fields and the change's own
+registers stay enable flops on the free clock, on spare flops that ungated
+leaves clock. The mapping therefore takes the working copy's load from its
+clock gate's enable and the other loads from the enables kept inside the gated
+groups. The two kept bits of weak base drivers take a spare buffer, and the top
+kept bit's register the nearest spare flop first, which took the leak path from
+-0.436 ns (run r57's base) to a positive slack. Release 1.2's revision had
++1.677 and +0.544 ns on the leak path, and release 1.1's, which added 54 cells,
++1.945 and +0.584 ns.
 
 Make targets
 ------------

@@ -61,6 +61,20 @@ r49    724d334   sign-off PASS, record   47,403 placed   +0.318  0.0     0.078  
 r50    baa1786   make signoff            47,403 placed   +0.318  0.0     0.078  0          0    566,349  ``r20_spares.rst``
 r51    baa1786   release PASS, base      47,403 placed   +0.318  0.0     0.078  0          0    566,349  ``r20_spares.rst``
 r52    baa1786   release PASS, ECO       47,403 placed   +0.318  0.0     0.078  0          0    566,349  ``r20_spares.rst``
+r53    -         memory gates, measured  38,510          -       -       -      108 short  -    -        ``r21_power.rst``
+r54    -         global route, seed 1    38,381          -       -       -      3,850      -    -        ``r21_power.rst``
+r55    -         global route, seed 2    38,381          -       -       -      343        -    -        ``r21_power.rst``
+r56    -         global route, seed 3    38,381          -       -       -      303        -    -        ``r21_power.rst``
+r57    914c4fd   sign-off FAIL, rtl      47,882 placed   +0.023  0.0     0.149  0          0    564,644  ``r21_power.rst``
+r58    32849e4   sign-off FAIL, clocks   47,766 placed   +0.192  0.0     0.150  0          0    561,642  ``r21_power.rst``
+r59    -         global route, tree      38,360          -       -       -      3 short    -    -        ``r21_power.rst``
+r60    -         global route, sinks     38,360          -       -       -      stopped    -    -        ``r21_power.rst``
+r61    86897f6   sign-off FAIL, clocks   47,833 placed   +0.191  0.0     0.150  0          0    562,033  ``r21_power.rst``
+r62    47ff8ab   sign-off FAIL, record   47,820 placed   +0.199  0.0     0.149  0          0    561,989  ``r21_power.rst``
+r63    f5ee9e1   sign-off, stopped       -               -       -       -      -          -    -        ``r21_power.rst``
+r64    f5ee9e1   sign-off FAIL, clocks   47,819 placed   +0.200  0.0     0.149  0          0    562,007  ``r21_power.rst``
+r65    1124ac5   sign-off PASS, record   47,816 placed   +0.202  0.0     0.142  0          0    561,904  ``r21_power.rst``
+r66    1124ac5   sign-off PASS, record   47,816 placed   +0.196  0.0     0.147  0          0    561,904  ``r21_power.rst``
 =====  ========  ======================  ==============  ======  ======  =====  =========  ===  =======  ===========================
 
 Cell counts are all cells of the synthesized netlist, the nine macros included.
@@ -99,6 +113,14 @@ stage that were never committed, whose sign-off runs were stopped before DRC
 with a clock transition and one cut spacing failed (DRC counts that rule's
 violation). r47 is the leaky revision in metal alone on r46's base. r48 to
 r52 are the runs of release 1.2.
+r53 to r66 are the power recovery of release 1.3 (``runs/r21_power.rst``).
+r53 is the memory step on the flow of release 1.2, routed with its overflow
+for sign-off's power check alone; r54 to r56 are the first gated netlist at
+seeds 1 to 3 with the outline taken from the netlist; r59 and r60 are
+variants of r58's tree that missed the global-route gate and were taken back.
+r63's sign-off passed every check up to LVS and was stopped once r64, the ECO
+revision on it, had failed; r64's figures are the revision's. Their overflow
+is gcell edges short at the end of the first pass where the router stopped.
 r19's layout comes from the flow of commit 367472c with the reset tree and the
 SRAM limit; its database was built before the pin stage gained the designed
 order as an option that is off, which changes no command that runs. Placed cell
