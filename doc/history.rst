@@ -24,7 +24,13 @@ far sinks, a port buffer over its load and an early gated memory clock were
 mended by the routed ECO (runs r58 to r63), and the spare stage keeps 3% of
 the worst leaf transition free for a later change's wires (runs r64, r65). The
 spare cells and the leaky revision in metal alone were rebuilt on the new base
-(runs r65, r66). The run records are in ``runs/r21_power.rst``.
+(runs r65, r66). The release commit is 044a5a0, tagged ``v1.3``: ``signoff
+run --release`` of both revisions passed with the figures of runs r65 and r66
+(runs r68, r69), and ``make signoff`` from a clean checkout (run r67) rebuilt
+both layouts to the same final DEFs and signed both off, and stopped in the ECO
+revision's hand-off on the pin order document, which the pins' new places had
+outdated; the document was written again after the tag. The run records are in
+``runs/r21_power.rst``.
 
 Release 1.2
 -----------

@@ -283,3 +283,31 @@ spares by type                          988: 29 sedfxtp, 23 sdfrtp, 74 mux2,    
 
 The setup and hold figures of every mode and corner of both revisions stand in
 the README, from runs r65 and r66.
+
+Release 1.3 (runs r67 to r69)
+-----------------------------
+
+The release commit is 044a5a0, tagged ``v1.3``. On it:
+
+- ``signoff run --release`` of the base (run r68) and of the ECO revision (run
+  r69), in a clean clone with an empty HOME beside the project's lock: SIGNOFF
+  PASS, 31 passed each. Every one of the 95 figures of each report equals those
+  of runs r65 and r66, and of the README, but the RTL simulation's wall time.
+  The clone's build came from the build of runs r65 and r66, and ``make final
+  gds eco eco-synth`` in the clone found every stage up to date, its inputs
+  being the release commit's by content.
+- ``make signoff`` from a clean checkout (run r67), which rebuilt both
+  revisions from synthesis: exit 1: both sign-off runs PASS (the figures of r65 and r66), every own
+  check passed and the base's hand-off views were built and read back, and the
+  ECO revision's hand-off stopped on its own check of the pin order document,
+  since the gated netlist's pins moved from release 1.2's places along their
+  edges (the south span ends at 1,543.99 um, not 1,558.71 um). The document was written again from both final layouts
+  (``make pin-order-doc``, 133 pins equal in both revisions) after the release
+  commit, so the hand-off that the release commit builds fails that check. Its final DEF of the base has the
+  sha256 of r65's, 2ba724f8241c8a7dcc2528888658157038f4447e45e3442f4904a9bd0781af42,
+  and its ``14_fill.def`` fc2a870a304b8fb2d1580541ef23bbc0c634c8ab5985e2b7a00bad0fcff169dd.
+- CI (``.ci/run``) on a clean clone with an empty HOME: 6 passed, 0 failed, in
+  11 minutes.
+
+``runs/signoff.csv`` holds the figures of ``signoff run --record`` of runs r65
+and r66, since the command refuses ``--record`` in a ``--release`` run.

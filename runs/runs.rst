@@ -75,6 +75,9 @@ r63    f5ee9e1   sign-off, stopped       -               -       -       -      
 r64    f5ee9e1   sign-off FAIL, clocks   47,819 placed   +0.200  0.0     0.149  0          0    562,007  ``r21_power.rst``
 r65    1124ac5   sign-off PASS, record   47,816 placed   +0.202  0.0     0.142  0          0    561,904  ``r21_power.rst``
 r66    1124ac5   sign-off PASS, record   47,816 placed   +0.196  0.0     0.147  0          0    561,904  ``r21_power.rst``
+r67    044a5a0   make signoff, exit 1    47,816 placed   +0.202  0.0     0.142  0          0    561,904  ``r21_power.rst``
+r68    044a5a0   release PASS, base      47,816 placed   +0.202  0.0     0.142  0          0    561,904  ``r21_power.rst``
+r69    044a5a0   release PASS, ECO       47,816 placed   +0.196  0.0     0.147  0          0    561,904  ``r21_power.rst``
 =====  ========  ======================  ==============  ======  ======  =====  =========  ===  =======  ===========================
 
 Cell counts are all cells of the synthesized netlist, the nine macros included.
@@ -113,7 +116,7 @@ stage that were never committed, whose sign-off runs were stopped before DRC
 with a clock transition and one cut spacing failed (DRC counts that rule's
 violation). r47 is the leaky revision in metal alone on r46's base. r48 to
 r52 are the runs of release 1.2.
-r53 to r66 are the power recovery of release 1.3 (``runs/r21_power.rst``).
+r53 to r69 are the power recovery and release 1.3 (``runs/r21_power.rst``).
 r53 is the memory step on the flow of release 1.2, routed with its overflow
 for sign-off's power check alone; r54 to r56 are the first gated netlist at
 seeds 1 to 3 with the outline taken from the netlist; r59 and r60 are

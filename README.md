@@ -95,6 +95,13 @@ handoff`, `make handoff-eco`), each read back in a fresh session.
 
 Open, and listed where they stand:
 
+- The pins of release 1.3 are not at release 1.2's places. The pin placer
+  places them from the netlist, and with the gated netlist they moved along
+  their edges, on their layers (the south span now ends at 1,543.99 um, not
+  1,558.71; the strobe is at 1,057.06 um, not 1,063.86). Edges, layers, counts
+  and the outline are the released ones, and `doc/pin_order.rst` lists the new
+  places; a neighbour laid out against release 1.2's places must take them
+  again. Holding the released places through a new placement was not tried.
 - The front-end and packet buses are not in bit order, because the designed
   order missed the global-route gate in every attempt (`doc/history.rst`, runs
   r16 to r18, r25, r26 and r35). `make check-pin-order` fails on the routed
