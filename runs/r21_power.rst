@@ -303,7 +303,9 @@ The release commit is 044a5a0, tagged ``v1.3``. On it:
   since the gated netlist's pins moved from release 1.2's places along their
   edges (the south span ends at 1,543.99 um, not 1,558.71 um). The document was written again from both final layouts
   (``make pin-order-doc``, 133 pins equal in both revisions) after the release
-  commit, so the hand-off that the release commit builds fails that check. Its final DEF of the base has the
+  commit, so the hand-off that the release commit builds fails that check;
+  with the new document, ``make handoff-eco`` in the same clone ended with exit
+  0 (commit 733063a). Its final DEF of the base has the
   sha256 of r65's, 2ba724f8241c8a7dcc2528888658157038f4447e45e3442f4904a9bd0781af42,
   and its ``14_fill.def`` fc2a870a304b8fb2d1580541ef23bbc0c634c8ab5985e2b7a00bad0fcff169dd.
 - CI (``.ci/run``) on a clean clone with an empty HOME: 6 passed, 0 failed, in
