@@ -115,9 +115,3 @@ scheme = "other"
 modes = ["shift"]
 from = ["core_rst_n", "pkt_rst_n", "u_pkt_if.u_command_fifo.storage", "u_pkt_if.u_report_fifo.storage"]
 reason = "in shift test_mode bypasses the reset synchronizers so that the tester holds the resets, and no word moves between the domains while the chains shift"
-
-# Power goal of release 1.3 on the workload run (specification, section Power): at most
-# 78 mW, of which 54 mW is the 6 mW a macro that the limits add for the supply check.
-[[goal]]
-figure = "power_mw"
-max = 78
