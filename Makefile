@@ -41,13 +41,15 @@ RTL_FILES := $(call design_field,files)
 RTL_INCLUDES := $(filter-out $(DESIGN_JSON),$(call design_field,inc))
 
 SIGNOFF_CONFIG ?= signoff/isonzo.toml
+PIN_TABLE ?= flow/pins.csv
 
-export THREADS LIB_SLOW LIB_FAST RCX_MAX RCX_MIN TECH_LEF CELL_LEF SRAM_LIBS SRAM_LEFS DONT_USE SIGNOFF_SDC_DIR SDC SDC_SHIFT TOP
+export THREADS LIB_SLOW LIB_FAST RCX_MAX RCX_MIN TECH_LEF CELL_LEF SRAM_LIBS SRAM_LEFS DONT_USE SIGNOFF_SDC_DIR SDC SDC_SHIFT TOP PIN_TABLE
 
 include tools/tools.mk
 include verify.mk
 
 .PHONY: all kit synth floorplan pdn place ci-flow picture routed-picture congestion measure-route clean check-floorplan test-floorplan-check test-timing-check test-macro-check equiv early FORCE
+.PHONY: check-final-pins test-pin-stage
 
 .PHONY: edge-nets read-paths supply-drop pin-access spare-leaves spare-map spare-reach gate-paths
 .PHONY: cts route final gds check-clock-tree test-clock-tree-check check-spare-clocks test-spare-clocks-check signoff-base signoff-quick test-pin-order-check check-pin-order check-sram-pins test-sram-pins-check check-reset-tree
@@ -97,7 +99,8 @@ SCRIPT_11_detail_route := flow/detail_route.tcl
 SCRIPT_12_eco := flow/eco.tcl
 SCRIPT_13_antenna := flow/antenna_eco.tcl
 SCRIPT_14_fill := flow/fill.tcl
-# Scripts that a stage sources, which count among its inputs
+# Scripts and tables that a stage reads, which count among its inputs
+SOURCED_3_pins := $(PIN_TABLE)
 SOURCED_8_placed := flow/reset_tree.tcl
 
 # $(1) stage, $(2) stage before it
@@ -224,17 +227,52 @@ early: $(LAYOUT_DIR)/8_placed.odb
 	@test -f $(SIGNOFF_CONFIG) || { echo "$(SIGNOFF_CONFIG) is missing"; exit 1; }
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
-check-floorplan: $(LAYOUT_DIR)/8_placed.odb
-	python3 checks/floorplan_check.py --def $(PLACED_DEF) --settings flow/settings.tcl \
-	  --cell-lef $(CELL_LEF) $(addprefix --macro-lef ,$(SRAM_LEFS))
+FLOORPLAN_CHECK = python3 checks/floorplan_check.py --cell-lef $(CELL_LEF) $(addprefix --macro-lef ,$(SRAM_LEFS)) \
+  --pin-table $(PIN_TABLE)
 
-# The check must fail on the committed bad floorplan.
-test-floorplan-check: kit
-	@if python3 checks/floorplan_check.py --def tests/cases/floorplan_bad/placed.def \
-	  --settings tests/cases/floorplan_bad/settings.tcl --cell-lef $(CELL_LEF) \
-	  $(addprefix --macro-lef ,$(SRAM_LEFS)); then \
+check-floorplan: $(LAYOUT_DIR)/8_placed.odb
+	$(FLOORPLAN_CHECK) --def $(PLACED_DEF) --settings flow/settings.tcl
+
+# Pins of the final layout against the table. Its chains are traced by the scan shift.
+check-final-pins: $(FINAL).def
+	$(FLOORPLAN_CHECK) --def $(FINAL).def --settings flow/settings.tcl --pins-only
+
+# The check must fail on the committed bad floorplan, and on the placed design with
+# fe_valid moved east by one met2 track (0.46 um).
+FLOORPLAN_TEST := $(BUILD)/test_floorplan
+test-floorplan-check: $(LAYOUT_DIR)/8_placed.odb
+	@if $(FLOORPLAN_CHECK) --def tests/cases/floorplan_bad/placed.def --settings tests/cases/floorplan_bad/settings.tcl \
+	  > /dev/null; then \
 	  echo "floorplan check passed a bad floorplan"; exit 1; \
 	else echo "floorplan check failed the bad floorplan, as it must"; fi
+	@mkdir -p $(FLOORPLAN_TEST)
+	awk '/^PINS /{ inside = 1 } /^END PINS/{ inside = 0 } \
+	  inside && /^ *- fe_valid /{ pin = 1 } inside && pin && /PLACED/{ $$4 = $$4 + 460; pin = 0 } { print }' \
+	  $(PLACED_DEF) > $(FLOORPLAN_TEST)/moved.def
+	@! cmp -s $(PLACED_DEF) $(FLOORPLAN_TEST)/moved.def || { echo "the bad DEF is not changed"; exit 1; }
+	@if $(FLOORPLAN_CHECK) --def $(FLOORPLAN_TEST)/moved.def --settings flow/settings.tcl > $(FLOORPLAN_TEST)/moved.log; then \
+	  echo "floorplan check passed a pin moved by one track"; exit 1; \
+	elif ! grep -q '^FAIL  pin table    fe_valid ' $(FLOORPLAN_TEST)/moved.log; then \
+	  tail -5 $(FLOORPLAN_TEST)/moved.log; echo "floorplan check stopped without naming the moved pin"; exit 1; \
+	else echo "floorplan check failed the moved pin, as it must: $$(grep -m1 '^FAIL  pin table' $(FLOORPLAN_TEST)/moved.log)"; fi
+
+# The pin stage must stop on a table without the row of a port, and on one with a row
+# that names no port.
+PIN_STAGE_TEST := $(BUILD)/test_pin_stage
+test-pin-stage: $(LAYOUT_DIR)/2_macros.odb
+	@mkdir -p $(PIN_STAGE_TEST)
+	grep -v '^ts_strobe,' $(PIN_TABLE) > $(PIN_STAGE_TEST)/missing.csv
+	{ cat $(PIN_TABLE); echo 'fe_ready,south,met2,1400.040,0.000,0.140,0.485'; } > $(PIN_STAGE_TEST)/extra.csv
+	@for bad in missing:'ports without a row {ts_strobe}, rows without a port {}' \
+	    extra:'ports without a row {}, rows without a port {fe_ready}'; do \
+	  kind=$${bad%%:*}; says=$${bad#*:}; \
+	  if PIN_TABLE=$(PIN_STAGE_TEST)/$$kind.csv STAGE_IN=$(LAYOUT_DIR)/2_macros.odb STAGE_OUT=$(PIN_STAGE_TEST)/$$kind \
+	    $(call pnr_status,$(SCRIPT_3_pins),$(PIN_STAGE_TEST)/$$kind.log); then \
+	    echo "pin stage passed the bad table $$kind"; exit 1; \
+	  elif ! grep -qF "$$says" $(PIN_STAGE_TEST)/$$kind.log; then \
+	    tail -5 $(PIN_STAGE_TEST)/$$kind.log; echo "pin stage stopped on the bad table $$kind without naming its fault"; exit 1; \
+	  else echo "pin stage stopped on the bad table $$kind, as it must: $$(grep -m1 -F "$$says" $(PIN_STAGE_TEST)/$$kind.log)"; fi; \
+	done
 
 # Designed order of the neighbours' buses. The routed layout does not have it yet, so
 # this check fails there and stays out of CI and the own checks (README, open items).
@@ -254,6 +292,7 @@ test-pin-order-check:
 ci-flow: $(REPORT_DIR)/timing.ok
 	$(MAKE) test-timing-check
 	$(MAKE) test-macro-check
+	$(MAKE) test-pin-stage
 	$(MAKE) test-floorplan-check
 	$(MAKE) test-pin-order-check
 	$(MAKE) test-sram-pins-check

@@ -40,57 +40,64 @@ unit-alternate: $(addprefix unit-alternate-,$(UNIT_BENCHES))
 bench-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
-CI_STEPS := model-test unit bench-signoff ci-flow gate-checks test-power-breakdown
+CI_STEPS := model-test unit bench-signoff check-pin-docs test-pin-docs ci-flow gate-checks test-power-breakdown
 
 ci: $(CI_STEPS)
 
 ci-steps:
 	@echo $(CI_STEPS)
 
-# Pin order for the neighbouring blocks
+# Pin documents from the pin table, and the table against an abstract LEF
 HANDOFF_DIR := $(BUILD)/handoff
-PIN_ORDER_DOC := doc/pin_order.rst
-PIN_ORDER_BASE ?= $(LAYOUT_DIR)/final.def
-PIN_ORDER_ECO ?= build/isonzo-eco/layout/final.def
-PIN_ORDER_BUILD ?= build/pin_order
-pin_order_doc = python3 -B flow/pin_order.py --base $(1) --eco $(2) --doc $(3)
+PIN_DOCS := doc/pin_order.rst doc/pin_edges.rst doc/pin_buses.rst
+PIN_DOCS_BUILD := $(BUILD)/pin_docs
+PIN_LEF ?= $(HANDOFF_DIR)/$(TOP).lef
+# $(1) table, $(2) folder of the documents. They name the committed table whichever is read.
+pin_docs = python3 -B flow/pin_order.py --table $(1) --source flow/pins.csv \
+  --doc $(2)/pin_order.rst --edges $(2)/pin_edges.rst --buses $(2)/pin_buses.rst
 
-.PHONY: pin-order-doc check-pin-order-doc test-pin-order-doc
+.PHONY: pin-docs check-pin-docs test-pin-docs check-pin-table test-pin-table
 
 handoff: handoff-views
 
-# The document is written from the final layouts of both revisions, whose pins must be equal.
-pin-order-doc:
-	$(call pin_order_doc,$(PIN_ORDER_BASE),$(PIN_ORDER_ECO),$(PIN_ORDER_DOC))
+pin-docs:
+	$(call pin_docs,$(PIN_TABLE),doc)
 
-check-pin-order-doc:
-	@mkdir -p $(PIN_ORDER_BUILD)
-	$(call pin_order_doc,$(PIN_ORDER_BASE),$(PIN_ORDER_ECO),$(PIN_ORDER_BUILD)/pin_order.rst)
-	@if diff -u $(PIN_ORDER_DOC) $(PIN_ORDER_BUILD)/pin_order.rst > $(PIN_ORDER_BUILD)/doc.diff; then \
-	  echo "pin order document: equal to the final layouts"; \
-	else head -20 $(PIN_ORDER_BUILD)/doc.diff; \
-	  echo "pin order document: FAIL, it differs from the final layouts (make pin-order-doc)"; exit 1; fi
+check-pin-docs:
+	@rm -rf $(PIN_DOCS_BUILD)/new && mkdir -p $(PIN_DOCS_BUILD)/new
+	$(call pin_docs,$(PIN_TABLE),$(PIN_DOCS_BUILD)/new)
+	@status=0; for doc in $(PIN_DOCS); do \
+	  diff -u $$doc $(PIN_DOCS_BUILD)/new/$${doc##*/} || status=1; done > $(PIN_DOCS_BUILD)/docs.diff; \
+	if [ $$status -eq 0 ]; then echo "pin documents: equal to what the generator gives from $(PIN_TABLE)"; \
+	else head -20 $(PIN_DOCS_BUILD)/docs.diff; \
+	  echo "pin documents: FAIL, they differ from what the generator gives from $(PIN_TABLE) (make pin-docs)"; exit 1; fi
 
-# The comparison must fail on a document with two pins swapped, and the generator must
-# fail on an ECO layout with one pin moved by a track.
-test-pin-order-doc: check-pin-order-doc
-	awk '/^[0-9]+ +fe_i\[0\] /{ held = $$0; next } held && /^[0-9]+ +fe_i\[1\] /{ print; print held; held = ""; next } { print }' \
-	  $(PIN_ORDER_DOC) > $(PIN_ORDER_BUILD)/swapped.rst
-	@if diff -q $(PIN_ORDER_DOC) $(PIN_ORDER_BUILD)/swapped.rst > /dev/null; then echo "the bad document is not changed"; exit 1; fi
-	@if $(MAKE) -s check-pin-order-doc PIN_ORDER_DOC=$(PIN_ORDER_BUILD)/swapped.rst > $(PIN_ORDER_BUILD)/swapped.log 2>&1; then \
-	  echo "pin order comparison passed a document with two pins swapped"; exit 1; \
-	elif ! grep -q 'FAIL, it differs' $(PIN_ORDER_BUILD)/swapped.log; then \
-	  tail -5 $(PIN_ORDER_BUILD)/swapped.log; echo "pin order comparison stopped without judging the document"; exit 1; \
-	else echo "pin order comparison failed the document with two pins swapped, as it must"; fi
-	awk '/^PINS /{ inside = 1 } /^END PINS/{ inside = 0 } \
-	  inside && /^ *- ts_strobe /{ pin = 1 } inside && pin && /PLACED/{ $$5 = $$5 + 460; pin = 0 } { print }' \
-	  $(PIN_ORDER_ECO) > $(PIN_ORDER_BUILD)/moved.def
-	@if $(call pin_order_doc,$(PIN_ORDER_BASE),$(PIN_ORDER_BUILD)/moved.def,$(PIN_ORDER_BUILD)/moved.rst) \
-	  > $(PIN_ORDER_BUILD)/moved.log 2>&1; then \
-	  echo "pin order generator passed an ECO layout with a moved pin"; exit 1; \
-	elif ! grep -q 'FAIL.*ts_strobe' $(PIN_ORDER_BUILD)/moved.log; then \
-	  cat $(PIN_ORDER_BUILD)/moved.log; echo "pin order generator stopped without naming the moved pin"; exit 1; \
-	else echo "pin order generator failed the moved pin, as it must: $$(grep -m1 FAIL $(PIN_ORDER_BUILD)/moved.log)"; fi
+# The comparison must fail on a table with fe_valid moved east by one met2 track
+# (0.46 um), whose documents were not written again.
+test-pin-docs:
+	@mkdir -p $(PIN_DOCS_BUILD)
+	awk -F, -v OFS=, '$$1 == "fe_valid" { $$4 = sprintf("%.3f", $$4 + 0.46) } { print }' $(PIN_TABLE) > $(PIN_DOCS_BUILD)/moved.csv
+	@! cmp -s $(PIN_TABLE) $(PIN_DOCS_BUILD)/moved.csv || { echo "the bad table is not changed"; exit 1; }
+	@if $(MAKE) -s check-pin-docs PIN_TABLE=$(PIN_DOCS_BUILD)/moved.csv > $(PIN_DOCS_BUILD)/moved.log 2>&1; then \
+	  echo "pin document check passed documents of a table with a moved pin"; exit 1; \
+	elif ! grep -q 'FAIL, they differ' $(PIN_DOCS_BUILD)/moved.log; then \
+	  tail -5 $(PIN_DOCS_BUILD)/moved.log; echo "pin document check stopped without judging the documents"; exit 1; \
+	else echo "pin document check failed the table with a moved pin, as it must: $$(grep -m1 '^+[0-9].*fe_valid' $(PIN_DOCS_BUILD)/moved.log)"; fi
+
+check-pin-table:
+	python3 -B flow/pin_table.py --table $(PIN_TABLE) --lef $(PIN_LEF)
+
+# The comparison must fail on the LEF with ts_strobe moved north by one met3 track (0.68 um).
+test-pin-table:
+	@mkdir -p $(PIN_DOCS_BUILD)
+	awk '/^  PIN ts_strobe$$/{ pin = 1 } pin && $$1 == "RECT" { $$3 = sprintf("%.3f", $$3 + 0.68); $$5 = sprintf("%.3f", $$5 + 0.68); pin = 0 } { print }' \
+	  $(PIN_LEF) > $(PIN_DOCS_BUILD)/moved.lef
+	@! cmp -s $(PIN_LEF) $(PIN_DOCS_BUILD)/moved.lef || { echo "the bad LEF is not changed"; exit 1; }
+	@if python3 -B flow/pin_table.py --table $(PIN_TABLE) --lef $(PIN_DOCS_BUILD)/moved.lef > $(PIN_DOCS_BUILD)/moved_lef.log 2>&1; then \
+	  echo "pin table check passed a LEF with a moved pin"; exit 1; \
+	elif ! grep -q '^FAIL pins: pin ts_strobe' $(PIN_DOCS_BUILD)/moved_lef.log; then \
+	  tail -5 $(PIN_DOCS_BUILD)/moved_lef.log; echo "pin table check stopped without naming the moved pin"; exit 1; \
+	else echo "pin table check failed the LEF with a moved pin, as it must: $$(grep -m1 '^FAIL pins: pin ts_strobe' $(PIN_DOCS_BUILD)/moved_lef.log)"; fi
 
 # Gate-level checks of a netlist
 include tools/sim.mk
@@ -207,7 +214,7 @@ final-gate-checks: $(FINAL_NETLIST)
 
 own-checks:
 	@status=0; \
-	for target in check-floorplan test-floorplan-check test-pin-order-check test-timing-check test-clock-tree-check \
+	for target in check-floorplan check-final-pins test-floorplan-check test-pin-order-check test-timing-check test-clock-tree-check \
 	    check-sram-pins test-sram-pins-check check-reset-tree check-spare-clocks test-spare-clocks-check \
 	    final-gate-checks gate-checks eco-checks; do \
 	  $(MAKE) $$target || { echo "own check $$target: FAIL"; status=1; }; \
@@ -291,11 +298,9 @@ views-only:
 handoff-views: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.gds
 	$(MAKE) views-only
 
-# The pin order document is checked here, once both revisions have a final layout.
 handoff-eco: eco
-	@status=0; $(MAKE) views-only VIEW_LAYOUT=build/isonzo-eco/layout VIEW_DIR=build/isonzo-eco/handoff \
-	  VIEW_LOGS=build/isonzo-eco/logs VIEW_REVISION=eco VIEW_SIGNOFF=build/signoff/isonzo-eco/report.json || status=1; \
-	  $(MAKE) test-pin-order-doc || status=1; exit $$status
+	$(MAKE) views-only VIEW_LAYOUT=build/isonzo-eco/layout VIEW_DIR=build/isonzo-eco/handoff \
+	  VIEW_LOGS=build/isonzo-eco/logs VIEW_REVISION=eco VIEW_SIGNOFF=build/signoff/isonzo-eco/report.json
 
 # Read-back of every view in fresh sessions. Each step prints PASS or FAIL lines, and a
 # step that stops without one counts as failed. The boundary session sets the budgets at
@@ -350,6 +355,9 @@ views-readback:
 	@status=0; $(PYTHON_EXE) -B checks/gds_pins.py --gds $(VIEW_DIR)/final.gds --lef $(VIEW_DIR)/$(TOP).lef --top $(TOP) \
 	  > $(VIEW_LOGS)/readback_gds.log 2>&1 || status=$$?; \
 	  $(call readback_record,GDS,$(VIEW_LOGS)/readback_gds.log)
+	@status=0; python3 -B flow/pin_table.py --table $(PIN_TABLE) --lef $(VIEW_DIR)/$(TOP).lef \
+	  > $(VIEW_LOGS)/readback_pins.log 2>&1 || status=$$?; \
+	  $(call readback_record,pin table,$(VIEW_LOGS)/readback_pins.log)
 	@{ echo "Read-back of the $(VIEW_REVISION) hand-off views of $(VIEW_LAYOUT), run $(VIEW_RUN)"; echo; \
 	  cat $(VIEW_WORK)/results.txt; echo; sed -n '/^Worst slack/,$$p' $(VIEW_LOGS)/readback_sdc.log; echo; \
 	  echo "$(VIEW_BOUNDARY_NOTE)"; } > $(VIEW_DIR)/readback.txt
@@ -382,7 +390,8 @@ endef
 
 # Every read-back must fail once on a bad copy of its view: an SDC with a changed clock
 # uncertainty, an SDC that still calls the helper, a sign-off report without the figure,
-# a GDS without a pin, a LEF without a pin and a netlist with a cell that no library has.
+# a GDS without a pin, a LEF without a pin, a LEF with a moved pin and a netlist with a cell
+# that no library has.
 VIEW_BAD = $(VIEW_WORK)/bad
 VIEW_BAD_CORNER := ss_100C_1v60
 VIEW_BAD_SDC = $(VIEW_BAD)/sdc/$(TOP)_func_$(VIEW_BAD_CORNER).sdc
@@ -432,6 +441,7 @@ test-handoff-checks:
 	  cat $(VIEW_BAD)/boundary.tcl.log >> $(VIEW_BAD)/boundary.log; \
 	  if grep -q '^FAIL ' $(VIEW_BAD)/boundary.log; then status=1; fi; \
 	  $(call expect_view_failure,LEF without a pin,$(VIEW_BAD)/boundary.log,^FAIL lef/liberty .*fe_q\[3\])
+	$(MAKE) -s test-pin-table PIN_LEF=$(VIEW_DIR)/$(TOP).lef PIN_DOCS_BUILD=$(VIEW_BAD)/pins
 	sed '0,/^ sky130_fd_sc_hd__buf_2 /s// sky130_fd_sc_hd__buf_99 /' $(VIEW_DIR)/final.v > $(VIEW_BAD)/final.v
 	@! cmp -s $(VIEW_BAD)/final.v $(VIEW_DIR)/final.v || { echo "the bad netlist is not changed"; exit 1; }
 	@status=0; TOP=$(TOP) THREADS=$(VIEW_THREADS) VIEW_MACROS=$(VIEW_MACROS) VIEW_SUPPLIES=0 VIEW_NETLIST=$(VIEW_BAD)/final.v \

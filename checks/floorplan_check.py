@@ -31,6 +31,8 @@ PIN_SIDES = [
     ("scan_*", "north"),
 ]
 
+PIN_TABLE_HEADER = "pin,edge,layer,x,y,width,height"
+
 PORT0_PINS = ("din0", "dout0", "addr0", "wmask0", "csb0", "web0", "clk0")
 PORT1_PINS = ("dout1", "addr1", "csb1", "clk1")
 SUPPLY_NETS = {"VPWR", "VGND"}
@@ -109,16 +111,26 @@ def read_def(path):
     for item in section("PINS"):
         match = re.match(r"-\s+(\S+)\s+\+\s+NET\s+(\S+)", item)
         layer = re.search(r"\+\s+LAYER\s+(\S+)", item)
-        placed = re.search(r"\+\s+(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", item)
+        shapes = re.findall(r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", item)
+        placed = re.search(r"\+\s+(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", item)
         direction = re.search(r"\+\s+DIRECTION\s+(\w+)", item)
+        # Shape in database units from the die's lower left corner, for the pin table
+        box = None
+        if placed and len(shapes) == 1 and placed.group(4) == "N":
+            x = int(placed.group(2)) - int(die.group(1))
+            y = int(placed.group(3)) - int(die.group(2))
+            box = (shapes[0][0], x + int(shapes[0][1]), y + int(shapes[0][2]), x + int(shapes[0][3]), y + int(shapes[0][4]))
         pins[match.group(1)] = {
             "net": match.group(2),
             "direction": direction.group(1) if direction else "INOUT",
             "layer": layer.group(1) if layer else None,
             "location": (int(placed.group(2)) / scale, int(placed.group(3)) / scale) if placed else None,
             "special": "+ SPECIAL" in item,
+            "box": box,
+            "shapes": len(shapes),
         }
     design["pins"] = pins
+    design["units"] = int(units.group(1))
 
     nets = {}
     for item in section("NETS"):
@@ -130,6 +142,59 @@ def read_def(path):
 
 def unescape(name):
     return name.replace("\\", "")
+
+
+def read_pin_table(path, units):
+    """Rows of the pin table as {pin: (edge, layer, x0, y0, x1, y1)}, in database units."""
+    rows = {}
+    lines = [line for line in Path(path).read_text().splitlines() if not line.startswith("#")]
+    if not lines or lines[0] != PIN_TABLE_HEADER:
+        sys.exit(f"{path}: the header is not {PIN_TABLE_HEADER}")
+    for line in lines[1:]:
+        fields = line.split(",")
+        try:
+            x, y, width, height = (round(float(value) * units) for value in fields[3:])
+        except ValueError:
+            sys.exit(f"{path}: unparsed row {line}")
+        if len(fields) != 7 or fields[0] in rows:
+            sys.exit(f"{path}: unparsed or repeated row {line}")
+        rows[fields[0]] = (fields[1], fields[2], x, y, x + width, y + height)
+    if not rows:
+        sys.exit(f"{path}: no rows")
+    return rows
+
+
+def check_pin_table(design, table, path, report):
+    """Every signal pin of the layout against its row: name, edge, layer, place and size."""
+    die = design["die"]
+    units = design["units"]
+    width, height = round((die[2] - die[0]) * units), round((die[3] - die[1]) * units)
+    signal = {unescape(port): pin for port, pin in design["pins"].items()
+              if not pin["special"] and pin["net"] not in SUPPLY_NETS}
+    failures = report.failures
+    for name in sorted(set(signal) | set(table)):
+        pin = signal.get(name)
+        row = table.get(name)
+        if pin is None:
+            report.result(False, "pin table", f"{name} has a row in {path} and no pin in the layout")
+            continue
+        if row is None:
+            report.result(False, "pin table", f"{name} has no row in {path}")
+            continue
+        box = pin["box"]
+        if box is None:
+            report.result(False, "pin table", f"{name} is not one placed shape in orientation N ({pin['shapes']} shapes)")
+            continue
+        touches = [edge for edge, touching in (("south", box[2] == 0), ("west", box[1] == 0),
+                                                ("north", box[4] == height), ("east", box[3] == width)) if touching]
+        if box != row[1:] or touches != [row[0]]:
+            report.result(False, "pin table",
+                          f"{name} on {box[0]} at ({box[1] / units:.3f}, {box[2] / units:.3f}) size "
+                          f"{(box[3] - box[1]) / units:.3f} by {(box[4] - box[2]) / units:.3f} on the {'/'.join(touches) or 'no'} edge, "
+                          f"table {row[1]} at ({row[2] / units:.3f}, {row[3] / units:.3f}) size "
+                          f"{(row[4] - row[2]) / units:.3f} by {(row[5] - row[3]) / units:.3f} on the {row[0]} edge")
+    report.result(report.failures == failures, "pin table",
+                  f"{len(signal)} signal pins against the {len(table)} rows of {path}")
 
 
 def macro_box(design, name, lefs):
@@ -205,6 +270,9 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--cell-lef", required=True)
     parser.add_argument("--macro-lef", action="append", default=[])
+    parser.add_argument("--pin-table", required=True, help="committed table of the signal pins")
+    parser.add_argument("--pins-only", action="store_true",
+                        help="check only the pins, as on a routed layout, whose chains this check cannot trace")
     args = parser.parse_args()
 
     report = Report()
@@ -233,6 +301,23 @@ def main():
         sys.exit(1)
     boxes = {wrapper: macro_box(design, macros[name], lefs) for wrapper, name in wrappers.items()}
     macro_area = sum((x1 - x0) * (y1 - y0) for x0, y0, x1, y1 in boxes.values())
+    if not args.pins_only:
+        check_macros(settings, lefs, design, core, core_area, boxes, macros, wrappers, macro_area, report)
+    check_pins(design, boxes, report)
+    check_pin_table(design, read_pin_table(args.pin_table, design["units"]), args.pin_table, report)
+
+    if not args.pins_only:
+        # Routing layers in the settings
+        report.result(settings.get("max_signal_layer") == TOP_SIGNAL_LAYER, "layers",
+                      f"max_signal_layer {settings.get('max_signal_layer')} (plan {TOP_SIGNAL_LAYER})")
+        check_chains(design, lefs, report)
+
+    print(f"{report.failures} failures")
+    sys.exit(1 if report.failures else 0)
+
+
+def check_macros(settings, lefs, design, core, core_area, boxes, macros, wrappers, macro_area, report):
+    components = design["components"]
 
     # Utilization: standard cells with taps over the core less the macros
     cell_area = 0.0
@@ -295,8 +380,11 @@ def main():
     fft_port1 = faces(lefs[fft["master"]], fft["orient"], ("dout1",))
     report.result(fft_port1 == {"south"}, "orientation", f"u_fft read data of port 1 on {', '.join(sorted(fft_port1))}")
 
+
+def check_pins(design, boxes, report):
     # Pin sides and layers
     die = design["die"]
+    failures = report.failures
     for port, pin in sorted(design["pins"].items()):
         if pin["special"] or pin["net"] in SUPPLY_NETS:
             continue
@@ -310,23 +398,13 @@ def main():
         actual = min(distances, key=distances.get)
         if side != actual or pin["layer"] not in SIGNAL_LAYERS:
             report.result(False, "pins", f"{name} on the {actual} edge on {pin['layer']}, planned {side}")
-    bad_pins = report.failures
     pocket = (boxes["u_fft"][2], boxes["u_bins4"][0])
     for port, pin in design["pins"].items():
         name = unescape(port)
         if name.startswith("fe_") and pin["location"] and not pocket[0] <= pin["location"][0] <= pocket[1]:
             report.result(False, "pins", f"{name} at x {pin['location'][0]:.1f}, outside the pocket east of u_fft")
-    report.result(report.failures == bad_pins, "pins",
+    report.result(report.failures == failures, "pins",
                   f"{len([p for p in design['pins'].values() if not p['special']])} pins on their planned edges and layers")
-
-    # Routing layers in the settings
-    report.result(settings.get("max_signal_layer") == TOP_SIGNAL_LAYER, "layers",
-                  f"max_signal_layer {settings.get('max_signal_layer')} (plan {TOP_SIGNAL_LAYER})")
-
-    check_chains(design, lefs, report)
-
-    print(f"{report.failures} failures")
-    sys.exit(1 if report.failures else 0)
 
 
 def check_chains(design, lefs, report):

@@ -14,19 +14,7 @@ and south. The core, where the rows are, is 2,396.14 by 1,498.72 um and starts
 10.12 um in from the west edge and 10.88 um up from the south edge. The block
 routes its own wires in that margin too, so it is not free space.
 
-Every signal pin sits on the die edge. The south and north pins are met2
-(0.14 by 0.485 um) and the west and east pins met3 (0.8 by 0.3 um).
-
-=====  ====  ====================  =================================================
-edge   pins  span (um)             ports
-=====  ====  ====================  =================================================
-south  44    1,347.11 to 1,558.71  ``fe_*``, ``core_clk``, ``core_rst_n``
-west   70    508.98 to 1,061.14    ``pkt_in_*``, ``pkt_out_*``, ``pkt_clk``,
-                                   ``pkt_rst_n``
-north  18    20.47 to 2,395.91     ``test_mode``, ``scan_en``, ``scan_in``,
-                                   ``scan_out``
-east   1     1,063.86              ``ts_strobe``
-=====  ====  ====================  =================================================
+.. include:: pin_edges.rst
 
 The front-end pins leave the south edge at the pocket east of ``u_fft``, so
 the front end should sit south of that point with its flops close to the edge.
@@ -43,59 +31,21 @@ The buses are not in bit order. We designed an order with every bus in bit
 order at a fixed pitch, but it failed global routing inside the locked outline
 in runs r16 to r18, each with a different floorplan or placement change, and
 missed the global-route gate again in runs r25 and r26, the last at the pin
-placer's own pitch on a reshaped die. Release 1.1 changes nothing at the
-boundary: pins, views and timing are those of release 1.0. The
-delivered pins are therefore in the order the pin placer chose for the block's
-own wiring. A neighbour must take the order from the Pin order document, which
-lists all 133 pins with their positions, or from ``pin_order.txt`` in the
-hand-off. The tables below give each bus's span and how its bits run.
-Positions are pin centres, counted from the west end of the south edge and from
-the south end of the west edge.
+placer's own pitch on a reshaped die. The pins are therefore in the order that
+the pin placer chose for the netlist of release 1.3. From release 1.4 on, the
+pin stage places every pin from a committed table (``flow/pins.csv``) at
+release 1.3's places, so a change of the netlist moves no pin. A neighbour laid
+out against release 1.2 must take the places again, because the gated netlist of
+release 1.3 moved the pins along their edges (``core_clk``, for example, from
+1,390.35 to 1,379.31 um).
 
-South edge, front-end neighbour, bits listed west to east (met2, 0.92 um
-pitch at the closest, every second track):
+A neighbour must take the order from the Pin order document, which lists every
+pin with its position, or from ``pin_order.txt`` in the hand-off. The tables
+below give each bus's span and how its bits run. Positions are pin centres,
+counted from the west end of the south edge and from the south end of the west
+edge. Where spans overlap, the pin placer interleaved the buses.
 
-================  ======================  ==========================================
-bus               span (um)               bits from west to east
-================  ======================  ==========================================
-fe_freq_word      1,347.11 to 1,448.31    10 11 12 13 14 15 2 3 4 5 6 7 8 9 0 1
-fe_i              1,359.99 to 1,417.95    0 1 2 3 4 5 6 11 9 7 8 10
-fe_q              1,364.59 to 1,389.43    0 1 2 3 4 5 6 11 7 8 9 10
-core_rst_n        1,373.79
-fe_valid          1,384.83
-core_clk          1,390.35
-fe_freq_load      1,558.71
-================  ======================  ==========================================
-
-The spans overlap, because ``fe_i`` and ``fe_q`` interleave with each other
-and with ``fe_freq_word``. For example, from 1,359.99 um east the first five
-pins are ``fe_i[0]`` to ``fe_i[4]``, then ``fe_q[0]`` to ``fe_q[2]``, then
-``fe_i[5]``.
-
-West edge, packet neighbour, bits listed south to north (met3, 1.36 um pitch
-at the closest, every second track):
-
-================  ======================  ==========================================
-bus               span (um)               bits from south to north
-================  ======================  ==========================================
-pkt_rst_n         508.98
-pkt_out_valid     510.34
-pkt_out_ready     511.70
-pkt_out_data      513.06 to 555.22        9 8 7 6 5 4 3 31 30 2 29 28 27 26 25 24
-                                          23 22 21 20 1 19 18 17 16 15 14 13 12
-                                          11 10 0
-pkt_clk           556.58
-pkt_in_data       989.06 to 1,061.14      24 29 30 31 12 14 15 5 23 11 16 8 27 1 3
-                                          13 17 9 21 2 4 18 6 10 7 25 0 20 28 26
-                                          22 19
-pkt_in_ready      1,018.98
-pkt_in_valid      1,020.34
-================  ======================  ==========================================
-
-Going north, ``pkt_out_data`` counts down, first bits 9 to 3 and then bits 31
-to 10, with bits 2, 1 and 0 set in among them. ``pkt_in_data`` has no run of
-more than three bits, and ``pkt_in_ready`` and ``pkt_in_valid`` sit among its
-bits.
+.. include:: pin_buses.rst
 
 Layers and what may go over the block
 -------------------------------------
@@ -128,9 +78,10 @@ west    70 on met3                     70 on met2, 0.46 um   32.2 um
 ======  =============================  ====================  ============
 
 So the chip should keep its cells and other blocks at least 30 um off the south
-edge from x = 1,347 to 1,559 um and 32.2 um off the west edge from y = 509 to
-1,061 um. A router that also uses met1 and met4 for the reordering will need
-less. The north and east pins need room for one wire each and no reordering.
+edge and 32.2 um off the west edge along the spans that the edge table in
+Outline and pins gives. A router that also uses met1 and met4 for the
+reordering will need less. The north and east pins need room for one wire each
+and no reordering.
 
 Clocks and resets
 -----------------

@@ -1,44 +1,68 @@
-# Pin placement by interface, from the macro grid
+# Pins from the committed pin table
 source [file join [file dirname [info script]] settings.tcl]
 read_stage
 
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 set dbu [$block getDefUnits]
+set die [$block getDieArea]
 
-proc span {low high} { format "%.2f-%.2f" $low $high }
+# Rows of the table
+set table_file $::env(PIN_TABLE)
+set table [open $table_file]
+set rows [dict create]
+set header ""
+while {[gets $table line] >= 0} {
+  if {[string match "#*" $line]} continue
+  if {$header eq ""} {
+    set header $line
+    if {$header ne "pin,edge,layer,x,y,width,height"} { error "$table_file: header '$header' is not pin,edge,layer,x,y,width,height" }
+    continue
+  }
+  set fields [split $line ,]
+  if {[llength $fields] != 7} { error "$table_file: unparsed row '$line'" }
+  lassign $fields name edge layer x y width height
+  if {[dict exists $rows $name]} { error "$table_file: pin $name has two rows" }
+  dict set rows $name [list $edge $layer $x $y $width $height]
+}
+close $table
 
-lassign [macro_box u_fft] fft_x0 fft_y0 fft_x1 fft_y1
-lassign [macro_box u_bins4] bins4_x0 bins4_y0 bins4_x1 bins4_y1
-lassign [macro_box u_comb] comb_x0 comb_y0 comb_x1 comb_y1
-lassign [macro_box u_cap1] cap1_x0 cap1_y0 cap1_x1 cap1_y1
-lassign [macro_box u_cap0] cap0_x0 cap0_y0 cap0_x1 cap0_y1
-lassign [macro_box u_bins3] bins3_x0 bins3_y0 bins3_x1 bins3_y1
-lassign [macro_box u_bins1] bins1_x0 bins1_y0 bins1_x1 bins1_y1
-set h1 [list [expr {max($comb_y1, $fft_y1)}] $cap1_y0]
-set h2 [list $cap1_y1 $cap0_y0]
+# Signal ports against the rows
+set ports [dict create]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} { dict set ports [$bterm getName] $bterm }
+}
+set missing {}
+dict for {name bterm} $ports {
+  if {![dict exists $rows $name]} { lappend missing $name }
+}
+set unknown {}
+dict for {name row} $rows {
+  if {![dict exists $ports $name]} { lappend unknown $name }
+}
+if {[llength $missing] || [llength $unknown]} {
+  error "$table_file does not match the netlist: ports without a row {[join $missing]}, rows without a port {[join $unknown]}"
+}
 
-# The designed bit order of the neighbours' buses missed the global-route gate in every
-# attempt (doc/pin_order.rst), so the pin placer orders each interface's span.
-
-# Front end, core clock and core reset: south, in the pocket east of u_fft
-set_io_pin_constraint -region bottom:[span $fft_x1 $bins4_x0] \
-  -pin_names [get_ports {fe_valid fe_i[*] fe_q[*] fe_freq_word[*] fe_freq_load core_clk core_rst_n}]
-
-# Packet streams: west, in at the mouth of H2 and out at the mouth of H1
-set_io_pin_constraint -region left:[span {*}$h2] \
-  -pin_names [get_ports {pkt_in_data[*] pkt_in_valid pkt_in_ready}]
-set_io_pin_constraint -region left:[span {*}$h1] \
-  -pin_names [get_ports {pkt_out_data[*] pkt_out_valid pkt_out_ready pkt_clk pkt_rst_n}]
-
-# Timing strobe: east, at the mouth of H2
-set_io_pin_constraint -region right:[span [expr {$bins3_y1}] [expr {$bins1_y0}]] \
-  -pin_names [get_ports ts_strobe]
-
-# Test: north
-set_io_pin_constraint -region top:* \
-  -pin_names [get_ports {test_mode scan_en scan_in[*] scan_out[*]}]
-
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer \
-  -corner_avoidance 20 -min_distance 2 -min_distance_in_tracks
+# One shape a port, with the status PLACED that the pin placer gave release 1.3's pins
+dict for {name bterm} $ports {
+  if {[llength [$bterm getBPins]]} { error "port $name has a pin already" }
+  lassign [dict get $rows $name] edge layer_name x y width height
+  set layer [$tech findLayer $layer_name]
+  if {$layer eq "NULL"} { error "$table_file: pin $name is on $layer_name, which the technology lacks" }
+  set x0 [expr {[$die xMin] + round($x * $dbu)}]
+  set y0 [expr {[$die yMin] + round($y * $dbu)}]
+  set x1 [expr {$x0 + round($width * $dbu)}]
+  set y1 [expr {$y0 + round($height * $dbu)}]
+  set on_edge [dict create south [expr {$y0 == [$die yMin]}] west [expr {$x0 == [$die xMin]}] \
+    north [expr {$y1 == [$die yMax]}] east [expr {$x1 == [$die xMax]}]]
+  if {![dict exists $on_edge $edge] || ![dict get $on_edge $edge]} {
+    error "$table_file: pin $name does not touch the $edge edge of the die"
+  }
+  set pin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $pin $layer $x0 $y0 $x1 $y1
+  $pin setPlacementStatus PLACED
+}
+puts "Pins: [dict size $ports] ports placed from $table_file"
 
 write_stage

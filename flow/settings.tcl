@@ -32,10 +32,6 @@ set mouth_blockage_depth 30.0
 # The channel that takes the odd 6.9 um grid step between the macro rows (h1 or h2)
 set wide_channel h1
 
-# Pins
-set pin_hor_layer met3
-set pin_ver_layer met2
-
 # Power grid
 set power_net VPWR
 set ground_net VGND
