@@ -357,6 +357,48 @@ P8    the read-back select and the deselect registers      low       the chains 
       chain again                                                                                                new base
 ====  ===================================================  ========  ==========================================  =====================
 
+Clock distribution reviews
+--------------------------
+
+The plan's section on the clock distribution was read by arithmetic against the
+requirements and the rest of the plan (K1 to K5). The specification's section
+Clock distribution was then read by one reviewer who took no part in it, before
+the flow changed, by working concrete cases on a candidate layout of the
+section, release 1.3's layout and its congestion map, and the kit's Liberty
+tables (C1 onward).
+
+====  ===================================================  ========  ==========================================  =====================
+id    failing case                                         severity  fix                                         covered by
+====  ===================================================  ========  ==========================================  =====================
+K1    equal trunk branches do not give equal register      high      local trees first, each leg's sinks         the tree stage's
+      arrivals: a region whose largest gated group needs             measured, the legs padded to within one     report of each
+      one more level ends about 0.4 ns after one whose               pad of the latest leg, then sizes and       leg's mean, and of
+      gate drives its registers directly                             delay buffers towards one target; edge      the spread at ss;
+                                                                     strips served from the channel taps at      ``make
+                                                                     their mouths                                check-clock-tree``
+                                                                                                                 at ss and ff
+K2    the block's insertion delay, which the chip's tree   high      release 1.4 states its insertion at ss,     the hand-off's
+      is built around, moves                                         tt and ff as an interface change, from a    insertion table
+                                                                     table generated from the routed base        against 1.3's in
+                                                                                                                 the release history
+K3    the 1.3 integration notes still gave 1.2's pin       medium    the pins come from a committed table at     ``make
+      places                                                         1.3's places, and the pin documents are     test-floorplan-check``
+                                                                     generated from it                           (a pin moved by one
+                                                                                                                 track), ``make
+                                                                                                                 check-pin-docs``,
+                                                                                                                 the hand-off's
+                                                                                                                 ``check-pin-table``
+K4    the routed ECO buffered a memory clock that led by   low       the tree holds each memory clock within     ``make
+      more than 0.125 ns, which the 0.25 ns rule allowed             0.125 ns of lead and 0.25 ns of lag of its  check-clock-tree`` at
+                                                                     capture flops; the ECO's clock steps go     the SRAM pins; the
+                                                                                                                 routed ECO's log
+                                                                                                                 with no clock step
+K5    east-west trunk legs can only ride met3, the layer   low       east-west legs single-width on met3, the    the global route of
+      that the tightest cuts lack                                    non-default rule on met4 alone; the west    each candidate
+                                                                     leg is the one trunk net across the west    against r65's
+                                                                     cut                                         congestion map
+====  ===================================================  ========  ==========================================  =====================
+
 Open weaknesses
 ---------------
 

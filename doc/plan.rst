@@ -1054,3 +1054,178 @@ min-cut puts about 0.036 mm2 beyond each cut with 341 and 397 nets, at the
 price of a band three points denser. Held in the channels by regions on
 arrangement 1 (run r42), with no rows in the gaps, that split made the placer
 turn the band over, and 16,433 to 30,791 edges were short.
+
+Clock distribution
+------------------
+
+From release 1.4 the core_clk distribution is designed from the floorplan. A
+trunk runs from the clock pin along the centre lines of the channels to 22
+taps. Below each tap the tree has three levels: a middle buffer, a branch
+buffer or clock gate, and a leaf buffer beside its registers. Every level is
+placed by clustering what it drives, and the whole tree is then sized and
+padded for equal arrivals. pkt_clk keeps the tree builder's tree of release
+1.3 (38 buffers, four levels, 1.6 ns), since its 364 registers sit together at
+the west mouths.
+
+Why the tree is designed
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's tree was the tree builder's output from four settings (root
+clkbuf_16, buffers clkbuf_4, clkbuf_8 and clkbuf_16, max_skew 0.15 ns, 20 sinks
+a cluster). It had 849 buffers from the builder and 893 after repair, 11 levels
+and about 170 mm of clock wire. Its registers saw the clock between 4.42 and
+5.02 ns at ss, a spread of 0.60 ns, and it drew 7.12 mW on the workload, 37% of
+the design's own power (run r65). The builder branches in twos, so each level
+of a region's tree drives two or three buffers, and at ss every clkbuf_16 stage
+costs 0.36 to 0.41 ns. Run r72 built the builder's local trees below one tap
+a region: the window group alone took six levels and 2.4 ns behind its gate.
+
+At ss_100C_1v60 a clkbuf_16 takes 0.24 ns into a small load and 0.33 ns into
+0.1 pF, a clkbuf_8 0.40 ns into 0.1 pF, and a clock gate (sdlclkp_4) 0.47 ns
+into 0.05 pF. So each stage is kept near 0.1 pF, and the tree has as few stages
+as the distances allow: eight from the pin to a register in every region.
+
+Regions and taps
+~~~~~~~~~~~~~~~~
+
+The layout script finds the channels from the macro boxes. Each channel region
+takes the registers inside it, and a register in an edge strip or in the strip
+under u_fft belongs to the channel whose mouth is nearest along the strip, since
+a ring round the grid would be up to 1.9 mm from any one point. H1 and H2 are
+split at the middle of the centre column. The counts are core_clk registers and
+clock gate inputs (pkt_clk's registers are not in them).
+
+=========  ==============================================  ==========  =====  ====
+region     extent                                          registers   mids   taps
+=========  ==============================================  ==========  =====  ====
+pocket     east of u_fft, south of H1, west of u_bins4      2,594       10     3
+h1_west    H1 west of the centre column's middle            1,019       8      3
+h1_east    H1 east of it, with the east strip of row 0     1,578       8      3
+v1         V1 in all three rows                            1,672       16     5
+v2         V2 in rows 1 and 2                              1,090       9      3
+h2_west    H2 west of the centre column's middle            868         8      2
+h2_east    H2 east of it                                   715         10     3
+=========  ==============================================  ==========  =====  ====
+
+The levels
+~~~~~~~~~~
+
+============  =======================  =================================  ========
+level         cell                     drives                             span
+============  =======================  =================================  ========
+leaf          clkbuf_2 to clkbuf_16    at most 20 registers               100 um
+branch        clkbuf_2 to clkbuf_16    at most 8 leaves or memory gates   200 um
+clock gate    sdlclkp_1 to sdlclkp_4   at most 4 leaves of its group      150 um
+middle        clkbuf_16                at most 8 branches or gates        300 um
+tap           clkbuf_16                at most 4 middle buffers           600 um
+============  =======================  =================================  ========
+
+Each level is made by cutting what it drives in two across the longer side of
+its box, where a whole number of full clusters lies on one side, until a
+cluster keeps to the count and the span, and the buffer stands at the
+cluster's centre. A register is therefore never farther than a leaf's span
+from its leaf buffer, which leaves no far sink for the routed ECO; release
+1.3's builder left some 300 to 590 um away.
+
+Clock gates
+~~~~~~~~~~~
+
+A gated group's registers get leaves of their own. The leaves are clustered in
+fours, and each cluster has a clock gate at its centre: the group's gate takes
+the first cluster and a copy on the same GATE and SCE nets takes each other one.
+So a gated branch is always local, and a group that lies in two regions has
+gates in both. The 39 register gates became 270 gate instances. The copies
+change no register, and test_mode reaches every copy through SCE, so the chains
+shift through them as before. Each memory's gate stands just outside the macro
+at its clock pin, where the placer had left some up to 1.3 mm away beside their
+enable logic. A memory gate is driven from the branch level, so the macro's
+clock pin sees the same number of stages as its flops.
+
+Trunk
+~~~~~
+
+The trunk has a root clkbuf_16 at the pin (x = 1,379.3 um) and a clkbuf_16 for
+each way out of every junction, so no buffer drives two legs of the trunk.
+
+===========  ==============================  ============  ==========  ====================
+buffer       drives                          wire          layers      regions
+===========  ==============================  ============  ==========  ====================
+root         the pocket's taps, two legs     486 um        met4        pocket
+west         four buffers at V1 and H1       589 um        met3        h1_west, v1, h2_west
+east         three buffers at V2 and H1      247 um        met3        h1_east, v2, h2_east
+h1_west      3 taps along H1                 up to 780 um  met3        h1_west
+v1_south     v1's taps in row 0              up to 470 um  met4        v1
+v1_north     v1's taps in rows 1 and 2       up to 1 mm    met4        v1
+h2_west      2 taps along H2                 about 1 mm    met4, met3  h2_west
+h1_east      3 taps along H1                 up to 780 um  met3        h1_east
+v2           3 taps in V2                    up to 800 um  met4        v2
+h2_east      3 taps along H2                 about 1.3 mm  met4, met3  h2_east
+===========  ==============================  ============  ==========  ====================
+
+The trunk's nets ride met4 at twice its width and spacing (a non-default rule
+on met4 alone) up the pocket, V1 and V2. Their east-west legs ride met3 at its
+own width, because every overflowing gcell of the base is short of horizontal
+tracks: the west leg crosses H1's middle column, one of about 837 tracks
+across the west cut that r65's nets fill, and no other trunk net crosses a
+cut. Other clock nets route on met3 and met4 too. No length-matching is used.
+
+With every tap one stage from a trunk leg, the taps' inputs arrive at 1.41 to
+1.62 ns at ss on the global route, and the pocket's taps, one stage from the
+root, would be 0.9 ns early. Each leg is padded until its registers' mean
+arrival is within 0.30 ns of the latest leg's: the pocket gets three clkbuf_16
+between the root and its taps.
+
+Balance
+~~~~~~~
+
+The tree is balanced on the parasitics of a global route of the whole design,
+because the placement's estimates missed the routed arrivals of whole regions
+by up to 0.15 ns (runs r74, r75). The target is the arrival that 99.5% of the
+registers reach before, less 0.12 ns. The branches, gates and leaves are sized
+one step at a time towards it, and a step that leaves a pin over 0.22 ns of
+transition at a register or 0.40 ns inside the tree is taken back. A leaf that
+stays more than 0.12 ns early at its smallest size gets one clkbuf_2 (about
+0.16 ns) in front for every 0.16 ns that it lacks, up to four at a time, in up
+to five rounds. The middle buffers, taps and trunk stay clkbuf_16, so that no
+slow upper stage makes a whole branch late. On the global route the registers
+then lie between 3.30 and 3.60 ns at ss before the derates (run r77's tree
+stage).
+
+Memory clock pins
+~~~~~~~~~~~~~~~~~
+
+A memory's clock pin may lead the flops that capture its read data by at most
+0.125 ns and lag them by at most 0.25 ns. The tree aims at no lead, because
+the routed wires moved memory clocks by up to 0.15 ns against the global
+route's estimate (run r76): a gate that is early at all is made a size smaller,
+or gets a clkbuf_2 in front at its largest size again, and one more than 0.20
+ns late a size larger. The routed ECO therefore has no clock
+step.
+
+Insertion delay, hold and power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Eight stages of about 0.4 ns with the pin's own 0.08 ns give about 3.3 ns at
+ss, and with the 5% late derate about 3.5 ns, against release 1.3's mean of
+4.490 ns. The targets at ss on the routed base are a spread of register
+arrivals of at most 0.30 ns and a latest arrival of at most 4.0 ns. The chip's
+core_clk tree must be retuned to the new insertion before release 1.4 replaces
+release 1.3, because the front-end and strobe budgets count from the block's
+mean arrival (integration notes, section Insertion delay).
+
+A smaller spread leaves less skew for hold repair to pay for at ff. The gated
+groups' clock stops below their gates, which now stand at the leaves, so the
+tree above the gates runs every cycle: the trunk, taps, middle buffers,
+branches, the free leaves and 280 gate inputs. The tree's power is held to less
+than release 1.3's 7.12 mW on the locked workload.
+
+Pins
+~~~~
+
+From release 1.4 the pins come from a committed table (``flow/pins.csv``) at
+release 1.3's places, the places of the LEF in 1.3's hand-off views: name,
+edge, layer, the lower left corner and the size of each shape. The pin stage
+places each pin from it, and the pin placer no longer runs, so no netlist
+change moves a pin. The pin order document and the integration notes' pin
+tables are generated from the table, and the floorplan check holds every pin
+of the placed and final layouts to it. The buses' bit order stays an open item.
