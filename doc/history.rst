@@ -1,6 +1,10 @@
 Release history
 ===============
 
+A release is named by its commit in the project's records, because tags are not
+kept in every clone of the project. Only a commit whose clean-checkout ``make
+signoff`` passed is named. Each commit named below is in the project's history.
+
 Release 1.3
 -----------
 
@@ -24,12 +28,17 @@ far sinks, a port buffer over its load and an early gated memory clock were
 mended by the routed ECO (runs r58 to r63), and the spare stage keeps 3% of
 the worst leaf transition free for a later change's wires (runs r64, r65). The
 spare cells and the leaky revision in metal alone were rebuilt on the new base
-(runs r65, r66). The release commit is 044a5a0, tagged ``v1.3``: ``signoff
-run --release`` of both revisions passed with the figures of runs r65 and r66
-(runs r68, r69), and ``make signoff`` from a clean checkout (run r67) rebuilt
-both layouts to the same final DEFs and signed both off, and stopped in the ECO
-revision's hand-off on the pin order document, which the pins' new places had
-outdated; the document was written again after the tag. The run records are in
+(runs r65, r66). Release 1.3 is commit 52993cb. On it, ``make signoff`` from a clean checkout on
+another host (run r70) ended with exit 0 in 41 minutes: it rebuilt the base's
+final DEF with sha256 2ba724f8..., equal to run r65's, and the ECO revision's
+with 6fda1526..., signed both revisions off (SIGNOFF PASS, 31 checks passed
+each) with every figure equal to those of runs r65 and r66, and passed every
+own check beside its bad input and both hand-off builds. The commit first named
+for the release, 044a5a0, signs both revisions off with the same figures
+(``signoff run --release``, runs r68 and r69), but its clean-checkout ``make
+signoff`` (run r67) rebuilt both layouts and stopped in the ECO revision's
+hand-off, whose pin order check found the pins at new places; the pin order
+document was written again in commit 733063a. The run records are in
 ``runs/r21_power.rst``.
 
 Release 1.2
@@ -44,14 +53,14 @@ the masks of mcon, met1 to met4 and via to via3 (run r47). The hand-off views
 of both revisions are rebuilt, and the integration notes say where the spares
 are.
 
-The release commit is baa1786, tagged ``v1.2``. On it, ``signoff run
+The release commit is baa1786. On it, ``signoff run
 --release`` of each revision (runs r51 and r52) gave SIGNOFF PASS for both,
 with every figure equal to those of runs r46 and r47 in the README's targets
 table but the simulation wall time. ``make signoff`` from a clean checkout (run
 r50) ended with exit 0, after a first attempt had stopped in the hand-off views
 on a full disk (``runs/r20_spares.rst``). The figures in ``runs/signoff.csv``
 are those of ``signoff run --record`` (runs r48 and r49). Release 1.1 stays
-buildable from its tag.
+buildable from its commit.
 
 Layers held by the ECO revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -123,7 +132,7 @@ edge-nets``), the records of runs r24 to r26 and the review of the region plan.
 The buses stay in the pin placer's order and the placement stays flat, and both
 remain open items.
 
-The release commit is d14f409, tagged ``v1.1``. On it, ``make signoff`` from a
+The release commit is d14f409. On it, ``make signoff`` from a
 clean checkout (run r27) and ``signoff run --release`` of each revision (runs
 r28 and r29) gave SIGNOFF PASS for both revisions, with every figure equal to
 runs r19 and r20 but the simulation wall time (``runs/r17_release.rst``).
@@ -144,7 +153,7 @@ handoff-eco``:
 Its known open items were the pin order in ``signoff/pending``, the mutants,
 the bench time, fill and the open weaknesses of the design review.
 
-The release commit is 6dbaea2, tagged ``v1.0``. On it, ``make signoff`` from a
+The release commit is 6dbaea2. On it, ``make signoff`` from a
 clean checkout (run r21) and ``signoff run --release`` of each revision (runs
 r22 and r23) gave SIGNOFF PASS for both revisions, with every figure equal to
 runs r19 and r20 (``runs/r15_release.rst``).
