@@ -365,7 +365,9 @@ requirements and the rest of the plan (K1 to K5). The specification's section
 Clock distribution was then read by one reviewer who took no part in it, before
 the flow changed, by working concrete cases on a candidate layout of the
 section, release 1.3's layout and its congestion map, and the kit's Liberty
-tables (C1 onward).
+tables (C1 to C11). The review read run r76, the candidate of the section's
+first text, and its findings changed the section and the flow before release
+1.4's candidate (run r78).
 
 ====  ===================================================  ========  ==========================================  =====================
 id    failing case                                         severity  fix                                         covered by
@@ -397,6 +399,51 @@ K5    east-west trunk legs can only ride met3, the layer   low       east-west l
       that the tightest cuts lack                                    non-default rule on met4 alone; the west    each candidate
                                                                      leg is the one trunk net across the west    against r65's
                                                                      cut                                         congestion map
+C1    the spread of register arrivals at ss misses its     high      the leaves keep strong sizes, the global    ``make
+      0.30 ns target on the routed base: 3.344 to 3.773              route stage no longer sizes the tree        check-clock-tree``
+      ns (0.429 ns) on run r76, 348 registers over 0.30              again; a spread still over 0.30 ns stands   on each candidate;
+      ns after the earliest, 274 of them in H2, whose                open in ``signoff/pending`` with its best   the run record
+      routed means moved +0.067 to +0.127 ns from the                figure
+      estimate
+C2    leaf clock transitions over sign-off's 150 ps at     high      leaves only clkbuf_8 or clkbuf_16, with     sign-off's clocks
+      tt: 0.200 ns at tt on run r76 (948 pins on 51                  delay buffers in front of early ones; the   check on the base
+      leaves), from 205 leaves sized down to clkbuf_2;               register pins' limit on the estimate        with spares
+      the take-back rule saw only the estimate                       lowered from 0.22 to 0.18 ns at ss
+C3    the 0.125 ns lead bound at the memory clock pins     medium    the global route stage's sizing is gone;    ``make
+      fails on run r76 (u_bins0 0.157 ns, u_cap0 0.142               the lead bound is in the clock tree check   check-clock-tree``,
+      ns): the global route stage's sizing upsized their             at ss and ff, with a bad input clocked      ``make
+      gates after the tree had balanced them                         from a tap                                  check-clock-tree-ff``,
+                                                                                                                 ``make
+                                                                                                                 test-clock-tree-check``
+C4    the section did not describe the global route        medium    the sizing there is taken out of the flow,  the global route
+      stage's sizing of the tree, which left middle                  and the section says why                    stage's log
+      buffers at clkbuf_8 and clkbuf_4 and resized 32
+      gates
+C5    the first global route runs with overflow allowed,   medium    the section states it; each pass's count    the run table
+      and the flow's comment claimed that the last                   of edges short is recorded for every
+      route stops on any edge short: run r76 ended with              candidate, and the comment is corrected
+      15 edges short (r65 0)
+C6    the claim that no trunk net but the west leg         medium    the section gives the legs' layers and      the run record's
+      crosses a cut was wrong: on run r76 the legs cross             lengths from the routed DEF and names the   count of each leg
+      6 to 25 gcells that r65 had over capacity (v2 351              crowded ones                                against r65's map
+      um of met3 along the north strip)
+C7    the section gave no 1.4 insertion delay, and the     high      the hand-off generates the insertion table  ``make handoff``
+      notes kept 1.3's table: with the chip's tree as                at ss, tt and ff, the integration notes     compares the notes'
+      built for 1.3, fe_freq_load would change 0.165 ns              include it and state the move from 1.3's    table with its own,
+      early at the front end's flops                                 4.490, 2.488 and 1.637 ns as an interface   with a bad input
+                                                                     change
+C8    the tree's power below 7.12 mW had no figure: run    medium    sign-off's power on the release candidate,  sign-off's power run
+      r76's tree switches 17.6 pF every cycle against                split by ``checks/power_breakdown.py``      and the breakdown
+      12.4 pF in release 1.3
+C9    figures of the section did not match the flow: the   low       corrected                                   the section against
+      stage counts, the derate of the 3.30 to 3.60 ns                                                            the run record
+      figure, the region counts, the root's and
+      v1_south's met3 runs
+C10   the hold buffer counts before and after were         low       stated: release 1.3 1,471, run r76 623      the run record
+      missing
+C11   the section did not name where the split netlist's   low       named: sign-off's equiv and rtl checks,     those runs on the
+      equivalence, scan shift and gate enables are                   ``make final-gate-checks``, ``make          release candidate
+      checked                                                        gate-paths``
 ====  ===================================================  ========  ==========================================  =====================
 
 Open weaknesses

@@ -1083,7 +1083,9 @@ a region: the window group alone took six levels and 2.4 ns behind its gate.
 At ss_100C_1v60 a clkbuf_16 takes 0.24 ns into a small load and 0.33 ns into
 0.1 pF, a clkbuf_8 0.40 ns into 0.1 pF, and a clock gate (sdlclkp_4) 0.47 ns
 into 0.05 pF. So each stage is kept near 0.1 pF, and the tree has as few stages
-as the distances allow: eight from the pin to a register in every region.
+as the distances allow: seven clock buffers and gates from the pin to a
+register in six regions and eight in the pocket, before the delay buffers that
+the balance puts in front of early leaves.
 
 Regions and taps
 ~~~~~~~~~~~~~~~~
@@ -1092,8 +1094,8 @@ The layout script finds the channels from the macro boxes. Each channel region
 takes the registers inside it, and a register in an edge strip or in the strip
 under u_fft belongs to the channel whose mouth is nearest along the strip, since
 a ring round the grid would be up to 1.9 mm from any one point. H1 and H2 are
-split at the middle of the centre column. The counts are core_clk registers and
-clock gate inputs (pkt_clk's registers are not in them).
+split at the middle of the centre column. The counts are core_clk registers
+(9,536 in all; pkt_clk's are not in them).
 
 =========  ==============================================  ==========  =====  ====
 region     extent                                          registers   mids   taps
@@ -1113,7 +1115,7 @@ The levels
 ============  =======================  =================================  ========
 level         cell                     drives                             span
 ============  =======================  =================================  ========
-leaf          clkbuf_2 to clkbuf_16    at most 20 registers               100 um
+leaf          clkbuf_8 or clkbuf_16    at most 20 registers               100 um
 branch        clkbuf_2 to clkbuf_16    at most 8 leaves or memory gates   200 um
 clock gate    sdlclkp_1 to sdlclkp_4   at most 4 leaves of its group      150 um
 middle        clkbuf_16                at most 8 branches or gates        300 um
@@ -1147,27 +1149,30 @@ Trunk
 The trunk has a root clkbuf_16 at the pin (x = 1,379.3 um) and a clkbuf_16 for
 each way out of every junction, so no buffer drives two legs of the trunk.
 
-===========  ==============================  ============  ==========  ====================
-buffer       drives                          wire          layers      regions
-===========  ==============================  ============  ==========  ====================
-root         the pocket's taps, two legs     486 um        met4        pocket
-west         four buffers at V1 and H1       589 um        met3        h1_west, v1, h2_west
-east         three buffers at V2 and H1      247 um        met3        h1_east, v2, h2_east
-h1_west      3 taps along H1                 up to 780 um  met3        h1_west
-v1_south     v1's taps in row 0              up to 470 um  met4        v1
-v1_north     v1's taps in rows 1 and 2       up to 1 mm    met4        v1
-h2_west      2 taps along H2                 about 1 mm    met4, met3  h2_west
-h1_east      3 taps along H1                 up to 780 um  met3        h1_east
-v2           3 taps in V2                    up to 800 um  met4        v2
-h2_east      3 taps along H2                 about 1.3 mm  met4, met3  h2_east
-===========  ==============================  ============  ==========  ====================
+===========  ==================================  ============  ==========  ====================
+buffer       drives                              wire          layers      regions
+===========  ==================================  ============  ==========  ====================
+root         the pocket's taps, two legs         486 um        met4, met3  pocket
+west         four buffers at V1 and H1           589 um        met3        h1_west, v1, h2_west
+east         three buffers at V2 and H1          247 um        met3        h1_east, v2, h2_east
+h1_west      3 taps along H1                     up to 780 um  met3        h1_west
+v1_south     v1's taps in row 0                  up to 470 um  met3, met4  v1
+v1_north     v1's taps in rows 1 and 2           up to 1 mm    met4        v1
+h2_west      2 taps along H2                     about 1 mm    met4, met3  h2_west
+h1_east      3 taps along H1                     up to 780 um  met3        h1_east
+v2           3 taps in V2 and the north strip    up to 1.4 mm  met4, met3  v2
+h2_east      3 taps along H2                     about 1.7 mm  met4, met3  h2_east
+===========  ==================================  ============  ==========  ====================
 
 The trunk's nets ride met4 at twice its width and spacing (a non-default rule
 on met4 alone) up the pocket, V1 and V2. Their east-west legs ride met3 at its
 own width, because every overflowing gcell of the base is short of horizontal
-tracks: the west leg crosses H1's middle column, one of about 837 tracks
-across the west cut that r65's nets fill, and no other trunk net crosses a
-cut. Other clock nets route on met3 and met4 too. No length-matching is used.
+tracks. The west leg is one of about 837 tracks across the west cut, through
+H1's middle column, where run r65's map had 12 of its 92 gcells over capacity.
+The legs from the junctions to the taps cross crowded gcells too, most of all
+the v2 leg's 351 um of met3 along the north strip and the h2 legs along H2;
+the run record counts each leg against r65's map. Other clock nets route on
+met3 and met4 too. No length-matching is used.
 
 With every tap one stage from a trunk leg, the taps' inputs arrive at 1.41 to
 1.62 ns at ss on the global route, and the pocket's taps, one stage from the
@@ -1181,15 +1186,20 @@ Balance
 The tree is balanced on the parasitics of a global route of the whole design,
 because the placement's estimates missed the routed arrivals of whole regions
 by up to 0.15 ns (runs r74, r75). The target is the arrival that 99.5% of the
-registers reach before, less 0.12 ns. The branches, gates and leaves are sized
-one step at a time towards it, and a step that leaves a pin over 0.22 ns of
-transition at a register or 0.40 ns inside the tree is taken back. A leaf that
-stays more than 0.12 ns early at its smallest size gets one clkbuf_2 (about
-0.16 ns) in front for every 0.16 ns that it lacks, up to four at a time, in up
-to five rounds. The middle buffers, taps and trunk stay clkbuf_16, so that no
-slow upper stage makes a whole branch late. On the global route the registers
-then lie between 3.30 and 3.60 ns at ss before the derates (run r77's tree
-stage).
+registers reach before, less 0.12 ns. The branches and gates are sized one
+step at a time towards it, from clkbuf_2 to clkbuf_16 and from sdlclkp_1 to
+sdlclkp_4, and the leaves between clkbuf_8 and clkbuf_16 alone: sign-off holds
+a register's clock pin to 150 ps of transition at tt, about 0.23 ns at ss, and
+weak leaves routed up to 0.10 ns slower than their estimate (run r76). A step
+that leaves a register pin over 0.18 ns of transition on the estimate, or a
+pin inside the tree over 0.40 ns, is taken back. A leaf that stays more than
+0.12 ns early gets one clkbuf_2 (about 0.16 ns) in front for every 0.16 ns that
+it lacks, up to four at a time, in up to five rounds. The middle buffers, taps
+and trunk stay clkbuf_16, so that no slow upper stage makes a whole branch
+late. Later stages keep the tree's cells as they are, and the global route
+stage does not size the tree again: on runs r76 and r77 a second sizing there widened
+the spread from 0.298 to 0.364 ns and moved two memory clocks out of their
+bound.
 
 Memory clock pins
 ~~~~~~~~~~~~~~~~~
@@ -1205,19 +1215,36 @@ step.
 Insertion delay, hold and power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Eight stages of about 0.4 ns with the pin's own 0.08 ns give about 3.3 ns at
-ss, and with the 5% late derate about 3.5 ns, against release 1.3's mean of
-4.490 ns. The targets at ss on the routed base are a spread of register
+Seven or eight stages of about 0.4 ns with the pin's own 0.08 ns, and the
+delay buffers of early leaves, give about 3.3 ns at ss, and with the 5% late
+derate about 3.5 ns, against release 1.3's mean of 4.490 ns. The hand-off's
+table of the integration notes gives the routed base's figures at ss, tt and
+ff. The targets at ss on the routed base are a spread of register
 arrivals of at most 0.30 ns and a latest arrival of at most 4.0 ns. The chip's
 core_clk tree must be retuned to the new insertion before release 1.4 replaces
 release 1.3, because the front-end and strobe budgets count from the block's
 mean arrival (integration notes, section Insertion delay).
 
-A smaller spread leaves less skew for hold repair to pay for at ff. The gated
-groups' clock stops below their gates, which now stand at the leaves, so the
-tree above the gates runs every cycle: the trunk, taps, middle buffers,
-branches, the free leaves and 280 gate inputs. The tree's power is held to less
-than release 1.3's 7.12 mW on the locked workload.
+A smaller spread leaves less skew for hold repair to pay for at ff: release
+1.3's stages inserted 1,471 hold buffers (tree 49, global route 492, routed ECO
+930), and run r76's 623 (65, 25, 533). The gated groups' clock stops below
+their gates, which now stand at the leaves, so the tree above the gates runs
+every cycle: the trunk, taps, middle buffers, branches, the free leaves with
+their delay buffers and 280 gate inputs. On run r76's final SPEF that is 17.6
+pF switched every cycle on 419 buffers, against 12.4 pF on 239 in release 1.3,
+about 1.4 mW more at 1.8 V before the cells' own power, while the idle gated
+leaves switch nothing. The target is the tree's power below release 1.3's 7.12
+mW on the locked workload, measured by sign-off's power run.
+
+The copies of the gates change the netlist after placement. Sign-off's
+equivalence and RTL checks read the final netlist, and the final netlist's
+scan shift, four-state reset check (``make final-gate-checks``) and the gate
+enables' timing at both corners (``make gate-paths``) run on it.
+
+The first global route of a candidate may end with gcell edges short, and the
+router then accepts its later incremental routes with edges short too. Each
+pass's count is read from the stage's log and given in the run table, against
+run r65's first route with none.
 
 Pins
 ~~~~
