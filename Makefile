@@ -52,7 +52,7 @@ include verify.mk
 .PHONY: check-final-pins test-pin-stage
 
 .PHONY: edge-nets read-paths supply-drop pin-access spare-leaves spare-map spare-reach gate-paths
-.PHONY: cts route final gds check-clock-tree test-clock-tree-check check-spare-clocks test-spare-clocks-check signoff-base signoff-quick test-pin-order-check check-pin-order check-sram-pins test-sram-pins-check check-reset-tree
+.PHONY: cts route final gds check-clock-tree check-clock-tree-ff test-clock-tree-check check-spare-clocks test-spare-clocks-check signoff-base signoff-quick test-pin-order-check check-pin-order check-sram-pins test-sram-pins-check check-reset-tree
 
 all: place
 
@@ -102,6 +102,7 @@ SCRIPT_14_fill := flow/fill.tcl
 # Scripts and tables that a stage reads, which count among its inputs
 SOURCED_3_pins := $(PIN_TABLE)
 SOURCED_8_placed := flow/reset_tree.tcl
+SOURCED_9_clock_tree := flow/clock_plan.tcl
 
 # $(1) stage, $(2) stage before it
 define layout_stage
@@ -302,19 +303,32 @@ ci-flow: $(REPORT_DIR)/timing.ok
 
 # Clock skew and insertion delay at the SRAM clock pins against their address and data flops
 CLOCK_CHECK_LIMIT ?= 0.25
+# A memory clock may lead the flops that capture its read data by this much
+CLOCK_CHECK_LEAD ?= 0.125
 check-clock-tree: $(FINAL).odb
 	@mkdir -p $(REPORT_DIR)
-	STAGE_IN=$(FINAL).odb REPORT_DIR=$(REPORT_DIR) CLOCK_CHECK_LIMIT=$(CLOCK_CHECK_LIMIT) \
+	STAGE_IN=$(FINAL).odb REPORT_DIR=$(REPORT_DIR) CLOCK_CHECK_LIMIT=$(CLOCK_CHECK_LIMIT) CLOCK_CHECK_LEAD=$(CLOCK_CHECK_LEAD) \
 	  $(call pnr_command,checks/clock_tree_check.tcl,$(LOG_DIR)/check_clock_tree.log)
 	@grep -E '^(Clock|SRAM|Flops)' $(LOG_DIR)/check_clock_tree.log
 
-# The check must fail on the routed design with a late SRAM clock pin, and on a design without a tree.
+# The same at the fast corner, on the minimum extraction
+check-clock-tree-ff: $(FINAL).odb
+	@mkdir -p $(REPORT_DIR)/ff
+	STAGE_IN=$(FINAL).odb REPORT_DIR=$(REPORT_DIR)/ff CLOCK_CHECK_LIMIT=$(CLOCK_CHECK_LIMIT) CLOCK_CHECK_LEAD=$(CLOCK_CHECK_LEAD) \
+	  LIB_SLOW=$(LIB_FAST) RCX_MAX=$(RCX_MIN) \
+	  $(call pnr_command,checks/clock_tree_check.tcl,$(LOG_DIR)/check_clock_tree_ff.log)
+	@grep -E '^(Clock|SRAM|Flops)' $(LOG_DIR)/check_clock_tree_ff.log
+
+# The check must fail on the routed design with a late and with an early SRAM clock pin,
+# and on a design without a tree.
 test-clock-tree-check: $(FINAL).odb
 	@mkdir -p $(BUILD)/test_clock_tree
 	STAGE_IN=$(FINAL).odb STAGE_OUT=$(BUILD)/test_clock_tree/late_sram \
 	  $(call pnr_command,checks/late_sram_clock.tcl,$(LOG_DIR)/test_clock_tree_build.log)
-	@for input in $(BUILD)/test_clock_tree/late_sram.odb $(LAYOUT_DIR)/8_placed.odb; do \
-	  if STAGE_IN=$$input REPORT_DIR=$(BUILD)/test_clock_tree CLOCK_CHECK_LIMIT=$(CLOCK_CHECK_LIMIT) \
+	STAGE_IN=$(FINAL).odb STAGE_OUT=$(BUILD)/test_clock_tree/early_sram \
+	  $(call pnr_command,checks/early_sram_clock.tcl,$(LOG_DIR)/test_clock_tree_early.log)
+	@for input in $(BUILD)/test_clock_tree/late_sram.odb $(BUILD)/test_clock_tree/early_sram.odb $(LAYOUT_DIR)/8_placed.odb; do \
+	  if STAGE_IN=$$input REPORT_DIR=$(BUILD)/test_clock_tree CLOCK_CHECK_LIMIT=$(CLOCK_CHECK_LIMIT) CLOCK_CHECK_LEAD=$(CLOCK_CHECK_LEAD) \
 	    $(call pnr_status,checks/clock_tree_check.tcl,$(LOG_DIR)/test_clock_tree.log); then \
 	    echo "clock tree check passed the bad input $$input"; exit 1; \
 	  elif ! grep -q '^FAULT:' $(LOG_DIR)/test_clock_tree.log; then \

@@ -214,7 +214,7 @@ final-gate-checks: $(FINAL_NETLIST)
 
 own-checks:
 	@status=0; \
-	for target in check-floorplan check-final-pins test-floorplan-check test-pin-order-check test-timing-check test-clock-tree-check \
+	for target in check-floorplan check-final-pins test-floorplan-check test-pin-order-check test-timing-check check-clock-tree-ff test-clock-tree-check \
 	    check-sram-pins test-sram-pins-check check-reset-tree check-spare-clocks test-spare-clocks-check \
 	    final-gate-checks gate-checks eco-checks; do \
 	  $(MAKE) $$target || { echo "own check $$target: FAIL"; status=1; }; \
@@ -256,7 +256,7 @@ VIEW_TOLERANCE_NS ?= 0.001
 VIEW_WORK = $(VIEW_DIR)/../handoff_work
 VIEW_SCRIPT_ENV = TOP=$(TOP) THREADS=$(VIEW_THREADS) STAGE_IN=$(VIEW_LAYOUT)/final.odb VIEW_DEF=$(VIEW_LAYOUT)/final.def
 
-.PHONY: views-only views-readback handoff-views handoff-eco test-handoff-checks
+.PHONY: views-only views-readback handoff-views handoff-eco test-handoff-checks insertion-doc
 
 # $(1) corner. The three extractions run side by side, one thread each.
 view_spef = VIEW_DEF=$(VIEW_LAYOUT)/final.def VIEW_RCX=$(VIEW_RCX_$(1)) VIEW_SPEF=$(VIEW_DIR)/$(TOP)_$(1).spef openroad -exit -no_splash -threads 1 flow/extract.tcl > $(VIEW_LOGS)/extract_$(1).log 2>&1 & jobs="$$jobs $$!";
@@ -277,6 +277,13 @@ $(VIEW_SCRIPT_ENV) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$(1) VIEW_LIB=$(VIEW_LIB_$(1
 
 endef
 
+# $(1) corner: insertion delay of each clock, each corner in a session of its own
+define view_latency
+STAGE_IN=$(VIEW_LAYOUT)/final.odb REPORT_LIB=$(VIEW_LIB_$(1)) REPORT_SPEF=$(VIEW_DIR)/$(TOP)_$(1).spef REPORT_CORNER=$(1) \
+  $(call pnr_command,flow/clock_latency.tcl,$(VIEW_LOGS)/latency_$(1).log)
+
+endef
+
 views-only:
 	@for file in final.odb final.def final.gds final.v final.pg.v; do \
 	  test -f $(VIEW_LAYOUT)/$$file || { echo "no $$file in $(VIEW_LAYOUT)"; exit 1; }; done
@@ -289,6 +296,8 @@ views-only:
 	  exit $$status
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call view_sdc,$(mode),$(corner))))
 	$(foreach corner,$(VIEW_CORNERS),$(call view_model,$(corner)))
+	$(foreach corner,$(VIEW_CORNERS),$(call view_latency,$(corner)))
+	python3 flow/insertion_table.py $(foreach corner,$(VIEW_CORNERS),$(VIEW_LOGS)/latency_$(corner).log) --out $(VIEW_DIR)/insertion_table.rst
 	python3 flow/pin_order.py $(VIEW_LAYOUT)/final.def --out $(VIEW_DIR)/pin_order.txt
 	cp $(VIEW_LAYOUT)/final.gds $(VIEW_LAYOUT)/final.v $(VIEW_LAYOUT)/final.pg.v $(VIEW_DIR)/
 	@status=0; $(MAKE) views-readback VIEW_RUN=$(VIEW_RUN) || status=1; \
@@ -297,6 +306,17 @@ views-only:
 
 handoff-views: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.gds
 	$(MAKE) views-only
+	@cmp -s doc/insertion_table.rst $(HANDOFF_DIR)/insertion_table.rst \
+	  || { diff doc/insertion_table.rst $(HANDOFF_DIR)/insertion_table.rst; echo "doc/insertion_table.rst differs from the hand-off's (make insertion-doc)"; exit 1; }
+	@echo "insertion table: the integration notes' table equals the hand-off's"
+	@sed '0,/^ss_100C_1v60   core_clk/s/^\(ss_100C_1v60   core_clk  \)[0-9.]*/\19.999/' doc/insertion_table.rst > $(VIEW_WORK)/insertion_moved.rst
+	@if cmp -s $(VIEW_WORK)/insertion_moved.rst $(HANDOFF_DIR)/insertion_table.rst; then \
+	  echo "insertion table check passed a table with a changed figure"; exit 1; \
+	else echo "insertion table check failed a table with a changed figure, as it must"; fi
+
+# The integration notes' insertion table, from the base's hand-off
+insertion-doc:
+	cp $(HANDOFF_DIR)/insertion_table.rst doc/insertion_table.rst
 
 handoff-eco: eco
 	$(MAKE) views-only VIEW_LAYOUT=build/isonzo-eco/layout VIEW_DIR=build/isonzo-eco/handoff \

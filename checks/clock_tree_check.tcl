@@ -7,6 +7,7 @@ read_sdc $::env(SDC)
 read_layer_rc
 
 set limit $::env(CLOCK_CHECK_LIMIT)
+set lead_limit $::env(CLOCK_CHECK_LEAD)
 set block [ord::get_db_block]
 set faults {}
 
@@ -103,6 +104,9 @@ foreach sram $srams {
         lappend faults [format "%s is %+.3f ns from its %s flops, over %.3f ns" $clock_pin [expr {$sram_latency - $value}] $side $limit]
       }
     }
+    if {$capture_mean - $sram_latency > $lead_limit} {
+      lappend faults [format "%s leads its capture flops by %.3f ns, over %.3f ns" $clock_pin [expr {$capture_mean - $sram_latency}] $lead_limit]
+    }
   }
 }
 close $report
@@ -111,4 +115,4 @@ if {[llength $faults]} {
   foreach fault $faults { puts "FAULT: $fault" }
   error "[llength $faults] faults in the clock tree"
 }
-puts "Clock tree: SRAM clock pins within $limit ns of their flops"
+puts "Clock tree: SRAM clock pins within $limit ns of their flops, and no more than $lead_limit ns ahead of their capture flops"

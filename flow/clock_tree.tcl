@@ -1,5 +1,7 @@
-# Clock trees of core_clk and pkt_clk, then setup and hold repair at both corners
+# Clock trees: pkt_clk by the tree builder, core_clk as designed (specification, section
+# Clock distribution), then setup and hold repair at both corners
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] clock_plan.tcl]
 read_corner_libraries
 read_db $::env(STAGE_IN)
 read_mode_constraints
@@ -31,17 +33,224 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Trees
+# Packet clock
 set_placement_padding -masters $npc_cells -left 1 -right 1
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+clock_tree_synthesis -clk_nets pkt_clk -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew -sink_clustering_size $clock_sink_cluster
-detailed_placement
 
-# Port budgets count from the mean arrival of the built tree, so the constraints are read again.
+# Core clock sinks: registers by region, register gates and memory gates
+set plan [channel_plan]
+set root [$block findNet core_clk]
+set ::clock_cells {}
+set ::clock_gate_copies {}
+set ::clock_cell_count 0
+set register_items [dict create]
+set branch_items [dict create]
+set register_gates {}
+set memory_gates {}
+foreach iterm [$root getITerms] {
+  set inst [$iterm getInst]
+  if {[string match *__sdlclkp_* [[$inst getMaster] getName]]} {
+    set loads [load_items [[$inst findITerm GCLK] getNet]]
+    if {[llength $loads] == 1 && [[[[lindex $loads 0 0] getInst] getMaster] isBlock]} {
+      place_at_macro_pin $inst [lindex $loads 0 0]
+      lappend memory_gates $inst
+      set xy [iterm_xy $iterm]
+      dict lappend branch_items [point_region $plan {*}$xy] [list $iterm {*}$xy]
+    } else {
+      lappend register_gates $inst
+    }
+    continue
+  }
+  set xy [iterm_xy $iterm]
+  dict lappend register_items [point_region $plan {*}$xy] [list $iterm {*}$xy]
+}
+
+# Leaves of the free registers, one region at a time
+dict for {region items} $register_items {
+  set leaves [buffer_level [cluster_items $items $clock_leaf_sinks $clock_leaf_span] $clock_leaf_buffer ctree_leaf]
+  dict lappend branch_items $region {*}$leaves
+}
+
+# Leaves of each gated group, and one gate for each cluster of its leaves
+set mid_items [dict create]
+foreach gate $register_gates {
+  set gated [load_items [[$gate findITerm GCLK] getNet]]
+  set leaves [buffer_level [cluster_items $gated $clock_leaf_sinks $clock_leaf_span] $clock_leaf_buffer ctree_leaf]
+  set gates [gate_level $gate [cluster_items $leaves $clock_gate_leaves $clock_gate_span] $clock_gate_cell]
+  foreach item $gates {
+    dict lappend mid_items [point_region $plan {*}[lrange $item 1 2]] $item
+  }
+  puts "Clock gate [$gate getName]: [llength $gated] registers, [llength $leaves] leaves, [llength $gates] gates"
+}
+
+# Branches, middle level and taps of each region
+set taps [dict create]
+dict for {region items} $branch_items {
+  set branches [buffer_level [cluster_items $items $clock_branch_leaves $clock_branch_span] $clock_branch_buffer ctree_branch]
+  dict lappend mid_items $region {*}$branches
+}
+dict for {region items} $mid_items {
+  set mids [buffer_level [cluster_items $items $clock_mid_branches $clock_mid_span] $clock_mid_buffer ctree_mid]
+  set region_taps [buffer_level [cluster_items $mids $clock_tap_mids $clock_tap_span] $clock_tap_buffer ctree_tap_$region]
+  dict set taps $region $region_taps
+  puts [format "Clock region %-8s %3d middle buffers, %d taps" $region [llength $mids] [llength $region_taps]]
+}
+
+# Trunk from the pin along the channels' centre lines. Each junction has one buffer for
+# every way out of it, and the last buffer of a way drives the taps of its region.
+set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set pin_x [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+lassign [dict get $plan core] core_x0 core_y0 core_x1 core_y1
+set h1_y [dict get $plan h1_y]
+set v1_x [dict get $plan v1_x]
+set v2_x [dict get $plan v2_x]
+set trunk_nodes [list \
+  root $pin_x [expr {$core_y0 + 6.0}] "" \
+  west $pin_x $h1_y root \
+  east $pin_x $h1_y root \
+  h1_west $v1_x $h1_y west \
+  v1_south $v1_x $h1_y west \
+  v1_north $v1_x $h1_y west \
+  h2_west $v1_x $h1_y west \
+  h1_east $v2_x $h1_y east \
+  v2 $v2_x $h1_y east \
+  h2_east $v2_x $h1_y east]
+set trunk_nets [dict create]
+foreach {node x y parent} $trunk_nodes {
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $clock_trunk_buffer] ctree_trunk_$node]
+  place_cell $inst $x $y
+  set net [clock_net ctree_trunk_$node]
+  [$inst findITerm X] connect $net
+  [$inst findITerm A] connect [expr {$parent eq "" ? $root : [dict get $trunk_nets $parent]}]
+  lappend ::clock_cells $inst
+  dict set trunk_nets $node $net
+}
+dict for {region items} $taps {
+  foreach item $items {
+    set node $region
+    if {$region eq "pocket"} { set node root }
+    if {$region eq "v1"} { set node [expr {[lindex $item 2] < $h1_y ? "v1_south" : "v1_north"}] }
+    move_items [list $item] [dict get $trunk_nets $node]
+  }
+}
+foreach {layer adjustment} $layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 set ::clock_tree_built 1
 read_mode_constraints
 set_mode func
-estimate_parasitics -placement
+clock_parasitics
+set ::taps $taps
+set ::tap_registers [dict create]
+register_taps
+proc report_regions {title} {
+  dict for {region values} [tap_arrivals $::taps] {
+    puts [format "%s: %-8s taps %.3f ns, %5d registers %.3f to %.3f ns, mean %.3f ns" $title $region \
+      [lindex $values 0] [lindex $values 4] {*}[lrange $values 1 3]]
+  }
+}
+report_regions "Clock regions, built"
+
+# Pads: each leg of the trunk is padded until its sinks' mean arrival is within one pad
+# of the latest leg's
+set ::sinks_below [dict create]
+set legs [lmap {node x y parent} $trunk_nodes { expr {$node in {west east} ? [continue] : $node} }]
+for {set round 0} {$round < $clock_pad_rounds} {incr round} {
+  set means [dict create]
+  foreach node $legs {
+    set ::sinks_below [dict create]
+    dict set means $node [mean_arrival [leg_sinks $node]]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set padded 0
+  dict for {node mean} $means {
+    if {$latest - $mean > $clock_pad_step} { pad_leg $node; incr padded }
+  }
+  if {$padded == 0} break
+  clock_parasitics
+}
+dict for {node mean} $means { puts [format "Clock leg %-8s mean sink arrival %.3f ns" $node $mean] }
+
+# Sizes, top down, towards a target just before the latest sinks. Leaves that stay early
+# at their smallest size get a delay buffer in front, and are sized again.
+set ::sinks_below [dict create]
+set ::all_sinks [sinks_below [$block findInst ctree_trunk_root]]
+set target [expr {[percentile $::all_sinks $clock_target_share] - $clock_target_margin}]
+proc level_cells {level} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    switch $level {
+      tap { if {![string match ctree_tap_* $name]} continue }
+      mid { if {![string match ctree_mid_* $name]} continue }
+      L2 { if {![string match ctree_branch_* $name] && ![string match *sdlclkp* $master]} continue }
+      leaf { if {![string match ctree_leaf_* $name]} continue }
+    }
+    lappend cells $inst
+  }
+  return $cells
+}
+proc size_rounds {level target} {
+  set cells [level_cells $level]
+  for {set round 0} {$round < $::clock_size_rounds} {incr round} {
+    lassign [size_level $cells $target $::clock_size_tolerance] changed undone
+    lassign [spread $::all_sinks] earliest latest mean
+    puts [format "Clock sizes %-4s round %d: %d cells resized, %d taken back; sinks %.3f to %.3f ns, mean %.3f" $level $round $changed $undone $earliest $latest $mean]
+    if {$changed == $undone} break
+  }
+}
+for {set pass 0} {$pass < $clock_size_passes} {incr pass} {
+  foreach level {L2 leaf} { size_rounds $level $target }
+}
+for {set round 0} {$round < $clock_delay_rounds} {incr round} {
+  set delayed 0
+  foreach inst [concat [level_cells leaf] $memory_gates] {
+    set short [expr {$target - [mean_arrival [sinks_below $inst]]}]
+    if {$short < $clock_delay_margin} continue
+    for {set count 0} {$count < min($clock_delay_most, int($short / $clock_delay_step))} {incr count} { pad_before $inst }
+    incr delayed
+  }
+  clock_parasitics
+  puts "Clock delay buffers: $delayed leaves in round $round"
+  if {$delayed == 0} break
+  foreach level {L2 leaf} { size_rounds $level $target }
+}
+
+# Memory clocks against their capture flops
+balance_memory_clocks $memory_gates $clock_sram_rounds
+
+clock_parasitics
+lassign [spread $::all_sinks] earliest latest mean
+puts [format "Clock sinks: %d, %.3f to %.3f ns, mean %.3f ns, spread %.3f ns" [llength $::all_sinks] $earliest $latest $mean [expr {$latest - $earliest}]]
+report_regions "Clock regions, balanced"
+
+# Port budgets count from the mean arrival of the built tree, so the constraints are read again.
+read_mode_constraints
+set_mode func
+clock_parasitics
+
+# The trunk's legs up the pocket, V1 and V2 ride met4 at twice its width and spacing;
+# its legs along H1 and H2 keep met3's own, since the tightest cuts lack met3 tracks.
+create_ndr -name clock_trunk -width {met4 *2} -spacing {met4 *2}
+foreach inst $::clock_cells {
+  if {[string match ctree_trunk_* [$inst getName]]} { assign_ndr -ndr clock_trunk -net [[[$inst findITerm X] getNet] getName] }
+}
+
+# The tree's cells and nets are kept as built from here on.
+# Leaf nets stay open, so that the spare stage can hang spare flops on them.
+foreach inst $::clock_cells {
+  $inst setDoNotTouch 1
+  if {![string match ctree_leaf_* [$inst getName]]} { [[$inst findITerm X] getNet] setDoNotTouch 1 }
+}
+foreach inst [$block getInsts] {
+  if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+    [[$inst findITerm GCLK] getNet] setDoNotTouch 1
+  }
+}
+[$block findNet core_clk] setDoNotTouch 1
 
 report_clock_latency
 report_clock_skew
@@ -56,6 +265,8 @@ optimize_mirroring
 check_placement -verbose
 
 estimate_parasitics -placement
+lassign [spread $::all_sinks] earliest latest mean
+puts [format "Clock sinks, repaired: %.3f to %.3f ns, mean %.3f ns, spread %.3f ns" $earliest $latest $mean [expr {$latest - $earliest}]]
 report_clock_latency
 report_clock_skew
 report_corners "Tree repaired"

@@ -9,8 +9,11 @@ foreach {layer adjustment} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# The first route may end with gcell edges short, and the router then accepts the later
+# incremental routes with edges short too. The count of each pass stands in the stage's
+# log, and the run records give it for every candidate.
 set_placement_padding -masters $npc_cells -left 1 -right 1
-global_route -congestion_report_file $::env(STAGE_OUT).congestion.rpt -verbose
+global_route -congestion_report_file $::env(STAGE_OUT).congestion.rpt -verbose -allow_congestion
 
 estimate_parasitics -global_routing
 report_corners "Global route"

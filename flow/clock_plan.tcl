@@ -1,0 +1,465 @@
+# Procedures of the core_clk distribution: channel regions, clusters and tree levels
+
+# Columns, rows and core of the macro grid in um, from the macro boxes
+proc channel_plan {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set core [$block getCoreArea]
+  set plan [dict create]
+  dict set plan core [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { expr {$value / double($dbu)} }]
+  foreach wrapper {u_comb u_fft u_bins4 u_cap1 u_bins2 u_bins3 u_cap0 u_bins0 u_bins1} {
+    dict set plan $wrapper [macro_box $wrapper]
+  }
+  foreach {name wrapper} {col0 u_cap1 col1 u_bins2 col2 u_bins3} {
+    lassign [dict get $plan $wrapper] x0 y0 x1 y1
+    dict set plan $name [list $x0 $x1]
+  }
+  foreach {name wrapper} {row0 u_comb row1 u_cap1 row2 u_cap0} {
+    lassign [dict get $plan $wrapper] x0 y0 x1 y1
+    dict set plan $name [list $y0 $y1]
+  }
+  lassign [dict get $plan col0] a0 a1
+  lassign [dict get $plan col1] b0 b1
+  lassign [dict get $plan col2] c0 c1
+  lassign [dict get $plan row0] r00 r01
+  lassign [dict get $plan row1] r10 r11
+  lassign [dict get $plan row2] r20 r21
+  dict set plan h1_y [expr {($r01 + $r10) / 2.0}]
+  dict set plan h2_y [expr {($r11 + $r20) / 2.0}]
+  dict set plan v1_x [expr {($a1 + $b0) / 2.0}]
+  dict set plan v2_x [expr {($b1 + $c0) / 2.0}]
+  dict set plan split_x [expr {($b0 + $b1) / 2.0}]
+  return $plan
+}
+
+# Region of a point. Registers in the edge strips and under u_fft belong to the channel
+# whose mouth is nearest along the strip.
+proc point_region {plan x y} {
+  lassign [dict get $plan core] cx0 cy0 cx1 cy1
+  lassign [dict get $plan col0] a0 a1
+  lassign [dict get $plan col1] b0 b1
+  lassign [dict get $plan col2] c0 c1
+  lassign [dict get $plan row0] r00 r01
+  lassign [dict get $plan row1] r10 r11
+  lassign [dict get $plan row2] r20 r21
+  set fft_x1 [lindex [dict get $plan u_fft] 2]
+  set split [dict get $plan split_x]
+  if {$y >= $r01 && $y <= $r10} { return [expr {$x < $split ? "h1_west" : "h1_east"}] }
+  if {$y >= $r11 && $y <= $r20} { return [expr {$x < $split ? "h2_west" : "h2_east"}] }
+  if {$x >= $a1 && $x <= $b0 && $y >= $r00 && $y <= $r21} { return v1 }
+  if {$x >= $fft_x1 && $x <= $c0 && $y < $r01} { return pocket }
+  if {$x >= $b1 && $x <= $c0 && $y >= $r00 && $y <= $r21} { return v2 }
+
+  set h1_y [dict get $plan h1_y]
+  set h2_y [dict get $plan h2_y]
+  set v1_x [dict get $plan v1_x]
+  set v2_x [dict get $plan v2_x]
+  set pocket_x [expr {($fft_x1 + $c0) / 2.0}]
+  set mouths [list h1_west $cx0 $h1_y h2_west $cx0 $h2_y h1_east $cx1 $h1_y h2_east $cx1 $h2_y \
+    v1 $v1_x $cy0 v1 $v1_x $cy1 v2 $v2_x $cy1 pocket $pocket_x $cy0]
+  set best ""
+  set best_distance 1e9
+  foreach {region mouth_x mouth_y} $mouths {
+    set distance [expr {abs($x - $mouth_x) + abs($y - $mouth_y)}]
+    if {$distance < $best_distance} {
+      set best $region
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+proc um {value} { expr {$value / double([[ord::get_db_block] getDefUnits])} }
+
+# Place of a pin in um: a macro's pin shape, a cell's centre
+proc iterm_xy {iterm} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    lassign [$iterm getAvgXY] found x y
+    return [list [um $x] [um $y]]
+  }
+  set box [$inst getBBox]
+  list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Items are {iterm x y}: the input pin that a level drives, and where it stands.
+proc items_box {items} {
+  set xs [lmap item $items { lindex $item 1 }]
+  set ys [lmap item $items { lindex $item 2 }]
+  list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]
+}
+
+proc items_centre {items} {
+  set sx 0.0
+  set sy 0.0
+  foreach item $items {
+    set sx [expr {$sx + [lindex $item 1]}]
+    set sy [expr {$sy + [lindex $item 2]}]
+  }
+  list [expr {$sx / [llength $items]}] [expr {$sy / [llength $items]}]
+}
+
+# Clusters of at most max_count items, none wider or taller than max_span um. Each cut is
+# across the longer side, where a whole number of full clusters lies on one side.
+proc cluster_items {items max_count max_span} {
+  set count [llength $items]
+  if {$count == 0} { return {} }
+  lassign [items_box $items] x0 y0 x1 y1
+  if {$count <= $max_count && max($x1 - $x0, $y1 - $y0) <= $max_span} { return [list $items] }
+  if {$count == 1} { return [list $items] }
+  set parts [expr {max(2, int(ceil($count / double($max_count))))}]
+  set axis [expr {($x1 - $x0) >= ($y1 - $y0) ? 1 : 2}]
+  set sorted [lsort -real -index $axis $items]
+  set left [expr {int(round($count * floor($parts / 2.0) / $parts))}]
+  set left [expr {min(max($left, 1), $count - 1)}]
+  concat [cluster_items [lrange $sorted 0 [expr {$left - 1}]] $max_count $max_span] \
+    [cluster_items [lrange $sorted $left end] $max_count $max_span]
+}
+
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc place_cell {inst x y} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  set master [$inst getMaster]
+  $inst setLocation [expr {int(($x - [um [$master getWidth]] / 2.0) * $dbu)}] [expr {int(($y - [um [$master getHeight]] / 2.0) * $dbu)}]
+  $inst setPlacementStatus PLACED
+}
+
+proc move_items {items net} {
+  foreach item $items {
+    set iterm [lindex $item 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# One buffer for each cluster, at its centre, driving the cluster's pins. Returns the
+# buffers' inputs as the items of the level above.
+proc buffer_level {clusters master prefix} {
+  set block [ord::get_db_block]
+  set cell [[ord::get_db] findMaster $master]
+  set above {}
+  foreach cluster $clusters {
+    set name ${prefix}_[incr ::clock_cell_count]
+    lassign [items_centre $cluster] x y
+    set inst [odb::dbInst_create $block $cell $name]
+    place_cell $inst $x $y
+    set net [clock_net $name]
+    move_items $cluster $net
+    [$inst findITerm X] connect $net
+    lappend ::clock_cells $inst
+    lappend above [list [$inst findITerm A] $x $y]
+  }
+  return $above
+}
+
+# Gate clones: the gate keeps the first cluster of its leaves, and a copy on the same
+# enable and test enable takes each other cluster. Returns the gates' clock inputs.
+proc gate_level {gate clusters master} {
+  set block [ord::get_db_block]
+  set cell [[ord::get_db] findMaster $master]
+  set enable [[$gate findITerm GATE] getNet]
+  set test_enable [[$gate findITerm SCE] getNet]
+  set old_net [[$gate findITerm GCLK] getNet]
+  set above {}
+  set index 0
+  foreach cluster $clusters {
+    lassign [items_centre $cluster] x y
+    if {$index == 0} {
+      set inst $gate
+      $inst swapMaster $cell
+      [$inst findITerm GCLK] disconnect
+    } else {
+      set inst [odb::dbInst_create $block $cell "[$gate getName]_$index"]
+      [$inst findITerm GATE] connect $enable
+      [$inst findITerm SCE] connect $test_enable
+      lappend ::clock_gate_copies $inst
+    }
+    place_cell $inst $x $y
+    set net [clock_net ctree_gated_[incr ::clock_cell_count]]
+    move_items $cluster $net
+    [$inst findITerm GCLK] connect $net
+    lappend above [list [$inst findITerm CLK] $x $y]
+    incr index
+  }
+  if {[llength [$old_net getITerms]] == 0} { odb::dbNet_destroy $old_net }
+  return $above
+}
+
+# Loads of a net as items, the driver left out
+proc load_items {net} {
+  set items {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lappend items [list $iterm {*}[iterm_xy $iterm]]
+  }
+  return $items
+}
+
+# Tap of every core_clk register: the clock path is walked up to a ctree_tap_ cell.
+proc register_taps {} {
+  set driver_of [dict create]
+  set tap_of [dict create]
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set name [get_full_name $pin]
+    if {[string match */clk? $name]} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set tap ""
+    set seen {}
+    while {$tap eq ""} {
+      if {[dict exists $tap_of [$net getName]]} { set tap [dict get $tap_of [$net getName]]; break }
+      lappend seen [$net getName]
+      set driver ""
+      foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+      if {$driver eq ""} { set tap none; break }
+      if {[regexp {^ctree_tap_(\w+)_[0-9]+$} [$driver getName] -> region]} { set tap $region; break }
+      set input [$driver findITerm A]
+      if {$input eq "NULL"} { set input [$driver findITerm CLK] }
+      set net [$input getNet]
+    }
+    foreach seen_net $seen { dict set tap_of $seen_net $tap }
+    dict lappend ::tap_registers $tap $pin
+  }
+}
+
+# Earliest, latest and mean register arrival of each tap, and of its input, in ns
+proc tap_arrivals {taps} {
+  set result [dict create]
+  dict for {region items} $taps {
+    set values [lmap pin [dict get $::tap_registers $region] { get_property $pin arrival_max_rise }]
+    set inputs [lmap item $items { get_property [sta::db_to_sta_pin [lindex $item 0]] arrival_max_rise }]
+    set input [expr {[tcl::mathop::+ {*}$inputs] / [llength $inputs]}]
+    dict set result $region [list $input [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+      [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [llength $values]]
+  }
+  return $result
+}
+
+# A memory's clock gate stands just outside the macro at its clock pin.
+proc place_at_macro_pin {gate pin} {
+  lassign [iterm_xy $pin] x y
+  set box [[$pin getInst] getBBox]
+  lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { um $value }] x0 y0 x1 y1
+  set step $::clock_gate_pin_offset
+  set sides [list [expr {abs($x - $x0)}] [list [expr {$x0 - $step}] $y] [expr {abs($x - $x1)}] [list [expr {$x1 + $step}] $y] \
+    [expr {abs($y - $y0)}] [list $x [expr {$y0 - $step}]] [expr {abs($y - $y1)}] [list $x [expr {$y1 + $step}]]]
+  set best 1e9
+  foreach {distance place} $sides {
+    if {$distance < $best} { set best $distance; set spot $place }
+  }
+  place_cell $gate {*}$spot
+}
+
+# Register and memory clock pins below a clock cell, as timer pins
+proc sinks_below {inst} {
+  set name [$inst getName]
+  if {[dict exists $::sinks_below $name]} { return [dict get $::sinks_below $name] }
+  set output [$inst findITerm X]
+  if {$output eq "NULL"} { set output [$inst findITerm GCLK] }
+  set sinks {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set load [$iterm getInst]
+    set master [$load getMaster]
+    if {[$master isBlock] || [[$iterm getMTerm] getName] eq "CLK" && ![string match *sdlclkp* [$master getName]]} {
+      lappend sinks [sta::db_to_sta_pin $iterm]
+    } else {
+      lappend sinks {*}[sinks_below $load]
+    }
+  }
+  dict set ::sinks_below $name $sinks
+  return $sinks
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
+  expr {$sum / max(1, [llength $pins])}
+}
+
+# Pads between a trunk buffer and its taps: a clock buffer at the taps' centre, which
+# takes the taps over from the trunk buffer
+proc leg_items {node} {
+  set net [[[[ord::get_db_block] findInst ctree_trunk_$node] findITerm X] getNet]
+  set items {}
+  foreach item [load_items $net] {
+    if {[string match ctree_trunk_* [[[lindex $item 0] getInst] getName]]} continue
+    lappend items $item
+  }
+  return $items
+}
+
+proc leg_sinks {node} {
+  set sinks {}
+  foreach item [leg_items $node] { lappend sinks {*}[sinks_below [[lindex $item 0] getInst]] }
+  return $sinks
+}
+
+proc pad_leg {node} {
+  set block [ord::get_db_block]
+  set net [[[$block findInst ctree_trunk_$node] findITerm X] getNet]
+  set items [leg_items $node]
+  lassign [items_centre $items] x y
+  set name ctree_pad_${node}_[incr ::clock_cell_count]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_pad_buffer] $name]
+  place_cell $inst $x $y
+  set pad_net [clock_net $name]
+  move_items $items $pad_net
+  [$inst findITerm X] connect $pad_net
+  [$inst findITerm A] connect $net
+  lappend ::clock_cells $inst
+}
+
+# Sizes of the cells of one tree level, each one step at a time towards the target mean
+# arrival of its sinks. A step that breaks the slew limit at the pins below is taken back.
+proc size_level {cells target tolerance} {
+  set changed {}
+  foreach inst $cells {
+    set master [[$inst getMaster] getName]
+    set ladder [size_ladder $inst]
+    set index [lsearch $ladder $master]
+    if {$index < 0} continue
+    set mean [mean_arrival [sinks_below $inst]]
+    if {$mean < $target - $tolerance && $index > 0} {
+      set step -1
+    } elseif {$mean > $target + $tolerance && $index < [llength $ladder] - 1} {
+      set step 1
+    } else continue
+    lappend changed [list $inst $master [lindex $ladder [expr {$index + $step}]] [slew_pins $inst]]
+  }
+  foreach entry $changed {
+    lassign $entry inst master next pins
+    $inst swapMaster [[ord::get_db] findMaster $next]
+  }
+  set undone 0
+  foreach entry $changed {
+    lassign $entry inst master next pins
+    foreach pin $pins {
+      lassign $pin iterm limit before
+      set after [get_property [sta::db_to_sta_pin $iterm] slew_max_rise]
+      if {$after > $limit && $after > $before + 0.005} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        incr undone
+        break
+      }
+    }
+  }
+  return [list [llength $changed] $undone]
+}
+
+# Sizes that a clock cell may take. Leaves keep a strong driver, since their transition
+# at the registers is sign-off's limit; an early leaf gets delay buffers in front.
+proc size_ladder {inst} {
+  if {[string match *sdlclkp* [[$inst getMaster] getName]]} { return $::clock_gate_sizes }
+  if {[string match ctree_leaf_* [$inst getName]]} { return $::clock_leaf_sizes }
+  return $::clock_buffer_sizes
+}
+
+# Input and load pins of a clock cell with their slew limits and present slews
+proc slew_pins {inst} {
+  set output [$inst findITerm X]
+  if {$output eq "NULL"} { set output [$inst findITerm GCLK] }
+  set input [$inst findITerm A]
+  if {$input eq "NULL"} { set input [$inst findITerm CLK] }
+  set pins [list [list $input $::clock_tree_slew [get_property [sta::db_to_sta_pin $input] slew_max_rise]]]
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set limit [expr {[[[$iterm getInst] getMaster] isBlock] || [[$iterm getMTerm] getName] eq "CLK" ? $::clock_sink_slew : $::clock_tree_slew}]
+    lappend pins [list $iterm $limit [get_property [sta::db_to_sta_pin $iterm] slew_max_rise]]
+  }
+  return $pins
+}
+
+proc spread {pins} {
+  set values [lmap pin $pins { get_property $pin arrival_max_rise }]
+  list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# A clock buffer in front of a cell, beside it, for a branch that no size makes late enough
+proc pad_before {inst} {
+  set block [ord::get_db_block]
+  set input [$inst findITerm A]
+  if {$input eq "NULL"} { set input [$inst findITerm CLK] }
+  set net [$input getNet]
+  lassign [iterm_xy $input] x y
+  set name ctree_delay_[incr ::clock_cell_count]
+  set pad [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_delay_buffer] $name]
+  place_cell $pad $x $y
+  set pad_net [clock_net $name]
+  $input disconnect
+  $input connect $pad_net
+  [$pad findITerm X] connect $pad_net
+  [$pad findITerm A] connect $net
+  lappend ::clock_cells $pad
+}
+
+proc percentile {pins share} {
+  set values [lsort -real [lmap pin $pins { get_property $pin arrival_max_rise }]]
+  lindex $values [expr {min([llength $values] - 1, int($share * [llength $values]))}]
+}
+
+# Mean clock arrival of the flops that capture a memory port's read data
+proc capture_mean {macro port} {
+  set values {}
+  foreach end [get_fanout -from [get_pins -quiet $macro/dout$port*] -endpoints_only] {
+    set flop [regsub {/[^/]+$} [get_full_name $end] ""]
+    set pin [get_pins -quiet $flop/CLK]
+    if {[llength $pin] == 1} { lappend values [get_property $pin arrival_max_rise] }
+  }
+  if {[llength $values] == 0} { return "" }
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# Each memory clock towards its capture flops: a gate more than the lead bound early is
+# made smaller, or gets a buffer in front at its largest size again; one more than the
+# lag bound late is made larger.
+proc balance_memory_clocks {gates rounds} {
+  for {set round 0} {$round < $rounds} {incr round} {
+    set changed 0
+    foreach gate $gates {
+      set pin [lindex [load_items [[$gate findITerm GCLK] getNet]] 0 0]
+      set macro [[$pin getInst] getName]
+      set port [string index [[$pin getMTerm] getName] end]
+      set mean [capture_mean $macro $port]
+      if {$mean eq ""} continue
+      set lead [expr {$mean - [get_property [sta::db_to_sta_pin $pin] arrival_max_rise]}]
+      set ladder $::clock_gate_sizes
+      set index [lsearch $ladder [[$gate getMaster] getName]]
+      if {$lead > $::clock_sram_lead} {
+        if {$index > 0} {
+          $gate swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$index - 1}]]]
+        } else {
+          pad_before $gate
+          $gate swapMaster [[ord::get_db] findMaster [lindex $ladder end]]
+        }
+        incr changed
+      } elseif {-$lead > $::clock_sram_lag && $index < [llength $ladder] - 1} {
+        $gate swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$index + 1}]]]
+        incr changed
+      }
+    }
+    if {$changed == 0} break
+    clock_parasitics
+  }
+  foreach gate $gates {
+    set pin [lindex [load_items [[$gate findITerm GCLK] getNet]] 0 0]
+    set macro [[$pin getInst] getName]
+    set port [string index [[$pin getMTerm] getName] end]
+    set mean [capture_mean $macro $port]
+    if {$mean eq ""} continue
+    puts [format "Clock memory %s/clk%s: %+.3f ns after its capture flops, gate %s" $macro $port \
+      [expr {[get_property [sta::db_to_sta_pin $pin] arrival_max_rise] - $mean}] [[$gate getMaster] getName]]
+  }
+}
+
+# The tree is balanced on the parasitics of a global route of the whole design, since
+# the placement's estimates missed the routed arrivals of whole regions by up to 0.15 ns.
+proc clock_parasitics {} {
+  detailed_placement
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+}
