@@ -116,8 +116,10 @@ proc cluster_items {items max_count max_span} {
     [cluster_items [lrange $sorted $left end] $max_count $max_span]
 }
 
+# A clock net is named after the cell that drives it, with a suffix: a net and an instance
+# of one name break the netlist readers of sign-off (run r78).
 proc clock_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
   $net setSigType CLOCK
   return $net
 }
