@@ -1115,7 +1115,7 @@ The levels
 ============  =======================  =================================  ========
 level         cell                     drives                             span
 ============  =======================  =================================  ========
-leaf          clkbuf_8 or clkbuf_16    at most 20 registers               100 um
+leaf          clkbuf_16                at most 20 registers               100 um
 branch        clkbuf_2 to clkbuf_16    at most 8 leaves or memory gates   200 um
 clock gate    sdlclkp_1 to sdlclkp_4   at most 4 leaves of its group      150 um
 middle        clkbuf_16                at most 8 branches or gates        300 um
@@ -1188,9 +1188,10 @@ because the placement's estimates missed the routed arrivals of whole regions
 by up to 0.15 ns (runs r74, r75). The target is the arrival that 99.5% of the
 registers reach before, less 0.12 ns. The branches and gates are sized one
 step at a time towards it, from clkbuf_2 to clkbuf_16 and from sdlclkp_1 to
-sdlclkp_4, and the leaves between clkbuf_8 and clkbuf_16 alone: sign-off holds
-a register's clock pin to 150 ps of transition at tt, about 0.23 ns at ss, and
-weak leaves routed up to 0.10 ns slower than their estimate (run r76). A step
+sdlclkp_4, and every leaf is a clkbuf_16: sign-off holds a register's clock
+pin to 150 ps of transition at tt, about 0.23 ns at ss, and leaves of clkbuf_2
+(run r76) and of clkbuf_8 (run r79, 185.9 ps at tt on 615 pins) routed slower
+than their estimate. A step
 that leaves a register pin over 0.18 ns of transition on the estimate, or a
 pin inside the tree over 0.40 ns, is taken back. A leaf that stays more than
 0.12 ns early gets one clkbuf_2 (about 0.16 ns) in front for every 0.16 ns that

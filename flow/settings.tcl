@@ -75,7 +75,7 @@ set clock_sink_cluster 20
 # core_clk tree (specification, section Clock distribution): cluster limits of each level
 set clock_leaf_sinks 20
 set clock_leaf_span 100.0
-set clock_leaf_buffer sky130_fd_sc_hd__clkbuf_8
+set clock_leaf_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_branch_leaves 8
 set clock_branch_span 200.0
 set clock_branch_buffer sky130_fd_sc_hd__clkbuf_16
@@ -96,7 +96,7 @@ set clock_pad_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_pad_step 0.30
 set clock_pad_rounds 4
 set clock_buffer_sizes {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set clock_leaf_sizes {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_leaf_sizes {sky130_fd_sc_hd__clkbuf_16}
 set clock_gate_sizes {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
 set clock_size_rounds 3
 set clock_size_passes 2
