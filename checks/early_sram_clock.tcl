@@ -11,6 +11,9 @@ foreach inst [$block getInsts] {
   if {[string match ctree_tap_* [$inst getName]]} { set tap $inst; break }
 }
 if {$tap eq ""} { error "no tap of the core_clk trunk" }
+# Both nets are kept from the repairs.
+[$pin getNet] setDoNotTouch 0
+[[$tap findITerm A] getNet] setDoNotTouch 0
 $pin disconnect
 $pin connect [[$tap findITerm A] getNet]
 

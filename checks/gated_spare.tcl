@@ -24,6 +24,8 @@ if {$gated eq ""} { error "no core_clk net for the bad input $::env(SPARE_BAD)" 
 foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
     [$inst findITerm CLK] disconnect
+    # The tree's nets above the leaves are kept from the repairs.
+    $gated setDoNotTouch 0
     [$inst findITerm CLK] connect $gated
     puts "Moved [$inst getName] to [$gated getName] ($::env(SPARE_BAD))"
     break

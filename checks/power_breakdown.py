@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Power of a sign-off run by part and by unit, from its power/instances.tsv.
 
-Parts: the SRAM macros' own views, the clock tree's buffers (the tree builder's
-clkbuf_* instances), the clock gates, the flops, the spare cells and the other
+Parts: the SRAM macros' own views, the clock tree's buffers (the designed
+core_clk tree's ctree_* instances and the tree builder's clkbuf_* ones), the clock gates, the flops, the spare cells and the other
 cells. The 6 mW a macro that the limits add for the supply check is not in the
 instance table, so the total here is the design's own share.
 
@@ -34,7 +34,7 @@ def part_of(instance, cell):
         return "spares"
     if re.search(r"__s?dlclkp_", cell):
         return "clock gates"
-    if instance.startswith("clkbuf_"):
+    if instance.startswith(("clkbuf_", "ctree_")):
         return "tree"
     if re.search(r"__(s?e?df|dfxtp|dfrtp|dfstp|dfbbp|dlxtp|dlxtn|dlrtp)", cell):
         return "flops"
