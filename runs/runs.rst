@@ -78,6 +78,18 @@ r66    1124ac5   sign-off PASS, record   47,816 placed   +0.196  0.0     0.147  
 r67    044a5a0   make signoff, exit 1    47,816 placed   +0.202  0.0     0.142  0          0    561,904  ``r21_power.rst``
 r68    044a5a0   release PASS, base      47,816 placed   +0.202  0.0     0.142  0          0    561,904  ``r21_power.rst``
 r69    044a5a0   release PASS, ECO       47,816 placed   +0.196  0.0     0.147  0          0    561,904  ``r21_power.rst``
+r70    52993cb   make signoff, exit 0    47,816 placed   +0.202  0.0     0.142  0          0    561,904  ``r22_clock_tree.rst``
+r71    008312b   final DEF, pin table    47,816 placed   -       -       -      0          -    -        ``r22_clock_tree.rst``
+r72    -         tree stage probe        -               -       -       -      -          -    -        ``r22_clock_tree.rst``
+r73    -         global route, tree      38,360          -       -       -      2 short    -    -        ``r22_clock_tree.rst``
+r74    -         final DEF, tree         -               +0.085  0.0     -      5 short    0    -        ``r22_clock_tree.rst``
+r75    -         final DEF, tree         -               -0.044  -0.044  -      2 short    0    -        ``r22_clock_tree.rst``
+r76    -         final DEF, tree         -               +0.332  0.0     0.150  15 short   0    -        ``r22_clock_tree.rst``
+r77    -         final DEF, tree         -               +0.332  0.0     0.150  15 short   0    -        ``r22_clock_tree.rst``
+r78    9855127   sign-off FAIL, names    -               -0.064  -0.064  0.051  16 short   -    564,580  ``r22_clock_tree.rst``
+r79    1225369   sign-off FAIL, clocks   48,233 placed   -       -       -      16 short   -    -        ``r22_clock_tree.rst``
+r80    8e33862   sign-off PASS, record   48,233 placed   +0.252  0.0     0.109  17 short   0    577,857  ``r22_clock_tree.rst``
+r81    8e33862   sign-off PASS, ECO      48,233 placed   +0.252  0.0     0.140  -          0    577,857  ``r22_clock_tree.rst``
 =====  ========  ======================  ==============  ======  ======  =====  =========  ===  =======  ===========================
 
 Cell counts are all cells of the synthesized netlist, the nine macros included.
@@ -117,6 +129,12 @@ with a clock transition and one cut spacing failed (DRC counts that rule's
 violation). r47 is the leaky revision in metal alone on r46's base. r48 to
 r52 are the runs of release 1.2.
 r53 to r69 are the power recovery and release 1.3 (``runs/r21_power.rst``).
+r70 to r81 are the designed clock tree, the pin table and the candidate of
+release 1.4 (``runs/r22_clock_tree.rst``). r70 ran on another host, and its
+figures are those that it reported; r72 to r77 ran on copies of the working
+tree, and their WNS, hold and overflow are the routed ECO's own and the last
+global-route pass's gcell edges short; r79's sign-off was stopped during the
+power check with the clock transition failed.
 r53 is the memory step on the flow of release 1.2, routed with its overflow
 for sign-off's power check alone; r54 to r56 are the first gated netlist at
 seeds 1 to 3 with the outline taken from the netlist; r59 and r60 are

@@ -8,71 +8,78 @@ captures the SSB through a 256-point FFT and identifies the cell ID and SSB
 index. It is one flat sky130hd block, `isonzo`, with nine SRAM macros, clocked
 at 83.33 MHz. Commands, configuration and reports travel as packets on 32-bit
 valid/ready streams. The memories' clocks and the rarely loaded register groups
-are gated, so the block draws 73.30 mW on the workload run. Two revisions are
-delivered: the base, which carries 1,007 spare cells, and an ECO revision with
-leaky bin combining, made in metal alone on those spares.
+are gated, and the core clock's tree is designed from the floorplan, with a
+trunk along the channels and the clock gates at their registers. Its pins come
+from a committed table. The block draws 77.83 mW on the workload run. Two
+revisions are delivered: the base, which carries 1,034 spare cells, and an ECO
+revision with leaky bin combining, made in metal alone on those spares.
 
 ![final base layout](doc/images/isonzo_routed.png)
 
-The picture is the final base revision of run r65 (`make routed-picture`):
+The picture is the final base revision of run r80 (`make routed-picture`):
 nine SRAM macros in a 3 by 3 grid and the logic in the channels, wires not
 drawn. The spare cells' sites are mapped over the base's congestion in
 `doc/images/spare_sites.png` (specification, section Spare cells).
 
 ## Targets and results
 
-The figures are from the full `signoff run --record` of each revision on commit
-1124ac5: run r65 for the base and run r66 for the ECO revision in metal alone,
-both SIGNOFF PASS (`runs/r21_power.rst`). Figures marked (e) rest on the SRAMs'
-typical-only views, read beyond the last point of their tables, and are
-estimates.
+The figures are from the full `signoff run --record` of each revision on the
+flow of commit 8e33862: run r80 for the base and run r81 for the ECO revision
+in metal alone, both SIGNOFF PASS with two open items of the clock tree in
+`signoff/pending` (`runs/r22_clock_tree.rst`). Figures marked (e) rest on the
+SRAMs' typical-only views, read beyond the last point of their tables, and are
+estimates. Release 1.3's figures are runs r65 and r66.
 
 | target | specification | base | ECO | run |
 |---|---|---|---|---|
-| power on the workload run | at most 78 mW (goal of release 1.3) | 73.30 mW | 73.30 mW | r65, r66 |
-| setup at ss_100C_1v60, 12.0 ns, 5% OCV | slack 0 or more | +0.202 ns (e) | +0.196 ns (e) | r65, r66 |
-| shift setup at ss, 40 ns | slack 0 or more | +0.333 ns | +0.319 ns | r65, r66 |
-| hold, every corner and mode | slack 0 or more | +0.142 ns at ff | +0.147 ns at ff | r65, r66 |
-| samples tested within | 43 cycles | 42 | 42 | r65, r66 (bench) |
-| strobe after the peak sample | at most 56 cycles, equal on every burst | 47 on every burst | 47 on every burst | r65, r66 (bench) |
+| power on the workload run | at most 78 mW (locked goal) | 77.83 mW (1.3: 73.30) | 77.83 mW | r80, r81 |
+| setup at ss_100C_1v60, 12.0 ns, 5% OCV | slack 0 or more | +0.252 ns (e) | +0.252 ns (e) | r80, r81 |
+| shift setup at ss, 40 ns | slack 0 or more | +0.473 ns | +0.467 ns | r80, r81 |
+| hold, every corner and mode | slack 0 or more | +0.109 ns at ff | +0.140 ns at ff | r80, r81 |
+| core_clk spread at ss (own check) | at most 0.30 ns | open: 0.516 ns (1.3: 0.596) | frozen tree | r80 |
+| core_clk latest arrival at ss | at most 4.0 ns | 3.851 ns (1.3: 5.016) | frozen tree | r80 |
+| clock tree power on the workload | below 7.12 mW (1.3) | open: 10.89 mW, gates 0.90 mW | frozen tree | r80 |
+| clock buffers after the tree | none | none | frozen tree | r80 |
+| SRAM clock pins | at most 0.125 ns ahead of and 0.25 ns after their flops | -0.011 to +0.164 ns against the capture flops | frozen tree | r80 |
+| samples tested within | 43 cycles | 42 | 42 | r80, r81 (bench) |
+| strobe after the peak sample | at most 56 cycles, equal on every burst | 47 on every burst | 47 on every burst | r80, r81 (bench) |
 | frequency lanes | 5 to 9, nearest 37,000 cells | 5 | 5 | r01, r02 |
-| cells | about 37,000, at most 74,000 | 38,360 synthesized, 47,816 placed with 1,007 spares | 38,218 synthesized, 47,816 placed | r65, r66 |
-| die area | at most 3,675,000 um2 | 3,674,057 um2 | 3,674,057 um2 | r65, r66 |
-| outline | rectangle 1.6:1, 46% at the start | core 2,396.14 x 1,498.72 um, the released outline, 45.6% at the floorplan | same, frozen | r65 |
-| pin edges | front end south, packets west, strobe east | as planned | frozen | floorplan check |
-| pin order for the neighbours | designed by the block's team | open: the pin placer's order (`doc/pin_order.rst`) | same | r16 to r18, r24 to r26, r39 to r42 |
+| cells | about 37,000, at most 74,000 | 38,360 synthesized, 48,233 placed with 1,034 spares | 38,218 synthesized, 48,233 placed | r80, r81 |
+| die area | at most 3,675,000 um2 | 3,674,057 um2 | 3,674,057 um2 | r80, r81 |
+| outline | rectangle 1.6:1, 46% at the start | core 2,396.14 x 1,498.72 um, the released outline | same, frozen | r80 |
+| pins | front end south, packets west, strobe east | from the committed table at release 1.3's places | frozen | floorplan check, r71 |
+| pin order for the neighbours | designed by the block's team | open: the pin placer's order of 1.3 (`doc/pin_order.rst`) | same | r16 to r18, r24 to r26, r39 to r42 |
 | placement by region | the specification's region plan | open: flat placement | same | r24, r25, r30 to r38 |
-| SRAM input transition | 0.20 ns, derived in the specification | 0 pin groups over | frozen layout | r65 |
-| SRAM clock pins | within 0.25 ns of their flops (own check) | within 0.25 ns; widest +0.203 ns | frozen tree | r65 |
-| reset tree, core | designed distribution | depth 8 from the synchronizer, 2.83 to 3.90 ns at ss | frozen | r65 |
-| static IR drop | 2% per rail with 6 mW a macro | 0.030% | 0.030% | r65, r66 |
-| DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | r65, r66 |
-| spare cells | a metal-only path for late changes (specification) | 1,007 in 45 clusters | 63 used | r65, r66 |
-| ECO size | at most 150 cells added, 400 moved | - | 0 added, 0 moved, 761 nets rerouted; masks mcon to met4 only | r66 |
+| SRAM input transition | 0.20 ns, derived in the specification | open: 1 pin group over (0.208 ns at ss) | frozen layout | r80 |
+| reset tree, core | designed distribution | depth 8 from the synchronizer, 3.25 to 4.49 ns at ss | frozen | r80 |
+| static IR drop | 2% per rail with 6 mW a macro | 0.030% | 0.030% | r80, r81 |
+| DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | r80, r81 |
+| spare cells | a metal-only path for late changes (specification) | 1,034 in 46 clusters | 63 used | r80, r81 |
+| ECO size | at most 150 cells added, 400 moved | - | 0 added, 0 moved, 849 nets rerouted; masks mcon to met4 only | r81 |
 
 Worst slack of sign-off in ns, setup / hold, by mode and corner:
 
-| mode, corner | base (r65) | ECO (r66) | base of 1.2 (r46) |
+| mode, corner | base (r80) | ECO (r81) | base of 1.3 (r65) |
 |---|---|---|---|
-| func, ss_100C_1v60 | 0.202 / 0.515 | 0.196 / 0.514 | 0.318 / 0.485 |
-| func, tt_025C_1v80 | 1.878 / 0.267 | 1.876 / 0.267 | 2.155 / 0.156 |
-| func, ff_n40C_1v95 | 2.599 / 0.142 | 2.598 / 0.147 | 2.774 / 0.078 |
-| shift, ss_100C_1v60 | 0.333 / 0.515 | 0.319 / 0.514 | 0.991 / 0.485 |
-| shift, tt_025C_1v80 | 4.615 / 0.267 | 4.607 / 0.267 | 4.963 / 0.156 |
-| shift, ff_n40C_1v95 | 6.486 / 0.142 | 6.481 / 0.147 | 6.695 / 0.078 |
+| func, ss_100C_1v60 | 0.252 / 0.498 | 0.252 / 0.501 | 0.202 / 0.515 |
+| func, tt_025C_1v80 | 2.067 / 0.214 | 2.068 / 0.253 | 1.878 / 0.267 |
+| func, ff_n40C_1v95 | 2.715 / 0.109 | 2.715 / 0.140 | 2.599 / 0.142 |
+| shift, ss_100C_1v60 | 0.473 / 0.498 | 0.467 / 0.501 | 0.333 / 0.515 |
+| shift, tt_025C_1v80 | 4.687 / 0.214 | 4.684 / 0.253 | 4.615 / 0.267 |
+| shift, ff_n40C_1v95 | 6.579 / 0.109 | 6.577 / 0.140 | 6.486 / 0.142 |
 
 Power by part, design's own share in mW (sign-off's 54 mW for the macros'
 supply check comes on top; `checks/power_breakdown.py`):
 
-| part | 1.2 (r46) | 1.3 (r65) |
+| part | 1.3 (r65) | 1.4 candidate (r80) |
 |---|---|---|
-| SRAM macros | 21.76 | 0.18 |
-| clock tree | 9.50 | 7.12 |
-| clock gates | 0.04 | 0.12 |
-| flops | 14.20 | 8.53 |
-| spare cells | 0.21 | 0.20 |
-| other cells | 3.03 | 3.15 |
-| all | 48.74 | 19.30 |
+| SRAM macros | 0.18 | 0.18 |
+| clock tree | 7.12 | 10.89 |
+| clock gates | 0.12 | 0.90 |
+| flops | 8.53 | 8.50 |
+| spare cells | 0.20 | 0.22 |
+| other cells | 3.15 | 3.15 |
+| all | 19.30 | 23.83 |
 
 Utilization is the standard-cell area with taps over the core less the macros,
 as the specification defines it; sign-off's utilisation_pct counts the macros.
@@ -87,21 +94,44 @@ integration notes and review table (`doc/`), the reference model and its cases,
 the RTL, the unit benches (on the team's simulator), the top-level testbench
 (12 runs against the model; lines, branches and mutants as sign-off's coverage
 and mutants checks report them), constraints for both modes, the flow from
-synthesis to GDS with the SRAM input limit and the designed reset tree, the
-power recovery to 73.30 mW against the 78 mW goal, the spare cells (a stage on
-the routed base with the check of their clocks), the ECO revision as a change
-in metal alone on them, and the hand-off views of both revisions (`make
-handoff`, `make handoff-eco`), each read back in a fresh session.
+synthesis to GDS with the SRAM input limit, the designed reset tree and the
+designed core_clk tree (specification, section Clock distribution, reviewed as
+K1 to K5 and C1 to C11), the pins from a committed table at release 1.3's
+places, the power goal of at most 78 mW (77.83 mW), the spare cells (a stage
+on the routed base with the check of their clocks), the ECO revision as a
+change in metal alone on them, and the hand-off views of the base (`make
+handoff`), read back in a fresh session, with the insertion delay table of the
+integration notes generated from them.
+
+Release 1.3 (commit 52993cb) stays the release. The designed tree of run r80
+meets its latest-arrival, memory clock and no-buffer-after-the-tree targets
+and signs off in both revisions, but misses the spread and the tree power
+targets, which stand in `signoff/pending`, and two own checks fail on it (the
+SRAM input transition and the revision's equivalence by the team's checker,
+below). It is release 1.4's candidate, and no clean-checkout `make signoff`
+has passed on it, so no release 1.4 commit is named (`doc/history.rst`).
 
 Open, and listed where they stand:
 
-- The pins of release 1.3 are not at release 1.2's places. The pin placer
-  places them from the netlist, and with the gated netlist they moved along
-  their edges, on their layers (the south span now ends at 1,543.99 um, not
-  1,558.71; the strobe is at 1,057.06 um, not 1,063.86). Edges, layers, counts
-  and the outline are the released ones, and `doc/pin_order.rst` lists the new
-  places; a neighbour laid out against release 1.2's places must take them
-  again. Holding the released places through a new placement was not tried.
+- The designed core_clk tree misses two of its targets (`signoff/pending`):
+  the spread of register arrivals at ss is 0.516 ns against 0.30 ns (0.406 ns
+  in run r79, whose leaves broke sign-off's clock transition), since the tree
+  is balanced before routing and the routed wires move whole branches; and the
+  tree draws 10.89 mW against release 1.3's 7.12 mW, with its clock gates 0.90
+  mW against 0.12, since the gates stand at the leaves and every level above
+  them runs each cycle (`runs/r22_clock_tree.rst`).
+- `make check-sram-pins` fails on run r80: u_fft's din0[2] sees 0.208 ns at ss
+  against the specification's 0.20 ns, which the routed ECO's repair judged
+  under its limit. Sign-off's electrical check passes.
+- The project's equivalence of the ECO revision's final netlist
+  (`make eco-equiv`) ends with no answer on run r81: the team's checker finds
+  no partner for the tree's 231 gate copies and the spare flops. Sign-off's
+  equivalence and RTL checks pass on both revisions.
+- The last global-route pass of run r80 leaves 17 gcell edges short (141% at
+  the tightest, in the north strip above u_bins1), which detailed routing
+  cleared with no violation; the first pass may now end with edges short,
+  where release 1.3's first pass had none (`runs/r22_clock_tree.rst`).
+- The ECO revision's hand-off views were not rebuilt on run r81.
 - The front-end and packet buses are not in bit order, because the designed
   order missed the global-route gate in every attempt (`doc/history.rst`, runs
   r16 to r18, r25, r26 and r35). `make check-pin-order` fails on the routed
@@ -120,9 +150,9 @@ Open, and listed where they stand:
   the ECO revision's sources (92, 99, 100) alive. No test can tell them apart
   from the design by the reasoning of `runs/r12_mutants.rst`, which is not a
   proof.
-- The least hold margin, +0.142 ns at ff, is the scan link between two spare
-  flops of one cluster on different clock leaves; the base's own least is
-  +0.149 ns (`runs/r21_power.rst`).
+- The least hold margin, +0.109 ns at ff, is the removal check of the command
+  FIFO's read pointer synchronizer from the packet reset synchronizer
+  (`runs/r22_clock_tree.rst`).
 - The sign-off command runs the bench's 12 runs side by side in over its 40 s
   aim on this host (a note, not a failure).
 - The DRC deck ran without the metal density rules and no metal fill is drawn;
@@ -134,17 +164,14 @@ Open, and listed where they stand:
 - The static drop is measured with every met5 strap fed, as the block's pins;
   the chip grid's own drop adds to it.
 - Spare flops stand only within reach of an ungated core_clk leaf that keeps
-  3% of the base's worst leaf transition free (49 of the flops in the
+  3% of the base's worst leaf transition free (54 of the flops in the
   mix). The group beside the leaky change holds 15 sedfxtp, one short of twice
-  the 8 that the change takes, and 10 sdfrtp.
+  the 8 that the change takes, and 7 sdfrtp.
 - The revision's li1 is held by the project's mask comparison, not by sign-off's
   frozen check. That check names the nets of the new mcon landings, but a list
   of them from the layout (`eco/new_via_nets.py`, 284 nets) left one change
   (a tie net that lost a landing) and named 5 nets that it did not count, and it
   fails on either (`runs/r21_power.rst`).
-- The tree builder left registers 300 to 590 um from their leaf buffers; the
-  routed ECO gives them a buffer of their own (5 leaves), and the gated memory
-  clock of u_fft's port 1 a clkbuf_4, both after the tree.
 
 The release history, with each release's runs and the work between releases,
 is in `doc/history.rst`.
@@ -158,19 +185,24 @@ pin order and SRAM pin checks on their bad inputs, macro legality and spacing
 with its bad input, supplies,
 equivalence of the placed netlist with the RTL, the early sign-off and the
 floorplan check), the gate-level scan shift and four-state checks, and the
-power breakdown's bad input. `.ci/run` calls these steps in turn.
+power breakdown's bad input, with the pin documents' check against the pin
+table and its bad input. `.ci/run` calls these steps in turn.
 
 `make signoff` rebuilds both revisions from a clean checkout to GDS, runs the
 sign-off command on each, then the project's own checks (floorplan and scan,
-the pin order check's bad input, SRAM input transitions, the reset tree, clock
-tree at the SRAM pins, the spare flops' clocks, scan shift and the four-state
+the pin order check's bad input, the final pins against the pin table, SRAM
+input transitions, the reset tree, the clock tree at ss and ff with the SRAM
+pins' bounds, the spare flops' clocks, scan shift and the four-state
 reset check on the final netlists, and the ECO revision's mask comparison, each
-beside its bad input) and the hand-off views of both revisions. `make gds`
+beside its bad input) and the hand-off views of both revisions, where the
+base's hand-off compares the integration notes' insertion table with its own. `make gds`
 builds the base layout with its spare cells, `make eco` the ECO revision in
 metal alone, and `make handoff` and `make handoff-eco` the views. `python3
 checks/power_breakdown.py build/signoff/isonzo-base/power/instances.tsv` splits
 sign-off's power by part, unit and register group, and `make gate-paths` and
 `make spare-reach` report the clock gates' enables and the spare flops' reach.
+`make check-clock-tree` and `make check-clock-tree-ff` give the register
+arrivals and spread at ss and ff.
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the team's synthesis, layout, simulation and equivalence tools, named with
