@@ -234,4 +234,8 @@ revision passed; its RTL check rests 736 of 30,315 compare points on random
 cycles, as it notes (the base's 735 of 30,291). The mask comparison held its 36 layers
 equal, and the leak run, the kept-net finder and their bad inputs, the scan
 shift of the 8 chains and the four-state reset check on the final netlist
-passed.
+passed. The revision's hand-off views (``make handoff-eco``) were built and
+read back with every check passed.
+
+CI on a clean clone of commit 061347e with an empty HOME (``.ci/run``): 8
+passed, 0 failed, in 6 minutes 14 seconds.

@@ -99,9 +99,9 @@ designed core_clk tree (specification, section Clock distribution, reviewed as
 K1 to K5 and C1 to C11), the pins from a committed table at release 1.3's
 places, the power goal of at most 78 mW (77.83 mW), the spare cells (a stage
 on the routed base with the check of their clocks), the ECO revision as a
-change in metal alone on them, and the hand-off views of the base (`make
-handoff`), read back in a fresh session, with the insertion delay table of the
-integration notes generated from them.
+change in metal alone on them, and the hand-off views of both revisions (`make
+handoff`, `make handoff-eco`), each read back in a fresh session, with the
+insertion delay table of the integration notes generated from the base's.
 
 Release 1.3 (commit 52993cb) stays the release. The designed tree of run r80
 meets its latest-arrival, memory clock and no-buffer-after-the-tree targets
@@ -131,7 +131,6 @@ Open, and listed where they stand:
   the tightest, in the north strip above u_bins1), which detailed routing
   cleared with no violation; the first pass may now end with edges short,
   where release 1.3's first pass had none (`runs/r22_clock_tree.rst`).
-- The ECO revision's hand-off views were not rebuilt on run r81.
 - The front-end and packet buses are not in bit order, because the designed
   order missed the global-route gate in every attempt (`doc/history.rst`, runs
   r16 to r18, r25, r26 and r35). `make check-pin-order` fails on the routed
