@@ -40,6 +40,7 @@ detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_s
 extract_corners $::env(STAGE_OUT).routed
 global_route -start_incremental
 repair_design_every_net 1
+buffer_slow_sram_inputs
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

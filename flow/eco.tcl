@@ -53,6 +53,7 @@ for {set round 1} {$round <= 3} {incr round} {
   upsize_port_buffers
   repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
   repair_design_every_net 1
+  buffer_slow_sram_inputs
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement

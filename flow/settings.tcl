@@ -238,6 +238,34 @@ proc unroute_violators {} {
   puts "Unrouted [dict size $nets] nets that break a slew or load limit"
 }
 
+# SRAM data and control inputs that the slew repair leaves above the SRAM views' limit,
+# less the repair's margin, get a buffer beside their driver. The repair sizes the driver
+# alone: run r80's u_fft din0[2] stayed at 0.208 ns at ss behind a nand2_8, over the
+# limit of 0.20 ns, through three rounds of it, on a 16 um wire.
+set sram_pin_transition $::env(SRAM_PIN_TRANSITION)
+set sram_input_buffer sky130_fd_sc_hd__buf_4
+proc buffer_slow_sram_inputs {} {
+  set limit [expr {$::sram_pin_transition * (1.0 - $::slew_margin / 100.0)}]
+  set dbu [[ord::get_db_block] getDefUnits]
+  set count 0
+  foreach macro [get_cells -hierarchical u_*.u_sram] {
+    foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+      if {[regexp {/clk[01]$} [get_full_name $pin]]} continue
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew <= $limit} continue
+      set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+      if {$driver eq ""} { error "SRAM input [get_full_name $pin] has no driver" }
+      lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+      insert_buffer -buffer_cell $::sram_input_buffer -load_pins $pin \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name sram_input_buffer -net_name sram_input_net
+      puts [format "SRAM input %s: %.3f ns over %.3f, buffered" [get_full_name $pin] $slew $limit]
+      incr count
+    }
+  }
+  puts "SRAM inputs buffered: $count"
+}
+
 # test_mode is constant in both modes, so the repair of slew and load passes over its
 # tree unless the case analysis is taken off for the call. Sign-off checks that tree too.
 proc repair_design_every_net {{routed 0}} {
