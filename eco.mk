@@ -18,12 +18,12 @@ ECO_BASE ?= build/isonzo/layout/final
 ECO_BASE_CHAINS ?= build/isonzo/layout/15_spares.chains
 
 .PHONY: eco eco-sources eco-synth eco-layout eco-gds eco-equiv check-mask-layers test-mask-layers-check
-.PHONY: eco-scan-shift eco-xcheck eco-bench eco-logic eco-early test-kept-nets test-eco-bench eco-checks
+.PHONY: eco-scan-shift eco-xcheck eco-bench eco-logic eco-early test-kept-nets test-eco-bench eco-checks test-merge-gates
 
 eco: eco-gds
 
 # Own checks of the revision and their bad inputs
-eco-checks: check-mask-layers test-mask-layers-check test-kept-nets test-eco-bench eco-equiv eco-scan-shift eco-xcheck
+eco-checks: check-mask-layers test-mask-layers-check test-kept-nets test-eco-bench eco-equiv test-merge-gates eco-scan-shift eco-xcheck
 
 # Patched copies of the RTL and the testbench
 ECO_SOURCES := $(ECO_BUILD)/sources.stamp
@@ -110,10 +110,25 @@ $(ECO_FINAL).gds: $(ECO_LAYOUT)/gds.inputs
 	  --out $@ > $(ECO_LOGS)/gds.log 2>&1 || { tail -20 $(ECO_LOGS)/gds.log; exit 1; }
 eco-gds: $(ECO_FINAL).gds
 
-# Equivalence of the ECO netlist and the patched RTL
+# Equivalence of the ECO netlist and the patched RTL. The clock tree's copies of a clock
+# gate are merged into their original first (checks/merge_gate_copies.py, which proves
+# each copy on the original's GATE, SCE and CLK through buffers alone): the checker finds
+# no partner for a copy, and run r81's netlist with 231 copies ended with no answer.
+MERGE_GATES = python3 -B checks/merge_gate_copies.py
 eco-equiv: $(ECO_FINAL).v
 	$(MAKE) eco-synth
-	$(call equiv_command,$(ECO_BUILD)/equiv,$(ECO_BUILD)/synth/reference.v,$(ECO_BUILD)/synth/stages,$(ECO_FINAL).v)
+	$(MERGE_GATES) $(ECO_FINAL).v $(ECO_BUILD)/merged.v --cell-models $(GATE_CELL_PINS)
+	$(call equiv_command,$(ECO_BUILD)/equiv,$(ECO_BUILD)/synth/reference.v,$(ECO_BUILD)/synth/stages,$(ECO_BUILD)/merged.v)
+
+# Bad inputs of the merge: a copy of a clock gate moved onto another enable, and one
+# moved onto another clock, must each stop it
+test-merge-gates: $(ECO_FINAL).v
+	@mkdir -p $(ECO_BUILD)/merge_bad
+	python3 -B checks/merge_gates_bad.py $(ECO_FINAL).v --out $(ECO_BUILD)/merge_bad
+	@for case in gate clock; do \
+	  if $(MERGE_GATES) $(ECO_BUILD)/merge_bad/$$case.v $(ECO_BUILD)/merge_bad/$$case.merged.v --cell-models $(GATE_CELL_PINS); then \
+	    echo "merge of gate copies passed a copy on another $$case"; exit 1; \
+	  else echo "merge of gate copies refused a copy on another $$case, as it must"; fi; done
 
 # Masks of the revision against the base's: all but mcon, met1 to met4 and via to via3
 # must be equal once merged
