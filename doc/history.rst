@@ -8,22 +8,24 @@ signoff`` passed is named. Each commit named below is in the project's history.
 Release 1.4 candidate
 ---------------------
 
-Release 1.4 was to design the core_clk distribution from the floorplan and
-hold the pins to a committed table (specification, sections Clock
-distribution and Pins, reviewed as K1 to K5 and C1 to C11). The pin table
-holds release 1.3's places, and its first run rebuilt release 1.3's final DEF
-byte for byte (run r71). The designed tree took eight layout attempts (runs
-r73 to r80, ``runs/r22_clock_tree.rst``). Its candidate, run r80, signs off in
-both revisions (runs r80 and r81, SIGNOFF PASS) with the latest register
-arrival at 3.851 ns against 5.016, no clock buffer after the tree and the
-memory clocks within their bounds, and moves the insertion delay of the
-integration notes from 4.490, 2.488 and 1.637 ns to 3.402, 1.880 and 1.236 ns
-at ss, tt and ff. It misses the spread target (0.516 ns against 0.30) and the
-tree's power target (10.89 mW against 7.12), which stand in
-``signoff/pending``, and the project's SRAM input check and the revision's
-equivalence by the team's checker fail on it. By the job's rule release 1.3
-stays the release, and no clean-checkout ``make signoff`` was run on the
-candidate, so no release 1.4 commit is named.
+Release 1.4 designs the core_clk distribution from the floorplan and holds
+the pins to a committed table (specification, sections Clock distribution and
+Pins, reviewed as K1 to K5 and C1 to C11). The pin table holds release 1.3's
+places, and its first run rebuilt release 1.3's final DEF byte for byte (run
+r71). The designed tree took eight layout attempts (runs r73 to r80,
+``runs/r22_clock_tree.rst``). Run r80 signed off in both revisions, but the
+project's SRAM input check and the revision's equivalence failed on it. The
+routed repair now buffers an SRAM input that its slew repair leaves over the
+limit (commit e93743f), and the revision's equivalence merges the tree's gate
+copies before the check (commit 7bd9e67). The candidate, run r82 with its
+revision r83, signs off in both revisions (SIGNOFF PASS) with every own check
+passed, the latest register arrival at 3.852 ns against 5.016, no clock
+buffer after the tree and the memory clocks within their bounds, and moves
+the insertion delay of the integration notes from 4.490, 2.488 and 1.637 ns
+to 3.402, 1.881 and 1.236 ns at ss, tt and ff. It misses the spread target
+(0.517 ns against 0.30) and the tree's power target (10.89 mW against 7.12),
+which stand in ``signoff/pending``. Release 1.3 stays the release until a
+clean-checkout ``make signoff`` of the candidate passes.
 
 Release 1.3
 -----------

@@ -214,7 +214,7 @@ for the block's figure to hold.
 
 The block's power is 77.83 mW on the workload run of the top-level testbench
 (the PSS search of one case at the fastest input cadence, 4.11 ms at
-tt_025C_1v80, mode func), by sign-off's figure of the base revision's run r80;
+tt_025C_1v80, mode func), by sign-off's figure of the base revision's run r82;
 54 mW of it is the 6 mW a macro that the specification charges for the supply
 check. The memories' clocks are gated inside their wrappers and the rarely
 loaded register groups behind clock gates of their own. All of this lies
@@ -271,7 +271,7 @@ be made in metal alone: 31 scan flops with enable (``sedfxtp_2``), 23 with
 reset (``sdfrtp_2``), 78 ``mux2_2``, 136 ``nand2_2``, 98 ``nor2_2``, 130
 ``inv_2``, 46 ``xor2_2``, 52 ``xnor2_2``, 52 ``a21oi_2``, 46 ``o21ai_2``, 86
 ``buf_2``, 46 ``clkdlybuf4s25_2``, 164 ``diode_2`` and one ``conb_1`` a
-cluster (run r80). Their instances are named ``spare_CLUSTER_TYPE_N``. Fourteen
+cluster (run r82). Their instances are named ``spare_CLUSTER_TYPE_N``. Fourteen
 clusters lie beside the logic of the leaky change, the others along the
 channels at about 200 um. The ECO revision takes 63 of them. A spare gate's
 inputs are tied to its cluster's tie cell and its output is open; a spare flop

@@ -89,8 +89,8 @@ each listed net next to its sink and routes it again.
 Results
 -------
 
-From ``make eco`` and the targets of ``make eco-checks`` on the base of run r80,
-and the revision's sign-off (run r81, SIGNOFF PASS):
+From ``make eco`` and the targets of ``make eco-checks`` on the base of run r82,
+and the revision's sign-off (run r83, SIGNOFF PASS):
 
 =================================  ======================================================
 figure                             value
@@ -100,15 +100,15 @@ spares used                        63 of 1,034: 8 sedfxtp, 5 sdfrtp, 5 mux2, 10 
                                    farthest 187.2 um from the point it serves
 cells added, removed               0, 0 (sign-off's frozen check)
 cells resized, moved               0, 0
-nets rerouted                      849
+nets rerouted                      842
 held layers                        base_layers, via4, met5 (frozen); 36 GDS layers but
                                    mcon, met1 to met4 and via to via3 equal once merged
                                    (``make check-mask-layers``)
-leak path, layout's extraction     +0.758 ns of setup at ss, +0.689 ns of hold at ff
+leak path, layout's extraction     +0.730 ns of setup at ss, +0.668 ns of hold at ff
 router DRC, antenna                0 violations
-equivalence, patched RTL           no answer from the team's checker (exit 2: the
-                                   tree's gate copies and the spare flops had no
-                                   partner); sign-off's equiv and rtl checks pass
+equivalence, patched RTL           equivalent (exit 0) once the tree's 231 gate
+                                   copies are merged into their originals, each
+                                   proved on the original's inputs first
 scan shift, four-state check       8 chains, 0 mismatches; PASS
 =================================  ======================================================
 

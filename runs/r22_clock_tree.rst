@@ -239,3 +239,52 @@ read back with every check passed.
 
 CI on a clean clone of commit 061347e with an empty HOME (``.ci/run``): 8
 passed, 0 failed, in 6 minutes 14 seconds.
+
+The candidate with every own check passed (runs r82, r83)
+---------------------------------------------------------
+
+Two own checks failed on r80 and r81, and both causes were in the flow, not in
+the tree.
+
+- The routed ECO's slew repair sized u_fft's din0[2] driver, a nand2_8 on a
+  16 um wire, and left the pin at 0.206 to 0.208 ns at ss through its three
+  rounds, since it mends a net at its driver alone. The routed repair now gives
+  an SRAM data or control input over the SRAM views' limit less the repair's
+  margin (0.18 ns) a buf_4 beside its driver (commit e93743f). In run r82 that
+  took din0[2] and din0[3] of u_fft; the routed ECO then ended after one round
+  with no slew, load or fanout violation, and inserted 827 hold buffers. Stages
+  1 to 11 ran again, since their shared settings changed, and gave the same
+  tree.
+- The checker found no partner for the tree's gate copies. The revision's
+  equivalence now checks a copy of the final netlist in which each copy is
+  merged into its original, once a script proves that the copy's GATE, SCE
+  and CLK reach the original's through non-inverting buffers alone (commit
+  7bd9e67). On run r83's netlist the 231 copies merged into 30 originals and
+  the check ended EQUIVALENT (exit 0) in about 2 minutes. The merge refused a
+  copy moved to another enable and one moved to the packet clock.
+
+Run r82 (base, commit 7bd9e67): SIGNOFF PASS, 31 checks passed. Setup +0.253
+ns and hold +0.113 ns, with power_mw at 77.83 mW. The registers at ss arrive
+3.335 to 3.852 ns, mean 3.528, spread 0.517, and at ff 1.194 to 1.377, spread
+0.183. The SRAM clock pins stand -0.012 to +0.164 ns from their capture flops.
+The tree draws 10.89 mW and the gates 0.90, as in r80. The last global-route
+pass left 17 gcell edges short, at 141% at the tightest. The worst SRAM input
+is 0.178 ns at ss. The least hold margin is now the scan link between spare
+flops of cluster gb1 (+0.113 ns at ff); the command FIFO's removal check,
+r80's least at +0.109 ns, now has +0.358 ns in sign-off. Every own check of
+``make signoff`` passed on the base, each beside its bad input where it has
+one: floorplan, final pins, pin order and timing checks' bad inputs, the clock
+tree at ss and ff, SRAM pins, reset tree, spare clocks, scan shift and the
+four-state check on the final and placed netlists. ``make spare-reach`` and
+``make gate-paths`` also passed. The base's hand-off views were built and read
+back. Their insertion table moved by 1 ps at tt against r80's (mean 1.881 ns),
+and the integration notes' table was generated again from it.
+
+Run r83 (the leaky revision on r82): 63 spares of 1,034 used, the farthest
+187.2 um from the point it serves, and 103 nets touched. The leak path has
++0.730 ns of setup and +0.668 ns of hold on the layout's own extraction.
+Sign-off passed with 31 checks: setup +0.253 ns, hold +0.140 ns, 77.83 mW.
+The frozen check gave 0 cells added, 0 removed, 0 resized, 0 moved and 842
+nets rerouted. Every check of ``make eco-checks`` passed with its bad inputs:
+mask comparison, kept nets, leak run, equivalence, scan shift and four-state.
+The revision's hand-off views were built and read back.

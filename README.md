@@ -16,62 +16,62 @@ revision with leaky bin combining, made in metal alone on those spares.
 
 ![final base layout](doc/images/isonzo_routed.png)
 
-The picture is the final base revision of run r80 (`make routed-picture`):
+The picture is the final base revision of run r82 (`make routed-picture`):
 nine SRAM macros in a 3 by 3 grid and the logic in the channels, wires not
 drawn. The spare cells' sites are mapped over the base's congestion in
 `doc/images/spare_sites.png` (specification, section Spare cells).
 
 ## Targets and results
 
-The figures are from the full `signoff run --record` of each revision on the
-flow of commit 8e33862: run r80 for the base and run r81 for the ECO revision
-in metal alone, both SIGNOFF PASS with two open items of the clock tree in
-`signoff/pending` (`runs/r22_clock_tree.rst`). Figures marked (e) rest on the
+The figures are from the full sign-off of each revision on the flow of commit
+7bd9e67: run r82 for the base and run r83 for the ECO revision in metal alone,
+both SIGNOFF PASS, with two targets of the clock tree open in `signoff/pending`
+(`runs/r22_clock_tree.rst`). Figures marked (e) rest on the
 SRAMs' typical-only views, read beyond the last point of their tables, and are
 estimates. Release 1.3's figures are runs r65 and r66.
 
 | target | specification | base | ECO | run |
 |---|---|---|---|---|
-| power on the workload run | at most 78 mW (locked goal) | 77.83 mW (1.3: 73.30) | 77.83 mW | r80, r81 |
-| setup at ss_100C_1v60, 12.0 ns, 5% OCV | slack 0 or more | +0.252 ns (e) | +0.252 ns (e) | r80, r81 |
-| shift setup at ss, 40 ns | slack 0 or more | +0.473 ns | +0.467 ns | r80, r81 |
-| hold, every corner and mode | slack 0 or more | +0.109 ns at ff | +0.140 ns at ff | r80, r81 |
-| core_clk spread at ss (own check) | at most 0.30 ns | open: 0.516 ns (1.3: 0.596) | frozen tree | r80 |
-| core_clk latest arrival at ss | at most 4.0 ns | 3.851 ns (1.3: 5.016) | frozen tree | r80 |
-| clock tree power on the workload | below 7.12 mW (1.3) | open: 10.89 mW, gates 0.90 mW | frozen tree | r80 |
-| clock buffers after the tree | none | none | frozen tree | r80 |
-| SRAM clock pins | at most 0.125 ns ahead of and 0.25 ns after their flops | -0.011 to +0.164 ns against the capture flops | frozen tree | r80 |
-| samples tested within | 43 cycles | 42 | 42 | r80, r81 (bench) |
-| strobe after the peak sample | at most 56 cycles, equal on every burst | 47 on every burst | 47 on every burst | r80, r81 (bench) |
+| power on the workload run | at most 78 mW (locked goal) | 77.83 mW (1.3: 73.30) | 77.83 mW | r82, r83 |
+| setup at ss_100C_1v60, 12.0 ns, 5% OCV | slack 0 or more | +0.253 ns (e) | +0.253 ns (e) | r82, r83 |
+| shift setup at ss, 40 ns | slack 0 or more | +0.481 ns | +0.469 ns | r82, r83 |
+| hold, every corner and mode | slack 0 or more | +0.113 ns at ff | +0.140 ns at ff | r82, r83 |
+| core_clk spread at ss (own check) | at most 0.30 ns | open: 0.517 ns (1.3: 0.596) | frozen tree | r82 |
+| core_clk latest arrival at ss | at most 4.0 ns | 3.852 ns (1.3: 5.016) | frozen tree | r82 |
+| clock tree power on the workload | below 7.12 mW (1.3) | open: 10.89 mW, gates 0.90 mW | frozen tree | r82 |
+| clock buffers after the tree | none | none | frozen tree | r82 |
+| SRAM clock pins | at most 0.125 ns ahead of and 0.25 ns after their flops | -0.012 to +0.164 ns against the capture flops | frozen tree | r82 |
+| samples tested within | 43 cycles | 42 | 42 | r82, r83 (bench) |
+| strobe after the peak sample | at most 56 cycles, equal on every burst | 47 on every burst | 47 on every burst | r82, r83 (bench) |
 | frequency lanes | 5 to 9, nearest 37,000 cells | 5 | 5 | r01, r02 |
-| cells | about 37,000, at most 74,000 | 38,360 synthesized, 48,233 placed with 1,034 spares | 38,218 synthesized, 48,233 placed | r80, r81 |
-| die area | at most 3,675,000 um2 | 3,674,057 um2 | 3,674,057 um2 | r80, r81 |
-| outline | rectangle 1.6:1, 46% at the start | core 2,396.14 x 1,498.72 um, the released outline | same, frozen | r80 |
+| cells | about 37,000, at most 74,000 | 38,360 synthesized, 48,155 placed with 1,034 spares | 38,218 synthesized, 48,155 placed | r82, r83 |
+| die area | at most 3,675,000 um2 | 3,674,057 um2 | 3,674,057 um2 | r82, r83 |
+| outline | rectangle 1.6:1, 46% at the start | core 2,396.14 x 1,498.72 um, the released outline | same, frozen | r82 |
 | pins | front end south, packets west, strobe east | from the committed table at release 1.3's places | frozen | floorplan check, r71 |
 | pin order for the neighbours | designed by the block's team | open: the pin placer's order of 1.3 (`doc/pin_order.rst`) | same | r16 to r18, r24 to r26, r39 to r42 |
 | placement by region | the specification's region plan | open: flat placement | same | r24, r25, r30 to r38 |
-| SRAM input transition | 0.20 ns, derived in the specification | open: 1 pin group over (0.208 ns at ss) | frozen layout | r80 |
-| reset tree, core | designed distribution | depth 8 from the synchronizer, 3.25 to 4.49 ns at ss | frozen | r80 |
-| static IR drop | 2% per rail with 6 mW a macro | 0.030% | 0.030% | r80, r81 |
-| DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | r80, r81 |
-| spare cells | a metal-only path for late changes (specification) | 1,034 in 46 clusters | 63 used | r80, r81 |
-| ECO size | at most 150 cells added, 400 moved | - | 0 added, 0 moved, 849 nets rerouted; masks mcon to met4 only | r81 |
+| SRAM input transition | 0.20 ns, derived in the specification | 0.178 ns worst at ss (own check) | frozen layout | r82 |
+| reset tree, core | designed distribution | depth 8 from the synchronizer, 1,478 sinks | frozen | r82 |
+| static IR drop | 2% per rail with 6 mW a macro | 0.030% | 0.030% | r82, r83 |
+| DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | r82, r83 |
+| spare cells | a metal-only path for late changes (specification) | 1,034 in 46 clusters | 63 used | r82, r83 |
+| ECO size | at most 150 cells added, 400 moved | - | 0 added, 0 moved, 842 nets rerouted; masks mcon to met4 only | r83 |
 
 Worst slack of sign-off in ns, setup / hold, by mode and corner:
 
-| mode, corner | base (r80) | ECO (r81) | base of 1.3 (r65) |
+| mode, corner | base (r82) | ECO (r83) | base of 1.3 (r65) |
 |---|---|---|---|
-| func, ss_100C_1v60 | 0.252 / 0.498 | 0.252 / 0.501 | 0.202 / 0.515 |
-| func, tt_025C_1v80 | 2.067 / 0.214 | 2.068 / 0.253 | 1.878 / 0.267 |
-| func, ff_n40C_1v95 | 2.715 / 0.109 | 2.715 / 0.140 | 2.599 / 0.142 |
-| shift, ss_100C_1v60 | 0.473 / 0.498 | 0.467 / 0.501 | 0.333 / 0.515 |
-| shift, tt_025C_1v80 | 4.687 / 0.214 | 4.684 / 0.253 | 4.615 / 0.267 |
-| shift, ff_n40C_1v95 | 6.579 / 0.109 | 6.577 / 0.140 | 6.486 / 0.142 |
+| func, ss_100C_1v60 | 0.253 / 0.499 | 0.253 / 0.502 | 0.202 / 0.515 |
+| func, tt_025C_1v80 | 2.067 / 0.212 | 2.068 / 0.252 | 1.878 / 0.267 |
+| func, ff_n40C_1v95 | 2.715 / 0.113 | 2.715 / 0.140 | 2.599 / 0.142 |
+| shift, ss_100C_1v60 | 0.481 / 0.499 | 0.469 / 0.502 | 0.333 / 0.515 |
+| shift, tt_025C_1v80 | 4.692 / 0.212 | 4.685 / 0.252 | 4.615 / 0.267 |
+| shift, ff_n40C_1v95 | 6.582 / 0.113 | 6.577 / 0.140 | 6.486 / 0.142 |
 
 Power by part, design's own share in mW (sign-off's 54 mW for the macros'
 supply check comes on top; `checks/power_breakdown.py`):
 
-| part | 1.3 (r65) | 1.4 candidate (r80) |
+| part | 1.3 (r65) | 1.4 candidate (r82) |
 |---|---|---|
 | SRAM macros | 0.18 | 0.18 |
 | clock tree | 7.12 | 10.89 |
@@ -103,31 +103,30 @@ change in metal alone on them, and the hand-off views of both revisions (`make
 handoff`, `make handoff-eco`), each read back in a fresh session, with the
 insertion delay table of the integration notes generated from the base's.
 
-Release 1.3 (commit 52993cb) stays the release. The designed tree of run r80
-meets its latest-arrival, memory clock and no-buffer-after-the-tree targets
-and signs off in both revisions, but misses the spread and the tree power
-targets, which stand in `signoff/pending`, and two own checks fail on it (the
-SRAM input transition and the revision's equivalence by the team's checker,
-below). It is release 1.4's candidate, and no clean-checkout `make signoff`
-has passed on it, so no release 1.4 commit is named (`doc/history.rst`).
+Release 1.3 (commit 52993cb) is the release until a clean-checkout `make
+signoff` passes on release 1.4's candidate, this commit's flow. The designed
+tree of run r82 meets its latest-arrival, memory clock and
+no-buffer-after-the-tree targets and signs off in both revisions, with every
+own check passed, but misses the spread and the tree power targets, which
+stand in `signoff/pending` after the attempts of `runs/r22_clock_tree.rst`
+(`doc/history.rst`).
 
 Open, and listed where they stand:
 
 - The designed core_clk tree misses two of its targets (`signoff/pending`):
-  the spread of register arrivals at ss is 0.516 ns against 0.30 ns (0.406 ns
+  the spread of register arrivals at ss is 0.517 ns against 0.30 ns (0.406 ns
   in run r79, whose leaves broke sign-off's clock transition), since the tree
   is balanced before routing and the routed wires move whole branches; and the
   tree draws 10.89 mW against release 1.3's 7.12 mW, with its clock gates 0.90
   mW against 0.12, since the gates stand at the leaves and every level above
   them runs each cycle (`runs/r22_clock_tree.rst`).
-- `make check-sram-pins` fails on run r80: u_fft's din0[2] sees 0.208 ns at ss
-  against the specification's 0.20 ns, which the routed ECO's repair judged
-  under its limit. Sign-off's electrical check passes.
-- The project's equivalence of the ECO revision's final netlist
-  (`make eco-equiv`) ends with no answer on run r81: the team's checker finds
-  no partner for the tree's 231 gate copies and the spare flops. Sign-off's
-  equivalence and RTL checks pass on both revisions.
-- The last global-route pass of run r80 leaves 17 gcell edges short (141% at
+- The project's equivalence of the ECO revision (`make eco-equiv`) proves a
+  copy of its final netlist in which the tree's 231 gate copies are merged
+  into their 30 originals, by a script that proves each copy on the
+  original's enable, test enable and clock through buffers alone. The
+  checker itself finds no partner for a gate copy (run r81 ended with no
+  answer), so the copies are not compared one by one.
+- The last global-route pass of run r82 leaves 17 gcell edges short (141% at
   the tightest, in the north strip above u_bins1), which detailed routing
   cleared with no violation; the first pass may now end with edges short,
   where release 1.3's first pass had none (`runs/r22_clock_tree.rst`).
@@ -149,9 +148,8 @@ Open, and listed where they stand:
   the ECO revision's sources (92, 99, 100) alive. No test can tell them apart
   from the design by the reasoning of `runs/r12_mutants.rst`, which is not a
   proof.
-- The least hold margin, +0.109 ns at ff, is the removal check of the command
-  FIFO's read pointer synchronizer from the packet reset synchronizer
-  (`runs/r22_clock_tree.rst`).
+- The least hold margin, +0.113 ns at ff, is the scan link between two spare
+  flops of cluster gb1 (`runs/r22_clock_tree.rst`).
 - The sign-off command runs the bench's 12 runs side by side in over its 40 s
   aim on this host (a note, not a failure).
 - The DRC deck ran without the metal density rules and no metal fill is drawn;
@@ -192,8 +190,8 @@ sign-off command on each, then the project's own checks (floorplan and scan,
 the pin order check's bad input, the final pins against the pin table, SRAM
 input transitions, the reset tree, the clock tree at ss and ff with the SRAM
 pins' bounds, the spare flops' clocks, scan shift and the four-state
-reset check on the final netlists, and the ECO revision's mask comparison, each
-beside its bad input) and the hand-off views of both revisions, where the
+reset check on the final netlists, and the ECO revision's mask comparison and
+equivalence with the gate copies merged, each beside its bad input) and the hand-off views of both revisions, where the
 base's hand-off compares the integration notes' insertion table with its own. `make gds`
 builds the base layout with its spare cells, `make eco` the ECO revision in
 metal alone, and `make handoff` and `make handoff-eco` the views. `python3
