@@ -5,8 +5,19 @@ A release is named by its commit in the project's records, because tags are not
 kept in every clone of the project. Only a commit whose clean-checkout ``make
 signoff`` passed is named. Each commit named below is in the project's history.
 
-Release 1.4 candidate
----------------------
+Release 1.4
+-----------
+
+Release 1.4 is commit a7c427f. A clean-checkout ``make signoff`` of it on
+this host, with an empty HOME and the build folder inside the checkout, ended
+with exit 0 in 91 minutes (run r84), beside other runs. It rebuilt the base's
+final DEF with sha256 11ba842b..., equal to run r82's, and the ECO revision's
+with 558727b8..., equal to run r83's. Sign-off passed both revisions with 31
+checks each (SIGNOFF PASS), and every sign-off figure equalled run r82's and
+r83's but the simulation's wall time. Every own check, each beside its bad
+input, and both hand-off builds passed. ``signoff run --release`` then passed
+on both revisions (runs r85 and r86) against ``runs/signoff.csv``, which
+``signoff run --record`` wrote from run r82's and r83's layouts.
 
 Release 1.4 designs the core_clk distribution from the floorplan and holds
 the pins to a committed table (specification, sections Clock distribution and
@@ -24,8 +35,7 @@ buffer after the tree and the memory clocks within their bounds, and moves
 the insertion delay of the integration notes from 4.490, 2.488 and 1.637 ns
 to 3.402, 1.881 and 1.236 ns at ss, tt and ff. It misses the spread target
 (0.517 ns against 0.30) and the tree's power target (10.89 mW against 7.12),
-which stand in ``signoff/pending``. Release 1.3 stays the release until a
-clean-checkout ``make signoff`` of the candidate passes.
+which stand in ``signoff/pending``.
 
 Release 1.3
 -----------

@@ -288,3 +288,25 @@ The frozen check gave 0 cells added, 0 removed, 0 resized, 0 moved and 842
 nets rerouted. Every check of ``make eco-checks`` passed with its bad inputs:
 mask comparison, kept nets, leak run, equivalence, scan shift and four-state.
 The revision's hand-off views were built and read back.
+
+Release 1.4 (runs r84 to r86)
+-----------------------------
+
+Run r84 was ``make signoff`` on a fresh clone of commit a7c427f, with an empty
+HOME and the build folder inside the clone, beside the recording and release
+runs below on the same host. It ended with exit 0 after 5,456 s. The base's
+final DEF (sha256 11ba842b...) and the ECO revision's (558727b8...) equal runs
+r82's and r83's. Both sign-offs passed with 31 checks. Every figure of their
+reports equalled r82's and r83's but ``rtl_simulation_s``, the bench's wall
+time. The own checks and both hand-off builds passed: the merged gate copies'
+equivalence, the SRAM pin check (0 groups over) and the insertion table
+against the integration notes' among them.
+
+``signoff run --record`` of r82's and r83's layouts wrote ``runs/signoff.csv``
+(SIGNOFF PASS, 30 checks each, the record check not applicable in a recording
+run). ``signoff run --release`` then passed on each revision: run r85 (base)
+and run r86 (ECO revision), SIGNOFF PASS with 31 checks each. A first try
+that gave ``--release`` and ``--record`` in one run stopped with SIGNOFF
+ERROR, since a release run compares with the record and may not write it.
+CI on a clean clone of commit a7c427f with an empty HOME (``.ci/run``): 8
+passed, 0 failed, in 597 s.

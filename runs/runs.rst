@@ -92,6 +92,9 @@ r80    8e33862   sign-off PASS, record   48,233 placed   +0.252  0.0     0.109  
 r81    8e33862   sign-off PASS, ECO      48,233 placed   +0.252  0.0     0.140  -          0    577,857  ``r22_clock_tree.rst``
 r82    7bd9e67   sign-off PASS, base     48,155 placed   +0.253  0.0     0.113  17 short   0    577,560  ``r22_clock_tree.rst``
 r83    7bd9e67   sign-off PASS, ECO      48,155 placed   +0.253  0.0     0.140  -          0    577,560  ``r22_clock_tree.rst``
+r84    a7c427f   clean make signoff      48,155 placed   +0.253  0.0     0.113  17 short   0    577,560  ``r22_clock_tree.rst``
+r85    a7c427f   release PASS, base      48,155 placed   +0.253  0.0     0.113  -          0    577,560  ``r22_clock_tree.rst``
+r86    a7c427f   release PASS, ECO       48,155 placed   +0.253  0.0     0.140  -          0    577,560  ``r22_clock_tree.rst``
 =====  ========  ======================  ==============  ======  ======  =====  =========  ===  =======  ===========================
 
 Cell counts are all cells of the synthesized netlist, the nine macros included.
@@ -131,7 +134,7 @@ with a clock transition and one cut spacing failed (DRC counts that rule's
 violation). r47 is the leaky revision in metal alone on r46's base. r48 to
 r52 are the runs of release 1.2.
 r53 to r69 are the power recovery and release 1.3 (``runs/r21_power.rst``).
-r70 to r83 are the designed clock tree, the pin table and the candidate of
+r70 to r86 are the designed clock tree, the pin table and the candidate of
 release 1.4 (``runs/r22_clock_tree.rst``). r70 ran on another host, and its
 figures are those that it reported; r72 to r77 ran on copies of the working
 tree, and their WNS, hold and overflow are the routed ECO's own and the last

@@ -24,7 +24,8 @@ drawn. The spare cells' sites are mapped over the base's congestion in
 ## Targets and results
 
 The figures are from the full sign-off of each revision on the flow of commit
-7bd9e67: run r82 for the base and run r83 for the ECO revision in metal alone,
+7bd9e67, release 1.4's (commit a7c427f): run r82 for the base and run r83 for
+the ECO revision in metal alone,
 both SIGNOFF PASS, with two targets of the clock tree open in `signoff/pending`
 (`runs/r22_clock_tree.rst`). Figures marked (e) rest on the
 SRAMs' typical-only views, read beyond the last point of their tables, and are
@@ -103,9 +104,10 @@ change in metal alone on them, and the hand-off views of both revisions (`make
 handoff`, `make handoff-eco`), each read back in a fresh session, with the
 insertion delay table of the integration notes generated from the base's.
 
-Release 1.3 (commit 52993cb) is the release until a clean-checkout `make
-signoff` passes on release 1.4's candidate, this commit's flow. The designed
-tree of run r82 meets its latest-arrival, memory clock and
+Release 1.4 is commit a7c427f: its clean-checkout `make signoff` ended with
+exit 0 and sign-off figures equal to the ones above (run r84), and `signoff
+run --release` passed on both revisions (runs r85, r86). Release 1.3 stays
+buildable from commit 52993cb. The designed tree of run r82 meets its latest-arrival, memory clock and
 no-buffer-after-the-tree targets and signs off in both revisions, with every
 own check passed, but misses the spread and the tree power targets, which
 stand in `signoff/pending` after the attempts of `runs/r22_clock_tree.rst`
