@@ -252,9 +252,11 @@ the tree.
   an SRAM data or control input over the SRAM views' limit less the repair's
   margin (0.18 ns) a buf_4 beside its driver (commit e93743f). In run r82 that
   took din0[2] and din0[3] of u_fft; the routed ECO then ended after one round
-  with no slew, load or fanout violation, and inserted 827 hold buffers. Stages
-  1 to 11 ran again, since their shared settings changed, and gave the same
-  tree.
+  with no slew, load or fanout violation. Stages 1 to 11 ran again, since
+  their shared settings changed; the tree has r80's buffers by kind (trunk 10,
+  pads 3, taps 22, middle 69, branches 43, leaves 833, delay 886). Hold
+  buffers: 958 (98 at the tree, 33 at global route, 827 in the one ECO
+  round), against r80's 1,039 and release 1.3's 1,471.
 - The checker found no partner for the tree's gate copies. The revision's
   equivalence now checks a copy of the final netlist in which each copy is
   merged into its original, once a script proves that the copy's GATE, SCE
@@ -310,3 +312,5 @@ that gave ``--release`` and ``--record`` in one run stopped with SIGNOFF
 ERROR, since a release run compares with the record and may not write it.
 CI on a clean clone of commit a7c427f with an empty HOME (``.ci/run``): 8
 passed, 0 failed, in 597 s.
+CI on a clean clone of commit 92fd624, which names the release, with an empty
+HOME: 8 passed, 0 failed, in 357 s.
