@@ -4,8 +4,9 @@ Design review
 The plan was reviewed twice before the RTL, by reading and arithmetic alone,
 the layout once after its first sign-off, the region plan once at global
 route, the arrangement of turned memories in columns twice, the spare
-cells twice before their first layout, and the power recovery twice before
-the gated RTL.
+cells twice before their first layout, the power recovery twice before
+the gated RTL, the clock distribution twice and the clock power and routed
+balance twice.
 Each row below is a fault shown with a concrete case, the fix now in the
 specification, and the test or run that covers it.
 Runs named ``test=...`` are runs of the top-level testbench (``tb/isonzo_tb.sv``).
@@ -444,6 +445,73 @@ C10   the hold buffer counts before and after were         low       stated: rel
 C11   the section did not name where the split netlist's   low       named: sign-off's equiv and rtl checks,     those runs on the
       equivalence, scan shift and gate enables are                   ``make final-gate-checks``, ``make          release candidate
       checked                                                        gate-paths``
+====  ===================================================  ========  ==========================================  =====================
+
+Clock power and routed balance reviews
+--------------------------------------
+
+The plan's section on clock power and routed balance was read by arithmetic
+against the requirements, the rest of the plan and release 1.4's records (P1,
+P2). The specification's section Clock power and routed balance was then read
+by one reviewer who took no part in it, before the flow changed. The review
+worked the largest group, a group across regions, scan shift through a head
+gate, a gate enable at ss and ff, the spare flops' reach and the trim against
+the routed ECO's repair. It read the leaf probes (run r88) and the routed
+attempt of run r91, by reading and arithmetic, and ran nothing. Its findings
+(Q1 to Q10) changed the section and the trim before the release candidate.
+
+====  ===================================================  ========  ==========================================  =====================
+id    failing case                                         severity  fix                                         covered by
+====  ===================================================  ========  ==========================================  =====================
+P1    a gate above the middle level adds a clock stage,    high      the gate stands in the middle buffer's      the probe's
+      so the latest arrival passes 4.0 ns and the mean               place, one gate for each cluster of its     arrivals (r88);
+      leaves its 0.15 ns window                                      group's branches in a region, and every     the hand-off's
+                                                                     path keeps four cells below the trunk       insertion table
+                                                                                                                 against 1.4's (candidate)
+P2    the 7.24 mW target named core_clk alone but          medium    the target counts both clocks' buffers and  the leaf probe
+      quoted 1.3's figure with pkt_clk in it, and its                every gate as the breakdown does; the       (r88), the probe's
+      sum closes only with a leaf saving that no record              section carries a budget by level, and the  estimate by level,
+      measured                                                       leaves were measured on a probe before any  sign-off's split of
+                                                                     candidate was routed                        the candidate
+Q1    the trim could not hold 0.30 ns: its smallest        high      a step of sizes before any delay cell       the trim's log and
+      delay cell (0.28 ns) is longer than its window and             makes early cells later by 0.03 to 0.15     the clock tree check
+      tolerance together (0.24 ns), so leaves up to 0.20             ns where the transitions allow, and delay   at ss and ff (candidate)
+      ns early got nothing; r91's trim ended at 0.298                cells serve lacks over 0.20 ns
+      ns and the final layout, with the spare flops, at
+      0.303 ns
+Q2    the trim did not read the arrivals after its last    high      the trim runs up to three rounds, ends      the trim's log,
+      edits: r91's second round planned u_bins2 at                   with a reading of the memory clock pins,    ``make
+      +0.000 ns and the final layout led by 0.138 ns                 and fails on a bound                        check-clock-tree``
+                                                                                                                 (candidate)
+Q3    the section planned a miss of about 0.9 mW against   high      stated in the section with the estimate     sign-off's power on
+      7.24 mW, and the estimate left out the trim's 288              by level; the trim places its delay cells   each candidate,
+      delay cells (0.76 mW in r91's sign-off)                        where they draw least on the gate duties;   split by level
+                                                                     the miss stands in ``signoff/pending``
+Q4    the tree stage repairs hold against a 1.06 ns        medium    stated in the section; the hold buffers     the run record's
+      spread on the estimate that the trim then removes:             are counted by stage against 1.4's 958      hold buffer counts
+      r91 inserted 287 hold buffers at the tree against                                                          (candidate)
+      r82's 98, 953 in all
+Q5    the leaf limit's derivation used a ss-to-tt ratio    medium    derived from r79's routed figure against    sign-off's clock
+      of 1.48, while the probe's small leaves show 1.62              its estimate alone (1.03); a small leaf     transition at tt
+      to 1.64, and after the balance small leaves reached            that the branches' sizing brings over the   (candidate)
+      0.141 ns against their 0.13 ns limit                           limit steps up again
+Q6    the spare flops' reach is weaker: 103 ungated        medium    the leaky revision's ECO runs on every      the spare stage's
+      leaves against 110, 47 spare flops against 54, and             candidate base, with its spares and reach   log, ``make
+      the bins cluster holds 7 sedfxtp against 11, where             reported                                    spare-reach``, the
+      the leaky change takes 8                                                                                   leaky revision (candidate)
+Q7    the trim's legalization moved signal cells (787      low       every cell but the new and resized ones     the trim's log
+      um in all, up to 14.1 um) and routed 12 signal nets            is locked while the trim places
+      again, against the section's clock nets alone
+Q8    delay cells in front of a gate delay its clock, so   low       the gate enables are timed again on the     ``make gate-paths``
+      hold at its enable loses what they add                         final layout                                on the candidate
+Q9    figures of the section did not match their           low       corrected                                   the section against
+      sources: the budget's sum, the leaves' estimate,                                                           the probe logs
+      the clkbuf_8 option's saving, the gate table's
+      counts and one hold figure
+Q10   the trim's first reading and the routed ECO's        low       the trim's final reading is compared with   the trim's log
+      first report follow a warning that the nets have               the clock tree check on the same layout     against
+      no parasitics, so which extraction they timed is                                                           ``make
+      not shown                                                                                                  check-clock-tree``
 ====  ===================================================  ========  ==========================================  =====================
 
 Open weaknesses

@@ -1247,6 +1247,257 @@ router then accepts its later incremental routes with edges short too. Each
 pass's count is read from the stage's log and given in the run table, against
 run r65's first route with none.
 
+Clock power and routed balance
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4's tree (runs r82, r83) met its latest arrival, its memory clock
+bounds and no clock buffer after the tree. It missed two targets. The
+registers spread over 0.517 ns at ss against 0.30 ns, and the clock trees and
+gates drew 11.79 mW on the workload (trees 10.89, gates 0.90) against release
+1.3's 7.24 mW on the same basis (7.12 and 0.12). The run record
+(``runs/r22_clock_tree.rst``) gives the causes. The gates stood at the leaves,
+so the trunk, taps, 69 middle buffers and 270 register gate clock pins ran
+every cycle. Every leaf was a clkbuf_16, and 886 delay buffers padded early
+leaves on a global route's estimate, which the routed wires then moved by up
+to 0.13 ns. Release 1.5 keeps the trunk, the regions, the memory gates at
+their pins, the registers, the placement up to the tree, the pins, the
+outline, the power grid and every limit. It changes the gates' places, the
+leaves' sizes and the balance.
+
+Gates at the head of their groups
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+In each region that holds registers of a gated group, those registers get
+their own leaves (at most 20 within 100 um) and branches (at most 8 leaves
+within 200 um). The branches are clustered by at most 4 within 200 um, and
+each cluster has a clock gate at its centre, driven from the region's tap. The
+first cluster takes the group's own gate, and a copy on the same GATE and SCE
+nets takes each other one. So the gate stands in the middle buffer's place,
+and every path keeps four cells below the trunk: the tap, a middle buffer or
+gate, a branch and a leaf (review P1). A gate drives fewer branches than a
+middle buffer, because at 0.2 ns of input transition an sdlclkp_4 takes 0.66
+ns into 0.1 pF at ss and a clkbuf_16 0.38 ns. The free registers keep the
+middle buffers, which stand beside the gates of their region. A group with
+registers in several regions has gates in each, and there are no other copies.
+
+On release 1.4's placement the 39 register gates become 141 instances (270 in
+release 1.4), and 12 groups have a single gate. The largest group, u_pss_corr's
+window (3,072 flops), has 1,938 registers in the pocket (97 leaves, 16
+branches, 6 gates), 1,095 in h1_east (70, 13, 8) and 39 in h2_east (2, 1, 1).
+An idle group's gate stops its branches and leaves, and above it only the tap
+and the gate's clock pin run. Each tap drives at most 8 middle buffers and
+gates within 600 um (release 1.4: 4 middle buffers), which gives 26 taps
+against 22.
+
+The gate's clock now comes from the tap, one middle buffer earlier than in 1.4,
+and it leads its registers by its branch and leaf. The enable path loses that
+time. Run r82's enables at ss and ff (``make gate-paths``) leave room in every
+group even with a full branch and leaf (0.80 ns at ss) taken off. Hold at the
+gate gains from the earlier clock, except where the routed trim puts delay
+cells in front of a gate, so the enables are timed again on the final layout
+of every candidate. No group keeps its gate at the branch level.
+
+====================================  ===========  ============  ==============  ==========
+group                                 gate         setup at ss,  less 0.80 ns    hold at
+                                      instances    r82 (ns)      (ns)            ff, r82
+                                      in r82
+====================================  ===========  ============  ==============  ==========
+u_pss_corr window                     52           6.904         6.104           0.913
+u_pss_corr lane                       20           7.470         6.670           0.557
+u_ssb_capture dmrs_search             30           8.066         7.266           0.495
+u_ssb_capture fft_engine              17           8.208         7.408           0.527
+u_ssb_capture sss_search              13           7.875         7.075           0.465
+u_freq_comb front                     17           8.562         7.762           0.498
+u_freq_comb lanes 0 to 4              32           8.536         7.736           0.479
+u_fe_decim tap and filter             7            7.440         6.640           0.500
+u_acq_ctrl track filter               16           5.849         5.049           0.579
+u_acq_ctrl start, count, delivery     10           6.871         6.071           0.540
+u_bin_comb, 10 gates                  40           6.978         6.178           0.498
+u_pkt_if decoder and encoder, 4       4            8.034         7.234           0.371
+u_pkt_if report FIFO words 0 to 7     12           4.323         3.523           0.493
+memory gates, 10                      10           8.223         7.423           0.143
+====================================  ===========  ============  ==============  ==========
+
+A row of several gates gives the least of them. The memory gates keep their
+places at the clock pins, one stage below a branch.
+
+Leaves sized by their load
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The leaf clusters stay at 20 registers within 100 um. Each leaf is first given
+the smallest size. It then steps up the ladder clkbuf_4, clkbuf_8, clkbuf_16
+while a register pin below it is over 0.13 ns of transition on the global
+route's estimate at ss, and the clkbuf_16 takes what is left. After the
+branches are sized, a small leaf that has come over the limit steps up again.
+The limit comes from the routed transitions of runs r79 and r80, against
+sign-off's 150 ps at tt:
+
+- Run r79's clkbuf_8 leaves were held to 0.18 ns at ss on the estimate and
+  routed at 185.9 ps at tt on 615 register pins. The routed tt figure was thus
+  up to 1.03 times the ss estimate.
+- At 0.13 ns at ss on the estimate, a small leaf routes at 134 ps at tt by the
+  same factor, 16 ps (11%) under the limit.
+- The clkbuf_16 leaves keep release 1.4's 0.18 ns. Run r80's routed at 129.0
+  ps at tt, and the same tree (run r82) shows 138.5 ps at tt on the tree
+  stage's estimate.
+
+The leaves were measured on a probe before any candidate was routed (review
+P2). The probe is the tree stage on run r82's placement, stopped once the tree
+is built and balanced (``make clock-probe``). Each probe's power comes from the
+tree's power estimate (``make clock-power``) at tt on the workload's gate
+duties, with a global route's parasitics. Each cell's power is the timer's
+with every clock running. A cell below a gate is scaled by the share of cycles
+in which the gate's enable is high, taken from run r82's sign-off activity
+(``flow/clock_duties.tsv``, generated by ``checks/power_breakdown.py
+--duties``). On release 1.4's own tree stage the estimate gives 11.72 mW
+against sign-off's 11.79 mW, and each level is within 0.1 mW of sign-off's
+split.
+
+=======================================  ======  =========  =========  ========  ===============
+leaves in release 1.5's tree (probe,     leaves  internal   switching  branches  worst register
+estimate at tt on the duties)                    (mW)       (mW)       (mW)      pin at tt
+=======================================  ======  =========  =========  ========  ===============
+clkbuf_16, 20 within 100 um (1.4's)      802     2.41       2.00       1.08      137.9 ps
+by load: clkbuf_4, 8 or 16, 20 within    802     1.59       2.01       0.93      137.9 ps
+100 um
+clkbuf_8, 12 within 70 um                1,173   1.82       1.92       1.20      137.6 ps
+=======================================  ======  =========  =========  ========  ===============
+
+Sized by load, 198 leaves take clkbuf_4 and 137 take clkbuf_8. Their worst
+register pins see 81.4 and 85.9 ps at tt on the estimate, and the clkbuf_16
+leaves 137.9 ps. The leaves and branches draw 0.96 mW less than 1.4's leaves
+in the same tree. The switching part is the registers' clock pins and the leaf
+wires, which no leaf size changes. The clkbuf_8 leaves on smaller clusters
+need 46% more leaves and save 0.55 mW, and their register pins see 0.206 ns
+at ss, which is over the small leaves' limit. So they are not used.
+
+Balance on the routed clock nets
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The tree stage balances by construction. Every path has the same four cells
+below the trunk, the trunk's legs are padded to within 0.30 ns of each other,
+and the middle buffers, gates and branches are sized towards one target on a
+global route. It adds no delay buffer in front of leaves (release 1.4 added
+886). On the probe this leaves the registers over 1.06 ns at ss on the
+estimate, and the tree stage's hold repair works against that skew.
+
+The final balance is a stage of its own, the routed trim
+(``flow/clock_trim.tcl``, stage 11_clock_trim). It runs after detailed routing
+and before the routed ECO's timing repair, on the routed database's extraction
+at ss with the clock tree check's 5% derate. The target is the lower of the
+arrival that 99.5% of the registers reach and 3.72 ns, fixed in the first
+round. Each round has four steps:
+
+1. A leaf later than the target by more than 0.02 ns gets the next size on the
+   cell of its path that is lowest on its ladder.
+2. Top down, a middle buffer, gate, branch or leaf whose latest leaf stands
+   more than 0.06 ns before the target takes the next size down. The step is
+   taken back if a leaf below passes the target by more than 0.02 ns, a
+   register pin passes 0.20 ns at ss, or a load inside the tree passes 0.40 ns.
+   Sign-off's 150 ps at tt is 0.225 to 0.246 ns at ss at the leaves (1.50 to
+   1.64 times, from the probe), so 0.20 ns keeps a tenth of it free.
+3. A cell whose latest leaf still lacks more than 0.20 ns gets the shortest
+   chain of delay cells that brings it within 0.20 ns of the target and passes
+   it by no more than 0.08 ns. The delay cells are clkbuf_2 (0.28 ns),
+   clkdlybuf4s15_2 (0.46), clkdlybuf4s25_2 (0.59) and clkdlybuf4s50_2 (1.01),
+   with the ss library's delays and the derate. The chain goes where it draws
+   least on the gate duties: in front of a cell, or below it in front of its
+   children. A chain in front of a gate runs every cycle, and one below it
+   only while the gate is open.
+4. A memory gate that leads its capture flops by more than 0.06 ns gets the
+   chain that leaves it at most 0.22 ns behind them.
+
+The sizes are judged by the timer on the extracted wires. The new and resized
+cells are placed with every other cell locked, their clock nets lose their
+wires and are routed again, and the stage extracts again. It repeats for up to
+three rounds and stops early when a round finds nothing to change. It ends with
+a reading of the registers and the memory clock pins, and it fails if a memory
+clock leads its capture flops by more than 0.125 ns or lags them by more than
+0.25 ns. It reports the cells added and resized and the nets routed again. The
+trim works on the routed database rather than on fixed pre-routed clock nets,
+which stall the router. The routed ECO then repairs setup and hold on the
+trimmed tree, and it still adds no clock buffer. The spare stage comes after
+the trim and adds its flops to ungated leaves, so the final spread is measured
+on the final layout.
+
+Power budget
+^^^^^^^^^^^^
+
+The target counts what the breakdown counts: every clock buffer of both
+clocks, pkt_clk's included, and every clock gate. It is at most 7.24 mW,
+release 1.3's 7.12 and 0.12 mW on that basis. The estimate is the leaf
+probe's (the tree stage on release 1.4's placement, leaves sized by load), and
+the 1.4 column is sign-off's split of run r82.
+
+==================  ==========  ==========  ===========  ===========================
+level               1.4, r82    1.5 budget  1.5 probe    what sets it
+                    (mW)        (mW)        (estimate)
+==================  ==========  ==========  ===========  ===========================
+trunk and pads      0.82        0.82        0.86         1.4's trunk, kept
+taps                1.10        1.10        1.37         26 taps on 163 middle
+                                                         buffers and gates
+middle buffers      2.33        0.30        0.29         free registers only
+clock gates         0.90        0.45        0.49         141 gates' clock pins
+branches            0.60        0.90        0.93         gated groups' branches on
+                                                         their duties
+leaves              4.47        2.93        3.60         sized by load
+delay and trim      1.05        0.20        0.04         the trim's cells
+memory gates        (in gates)  0.03        0.03
+pkt_clk             0.51        0.51        0.52         kept
+all                 11.79       7.24        8.13
+==================  ==========  ==========  ===========  ===========================
+
+The leaves cannot give the share that the budget needs. Sized by load, they
+and the branches save 0.96 mW against 1.4's leaves in the same tree, but the
+budget needs 1.54 mW from the leaves alone. The taps draw 0.27 mW more than in
+1.4, since they reach 163 middle buffers and gates rather than 69 middle
+buffers. The estimate therefore sums to 8.13 mW before the trim's cells, and
+the trim adds cells on top. The target is expected to be missed by at least
+0.9 mW. A miss stands in ``signoff/pending`` with its best figure, and a
+release with that miss is a choice between its figures and release 1.4's.
+
+Insertion
+^^^^^^^^^
+
+Each path has the trunk's two or three clkbuf_16 and the pocket's pads, then
+the tap, the middle buffer or gate, the branch and the leaf. That is 1.4's
+stage count less the delay buffers. The probe puts the registers at 2.64 to
+3.70 ns at ss with the derate, mean 3.42 ns. The trim lifts early leaves into
+the window below its target, and the mean comes to about 0.09 ns below the
+target. With the target at 3.72 ns, the routed mean at ss with the derate is
+about 3.63 ns, against 1.4's 3.528 ns. Scaled by release 1.4's ratio of the
+hand-off's mean, without the derate, to the check's (3.402 to 3.528 ns), the
+hand-off's mean insertion is then about 3.50 ns at ss against 3.402 ns.
+Scaled by 1.4's ratios between the corners, it is about 1.94 ns at tt against
+1.881 and 1.27 ns at ff against 1.236. Each is within 0.15 ns of 1.4's, so the
+chip's tree, tuned to 1.4, stands if the routed base keeps these figures. The
+hand-off's insertion table gives the routed figures at each corner.
+
+Targets and checks
+^^^^^^^^^^^^^^^^^^
+
+On the routed base, at ss_100C_1v60 with the derate (the project's clock tree
+check) and on the locked workload (sign-off's power run, split by the
+breakdown), the targets are:
+
+- the clock trees and gates at most 7.24 mW, with power_mw against 1.3's 73.30
+  mW and 1.4's 77.83 mW;
+- a register spread of at most 0.30 ns, also given at ff;
+- a latest register arrival of at most 4.0 ns;
+- the hand-off's mean insertion within 0.15 ns of 1.4's at ss, tt and ff;
+- memory clock pins at most 0.125 ns ahead of and 0.25 ns after their capture
+  flops;
+- no clock buffer added by the routed ECO;
+- sign-off's clock transition at tt, and the gate enables at ss and ff on the
+  final layout;
+- the hold buffer count against 1.4's 958.
+
+The spare stage follows the tree by its levels. Spare flops go only on leaves
+with no gate above them, since the stage traces every level to the port. A
+leaf below a head gate therefore counts as gated. The leaky revision takes 8
+sedfxtp and 5 sdfrtp spares beside its change, and its ECO is run on every
+candidate base.
+
 Pins
 ~~~~
 
