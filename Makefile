@@ -52,7 +52,7 @@ include verify.mk
 .PHONY: check-final-pins test-pin-stage
 
 .PHONY: edge-nets read-paths supply-drop pin-access spare-leaves spare-map spare-reach gate-paths
-.PHONY: cts route final gds check-clock-tree check-clock-tree-ff test-clock-tree-check check-spare-clocks test-spare-clocks-check signoff-base signoff-quick test-pin-order-check check-pin-order check-sram-pins test-sram-pins-check check-reset-tree
+.PHONY: cts trim clock-probe clock-power route final gds check-clock-tree check-clock-tree-ff test-clock-tree-check check-spare-clocks test-spare-clocks-check signoff-base signoff-quick test-pin-order-check check-pin-order check-sram-pins test-sram-pins-check check-reset-tree
 
 all: place
 
@@ -84,7 +84,7 @@ synth: $(SYNTH_NETLIST)
 
 # Layout stages, each from the database of the one before
 STAGES := 1_floorplan 2_macros 3_pins 4_scan_swap 5_pdn 6_global_place 7_scan_stitch 8_placed \
-  9_clock_tree 10_global_route 11_detail_route 12_eco 13_antenna 14_fill
+  9_clock_tree 10_global_route 11_detail_route 11_clock_trim 12_eco 13_antenna 14_fill
 SCRIPT_1_floorplan := flow/floorplan.tcl
 SCRIPT_2_macros := flow/macros.tcl
 SCRIPT_3_pins := flow/pins.tcl
@@ -96,13 +96,16 @@ SCRIPT_8_placed := flow/detail_place.tcl
 SCRIPT_9_clock_tree := flow/clock_tree.tcl
 SCRIPT_10_global_route := flow/global_route.tcl
 SCRIPT_11_detail_route := flow/detail_route.tcl
+SCRIPT_11_clock_trim := flow/clock_trim.tcl
 SCRIPT_12_eco := flow/eco.tcl
 SCRIPT_13_antenna := flow/antenna_eco.tcl
 SCRIPT_14_fill := flow/fill.tcl
 # Scripts and tables that a stage reads, which count among its inputs
 SOURCED_3_pins := $(PIN_TABLE)
 SOURCED_8_placed := flow/reset_tree.tcl
-SOURCED_9_clock_tree := flow/clock_plan.tcl
+CLOCK_SOURCES := flow/clock_plan.tcl flow/clock_settings.tcl flow/clock_duties.tsv
+SOURCED_9_clock_tree := $(CLOCK_SOURCES)
+SOURCED_11_clock_trim := $(CLOCK_SOURCES)
 
 # $(1) stage, $(2) stage before it
 define layout_stage
@@ -123,7 +126,8 @@ $(eval $(call layout_stage,8_placed,7_scan_stitch))
 $(eval $(call layout_stage,9_clock_tree,8_placed))
 $(eval $(call layout_stage,10_global_route,9_clock_tree))
 $(eval $(call layout_stage,11_detail_route,10_global_route))
-$(eval $(call layout_stage,12_eco,11_detail_route))
+$(eval $(call layout_stage,11_clock_trim,11_detail_route))
+$(eval $(call layout_stage,12_eco,11_clock_trim))
 $(eval $(call layout_stage,14_fill,13_antenna))
 
 # Spare cells on the routed base, with every base cell locked (flow/spares.tcl)
@@ -159,6 +163,27 @@ $(LAYOUT_DIR)/13_antenna.odb: $(LAYOUT_DIR)/13_antenna.inputs
 	STAGE_IN=$(LAYOUT_DIR)/12_eco.odb STAGE_IN_SINKS=$(LAYOUT_DIR)/12_eco.sinks STAGE_OUT=$(LAYOUT_DIR)/13_antenna \
 	  $(call pnr_command,$(SCRIPT_13_antenna),$(LOG_DIR)/13_antenna.log)
 
+# Probe of the tree stage on the placed design: the tree built and balanced on a global
+# route, written without repair. PROBE_NAME names it; PROBE_SETTINGS is a file of
+# settings read after flow/clock_settings.tcl.
+PROBE_NAME ?= probe
+PROBE_SETTINGS ?=
+clock-probe: $(LAYOUT_DIR)/8_placed.odb
+	@mkdir -p $(BUILD)/clock_probe $(LOG_DIR)
+	CLOCK_PROBE=1 CLOCK_PROBE_SETTINGS=$(PROBE_SETTINGS) NETLIST=$(SYNTH_NETLIST) STAGE_IN=$(LAYOUT_DIR)/8_placed.odb \
+	  STAGE_OUT=$(BUILD)/clock_probe/$(PROBE_NAME) $(call pnr_command,flow/clock_tree.tcl,$(LOG_DIR)/clock_probe_$(PROBE_NAME).log)
+	@grep -E '^Clock (leaves|levels|sinks|regions, balanced|probe)' $(LOG_DIR)/clock_probe_$(PROBE_NAME).log
+
+# Estimate of the clock trees' and gates' power at tt on the gate duties, by level, on
+# any stage's database (CLOCK_POWER_DB, the final one by default)
+LIB_TYPICAL := $(SC_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+CLOCK_POWER_DB ?= $(FINAL).odb
+CLOCK_POWER_LOG ?= $(LOG_DIR)/clock_power.log
+clock-power:
+	@mkdir -p $(LOG_DIR)
+	STAGE_IN=$(CLOCK_POWER_DB) LIB_TYPICAL=$(LIB_TYPICAL) $(call pnr_command,flow/clock_power.tcl,$(CLOCK_POWER_LOG))
+	@grep '^Clock power' $(CLOCK_POWER_LOG)
+
 PLACED_DEF := $(LAYOUT_DIR)/8_placed.def
 PLACED_NETLIST := $(LAYOUT_DIR)/8_placed.v
 
@@ -166,6 +191,7 @@ floorplan: $(LAYOUT_DIR)/4_scan_swap.odb
 pdn: $(LAYOUT_DIR)/5_pdn.odb
 place: $(LAYOUT_DIR)/8_placed.odb
 cts: $(LAYOUT_DIR)/9_clock_tree.odb
+trim: $(LAYOUT_DIR)/11_clock_trim.odb
 route: $(LAYOUT_DIR)/12_eco.odb
 
 # Final database, DEF, netlists and parasitics

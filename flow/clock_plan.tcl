@@ -353,11 +353,12 @@ proc size_level {cells target tolerance} {
   return [list [llength $changed] $undone]
 }
 
-# Sizes that a clock cell may take. Leaves keep a strong driver, since their transition
-# at the registers is sign-off's limit; an early leaf gets delay buffers in front.
+# Sizes that a clock cell may take towards the target. Leaves are sized by their load
+# alone, since their transition at the registers is sign-off's limit.
 proc size_ladder {inst} {
   if {[string match *sdlclkp* [[$inst getMaster] getName]]} { return $::clock_gate_sizes }
   if {[string match ctree_leaf_* [$inst getName]]} { return $::clock_leaf_sizes }
+  if {[string match ctree_mid_* [$inst getName]]} { return $::clock_mid_sizes }
   return $::clock_buffer_sizes
 }
 
@@ -464,4 +465,167 @@ proc clock_parasitics {} {
   detailed_placement
   global_route -allow_congestion
   estimate_parasitics -global_routing
+}
+
+# Level of a core_clk tree cell by its name, or "" for any other cell
+proc clock_level {inst} {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[string match *sdlclkp* $master]} {
+    set output [[$inst findITerm GCLK] getNet]
+    foreach iterm [$output getITerms] {
+      if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} { return "memory gate" }
+    }
+    return gate
+  }
+  foreach {pattern level} {ctree_trunk_* trunk ctree_pad_* pad ctree_tap_* tap ctree_mid_* middle
+    ctree_branch_* branch ctree_leaf_* leaf ctree_delay_* delay ctree_trim_* trim} {
+    if {[string match $pattern $name]} { return $level }
+  }
+  return ""
+}
+
+# Worst transition at the register and memory pins that a leaf or gate drives
+proc sink_slew {inst} {
+  set output [$inst findITerm X]
+  if {$output eq "NULL"} { set output [$inst findITerm GCLK] }
+  set worst 0.0
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set worst [expr {max($worst, [get_property [sta::db_to_sta_pin $iterm] slew_max_rise])}]
+  }
+  return $worst
+}
+
+# Leaves sized by their load: each leaf takes the smallest size, and steps up the ladder
+# while a register pin below it passes the small leaves' transition limit; the strongest
+# size takes what is left.
+proc size_leaves_by_load {leaves} {
+  set ladder [lmap name $::clock_leaf_sizes { [ord::get_db] findMaster $name }]
+  foreach inst $leaves { $inst swapMaster [lindex $ladder 0] }
+  set left $leaves
+  foreach master [lrange $ladder 1 end] {
+    set over {}
+    foreach inst $left {
+      if {[sink_slew $inst] > $::clock_leaf_small_slew} { lappend over $inst }
+    }
+    foreach inst $over { $inst swapMaster $master }
+    set left $over
+  }
+  set counts [dict create]
+  foreach inst $leaves { dict incr counts [[$inst getMaster] getName] }
+  puts [format "Clock leaves by load: %s of %d leaves (limit %.3f ns at the register pins below the strongest size)" \
+    [join [lmap {cell count} $counts { format "%d at %s" $count $cell }] ", "] [llength $leaves] $::clock_leaf_small_slew]
+}
+
+# After the balance, a small leaf whose register pins have come over the limit, as the
+# branches above it were sized, steps up the ladder again
+proc hold_leaf_limit {leaves} {
+  set ladder $::clock_leaf_sizes
+  set stepped 0
+  foreach inst $leaves {
+    while {[set index [lsearch $ladder [[$inst getMaster] getName]]] < [llength $ladder] - 1 && [sink_slew $inst] > $::clock_leaf_small_slew} {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$index + 1}]]]
+      incr stepped
+    }
+  }
+  puts "Clock leaves over the small leaves' limit after the balance: $stepped steps up"
+}
+
+# Leaves by cell: count, registers and worst register pin transition
+proc report_leaves {title} {
+  set by_cell [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[clock_level $inst] ne "leaf"} continue
+    set cell [[$inst getMaster] getName]
+    set sinks [expr {[llength [[[$inst findITerm X] getNet] getITerms]] - 1}]
+    set slew [sink_slew $inst]
+    if {![dict exists $by_cell $cell]} { dict set by_cell $cell [list 0 0 0.0] }
+    lassign [dict get $by_cell $cell] count registers worst
+    dict set by_cell $cell [list [incr count] [incr registers $sinks] [expr {max($worst, $slew)}]]
+  }
+  dict for {cell values} $by_cell {
+    lassign $values count registers worst
+    puts [format "%s: %-28s %4d leaves, %5d registers, worst register pin %.3f ns" $title $cell $count $registers $worst]
+  }
+}
+
+# Duty table: each register gate's share of cycles with its enable high
+proc read_duties {} {
+  set duties [dict create]
+  set handle [open $::clock_duty_table]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    if {![regexp {^(\S+)\s+([0-9.eE+-]+)$} $line -> gate share]} { error "unparsed line in $::clock_duty_table: $line" }
+    dict set duties [string map {\\ ""} $gate] $share
+  }
+  close $handle
+  if {[dict size $duties] == 0} { error "no duty in $::clock_duty_table" }
+  return $duties
+}
+
+# Duty of a gate by name; a copy takes its original's
+proc gate_duty {duties name} {
+  set name [string map {\\ ""} $name]
+  if {[dict exists $duties $name]} { return [dict get $duties $name] }
+  set original [regsub {_[0-9]+$} $name ""]
+  if {[dict exists $duties $original]} { return [dict get $duties $original] }
+  error "no duty for clock gate $name in $::clock_duty_table"
+}
+
+# Gate of each tree cell below a register gate, by walking down from the gates
+proc gated_cells {} {
+  set result [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[clock_level $inst] ne "gate"} continue
+    set stack [list [[$inst findITerm GCLK] getNet]]
+    while {[llength $stack]} {
+      set net [lindex $stack end]
+      set stack [lrange $stack 0 end-1]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set load [$iterm getInst]
+        if {[clock_level $load] eq ""} continue
+        dict set result [$load getName] [$inst getName]
+        set output [$load findITerm X]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend stack [$output getNet] }
+      }
+    }
+  }
+  return $result
+}
+
+# Cells and switched capacitance of each level: each cell's output net (pins and wire)
+# at the slow corner's estimate, and the same weighted by the share of cycles in which
+# the cell's clock runs. A cell below a register gate runs while the gate's enable is
+# high, by the gate's entry in the duty table (the gate's name, or a copy's original);
+# every other cell runs every cycle.
+proc report_levels {title} {
+  set duties [read_duties]
+  set below [gated_cells]
+  set scene [sta::cmd_scene]
+  set levels [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set level [clock_level $inst]
+    if {$level eq ""} continue
+    set output [$inst findITerm X]
+    if {$output eq "NULL"} { set output [$inst findITerm GCLK] }
+    set net [get_nets -quiet [[$output getNet] getName]]
+    set cap [expr {[llength $net] ? [$net capacitance $scene max] : 0.0}]
+    set share 1.0
+    set gate [expr {$level eq "gate" ? [$inst getName] : [dict exists $below [$inst getName]] ? [dict get $below [$inst getName]] : ""}]
+    if {$gate ne ""} { set share [gate_duty $duties $gate] }
+    if {![dict exists $levels $level]} { dict set levels $level [list 0 0.0 0.0] }
+    lassign [dict get $levels $level] count total weighted
+    dict set levels $level [list [incr count] [expr {$total + $cap}] [expr {$weighted + $cap * $share}]]
+  }
+  set all 0.0
+  foreach level {trunk pad tap middle gate branch leaf delay trim "memory gate"} {
+    if {![dict exists $levels $level]} continue
+    lassign [dict get $levels $level] count total weighted
+    set all [expr {$all + $weighted}]
+    puts [format "%s: %-12s %5d cells, %8.2f pF on their outputs, %8.2f pF a cycle on the duties" $title $level $count \
+      [expr {$total * 1e12}] [expr {$weighted * 1e12}]]
+  }
+  puts [format "%s: all %.2f pF a cycle on the duties" $title [expr {$all * 1e12}]]
 }

@@ -1,6 +1,10 @@
-# Clock trees: pkt_clk by the tree builder, core_clk as designed (specification, section
-# Clock distribution), then setup and hold repair at both corners
+# Clock trees: pkt_clk by the tree builder, core_clk as designed (specification, sections
+# Clock distribution and Clock power and routed balance), then setup and hold repair at
+# both corners. With CLOCK_PROBE set, the stage stops once the tree is built and balanced,
+# reports its leaves and writes the database without repair.
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] clock_settings.tcl]
+if {[info exists ::env(CLOCK_PROBE_SETTINGS)] && $::env(CLOCK_PROBE_SETTINGS) ne ""} { source $::env(CLOCK_PROBE_SETTINGS) }
 source [file join [file dirname [info script]] clock_plan.tcl]
 read_corner_libraries
 read_db $::env(STAGE_IN)
@@ -67,34 +71,61 @@ foreach iterm [$root getITerms] {
 }
 
 # Leaves of the free registers, one region at a time
+set ::free_leaves {}
 dict for {region items} $register_items {
   set leaves [buffer_level [cluster_items $items $clock_leaf_sinks $clock_leaf_span] $clock_leaf_buffer ctree_leaf]
+  lappend ::free_leaves {*}[lmap item $leaves { [lindex $item 0] getInst }]
   dict lappend branch_items $region {*}$leaves
 }
 
-# Leaves of each gated group, and one gate for each cluster of its leaves
-set mid_items [dict create]
-foreach gate $register_gates {
-  set gated [load_items [[$gate findITerm GCLK] getNet]]
-  set leaves [buffer_level [cluster_items $gated $clock_leaf_sinks $clock_leaf_span] $clock_leaf_buffer ctree_leaf]
-  set gates [gate_level $gate [cluster_items $leaves $clock_gate_leaves $clock_gate_span] $clock_gate_cell]
-  foreach item $gates {
-    dict lappend mid_items [point_region $plan {*}[lrange $item 1 2]] $item
-  }
-  puts "Clock gate [$gate getName]: [llength $gated] registers, [llength $leaves] leaves, [llength $gates] gates"
-}
-
-# Branches, middle level and taps of each region
-set taps [dict create]
+# Branches and middle buffers of the free registers and the memory gates
+set tap_items [dict create]
 dict for {region items} $branch_items {
   set branches [buffer_level [cluster_items $items $clock_branch_leaves $clock_branch_span] $clock_branch_buffer ctree_branch]
-  dict lappend mid_items $region {*}$branches
+  set mids [buffer_level [cluster_items $branches $clock_mid_branches $clock_mid_span] $clock_mid_buffer ctree_mid]
+  dict lappend tap_items $region {*}$mids
+  puts [format "Clock region %-8s %4d free leaves and memory gates, %3d branches, %2d middle buffers" $region \
+    [llength $items] [llength $branches] [llength $mids]]
 }
-dict for {region items} $mid_items {
-  set mids [buffer_level [cluster_items $items $clock_mid_branches $clock_mid_span] $clock_mid_buffer ctree_mid]
-  set region_taps [buffer_level [cluster_items $mids $clock_tap_mids $clock_tap_span] $clock_tap_buffer ctree_tap_$region]
+
+# Each gated group has its own leaves and branches in every region that holds its
+# registers, and its gate stands at the head of them, in the middle buffer's place: one
+# gate for each cluster of the group's branches in a region, and no other copies. So an
+# idle group stops its branches and leaves, and every path keeps four cells below the
+# trunk: tap, middle buffer or gate, branch, leaf.
+set ::register_gate_cells {}
+foreach gate $register_gates {
+  set by_region [dict create]
+  foreach item [load_items [[$gate findITerm GCLK] getNet]] {
+    dict lappend by_region [point_region $plan {*}[lrange $item 1 2]] $item
+  }
+  set clusters {}
+  set cluster_regions {}
+  set counts {}
+  dict for {region items} $by_region {
+    set leaves [buffer_level [cluster_items $items $clock_leaf_sinks $clock_leaf_span] $clock_leaf_buffer ctree_leaf]
+    set branches [buffer_level [cluster_items $leaves $clock_branch_leaves $clock_branch_span] $clock_branch_buffer ctree_branch]
+    set region_clusters [cluster_items $branches $clock_gate_branches $clock_gate_span]
+    foreach cluster $region_clusters {
+      lappend clusters $cluster
+      lappend cluster_regions $region
+    }
+    lappend counts "$region [llength $items] registers, [llength $leaves] leaves, [llength $branches] branches, [llength $region_clusters] gates"
+  }
+  set heads [gate_level $gate $clusters $clock_gate_cell]
+  foreach item $heads region $cluster_regions {
+    dict lappend tap_items $region $item
+    lappend ::register_gate_cells [[lindex $item 0] getInst]
+  }
+  puts "Clock gate [$gate getName]: [join $counts {; }]"
+}
+
+# Taps of each region, over its middle buffers and gates
+set taps [dict create]
+dict for {region items} $tap_items {
+  set region_taps [buffer_level [cluster_items $items $clock_tap_mids $clock_tap_span] $clock_tap_buffer ctree_tap_$region]
   dict set taps $region $region_taps
-  puts [format "Clock region %-8s %3d middle buffers, %d taps" $region [llength $mids] [llength $region_taps]]
+  puts [format "Clock region %-8s %3d middle buffers and gates, %d taps" $region [llength $items] [llength $region_taps]]
 }
 
 # Trunk from the pin along the channels' centre lines. Each junction has one buffer for
@@ -152,6 +183,26 @@ proc report_regions {title} {
 }
 report_regions "Clock regions, built"
 
+proc level_cells {level} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    switch $level {
+      tap { if {![string match ctree_tap_* $name]} continue }
+      mid { if {![string match ctree_mid_* $name] && $inst ni $::register_gate_cells} continue }
+      L2 { if {![string match ctree_branch_* $name] && $inst ni $::memory_gate_cells} continue }
+      leaf { if {![string match ctree_leaf_* $name]} continue }
+    }
+    lappend cells $inst
+  }
+  return $cells
+}
+# Leaves sized by their load: the small size where every register below keeps its limit
+set ::memory_gate_cells $memory_gates
+size_leaves_by_load [level_cells leaf]
+clock_parasitics
+
 # Pads: each leg of the trunk is padded until its sinks' mean arrival is within one pad
 # of the latest leg's
 set ::sinks_below [dict create]
@@ -177,21 +228,6 @@ dict for {node mean} $means { puts [format "Clock leg %-8s mean sink arrival %.3
 set ::sinks_below [dict create]
 set ::all_sinks [sinks_below [$block findInst ctree_trunk_root]]
 set target [expr {[percentile $::all_sinks $clock_target_share] - $clock_target_margin}]
-proc level_cells {level} {
-  set cells {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    set master [[$inst getMaster] getName]
-    switch $level {
-      tap { if {![string match ctree_tap_* $name]} continue }
-      mid { if {![string match ctree_mid_* $name]} continue }
-      L2 { if {![string match ctree_branch_* $name] && ![string match *sdlclkp* $master]} continue }
-      leaf { if {![string match ctree_leaf_* $name]} continue }
-    }
-    lappend cells $inst
-  }
-  return $cells
-}
 proc size_rounds {level target} {
   set cells [level_cells $level]
   for {set round 0} {$round < $::clock_size_rounds} {incr round} {
@@ -202,7 +238,7 @@ proc size_rounds {level target} {
   }
 }
 for {set pass 0} {$pass < $clock_size_passes} {incr pass} {
-  foreach level {L2 leaf} { size_rounds $level $target }
+  foreach level {mid L2} { size_rounds $level $target }
 }
 for {set round 0} {$round < $clock_delay_rounds} {incr round} {
   set delayed 0
@@ -215,16 +251,24 @@ for {set round 0} {$round < $clock_delay_rounds} {incr round} {
   clock_parasitics
   puts "Clock delay buffers: $delayed leaves in round $round"
   if {$delayed == 0} break
-  foreach level {L2 leaf} { size_rounds $level $target }
+  foreach level {mid L2} { size_rounds $level $target }
 }
 
 # Memory clocks against their capture flops
 balance_memory_clocks $memory_gates $clock_sram_rounds
+hold_leaf_limit [level_cells leaf]
 
 clock_parasitics
 lassign [spread $::all_sinks] earliest latest mean
 puts [format "Clock sinks: %d, %.3f to %.3f ns, mean %.3f ns, spread %.3f ns" [llength $::all_sinks] $earliest $latest $mean [expr {$latest - $earliest}]]
 report_regions "Clock regions, balanced"
+report_leaves "Clock leaves, balanced"
+report_levels "Clock levels, balanced"
+if {[info exists ::env(CLOCK_PROBE)] && $::env(CLOCK_PROBE) ne ""} {
+  puts "Clock probe: tree built and balanced, written without repair"
+  write_stage
+  exit
+}
 
 # Port budgets count from the mean arrival of the built tree, so the constraints are read again.
 read_mode_constraints

@@ -72,54 +72,7 @@ set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd
 set clock_max_skew 0.15
 set clock_sink_cluster 20
 
-# core_clk tree (specification, section Clock distribution): cluster limits of each level
-set clock_leaf_sinks 20
-set clock_leaf_span 100.0
-set clock_leaf_buffer sky130_fd_sc_hd__clkbuf_16
-set clock_branch_leaves 8
-set clock_branch_span 200.0
-set clock_branch_buffer sky130_fd_sc_hd__clkbuf_16
-set clock_gate_leaves 4
-set clock_gate_span 150.0
-set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
-set clock_gate_pin_offset 8.0
-set clock_mid_branches 8
-set clock_mid_span 300.0
-set clock_mid_buffer sky130_fd_sc_hd__clkbuf_16
-set clock_tap_mids 4
-set clock_tap_span 600.0
-set clock_tap_buffer sky130_fd_sc_hd__clkbuf_16
-set clock_trunk_buffer sky130_fd_sc_hd__clkbuf_16
-
-# core_clk balance: leg pads, sizes and delay buffers towards one target
-set clock_pad_buffer sky130_fd_sc_hd__clkbuf_16
-set clock_pad_step 0.30
-set clock_pad_rounds 4
-set clock_buffer_sizes {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set clock_leaf_sizes {sky130_fd_sc_hd__clkbuf_16}
-set clock_gate_sizes {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
-set clock_size_rounds 3
-set clock_size_passes 2
-set clock_size_tolerance 0.05
-set clock_target_share 0.995
-set clock_target_margin 0.12
-set clock_delay_buffer sky130_fd_sc_hd__clkbuf_2
-set clock_delay_rounds 5
-set clock_delay_step 0.16
-set clock_delay_most 4
-set clock_delay_margin 0.12
-# Transition limits on the global route's estimate at ss: sign-off allows 150 ps at
-# register clock pins at tt, about 0.23 ns at ss, and routed leaves came out up to
-# 0.10 ns slower than their estimate (run r76)
-set clock_sink_slew 0.18
-set clock_tree_slew 0.40
-# A memory clock pin may lead its capture flops by up to 0.125 ns and lag them by up
-# to 0.25 ns (specification, section Clock distribution). The tree aims at no lead,
-# since the routed wires moved memory clocks by up to 0.15 ns against the global
-# route's estimate (run r76).
-set clock_sram_lead 0.0
-set clock_sram_lag 0.20
-set clock_sram_rounds 4
+# The core_clk tree's settings are in clock_settings.tcl, which the tree stages read.
 set hold_margin 0.10
 set setup_margin 0.05
 set slew_margin 10
