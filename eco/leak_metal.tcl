@@ -178,8 +178,20 @@ proc hold_mux {role register load data} {
   join_pin [$register findITerm D] $d
 }
 
+# A net traced back through buffers to the net that they repeat
+proc buffered_source {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return $net }
+    set gate [$driver getInst]
+    if {![string match *__buf_* [[$gate getMaster] getName]]} { return $net }
+    set net [pin_net $gate A]
+  }
+}
+
 # The load net of a base register's a22o hold multiplexer, which every bit of the
-# register's word shares
+# register's word shares. The routed repair may buffer it between the bits; the first
+# bit's net is then taken, once both are seen to repeat one net.
 proc load_of {word} {
   set loads {}
   foreach bit {0 1} {
@@ -193,7 +205,9 @@ proc load_of {word} {
     }
     lappend loads [pin_net $gate B1]
   }
-  if {[lindex $loads 0] ne [lindex $loads 1]} { error "the bits of $word have different loads" }
+  if {[lindex $loads 0] ne [lindex $loads 1] && [buffered_source [lindex $loads 0]] ne [buffered_source [lindex $loads 1]]} {
+    error "the bits of $word have different loads"
+  }
   lindex $loads 0
 }
 
@@ -356,7 +370,10 @@ for {set k 5} {$k >= 0} {incr k -1} {
 }
 
 # update_stage[4] takes over every load of update_stage[3] but the scan path, the
-# patch's own cells and the busy gate, which sees both stages.
+# patch's own cells and the busy gate, which sees the earlier stages too. The routed
+# repair may remap the busy gate into two-input gates, so the busy gate is the one load of
+# update_stage[3] that also reads update_stage[1] or update_stage[2]; the revision's
+# equivalence with its RTL holds the choice.
 lassign [inst_centre $stage3_flop] x y
 set stage4_flop [register update_stage\[4\] sdfrtp_2 $x $y [list D $stage3] 1]
 set stage4 [pin_net $stage4_flop Q]
@@ -368,13 +385,13 @@ foreach iterm [net_loads $stage3] {
   set inst [$iterm getInst]
   if {[lsearch -exact $::used $inst] >= 0 || [[$iterm getMTerm] getName] eq "SCD"} continue
   set others [lmap pin [$inst getITerms] { $pin getNet }]
-  if {[lsearch -exact $others $stage1] >= 0 && [lsearch -exact $others $stage2] >= 0} {
+  if {[lsearch -exact $others $stage1] >= 0 || [lsearch -exact $others $stage2] >= 0} {
     lappend busy_gates $iterm
     continue
   }
   lappend moving $iterm
 }
-if {[llength $busy_gates] != 1} { error "[llength $busy_gates] gates read update_stage\[1:3\] together, not one busy gate" }
+if {[llength $busy_gates] != 1} { error "[llength $busy_gates] gates read update_stage\[3\] with an earlier stage, not one busy gate" }
 foreach iterm $moving { join_pin $iterm $stage4 }
 set busy_n [gate nor2_2 bin_leak_busy_n [list A $stage3 B $stage4 Y]]
 set busy [gate inv_2 bin_leak_busy [list A $busy_n Y]]

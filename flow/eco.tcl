@@ -16,33 +16,67 @@ detailed_route -check_only -output_drc $::env(STAGE_OUT).before.drc.rpt
 
 # Port buffers stay out of the repair (each port keeps its own), so one whose output
 # breaks its slew or load limit on the routed wire, as fe_freq_word[6]'s buf_2 did with
-# 205.5 fF against 198.7 in run r61, takes the next size here.
+# 205.5 fF against 198.7 in run r61, takes the next size here. The layout's extraction
+# reads a little less than sign-off's (fe_freq_word[0]'s buf_2 passed here and read
+# 200.5 fF in sign-off, run r89), so a port buffer within the load margin of its limit
+# is taken as over it.
+proc cell_load_limits {} {
+  set limits [dict create]
+  set handle [open $::env(LIB_SLOW)]
+  set cell ""
+  set pin ""
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> cell]} { set pin ""; continue }
+    if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} continue
+    if {$pin eq "X" && [regexp {max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} { dict set limits $cell $value }
+  }
+  close $handle
+  return $limits
+}
+set ::port_load_limits [cell_load_limits]
+
+proc upsize_port_buffer {inst net} {
+  if {![regexp {^sky130_fd_sc_hd__(clk)?buf_(\d+)$} [[$inst getMaster] getName] -> kind size]} { return 0 }
+  set next [dict get {1 2 2 4 4 8 6 8 8 12 12 16 16 16} $size]
+  if {$next == $size} { return 0 }
+  $inst setDoNotTouch 0
+  replace_cell [$inst getName] sky130_fd_sc_hd__buf_$next
+  $inst setDoNotTouch 1
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  puts "Port buffer [$inst getName] on [$net getName]: [[$inst getMaster] getName]"
+  return 1
+}
+
 proc upsize_port_buffers {} {
-  with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
   set done [dict create]
+  with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+  set nets {}
   foreach line [split $text \n] {
     if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} continue
     set pin [get_pins -quiet $name]
     if {[llength $pin] != 1} { set pin [get_pins -quiet -of_objects [get_nets -quiet $name] -filter "direction == output"] }
-    foreach one $pin {
-      set iterm [sta::sta_to_db_pin $one]
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [llength [$net getBTerms]] == 0} continue
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} continue
-      set inst [$driver getInst]
-      if {![$inst isDoNotTouch] || [dict exists $done [$inst getName]]} continue
-      if {![regexp {^sky130_fd_sc_hd__(clk)?buf_(\d+)$} [[$inst getMaster] getName] -> kind size]} continue
-      set next [dict get {1 2 2 4 4 8 6 8 8 12 12 16 16 16} $size]
-      if {$next == $size} continue
-      $inst setDoNotTouch 0
-      replace_cell [$inst getName] sky130_fd_sc_hd__buf_$next
-      $inst setDoNotTouch 1
-      set wire [$net getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-      dict set done [$inst getName] 1
-      puts "Port buffer [$inst getName] on [$net getName]: [[$inst getMaster] getName]"
-    }
+    foreach one $pin { lappend nets [[sta::sta_to_db_pin $one] getNet] }
+  }
+  set scene [sta::cmd_scene]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set master [[[$driver getInst] getMaster] getName]
+    if {![dict exists $::port_load_limits $master]} continue
+    set limit [expr {[dict get $::port_load_limits $master] * (1.0 - $::cap_margin / 100.0)}]
+    set load [[get_nets [$net getName]] capacitance $scene max]
+    if {$load * 1e12 > $limit} { lappend nets $net }
+  }
+  foreach net $nets {
+    if {$net eq "NULL" || [llength [$net getBTerms]] == 0} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {![$inst isDoNotTouch] || [dict exists $done [$inst getName]]} continue
+    if {[upsize_port_buffer $inst $net]} { dict set done [$inst getName] 1 }
   }
 }
 
