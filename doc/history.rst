@@ -5,6 +5,37 @@ A release is named by its commit in the project's records, because tags are not
 kept in every clone of the project. Only a commit whose clean-checkout ``make
 signoff`` passed is named. Each commit named below is in the project's history.
 
+Release 1.5
+-----------
+
+The candidate of release 1.5 is the flow of commit 23ecd5a with its records
+(runs r94 and r95). Both revisions give SIGNOFF PASS with 30 checks in their
+recording runs, and every own check and both hand-off builds passed. Release
+1.5 is named once a clean-checkout ``make signoff`` of the candidate ends with
+exit 0 and these figures.
+
+Release 1.5 keeps release 1.4's trunk, regions, memory gates, placement, pins
+and every limit, and changes the core_clk tree below the taps (specification,
+section Clock power and routed balance, reviewed as P1, P2 and Q1 to Q10). Each
+register gate stands at the head of its group's branches in the middle
+buffer's place, the leaves are sized by their load, and a routed trim stage
+balances the tree on the extracted wires before the routed ECO. A leaf probe
+(run r88) showed before any routing that the leaves could not give the power
+budget's share. Six layout attempts followed (runs r89 to r94,
+``runs/r23_clock_power.rst``). Run r94 met the spread (0.258 ns against 0.517
+in 1.4), the latest arrival, the memory clock bounds and the insertion window
+(3.494, 1.923 and 1.259 ns at ss, tt and ff against 1.4's 3.402, 1.881 and
+1.236), so the chip's tree tuned to 1.4 stands. The clock trees and gates draw
+8.16 mW against 11.79 mW in 1.4 and the target of 7.24 mW, which stays open in
+``signoff/pending`` (``clock_tree_power``). power_mw fell from 77.83 to 74.10
+mW. Setup at ss fell from +0.253 to +0.101 ns, since the trim moves single
+leaves after routing and the routed ECO repairs what it shortened with a 0.05
+ns margin.
+
+The flow changes of release 1.5 beside the tree: the routed ECO takes a port
+buffer within its load margin of its limit as over it, and the leaky change
+finds its loads through repair buffers and a remapped busy gate.
+
 Release 1.4
 -----------
 

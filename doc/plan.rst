@@ -1065,7 +1065,9 @@ buffer or clock gate, and a leaf buffer beside its registers. Every level is
 placed by clustering what it drives, and the whole tree is then sized and
 padded for equal arrivals. pkt_clk keeps the tree builder's tree of release
 1.3 (38 buffers, four levels, 1.6 ns), since its 364 registers sit together at
-the west mouths.
+the west mouths. Release 1.5 changes the levels below the taps, the leaves' sizes and
+the balance, and the subsection Clock power and routed balance below replaces
+what the subsections Clock gates and Balance say of them.
 
 Why the tree is designed
 ~~~~~~~~~~~~~~~~~~~~~~~~

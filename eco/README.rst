@@ -89,25 +89,25 @@ each listed net next to its sink and routes it again.
 Results
 -------
 
-From ``make eco`` and the targets of ``make eco-checks`` on the base of run r82,
-and the revision's sign-off (run r83, SIGNOFF PASS):
+From ``make eco`` and the targets of ``make eco-checks`` on the base of run r94,
+and the revision's sign-off (run r95, SIGNOFF PASS):
 
 =================================  ======================================================
 figure                             value
 =================================  ======================================================
-spares used                        63 of 1,034: 8 sedfxtp, 5 sdfrtp, 5 mux2, 10 nand2,
+spares used                        63 of 1,026: 8 sedfxtp, 5 sdfrtp, 5 mux2, 10 nand2,
                                    8 nor2, 8 inv, 5 buf, 5 a21oi, 3 xor2, 6 xnor2; the
-                                   farthest 187.2 um from the point it serves
+                                   farthest 117.1 um from the point it serves
 cells added, removed               0, 0 (sign-off's frozen check)
 cells resized, moved               0, 0
-nets rerouted                      842
+nets rerouted                      1,025
 held layers                        base_layers, via4, met5 (frozen); 36 GDS layers but
                                    mcon, met1 to met4 and via to via3 equal once merged
                                    (``make check-mask-layers``)
-leak path, layout's extraction     +0.730 ns of setup at ss, +0.668 ns of hold at ff
+leak path, layout's extraction     +0.723 ns of setup at ss, +0.717 ns of hold at ff
 router DRC, antenna                0 violations
-equivalence, patched RTL           equivalent (exit 0) once the tree's 231 gate
-                                   copies are merged into their originals, each
+equivalence, patched RTL           equivalent (exit 0) once the tree's 102 gate
+                                   copies are merged into their 27 originals, each
                                    proved on the original's inputs first
 scan shift, four-state check       8 chains, 0 mismatches; PASS
 =================================  ======================================================
@@ -119,7 +119,8 @@ leaves clock. The mapping therefore takes the working copy's load from its
 clock gate's enable and the other loads from the enables kept inside the gated
 groups. The two kept bits of weak base drivers take a spare buffer, and the top
 kept bit's register the nearest spare flop first, which took the leak path from
--0.436 ns (run r57's base) to a positive slack. Release 1.3's revision had
+-0.436 ns (run r57's base) to a positive slack. Release 1.4's revision had
++0.730 and +0.668 ns (run r83), release 1.3's
 +0.743 and +0.557 ns (run r66), release 1.2's +1.677 and +0.544 ns, and
 release 1.1's, which added 54 cells,
 +1.945 and +0.584 ns.

@@ -95,6 +95,15 @@ r83    7bd9e67   sign-off PASS, ECO      48,155 placed   +0.253  0.0     0.140  
 r84    a7c427f   clean make signoff      48,155 placed   +0.253  0.0     0.113  17 short   0    577,560  ``r22_clock_tree.rst``
 r85    a7c427f   release PASS, base      48,155 placed   +0.253  0.0     0.113  -          0    577,560  ``r22_clock_tree.rst``
 r86    a7c427f   release PASS, ECO       48,155 placed   +0.253  0.0     0.140  -          0    577,560  ``r22_clock_tree.rst``
+r87    170e956   sign-off PASS, 1.4      48,155 placed   +0.253  0.0     0.113  17 short   0    577,560  ``r23_clock_power.rst``
+r88    -         tree probes             -               -       -       -      -          -    -        ``r23_clock_power.rst``
+r89    -         sign-off FAIL, ports    47,725 placed   +0.111  0.0     0.083  9 short    0    570,080  ``r23_clock_power.rst``
+r90    -         routed ECO              -               +0.000  0.0     -      16 short   -    -        ``r23_clock_power.rst``
+r91    -         sign-off FAIL, record   48,344 placed   +0.174  0.0     0.109  16 short   0    579,200  ``r23_clock_power.rst``
+r92    -         routed trim             -               -       -       -      16 short   -    -        ``r23_clock_power.rst``
+r93    -         routed ECO              -               +0.055  0.0     -      16 short   -    -        ``r23_clock_power.rst``
+r94    23ecd5a   sign-off PASS, record   47,874 placed   +0.101  0.0     0.097  10 short   0    561,201  ``r23_clock_power.rst``
+r95    23ecd5a   sign-off PASS, ECO      47,874 placed   +0.101  0.0     0.111  -          0    561,201  ``r23_clock_power.rst``
 =====  ========  ======================  ==============  ======  ======  =====  =========  ===  =======  ===========================
 
 Cell counts are all cells of the synthesized netlist, the nine macros included.
@@ -133,6 +142,9 @@ stage that were never committed, whose sign-off runs were stopped before DRC
 with a clock transition and one cut spacing failed (DRC counts that rule's
 violation). r47 is the leaky revision in metal alone on r46's base. r48 to
 r52 are the runs of release 1.2.
+r87 to r95 are the clock power and routed balance of release 1.5
+(``runs/r23_clock_power.rst``). r89 to r93 ran on copies of the working tree;
+r90 and r93's WNS is the routed ECO's own, and r92 stopped after the trim.
 r53 to r69 are the power recovery and release 1.3 (``runs/r21_power.rst``).
 r70 to r86 are the designed clock tree, the pin table and the candidate of
 release 1.4 (``runs/r22_clock_tree.rst``). r70 ran on another host, and its

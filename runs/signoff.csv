@@ -1,33 +1,33 @@
 name,figure,value
 isonzo-base,bench_sample_cycles,42
 isonzo-base,bench_strobe_cycles,47
-isonzo-base,cell_area_um2,577560
+isonzo-base,cell_area_um2,561201
 isonzo-base,core_area_um2,3.59114e+06
 isonzo-base,die_area_um2,3.67406e+06
 isonzo-base,excepted_endpoints,3788
 isonzo-base,exceptions,13
-isonzo-base,hold_slack_ns,0.112636
+isonzo-base,hold_slack_ns,0.096961
 isonzo-base,max_delays_ns,10
 isonzo-base,period_ns,12
-isonzo-base,power_mw,77.8258
-isonzo-base,setup_slack_ns,0.253007
+isonzo-base,power_mw,74.0973
+isonzo-base,setup_slack_ns,0.101317
 isonzo-base,strobe_cycles_spread,0
 isonzo-base,synth_cells,38360
-isonzo-base,timed_endpoints,57638
-isonzo-base,wire_length_um,3.31661e+06
+isonzo-base,timed_endpoints,57356
+isonzo-base,wire_length_um,3.29663e+06
 isonzo-eco,bench_sample_cycles,42
 isonzo-eco,bench_strobe_cycles,47
-isonzo-eco,cell_area_um2,577560
+isonzo-eco,cell_area_um2,561201
 isonzo-eco,core_area_um2,3.59114e+06
 isonzo-eco,die_area_um2,3.67406e+06
 isonzo-eco,excepted_endpoints,3806
 isonzo-eco,exceptions,13
-isonzo-eco,hold_slack_ns,0.140193
+isonzo-eco,hold_slack_ns,0.11137
 isonzo-eco,max_delays_ns,10
 isonzo-eco,period_ns,12
-isonzo-eco,power_mw,77.8315
-isonzo-eco,setup_slack_ns,0.253007
+isonzo-eco,power_mw,74.1023
+isonzo-eco,setup_slack_ns,0.101317
 isonzo-eco,strobe_cycles_spread,0
 isonzo-eco,synth_cells,38218
-isonzo-eco,timed_endpoints,57690
-isonzo-eco,wire_length_um,3.32173e+06
+isonzo-eco,timed_endpoints,57408
+isonzo-eco,wire_length_um,3.30271e+06
