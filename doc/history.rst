@@ -8,11 +8,17 @@ signoff`` passed is named. Each commit named below is in the project's history.
 Release 1.5
 -----------
 
-The candidate of release 1.5 is the flow of commit 23ecd5a with its records
-(runs r94 and r95). Both revisions give SIGNOFF PASS with 30 checks in their
-recording runs, and every own check and both hand-off builds passed. Release
-1.5 is named once a clean-checkout ``make signoff`` of the candidate ends with
-exit 0 and these figures.
+Release 1.5 is commit 5290b18 (its flow is commit 23ecd5a's). A
+clean-checkout ``make signoff`` of it on this host, with an empty HOME and the
+build folder inside the checkout, ended with exit 0 in 68 minutes (run r96),
+beside other runs. It rebuilt the base's final DEF with sha256 9522a7af...,
+equal to run r94's, and the ECO revision's with 08815048..., equal to run
+r95's. Sign-off passed both revisions with 31 checks each (SIGNOFF PASS), with
+the figures of runs r94 and r95, and every own check, each beside its bad
+input, and both hand-off builds passed. ``signoff run --release`` then passed
+on both revisions (runs r97 and r98) against ``runs/signoff.csv``, which
+``signoff run --record`` wrote in runs r94 and r95. Release 1.4 stays
+buildable from commit a7c427f.
 
 Release 1.5 keeps release 1.4's trunk, regions, memory gates, placement, pins
 and every limit, and changes the core_clk tree below the taps (specification,

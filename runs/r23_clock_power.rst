@@ -123,6 +123,7 @@ core_clk cells                    855 buffers, 49 gates    1,866 buffers, 280   
                                                                                     22, branches 241, leaves
                                                                                     802, tree delay 10, trim
                                                                                     398; 151 gates
+clock wire, both clocks           174.5 mm                 173.3 mm (r80)           178.5 mm
 leaves                            -                        833 clkbuf_16            199 clkbuf_16, 294
                                                                                     clkbuf_8, 309 clkbuf_4
 tree power on the workload        7.12 mW                  10.89 mW                 7.71 mW: trunk 0.78, pads
@@ -213,3 +214,21 @@ worst estimated leaf transition 0.207 ns) and ``make gate-paths`` passed. The
 base's hand-off views were built and read back, and the integration notes'
 insertion table was generated again from them. The revision's hand-off, the
 floorplan check and the timing checks' bad inputs run in ``make signoff``.
+
+Release 1.5 (runs r96 to r98)
+-----------------------------
+
+Run r96 was ``make signoff`` on a fresh clone of commit 5290b18, with an empty
+HOME and the build folder inside the clone, beside the release runs below on
+the same host. It ended with exit 0 after 68 minutes. The base's final DEF
+(sha256 9522a7af...) and the ECO revision's (08815048...) equal runs r94's and
+r95's, both sign-offs passed with 31 checks, and the own checks and both
+hand-off builds passed, the integration notes' insertion table equal to the
+hand-off's among them. ``signoff run --release`` passed on r94's and r95's
+layouts with the commit's configuration and record: runs r97 (base) and r98
+(ECO revision), SIGNOFF PASS with 31 checks each. CI on a clean clone of
+commit 5290b18 with an empty HOME (``.ci/run``): 8 passed, 0 failed, in 8
+minutes 37 seconds.
+
+The clock wire is the sum of the routed wire of every net of clock type on the
+final database, pkt_clk's included (``make clock-power``).

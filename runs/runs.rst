@@ -104,6 +104,9 @@ r92    -         routed trim             -               -       -       -      
 r93    -         routed ECO              -               +0.055  0.0     -      16 short   -    -        ``r23_clock_power.rst``
 r94    23ecd5a   sign-off PASS, record   47,874 placed   +0.101  0.0     0.097  10 short   0    561,201  ``r23_clock_power.rst``
 r95    23ecd5a   sign-off PASS, ECO      47,874 placed   +0.101  0.0     0.111  -          0    561,201  ``r23_clock_power.rst``
+r96    5290b18   clean make signoff      47,874 placed   +0.101  0.0     0.097  10 short   0    561,201  ``r23_clock_power.rst``
+r97    5290b18   release PASS, base      47,874 placed   +0.101  0.0     0.097  -          0    561,201  ``r23_clock_power.rst``
+r98    5290b18   release PASS, ECO       47,874 placed   +0.101  0.0     0.111  -          0    561,201  ``r23_clock_power.rst``
 =====  ========  ======================  ==============  ======  ======  =====  =========  ===  =======  ===========================
 
 Cell counts are all cells of the synthesized netlist, the nine macros included.
@@ -142,7 +145,7 @@ stage that were never committed, whose sign-off runs were stopped before DRC
 with a clock transition and one cut spacing failed (DRC counts that rule's
 violation). r47 is the leaky revision in metal alone on r46's base. r48 to
 r52 are the runs of release 1.2.
-r87 to r95 are the clock power and routed balance of release 1.5
+r87 to r98 are the clock power and routed balance of release 1.5
 (``runs/r23_clock_power.rst``). r89 to r93 ran on copies of the working tree;
 r90 and r93's WNS is the routed ECO's own, and r92 stopped after the trim.
 r53 to r69 are the power recovery and release 1.3 (``runs/r21_power.rst``).

@@ -101,7 +101,7 @@ hand-off views of both revisions with the integration notes' insertion table
 generated from the base's.
 
 Release 1.4 is commit a7c427f and stays buildable from it; release 1.3 from
-52993cb (`doc/history.rst`). Release 1.5 is to be named on a commit whose clean-checkout `make signoff` ends with exit 0 and these figures.
+52993cb (`doc/history.rst`). Release 1.5 is commit 5290b18: its clean-checkout `make signoff` ended with exit 0 and the figures above (run r96), and `signoff run --release` passed on both revisions (runs r97, r98).
 
 Open, with their records:
 
