@@ -159,10 +159,11 @@ implements it exactly). The front end applies a new word from the first input
 sample after the ``fe_freq_load`` pulse.
 
 The lanes centre the PSS, which is SSB subcarrier 119 (the PSS occupies
-subcarriers 56 to 182). When the front end is tuned to the synchronization
-raster point, SSB subcarrier 120, the PSS lies one subcarrier (15 kHz) below
-zero, so the host should start the search with a centre word of -256
-(``0xFF00``), which keeps the cell in the middle lane.
+subcarriers 56 to 182). The front end must therefore be tuned so that SSB
+subcarrier 119 lies at zero frequency, 15 kHz below the synchronization raster
+point (SSB subcarrier 120). The centre word of START stands for reference error
+alone, in a first pass as in a second one, because tracking takes the whole
+refined word as reference error. A first pass starts with a centre word of 0.
 
 With five lanes a single pass covers 15 kHz either side of the centre word. A
 10 ppm reference at 2.2 GHz can put the cell 22 kHz off, so a host that finds

@@ -40,8 +40,10 @@ Front end
 ---------
 
 The front end drives ``fe_valid`` high for one cycle with each input sample.
-Samples are numbered from 0 after the core reset ends. While the core is in
-reset, ``fe_valid`` is ignored.
+``fe_valid`` is ignored while the core is in reset and at the first two rising
+edges of ``core_clk`` after ``core_rst_n`` rises (three where the rise falls
+within the synchronizer's recovery window). The first input registered after
+that is input 0.
 
 ``fe_freq_load`` pulses for one cycle with ``fe_freq_word`` stable from that
 cycle until the next pulse. The front end applies the new word from the next
@@ -145,9 +147,9 @@ START
 ~~~~~
 
 Payload word 0, bits 15:0: the centre frequency word, loaded into
-``fe_freq_word`` as the search begins. The acquired lane's offset is added to
-it after the refinement. A second pass around another centre extends the
-frequency range beyond the lanes of one pass.
+``fe_freq_word`` as the search begins. Bits 31:16 are ignored. The acquired
+lane's offset is added to it after the refinement. A second pass around
+another centre extends the frequency range beyond the lanes of one pass.
 
 STATUS
 ~~~~~~
@@ -165,7 +167,10 @@ word  bits     field                meaning
 1     10       ssb_valid            word 4 holds an SSB index
 1     15:12    exponent             block exponent of the search
 1     17:16    root                 N_ID2 of the winner
-1     22:20    lane                 acquired lane, 0 for the most negative
+1     22:20    lane                 acquired lane, 0 for the most negative, from
+                                    the cycle of the refined word's
+                                    ``fe_freq_load`` pulse (0 from START until
+                                    then)
 2     13:0     winner_bin           bin of the search winner
 2     21:16    winner_energy        its 6-bit energy
 3     15:0     tracked_sample       u of the last tracking burst
@@ -175,8 +180,9 @@ word  bits     field                meaning
                                     saturated to 16 bits
 ====  =======  ===================  ==============================================
 
-Unused bits are 0. After a capture count of 0 the acquisition stays in
-tracking with cell_valid and ssb_valid low.
+Unused bits are 0. START clears cell_valid and ssb_valid, and cell_id and
+ssb_index read 0 while their valid bit is low. After a capture count of 0 the
+acquisition stays in tracking with cell_valid and ssb_valid low.
 
 READ
 ~~~~
@@ -191,8 +197,9 @@ bits     field     meaning
 31:24    count     words to read, 0 meaning 256
 =======  ========  ===============================================================
 
-A memory number over 8 answers VALUE. Bin ``b`` is byte ``b mod 4`` of word
-``b / 4``, which lies at address ``(b / 4) / 5`` of memory ``(b / 4) mod 5``.
+Bits 7:4 and 23:17 are ignored. A memory number over 8 answers VALUE. Bin
+``b`` is byte ``b mod 4`` of word ``b / 4``, which lies at address
+``(b / 4) / 5`` of memory ``(b / 4) mod 5``.
 
 States and commands
 -------------------
@@ -232,6 +239,7 @@ effect                        core_rst_n alone                pkt_rst_n alone
 ============================  ==============================  ==============================
 acquisition, tracking         stopped, state idle             unaffected
 configuration                 reset values                    unaffected
+memory contents               kept                            kept
 fe_freq_word, ts_strobe       0, no pulse                     unaffected
 command and report FIFOs      emptied                         emptied
 decoder, encoder, read-back   reset                           reset

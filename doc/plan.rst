@@ -73,8 +73,12 @@ root ``r`` is
 
 ``S[r][k](t) = sum over n = 0..31 of turn(x[t-127+32k+n], -q[r][32k+n] mod 4)``
 
-an exact 17-bit signed sum for I and for Q. The 12 sums of a sample are formed
-in 32 cycles by 12 lanes, one per root and segment.
+an exact 17-bit signed sum for I and for Q. Here ``t`` counts decimated samples
+from the core reset, and a position before the first of them counts as 0.
+A search does not clear the window, so the window of search sample 0 reaches
+127 samples back into samples decimated before the search, and those count.
+The 12 sums of a sample are formed in 32 cycles by 12 lanes, one per root and
+segment.
 
 Frequency lanes
 ~~~~~~~~~~~~~~~
@@ -118,8 +122,9 @@ scale shift is ``sigma``. With ``c = min(63, Ebin >> (sigma + x))``, the stored
 - in later bursts: ``min(63, (old >> h) + c)``
 
 where ``h`` is 1 when any bin stored in the previous burst reached 32, and the
-exponent of the burst is the previous exponent plus ``h``. The root field is
-overwritten with the burst's root whenever ``c`` is not 0. The leak field of the
+exponent of the burst is the previous exponent plus ``h``. The first burst
+writes the whole byte, with root 0 where ``c`` is 0. A later burst overwrites
+the root field with its root whenever ``c`` is not 0. The leak field of the
 configuration is read as reserved: the base revision adds without decay.
 
 Bin ``b`` is byte ``b mod 4`` of word ``w = b / 4``, and word ``w`` is at
@@ -136,8 +141,10 @@ The 10 ppm reference moves the peak by up to 0.38 decimated samples a burst, so
 the refinement covers the winning bin and the bin on each side: 12 samples
 (indices ``4(b-1) .. 4(b+1)+3`` modulo ``4P``), all F lanes of the winning root.
 Over the configured number of refine bursts the energies ``E >> sigma`` of each
-sample and lane are summed (saturating at 2^32 - 1) in the combining memory.
-The best (sample, lane) is then the first maximum in the order sample, lane.
+sample and lane are summed (saturating at 2^32 - 1) in word ``F i + j`` of
+``u_comb``, for window slot ``i`` (0..11, from sample ``4(b-1)``) and lane index
+``j = m + (F-1)/2`` (0 for the most negative lane). The best (sample, lane) is
+then the first maximum in the order sample, lane.
 
 The lane sets the frequency word: ``fe_freq_word = centre + m * 128`` (modulo
 2^16), where ``centre`` came with the start command. Its ``fe_freq_load`` pulse
@@ -187,8 +194,9 @@ The SSB is captured at 3.84 Msps on a tracking burst. The PSS symbol begins
 with the input that follows the delivery of decimated sample ``u - 130`` (taken
 modulo ``4P``, so it may fall in the previous burst). Symbol ``l`` (0..3) is the
 256 inputs from ``274 * l`` inputs after that (cyclic prefix of 18 removed).
-Raw samples go to the capture memories as 16-bit I and Q, symbols 0 and 1 in
-``u_cap0`` and 2 and 3 in ``u_cap1``, at ``(l mod 2) * 256 + n``.
+Raw samples go to the capture memories as I and Q sign-extended from 12 to 16
+bits, symbols 0 and 1 in ``u_cap0`` and 2 and 3 in ``u_cap1``, at
+``(l mod 2) * 256 + n``.
 
 A capture starts only when the transform of the previous one has finished,
 otherwise it waits for the next burst.
@@ -214,12 +222,15 @@ SSS search
 The SSS occupies REs 56..182 of symbol 2, as the PSS does in symbol 0. Each SSS
 RE is multiplied by the conjugate of the PSS RE on the same subcarrier and by
 ``d_PSS`` of the tracked root, which removes the channel and any timing phase
-ramp. For each of the three cell-group thirds ``g`` (``m0 = 15g + 5 N_ID2``) the
-products are multiplied by ``1 - 2 x0((n + m0) mod 127)`` and loaded, as complex
+ramp. The I and Q of the conjugate product are scaled by ``>>> 8`` and limited
+to -32767..32767 before either sign is applied. For each of the three
+cell-group thirds ``g`` (``m0 = 15g + 5 N_ID2``) the products are multiplied by
+``1 - 2 x0((n + m0) mod 127)`` and loaded, as complex
 values, into ``u_fft`` in the order that turns the cyclic correlation with
 ``x1`` into a 128-point fast Hadamard transform. The same engine runs the
-transform with unit twiddles. All 112 cyclic shifts ``m1`` are read back and
-``I^2 + Q^2`` is added to the energy of ``N_ID1 = 112g + m1`` in ``u_comb``.
+transform with unit twiddles and halves the outputs of every stage (``>>> 1``).
+All 112 cyclic shifts ``m1`` are read back and ``I^2 + Q^2`` is added, saturating
+at 2^32 - 1, to the energy of ``N_ID1 = 112g + m1`` in ``u_comb``.
 Loading the complex products keeps the energy when a residual frequency offset
 (up to 3.75 kHz after the lane correction) turns the products by up to 190
 degrees between PSS and SSS.
@@ -232,8 +243,8 @@ from ``N_ID mod 4``; symbol 2: the same pattern in REs 0..47 and 192..239) are
 turned by the conjugate phase index of each of the 8 SSB-index hypotheses
 (Gold sequence of TS 38.211 section 7.4.1.4.1 with L_max = 4, ``i_SSB`` 0..7 as
 two bits of SSB index and the half-frame bit). The coherent sums of 12
-consecutive DMRS are squared and added into the hypothesis's energy in
-``u_comb``.
+consecutive DMRS are scaled by ``>>> 4``, and their ``I^2 + Q^2`` is added,
+saturating at 2^32 - 1, into the hypothesis's energy in ``u_comb``.
 
 Passes
 ~~~~~~
@@ -284,7 +295,8 @@ instance         macro                               contents
 u_bins0..4       sky130_sram_2kbyte_1rw1r_32x512_8   9,600 bins, 4 a word
 u_cap0, u_cap1   sky130_sram_2kbyte_1rw1r_32x512_8   raw symbols, then their 960 REs
 u_fft            sky130_sram_1kbyte_1rw1r_32x256_8   FFT and Hadamard working storage
-u_comb           sky130_sram_2kbyte_1rw1r_32x512_8   refinement sums (words 0..83), SSS
+u_comb           sky130_sram_2kbyte_1rw1r_32x512_8   refinement sums (words 0..12F-1,
+                                                     0..59 with five lanes), SSS
                                                      energies (0..335), DMRS energies
                                                      (336..343)
 ===============  ==================================  ====================================
