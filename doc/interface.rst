@@ -173,7 +173,7 @@ word  bits     field                meaning
                                     then)
 2     13:0     winner_bin           bin of the search winner
 2     21:16    winner_energy        its 6-bit energy
-3     15:0     tracked_sample       u of the last tracking burst
+3     15:0     tracked_sample       u of the last measured SSB, within its burst
 3     25:16    cell_id              N_ID
 4     2:0      ssb_index            SSB index with the half-frame bit (bit 2)
 4     31:16    tracked_energy       E0 >> sigma of the last tracking burst,

@@ -167,12 +167,25 @@ word taken as signed. ``D_LANE = -34`` is 0.131 samples a burst for each
 makes the carrier appear 22 kHz low and the period 0.38 samples long. The whole
 word counts, since a centre word also stands for reference error.
 
-Before each tracking burst the tracked sample is ``u = (p + 128) >> 8``. During
-the burst the centre-lane energies ``Em, E0, Ep`` of samples ``u-1, u, u+1`` are
-measured. After it
+Each tracking measurement takes the SSB one period after the last one. Its
+tracked sample is ``u = ((p + 128) >> 8) mod 4P``, and it lies in the burst
+after the last measured sample unless ``u`` has crossed a burst start. Where ``u``
+has grown by ``2P`` or more from the last measured sample, the peak has moved
+back across sample 0, and the new sample lies in the same burst as the last one.
+Where it has fallen by more than ``2P``, the peak has moved on across sample
+``4P - 1``, and the new sample lies two bursts on. So ``u = 4P`` is sample 0 of the
+burst after, and every SSB is measured once. For example, with ``4P = 216`` and a
+peak that moves 0.29 samples a burst earlier, a measurement at sample 0 of burst
+15 is followed by sample 215 of burst 15. The first measurement lies in the burst
+after the settle burst. The centre-lane energies ``Em, E0, Ep`` of samples
+``u-1, u, u+1`` are measured, where the neighbours are the samples next in time,
+so ``u - 1`` of sample 0 is the last sample of the burst before and ``u + 1`` of
+sample ``4P - 1`` is sample 0 of the burst after. After the measurement
 
-- ``e = (128 * (Ep - Em)) / (Em + E0 + Ep)``, truncated toward zero (0 when the
-  sum is 0), the measured offset in 1/256 sample
+- ``e = (256 * (Ep - Em)) / (E0 + |Ep - Em|)``, truncated toward zero and limited
+  to 255 in size (0 when the divisor is 0), the measured offset in 1/256 sample.
+  It reaches half a sample exactly where the larger neighbour equals ``E0``, so a
+  peak nearer a neighbour reads beyond half a sample.
 - ``i = u * 256 + e - p``, the innovation, taken modulo ``4P * 256`` into the
   range ``-4P * 128 .. 4P * 128 - 1``
 - ``p = p + (i >>> 1) + d`` and ``d = d + (i >>> 3)``, modulo ``4P * 256`` for
@@ -190,9 +203,10 @@ SSB capture and identification
 Capture
 ~~~~~~~
 
-The SSB is captured at 3.84 Msps on a tracking burst. The PSS symbol begins
-with the input that follows the delivery of decimated sample ``u - 130`` (taken
-modulo ``4P``, so it may fall in the previous burst). Symbol ``l`` (0..3) is the
+The SSB is captured at 3.84 Msps on a tracking measurement. The PSS symbol
+begins with the input that follows the delivery of the decimated sample 130
+samples before the tracked sample, counted in time, so it lies in the burst
+before the tracked sample's where ``u`` is below 130. Symbol ``l`` (0..3) is the
 256 inputs from ``274 * l`` inputs after that (cyclic prefix of 18 removed).
 Raw samples go to the capture memories as I and Q sign-extended from 12 to 16
 bits, symbols 0 and 1 in ``u_cap0`` and 2 and 3 in ``u_cap1``, at

@@ -265,25 +265,31 @@ def divide_toward_zero(numerator, denominator):
 def track(centre_energies, refined_sample, freq_word, first_burst, bursts, config):
     samples = 4 * config.period_bins
     modulus = samples * 256
+    end = bursts * samples
     # the whole word counts, since a centre word also stands for reference error
     signed_word = freq_word - 0x10000 if freq_word & 0x8000 else freq_word
     drift = (signed_word * D_LANE) >> 7
     # the refined sample stands for the middle of the refine bursts
     position = (refined_sample * 256 + (((config.refine_bursts + 3) * drift) >> 1)) % modulus
     result = []
-    for burst in range(first_burst, bursts):
-        u = ((position + 128) >> 8) % samples
-        at = burst * samples + u
+    at = first_burst * samples + ((position + 128) >> 8) % samples
+    while at < end:
+        u = at % samples
         before, centre, after = (int(centre_energies[at + k]) if 0 <= at + k < len(centre_energies) else 0
                                  for k in (-1, 0, 1))
         strobe = (centre >> config.scale_shift) >= config.lock_threshold
-        result.append(TrackingBurst(burst, u, strobe, (before, centre, after)))
+        result.append(TrackingBurst(at // samples, u, strobe, (before, centre, after)))
 
-        total = before + centre + after
-        measured = divide_toward_zero(128 * (after - before), total) if total else 0
+        difference = after - before
+        spread = centre + abs(difference)
+        measured = max(-255, min(255, divide_toward_zero(256 * difference, spread))) if spread else 0
         innovation = (u * 256 + measured - position + modulus // 2) % modulus - modulus // 2
         position = (position + (innovation >> 1) + drift) % modulus
         drift += innovation >> 3
+
+        # the next SSB lies one period on, in whichever burst its sample falls
+        step = (((position + 128) >> 8) - u + samples // 2) % samples - samples // 2
+        at += samples + step
     return result
 
 

@@ -124,6 +124,113 @@ def eco_cases():
             for leak, name in enumerate(LEAK_NAMES)]
 
 
+def true_peak(scenario, ssb):
+    """Absolute decimated sample (fractional) at which the PSS correlation of SSB ssb peaks."""
+    # the window of sample t opens on the half-band output centred on input 2t - 258, the PSS start
+    return scenario.ssb_start(ssb) / 2 + 129
+
+
+def tracking_misses(scenario, config, result):
+    """Entries off the nearest sample of their SSB's peak, SSBs skipped or measured twice, missing strobes."""
+    samples = 4 * config.period_bins
+    first_peak = true_peak(scenario, 0)
+    period = true_peak(scenario, 1) - first_peak
+
+    def nearest(ssb):
+        return int(np.floor(true_peak(scenario, ssb) + 0.5))
+
+    # SSBs whose nearest sample lies in the tracking bursts
+    start = (config.search_bursts + config.refine_bursts + 1) * samples
+    end = scenario.bursts * samples
+    first = int(np.floor((start - first_peak) / period))
+    while nearest(first) < start:
+        first += 1
+    last = int(np.ceil((end - first_peak) / period))
+    while nearest(last) >= end:
+        last -= 1
+    if not result.tracking:
+        return [f"no tracking entry, SSBs {first} to {last} expected"]
+
+    misses = []
+    previous = first - 1
+    for entry in result.tracking:
+        at = entry.burst * samples + entry.sample
+        ssb = round((at - first_peak) / period)
+        peak = true_peak(scenario, ssb)
+        if abs(at - peak) > 0.5:
+            misses.append(f"burst {entry.burst}: tracked sample {entry.sample}, true peak "
+                          f"{peak - entry.burst * samples:.2f}, error {at - peak:+.3f}")
+        if ssb <= previous:
+            misses.append(f"burst {entry.burst}: SSB {ssb} measured again")
+        misses += [f"burst {entry.burst}: SSB {skipped} skipped" for skipped in range(previous + 1, ssb)]
+        if not entry.strobe:
+            misses.append(f"burst {entry.burst}: no strobe")
+        previous = max(previous, ssb)
+    misses += [f"SSB {skipped} not tracked by the end" for skipped in range(previous + 1, last + 1)]
+    return misses
+
+
+# Every case but these two is held to the nearest sample of the peak. The weak
+# cell at -9.5 dB can acquire a sample far from the peak (other seeds of its
+# scenario do), and the second path of the timing case moves the correlation
+# maximum away from the first path's peak.
+OFF_PEAK_CASES = ("weak", "timing")
+
+
+# Misses of the nearest-peak rule that stand listed, by case or test. The README's
+# table of targets gives their cause and figures. Any other miss fails, and so
+# does a listed line that no longer comes.
+LISTED_MISSES = {
+    "lane2": [
+        "burst 4: tracked sample 172, true peak 172.95, error -0.953",
+        "burst 4: no strobe",
+        "burst 5: tracked sample 172, true peak 172.69, error -0.691",
+    ],
+    "lane_m1": [
+        "burst 4: tracked sample 195, true peak 195.50, error -0.503",
+    ],
+    "lane_p1": [
+        "burst 4: tracked sample 201, true peak 200.50, error +0.503",
+    ],
+    "residual": [
+        "burst 4: tracked sample 754, true peak 753.35, error +0.646",
+    ],
+    "peak_crossing_downwards": [
+        "P 85, -0.15 a burst, burst 8: tracked sample 1, true peak 0.47, error +0.525",
+        "P 85, -0.15 a burst, burst 9: tracked sample 1, true peak 0.32, error +0.675",
+        "P 68, -0.29 a burst, burst 4: tracked sample 2, true peak 2.60, error -0.603",
+        "P 68, -0.29 a burst, burst 8: tracked sample 2, true peak 1.44, error +0.557",
+        "P 54, -0.38 a burst, burst 16: tracked sample 214, true peak 214.53, error -0.531",
+    ],
+    "peak_crossing_upwards": [
+        "P 85, +0.15 a burst, burst 7: tracked sample 338, true peak 338.53, error -0.525",
+        "P 85, +0.15 a burst, burst 14: tracked sample 339, true peak 339.58, error -0.575",
+        "P 68, +0.29 a burst, burst 7: tracked sample 269, true peak 269.56, error -0.557",
+        "P 54, +0.38 a burst, burst 8: tracked sample 214, true peak 213.43, error +0.571",
+    ],
+    "drift_tracking": [
+        "+2 ppm, burst 4: tracked sample 300, true peak 300.62, error -0.617",
+        "+2 ppm, burst 16: tracked sample 301, true peak 301.54, error -0.539",
+        "+2 ppm, burst 29: tracked sample 302, true peak 302.54, error -0.537",
+        "+5 ppm, burst 5: tracked sample 301, true peak 301.64, error -0.640",
+        "+5 ppm, burst 20: tracked sample 304, true peak 304.52, error -0.520",
+        "-2 ppm, burst 4: tracked sample 301, true peak 300.38, error +0.617",
+        "-2 ppm, burst 16: tracked sample 300, true peak 299.46, error +0.539",
+        "-2 ppm, burst 29: tracked sample 299, true peak 298.46, error +0.537",
+        "-5 ppm, burst 5: tracked sample 300, true peak 299.44, error +0.560",
+        "-5 ppm, burst 10: tracked sample 299, true peak 298.48, error +0.520",
+    ],
+}
+
+
+def split_listed(name, misses):
+    """The listed misses of a case or test, and the lines that fail it."""
+    listed = LISTED_MISSES.get(name, [])
+    failures = [line for line in misses if line not in listed]
+    failures += [f"listed miss no longer seen: {line}" for line in listed if line not in misses]
+    return [line for line in misses if line in listed], failures
+
+
 def intent_misses(case, result):
     """What keeps a case from testing what it is meant to test."""
     config, scenario = case.config, case.scenario
@@ -135,11 +242,14 @@ def intent_misses(case, result):
         misses.append(f"root {result.root}, scenario {scenario.cell_id % 3}")
     if result.lane != lane:
         misses.append(f"lane {result.lane}, scenario {lane}")
-    peak = scenario.ssb_start(0) / 2 + 129
+    peak = true_peak(scenario, 0)
     if abs(result.winner_bin - int(peak // 4)) > 1:
         misses.append(f"winner bin {result.winner_bin}, SSB in bin {int(peak // 4)}")
-    if not any(entry.strobe for entry in result.tracking):
-        misses.append("no strobe expected in any tracking burst")
+    if case.name in OFF_PEAK_CASES:
+        if not any(entry.strobe for entry in result.tracking):
+            misses.append("no strobe expected in any tracking burst")
+    else:
+        misses += tracking_misses(scenario, config, result)
     if config.capture_bursts:
         if result.cell_id != scenario.cell_id:
             misses.append(f"cell ID {result.cell_id}, scenario {scenario.cell_id}")
@@ -343,7 +453,9 @@ def main():
         if args.eco:
             write_eco_note(out, case)
         rows.append((case, result))
-        misses = intent_misses(case, result)
+        listed, misses = split_listed(case.name, intent_misses(case, result))
+        for miss in listed:
+            print(f"{case.name}: listed miss: {miss}")
         for miss in misses:
             print(f"{case.name}: {miss}")
         if misses:

@@ -307,6 +307,8 @@ module acq_ctrl (
   end
 
   logic filter_done;
+  logic tracked_wraps;
+  logic next_track_burst;
   logic after_wraps;
   logic [15:0] capture_sample;
   logic capture_early;
@@ -327,14 +329,18 @@ module acq_ctrl (
     .energy_plus(energy_plus),
     .done(filter_done),
     .tracked_sample(track_sample),
+    .tracked_wraps(tracked_wraps),
     .after_sample(after_sample),
     .after_wraps(after_wraps),
     .capture_sample(capture_sample),
     .capture_early(capture_early)
   );
 
-  // The filter's result is for the burst after the one it measured. The load in the
+  // The filter's result is for the SSB one period after the one it measured, which lies
+  // in the burst after the measured one unless u crossed a burst start. The load in the
   // settle burst counts as that burst's measurement, so the first result is for the next.
+  assign next_track_burst = track_burst ^ ~tracked_wraps;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       track_enable <= 1'b0;
@@ -346,8 +352,8 @@ module acq_ctrl (
       track_burst <= next_burst;
     end else if (filter_done) begin
       track_enable <= 1'b1;
-      track_burst <= ~track_burst;
-      after_burst <= ~track_burst ^ after_wraps;
+      track_burst <= next_track_burst;
+      after_burst <= next_track_burst ^ after_wraps;
     end
   end
 
@@ -372,10 +378,8 @@ module acq_ctrl (
     end else if (start_req || abort_req) begin
       cap_armed <= 1'b0;
     end else if (filter_done) begin
-      // When u wraps to 0 its start lies in a burst already ended. That target could only
-      // match two bursts later, and the next measurement replaces it before then.
       cap_armed <= 1'b1;
-      cap_burst <= ~track_burst ^ capture_early;
+      cap_burst <= next_track_burst ^ capture_early;
       cap_sample <= capture_sample;
     end else if (sample_event && cap_match) begin
       cap_armed <= 1'b0;

@@ -1,9 +1,10 @@
 // Alpha-beta filter of the tracked peak position, one update per tracking burst.
 // Position p and drift d are kept in 1/256 sample modulo 4P * 256; keeping d modulo the
-// same period changes no later position. An update divides 128 (Ep - Em) by the sum of
-// the three energies with a restoring divider (8 quotient bits, one a cycle), forms the
+// same period changes no later position. An update divides 256 (Ep - Em) by
+// E0 + |Ep - Em| with a restoring divider (8 quotient bits, one a cycle), forms the
 // innovation and the new p and d in a few more cycles, and publishes the next tracked
-// sample u, its successor and the capture sample 18 cycles after the measure pulse.
+// sample u, whether it lies outside the burst after the measured one, its successor and
+// the capture sample 18 cycles after the measure pulse.
 module track_filter (
   input  logic clk,
   input  logic test_mode,
@@ -23,6 +24,7 @@ module track_filter (
 
   output logic done,
   output logic [15:0] tracked_sample,
+  output logic tracked_wraps,
   output logic [15:0] after_sample,
   output logic after_wraps,
   output logic [15:0] capture_sample,
@@ -102,31 +104,37 @@ module track_filter (
 
   // energy sum and neighbour difference, both taken in the measure cycle
   logic [32:0] outer_difference;
+  logic [31:0] centre_energy;
   logic [33:0] total;
   logic negative;
+  logic [32:0] difference_size;
+
+  assign difference_size = outer_difference[32] ? -outer_difference : outer_difference;
 
   always_ff @(posedge filter_clk) begin
     if (measure) begin
-      total <= {2'b00, energy_minus} + {2'b00, energy_centre} + {2'b00, energy_plus};
       outer_difference <= {1'b0, energy_plus} - {1'b0, energy_minus};
+      centre_energy <= energy_centre;
     end
     if (step == STEP_TOTAL) begin
       negative <= outer_difference[32];
+      total <= {2'b00, centre_energy} + {1'b0, difference_size};
     end
   end
 
-  // |Ep - Em| * 128 / total, restoring, so that the quotient truncates toward zero
+  // |Ep - Em| * 256 / total, restoring, so that the quotient truncates toward zero. With
+  // E0 = 0 every step succeeds and the quotient holds at 255.
   logic [34:0] remainder;
   logic [34:0] trial;
   logic [34:0] trial_rest;
   logic [QUOTIENT_BITS-1:0] quotient;
 
-  assign trial = (divide_count == 3'd0) ? remainder : {remainder[33:0], 1'b0};
+  assign trial = {remainder[33:0], 1'b0};
   assign trial_rest = trial - {1'b0, total};
 
   always_ff @(posedge filter_clk) begin
     if (step == STEP_TOTAL) begin
-      remainder <= {2'b00, outer_difference[32] ? -outer_difference : outer_difference};
+      remainder <= {2'b00, difference_size};
     end else if (step == STEP_DIVIDE) begin
       remainder <= trial_rest[34] ? trial : trial_rest;
       quotient <= {quotient[QUOTIENT_BITS-2:0], ~trial_rest[34]};
@@ -225,8 +233,23 @@ module track_filter (
 
   // next tracked sample, its successor and the capture start
   logic [15:0] last_sample;
+  logic signed [16:0] sample_step;
+  logic signed [16:0] half_burst;
+  logic from_init;
 
   assign last_sample = burst_samples - 16'd1;
+  assign half_burst = $signed({2'b00, burst_samples[15:1]});
+
+  // The next SSB lies one period after the measured sample. Where u moved by half a burst
+  // or more it crossed the start of a burst, so its sample lies in the measured burst
+  // (u moved up) or two bursts on (u moved down), not in the burst after the measured one.
+  assign sample_step = $signed({1'b0, centre_sample}) - $signed({1'b0, tracked_sample});
+
+  always_ff @(posedge filter_clk or negedge rst_n) begin
+    if (!rst_n) from_init <= 1'b0;
+    else if (init) from_init <= 1'b1;
+    else if (measure) from_init <= 1'b0;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -239,6 +262,7 @@ module track_filter (
   always_ff @(posedge filter_clk or negedge rst_n) begin
     if (!rst_n) begin
       tracked_sample <= '0;
+      tracked_wraps <= 1'b0;
       after_sample <= '0;
       after_wraps <= 1'b0;
       capture_sample <= '0;
@@ -246,6 +270,7 @@ module track_filter (
     end else begin
       if (step == STEP_PUBLISH) begin
         tracked_sample <= centre_sample;
+        tracked_wraps <= ~from_init & (sample_step >= half_burst || sample_step < -half_burst);
         after_wraps <= centre_sample == last_sample;
         after_sample <= (centre_sample == last_sample) ? 16'd0 : centre_sample + 16'd1;
         capture_early <= centre_sample < 16'(CAPTURE_LEAD);

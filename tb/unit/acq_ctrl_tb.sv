@@ -8,7 +8,12 @@ module acq_ctrl_tb;
   localparam int DECIMATOR_DELAY = 3;
   localparam int MEASURE_DELAY = 38;
   localparam int SSB_CYCLES = 2500;
-  localparam int TRACK_BURSTS = 12;
+  localparam int MEASURES = 20;
+  localparam int CAPTURE_LEAD = 130;
+
+  // synthetic correlation peak of the crossing runs
+  localparam real PEAK_ENERGY = 1048576.0;
+  localparam real PEAK_WIDTH = 0.4;
 
   logic clk = 1'b0;
   logic test_mode = 1'b0;
@@ -107,22 +112,61 @@ module acq_ctrl_tb;
   int lane;
   int cadence;
   int settle;
-  longint track_energy [TRACK_BURSTS][3];
+  longint track_energy [MEASURES][3];
   bit steer;
-  longint after_absolute [TRACK_BURSTS];
-  int model_u [TRACK_BURSTS];
+  longint model_at [MEASURES];
+  int measured [MEASURES];
+  bit closing;
+
+  // In a crossing run the SSB of burst b peaks at peak_first + b * (4P + peak_drift), and
+  // every measurement takes its energies from that peak.
+  bit crossing;
+  real peak_first;
+  real peak_drift;
+  longint last_ssb;
+  int ssb_errors;
+  int off_peak;
+
+  function automatic longint nearest_ssb(longint sample);
+    return longint'($floor((real'(sample) - peak_first) / (real'(samples) + peak_drift) + 0.5));
+  endfunction
+
+  function automatic real peak_of(longint ssb);
+    return peak_first + real'(ssb) * (real'(samples) + peak_drift);
+  endfunction
+
+  function automatic longint peak_energy(longint sample);
+    real offset;
+    offset = real'(sample) - peak_of(nearest_ssb(sample));
+    return longint'($floor(PEAK_ENERGY * $exp(-offset * offset / (2.0 * PEAK_WIDTH * PEAK_WIDTH)) + 0.5));
+  endfunction
+
+  function automatic longint wrapped(longint value, longint modulus);
+    return ((value + modulus / 2) % modulus + modulus) % modulus - modulus / 2;
+  endfunction
+
+  function automatic longint measured_offset(longint minus, longint centre_energy, longint plus);
+    longint difference;
+    longint spread;
+    longint quotient;
+    difference = plus - minus;
+    spread = centre_energy + (difference < 0 ? -difference : difference);
+    if (spread == 0) return 0;
+    quotient = (256 * (difference < 0 ? -difference : difference)) / spread;
+    if (quotient > 255) quotient = 255;
+    return difference < 0 ? -quotient : quotient;
+  endfunction
 
   // the specification's filter, run ahead over the energies that the bench will report
   task automatic model_filter();
     longint modulus;
     longint position;
     longint drift;
-    longint total;
-    longint difference;
     longint error;
     longint innovation;
     longint word;
-    int u;
+    longint at;
+    longint u;
     bit steered;
     steered = 0;
     modulus = longint'(samples) * 256;
@@ -130,33 +174,34 @@ module acq_ctrl_tb;
     drift = (word * DRIFT_PER_LANE) >>> 7;
     position = longint'(refined) * 256 + ((longint'(refine_bursts + 3) * drift) >>> 1);
     position = (position % modulus + modulus) % modulus;
-    for (int j = 0; j < TRACK_BURSTS; j++) begin
-      u = int'(((position + 128) >> 8) % samples);
-      model_u[j] = u;
-      after_absolute[j] = longint'(settle + 1 + j) * samples + u + 1;
-      // Steered bursts get the energies whose error leaves p exactly half a sample
+    at = longint'(settle + 1) * samples + ((position + 128) >> 8) % samples;
+    for (int m = 0; m < MEASURES; m++) begin
+      u = at % samples;
+      model_at[m] = at;
+      measured[m] = 0;
+      if (crossing) begin
+        for (int k = 0; k < 3; k++) track_energy[m][k] = peak_energy(at - 1 + k);
+      end
+      // Steered measurements get the energies whose error leaves p exactly half a sample
       // past a sample, where u must round up.
       if (steer && !steered) begin
         for (int e = -128; e <= 128; e++) begin
-          innovation = longint'(u) * 256 + e - position;
-          innovation = ((innovation + modulus / 2) % modulus + modulus) % modulus - modulus / 2;
+          innovation = wrapped(u * 256 + e - position, modulus);
           if ((((position + (innovation >>> 1) + drift) % modulus + modulus) % modulus) % 256 == 128) begin
-            if (e < 0) track_energy[j] = '{-e, 128 + e, 0};
-            else track_energy[j] = '{0, 128 - e, e};
+            if (e < 0) track_energy[m] = '{-e, 256 + e, 0};
+            else track_energy[m] = '{0, 256 - e, e};
             steered = 1;
             break;
           end
         end
       end
-      total = track_energy[j][0] + track_energy[j][1] + track_energy[j][2];
-      difference = 128 * (track_energy[j][2] - track_energy[j][0]);
-      if (total == 0) error = 0;
-      else if (difference < 0) error = -((-difference) / total);
-      else error = difference / total;
-      innovation = longint'(u) * 256 + error - position;
-      innovation = ((innovation + modulus / 2) % modulus + modulus) % modulus - modulus / 2;
+      error = measured_offset(track_energy[m][0], track_energy[m][1], track_energy[m][2]);
+      innovation = wrapped(u * 256 + error - position, modulus);
       position = ((position + (innovation >>> 1) + drift) % modulus + modulus) % modulus;
       drift = drift + (innovation >>> 3);
+
+      // the next SSB lies one period on, in whichever burst its sample falls
+      at = at + samples + wrapped(((position + 128) >> 8) - u, samples);
     end
   endtask
 
@@ -219,26 +264,85 @@ module acq_ctrl_tb;
   // bin_comb's side: it compares the sample with the targets at its lane_valid, 37 cycles
   // after dec_valid, and measures at the sample after the tracked one
   task automatic emulate_measure(input longint sample);
-    int j;
+    int m;
+    longint ssb;
     repeat (MEASURE_DELAY - 2) @(negedge clk);
     if (!(sample_track && track_enable && sample_index == after_sample && sample_burst == after_burst)) return;
-    j = burst_of(sample - 1) - settle - 1;
-    if (j < 0 || j >= TRACK_BURSTS) return;
     u_checked++;
-    check("tracked sample u", track_sample, model_u[j]);
-    check("measured after u", (sample - 1) % samples, model_u[j]);
-    check("u in its burst", burst_of(sample - 1), settle + 1 + j);
+    check("tracked sample u", track_sample, (sample - 1) % samples);
+    m = -1;
+    for (int k = 0; k < MEASURES; k++) begin
+      if (model_at[k] == sample - 1) m = k;
+    end
+    if (m < 0) begin
+      errors++;
+      $display("ERROR measurement at sample %0d of burst %0d, where the reference measures none at %0t",
+               (sample - 1) % samples, burst_of(sample - 1), $time);
+      return;
+    end
+    measured[m]++;
+
+    // one measurement for each SSB, in order
+    if (crossing) begin
+      ssb = nearest_ssb(sample - 1);
+      if (ssb != last_ssb + 1) begin
+        errors++;
+        ssb_errors++;
+        $display("ERROR measurement of SSB %0d after SSB %0d at %0t", ssb, last_ssb, $time);
+      end
+      if (sample - 1 != longint'($floor(peak_of(ssb) + 0.5))) off_peak++;
+      last_ssb = ssb;
+    end
+
     @(negedge clk);
     track_measured = 1'b1;
-    energy_minus = 32'(track_energy[j][0]);
-    energy_centre = 32'(track_energy[j][1]);
-    energy_plus = 32'(track_energy[j][2]);
+    energy_minus = 32'(track_energy[m][0]);
+    energy_centre = 32'(track_energy[m][1]);
+    energy_plus = 32'(track_energy[m][2]);
     @(negedge clk);
     track_measured = 1'b0;
     energy_minus = $urandom();
     energy_centre = $urandom();
     energy_plus = $urandom();
+    check("STATUS tracked_sample", status_word3[15:0], (sample - 1) % samples);
     measures++;
+  endtask
+
+  // Every reference measurement whose sample after it was delivered before the end of the
+  // run must have been made exactly once. No new measurement starts after the end, and the
+  // pending ones finish before the check.
+  task automatic close_run(input string name);
+    longint limit;
+    longint first_ssb;
+    longint expected_last;
+    int made;
+    limit = absolute;
+    closing = 1;
+    repeat (2 * MEASURE_DELAY + 10) @(negedge clk);
+    made = 0;
+    for (int m = 0; m < MEASURES; m++) begin
+      if (model_at[m] + 1 <= limit) begin
+        if (measured[m] != 1) begin
+          errors++;
+          $display("ERROR %s: sample %0d of burst %0d measured %0d times", name, model_at[m] % samples,
+                   burst_of(model_at[m]), measured[m]);
+        end
+        made++;
+      end else if (measured[m] > 1) begin
+        errors++;
+        $display("ERROR %s: sample %0d of burst %0d measured %0d times", name, model_at[m] % samples,
+                 burst_of(model_at[m]), measured[m]);
+      end
+    end
+    check({name, " reference measurements within the run"}, made < MEASURES, 1);
+    if (crossing) begin
+      first_ssb = nearest_ssb(model_at[0]);
+      expected_last = first_ssb;
+      while (longint'($floor(peak_of(expected_last + 1) + 0.5)) + 1 <= limit) expected_last++;
+      check({name, " last SSB measured"}, last_ssb, expected_last);
+      $display("%s: SSBs %0d to %0d in %0d measurements, %0d SSBs skipped or measured twice, %0d off the nearest sample of the peak, %0d captures",
+               name, first_ssb, last_ssb, made, ssb_errors, off_peak, caps_in_run);
+    end
   endtask
 
   bit context_due;
@@ -267,7 +371,7 @@ module acq_ctrl_tb;
           if (burst_of(absolute) <= settle) check("mem_owner search", mem_owner, OWNER_SEARCH);
           if (burst_of(absolute) <= settle) check("acq_busy search", acq_busy, 1);
         end
-        if (burst_of(absolute) > settle) begin
+        if (burst_of(absolute) > settle && !closing) begin
           fork
             emulate_measure(absolute);
           join_none
@@ -308,11 +412,11 @@ module acq_ctrl_tb;
           $display("ERROR missing cap_start at %0t", $time);
         end
         // A capture start can follow only a tracked sample that is known by then: the first
-        // from the load at sample 8 of the settle burst, later ones from the measurement of
-        // the burst before, two samples ahead at least.
-        for (int j = 0; j < TRACK_BURSTS; j++) begin
-          if (absolute == longint'(settle + 1 + j) * samples + model_u[j] - 130 && cap_issued < 2 * capture_bursts &&
-              !ssb_busy && absolute >= (j == 0 ? longint'(settle) * samples + 10 : after_absolute[j - 1] + 2)) begin
+        // from the load at sample 8 of the settle burst, later ones from the measurement
+        // before, two samples after its sample at least.
+        for (int m = 0; m < MEASURES; m++) begin
+          if (absolute == model_at[m] - CAPTURE_LEAD && cap_issued < 2 * capture_bursts && !ssb_busy &&
+              absolute >= (m == 0 ? longint'(settle) * samples + 10 : model_at[m - 1] + 3)) begin
             expect_cap = 1;
           end
         end
@@ -386,6 +490,7 @@ module acq_ctrl_tb;
     settle = search + refine;
     cap_issued = 0;
     caps_in_run = 0;
+    closing = 0;
     @(negedge clk);
     counting = 0;
     context_due = 0;
@@ -413,6 +518,35 @@ module acq_ctrl_tb;
     longint goal;
     goal = longint'(burst_count) * samples;
     wait (counting && absolute >= goal);
+  endtask
+
+  // The peak reaches the burst edge half way through the tracking bursts, and the four
+  // captures of each pass take consecutive SSBs across it.
+  task automatic crossing_run(input string name, input real drift, input int centre_word);
+    localparam int SEARCH = 2;
+    localparam int REFINE = 1;
+    localparam int TRACKING = 12;
+    localparam int BINS = 40;
+    real edge_burst;
+    int refined_sample;
+    edge_burst = real'(SEARCH + REFINE + 1) + real'(TRACKING) / 2.0 + 0.5;
+    crossing = 1;
+    peak_drift = drift;
+    peak_first = (drift < 0.0 ? -0.5 : real'(4 * BINS) - 0.5) - drift * edge_burst;
+    refined_sample = int'($floor(peak_first + drift * (real'(SEARCH) + real'(REFINE - 1) / 2.0) + 0.5));
+    refined_sample = (refined_sample % (4 * BINS) + 4 * BINS) % (4 * BINS);
+    ssb_errors = 0;
+    off_peak = 0;
+    cadence = 22;
+    configure(BINS, SEARCH, REFINE, 4, centre_word, refined_sample, CENTRE_LANE);
+    last_ssb = settle;
+    start();
+    loads_expected++;
+    wait_bursts(settle + 1 + TRACKING);
+    check({name, " captures"}, caps_in_run, 8);
+    close_run(name);
+    check({name, " SSBs skipped or measured twice"}, ssb_errors, 0);
+    crossing = 0;
   endtask
 
   initial begin
@@ -457,7 +591,9 @@ module acq_ctrl_tb;
     u_checked = 0;
     zero_checks = 0;
     steer = 0;
-    for (int j = 0; j < TRACK_BURSTS; j++) begin
+    crossing = 0;
+    closing = 0;
+    for (int j = 0; j < MEASURES; j++) begin
       track_energy[j][0] = $urandom();
       track_energy[j][1] = $urandom();
       track_energy[j][2] = $urandom() >> $urandom_range(31, 0);
@@ -493,9 +629,11 @@ module acq_ctrl_tb;
     check("acq_busy in tracking", acq_busy, 0);
     check("captures", caps_seen, 4);
     wait_bursts(settle + 8);
+    close_run("A");
 
     // abort stops tracking and keeps the word
     @(negedge clk);
+    counting = 0;
     abort_req = 1'b1;
     @(negedge clk);
     abort_req = 1'b0;
@@ -503,7 +641,6 @@ module acq_ctrl_tb;
     check("state after abort", status_word1[2:0], STATE_IDLE);
     check("track_enable after abort", track_enable, 0);
     check("word kept by abort", fe_freq_word, (centre + (lane - CENTRE_LANE) * 128) & 16'hFFFF);
-    counting = 0;
 
     // B: captures on bursts where u >= 130, lane 0, from idle at another cadence
     cadence = 23;
@@ -516,11 +653,12 @@ module acq_ctrl_tb;
     wait_bursts(settle + 6);
     check("captures B", caps_seen, 6);
     check("cell_id B", status_word3[25:16], 301);
+    close_run("B");
 
     // C: restart from tracking, capture count 0, the tracked sample at the end of the burst and
     // pushed across it to 0, 1, 2 ... by a later neighbour that is always the larger
     cadence = 22;
-    for (int j = 0; j < TRACK_BURSTS; j++) track_energy[j] = '{0, 1000, 4000};
+    for (int j = 0; j < MEASURES; j++) track_energy[j] = '{0, 1000, 4000};
     configure(40, 1, 1, 0, 16'h1234, 159, 3);
     start();
     loads_expected++;
@@ -529,14 +667,22 @@ module acq_ctrl_tb;
     check("cell_valid C", status_word1[9], 0);
     check("acq_busy C", acq_busy, 0);
     wait_bursts(settle + 10);
+    close_run("C");
 
     // C2: captures while the tracked sample crosses from the end of the burst to 0
-    for (int j = 0; j < TRACK_BURSTS; j++) track_energy[j] = '{0, 1000, 4000};
+    for (int j = 0; j < MEASURES; j++) track_energy[j] = '{0, 1000, 4000};
     configure(40, 1, 1, 3, 16'h0042, 157, 3);
     start();
     loads_expected++;
     wait_bursts(settle + 11);
     check("captures C2", caps_in_run, 6);
+    close_run("C2");
+
+    // F: a peak drifting down across sample 0 by 0.33 samples a burst, against the word's 0.266
+    crossing_run("F", -0.33, 16'h0100);
+
+    // G: a peak drifting up across sample 4P - 1 by 0.22 samples a burst, against the word's 0.133
+    crossing_run("G", 0.22, 16'hFF80);
 
     // E: starts at every phase of two input periods, each cut after its first samples
     cadence = 21;
