@@ -13,6 +13,14 @@ $(SYNTH_TOOL) ref --top $(TOP) --lib $(LIB_SLOW) $(addprefix --lib ,$(SRAM_LIBS)
   --findings $(1)/reference.found -o $(1)/reference.v -f $(3) > $(1)/reference.log 2>&1 || { tail -20 $(1)/reference.log; exit 1; }
 endef
 
+# Generic netlist of the RTL, elaborated by yosys for the structural checks: folder
+# holding files.f, where design.json and the log are written, then the Liberty files
+# whose cells the RTL instantiates.
+define elaborate_json
+rm -f $(1)/design.json && ELAB_TOP=$(TOP) ELAB_FILES=$(1)/files.f ELAB_JSON=$(1)/design.json ELAB_LIBS="$(2)" TMPDIR=/tmp \
+  yosys -q -l $(1)/elaborate.log -c tools/elaborate.tcl > /dev/null 2>&1 || { tail -20 $(1)/elaborate.log; echo "elaboration of $(1)/files.f: FAIL"; exit 1; }
+endef
+
 # Options of the layout tool that layout scripts take from a hook
 export ROUTE_HOOKS := tools/route_hooks.tcl
 
