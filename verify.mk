@@ -2,7 +2,7 @@
 
 UNIT_BUILD := build/unit
 UNIT_BENCHES := async_fifo_tb clock_gate_tb sram_512x32_tb sync_2ff_tb pkt_if_tb fe_decim_tb pss_corr_tb \
-  freq_comb_tb front_chain_tb bin_comb_tb acq_ctrl_tb fft_engine_tb ssb_capture_tb
+  freq_comb_tb front_chain_tb bin_comb_tb acq_ctrl_tb fft_engine_tb ssb_capture_tb fifo_reset_tb
 UNIT_MODELS := $(sort $(wildcard tb/models/*.v)) tb/unit/front_model_pkg.sv
 UNIT_FILES = $(RTL_FILES) $(UNIT_MODELS) tb/unit/$*.sv
 
@@ -40,12 +40,44 @@ unit-alternate: $(addprefix unit-alternate-,$(UNIT_BENCHES))
 bench-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
-CI_STEPS := model-test unit bench-signoff check-pin-docs test-pin-docs ci-flow gate-checks test-power-breakdown
+CI_STEPS := model-test unit check-reset-crossing test-reset-crossing-check bench-signoff check-pin-docs test-pin-docs ci-flow gate-checks test-power-breakdown
 
 ci: $(CI_STEPS)
 
 ci-steps:
 	@echo $(CI_STEPS)
+
+# Registers without reset that the other clock domain reads must not move on logic that
+# an asynchronous reset changes, checked on the RTL elaborated into a generic netlist.
+RESET_CROSSING_BUILD ?= build/reset_crossing
+RESET_CROSSING_LIBS = $(LIB_SLOW) $(foreach macro,$(SRAM_MACROS),$(SRAM_KIT)/lib/$(macro)_TT_1p8V_25C.lib)
+RESET_CROSSING_BAD := tests/cases/reset_crossing_bad
+reset_crossing = python3 -B checks/reset_crossing.py --netlist $(1)/design.json --top $(TOP) --clock core_clk --clock pkt_clk
+
+.PHONY: check-reset-crossing test-reset-crossing-check
+
+check-reset-crossing:
+	@mkdir -p $(RESET_CROSSING_BUILD)/design
+	@printf '%s\n' $(RTL_FILES) > $(RESET_CROSSING_BUILD)/design/files.f
+	@$(call elaborate_json,$(RESET_CROSSING_BUILD)/design,$(RESET_CROSSING_LIBS))
+	@$(call reset_crossing,$(RESET_CROSSING_BUILD)/design) > $(RESET_CROSSING_BUILD)/design/check.log; status=$$?; \
+	  cat $(RESET_CROSSING_BUILD)/design/check.log; exit $$status
+
+# The FIFO as it was before its writes were staged must fail, on its storage and on
+# its write pointer in both directions.
+test-reset-crossing-check:
+	@mkdir -p $(RESET_CROSSING_BUILD)/bad
+	@printf '%s\n' $(patsubst rtl/async_fifo.sv,$(RESET_CROSSING_BAD)/async_fifo.sv,$(RTL_FILES)) > $(RESET_CROSSING_BUILD)/bad/files.f
+	@grep -qx '$(RESET_CROSSING_BAD)/async_fifo.sv' $(RESET_CROSSING_BUILD)/bad/files.f || { echo "the bad FIFO is not in the file list"; exit 1; }
+	@$(call elaborate_json,$(RESET_CROSSING_BUILD)/bad,$(RESET_CROSSING_LIBS))
+	@if $(call reset_crossing,$(RESET_CROSSING_BUILD)/bad) > $(RESET_CROSSING_BUILD)/bad/check.log 2>&1; then \
+	  echo "reset crossing check passed the unstaged FIFO"; exit 1; \
+	fi; \
+	for register in u_report_fifo.storage u_report_fifo.write_gray u_command_fifo.storage u_command_fifo.write_gray; do \
+	  grep -q "^FINDING u_pkt_if.$$register" $(RESET_CROSSING_BUILD)/bad/check.log || { \
+	    tail -5 $(RESET_CROSSING_BUILD)/bad/check.log; echo "reset crossing check did not name $$register"; exit 1; }; \
+	done; \
+	echo "reset crossing check failed the unstaged FIFO, as it must: $$(grep -m1 '^reset crossing: FAIL' $(RESET_CROSSING_BUILD)/bad/check.log)"
 
 # Pin documents from the pin table, and the table against an abstract LEF
 HANDOFF_DIR := $(BUILD)/handoff

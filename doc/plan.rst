@@ -364,6 +364,48 @@ of what it drives, so it lands in a channel row. The tree is sized for its
 loads and later repair leaves it alone. The core tree has five levels below the
 trunk.
 
+Clock crossings
+~~~~~~~~~~~~~~~
+
+Data crosses between the clocks only through the two packet FIFOs
+(``async_fifo``, 8 words of 32 bits), whose Gray pointers and the link state of
+``link_reset`` pass through two-flop synchronizers. The storage and the
+pointers have no reset, because the other side reads them. A reset is asserted
+asynchronously, so the writer's enable and data can change just as a clock edge
+arrives. Everything that the other side reads therefore moves only on flops
+that settled a full cycle before.
+
+On the write side each edge takes the write enable and data into flops without
+reset. At the next edge the taken word goes into storage at the write address,
+and a commit flag is set when the side is still running. The published Gray
+pointer steps on that flag one edge later. A reset that races the edge that
+took a word has held the link state out of RUN by the next edge, so a word that
+may be mixed is never committed. A reset that races the next edge finds the
+word already whole, and either outcome of the commit is harmless. Because a
+taken word reaches storage before its commit is known, one place is kept empty
+(``write_free`` is at most 7), so that a word taken as a reset arrives always
+lands in a free place and never over an unread one. The writer's own count
+advances at once and counts words in flight as used, which keeps
+``write_free`` exact for it.
+
+On the read side the read address advances at once, and the published Gray
+pointer is that address registered one cycle later. A read cut by a reset can
+leave the address mixed. The write side may then misjudge its free places
+until it sees the stop, which does no harm because nothing is read from the
+FIFO again before it is cleared.
+
+The write address and both published pointers are cleared one edge after
+``clear_pointers``. ``link_reset`` stays at least two edges in CLEAR before it
+moves to DONE, so the cleared pointers still lead the code that lets the other
+side run by a cycle. Report words reach the packet side two core cycles later
+than the word is offered, and a freed place reaches the writer one read cycle
+later. The staging costs 38 flops in each FIFO and one in each ``link_reset``.
+
+``make check-reset-crossing`` holds the elaborated RTL to this rule: a register
+without reset that the other clock domain reads must not take its next value, or
+its clock gate's enable, through logic from a register that a reset changes at
+once.
+
 Leaky revision
 --------------
 

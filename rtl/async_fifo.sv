@@ -1,7 +1,9 @@
 // Asynchronous FIFO with Gray pointers. Each side has a running input, which
 // must be low whenever the other side may be clearing, and a clear input that
-// zeroes its own pointer. The storage is written on the write clock and read
-// by the read side only under the synchronized write pointer.
+// zeroes its own pointers. Everything that the other side reads (the storage
+// and both Gray pointers) moves only on flops that settled a cycle before, so
+// that a reset asserted next to a clock edge cannot half-write a word or step
+// a pointer past one.
 module async_fifo #(
   parameter int WIDTH = 32,
   parameter int ADDRESS_BITS = 3,
@@ -27,15 +29,23 @@ module async_fifo #(
   localparam int DEPTH = 1 << ADDRESS_BITS;
   localparam int POINTER_BITS = ADDRESS_BITS + 1;
 
+  // A word is written into storage one cycle after it is taken, before the
+  // write is known to be committed. One place is kept empty, so that a word
+  // taken as a reset arrives can only land in a free place.
+  localparam int PLACES = DEPTH - 1;
+
   // packed, so that the gated words stay registers and are never read as a memory
   logic [DEPTH-1:0][WIDTH-1:0] storage;
-  logic [POINTER_BITS-1:0] write_pointer;
-  logic [POINTER_BITS-1:0] write_pointer_next;
+  logic [POINTER_BITS-1:0] write_count;
+  logic                    write_taken;
+  logic [WIDTH-1:0]        write_taken_data;
+  logic [ADDRESS_BITS-1:0] write_address;
+  logic                    write_commit;
+  logic                    write_clear_late;
   logic [POINTER_BITS-1:0] write_gray;
   logic [POINTER_BITS-1:0] read_gray_seen;
   logic [POINTER_BITS-1:0] write_used;
   logic [POINTER_BITS-1:0] read_pointer;
-  logic [POINTER_BITS-1:0] read_pointer_next;
   logic [POINTER_BITS-1:0] read_gray;
   logic [POINTER_BITS-1:0] write_gray_seen;
 
@@ -56,16 +66,46 @@ module async_fifo #(
   // pointer while the other side still reads it, so they are cleared only by
   // the handshake, once the other side has stopped.
 
-  // write side
-  assign write_pointer_next = write_pointer + 1'b1;
-
+  // write count for the writer
   always_ff @(posedge write_clk) begin
     if (write_clear) begin
-      write_pointer <= '0;
-      write_gray <= '0;
+      write_count <= '0;
     end else if (write_enable) begin
-      write_pointer <= write_pointer_next;
-      write_gray <= to_gray(write_pointer_next);
+      write_count <= write_count + 1'b1;
+    end
+  end
+
+  assign write_used = write_count - to_binary(read_gray_seen);
+  assign write_free = write_running ? POINTER_BITS'(PLACES) - write_used : '0;
+
+  // taken word
+  always_ff @(posedge write_clk) begin
+    write_taken <= write_enable;
+    write_taken_data <= write_data;
+  end
+
+  // Commit only a word taken while the side still ran. A reset that races the
+  // edge that took the word holds write_running low by the next edge, so a word
+  // that may be mixed is never published.
+  always_ff @(posedge write_clk) begin
+    write_commit <= write_taken && write_running;
+    write_clear_late <= write_clear;
+  end
+
+  always_ff @(posedge write_clk) begin
+    if (write_clear_late) begin
+      write_address <= '0;
+    end else if (write_taken) begin
+      write_address <= write_address + 1'b1;
+    end
+  end
+
+  // published write pointer
+  always_ff @(posedge write_clk) begin
+    if (write_clear_late) begin
+      write_gray <= '0;
+    end else if (write_commit) begin
+      write_gray <= to_gray(to_binary(write_gray) + 1'b1);
     end
   end
 
@@ -76,13 +116,13 @@ module async_fifo #(
 
       clock_gate u_word_gate (
         .clk(write_clk),
-        .enable(write_enable && write_pointer[ADDRESS_BITS-1:0] == ADDRESS_BITS'(w)),
+        .enable(write_taken && write_address == ADDRESS_BITS'(w)),
         .test_mode(test_mode),
         .gated_clk(word_clk)
       );
 
       always_ff @(posedge word_clk) begin
-        storage[w] <= write_data;
+        storage[w] <= write_taken_data;
       end
     end
   end else begin : g_free
@@ -90,8 +130,8 @@ module async_fifo #(
     assign unused_test_mode = test_mode;
 
     always_ff @(posedge write_clk) begin
-      if (write_enable) begin
-        storage[write_pointer[ADDRESS_BITS-1:0]] <= write_data;
+      if (write_taken) begin
+        storage[write_address] <= write_taken_data;
       end
     end
   end
@@ -103,9 +143,6 @@ module async_fifo #(
     .q     (read_gray_seen)
   );
 
-  assign write_used = write_pointer - to_binary(read_gray_seen);
-  assign write_free = write_running ? POINTER_BITS'(DEPTH) - write_used : '0;
-
   // read side
   sync_2ff #(.WIDTH(POINTER_BITS)) u_write_gray_sync (
     .clk   (read_clk),
@@ -114,18 +151,21 @@ module async_fifo #(
     .q     (write_gray_seen)
   );
 
-  assign read_valid = read_running && (write_gray_seen != read_gray);
+  assign read_valid = read_running && (write_gray_seen != to_gray(read_pointer));
   assign read_data = storage[read_pointer[ADDRESS_BITS-1:0]];
-  assign read_pointer_next = read_pointer + 1'b1;
 
   always_ff @(posedge read_clk) begin
     if (read_clear) begin
       read_pointer <= '0;
-      read_gray <= '0;
     end else if (read_enable) begin
-      read_pointer <= read_pointer_next;
-      read_gray <= to_gray(read_pointer_next);
+      read_pointer <= read_pointer + 1'b1;
     end
+  end
+
+  // The published read pointer follows a cycle later, so that a read enable
+  // cut by a reset never reaches the write side half resolved.
+  always_ff @(posedge read_clk) begin
+    read_gray <= to_gray(read_pointer);
   end
 
 endmodule

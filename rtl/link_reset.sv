@@ -23,6 +23,7 @@ module link_reset (
   logic       far_stopped;
   logic       far_cleared;
   logic [1:0] state_next;
+  logic       clear_held;
 
   // The synchronizer resets to RUN, which holds a side in STOP, so a side just
   // out of reset waits until it sees the other side for real.
@@ -41,8 +42,10 @@ module link_reset (
   //                       or CLEAR; the stream stops and the other side's
   //                       pointer is ignored from here on
   //   STOP  (01) to CLEAR when the other side is in STOP or CLEAR; our
-  //                       pointers are cleared on this edge
-  //   CLEAR (11) to DONE  when the other side is in CLEAR or DONE
+  //                       pointers are cleared on this edge, and the ones
+  //                       that the other side reads on the next
+  //   CLEAR (11) to DONE  when the other side is in CLEAR or DONE, and not
+  //                       before the second edge in CLEAR
   //   DONE  (10) to RUN   when the other side is in DONE or RUN
   //   DONE  (10) to CLEAR when the other side is back in STOP after a reset
   // Every step but a reset changes one bit of the code. A reset in DONE changes
@@ -62,7 +65,7 @@ module link_reset (
         end
       end
       CLEAR: begin
-        if (far_cleared) begin
+        if (far_cleared && clear_held) begin
           state_next = DONE;
         end
       end
@@ -81,6 +84,17 @@ module link_reset (
       state <= STOP;
     end else begin
       state <= state_next;
+    end
+  end
+
+  // The FIFOs clear the pointers that the other side reads one edge after
+  // clear_pointers, so DONE waits a cycle in CLEAR to keep them a cycle ahead
+  // of the code that lets the other side run.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_held <= 1'b0;
+    end else begin
+      clear_held <= (state == CLEAR);
     end
   end
 
