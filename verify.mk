@@ -2,7 +2,7 @@
 
 UNIT_BUILD := build/unit
 UNIT_BENCHES := async_fifo_tb clock_gate_tb sram_512x32_tb sync_2ff_tb pkt_if_tb fe_decim_tb pss_corr_tb \
-  freq_comb_tb front_chain_tb bin_comb_tb acq_ctrl_tb fft_engine_tb ssb_capture_tb fifo_reset_tb
+  freq_comb_tb front_chain_tb bin_comb_tb acq_ctrl_tb fft_engine_tb ssb_capture_tb fifo_reset_tb track_filter_tb
 UNIT_MODELS := $(sort $(wildcard tb/models/*.v)) tb/unit/front_model_pkg.sv
 UNIT_FILES = $(RTL_FILES) $(UNIT_MODELS) tb/unit/$*.sv
 
