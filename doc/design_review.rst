@@ -5,8 +5,9 @@ The plan was reviewed twice before the RTL, by reading and arithmetic alone,
 the layout once after its first sign-off, the region plan once at global
 route, the arrangement of turned memories in columns twice, the spare
 cells twice before their first layout, the power recovery twice before
-the gated RTL, the clock distribution twice and the clock power and routed
-balance twice.
+the gated RTL, the clock distribution twice, the clock power and routed
+balance twice, and the tracking across burst starts with the staged clock
+crossings once.
 Each row below is a fault shown with a concrete case, the fix now in the
 specification, and the test or run that covers it.
 Runs named ``test=...`` are runs of the top-level testbench (``tb/isonzo_tb.sv``).
@@ -59,13 +60,16 @@ S1    a cell 1.75 kHz from the nearest lane turns the      high      the complex
                                                                                                                  (residual case)
       product of SSS and conjugate PSS by 90 degrees;                Hadamard transform and each shift scores
       with real parts alone every SSS energy is noise                ``I^2 + Q^2``
-S2    a peak drifting at -0.38 samples a burst reaches     high      tracking keeps a fractional position and a  ``test=drift``
-      sample 99 while the strobe still follows 100, 83               drift per burst and predicts each burst's
-      cycles after the peak sample                                   tracked sample
-S3    a core reset clears the report FIFO's write pointer  high      each side stops, clears and acknowledges    ``test=reset_sweep``
-      while the packet side still reads; the packet side             in turn through synchronizers; the packet
-      compares 0 with 5 and sends an old word as a                   side clears on pkt_clk edges
-      header; pkt_rst_n alone can replay an old command
+S2    a peak drifting at -0.38 samples a burst reaches     high      tracking keeps a fractional position and a  ``test=drift``, the
+      sample 99 while the strobe still follows 100, 83               drift per burst and predicts each burst's   model's self-test,
+      cycles after the peak sample                                   tracked sample, and measures an offset      the filter's unit
+                                                                     that passes half a sample; still missed     bench (listed
+                                                                     in the listed measurements                  misses)
+S3    a core reset clears the report FIFO's write pointer  high      each side stops, clears and acknowledges    ``test=reset_sweep``,
+      while the packet side still reads; the packet side             in turn through synchronizers; the packet   ``make
+      compares 0 with 5 and sends an old word as a                   side clears on pkt_clk edges; what the      check-reset-crossing``,
+      header; pkt_rst_n alone can replay an old command              other side reads moves only on flops that   the FIFO pair's
+                                                                     settled a cycle before                      reset bench
 S4    refinement from one burst lets noise win about a     medium    refinement sums each sample and lane over   ``test=lowsnr``
                                                                                                                  (weak case)
       third of the time for a weak cell                              the configured refine bursts in u_comb
@@ -512,6 +516,40 @@ Q10   the trim's first reading and the routed ECO's        low       the trim's 
       first report follow a warning that the nets have               the clock tree check on the same layout     against
       no parasitics, so which extraction they timed is                                                           ``make
       not shown                                                                                                  check-clock-tree``
+====  ===================================================  ========  ==========================================  =====================
+
+Tracking and clock crossing reviews
+-----------------------------------
+
+Each measurement of the tracking now takes the SSB one period after the last,
+in whichever burst its sample falls, with a new offset measure, and the packet
+FIFOs publish words and pointers only from settled flops. One review of the
+changed sections worked crossings of both burst ends, short periods, a START
+or ABORT during a measurement, and each reset at each cycle of a FIFO write and
+read.
+
+====  ===================================================  ========  ==========================================  =====================
+id    failing case                                         severity  fix                                         covered by
+====  ===================================================  ========  ==========================================  =====================
+T1    the staged FIFOs hold 7 words and a place takes      medium    the rates are stated in the interface and   ``pkt_if_tb``
+      156 to 188 ns to go round, so a 256-word READ                  held by the packet interface's unit bench
+      leaves at 0.78 words a pkt_clk cycle and a command
+      stream enters at 0.89 (0.99 and 1.00 before)
+T2    a START in the cycle that bin_comb registers a       low       a measurement registered in the cycle of a  ``acq_ctrl_tb``
+      measurement lets the filter take it a cycle later,             START or ABORT request is dropped
+      so STATUS shows the old u and a stale result can
+      arm the new acquisition before its settle burst
+T3    the offset was said to reach half a sample where     low       corrected: half a sample where              the section
+      the larger neighbour equals E0; with Em = 1 and                ``|Ep - Em| = E0``
+      E0 = Ep = 10 it reads 121
+T4    the drift of a lane holds for a 20 ms period only,   low       the section states that tracking takes      the section
+      which the section did not say                                  every burst as a 20 ms period
+T5    the model assumes a capture on every tracking        low       none: the model's notes state the           the model's notes
+      measurement, where below about 365 bins the RTL                assumption, and the cases that capture use
+      must skip bursts while a transform runs                        periods of 256 bins
+T6    with the link state's synchronizer resolving late,   low       the interface says within 4 cycles          the interface's
+      ``pkt_in_ready`` falls at the 4th pkt_clk edge                                                             reset table
+      after a core reset, not within 3
 ====  ===================================================  ========  ==========================================  =====================
 
 Open weaknesses

@@ -140,7 +140,7 @@ port               core_rst_n alone                      pkt_rst_n alone
 =================  ====================================  =================================
 fe_freq_word       0                                     unaffected
 ts_strobe          no pulse                              unaffected
-pkt_in_ready       low within 3 pkt_clk cycles           low at once
+pkt_in_ready       low within 4 pkt_clk cycles           low at once
 pkt_out_*          report under way padded to its        ``pkt_out_valid`` low at once
                    length with 0 words
 =================  ====================================  =================================
@@ -168,6 +168,16 @@ refined word as reference error. A first pass starts with a centre word of 0.
 With five lanes a single pass covers 15 kHz either side of the centre word. A
 10 ppm reference at 2.2 GHz can put the cell 22 kHz off, so a host that finds
 no cell in one pass starts a second one around a centre 15 kHz higher or lower.
+
+In tracking, ``ts_strobe`` pulses 47 core cycles after the ``fe_valid`` of input
+``2u + 1``, where ``u`` is the tracked sample, once for each SSB whose tracked
+energy clears the lock threshold, also where the peak drifts across the start
+of a burst. The tracked sample is the decimated sample nearest the PSS peak
+except in the measurements that the README lists as misses of the strobe
+target (the first measurement after the refinement, and a peak within about
+0.1 sample of the half-way point between two samples). There it is the
+neighbouring sample, and the strobe comes 43 cycles (one decimated sample,
+0.52 us) early or late. The time counter should allow for that error.
 
 Timing budgets
 --------------

@@ -59,7 +59,10 @@ Streams
 Both streams are valid/ready: a word moves in a cycle where valid and ready
 are both high. A source holds its word and valid until it moves. ``pkt_in_ready``
 is low while the command FIFO is full and while either domain is in reset
-(see Resets). ``pkt_out_valid`` never falls before its word has moved.
+(see Resets). ``pkt_out_valid`` never falls before its word has moved. With
+core_clk at 12 ns and pkt_clk at 20 ns, a READ report leaves at 0.77 words a
+pkt_clk cycle or more while ``pkt_out_ready`` stays high, and ``pkt_in``
+accepts a stream of commands at 0.88 words a cycle or more.
 
 Packets
 ~~~~~~~
@@ -248,7 +251,7 @@ input framer                  discards the rest of the        reset, expects a h
                               packet under way
 output framer                 pads the report under way       reset, ``pkt_out_valid`` low
                               to its length with 0 words      at once
-``pkt_in_ready``              low within 3 pkt_clk cycles     low at once
+``pkt_in_ready``              low within 4 pkt_clk cycles     low at once
 ============================  ==============================  ==============================
 
 A command that was queued or executing when either reset arrived gets no
@@ -258,8 +261,11 @@ cycles after both resets have ended.
 
 The packet side is cleared only on pkt_clk edges, and the two sides of each
 FIFO are cleared in turn through a request and acknowledge, so that neither
-side sees the other's pointer change before it has stopped. A reset of one
-domain therefore never sends a false report word nor passes an old command.
+side sees the other's pointer change before it has stopped. Each FIFO holds at
+most 7 words, and a word becomes visible to the other side only after it was
+stored whole while its side still ran. A reset that falls on the edge that
+takes a word drops it, and one on the next edge drops it or passes it whole. A reset of one domain therefore never sends a false report
+word nor passes an old command.
 
 Scan
 ----

@@ -164,8 +164,10 @@ so tracking starts from ``d = (W * D_LANE) >>> 7`` and
 ``p = r * 256 + (((R + 3) * d) >>> 1)``, where ``W`` is the refined frequency
 word taken as signed. ``D_LANE = -34`` is 0.131 samples a burst for each
 7.5 kHz (128 steps of the word) at 2.2 GHz, because a reference 10 ppm fast
-makes the carrier appear 22 kHz low and the period 0.38 samples long. The whole
-word counts, since a centre word also stands for reference error.
+makes the carrier appear 22 kHz low and the period 0.38 samples long. The
+figure takes every burst as one 20 ms SSB period, whatever ``period_bins`` is,
+so a shorter configured period sees the drift of a 20 ms one. The whole word
+counts, since a centre word also stands for reference error.
 
 Each tracking measurement takes the SSB one period after the last one. Its
 tracked sample is ``u = ((p + 128) >> 8) mod 4P``, and it lies in the burst
@@ -184,8 +186,10 @@ sample ``4P - 1`` is sample 0 of the burst after. After the measurement
 
 - ``e = (256 * (Ep - Em)) / (E0 + |Ep - Em|)``, truncated toward zero and limited
   to 255 in size (0 when the divisor is 0), the measured offset in 1/256 sample.
-  It reaches half a sample exactly where the larger neighbour equals ``E0``, so a
-  peak nearer a neighbour reads beyond half a sample.
+  It reaches half a sample where ``|Ep - Em|`` equals ``E0``, just beyond the
+  point where the larger neighbour equals ``E0``, since the other neighbour is
+  small at the PSS peak. A peak nearer a neighbour therefore reads beyond half
+  a sample.
 - ``i = u * 256 + e - p``, the innovation, taken modulo ``4P * 256`` into the
   range ``-4P * 128 .. 4P * 128 - 1``
 - ``p = p + (i >>> 1) + d`` and ``d = d + (i >>> 3)``, modulo ``4P * 256`` for
@@ -399,7 +403,10 @@ The write address and both published pointers are cleared one edge after
 moves to DONE, so the cleared pointers still lead the code that lets the other
 side run by a cycle. Report words reach the packet side two core cycles later
 than the word is offered, and a freed place reaches the writer one read cycle
-later. The staging costs 38 flops in each FIFO and one in each ``link_reset``.
+later. A place then takes longer than 7 pkt_clk cycles to go round, so a long
+READ report leaves at about 0.78 words a pkt_clk cycle and commands enter at
+about 0.89, the rates that the interface states. The staging costs 38 flops in
+each FIFO and one in each ``link_reset``.
 
 ``make check-reset-crossing`` holds the elaborated RTL to this rule: a register
 without reset that the other clock domain reads must not take its next value, or

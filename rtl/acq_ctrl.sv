@@ -307,11 +307,16 @@ module acq_ctrl (
   end
 
   logic filter_done;
+  logic measure_taken;
   logic tracked_wraps;
   logic next_track_burst;
   logic after_wraps;
   logic [15:0] capture_sample;
   logic capture_early;
+
+  // A measurement that bin_comb registers in the cycle of a START or ABORT belongs to the
+  // acquisition that ended, since bin_comb sees the request a cycle late.
+  assign measure_taken = track_measured & ~acq_start & ~acq_stop;
 
   track_filter u_track_filter (
     .clk(clk),
@@ -323,7 +328,7 @@ module acq_ctrl (
     .init_sample(refine_sample),
     .init_word(refined_word),
     .init_span(5'(refine_last) + 5'd4),
-    .measure(track_measured),
+    .measure(measure_taken),
     .energy_minus(energy_minus),
     .energy_centre(energy_centre),
     .energy_plus(energy_plus),
@@ -548,7 +553,7 @@ module acq_ctrl (
       status_sample <= '0;
     end else begin
       if (settle_load) status_lane <= refine_lane;
-      if (track_measured) status_sample <= track_sample;
+      if (measure_taken) status_sample <= track_sample;
     end
   end
 

@@ -261,10 +261,20 @@ module acq_ctrl_tb;
     return int'(sample / samples);
   endfunction
 
+  // START or ABORT around a measure pulse, at request_offset cycles from it
+  bit request_armed;
+  bit request_abort;
+  int request_offset;
+  int request_centre;
+  bit request_seen;
+  longint request_u;
+  longint previous_u;
+
   // bin_comb's side: it compares the sample with the targets at its lane_valid, 37 cycles
   // after dec_valid, and measures at the sample after the tracked one
   task automatic emulate_measure(input longint sample);
     int m;
+    bit interrupted;
     longint ssb;
     repeat (MEASURE_DELAY - 2) @(negedge clk);
     if (!(sample_track && track_enable && sample_index == after_sample && sample_burst == after_burst)) return;
@@ -294,7 +304,17 @@ module acq_ctrl_tb;
       last_ssb = ssb;
     end
 
+    interrupted = request_armed && (sample - 1) % samples != status_word3[15:0];
+    if (interrupted) begin
+      request_armed = 0;
+      request_u = (sample - 1) % samples;
+      previous_u = status_word3[15:0];
+      if (request_offset < 0) raise_request();
+    end
+
     @(negedge clk);
+    if (interrupted && request_offset < 0) drop_request();
+    if (interrupted && request_offset == 0) raise_request();
     track_measured = 1'b1;
     energy_minus = 32'(track_energy[m][0]);
     energy_centre = 32'(track_energy[m][1]);
@@ -304,8 +324,15 @@ module acq_ctrl_tb;
     energy_minus = $urandom();
     energy_centre = $urandom();
     energy_plus = $urandom();
-    check("STATUS tracked_sample", status_word3[15:0], (sample - 1) % samples);
+    if (!interrupted || request_offset > 0) check("STATUS tracked_sample", status_word3[15:0], (sample - 1) % samples);
     measures++;
+
+    if (interrupted && request_offset == 0) drop_request();
+    if (interrupted && request_offset > 0) begin
+      raise_request();
+      @(negedge clk);
+      drop_request();
+    end
   endtask
 
   // Every reference measurement whose sample after it was delivered before the end of the
@@ -346,6 +373,24 @@ module acq_ctrl_tb;
   endtask
 
   bit context_due;
+
+  task automatic raise_request();
+    counting = 0;
+    context_due = 0;
+    if (request_abort) begin
+      abort_req = 1'b1;
+    end else begin
+      start_req = 1'b1;
+      start_centre = 16'(request_centre);
+      loads_expected++;
+    end
+    request_seen = 1;
+  endtask
+
+  task automatic drop_request();
+    start_req = 1'b0;
+    abort_req = 1'b0;
+  endtask
 
   always @(negedge clk) begin
     if (rst_n) begin
@@ -549,6 +594,86 @@ module acq_ctrl_tb;
     crossing = 0;
   endtask
 
+  // From the cycle after the request until the next settle burst's load, no filter result
+  // may appear, so neither the tracking nor a capture can be armed. Each new kind of fault
+  // is printed once, and the run fails on the count of faulty cycles.
+  int watch_faults;
+  string watch_last;
+
+  task automatic watch_request(input string name, input longint expected_u);
+    string fault;
+    fault = "";
+    if (track_enable) fault = {fault, " track_enable"};
+    if (dut.cap_armed) fault = {fault, " capture armed"};
+    if (dut.filter_done) fault = {fault, " filter result"};
+    if (status_word3[15:0] != expected_u)
+      fault = {fault, $sformatf(" STATUS tracked_sample %0d, expected %0d", status_word3[15:0], expected_u)};
+    if (fault != "") begin
+      if (fault != watch_last) $display("ERROR %s after the request:%s at %0t", name, fault, $time);
+      watch_faults++;
+    end
+    watch_last = fault;
+  endtask
+
+  // A START or ABORT in the cycle before, of or after a tracking measure pulse. After a
+  // START, STATUS reads u = 0 until the new acquisition measures. After an ABORT it keeps
+  // the u of the last measurement that acq_ctrl took, which excludes one that bin_comb
+  // registered while acq_stop was high. The request waits for a measurement whose u
+  // differs from the last, so that the two can be told apart.
+  task automatic request_run(input string name, input bit abort, input int offset);
+    longint expected_u;
+    int first_u_check;
+    int status_faults;
+    for (int j = 0; j < MEASURES; j++) track_energy[j] = '{$urandom_range(4000), 1000, $urandom_range(4000)};
+    cadence = 22;
+    configure(40, 1, 1, 1, 16'h0080, 97, 5);
+    start();
+    loads_expected++;
+    wait (status_word1[2:0] == STATE_TRACK);
+    wait_bursts(settle + 5);
+
+    request_abort = abort;
+    request_offset = offset;
+    request_centre = 16'hFFC0;
+    request_seen = 0;
+    request_armed = 1;
+    wait (request_seen);
+    watch_faults = 0;
+    watch_last = "";
+
+    if (abort) begin
+      expected_u = offset < 0 ? previous_u : request_u;
+      repeat (4 * MEASURE_DELAY) begin
+        @(negedge clk);
+        watch_request(name, expected_u);
+        check({name, " state after ABORT"}, status_word1[2:0], STATE_IDLE);
+      end
+      check({name, " cycles with a fault after the request"}, watch_faults, 0);
+      return;
+    end
+
+    fork
+      configure(40, 1, 1, 1, request_centre, 41, 2);
+    join_none
+    do begin
+      @(negedge clk);
+      watch_request(name, 0);
+    end while (!(counting && absolute >= longint'(settle) * samples + 8));
+    check({name, " cycles with a fault after the request"}, watch_faults, 0);
+
+    // STATUS stays at 0 up to the new acquisition's first measurement
+    first_u_check = u_checked;
+    status_faults = 0;
+    while (u_checked == first_u_check) begin
+      @(negedge clk);
+      if (status_word3[15:0] != 0) status_faults++;
+    end
+    check({name, " cycles with STATUS tracked_sample not 0 before the first measurement"}, status_faults, 0);
+    loads_expected++;
+    wait_bursts(settle + 5);
+    close_run(name);
+  endtask
+
   initial begin
     rst_n = 1'b0;
     cadence = 21;
@@ -711,6 +836,13 @@ module acq_ctrl_tb;
       configure(40, 2, 1, 0, phase, 60, 3);
       start();
       wait_bursts(1);
+    end
+
+    // H: START or ABORT in the cycle before, of and after a measure pulse
+    request_armed = 0;
+    for (int offset = -1; offset <= 1; offset++) begin
+      request_run($sformatf("H start %0d", offset), 0, offset);
+      request_run($sformatf("H abort %0d", offset), 1, offset);
     end
 
     repeat (100) @(negedge clk);

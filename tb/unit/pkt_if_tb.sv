@@ -63,9 +63,18 @@ module pkt_if_tb;
 
   always #(core_period / 2.0) core_clk = ~core_clk;
 
+  // A stretch of one low half period moves pkt_clk against core_clk at run time.
+  real pkt_stretch = 0.0;
+
   initial begin
     #(pkt_phase);
-    forever #(pkt_period / 2.0) pkt_clk = ~pkt_clk;
+    forever begin
+      #(pkt_period / 2.0) pkt_clk = ~pkt_clk;
+      if (!pkt_clk && pkt_stretch > 0.0) begin
+        #(pkt_stretch);
+        pkt_stretch = 0.0;
+      end
+    end
   end
 
   // core reset synchronizer, as at the top
@@ -704,6 +713,87 @@ module pkt_if_tb;
     check_config(what);
   endtask
 
+  // ---------------------------------------------------------------- stream rates
+
+  // Rates are taken from word RATE_SKIP of a stream to its last word, past the first
+  // FIFO load, in words per pkt_clk cycle.
+  localparam int RATE_SKIP = 16;
+  localparam int RATE_COMMANDS = 64;
+  localparam int RATE_PHASES = 16;
+
+  // This bench's least rates over the phases at core_clk 12 ns and pkt_clk 20 ns were
+  // 0.7774 (READ report) and 0.8883 (commands). The bounds keep about 1% below them.
+  localparam real OUT_RATE_BOUND = 0.77;
+  localparam real IN_RATE_BOUND = 0.88;
+
+  longint pkt_cycle = 0;
+  bit     rate_out = 1'b0;
+  bit     rate_in = 1'b0;
+  real    pkt_edge;
+  longint out_edges[$];
+  longint in_edges[$];
+
+  function automatic real stream_rate(longint edges[$]);
+    int last;
+    last = edges.size() - 1;
+    if (last <= RATE_SKIP) return 0.0;
+    return real'(last - RATE_SKIP) / real'(edges[last] - edges[RATE_SKIP]);
+  endfunction
+
+  // delay of pkt_clk against core_clk, modulo a core_clk period, and in all
+  real pkt_delay;
+  real pkt_shift;
+
+  task automatic move_pkt_clk(real delay);
+    real step;
+    step = delay - pkt_delay;
+    step = step - core_period * $floor(step / core_period);
+    pkt_delay = delay;
+    pkt_shift = pkt_shift + step;
+    pkt_stretch = step;
+    repeat (3) @(posedge pkt_clk);
+    #0.1;
+    step = pkt_edge - pkt_shift - pkt_period / 2.0;
+    step = step - pkt_period * $floor(step / pkt_period + 0.001);
+    if (step > 0.01) fail($sformatf("pkt_clk edge at %0.2f ns is not on a delay of %0.2f ns", pkt_edge, delay));
+  endtask
+
+  // a 256-word READ report with pkt_out_ready held high, then a stream of CONFIGURE
+  // commands with pkt_in_valid held high
+  task automatic measure_rates(real delay, output real out_rate, output real in_rate);
+    Command command;
+    string what;
+    what = $sformatf("rates at a pkt_clk delay of %0.2f ns", delay);
+    stage = what;
+    gap_percent = 0;
+    ready_percent = 100;
+    to_send.push_back(make_command(2));
+    drain(what);
+    move_pkt_clk(delay);
+
+    command = make_command(4);
+    command.words[1][3:0] = 4'd1;
+    command.words[1][31:24] = 8'd0;
+    out_edges = {};
+    rate_out = 1'b1;
+    to_send.push_back(command);
+    drain(what);
+    rate_out = 1'b0;
+    if (out_edges.size() != 258) fail($sformatf("%s: READ report of %0d words, expected 258", what, out_edges.size()));
+    out_rate = stream_rate(out_edges);
+
+    in_edges = {};
+    rate_in = 1'b1;
+    for (int i = 0; i < RATE_COMMANDS; i++) to_send.push_back(make_command(0));
+    drain(what);
+    rate_in = 1'b0;
+    if (in_edges.size() != 3 * RATE_COMMANDS)
+      fail($sformatf("%s: %0d command words accepted, expected %0d", what, in_edges.size(), 3 * RATE_COMMANDS));
+    in_rate = stream_rate(in_edges);
+    check_config(what);
+    $display("%s: pkt_out %0.4f, pkt_in %0.4f words per pkt_clk cycle", what, out_rate, in_rate);
+  endtask
+
   // ---------------------------------------------------------------- sequence
 
   initial begin
@@ -772,12 +862,57 @@ module pkt_if_tb;
       check_config("random resets");
     end
 
+    // Stream rates at delays spread over a core_clk period, none on a shared edge. At 12
+    // and 20 ns only the delay modulo 4 ns changes the alignment, and the 16 delays fall
+    // on 16 different values of it.
+    begin
+      real out_rate;
+      real in_rate;
+      real out_least;
+      real out_most;
+      real in_least;
+      real in_most;
+      out_least = 1.0;
+      out_most = 0.0;
+      in_least = 1.0;
+      in_most = 0.0;
+      pkt_delay = pkt_phase;
+      pkt_shift = pkt_phase;
+      for (int phase = 0; phase < RATE_PHASES; phase++) begin
+        measure_rates(0.3 + real'(phase) * core_period / real'(RATE_PHASES), out_rate, in_rate);
+        if (out_rate < out_least) out_least = out_rate;
+        if (out_rate > out_most) out_most = out_rate;
+        if (in_rate < in_least) in_least = in_rate;
+        if (in_rate > in_most) in_most = in_rate;
+      end
+      $display("READ report on pkt_out: %0.4f to %0.4f words per pkt_clk cycle over %0d phases",
+               out_least, out_most, RATE_PHASES);
+      $display("commands on pkt_in: %0.4f to %0.4f words per pkt_clk cycle over %0d phases",
+               in_least, in_most, RATE_PHASES);
+      if (core_period != 12.0 || pkt_period != 20.0) begin
+        $display("rate bounds not applied: they hold at core_clk 12 ns and pkt_clk 20 ns only");
+      end else begin
+        if (out_least < OUT_RATE_BOUND)
+          fail($sformatf("READ report rate %0.4f below %0.2f words per pkt_clk cycle", out_least, OUT_RATE_BOUND));
+        if (in_least < IN_RATE_BOUND)
+          fail($sformatf("command rate %0.4f below %0.2f words per pkt_clk cycle", in_least, IN_RATE_BOUND));
+      end
+    end
+
     $display("%0d resets, %0d reports checked, %0d padded, %0d commands dropped, %0d starts, %0d aborts",
              resets_applied, reports_checked, reports_padded, commands_dropped, starts, aborts);
     $display("worst pkt_in_ready rise after the resets ended: %0d pkt_clk cycles", worst_ready_rise);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", errors);
     $finish;
+  end
+
+  // Placed after the other processes, so that they keep their random streams.
+  always @(posedge pkt_clk) begin
+    pkt_cycle <= pkt_cycle + 1;
+    pkt_edge = $realtime;
+    if (rate_out && pkt_out_valid && pkt_out_ready) out_edges.push_back(pkt_cycle);
+    if (rate_in && pkt_in_valid && pkt_in_ready) in_edges.push_back(pkt_cycle);
   end
 
 endmodule
