@@ -105,7 +105,7 @@ SOURCED_3_pins := $(PIN_TABLE)
 SOURCED_8_placed := flow/reset_tree.tcl
 CLOCK_SOURCES := flow/clock_plan.tcl flow/clock_settings.tcl flow/clock_duties.tsv
 SOURCED_9_clock_tree := $(CLOCK_SOURCES)
-SOURCED_11_clock_trim := $(CLOCK_SOURCES)
+SOURCED_11_clock_trim := $(CLOCK_SOURCES) flow/clock_trim_settings.tcl
 
 # $(1) stage, $(2) stage before it
 define layout_stage

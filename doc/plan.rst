@@ -1482,7 +1482,9 @@ round. Each round has four steps:
    children. A chain in front of a gate runs every cycle, and one below it
    only while the gate is open.
 4. A memory gate that leads its capture flops by more than 0.06 ns gets the
-   chain that leaves it at most 0.22 ns behind them.
+   chain that leaves it at most 0.15 ns behind them. The 0.10 ns left to the
+   lag bound covers a delay cell that adds more in front of a memory gate than
+   the table gives (a clkbuf_2 added 0.38 ns there in run r104).
 
 The sizes are judged by the timer on the extracted wires. The new and resized
 cells are placed with every other cell locked, their clock nets lose their

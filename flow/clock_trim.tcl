@@ -7,6 +7,7 @@
 # extracted once more. This stage runs before the routed ECO's timing repair.
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] clock_settings.tcl]
+source [file join [file dirname [info script]] clock_trim_settings.tcl]
 source [file join [file dirname [info script]] clock_plan.tcl]
 read_built_stage
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer

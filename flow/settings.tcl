@@ -50,8 +50,11 @@ set min_clock_layer met3
 
 # Placement
 set place_density 0.52
-# The placer's seed (its default is 1)
-set place_seed 1
+# The placer's seed (its default is 1). The layout is a draw of the seed: on release 1.6's
+# netlist seeds 1, 2 and 4 left 1,000 to 3,100 gcell edges short in H2 east under
+# u_bins1 after global route, seed 6 left 317 at the west end of H2, and seed 5 left 149
+# and routed with no violation (runs r100 to r105)
+set place_seed 5
 set fifo_padding 4
 set reset_leaf_sinks 24
 set reset_leaf_span 600.0
