@@ -80,10 +80,62 @@ proc upsize_port_buffers {} {
   }
 }
 
+# Sign-off read the enables of u_track_filter's gate copies, one net of 1.6 mm along the
+# north edge from a buf_6 at its west end, at 1.55 ns against 1.5 where this stage read
+# 1.29 ns (run r106). A clock gate enable net whose loads reach farther than
+# gate_enable_span from its driver gets a buffer for the loads in its far half, at the
+# nearest of them.
+set gate_enable_span 1000.0
+proc split_gate_enables {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match *__sdlclkp_* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GATE] getNet]
+    if {$net ne "NULL"} { dict set nets [$net getName] $net }
+  }
+  set count 0
+  dict for {name net} $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [$driver getAvgXY] found dx dy
+    set loads {}
+    set farthest 0
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver || [[[$iterm getInst] getMaster] getName] eq $::antenna_diode} continue
+      lassign [$iterm getAvgXY] found x y
+      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+      lappend loads [list $iterm $distance $x $y]
+      set farthest [expr {max($farthest, $distance)}]
+    }
+    if {$farthest < $::gate_enable_span * $dbu} continue
+    set far [lsort -real -index 1 [lmap load $loads { if {[lindex $load 1] > $farthest / 2} { set load } else continue }]]
+    lassign [lindex $far 0] nearest distance x y
+    set pins [lmap load $far { sta::db_to_sta_pin [lindex $load 0] }]
+    # The tree's gates are kept from repair, so they are released for the insertion alone.
+    set kept [lmap load $far { set inst [[lindex $load 0] getInst]; list $inst [$inst isDoNotTouch] }]
+    foreach entry $kept { [lindex $entry 0] setDoNotTouch 0 }
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    insert_buffer -buffer_cell $::gate_enable_buffer -load_pins $pins \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name gate_enable_buffer -net_name gate_enable_net
+    $net setDoNotTouch $held
+    foreach entry $kept { [lindex $entry 0] setDoNotTouch [lindex $entry 1] }
+    puts [format "Gate enable %s: %d of %d loads beyond %.0f um take a buffer" $name [llength $far] [llength $loads] \
+      [expr {$farthest / 2.0 / $dbu}]]
+    incr count
+  }
+  puts "Gate enables split: $count"
+}
+set gate_enable_buffer sky130_fd_sc_hd__buf_6
+
 # Repair on the routed wires; touched nets lose their wires and are routed again. Antenna
 # repeaters go in first, so that the slew repair sees the nets that they cut.
 for {set round 1} {$round <= 3} {incr round} {
   global_route -start_incremental
+  if {$round == 1} { split_gate_enables }
   upsize_port_buffers
   repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
   repair_design_every_net 1
