@@ -254,17 +254,27 @@ lassign $leak leak0 leak1
 #----------------------------------------------------------------------------
 
 # The nets of kept_energy come from the netlist by simulation: a true net carries the
-# bit, a false net its complement.
+# bit, a false net its complement, and a pair of nets that the gates reading the bit
+# read together carries it as their AND.
 set channel [open $::env(KEPT_NETS)]
 set kept_found [dict create]
+set kept_pairs [dict create]
 foreach line [split [string trim [read $channel]] \n] {
-  lassign $line word bit polarity name
-  if {$word ne "kept" || $polarity ni {true false}} { error "cannot read '$line' in $::env(KEPT_NETS)" }
-  dict lappend kept_found $bit,$polarity [net_named $name]
+  lassign $line word bit polarity name other
+  if {$word ne "kept" || $polarity ni {true false pair}} { error "cannot read '$line' in $::env(KEPT_NETS)" }
+  if {$polarity eq "pair"} {
+    dict set kept_pairs $bit [list [net_named $name] [net_named $other]]
+  } else {
+    dict lappend kept_found $bit,$polarity [net_named $name]
+  }
 }
 close $channel
 set kept_base $kept_found
 set kept_buffered [dict create]
+dict for {k pair} $kept_pairs {
+  lassign $pair first second
+  dict set kept_found $k,false [list [gate nand2_2 bin_leak_kept_pair_n_$k [list A $first B $second Y]]]
+}
 for {set k 0} {$k < 6} {incr k} {
   if {![dict exists $kept_found $k,true] && ![dict exists $kept_found $k,false]} { error "no net of kept_energy\[$k\]" }
 }
@@ -366,6 +376,21 @@ for {set k 5} {$k >= 0} {incr k -1} {
         join_pin $iterm $inverted
       }
     }
+  }
+  # A gate that reads both nets of a pair reads the bit as their AND, so both of its
+  # pins take the register, whose AND with itself is the bit.
+  if {[dict exists $kept_pairs $k]} {
+    lassign [dict get $kept_pairs $k] first second
+    set readers {}
+    foreach iterm [net_loads $first] {
+      set inst [$iterm getInst]
+      if {[lsearch -exact $::used $inst] >= 0} continue
+      foreach other [$inst getITerms] {
+        if {[$other getNet] eq $second} { lappend readers $iterm $other }
+      }
+    }
+    if {[llength $readers] == 0} { error "no gate reads both nets of kept_energy\[$k\]" }
+    foreach iterm $readers { join_pin $iterm $q }
   }
 }
 
