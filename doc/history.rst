@@ -5,6 +5,34 @@ A release is named by its commit in the project's records, because tags are not
 kept in every clone of the project. Only a commit whose clean-checkout ``make
 signoff`` passed is named. Each commit named below is in the project's history.
 
+Release 1.6
+-----------
+
+Release 1.6 mends three faults of the RTL and lays both revisions out again
+(``runs/r24_tracking_fifo.rst``). Its candidate signed off in runs r108 and
+r109, but no clean-checkout ``make signoff`` of it has run yet, so it is not
+named. Each tracking measurement now takes the SSB
+one period after the last, in whichever burst its sample falls, so no SSB is
+skipped or measured twice where the peak drifts across a burst start, and the
+offset measure reaches half a sample, so the filter follows a moving peak
+(specification, section Tracking and the strobe). The packet FIFOs publish a
+word and their pointers only from flops that settled a cycle before, so a reset
+that falls on a writing edge passes no word that was not written whole
+(section Clock crossings), at the cost of the streams' rate: a READ report now
+leaves at 0.78 words a pkt_clk cycle. A START or ABORT in the cycle of a
+measurement no longer lets a stale result into the new acquisition. The
+changed sections were reviewed once (T1 to T6).
+
+The strobe target is now judged from the peak sample. The tracked sample is
+the peak sample but in the listed misses, where the strobe comes a sample (43
+cycles) early or late, so the target stays open in ``signoff/pending``
+(``strobe_peak``).
+
+The new netlist routed with one placer seed of six tried (seed 5), and its
+routed trim aims the memory chains 0.15 ns behind their flops. The leaky
+revision's finder of the kept nets gives a bit that synthesis folded into its
+readers as a pair of nets, as the new base needed for ``kept_energy[5]``.
+
 Release 1.5
 -----------
 

@@ -950,8 +950,10 @@ sign-off's ``power_mw`` on a layout of that step, with its breakdown by part.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 32849e4, the power recovery of release 1.3 (section
-Power); release 1.2 was frozen at commit 76c0176. A later change needs a reason
+The RTL is frozen at commit 5808154, the tracking across burst starts and the
+staged clock crossings of release 1.6 (sections Tracking and the strobe and
+Clock crossings). Releases 1.3 to 1.5 were frozen at commit 32849e4, the power
+recovery of release 1.3 (section Power), and release 1.2 at commit 76c0176. A later change needs a reason
 from a report, a review or a failing test, and the ECO revision's change stands
 as a patch beside the frozen sources.
 

@@ -107,6 +107,17 @@ r95    23ecd5a   sign-off PASS, ECO      47,874 placed   +0.101  0.0     0.111  
 r96    5290b18   clean make signoff      47,874 placed   +0.101  0.0     0.097  10 short   0    561,201  ``r23_clock_power.rst``
 r97    5290b18   release PASS, base      47,874 placed   +0.101  0.0     0.097  -          0    561,201  ``r23_clock_power.rst``
 r98    5290b18   release PASS, ECO       47,874 placed   +0.101  0.0     0.111  -          0    561,201  ``r23_clock_power.rst``
+r99    -         routed trim stopped     38,514          -       -       -      -          0    -        ``r24_tracking_fifo.rst``
+r100   5808154   detailed route stopped  38,514          -       -       -      1,433      943  -        ``r24_tracking_fifo.rst``
+r101   -         global route, seed 2    38,514          -2.272  -11.99  -      3,090      -    -        ``r24_tracking_fifo.rst``
+r102   -         global route, seed 3    38,514          +0.162  0.0     -      180        -    -        ``r24_tracking_fifo.rst``
+r103   -         global route, seed 4    38,514          +0.127  0.0     -      1,071      -    -        ``r24_tracking_fifo.rst``
+r104   -         routed trim stopped     38,514          +0.318  0.0     -      149        0    -        ``r24_tracking_fifo.rst``
+r105   -         global route, seed 6    38,514          +0.031  0.0     -      317        -    -        ``r24_tracking_fifo.rst``
+r106   bf47a71   sign-off FAIL, slew     48,459 placed   +0.230  0.0     0.107  149        0    572,876  ``r24_tracking_fifo.rst``
+r107   bf47a71   ECO stopped             -               -       -       -      -          -    -        ``r24_tracking_fifo.rst``
+r108   0241802   sign-off PASS, record   48,460 placed   +0.223  0.0     0.107  149        0    572,896  ``r24_tracking_fifo.rst``
+r109   0241802   sign-off PASS, ECO      48,460 placed   +0.223  0.0     0.107  -          0    572,896  ``r24_tracking_fifo.rst``
 =====  ========  ======================  ==============  ======  ======  =====  =========  ===  =======  ===========================
 
 Cell counts are all cells of the synthesized netlist, the nine macros included.
@@ -148,6 +159,13 @@ r52 are the runs of release 1.2.
 r87 to r98 are the clock power and routed balance of release 1.5
 (``runs/r23_clock_power.rst``). r89 to r93 ran on copies of the working tree;
 r90 and r93's WNS is the routed ECO's own, and r92 stopped after the trim.
+r99 to r109 are release 1.6 (``runs/r24_tracking_fifo.rst``). r101 to r105 ran
+on copies of the working tree with one placer seed each; their overflow is the
+count of gcell edges short at the last pass of global route and WNS the router's
+estimate after its repairs. r101 and r102 ran at 6 threads. r104 is the layout
+of r106 to r109 up to its trim, which r106 ran again with the memory chains of
+commit bf47a71. r107 is the leaky revision on r106's base, whose sign-off was
+stopped after equivalence had passed, once r106 had failed on slew.
 r53 to r69 are the power recovery and release 1.3 (``runs/r21_power.rst``).
 r70 to r86 are the designed clock tree, the pin table and the candidate of
 release 1.4 (``runs/r22_clock_tree.rst``). r70 ran on another host, and its
