@@ -187,9 +187,15 @@ cell area (um2)                572,896           572,896           561,201
 
 The routed trim's last reading of r108's layout put the registers at 3.448 to
 3.690 ns at ss (spread 0.242 ns) and the memory clocks at -0.217 to +0.071 ns
-against their capture flops. The project's own checks of the final layout
-(the clock tree at ss and ff, SRAM pins, reset tree, spare clocks, scan shift
-and four-state simulation on the final netlists, the ECO's mask comparison and
-equivalence with the gate copies merged) and the hand-off views were not run on
-r108 and r109. A clean-checkout ``make signoff`` and ``signoff run --release``
-were not run either, so release 1.6 is not named.
+against their capture flops. ``make own-checks`` on r108 and r109
+passed every check, and each bad input failed as it must: the floorplan and
+final pins, the clock tree at ff (9,651 flops at 1.209 to 1.340 ns, spread
+0.130 ns, every SRAM clock pin within its bounds), SRAM inputs at most 0.177 ns
+at ss, the reset tree, the spare flops' clocks, scan shift and the four-state
+simulation on the final netlists, and the ECO revision's mask comparison, kept
+nets and equivalence with the gate copies merged (EQUIVALENT). The base's hand-off views were built and read back
+(``make views-only``), with the mean insertion of core_clk at 3.453, 1.897 and
+1.238 ns at ss, tt and ff, and the integration notes' insertion table was
+generated from them (``make insertion-doc``). The ECO revision's hand-off views,
+a clean-checkout ``make signoff`` and ``signoff run --release`` were not run,
+so release 1.6 is not named.

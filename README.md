@@ -41,9 +41,9 @@ trim's last reading of r108's layout, before the routed ECO.
 | shift setup at ss, 40 ns | slack 0 or more | +0.562 ns | +0.561 ns | r108, r109 |
 | hold, every corner and mode | slack 0 or more | +0.107 ns at ff | +0.107 ns at ff | r108, r109 |
 | clock trees and gates on the workload | at most 7.24 mW | open: 7.94 mW (1.5: 8.16) | frozen tree | r108 |
-| core_clk spread at ss | at most 0.30 ns | 0.242 ns at the routed trim's reading | frozen tree | r108 (trim) |
+| core_clk spread at ss | at most 0.30 ns | 0.242 ns at the routed trim's reading; 0.130 ns at ff (own check) | frozen tree | r108 |
 | core_clk latest arrival at ss | at most 4.0 ns | 3.690 ns at the trim's reading | frozen tree | r108 (trim) |
-| mean insertion | within 0.15 ns of 1.4's | 3.453 / 1.897 / 1.238 ns at ss / tt / ff, sign-off's mean arrival (1.4's hand-off: 3.402 / 1.881 / 1.236) | frozen tree | r108 |
+| mean insertion, hand-off | within 0.15 ns of 1.4's | 3.453 / 1.897 / 1.238 ns at ss / tt / ff (1.4: 3.402 / 1.881 / 1.236) | frozen tree | r108 |
 | clock buffers after the tree | none | none | frozen tree | r108 |
 | SRAM clock pins | at most 0.125 ns ahead of and 0.25 ns after their flops | -0.217 to +0.071 ns at the trim's reading | frozen tree | r108 (trim) |
 | clock transition at tt | 150 ps | 127.45 ps | frozen tree | r108 |
@@ -58,6 +58,7 @@ trim's last reading of r108's layout, before the routed ECO.
 | pins | front end south, packets west, strobe east | from the committed table at release 1.3's places | frozen | floorplan check |
 | pin order for the neighbours | designed by the block's team | open: the pin placer's order of 1.3 (`doc/pin_order.rst`) | same | r16 to r18, r24 to r26, r39 to r42 |
 | placement by region | the specification's region plan | open: flat placement, one placer seed of six routes | same | r24, r25, r30 to r38, r100 to r105 |
+| SRAM input transition | 0.20 ns, derived in the specification | 0.177 ns worst at ss (own check) | frozen layout | r108 |
 | static IR drop | 2% per rail with 6 mW a macro | 0.030% | 0.030% | r108, r109 |
 | DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | r108, r109 |
 | spare cells | a metal-only path for late changes (specification) | 1,000 in 43 clusters | 64 used | r108, r109 |
@@ -108,9 +109,9 @@ SIGNOFF PASS (runs r108, r109).
 Release 1.5 is commit 5290b18 and stays the named release, buildable from it;
 release 1.4 is a7c427f and 1.3 52993cb (`doc/history.rst`). Release 1.6's
 candidate is not named: no clean-checkout `make signoff` of it has run, nor
-`signoff run --release`, and its hand-off views, the integration notes'
-insertion table and the own checks of the final layout were not run again on
-it (the figures of `doc/insertion_table.rst` are release 1.5's).
+`signoff run --release`, nor the ECO revision's hand-off views. The base's
+hand-off views were built and read back on r108 (`make views-only`), and the
+integration notes' insertion table is generated from them. `make own-checks` passed on r108 and r109, each check beside its bad input.
 
 Open, with their records:
 
