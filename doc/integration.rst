@@ -173,12 +173,11 @@ no cell in one pass starts a second one around a centre 15 kHz higher or lower.
 In tracking, ``ts_strobe`` pulses 47 core cycles after the ``fe_valid`` of input
 ``2u + 1``, where ``u`` is the tracked sample, once for each SSB whose tracked
 energy clears the lock threshold, also where the peak drifts across the start
-of a burst. The tracked sample is the decimated sample nearest the PSS peak
-except in the measurements that the README lists as misses of the strobe
-target (the first measurement after the refinement, and a peak within about
-0.1 sample of the half-way point between two samples). There it is the
-neighbouring sample, and the strobe comes 43 cycles (one decimated sample,
-0.52 us) early or late. The time counter should allow for that error.
+of a burst. The first tracking measurement after a START only places the
+tracking filter and sends no strobe, so the first strobe comes with the second
+SSB after the settle burst. The tracked sample is the decimated sample nearest
+the PSS peak, or either sample where the peak lies within 0.1 sample of the
+half-way point between two samples.
 
 Timing budgets
 --------------

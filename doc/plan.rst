@@ -158,16 +158,28 @@ Tracking and the strobe
 
 Tracking keeps a peak position ``p`` and a drift per burst ``d``, both signed
 with 8 fractional bits, in decimated samples modulo ``4P``. The burst after the
-refinement loads the frequency word, and tracking begins with the burst after
-that. The refined sample ``r`` stands for the middle of the ``R`` refine bursts,
-so tracking starts from ``d = (W * D_LANE) >>> 7`` and
-``p = r * 256 + (((R + 3) * d) >>> 1)``, where ``W`` is the refined frequency
-word taken as signed. ``D_LANE = -34`` is 0.131 samples a burst for each
-7.5 kHz (128 steps of the word) at 2.2 GHz, because a reference 10 ppm fast
-makes the carrier appear 22 kHz low and the period 0.38 samples long. The
-figure takes every burst as one 20 ms SSB period, whatever ``period_bins`` is,
-so a shorter configured period sees the drift of a 20 ms one. The whole word
-counts, since a centre word also stands for reference error.
+refinement is the settle burst. After its sample 4 the winning lane's sums are
+read back from ``u_comb``, after its sample 8 the refined frequency word is
+loaded and the filter starts, and tracking begins with the burst after it.
+
+The filter starts from the median of the winning lane's sums over the 12 window
+slots: the first slot ``k`` at which the sums of slots 0 to ``k`` reach half of
+all 12, so slot 0 where every sum is 0. The start sample is ``s = (w + k) mod 4P``,
+where ``w = 4 (b - 1) mod 4P`` is the window's first sample, and it stands for the
+peak at the middle of the ``R`` refine bursts. A drifting peak spreads its
+energy evenly over the samples that it crosses, so the largest sum (the refined
+sample, which picks the lane) can lie anywhere on that plateau, about 6 samples
+wide with 16 refine bursts at 10 ppm, while the median lies in its middle. The
+sums hold ``E >> sigma``, which leaves little of the noise, so they are taken as
+they are. The sums are read back twice after the settle burst's sample 4, once
+for their total and once for the median. Tracking then starts from
+``d = (W * D_LANE) >>> 7`` and ``p = 256 s + (((R + 3) * d) >>> 1)``, where ``W`` is the refined frequency word
+taken as signed. ``D_LANE = -34`` is 0.131 samples a burst for each 7.5 kHz (128
+steps of the word) at 2.2 GHz, because a reference 10 ppm fast makes the
+carrier appear 22 kHz low and the period 0.38 samples long. The figure takes
+every burst as one 20 ms SSB period, whatever ``period_bins`` is, so a shorter
+configured period sees the drift of a 20 ms one. The whole word counts, since
+a centre word also stands for reference error.
 
 Each tracking measurement takes the SSB one period after the last one. Its
 tracked sample is ``u = ((p + 128) >> 8) mod 4P``, and it lies in the burst
@@ -185,21 +197,44 @@ so ``u - 1`` of sample 0 is the last sample of the burst before and ``u + 1`` of
 sample ``4P - 1`` is sample 0 of the burst after. After the measurement
 
 - ``e = (256 * (Ep - Em)) / (E0 + |Ep - Em|)``, truncated toward zero and limited
-  to 255 in size (0 when the divisor is 0), the measured offset in 1/256 sample.
-  It reaches half a sample where ``|Ep - Em|`` equals ``E0``, just beyond the
-  point where the larger neighbour equals ``E0``, since the other neighbour is
-  small at the PSS peak. A peak nearer a neighbour therefore reads beyond half
-  a sample.
-- ``i = u * 256 + e - p``, the innovation, taken modulo ``4P * 256`` into the
+  to 255 in size (0 when the divisor is 0)
+- ``g``, the offset in 1/256 sample, reads ``|e| = 32 k + f`` as
+  ``T[k] + (((T[k+1] - T[k]) * f) >> 5)`` with the sign of ``e``, where ``T`` is
+  0, 53, 85, 109, 132, 153, 179, 225, 307
+- ``i = u * 256 + g - p``, the innovation, taken modulo ``4P * 256`` into the
   range ``-4P * 128 .. 4P * 128 - 1``
-- ``p = p + (i >>> 1) + d`` and ``d = d + (i >>> 3)``, modulo ``4P * 256`` for
-  ``p``
+- in measurements 0 to 2 after the start, ``p = p + i + d``, and in measurements
+  1 and 2 also ``d = d + (i >>> 2)``
+- from measurement 3 on, ``p = p + (i >>> 1) + d`` and ``d = d + (i >>> 3)``,
+  modulo ``4P * 256`` for ``p``
 
-``ts_strobe`` pulses for one cycle a fixed ``STROBE_LATENCY`` cycles after the
-decimator delivered sample ``u``, when ``(E0 >> sigma) >= lock_threshold``.
-The latency is the pipeline depth, at most 56 cycles, and does not depend on
-data. The testbench measures it from the ``fe_valid`` of input ``2u+1``, which
-also counts the decimator's fixed delay.
+``e`` reads about half of a small offset and reaches half a sample just beyond
+it, because the other neighbour is small near the PSS peak. The table ``T`` is
+the median offset at which the block's noise-free correlation gives
+``|e| = 32 k`` in 480 noise-free scenarios with the settings of the model's
+tracking grid (reference model, section Tracking), so that ``g`` reads the
+offset itself.
+Read raw, ``e`` left the filter lagging a drifting peak. The first three measurements take the whole
+innovation, so that a start up to a sample off is removed at once, and a drift
+error of up to half a lane (0.066 sample a burst) within two more.
+
+Measurement 0 only places the filter. From measurement 1 on, ``ts_strobe``
+pulses for one cycle a fixed ``STROBE_LATENCY`` cycles after the decimator
+delivered sample ``u``, when ``(E0 >> sigma) >= lock_threshold``. The latency is
+the pipeline depth, at most 56 cycles, and does not depend on data. The
+testbench measures it from the ``fe_valid`` of input ``2u+1``, which also counts
+the decimator's fixed delay. STATUS ``locked`` and the tracked energy change
+from measurement 1 on, so both read 0 from a START until then, and ``locked``
+is set exactly where the last measurement strobed.
+
+The strobe is meant for the sample nearest the PSS peak, and either sample where
+the peak lies within 0.1 sample of the half-way point, so a tracked sample at
+most 0.6 sample from the peak meets it. The three energies scatter about the
+table even without noise, by a few hundredths of a sample and in some bursts by
+more than 0.1, so where the peak passes a half sample the filter can keep the
+far sample a burst too long. The model's self-test holds every strobing
+measurement of its tracking grid to 0.6 sample, and lists those that the
+scatter moves further (reference model, section Tracking).
 
 SSB capture and identification
 ------------------------------
@@ -207,7 +242,8 @@ SSB capture and identification
 Capture
 ~~~~~~~
 
-The SSB is captured at 3.84 Msps on a tracking measurement. The PSS symbol
+The SSB is captured at 3.84 Msps on a strobing tracking measurement, so never on
+measurement 0. The PSS symbol
 begins with the input that follows the delivery of the decimated sample 130
 samples before the tracked sample, counted in time, so it lies in the burst
 before the tracked sample's where ``u`` is below 130. Symbol ``l`` (0..3) is the

@@ -49,6 +49,7 @@ class TrackingBurst:
     sample: int
     strobe: bool
     energies: tuple
+    settled: bool = True
 
 
 @dataclass
@@ -73,6 +74,7 @@ class Result:
     capture_words: list = field(default_factory=list)
     fft_words: list = field(default_factory=list)
     comb_words: list = field(default_factory=list)
+    start_position: int = 0
 
 
 # NCO table and front end
@@ -262,30 +264,69 @@ def divide_toward_zero(numerator, denominator):
     return quotient if (numerator >= 0) == (denominator > 0) else -quotient
 
 
-def track(centre_energies, refined_sample, freq_word, first_burst, bursts, config):
+# The first measurement only places the filter: no strobe and no capture on it. The first
+# FAST_MEASUREMENTS take the whole innovation into p, and d a quarter of it from the second.
+SETTLE_MEASUREMENTS = 1
+FAST_MEASUREMENTS = 3
+# offset table: the measured offset |e| = 32 k reads as OFFSET_TABLE[k] / 256 sample
+OFFSET_TABLE = (0, 53, 85, 109, 132, 153, 179, 225, 307)
+
+
+def track_start(sums, lane, window_start, samples):
+    """Peak position (1/256 sample) at the middle of the refine bursts: the median of the
+    winning lane's sums over the window, the first slot at which the sums up to it reach
+    half of all of them."""
+    values = [sums[slot][lane] for slot in range(len(sums))]
+    total = sum(values)
+    part = 0
+    for slot, value in enumerate(values):
+        part += value
+        if 2 * part >= total:
+            return ((window_start + slot) % samples) * 256
+    raise AssertionError("the sums up to the last slot are all of them")
+
+
+def linear_offset(measured):
+    """The measured offset e (1/256 sample) read through OFFSET_TABLE."""
+    size = abs(measured)
+    k, rest = size >> 5, size & 31
+    value = OFFSET_TABLE[k] + (((OFFSET_TABLE[k + 1] - OFFSET_TABLE[k]) * rest) >> 5)
+    return -value if measured < 0 else value
+
+
+def track(centre_energies, start_position, freq_word, first_burst, bursts, config):
     samples = 4 * config.period_bins
     modulus = samples * 256
     end = bursts * samples
     # the whole word counts, since a centre word also stands for reference error
     signed_word = freq_word - 0x10000 if freq_word & 0x8000 else freq_word
     drift = (signed_word * D_LANE) >> 7
-    # the refined sample stands for the middle of the refine bursts
-    position = (refined_sample * 256 + (((config.refine_bursts + 3) * drift) >> 1)) % modulus
+    # the start stands for the middle of the refine bursts
+    position = (start_position + (((config.refine_bursts + 3) * drift) >> 1)) % modulus
     result = []
     at = first_burst * samples + ((position + 128) >> 8) % samples
+    count = 0
     while at < end:
         u = at % samples
         before, centre, after = (int(centre_energies[at + k]) if 0 <= at + k < len(centre_energies) else 0
                                  for k in (-1, 0, 1))
-        strobe = (centre >> config.scale_shift) >= config.lock_threshold
-        result.append(TrackingBurst(at // samples, u, strobe, (before, centre, after)))
+        settled = count >= SETTLE_MEASUREMENTS
+        strobe = settled and (centre >> config.scale_shift) >= config.lock_threshold
+        result.append(TrackingBurst(at // samples, u, strobe, (before, centre, after), settled))
 
         difference = after - before
         spread = centre + abs(difference)
         measured = max(-255, min(255, divide_toward_zero(256 * difference, spread))) if spread else 0
-        innovation = (u * 256 + measured - position + modulus // 2) % modulus - modulus // 2
-        position = (position + (innovation >> 1) + drift) % modulus
-        drift += innovation >> 3
+        offset = linear_offset(measured)
+        innovation = (u * 256 + offset - position + modulus // 2) % modulus - modulus // 2
+        if count >= FAST_MEASUREMENTS:
+            position = (position + (innovation >> 1) + drift) % modulus
+            drift += innovation >> 3
+        else:
+            position = (position + innovation + drift) % modulus
+            if count > 0:
+                drift += innovation >> 2
+        count += 1
 
         # the next SSB lies one period on, in whichever burst its sample falls
         step = (((position + 128) >> 8) - u + samples // 2) % samples - samples // 2
@@ -344,14 +385,18 @@ def run(config, input_i, input_q, bursts):
     fe_i, fe_q = front_end(input_i, input_q, words)
     energies = search_energies(fe_i, fe_q, config.freq_hypotheses)
 
-    tracking = track(energies[root, centre_lane], refined_sample, freq_word, settle + 1, bursts, config)
+    window_start = (4 * (winner - 1)) % samples
+    start_position = track_start(sums, lane, window_start, samples)
+    tracking = track(energies[root, centre_lane], start_position, freq_word, settle + 1, bursts, config)
     result = Result(stored, roots, exponent, winner, int(stored[winner]), root, sums, refined_sample,
                     lane, freq_word, word_input, tracking)
+    result.start_position = start_position
     if config.capture_bursts == 0:
         return result
 
-    # one capture a tracking burst once the capture start follows the word change
-    starts = [2 * (entry.burst * samples + entry.sample - CAPTURE_LEAD) + 2 for entry in result.tracking]
+    # one capture a settled tracking burst once the capture start follows the word change
+    starts = [2 * (entry.burst * samples + entry.sample - CAPTURE_LEAD) + 2 for entry in result.tracking
+              if entry.settled]
     starts = [start for start in starts if start >= word_input]
     needed = 2 * config.capture_bursts
     if len(starts) < needed or starts[needed - 1] + ssb_vectors.CAPTURE_INPUTS > total_inputs:

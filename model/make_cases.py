@@ -18,6 +18,7 @@ import numpy as np  # noqa: E402
 # no bytecode caches beside the sources
 sys.dont_write_bytecode = True
 sys.path.insert(0, str(Path(__file__).resolve().parent))
+ROOT = Path(__file__).resolve().parent.parent
 
 from isonzo_model import FREQ_HYPOTHESES, LANE_STEP_WORD, Config, bin_words, lane_offsets, nco_words, run  # noqa: E402
 from scenario import Scenario  # noqa: E402
@@ -65,7 +66,7 @@ def all_cases():
         Case("acquire", "full acquisition, one capture a pass",
              Config(period_bins=256, search_bursts=2, refine_bursts=1, capture_bursts=1, scale_shift=16,
                     lock_threshold=2, cadence=22),
-             short_period(256, 6, offset_hz=-7000.0, cell_id=517, ssb_index=1, half_frame=1, pss_start=600,
+             short_period(256, 7, offset_hz=-7000.0, cell_id=517, ssb_index=1, half_frame=1, pss_start=600,
                           snr_db=10.0, rms_lsb=200.0, seed=3)),
         Case("drift", "+10 ppm reference, peak followed over many short bursts (design review R1)",
              Config(period_bins=144, search_bursts=2, refine_bursts=1, scale_shift=15, lock_threshold=4, cadence=22,
@@ -79,17 +80,20 @@ def all_cases():
         Case("lowsnr", "one capture alone picks a wrong cell group, two capture bursts a pass (design review R4)",
              Config(period_bins=256, search_bursts=2, refine_bursts=1, capture_bursts=2, scale_shift=16,
                     lock_threshold=1, cadence=22),
-             short_period(256, 9, offset_hz=2500.0, cell_id=731, ssb_index=2, half_frame=0, pss_start=1050,
-                          snr_db=-7.0, rms_lsb=200.0, seed=105)),
+             short_period(256, 10, offset_hz=2500.0, cell_id=731, ssb_index=2, half_frame=0, pss_start=1050,
+                          snr_db=-7.0, rms_lsb=200.0, seed=110)),
         Case("timing", "half a decimated sample of timing error and two paths (design review R5)",
              Config(period_bins=256, search_bursts=2, refine_bursts=1, capture_bursts=1, scale_shift=16,
                     lock_threshold=2, cadence=22),
-             short_period(256, 6, offset_hz=-1200.0, cell_id=908, ssb_index=3, half_frame=1, pss_start=801,
+             short_period(256, 7, offset_hz=-1200.0, cell_id=908, ssb_index=3, half_frame=1, pss_start=801,
                           snr_db=10.0, rms_lsb=200.0, paths=[(0.0, 1.0), (3.0, 0.5 * np.exp(2.0j))], seed=8)),
+        # Seven bursts would give both captures, but at seven and eight the START after the
+        # testbench's core reset falls between an even and an odd input, and the testbench
+        # lets that odd input through, which completes a search sample ahead of the scenario.
         Case("reacquire", "22 kHz offset, searched around a centre 15 kHz up, acquired twice in a row (R7)",
              Config(period_bins=256, search_bursts=2, refine_bursts=1, capture_bursts=1, scale_shift=16,
                     lock_threshold=2, cadence=22, centre=2 * LANE_STEP_WORD),
-             short_period(256, 6, offset_hz=22000.0, cell_id=44, ssb_index=0, half_frame=1, pss_start=450,
+             short_period(256, 9, offset_hz=22000.0, cell_id=44, ssb_index=0, half_frame=1, pss_start=450,
                           snr_db=10.0, rms_lsb=200.0, seed=9)),
     ]
     cases += [lane_case(m) for m in lane_offsets(FREQ_HYPOTHESES)]
@@ -97,7 +101,7 @@ def all_cases():
         Case("residual", "1.75 kHz off the nearest lane, full acquisition",
              Config(period_bins=256, search_bursts=2, refine_bursts=1, capture_bursts=1, scale_shift=16,
                     lock_threshold=2, cadence=22),
-             short_period(256, 7, offset_hz=LANE_HZ + 1750.0, cell_id=250, ssb_index=1, half_frame=0,
+             short_period(256, 8, offset_hz=LANE_HZ + 1750.0, cell_id=250, ssb_index=1, half_frame=0,
                           pss_start=1250, snr_db=10.0, rms_lsb=200.0, seed=10)),
         Case("weak", "weak cell: one refine burst picks a wrong lane and sample, four find them",
              Config(period_bins=160, search_bursts=4, refine_bursts=4, scale_shift=13, lock_threshold=1, cadence=22),
@@ -130,8 +134,14 @@ def true_peak(scenario, ssb):
     return scenario.ssb_start(ssb) / 2 + 129
 
 
+# A strobing measurement may take either sample where the peak lies within 0.1 sample
+# of the half-way point, so a tracked sample more than 0.6 sample from the peak breaks
+# the strobe rule.
+TRACKING_REACH = 0.6
+
+
 def tracking_misses(scenario, config, result):
-    """Entries off the nearest sample of their SSB's peak, SSBs skipped or measured twice, missing strobes."""
+    """Settled entries off their SSB's peak or without a strobe, SSBs skipped or measured twice."""
     samples = 4 * config.period_bins
     first_peak = true_peak(scenario, 0)
     period = true_peak(scenario, 1) - first_peak
@@ -151,81 +161,44 @@ def tracking_misses(scenario, config, result):
     if not result.tracking:
         return [f"no tracking entry, SSBs {first} to {last} expected"]
 
+    def ssb_of(entry):
+        return round((entry.burst * samples + entry.sample - first_peak) / period)
+
     misses = []
     previous = first - 1
-    for entry in result.tracking:
+    # an SSB just before the first tracking burst may be taken at its first sample
+    if ssb_of(result.tracking[0]) == first - 1 and true_peak(scenario, first - 1) > start - TRACKING_REACH:
+        previous -= 1
+    for number, entry in enumerate(result.tracking):
         at = entry.burst * samples + entry.sample
-        ssb = round((at - first_peak) / period)
+        ssb = ssb_of(entry)
         peak = true_peak(scenario, ssb)
-        if abs(at - peak) > 0.5:
-            misses.append(f"burst {entry.burst}: tracked sample {entry.sample}, true peak "
-                          f"{peak - entry.burst * samples:.2f}, error {at - peak:+.3f}")
+        if entry.settled != (number > 0):
+            misses.append(f"burst {entry.burst}: measurement {number} {'' if entry.settled else 'not '}settled")
+        if entry.settled:
+            if abs(at - peak) > TRACKING_REACH:
+                misses.append(f"burst {entry.burst}: tracked sample {entry.sample}, true peak "
+                              f"{peak - entry.burst * samples:.2f}, error {at - peak:+.3f}")
+            if not entry.strobe:
+                misses.append(f"burst {entry.burst}: no strobe")
+        elif entry.strobe:
+            misses.append(f"burst {entry.burst}: strobe before the filter settles")
         if ssb <= previous:
             misses.append(f"burst {entry.burst}: SSB {ssb} measured again")
         misses += [f"burst {entry.burst}: SSB {skipped} skipped" for skipped in range(previous + 1, ssb)]
-        if not entry.strobe:
-            misses.append(f"burst {entry.burst}: no strobe")
         previous = max(previous, ssb)
     misses += [f"SSB {skipped} not tracked by the end" for skipped in range(previous + 1, last + 1)]
     return misses
 
 
-# Every case but these two is held to the nearest sample of the peak. The weak
-# cell at -9.5 dB can acquire a sample far from the peak (other seeds of its
-# scenario do), and the second path of the timing case moves the correlation
-# maximum away from the first path's peak.
-OFF_PEAK_CASES = ("weak", "timing")
+# Misses of the strobe rule that stand listed, by case, each with its cause. Any
+# other miss fails, and so does a listed line that no longer comes.
+LISTED_MISSES = {}
 
 
-# Misses of the nearest-peak rule that stand listed, by case or test. The README's
-# table of targets gives their cause and figures. Any other miss fails, and so
-# does a listed line that no longer comes.
-LISTED_MISSES = {
-    "lane2": [
-        "burst 4: tracked sample 172, true peak 172.95, error -0.953",
-        "burst 4: no strobe",
-        "burst 5: tracked sample 172, true peak 172.69, error -0.691",
-    ],
-    "lane_m1": [
-        "burst 4: tracked sample 195, true peak 195.50, error -0.503",
-    ],
-    "lane_p1": [
-        "burst 4: tracked sample 201, true peak 200.50, error +0.503",
-    ],
-    "residual": [
-        "burst 4: tracked sample 754, true peak 753.35, error +0.646",
-    ],
-    "peak_crossing_downwards": [
-        "P 85, -0.15 a burst, burst 8: tracked sample 1, true peak 0.47, error +0.525",
-        "P 85, -0.15 a burst, burst 9: tracked sample 1, true peak 0.32, error +0.675",
-        "P 68, -0.29 a burst, burst 4: tracked sample 2, true peak 2.60, error -0.603",
-        "P 68, -0.29 a burst, burst 8: tracked sample 2, true peak 1.44, error +0.557",
-        "P 54, -0.38 a burst, burst 16: tracked sample 214, true peak 214.53, error -0.531",
-    ],
-    "peak_crossing_upwards": [
-        "P 85, +0.15 a burst, burst 7: tracked sample 338, true peak 338.53, error -0.525",
-        "P 85, +0.15 a burst, burst 14: tracked sample 339, true peak 339.58, error -0.575",
-        "P 68, +0.29 a burst, burst 7: tracked sample 269, true peak 269.56, error -0.557",
-        "P 54, +0.38 a burst, burst 8: tracked sample 214, true peak 213.43, error +0.571",
-    ],
-    "drift_tracking": [
-        "+2 ppm, burst 4: tracked sample 300, true peak 300.62, error -0.617",
-        "+2 ppm, burst 16: tracked sample 301, true peak 301.54, error -0.539",
-        "+2 ppm, burst 29: tracked sample 302, true peak 302.54, error -0.537",
-        "+5 ppm, burst 5: tracked sample 301, true peak 301.64, error -0.640",
-        "+5 ppm, burst 20: tracked sample 304, true peak 304.52, error -0.520",
-        "-2 ppm, burst 4: tracked sample 301, true peak 300.38, error +0.617",
-        "-2 ppm, burst 16: tracked sample 300, true peak 299.46, error +0.539",
-        "-2 ppm, burst 29: tracked sample 299, true peak 298.46, error +0.537",
-        "-5 ppm, burst 5: tracked sample 300, true peak 299.44, error +0.560",
-        "-5 ppm, burst 10: tracked sample 299, true peak 298.48, error +0.520",
-    ],
-}
-
-
-def split_listed(name, misses):
+def split_listed(name, misses, listed_misses=LISTED_MISSES):
     """The listed misses of a case or test, and the lines that fail it."""
-    listed = LISTED_MISSES.get(name, [])
+    listed = listed_misses.get(name, [])
     failures = [line for line in misses if line not in listed]
     failures += [f"listed miss no longer seen: {line}" for line in listed if line not in misses]
     return [line for line in misses if line in listed], failures
@@ -245,11 +218,7 @@ def intent_misses(case, result):
     peak = true_peak(scenario, 0)
     if abs(result.winner_bin - int(peak // 4)) > 1:
         misses.append(f"winner bin {result.winner_bin}, SSB in bin {int(peak // 4)}")
-    if case.name in OFF_PEAK_CASES:
-        if not any(entry.strobe for entry in result.tracking):
-            misses.append("no strobe expected in any tracking burst")
-    else:
-        misses += tracking_misses(scenario, config, result)
+    misses += tracking_misses(scenario, config, result)
     if config.capture_bursts:
         if result.cell_id != scenario.cell_id:
             misses.append(f"cell ID {result.cell_id}, scenario {scenario.cell_id}")
@@ -380,11 +349,12 @@ energies of i_SSB 0 to 7 summed over the DMRS pass, each saturating at
 2^32 - 1. The testbench reads all of these words back at the end of the case and
 compares each of them.
 
-The model captures on every tracking burst from the first one whose capture
-start (the input after sample ``u - 130``) comes at or after the input from which
-the refined word applies, with the SSS pass first. This holds while each capture
-is processed within its burst, which the periods of 256 bins of these cases allow
-(about 45,000 core cycles a burst at a cadence of 22).
+The model captures on every settled tracking measurement, from the first one
+whose capture start (the input after sample ``u - 130``) comes at or after the
+input from which the refined word applies, with the SSS pass first. The first
+tracking measurement only places the filter, so it neither strobes nor captures.
+This holds while each capture is processed within its burst, which the periods of
+256 bins of these cases allow (about 45,000 core cycles a burst at a cadence of 22).
 """
 
 
@@ -402,7 +372,8 @@ def write_summary(out, rows):
         "bit 2), kHz is the carrier offset before the front end, root and lane are the",
         f"acquired N_ID2 and lane index ({(FREQ_HYPOTHESES - 1) // 2} is the centre lane), bin and energy the",
         "search winner, exp the block exponent and word the refined ``fe_freq_word``.",
-        "The strobes column counts the tracking bursts that expect ``ts_strobe``.",
+        "The strobes column counts the tracking bursts that expect ``ts_strobe`` out of",
+        "all tracking bursts, whose first never strobes.",
         "",
     ]
     lines += summary(rows)
@@ -433,7 +404,7 @@ def write_eco_note(out, case):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("--out", default=str(ROOT / "tests/cases"))
     parser.add_argument("--only", nargs="*", help="case names to write")
     parser.add_argument("--eco", action="store_true", help="write the leaky revision's cases alone")
     args = parser.parse_args()

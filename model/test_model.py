@@ -3,7 +3,9 @@
 
 import os
 import sys
+import time
 from dataclasses import replace
+from multiprocessing import Pool
 from pathlib import Path
 from types import SimpleNamespace
 
@@ -21,8 +23,8 @@ import isonzo_model as model  # noqa: E402
 import pss_reference  # noqa: E402
 import ssb_tables  # noqa: E402
 import ssb_vectors  # noqa: E402
-from make_cases import (FULL_PERIOD_BINS, LANE_HZ, PPM_HZ, all_cases, intent_misses,  # noqa: E402
-                        split_listed, tracking_misses, true_peak)
+from make_cases import (FULL_PERIOD_BINS, LANE_HZ, PPM_HZ, TRACKING_REACH, all_cases,  # noqa: E402
+                        intent_misses, split_listed, tracking_misses, true_peak)
 from scenario import SSS_X0, SSS_X1, Scenario  # noqa: E402
 
 # a centre word 15 kHz down brings the 22 kHz of a 10 ppm reference within the lanes
@@ -50,8 +52,75 @@ class ListedMiss(Exception):
     """A test whose only misses are the listed ones."""
 
 
+# Misses of the strobe rule that stand listed, by test, each group with its cause. Any
+# other miss fails, and so does a listed line that no longer comes.
+LISTED_MISSES = {
+    # At burst 7 the measure on 158 reads the peak 0.11 to 0.27 sample below its 158.32, and
+    # the word's drift falls 0.06 sample a burst short of the reference's, so burst 8 is still
+    # taken on 158. Seeds 9 and 27 do the same at bursts 10 and 11.
+    "late_drift": [
+        "seed 9, burst 8: tracked sample 158, true peak 158.65, error -0.649",
+        "seed 9, burst 11: tracked sample 159, true peak 159.62, error -0.622",
+        "seed 24, burst 8: tracked sample 158, true peak 158.65, error -0.649",
+        "seed 27, burst 8: tracked sample 158, true peak 158.65, error -0.649",
+        "seed 27, burst 11: tracked sample 159, true peak 159.62, error -0.622",
+        "seed 30, burst 8: tracked sample 158, true peak 158.65, error -0.649",
+    ],
+    # 0.60 to 0.75 sample off the peak, from the scatter of the three-point measure at 10 dB
+    # where the peak lies near a half sample
+    "tracking_grid": [
+        "+1 ppm, R 1, centre +0, peak +0.0, burst 14: tracked sample 201, true peak 200.38, error +0.616",
+        "+1 ppm, R 1, centre -256, peak +0.3, burst 12: tracked sample 200, true peak 200.61, error -0.607",
+        "+1 ppm, R 16, centre -256, peak +0.5, burst 22: tracked sample 200, true peak 200.62, error -0.615",
+        "+1 ppm, R 4, centre +256, peak +0.3, burst 15: tracked sample 200, true peak 200.61, error -0.607",
+        "+1 ppm, R 4, centre +256, peak +0.5, burst 10: tracked sample 200, true peak 200.62, error -0.615",
+        "+2 ppm, R 1, centre +0, peak +0.2, burst 6: tracked sample 201, true peak 200.35, error +0.646",
+        "+2 ppm, R 4, centre +0, peak +0.0, burst 28: tracked sample 201, true peak 201.61, error -0.613",
+        "+2 ppm, R 4, centre +0, peak +0.3, burst 24: tracked sample 201, true peak 201.61, error -0.606",
+        "+2 ppm, R 4, centre +0, peak +0.3, burst 25: tracked sample 201, true peak 201.68, error -0.682",
+        "+2 ppm, R 4, centre -256, peak +0.7, burst 16: tracked sample 202, true peak 201.39, error +0.609",
+        "+2 ppm, R 16, centre -256, peak +0.8, burst 30: tracked sample 201, true peak 201.64, error -0.645",
+        "+2 ppm, R 16, centre -256, peak +0.8, burst 43: tracked sample 202, true peak 202.64, error -0.643",
+        "+5 ppm, R 1, centre +0, peak +0.4, burst 9: tracked sample 202, true peak 201.36, error +0.640",
+        "+5 ppm, R 1, centre +0, peak +0.4, burst 30: tracked sample 206, true peak 205.39, error +0.608",
+        "+5 ppm, R 1, centre +0, peak +0.7, burst 9: tracked sample 201, true peak 201.66, error -0.660",
+        "+5 ppm, R 4, centre +0, peak +0.4, burst 12: tracked sample 202, true peak 201.36, error +0.640",
+        "+5 ppm, R 4, centre +0, peak +0.6, burst 11: tracked sample 202, true peak 201.37, error +0.632",
+        "+5 ppm, R 4, centre +0, peak +0.9, burst 20: tracked sample 204, true peak 203.40, error +0.604",
+        "+5 ppm, R 16, centre +0, peak +0.2, burst 42: tracked sample 204, true peak 204.62, error -0.616",
+        "+5 ppm, R 16, centre +0, peak +0.4, burst 26: tracked sample 201, true peak 201.74, error -0.744",
+        "+5 ppm, R 16, centre -256, peak +0.0, burst 21: tracked sample 201, true peak 200.38, error +0.616",
+        "+5 ppm, R 16, centre -256, peak +0.5, burst 30: tracked sample 202, true peak 202.61, error -0.612",
+        "+10 ppm, R 4, centre -256, peak +0.0, burst 8: tracked sample 201, true peak 200.38, error +0.616",
+        "+10 ppm, R 16, centre -256, peak +0.6, burst 21: tracked sample 202, true peak 201.37, error +0.632",
+        "-1 ppm, R 4, centre +256, peak +0.5, burst 10: tracked sample 201, true peak 200.38, error +0.615",
+        "-1 ppm, R 16, centre +256, peak +0.4, burst 20: tracked sample 201, true peak 200.36, error +0.638",
+        "-2 ppm, R 1, centre +0, peak +0.0, burst 25: tracked sample 199, true peak 198.39, error +0.613",
+        "-2 ppm, R 1, centre +0, peak +0.3, burst 29: tracked sample 199, true peak 198.38, error +0.620",
+        "-2 ppm, R 4, centre +0, peak +0.1, burst 13: tracked sample 199, true peak 199.64, error -0.639",
+        "-2 ppm, R 4, centre +0, peak +0.6, burst 10: tracked sample 201, true peak 200.37, error +0.630",
+        "-2 ppm, R 4, centre +0, peak +0.7, burst 8: tracked sample 200, true peak 200.62, error -0.623",
+        "-2 ppm, R 4, centre +0, peak +0.7, burst 34: tracked sample 198, true peak 198.63, error -0.626",
+        "-2 ppm, R 16, centre +0, peak +0.2, burst 26: tracked sample 199, true peak 199.66, error -0.662",
+        "-5 ppm, R 4, centre +0, peak +0.2, burst 27: tracked sample 197, true peak 196.36, error +0.640",
+        "-5 ppm, R 4, centre +0, peak +0.2, burst 32: tracked sample 196, true peak 195.40, error +0.600",
+        "-5 ppm, R 4, centre +0, peak +0.3, burst 17: tracked sample 199, true peak 198.38, error +0.620",
+        "-5 ppm, R 16, centre +0, peak +0.1, burst 23: tracked sample 200, true peak 199.33, error +0.668",
+        "-5 ppm, R 4, centre +256, peak +0.1, burst 20: tracked sample 197, true peak 197.60, error -0.604",
+        "-5 ppm, R 4, centre +256, peak +0.8, burst 8: tracked sample 200, true peak 200.61, error -0.608",
+        "-10 ppm, R 4, centre +256, peak +0.0, burst 8: tracked sample 199, true peak 199.62, error -0.616",
+        "+5 ppm, R 1, centre -256, peak +0.0, burst 11: tracked sample 202, true peak 201.34, error +0.656",
+        "+5 ppm, R 16, centre -256, peak +0.7, burst 29: tracked sample 202, true peak 202.62, error -0.620",
+        "-2 ppm, R 16, centre +256, peak +0.7, burst 23: tracked sample 201, true peak 200.39, error +0.607",
+        "-5 ppm, R 16, centre +256, peak +0.5, burst 25: tracked sample 200, true peak 199.35, error +0.652",
+        "-5 ppm, R 16, centre +256, peak +0.7, burst 26: tracked sample 200, true peak 199.36, error +0.644",
+        "-10 ppm, R 16, centre +256, peak +0.7, burst 25: tracked sample 199, true peak 198.40, error +0.604",
+    ],
+}
+
+
 def judge(name, misses):
-    listed, failures = split_listed(name, misses)
+    listed, failures = split_listed(name, misses, LISTED_MISSES)
     assert failures == [], miss_text(failures)
     if listed:
         raise ListedMiss(miss_text(listed))
@@ -102,8 +171,7 @@ def crossing_misses(drift_per_burst):
     tracking_bursts = 20
     middle = FIRST_TRACKING + tracking_bursts // 2
     # The peak reaches the burst edge between SSBs middle - 1 and middle. The
-    # shifts keep every tracked peak 0.025 sample or more from a half sample,
-    # where the nearest sample would be a tie.
+    # shifts keep every tracked peak 0.025 sample or more from a half sample.
     for period_bins, drift, shift in zip((85, 68, 54), drift_per_burst, (0.0, 0.2, -0.05)):
         samples = 4 * period_bins
         ppm = drift / DRIFT_PER_PPM
@@ -268,21 +336,46 @@ def test_tracking_check_finds_misses():
     config = tracking_config(68, 7.5)
     scenario = drifting_scenario(68, 7.5, 268.6, 20, 5, 1)
     samples = 4 * config.period_bins
-    ssbs = range(FIRST_TRACKING, scenario.bursts - 1)
     entries = []
-    for ssb in ssbs:
+    for number, ssb in enumerate(range(FIRST_TRACKING, scenario.bursts - 1)):
         at = int(np.floor(true_peak(scenario, ssb) + 0.5))
-        entries.append(model.TrackingBurst(at // samples, at % samples, True, (0, 0, 0)))
-    assert tracking_misses(scenario, config, SimpleNamespace(tracking=entries)) == []
+        entries.append(model.TrackingBurst(at // samples, at % samples, number > 0, (0, 0, 0), number > 0))
+
+    def check(tracking):
+        return tracking_misses(scenario, config, SimpleNamespace(tracking=tracking))
+
+    assert check(entries) == []
+
+    # the other sample of a peak passes within the reach and fails beyond it
+    def distance(entry):
+        at = entry.burst * samples + entry.sample
+        return true_peak(scenario, round((at - true_peak(scenario, 0)) / (4 * scenario.period_bins))) - at
+
+    def other(entry):
+        return replace(entry, sample=entry.sample + (1 if distance(entry) > 0 else -1))
+
+    near = next(number for number, entry in enumerate(entries) if number and abs(distance(entry)) > 0.45)
+    far = next(number for number, entry in enumerate(entries) if number and abs(distance(entry)) < 1 - TRACKING_REACH)
+    assert check(entries[:near] + [other(entries[near])] + entries[near + 1:]) == []
+    misses = check(entries[:far] + [other(entries[far])] + entries[far + 1:])
+    assert len(misses) == 1 and "error" in misses[0], miss_text(misses)
+
+    # the first measurement is not held to the peak
+    assert check([replace(entries[0], sample=entries[0].sample + 3)] + entries[1:]) == []
 
     # one fault of each kind
-    moved = replace(entries[3], sample=entries[3].sample + 1)
+    early = replace(entries[0], strobe=True)
+    unsettled = replace(entries[1], settled=False, strobe=False)
+    moved = replace(entries[3], sample=entries[3].sample + 2)
     dark = replace(entries[5], strobe=False)
-    faulty = entries[:3] + [moved, entries[4], dark] + entries[7:9] + entries[8:-1]
-    misses = tracking_misses(scenario, config, SimpleNamespace(tracking=faulty))
-    kinds = ("error +", "no strobe", "skipped", "measured again", "not tracked by the end")
+    faulty = [early, unsettled, entries[2], moved, entries[4], dark] + entries[7:9] + entries[8:-1]
+    misses = check(faulty)
+    kinds = ("strobe before the filter settles", "measurement 1 not settled", "error +", "no strobe", "skipped",
+             "measured again", "not tracked by the end")
     assert all(any(kind in line for line in misses) for kind in kinds), miss_text(misses)
-    assert len(misses) == 5, miss_text(misses)
+    assert len(misses) == len(kinds), miss_text(misses)
+    misses = check([replace(entries[0], settled=True, strobe=True)] + entries[1:])
+    assert misses == [f"burst {entries[0].burst}: measurement 0 settled"], miss_text(misses)
 
 
 def test_clean_acquisition():
@@ -313,6 +406,147 @@ def test_drift_tracking():
     judge("drift_tracking", misses)
 
 
+# Process pool
+
+# MODEL_PROCESSES can lower the pool's size on a shared machine.
+def pool_size():
+    size = min(8, os.cpu_count() or 1)
+    return max(1, min(size, int(os.environ.get("MODEL_PROCESSES", size))))
+
+
+def pool_map(function, items):
+    with Pool(pool_size()) as pool:
+        return pool.map(function, items, chunksize=1)
+
+
+# Reference error
+
+def peak_start(period_bins, ppm, burst, sample):
+    """pss_start that puts the true peak of SSB burst on the given sample of that burst."""
+    stretch = 1.0 + ppm * 1e-6 * FULL_PERIOD_BINS / period_bins
+    return 2 * (burst * 4 * period_bins + sample - 129) - burst * 8 * period_bins * stretch
+
+
+def reference_scenario(period_bins, ppm, burst, sample, bursts, seed, cell_id=None):
+    return Scenario(period_bins=period_bins, bursts=bursts,
+                    cell_id=3 * seed + seed % 3 if cell_id is None else cell_id,
+                    pss_start=peak_start(period_bins, ppm, burst, sample), clock_ppm=ppm,
+                    drift_scale=FULL_PERIOD_BINS / period_bins, snr_db=10.0, rms_lsb=200.0, seed=seed)
+
+
+def reference_config(period_bins, refine_bursts, centre):
+    return model.Config(period_bins=period_bins, search_bursts=2, refine_bursts=refine_bursts, scale_shift=17,
+                        lock_threshold=0, cadence=22, centre=centre & 0xFFFF)
+
+
+def early_strobe_scenario(seed):
+    return reference_scenario(88, -1.73, 2, 178.61, 2 + 5 + 1 + 12, seed), reference_config(88, 5, 0)
+
+
+def early_strobe_run(seed):
+    scenario, config = early_strobe_scenario(seed)
+    result = model.run(config, *scenario.input_words(), scenario.bursts)
+    misses = []
+    if (result.refined_sample, result.lane) != (178, 3):
+        misses.append(f"refined sample {result.refined_sample} lane {result.lane}, not 178 and lane +1")
+    first = result.tracking[0]
+    if first.strobe and (first.burst, first.sample) == (8, 177):
+        misses.append("strobe on sample 177 of burst 8")
+    return labelled(f"seed {seed}", misses + tracking_misses(scenario, config, result))
+
+
+def late_drift_scenario(seed):
+    return reference_scenario(84, 8.45, 6, 158.0, 2 + 3 + 1 + 12, seed), reference_config(84, 3, -256)
+
+
+def late_drift_run(seed):
+    scenario, config = late_drift_scenario(seed)
+    result = model.run(config, *scenario.input_words(), scenario.bursts)
+    misses = []
+    if result.lane != 2:
+        misses.append(f"lane {result.lane}, not the centre lane")
+    return labelled(f"seed {seed}", misses + tracking_misses(scenario, config, result))
+
+
+# The reference is 1.73 ppm slow: the carrier lies 3.8 kHz high, just past the middle of
+# lanes 0 and +1, and the peak moves 0.066 sample earlier a burst from sample 178.61 of
+# the first refine burst. Lane +1 gives twice that drift, so a filter started from the
+# refined sample alone tracks 177 first, 1.21 samples before the peak. Seed 4 is the
+# case, and the others are the seeds of 1 to 30 on which such a filter does the same.
+EARLY_STROBE_SEEDS = (4, 5, 9, 12, 14, 15, 16, 17, 19, 21, 24, 25, 27, 28, 29)
+
+
+def test_early_first_strobe():
+    misses = pool_map(early_strobe_run, EARLY_STROBE_SEEDS)
+    judge("early_first_strobe", [line for lines in misses for line in lines])
+
+
+# The reference is 8.45 ppm fast, searched around a centre two lanes down: the carrier
+# lies 18.6 kHz low, 3.6 kHz below the centre lane, and the peak moves 0.325 sample later
+# a burst from sample 158.00 of the first tracking burst. The centre lane's word gives
+# 0.266 sample a burst, so a filter that takes half of each innovation keeps sample 158
+# while the peak reaches 158.65. Seed 3 is the case, and the others are the seeds of 1
+# to 30 on which such a filter does the same.
+LATE_DRIFT_SEEDS = (3, 9, 21, 23, 24, 25, 27, 30)
+
+
+def test_late_drift():
+    misses = pool_map(late_drift_run, LATE_DRIFT_SEEDS)
+    judge("late_drift", [line for lines in misses for line in lines])
+
+
+# Tracking grid
+
+GRID_PERIOD_BINS = 88
+GRID_PPM = (1.0, 2.0, 5.0, 10.0, -1.0, -2.0, -5.0, -10.0)
+GRID_CENTRES = (0, -256, 256)
+GRID_REFINE_BURSTS = (1, 4, 16)
+GRID_TRACKING_BURSTS = 30
+GRID_PEAK = 200
+# a centre whose lanes end more than 0.4 lane short of the carrier cannot acquire it
+GRID_LANE_REACH = 2.4
+
+
+def grid_items():
+    items = []
+    for ppm in GRID_PPM:
+        for centre in GRID_CENTRES:
+            offset = -ppm * PPM_HZ - centre * LANE_HZ / model.LANE_STEP_WORD
+            if abs(offset) > GRID_LANE_REACH * LANE_HZ:
+                continue
+            for refine_bursts in GRID_REFINE_BURSTS:
+                for tenths in range(10):
+                    items.append((len(items), ppm, centre, refine_bursts, tenths))
+    return items
+
+
+def grid_scenario(item):
+    number, ppm, centre, refine_bursts, tenths = item
+    first = 2 + refine_bursts + 1
+    scenario = reference_scenario(GRID_PERIOD_BINS, ppm, first, GRID_PEAK + tenths / 10,
+                                  first + GRID_TRACKING_BURSTS, 1000 + number, cell_id=7 * number % 1008)
+    return scenario, reference_config(GRID_PERIOD_BINS, refine_bursts, centre)
+
+
+def grid_run(item):
+    _, ppm, centre, refine_bursts, tenths = item
+    scenario, config = grid_scenario(item)
+    result = model.run(config, *scenario.input_words(), scenario.bursts)
+    label = f"{ppm:+g} ppm, R {refine_bursts}, centre {centre:+d}, peak +0.{tenths}"
+    strobes = sum(entry.strobe for entry in result.tracking)
+    return labelled(label, tracking_misses(scenario, config, result)), strobes
+
+
+def test_tracking_grid():
+    started = time.time()
+    items = grid_items()
+    runs = pool_map(grid_run, items)
+    misses = [line for lines, _ in runs for line in lines]
+    print(f"tracking grid: {len(items)} scenarios, {sum(strobes for _, strobes in runs)} strobing measurements, "
+          f"{len(misses)} misses, {time.time() - started:.0f} s on {pool_size()} processes")
+    judge("tracking_grid", misses)
+
+
 def test_cases_meet_their_purpose():
     misses = []
     failures = []
@@ -337,7 +571,7 @@ def main():
             print(f"PASS {name}")
         except ListedMiss as misses:
             listed += 1
-            print(f"LISTED MISS {name}: the misses of the README's table of targets{misses}")
+            print(f"LISTED MISS {name}:{misses}")
         except Exception as error:  # every failure is reported, the run goes on
             failed += 1
             print(f"FAIL {name}: {type(error).__name__} {error}")

@@ -14,9 +14,11 @@ import numpy as np  # noqa: E402
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, str(Path(__file__).resolve().parent))
+ROOT = Path(__file__).resolve().parent.parent
 
 import isonzo_model as model  # noqa: E402
-from make_cases import LANE_HZ, PPM_HZ, clock_error, write_hex  # noqa: E402
+import test_model  # noqa: E402
+from make_cases import LANE_HZ, PPM_HZ, TRACKING_REACH, clock_error, true_peak, write_hex  # noqa: E402
 from scenario import Scenario  # noqa: E402
 
 PERIOD_BINS = 144
@@ -27,22 +29,20 @@ DRIFT_PER_PPM = 0.0384
 SNR_DB = 15.0
 RMS_LSB = 250.0
 
-# Energies are kept for this many samples on each side of an SSB's peak sample and of
-# the model's tracked sample, so that the bench can follow an RTL that strays.
+# Energies are kept for this many samples on each side of an SSB's peak and of the
+# model's tracked samples, so that the bench can follow an RTL that strays.
 MARGIN = 6
 CROSSING_MIDDLE = 15
 
-# the noise-free maximum is searched this far on each side of the nominal peak
-PEAK_SEARCH = 8
+WINDOW_SLOTS = 12
 
 
 @dataclass
 class TrackCase:
     name: str
     purpose: str
-    ppm: float
-    first_peak: float
-    seed: int
+    config: model.Config
+    scenario: Scenario
 
 
 def centre_word(ppm):
@@ -64,26 +64,55 @@ def crossing_peak(drift):
     return samples - 0.5 - drift * bursts_to_edge
 
 
+def drift_case(name, purpose, ppm, first_peak, seed):
+    config = model.Config(period_bins=PERIOD_BINS, search_bursts=SEARCH_BURSTS, refine_bursts=REFINE_BURSTS,
+                          scale_shift=15, lock_threshold=4, centre=centre_word(ppm))
+    scenario = Scenario(period_bins=PERIOD_BINS, bursts=SEARCH_BURSTS + REFINE_BURSTS + 1 + TRACKING_BURSTS,
+                        cell_id=3 * (50 + seed) + seed % 3, pss_start=2 * (first_peak - 129), snr_db=SNR_DB,
+                        rms_lsb=RMS_LSB, seed=seed, clock_ppm=ppm,
+                        drift_scale=clock_error(0.0, PERIOD_BINS)["drift_scale"])
+    return TrackCase(name, purpose, config, scenario)
+
+
+# Grid scenarios of the self-test by ppm, refine bursts, centre and tenths of a sample
+GRID_CASES = (
+    (1.0, 1, 0, 0), (1.0, 16, 256, 5), (2.0, 4, 0, 3), (2.0, 16, -256, 8),
+    (5.0, 1, 0, 4), (5.0, 4, -256, 2), (10.0, 16, -256, 6), (10.0, 4, -256, 0),
+    (10.0, 1, -256, 5), (-1.0, 4, 256, 5), (-1.0, 1, -256, 9), (-2.0, 1, 0, 1),
+    (-2.0, 16, 0, 2), (-5.0, 16, 0, 1), (-5.0, 4, 256, 8), (-10.0, 16, 256, 7),
+    (-10.0, 1, 256, 3),
+)
+
+
+def grid_case(ppm, refine_bursts, centre, tenths):
+    item = next(item for item in test_model.grid_items() if item[1:] == (ppm, centre, refine_bursts, tenths))
+    scenario, config = test_model.grid_scenario(item)
+    side = {0: "c0", -256: "cm", 256: "cp"}[centre]
+    name = f"grid_{'p' if ppm > 0 else 'm'}{abs(ppm):g}_r{refine_bursts}_{side}_f{tenths}"
+    purpose = (f"{ppm:+g} ppm, {refine_bursts} refine burst{'s' if refine_bursts > 1 else ''}, "
+               f"centre {centre:+d}, peak +0.{tenths} when tracking starts")
+    return TrackCase(name, purpose, config, scenario)
+
+
 def all_cases():
     # first peaks spread over the fractions of a sample
     cases = []
     starts = {2.0: 301.30, 5.0: 302.45, 10.0: 303.60, -2.0: 304.75, -5.0: 305.90, -10.0: 307.05}
     for number, (ppm, first_peak) in enumerate(starts.items()):
         name = f"ppm_{'p' if ppm > 0 else 'm'}{abs(ppm):g}"
-        cases.append(TrackCase(name, f"{ppm:+g} ppm, {DRIFT_PER_PPM * ppm:+.4f} samples a burst", ppm, first_peak,
-                               60 + number))
+        cases.append(drift_case(name, f"{ppm:+g} ppm, {DRIFT_PER_PPM * ppm:+.4f} samples a burst", ppm, first_peak,
+                                60 + number))
     for name, drift, seed in (("cross_down", -0.29, 70), ("cross_up", 0.34, 71)):
         direction = "down across sample 0" if drift < 0 else "up across sample 4P - 1"
-        cases.append(TrackCase(name, f"{drift:+.2f} samples a burst, {direction}", drift / DRIFT_PER_PPM,
-                               crossing_peak(drift), seed))
+        cases.append(drift_case(name, f"{drift:+.2f} samples a burst, {direction}", drift / DRIFT_PER_PPM,
+                                crossing_peak(drift), seed))
+    scenario, config = test_model.early_strobe_scenario(test_model.EARLY_STROBE_SEEDS[0])
+    cases.append(TrackCase("early_strobe", "-1.73 ppm, lane +1 with twice the drift, 5 refine bursts", config,
+                           scenario))
+    scenario, config = test_model.late_drift_scenario(test_model.LATE_DRIFT_SEEDS[0])
+    cases.append(TrackCase("late_drift", "+8.45 ppm, the centre word's drift 0.06 a burst short", config, scenario))
+    cases += [grid_case(*settings) for settings in GRID_CASES]
     return cases
-
-
-def scenario_of(case, snr_db):
-    settings = dict(clock_ppm=case.ppm, drift_scale=clock_error(0.0, PERIOD_BINS)["drift_scale"])
-    return Scenario(period_bins=PERIOD_BINS, bursts=SEARCH_BURSTS + REFINE_BURSTS + 1 + TRACKING_BURSTS,
-                    cell_id=3 * (50 + case.seed) + case.seed % 3, pss_start=2 * (case.first_peak - 129),
-                    snr_db=snr_db, rms_lsb=RMS_LSB, seed=case.seed, **settings)
 
 
 def centre_energies(config, scenario, result):
@@ -96,93 +125,109 @@ def centre_energies(config, scenario, result):
     return energies[result.root, (config.freq_hypotheses - 1) // 2]
 
 
+def start_sample(config, result):
+    """The median of the winning lane's refine sums, from which the filter starts."""
+    samples = 4 * config.period_bins
+    window_start = (4 * (result.winner_bin - 1)) % samples
+    sums = [result.refine_sums[slot][result.lane] for slot in range(WINDOW_SLOTS)]
+    total = sum(sums)
+    part = 0
+    for slot, value in enumerate(sums):
+        part += value
+        if 2 * part >= total:
+            break
+    sample = (window_start + slot) % samples
+    if 256 * sample != result.start_position:
+        raise RuntimeError(f"start sample {sample}, model start {result.start_position / 256}")
+    return sample
+
+
 def build(case):
-    config = model.Config(period_bins=PERIOD_BINS, search_bursts=SEARCH_BURSTS, refine_bursts=REFINE_BURSTS,
-                          scale_shift=15, lock_threshold=4, centre=centre_word(case.ppm))
-    scenario = scenario_of(case, SNR_DB)
+    config, scenario = case.config, case.scenario
     result = model.run(config, *scenario.input_words(), scenario.bursts)
-    samples = 4 * PERIOD_BINS
-    first_burst = SEARCH_BURSTS + REFINE_BURSTS + 1
+    samples = 4 * config.period_bins
+    first_burst = config.search_bursts + config.refine_bursts + 1
     start, end = first_burst * samples, scenario.bursts * samples
 
     energies = centre_energies(config, scenario, result)
-    again = model.track(energies, result.refined_sample, result.freq_word, first_burst, scenario.bursts, config)
-    if [(entry.burst, entry.sample) for entry in again] != [(entry.burst, entry.sample) for entry in result.tracking]:
+    again = model.track(energies, result.start_position, result.freq_word, first_burst, scenario.bursts, config)
+    if again != result.tracking:
         raise RuntimeError(f"{case.name}: the energies do not give the model's tracking")
 
-    # peak sample of each SSB in the tracking bursts, from the same scenario without noise
-    quiet = centre_energies(config, scenario_of(case, 300.0), result)
-    peaks = []
-    for ssb in range(scenario.bursts + 1):
-        # the correlation window of sample t opens on the PSS start at input 2t - 258
-        nominal = int(np.floor(scenario.ssb_start(ssb) / 2 + 129 + 0.5))
-        if not start <= nominal < end:
-            continue
-        low, high = nominal - PEAK_SEARCH, min(nominal + PEAK_SEARCH + 1, len(quiet))
-        peak = low + int(np.argmax(quiet[low:high]))
-        if start <= peak < end:
-            peaks.append(peak)
-
-    # each measurement belongs to the SSB whose peak sample is nearest
+    # every SSB whose nearest sample lies in the tracking bursts, and any other that was measured
+    first_peak = true_peak(scenario, 0)
+    period = true_peak(scenario, 1) - first_peak
     tracked = [entry.burst * samples + entry.sample for entry in result.tracking]
+    measured = [round((at - first_peak) / period) for at in tracked]
+    ssbs = [ssb for ssb in range(scenario.bursts + 1) if start <= np.floor(true_peak(scenario, ssb) + 0.5) < end]
+    ssbs = sorted(set(ssbs) | set(measured))
+
     windows = []
-    for peak in peaks:
-        near = [at for at in tracked if abs(at - peak) < samples // 2]
-        low = max(min([peak] + near) - MARGIN, 0)
-        high = min(max([peak] + near) + MARGIN + 1, len(energies))
+    for ssb in ssbs:
+        peak = true_peak(scenario, ssb)
+        near = [at for at, owner in zip(tracked, measured) if owner == ssb]
+        low = max(int(np.floor(min([peak] + near))) - MARGIN, 0)
+        high = min(int(np.ceil(max([peak] + near))) + MARGIN + 1, len(energies))
         windows.append((low, high))
-    return config, scenario, result, peaks, tracked, windows, energies
+
+    errors = [at - true_peak(scenario, ssb) for at, ssb in zip(tracked, measured)]
+    return result, ssbs, tracked, measured, windows, errors, energies
 
 
-# Measurements off the peak sample that stand as listed misses of the strobe target,
-# by case and measurement number. The README's table of targets gives their cause.
-# The generator stops when the model's misses differ from these, and the testbench
-# fails on any other miss and on a listed one that no longer comes.
-LISTED_OFF_PEAK = {
-    "ppm_p2": [0, 12, 13, 25],
-    "ppm_p5": [2, 7, 12],
-    "ppm_p10": [1, 6, 14, 27],
-    "ppm_m2": [0, 13, 26],
-    "ppm_m5": [0, 19],
-    "ppm_m10": [0, 8],
-    "cross_down": [2, 5, 19],
-    "cross_up": [0, 7],
+# Strobing measurements more than TRACKING_REACH from their SSB's peak, by case and
+# measurement number. The self-test lists the grid cases' misses with their cause.
+LISTED_MISSES = {
+    "grid_p1_r1_c0_f0": [10],
+    "grid_p2_r4_c0_f3": [17, 18],
+    "grid_p2_r16_cm_f8": [11, 24],
+    "grid_p5_r1_c0_f4": [5, 26],
+    "grid_p10_r16_cm_f6": [2],
+    "grid_p10_r4_cm_f0": [1],
+    "grid_m1_r4_cp_f5": [3],
+    "grid_m2_r16_c0_f2": [7],
+    "grid_m5_r16_c0_f1": [4],
+    "grid_m5_r4_cp_f8": [1],
+    "grid_m10_r16_cp_f7": [6],
 }
 
 
-def off_peak(peaks, tracked):
-    errors = []
-    for at in tracked:
-        nearest = min(peaks, key=lambda peak: abs(at - peak))
-        errors.append(at - nearest)
-    return errors
-
-
 def write_case(out, case):
-    config, scenario, result, peaks, tracked, windows, energies = build(case)
+    config, scenario = case.config, case.scenario
+    result, ssbs, tracked, measured, windows, errors, energies = build(case)
+    start = start_sample(config, result)
     folder = out / case.name
     folder.mkdir(parents=True, exist_ok=True)
-    setup = [PERIOD_BINS, REFINE_BURSTS, result.refined_sample, result.freq_word,
-             SEARCH_BURSTS + REFINE_BURSTS + 1, scenario.bursts, len(tracked), len(peaks)]
+    setup = [config.period_bins, config.refine_bursts, result.refined_sample, result.freq_word,
+             config.search_bursts + config.refine_bursts + 1, scenario.bursts, len(tracked), len(ssbs),
+             start, config.lock_threshold, config.scale_shift]
     write_hex(folder / "setup.hex", setup)
-    write_hex(folder / "tracked.hex", tracked)
+    write_hex(folder / "tracked.hex", [entry.settled << 31 | entry.strobe << 30 | at
+                                       for entry, at in zip(result.tracking, tracked)])
     table = []
     words = []
-    for peak, (low, high) in zip(peaks, windows):
-        table += [peak, low, high - low]
+    for ssb, (low, high) in zip(ssbs, windows):
+        table += [int(np.floor(256 * true_peak(scenario, ssb) + 0.5)), low, high - low]
         words += [int(value) for value in energies[low:high]]
     write_hex(folder / "peaks.hex", table)
     write_hex(folder / "energy.hex", words)
-    errors = off_peak(peaks, tracked)
-    misses = [error for error in errors if error != 0]
-    missed = [number for number, error in enumerate(errors) if error != 0]
-    listed = LISTED_OFF_PEAK.get(case.name, [])
+
+    missed = [number for number, (entry, error) in enumerate(zip(result.tracking, errors))
+              if entry.strobe and abs(error) > TRACKING_REACH]
+
+    # the peaks are written in 1/256 sample, which must not move a measurement across the reach
+    for number, (entry, at, ssb) in enumerate(zip(result.tracking, tracked, measured)):
+        written = abs(256 * at - int(np.floor(256 * true_peak(scenario, ssb) + 0.5))) / 256
+        if entry.strobe and (written > TRACKING_REACH) != (number in missed):
+            raise SystemExit(f"{case.name}: measurement {number} lies {written:.4f} sample from the written peak")
+    listed = LISTED_MISSES.get(case.name, [])
     if missed != listed:
-        raise SystemExit(f"{case.name}: the model misses the peak sample in measurements {missed}, "
-                         f"and {listed} are listed")
+        raise SystemExit(f"{case.name}: strobing measurements {missed} lie more than {TRACKING_REACH} sample "
+                         f"from the peak, and {listed} are listed")
     write_hex(folder / "listed.hex", [len(listed)] + listed)
-    return dict(case=case, config=config, result=result, peaks=peaks, tracked=tracked, misses=misses,
-                worst=max(errors, key=abs) if errors else 0, words=len(words))
+    settled = [error for entry, error in zip(result.tracking, errors) if entry.settled]
+    return dict(case=case, result=result, ssbs=ssbs, tracked=tracked, missed=missed,
+                strobes=sum(entry.strobe for entry in result.tracking),
+                worst=max(settled, key=abs) if settled else 0.0, words=len(words))
 
 
 def readme(rows):
@@ -193,31 +238,41 @@ def readme(rows):
         "Generated by ``model/track_vectors.py``; do not edit. Regenerate with",
         "``python3 model/track_vectors.py --out tests/cases/unit_track``.",
         "",
-        f"Each case is a scenario of P = {PERIOD_BINS} bins with {SEARCH_BURSTS} search bursts, "
-        f"{REFINE_BURSTS} refine burst",
-        f"and {TRACKING_BURSTS} tracking bursts at {SNR_DB:g} dB SNR, acquired by the block model. The clock error",
+        "Each case is a scenario acquired by the block model and followed through its",
+        "tracking bursts. The drift and crossing cases have P = 144 bins, 2 search bursts,",
+        f"1 refine burst and {TRACKING_BURSTS} tracking bursts at {SNR_DB:g} dB SNR. Their clock error",
         "stretches the period as ``make_cases.py`` does for short periods, so a burst",
-        f"drifts by {DRIFT_PER_PPM} samples for each ppm. The centre word is two lanes toward the",
+        f"drifts by {DRIFT_PER_PPM} samples for each ppm, and their centre word is two lanes toward the",
         "carrier offset where that lies beyond the outer lanes, and 0 otherwise. The first",
-        "peaks of the drift cases were set before the first run, spread over the fractions",
-        "of a sample. The crossing cases place the burst edge half way between tracking",
-        f"SSBs {CROSSING_MIDDLE} and {CROSSING_MIDDLE + 1}. The downward one starts in burst 1, so that no SSB begins",
-        "before input 0, and its search burst 0 holds noise alone.",
+        "peaks of the drift cases are spread over the fractions of a sample. The crossing",
+        f"cases place the burst edge half way between tracking SSBs {CROSSING_MIDDLE} and {CROSSING_MIDDLE + 1}. The",
+        "downward one starts in burst 1, so that no SSB begins before input 0, and its",
+        "search burst 0 holds noise alone.",
         "",
-        "The peak sample of an SSB is where the centre-lane correlation of the same",
-        "scenario without noise is largest. Off peak counts the model's tracking",
-        "measurements that are not on the peak sample of their SSB, with the worst",
-        "error in samples. Each of them stands as a listed miss in ``LISTED_OFF_PEAK``",
-        "of the generator, which stops when the model's misses differ from the list.",
+        "``early_strobe`` and ``late_drift`` are the reference error cases of the model's",
+        "self-test (seed 4 of the first and seed 3 of the second), and the ``grid_`` cases",
+        "are scenarios of its tracking grid at P = 88, 10 dB and 30 tracking bursts, named",
+        "by ppm, refine bursts, centre (0, -256 or +256) and the tenths of a sample of the",
+        "peak when tracking starts. These cases have lock threshold 0 and scale_shift 17,",
+        "so every settled measurement strobes.",
+        "",
+        "The true peak of an SSB is where its PSS correlation peaks in the scenario",
+        "(``true_peak`` in ``make_cases.py``). A strobing measurement more than",
+        f"{TRACKING_REACH} sample from it misses the strobe rule, and each such measurement stands",
+        "as a listed miss in ``LISTED_MISSES`` of the generator, which stops when the",
+        "model's misses differ from the list. Worst gives the largest error of a settled",
+        "measurement in samples.",
         "",
     ]
-    header = ["case", "purpose", "first peak", "word", "refined", "measurements", "SSBs", "off peak", "worst"]
+    header = ["case", "P", "R", "word", "refined", "start", "measurements", "strobes", "SSBs", "listed",
+              "worst", "purpose"]
     table = [header]
     for row in rows:
         case, result = row["case"], row["result"]
-        table.append([case.name, case.purpose, f"{case.first_peak:.3f}", f"0x{result.freq_word:04x}",
-                      str(result.refined_sample), str(len(row["tracked"])), str(len(row["peaks"])),
-                      str(len(row["misses"])), f"{row['worst']:+d}"])
+        table.append([case.name, str(case.config.period_bins), str(case.config.refine_bursts),
+                      f"0x{result.freq_word:04x}", str(result.refined_sample), f"{result.start_position / 256:.3f}",
+                      str(len(row["tracked"])), str(row["strobes"]), str(len(row["ssbs"])), str(len(row["missed"])),
+                      f"{row['worst']:+.3f}", case.purpose])
     widths = [max(len(line[i]) for line in table) for i in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
     lines += [rule, "  ".join(h.ljust(w) for h, w in zip(header, widths)).rstrip(), rule]
@@ -233,16 +288,22 @@ def readme(rows):
         "===========  ==================================================================",
         "file         words",
         "===========  ==================================================================",
-        "setup.hex    P, refine bursts, refined sample, refined frequency word, first",
-        "             tracking burst, bursts, number of measurements, number of SSBs",
-        "tracked.hex  the model's tracked sample of each measurement",
-        "peaks.hex    for each SSB in the tracking bursts its peak sample, the first",
+        "setup.hex    P, refine bursts R, refined sample, refined frequency word, first",
+        "             tracking burst, bursts, number of measurements, number of SSBs,",
+        "             start sample, lock threshold, scale_shift",
+        "tracked.hex  one word a measurement: the model's settled flag in bit 31, its",
+        "             strobe in bit 30 and the tracked sample in bits 27:0",
+        "peaks.hex    three words an SSB: its true peak times 256, rounded, the first",
         "             sample of its energy window and the window's length",
         "energy.hex   the centre-lane energies of the acquired root over the windows,",
         "             in the order of ``peaks.hex``",
         "listed.hex   the number of listed misses, then the number of each measurement",
-        "             that stands off the peak sample as a listed miss",
+        "             that stands as a listed miss",
         "===========  ==================================================================",
+        "",
+        "The refined sample is the best (sample, lane) of the refinement, and the start",
+        "sample the median of the winning lane's refine sums, from which the filter",
+        "starts. The generator checks the start sample against the model's start.",
         "",
     ]
     return "\n".join(lines)
@@ -250,7 +311,7 @@ def readme(rows):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--out", default="tests/cases/unit_track")
+    parser.add_argument("--out", default=str(ROOT / "tests/cases/unit_track"))
     args = parser.parse_args()
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -258,9 +319,9 @@ def main():
     for case in all_cases():
         row = write_case(out, case)
         rows.append(row)
-        print(f"{case.name:10s} word 0x{row['result'].freq_word:04x} refined {row['result'].refined_sample} "
-              f"measurements {len(row['tracked'])} SSBs {len(row['peaks'])} off peak {len(row['misses'])} "
-              f"worst {row['worst']:+d} energy words {row['words']}")
+        print(f"{case.name:20s} word 0x{row['result'].freq_word:04x} refined {row['result'].refined_sample} "
+              f"measurements {len(row['tracked'])} strobes {row['strobes']} SSBs {len(row['ssbs'])} "
+              f"listed {len(row['missed'])} worst {row['worst']:+.3f} energy words {row['words']}")
     (out / "README.rst").write_text(readme(rows))
     return 0
 

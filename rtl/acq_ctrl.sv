@@ -2,8 +2,9 @@
 // filter, capture passes and the STATUS words. A start loads the centre word and counts
 // decimated samples from the first odd input registered 3 cycles after that load pulse;
 // every delivered sample then carries its burst position and purpose to bin_comb. The
-// burst after the refinement loads the refined word after its sample 8 and starts the
-// filter, which places the tracked sample, the strobe window and the capture starts.
+// burst after the refinement has the winning lane's sums read back after its sample 4,
+// loads the refined word after its sample 8 and starts the filter, which places the
+// tracked sample, the strobe window and, once settled, the capture starts.
 module acq_ctrl (
   input  logic clk,
   input  logic test_mode,
@@ -48,6 +49,8 @@ module acq_ctrl (
   output logic [8:0] sample_address,
   output logic burst_first,
   output logic burst_last,
+  output logic refine_readback,
+  output logic track_settled,
   output logic track_enable,
   output logic [15:0] track_sample,
   output logic track_burst,
@@ -87,6 +90,8 @@ module acq_ctrl (
 
   localparam int BIN_MACROS = 5;
   localparam int LOAD_SAMPLE = 8;
+  // the last refine sums are written well before the settle burst's sample 4 is delivered
+  localparam int READBACK_SAMPLE = 4;
   localparam int LANE_STEP_SHIFT = 7;
 
   // An input registered this many cycles after the load pulse had its fe_valid at the pin
@@ -191,15 +196,18 @@ module acq_ctrl (
   logic [8:0] next_address;
   logic next_is_last;
   logic next_is_load;
+  logic next_is_readback;
   logic burst_end;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       next_is_last <= 1'b0;
       next_is_load <= 1'b0;
+      next_is_readback <= 1'b0;
     end else begin
       next_is_last <= next_sample == last_sample;
       next_is_load <= next_sample == 16'(LOAD_SAMPLE);
+      next_is_readback <= next_sample == 16'(READBACK_SAMPLE);
     end
   end
 
@@ -291,6 +299,7 @@ module acq_ctrl (
   logic [2:0] status_lane;
 
   assign settle_load = sample_event & next_is_load & (state == STATE_SETTLE) & ~abort_req;
+  assign refine_readback = sample_event & next_is_readback & (state == STATE_SETTLE) & ~start_req & ~abort_req;
   assign lane_offset = $signed({1'b0, refine_lane}) - $signed(4'(CENTRE_LANE));
   assign refined_word = centre_word + (16'(lane_offset) << LANE_STEP_SHIFT);
 
@@ -333,6 +342,7 @@ module acq_ctrl (
     .energy_centre(energy_centre),
     .energy_plus(energy_plus),
     .done(filter_done),
+    .settled(track_settled),
     .tracked_sample(track_sample),
     .tracked_wraps(tracked_wraps),
     .after_sample(after_sample),
@@ -383,7 +393,7 @@ module acq_ctrl (
     end else if (start_req || abort_req) begin
       cap_armed <= 1'b0;
     end else if (filter_done) begin
-      cap_armed <= 1'b1;
+      cap_armed <= track_settled;
       cap_burst <= next_track_burst ^ capture_early;
       cap_sample <= capture_sample;
     end else if (sample_event && cap_match) begin

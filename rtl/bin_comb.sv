@@ -3,8 +3,10 @@
 // block exponent and merged into its byte of the bin memories by one read-modify-write,
 // and the last burst keeps the first bin of largest energy. In a refine burst the lanes
 // of the winning root at the 12 samples around the winner are summed into u_comb, and in
-// tracking the centre-lane energies around the tracked sample are kept for the filter and
-// the tracked sample raises ts_strobe one cycle after its best_valid.
+// the settle burst the winning lane's 12 sums are read back twice for their median, the
+// filter's start. In tracking the centre-lane energies around the tracked sample are
+// kept for the filter, and the tracked sample of a settled filter raises ts_strobe one
+// cycle after its best_valid.
 module bin_comb (
   input  logic clk,
   input  logic test_mode,
@@ -28,7 +30,9 @@ module bin_comb (
   input  logic burst_first,
   input  logic burst_last,
 
-  // tracked sample
+  // start of tracking and tracked sample
+  input  logic refine_readback,
+  input  logic track_settled,
   input  logic track_enable,
   input  logic [15:0] track_sample,
   input  logic track_burst,
@@ -376,6 +380,41 @@ module bin_comb (
     end
   end
 
+  // Read-back of the winning lane's sums in the settle burst, twice from slot 0 up: the
+  // first pass sums them, the second finds their median. A slot is read on an even step
+  // and taken three steps later, as the refine steps take their reads.
+  localparam int SCAN_READS = 2 * WINDOW_SAMPLES;
+
+  logic scan_active;
+  logic [5:0] scan_step;
+  logic scan_read;
+  logic scan_take;
+  logic [4:0] scan_read_index;
+  logic [4:0] scan_take_index;
+  logic [3:0] scan_read_slot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_active <= 1'b0;
+      scan_step <= '0;
+    end else if (acq_start || acq_stop) begin
+      scan_active <= 1'b0;
+    end else if (refine_readback) begin
+      scan_active <= 1'b1;
+      scan_step <= '0;
+    end else if (scan_active) begin
+      scan_active <= scan_step != 6'(2 * SCAN_READS + 1);
+      scan_step <= scan_step + 6'd1;
+    end
+  end
+
+  assign scan_read = scan_active & ~scan_step[0] & (scan_step < 6'(2 * SCAN_READS));
+  assign scan_take = scan_active & scan_step[0] & (scan_step >= 6'd3);
+  assign scan_read_index = scan_step[5:1];
+  assign scan_take_index = 5'((scan_step - 6'd3) >> 1);
+  assign scan_read_slot = (scan_read_index >= 5'(WINDOW_SAMPLES)) ? 4'(scan_read_index - 5'(WINDOW_SAMPLES)) :
+                          scan_read_index[3:0];
+
   // E >> sigma and the saturating sum
   logic [31:0] scaled_lane;
   logic [32:0] lane_total;
@@ -403,7 +442,7 @@ module bin_comb (
       comb_cs <= 1'b0;
       comb_we <= 1'b0;
     end else begin
-      comb_cs <= read_step | sum_step;
+      comb_cs <= read_step | sum_step | scan_read;
       comb_we <= sum_step;
     end
   end
@@ -412,13 +451,14 @@ module bin_comb (
 
   clock_gate u_request_gate (
     .clk(clk),
-    .enable(read_step | sum_step),
+    .enable(read_step | sum_step | scan_read),
     .test_mode(test_mode),
     .gated_clk(request_clk)
   );
 
   always_ff @(posedge request_clk) begin
     if (read_step) comb_addr <= {2'b00, refine_base + 7'(read_lane)};
+    if (scan_read) comb_addr <= {2'b00, 7'(scan_read_slot * LANES) + 7'(refine_lane)};
     if (sum_step) begin
       comb_addr <= {2'b00, refine_base + 7'(write_lane)};
       comb_wdata <= lane_sum;
@@ -466,7 +506,63 @@ module bin_comb (
     end
   end
 
-  assign refine_position = {1'b0, window_start} + 17'(best_slot);
+  // Median of the winning lane's sums: the first slot at which the sums of the slots up
+  // to it reach half of all 12. A word is held first, since it leaves the memory after
+  // the falling edge.
+  logic held_take;
+  logic held_second;
+  logic [3:0] held_slot;
+  logic [31:0] held_word;
+  logic [35:0] scan_total;
+  logic [35:0] scan_part;
+  logic [35:0] part_next;
+  logic median_found;
+  logic median_before;
+  logic [3:0] median_slot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) held_take <= 1'b0;
+    else held_take <= scan_take;
+  end
+
+  logic scan_clk;
+
+  clock_gate u_scan_gate (
+    .clk(clk),
+    .enable(scan_take | held_take),
+    .test_mode(test_mode),
+    .gated_clk(scan_clk)
+  );
+
+  always_ff @(posedge scan_clk) begin
+    if (scan_take) begin
+      held_word <= comb_rdata;
+      held_second <= scan_take_index >= 5'(WINDOW_SAMPLES);
+      held_slot <= (scan_take_index >= 5'(WINDOW_SAMPLES)) ? 4'(scan_take_index - 5'(WINDOW_SAMPLES)) :
+                   scan_take_index[3:0];
+    end
+  end
+
+  assign part_next = ((held_slot == 4'd0) ? 36'd0 : scan_part) + {4'd0, held_word};
+  assign median_before = (held_slot != 4'd0) & median_found;
+
+  always_ff @(posedge scan_clk) begin
+    if (held_take && !held_second) scan_total <= ((held_slot == 4'd0) ? 36'd0 : scan_total) + {4'd0, held_word};
+    if (held_take && held_second) scan_part <= part_next;
+  end
+
+  always_ff @(posedge scan_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      median_found <= 1'b0;
+      median_slot <= '0;
+    end else if (held_take && held_second) begin
+      median_found <= median_before | ({part_next, 1'b0} >= {1'b0, scan_total});
+      if (!median_before && {part_next, 1'b0} >= {1'b0, scan_total}) median_slot <= held_slot;
+    end
+  end
+
+  // the filter starts from the median, the lane comes from the best (sample, lane)
+  assign refine_position = {1'b0, window_start} + 17'(median_slot);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) refine_sample <= '0;
@@ -555,7 +651,7 @@ module bin_comb (
       ts_strobe <= 1'b0;
     end else begin
       if (track_feed && centre_hit) begin
-        strobe_armed <= {1'b0, lane_energy[CENTRE]} >= threshold_scaled;
+        strobe_armed <= track_settled & ({1'b0, lane_energy[CENTRE]} >= threshold_scaled);
       end else if (best_valid) begin
         strobe_armed <= 1'b0;
       end
@@ -564,7 +660,8 @@ module bin_comb (
     end
   end
 
-  // reported energy of the tracked sample
+  // reported energy of the tracked sample, from the settled measurements alone, so that
+  // locked stands for a strobe
   logic [15:0] centre_scaled;
 
   assign centre_scaled = (|shift_out[31:16]) ? 16'hFFFF : shift_out[15:0];
@@ -573,7 +670,7 @@ module bin_comb (
 
   clock_gate u_measured_gate (
     .clk(clk),
-    .enable(acq_start | track_measured),
+    .enable(acq_start | (track_measured & track_settled)),
     .test_mode(test_mode),
     .gated_clk(measured_clk)
   );
@@ -585,7 +682,7 @@ module bin_comb (
     end else if (acq_start) begin
       tracked_energy <= '0;
       locked <= 1'b0;
-    end else if (track_measured) begin
+    end else if (track_measured && track_settled) begin
       tracked_energy <= centre_scaled;
       locked <= centre_scaled >= lock_threshold;
     end
@@ -605,6 +702,6 @@ module bin_comb (
     end
   end
 
-  assign busy = (|update_stage) | refine_active | (|bins_cs) | comb_cs;
+  assign busy = (|update_stage) | refine_active | scan_active | (|bins_cs) | comb_cs;
 
 endmodule

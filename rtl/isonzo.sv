@@ -170,6 +170,8 @@ module isonzo (
   logic [3:0] exponent;
   logic [15:0] refine_sample;
   logic [2:0] refine_lane;
+  logic refine_readback;
+  logic track_settled;
   logic track_measured;
   logic [31:0] energy_minus;
   logic [31:0] energy_centre;
@@ -229,6 +231,8 @@ module isonzo (
     .sample_address(sample_address),
     .burst_first(burst_first),
     .burst_last(burst_last),
+    .refine_readback(refine_readback),
+    .track_settled(track_settled),
     .track_enable(track_enable),
     .track_sample(track_sample),
     .track_burst(track_burst),
@@ -292,6 +296,8 @@ module isonzo (
     .sample_address(sample_address),
     .burst_first(burst_first),
     .burst_last(burst_last),
+    .refine_readback(refine_readback),
+    .track_settled(track_settled),
     .track_enable(track_enable),
     .track_sample(track_sample),
     .track_burst(track_burst),

@@ -1,10 +1,12 @@
 // Alpha-beta filter of the tracked peak position, one update per tracking burst.
 // Position p and drift d are kept in 1/256 sample modulo 4P * 256; keeping d modulo the
 // same period changes no later position. An update divides 256 (Ep - Em) by
-// E0 + |Ep - Em| with a restoring divider (8 quotient bits, one a cycle), forms the
-// innovation and the new p and d in a few more cycles, and publishes the next tracked
-// sample u, whether it lies outside the burst after the measured one, its successor and
-// the capture sample 18 cycles after the measure pulse.
+// E0 + |Ep - Em| with a restoring divider (8 quotient bits, one a cycle), reads the
+// quotient through the offset table, forms the innovation and the new p and d in a few
+// more cycles, and publishes the next tracked sample u, whether it lies outside the burst
+// after the measured one, its successor and the capture sample 18 cycles after the
+// measure pulse. The first FAST_MEASUREMENTS updates take the whole innovation into p,
+// and the first measurement strobes nothing and starts no capture.
 module track_filter (
   input  logic clk,
   input  logic test_mode,
@@ -23,6 +25,7 @@ module track_filter (
   input  logic [31:0] energy_plus,
 
   output logic done,
+  output logic settled,
   output logic [15:0] tracked_sample,
   output logic tracked_wraps,
   output logic [15:0] after_sample,
@@ -33,6 +36,7 @@ module track_filter (
 
   localparam int CAPTURE_LEAD = 130;
   localparam int QUOTIENT_BITS = 8;
+  localparam logic [1:0] FAST_MEASUREMENTS = 2'd3;
 
   typedef enum logic [3:0] {
     STEP_IDLE,
@@ -45,6 +49,7 @@ module track_filter (
     STEP_ADVANCE_WRAP,
     STEP_DRIFT,
     STEP_DRIFT_WRAP,
+    STEP_PLACE,
     STEP_ROUND,
     STEP_PUBLISH
   } step_t;
@@ -66,7 +71,7 @@ module track_filter (
     end else if (clear) begin
       step <= STEP_IDLE;
     end else if (init) begin
-      step <= STEP_ROUND;
+      step <= STEP_PLACE;
     end else if (measure) begin
       step <= STEP_TOTAL;
     end else begin
@@ -86,6 +91,7 @@ module track_filter (
         STEP_ADVANCE_WRAP: step <= STEP_DRIFT;
         STEP_DRIFT: step <= STEP_DRIFT_WRAP;
         STEP_DRIFT_WRAP: step <= STEP_ROUND;
+        STEP_PLACE: step <= STEP_ROUND;
         STEP_ROUND: step <= STEP_PUBLISH;
         default: step <= STEP_IDLE;
       endcase
@@ -97,7 +103,7 @@ module track_filter (
 
   clock_gate u_filter_gate (
     .clk(clk),
-    .enable(measure | init | (step != STEP_IDLE)),
+    .enable(measure | init | clear | (step != STEP_IDLE)),
     .test_mode(test_mode),
     .gated_clk(filter_clk)
   );
@@ -141,8 +147,32 @@ module track_filter (
     end
   end
 
-  // innovation i = u * 256 + e - p, into -M/2 .. M/2 - 1
-  logic signed [8:0] error;
+  // The offset table reads the measured offset |e| = 32 k + f as
+  // OFFSET[k] + ((OFFSET[k+1] - OFFSET[k]) * f) >> 5, in 1/256 sample.
+  logic [4:0] offset_fraction;
+  logic [8:0] offset_low;
+  logic [11:0] offset_step;
+  logic [8:0] offset;
+
+  assign offset_fraction = quotient[4:0];
+
+  always_comb begin
+    case (quotient[7:5])
+      3'd0: begin offset_low = 9'd0; offset_step = 12'(offset_fraction) * 12'd53; end
+      3'd1: begin offset_low = 9'd53; offset_step = 12'(offset_fraction) * 12'd32; end
+      3'd2: begin offset_low = 9'd85; offset_step = 12'(offset_fraction) * 12'd24; end
+      3'd3: begin offset_low = 9'd109; offset_step = 12'(offset_fraction) * 12'd23; end
+      3'd4: begin offset_low = 9'd132; offset_step = 12'(offset_fraction) * 12'd21; end
+      3'd5: begin offset_low = 9'd153; offset_step = 12'(offset_fraction) * 12'd26; end
+      3'd6: begin offset_low = 9'd179; offset_step = 12'(offset_fraction) * 12'd46; end
+      default: begin offset_low = 9'd225; offset_step = 12'(offset_fraction) * 12'd82; end
+    endcase
+  end
+
+  assign offset = offset_low + 9'(offset_step >> 5);
+
+  // innovation i = u * 256 + g - p, into -M/2 .. M/2 - 1
+  logic signed [9:0] error;
   logic signed [25:0] innovation;
   logic [23:0] position;
   logic [23:0] drift;
@@ -152,8 +182,8 @@ module track_filter (
     case (step)
       STEP_ERROR: begin
         if (total == 34'd0) error <= '0;
-        else if (negative) error <= -$signed({1'b0, quotient});
-        else error <= $signed({1'b0, quotient});
+        else if (negative) error <= -$signed({1'b0, offset});
+        else error <= $signed({1'b0, offset});
       end
       STEP_INNOVATION: begin
         innovation <= $signed({2'b00, centre_sample, 8'd0}) + 26'(error) - $signed({2'b00, position});
@@ -168,15 +198,35 @@ module track_filter (
     endcase
   end
 
-  // p + (i >>> 1) + d and d + (i >>> 3), each brought back into 0 .. M - 1
+  // updates since the start, held at FAST_MEASUREMENTS; one update settles the filter
+  logic [1:0] settle_count;
+  logic fast;
+
+  assign settled = settle_count != 2'd0;
+  assign fast = settle_count != FAST_MEASUREMENTS;
+
+  always_ff @(posedge filter_clk or negedge rst_n) begin
+    if (!rst_n) settle_count <= '0;
+    else if (init || clear) settle_count <= '0;
+    else if (step == STEP_DRIFT_WRAP && fast) settle_count <= settle_count + 2'd1;
+  end
+
+  // p + (i >>> 1) + d and d + (i >>> 3), each brought back into 0 .. M - 1; the first
+  // updates take the whole innovation into p and a quarter of it into d from the second
   logic signed [25:0] moved;
   logic signed [25:0] drift_next;
 
   always_ff @(posedge filter_clk) begin
     case (step)
       STEP_ADVANCE: begin
-        moved <= $signed({2'b00, position}) + (innovation >>> 1);
-        drift_next <= $signed({2'b00, drift}) + (innovation >>> 3);
+        if (!fast) begin
+          moved <= $signed({2'b00, position}) + (innovation >>> 1);
+          drift_next <= $signed({2'b00, drift}) + (innovation >>> 3);
+        end else begin
+          moved <= $signed({2'b00, position}) + innovation;
+          if (settle_count == 2'd0) drift_next <= $signed({2'b00, drift});
+          else drift_next <= $signed({2'b00, drift}) + (innovation >>> 2);
+        end
       end
       STEP_ADVANCE_WRAP: begin
         if (moved < 26'sd0) moved <= moved + $signed({2'b00, modulus});
@@ -202,17 +252,30 @@ module track_filter (
   assign drift_scaled = 23'(init_word) * 23'(isonzo_pkg::DRIFT_PER_LANE);
   assign drift_start = 16'(drift_scaled >>> 7);
 
-  // the refined sample stands for the middle of the refine bursts, (R + 3) / 2 bursts back
+  // the start sample stands for the middle of the refine bursts, (R + 3) / 2 bursts back
   assign lead = (22'($signed({1'b0, init_span})) * 22'(drift_start)) >>> 1;
-  assign position_start = $signed({2'b00, init_sample, 8'd0}) + 26'(lead);
+  // the start is taken at init and placed a cycle later
+  logic [15:0] start_sample;
+  logic signed [15:0] start_drift;
+  logic signed [21:0] start_lead;
 
   always_ff @(posedge filter_clk) begin
     if (init) begin
+      start_sample <= init_sample;
+      start_drift <= drift_start;
+      start_lead <= lead;
+    end
+  end
+
+  assign position_start = $signed({2'b00, start_sample, 8'd0}) + 26'(start_lead);
+
+  always_ff @(posedge filter_clk) begin
+    if (step == STEP_PLACE) begin
       if (position_start < 26'sd0) position <= 24'(position_start + $signed({2'b00, modulus}));
       else if (position_start >= $signed({2'b00, modulus})) position <= 24'(position_start - $signed({2'b00, modulus}));
       else position <= 24'(position_start);
-      if (drift_start < 16'sd0) drift <= modulus + 24'(drift_start);
-      else drift <= 24'(drift_start);
+      if (start_drift < 16'sd0) drift <= modulus + 24'(start_drift);
+      else drift <= 24'(start_drift);
     end else if (step == STEP_DRIFT_WRAP) begin
       if (moved >= $signed({2'b00, modulus})) position <= 24'(moved - $signed({2'b00, modulus}));
       else position <= 24'(moved);

@@ -10,6 +10,11 @@ module acq_ctrl_tb;
   localparam int SSB_CYCLES = 2500;
   localparam int MEASURES = 20;
   localparam int CAPTURE_LEAD = 130;
+  localparam int READBACK_SAMPLE = 4;
+  localparam int SLOTS = 12;
+
+  // offset table in 1/256 sample at |e| = 0, 32, 64 .. 256
+  localparam int OFFSET_TABLE [9] = '{0, 53, 85, 109, 132, 153, 179, 225, 307};
 
   // synthetic correlation peak of the crossing runs
   localparam real PEAK_ENERGY = 1048576.0;
@@ -57,6 +62,8 @@ module acq_ctrl_tb;
   logic [8:0] sample_address;
   logic burst_first;
   logic burst_last;
+  logic refine_readback;
+  logic track_settled;
   logic track_enable;
   logic [15:0] track_sample;
   logic track_burst;
@@ -108,7 +115,9 @@ module acq_ctrl_tb;
   int refine_bursts;
   int capture_bursts;
   int centre;
-  int refined;
+  int best_sample;
+  int start_sample;
+  int winner;
   int lane;
   int cadence;
   int settle;
@@ -157,6 +166,28 @@ module acq_ctrl_tb;
     return difference < 0 ? -quotient : quotient;
   endfunction
 
+  function automatic longint table_offset(longint measured);
+    longint size;
+    longint value;
+    size = measured < 0 ? -measured : measured;
+    value = OFFSET_TABLE[size >> 5] + (((OFFSET_TABLE[(size >> 5) + 1] - OFFSET_TABLE[size >> 5]) * (size & 31)) >> 5);
+    return measured < 0 ? -value : value;
+  endfunction
+
+  // p and d after measurement number count: the first three take the whole innovation,
+  // and d moves from the second on
+  task automatic filter_update(inout longint position, inout longint drift, input longint innovation,
+                               input int count, input longint modulus);
+    if (count < 3) begin
+      position = position + innovation + drift;
+      if (count > 0) drift = drift + (innovation >>> 2);
+    end else begin
+      position = position + (innovation >>> 1) + drift;
+      drift = drift + (innovation >>> 3);
+    end
+    position = (position % modulus + modulus) % modulus;
+  endtask
+
   // the specification's filter, run ahead over the energies that the bench will report
   task automatic model_filter();
     longint modulus;
@@ -167,12 +198,14 @@ module acq_ctrl_tb;
     longint word;
     longint at;
     longint u;
+    longint trial_position;
+    longint trial_drift;
     bit steered;
     steered = 0;
     modulus = longint'(samples) * 256;
     word = longint'($signed(16'((centre + (lane - CENTRE_LANE) * 128) & 16'hFFFF)));
     drift = (word * DRIFT_PER_LANE) >>> 7;
-    position = longint'(refined) * 256 + ((longint'(refine_bursts + 3) * drift) >>> 1);
+    position = longint'(start_sample) * 256 + ((longint'(refine_bursts + 3) * drift) >>> 1);
     position = (position % modulus + modulus) % modulus;
     at = longint'(settle + 1) * samples + ((position + 128) >> 8) % samples;
     for (int m = 0; m < MEASURES; m++) begin
@@ -182,12 +215,14 @@ module acq_ctrl_tb;
       if (crossing) begin
         for (int k = 0; k < 3; k++) track_energy[m][k] = peak_energy(at - 1 + k);
       end
-      // Steered measurements get the energies whose error leaves p exactly half a sample
+      // Steered measurements get the energies whose offset leaves p exactly half a sample
       // past a sample, where u must round up.
       if (steer && !steered) begin
-        for (int e = -128; e <= 128; e++) begin
-          innovation = wrapped(u * 256 + e - position, modulus);
-          if ((((position + (innovation >>> 1) + drift) % modulus + modulus) % modulus) % 256 == 128) begin
+        for (int e = -255; e <= 255; e++) begin
+          trial_position = position;
+          trial_drift = drift;
+          filter_update(trial_position, trial_drift, wrapped(u * 256 + table_offset(e) - position, modulus), m, modulus);
+          if (trial_position % 256 == 128) begin
             if (e < 0) track_energy[m] = '{-e, 256 + e, 0};
             else track_energy[m] = '{0, 256 - e, e};
             steered = 1;
@@ -195,13 +230,16 @@ module acq_ctrl_tb;
           end
         end
       end
-      error = measured_offset(track_energy[m][0], track_energy[m][1], track_energy[m][2]);
+      error = table_offset(measured_offset(track_energy[m][0], track_energy[m][1], track_energy[m][2]));
       innovation = wrapped(u * 256 + error - position, modulus);
-      position = ((position + (innovation >>> 1) + drift) % modulus + modulus) % modulus;
-      drift = drift + (innovation >>> 3);
+      filter_update(position, drift, innovation, m, modulus);
 
       // the next SSB lies one period on, in whichever burst its sample falls
       at = at + samples + wrapped(((position + 128) >> 8) - u, samples);
+    end
+    if (steer && !steered) begin
+      errors++;
+      $display("ERROR no measured offset leaves p half a sample past a sample");
     end
   endtask
 
@@ -256,6 +294,17 @@ module acq_ctrl_tb;
   int measures;
   int u_checked;
   int zero_checks;
+  bit placed_due;
+
+  // bin_comb's start: refine_sample is the best sample until the read-back ends whole, and
+  // noise once the settle burst's sample 8 has been delivered. In between it is the start
+  // sample throughout (held runs) or only in the cycle that delivers sample 8 (strict
+  // runs), with noise in the other cycles.
+  bit start_ready;
+  bit start_strict;
+  bit start_taken;
+  bit load_now;
+  int starts_apart;
 
   function automatic int burst_of(longint sample);
     return int'(sample / samples);
@@ -270,6 +319,13 @@ module acq_ctrl_tb;
   longint request_u;
   longint previous_u;
 
+  function automatic int m_of(input longint sample);
+    for (int k = 0; k < MEASURES; k++) begin
+      if (model_at[k] == sample) return k;
+    end
+    return -1;
+  endfunction
+
   // bin_comb's side: it compares the sample with the targets at its lane_valid, 37 cycles
   // after dec_valid, and measures at the sample after the tracked one
   task automatic emulate_measure(input longint sample);
@@ -280,6 +336,7 @@ module acq_ctrl_tb;
     if (!(sample_track && track_enable && sample_index == after_sample && sample_burst == after_burst)) return;
     u_checked++;
     check("tracked sample u", track_sample, (sample - 1) % samples);
+    check("track_settled at a measurement", track_settled, m_of(sample - 1) > 0);
     m = -1;
     for (int k = 0; k < MEASURES; k++) begin
       if (model_at[k] == sample - 1) m = k;
@@ -433,6 +490,8 @@ module acq_ctrl_tb;
         load_cycle = cycle;
         if (cycle == expected_load_cycle) begin
           check("refined fe_freq_word", fe_freq_word, (centre + (lane - CENTRE_LANE) * 128) & 16'hFFFF);
+          check("track_settled at the start of the filter", track_settled, 0);
+          placed_due = 1;
         end else begin
           check("start fe_freq_word", fe_freq_word, start_centre);
           waiting_zero = 1;
@@ -449,6 +508,12 @@ module acq_ctrl_tb;
         counting = 1;
         absolute = -1;
       end
+      // the filter's first result is u of the start sample
+      if (dut.filter_done && placed_due) begin
+        check("u of the start sample", track_sample, model_at[0] % samples);
+        placed_due = 0;
+      end
+
       if (dec_valid && counting) begin
         absolute++;
         if (burst_of(absolute) == settle && absolute % samples == 8) expected_load_cycle = cycle + 1;
@@ -456,16 +521,22 @@ module acq_ctrl_tb;
           errors++;
           $display("ERROR missing cap_start at %0t", $time);
         end
-        // A capture start can follow only a tracked sample that is known by then: the first
-        // from the load at sample 8 of the settle burst, later ones from the measurement
-        // before, two samples after its sample at least.
-        for (int m = 0; m < MEASURES; m++) begin
+        // Measurement 0 only places the filter, so captures start from measurement 1, on a
+        // tracked sample that the measurement before gave two samples after its own at least.
+        for (int m = 1; m < MEASURES; m++) begin
           if (absolute == model_at[m] - CAPTURE_LEAD && cap_issued < 2 * capture_bursts && !ssb_busy &&
-              absolute >= (m == 0 ? longint'(settle) * samples + 10 : model_at[m - 1] + 3)) begin
+              absolute >= model_at[m - 1] + 3) begin
             expect_cap = 1;
           end
         end
       end
+
+      // refine_sample for the rest of the cycle
+      load_now = dec_valid && counting && absolute == longint'(settle) * samples + 8;
+      if (!start_ready) refine_sample = 16'(best_sample);
+      else if (load_now || (!start_strict && !start_taken)) refine_sample = 16'(start_sample);
+      else refine_sample = $urandom();
+      if (load_now) start_taken = 1;
 
       if (cap_start) begin
         caps_seen++;
@@ -480,6 +551,61 @@ module acq_ctrl_tb;
         expect_cap = 0;
         cap_issued++;
         caps_in_run++;
+      end
+    end
+  end
+
+  // refine_readback pulses in the cycle that delivers sample 4 of the settle burst and in
+  // no other, and not with an ABORT or START in that cycle. Sampled at the rising edge,
+  // as bin_comb takes it.
+  int readbacks_seen;
+  bit readback_due;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      readback_due = dec_valid && counting && absolute == longint'(settle) * samples + READBACK_SAMPLE &&
+                     !abort_req && !start_req;
+      if (refine_readback !== readback_due) begin
+        errors++;
+        $display("ERROR refine_readback %b, expected %b, at sample %0d of burst %0d at %0t", refine_readback,
+                 readback_due, absolute % samples, burst_of(absolute), $time);
+      end
+      if (refine_readback) readbacks_seen++;
+    end
+  end
+
+  // bin_comb's read-back: 24 reads two cycles apart from refine_readback, cut by the
+  // acq_start or acq_stop of a START or ABORT
+  localparam int READBACK_CYCLES = 4 + 4 * SLOTS;
+
+  int streams_done;
+  int streams_cut;
+  bit stream_cut;
+
+  always @(posedge clk) begin
+    if (rst_n && (acq_start || acq_stop)) begin
+      stream_cut = 1;
+      start_ready = 0;
+    end
+  end
+
+  initial begin
+    streams_done = 0;
+    streams_cut = 0;
+    forever begin
+      @(posedge clk);
+      if (rst_n && refine_readback) begin
+        stream_cut = 0;
+        repeat (READBACK_CYCLES) begin
+          @(negedge clk);
+          if (stream_cut) break;
+        end
+        if (stream_cut) begin
+          streams_cut++;
+        end else begin
+          streams_done++;
+          start_ready = 1;
+        end
       end
     end
   end
@@ -522,20 +648,29 @@ module acq_ctrl_tb;
   // Runs
   //--------------------------------------------------------------------------
 
+  // best_sample stands for bin_comb's best (sample, lane) and start for the median of its
+  // sums. The inputs that stand for bin_comb's results hold until the next configuration,
+  // as bin_comb holds them, but for refine_sample.
   task automatic configure(input int bin_count, input int search, input int refine, input int capture,
-                           input int centre_word, input int refined_sample, input int refined_lane);
+                           input int centre_word, input int best, input int refined_lane, input int start);
     period = bin_count;
     samples = 4 * bin_count;
     search_bursts = search;
     refine_bursts = refine;
     capture_bursts = capture;
     centre = centre_word;
-    refined = refined_sample;
+    best_sample = best;
+    start_sample = start;
+    winner = (best / 4 + 1) % bin_count;
     lane = refined_lane;
     settle = search + refine;
     cap_issued = 0;
     caps_in_run = 0;
     closing = 0;
+    start_strict = ~start_strict;
+    start_taken = 0;
+    placed_due = 0;
+    if (start != best) starts_apart++;
     @(negedge clk);
     counting = 0;
     context_due = 0;
@@ -543,8 +678,8 @@ module acq_ctrl_tb;
     cfg_search_bursts = 4'(search - 1);
     cfg_refine_bursts = 4'(refine - 1);
     cfg_capture_bursts = 5'(capture);
-    refine_sample = 16'(refined_sample);
     refine_lane = 3'(refined_lane);
+    winner_bin = 14'(winner);
     model_filter();
   endtask
 
@@ -573,17 +708,20 @@ module acq_ctrl_tb;
     localparam int TRACKING = 12;
     localparam int BINS = 40;
     real edge_burst;
-    int refined_sample;
+    real middle;
+    int median;
     edge_burst = real'(SEARCH + REFINE + 1) + real'(TRACKING) / 2.0 + 0.5;
     crossing = 1;
     peak_drift = drift;
     peak_first = (drift < 0.0 ? -0.5 : real'(4 * BINS) - 0.5) - drift * edge_burst;
-    refined_sample = int'($floor(peak_first + drift * (real'(SEARCH) + real'(REFINE - 1) / 2.0) + 0.5));
-    refined_sample = (refined_sample % (4 * BINS) + 4 * BINS) % (4 * BINS);
+    middle = peak_first + drift * (real'(SEARCH) + real'(REFINE - 1) / 2.0);
+    median = int'($floor(middle + 0.5));
+    median = (median % (4 * BINS) + 4 * BINS) % (4 * BINS);
     ssb_errors = 0;
     off_peak = 0;
     cadence = 22;
-    configure(BINS, SEARCH, REFINE, 4, centre_word, refined_sample, CENTRE_LANE);
+    // the best sample 3 before the start, across the burst end in F
+    configure(BINS, SEARCH, REFINE, 4, centre_word, (median + 4 * BINS - 3) % (4 * BINS), CENTRE_LANE, median);
     last_ssb = settle;
     start();
     loads_expected++;
@@ -626,7 +764,7 @@ module acq_ctrl_tb;
     int status_faults;
     for (int j = 0; j < MEASURES; j++) track_energy[j] = '{$urandom_range(4000), 1000, $urandom_range(4000)};
     cadence = 22;
-    configure(40, 1, 1, 1, 16'h0080, 97, 5);
+    configure(40, 1, 1, 1, 16'h0080, 97, 5, 98);
     start();
     loads_expected++;
     wait (status_word1[2:0] == STATE_TRACK);
@@ -653,7 +791,7 @@ module acq_ctrl_tb;
     end
 
     fork
-      configure(40, 1, 1, 1, request_centre, 41, 2);
+      configure(40, 1, 1, 1, request_centre, 41, 2, 43);
     join_none
     do begin
       @(negedge clk);
@@ -674,6 +812,9 @@ module acq_ctrl_tb;
     close_run(name);
   endtask
 
+  int first_readbacks;
+  int first_cuts;
+
   initial begin
     rst_n = 1'b0;
     cadence = 21;
@@ -688,6 +829,7 @@ module acq_ctrl_tb;
     start_centre = '0;
     abort_req = 1'b0;
     winner_bin = 14'd17;
+    winner = 17;
     winner_energy = 6'd45;
     winner_root = 2'd2;
     exponent = 4'd3;
@@ -718,6 +860,12 @@ module acq_ctrl_tb;
     steer = 0;
     crossing = 0;
     closing = 0;
+    readbacks_seen = 0;
+    starts_apart = 0;
+    start_ready = 0;
+    start_strict = 0;
+    start_taken = 0;
+    placed_due = 0;
     for (int j = 0; j < MEASURES; j++) begin
       track_energy[j][0] = $urandom();
       track_energy[j][1] = $urandom();
@@ -733,8 +881,8 @@ module acq_ctrl_tb;
     repeat (5) @(negedge clk);
     check("owner after reset", mem_owner, OWNER_READBACK);
 
-    // A: full acquisition, the first capture in the settle burst (u < 130), two captures a pass
-    configure(40, 2, 2, 2, 16'hFF40, 20, 6);
+    // A: full acquisition, two captures a pass, the start sample one past the best sample
+    configure(40, 2, 2, 2, 16'hFF40, 20, 6, 21);
     start();
     wait_bursts(settle + 1);
     loads_expected++;
@@ -748,7 +896,7 @@ module acq_ctrl_tb;
     check("lane", status_word1[22:20], 6);
     check("root", status_word1[17:16], 2);
     check("exponent", status_word1[15:12], 3);
-    check("winner_bin", status_word2[13:0], 17);
+    check("winner_bin", status_word2[13:0], winner);
     check("winner_energy", status_word2[21:16], 45);
     check("tracked_energy", status_word4[31:16], 1234);
     check("acq_busy in tracking", acq_busy, 0);
@@ -767,10 +915,11 @@ module acq_ctrl_tb;
     check("track_enable after abort", track_enable, 0);
     check("word kept by abort", fe_freq_word, (centre + (lane - CENTRE_LANE) * 128) & 16'hFFFF);
 
-    // B: captures on bursts where u >= 130, lane 0, from idle at another cadence
+    // B: captures on bursts where u >= 130, lane 0, from idle at another cadence, the start
+    // sample two past the best sample
     cadence = 23;
     steer = 1;
-    configure(48, 2, 1, 1, 16'h0100, 150, 0);
+    configure(48, 2, 1, 1, 16'h0100, 150, 0, 152);
     steer = 0;
     start();
     loads_expected++;
@@ -784,7 +933,7 @@ module acq_ctrl_tb;
     // pushed across it to 0, 1, 2 ... by a later neighbour that is always the larger
     cadence = 22;
     for (int j = 0; j < MEASURES; j++) track_energy[j] = '{0, 1000, 4000};
-    configure(40, 1, 1, 0, 16'h1234, 159, 3);
+    configure(40, 1, 1, 0, 16'h1234, 156, 3, 159);
     start();
     loads_expected++;
     wait_bursts(settle + 1);
@@ -796,7 +945,7 @@ module acq_ctrl_tb;
 
     // C2: captures while the tracked sample crosses from the end of the burst to 0
     for (int j = 0; j < MEASURES; j++) track_energy[j] = '{0, 1000, 4000};
-    configure(40, 1, 1, 3, 16'h0042, 157, 3);
+    configure(40, 1, 1, 3, 16'h0042, 155, 3, 157);
     start();
     loads_expected++;
     wait_bursts(settle + 11);
@@ -819,7 +968,7 @@ module acq_ctrl_tb;
       counting = 0;
       wait (in_valid && in_odd);
       repeat (phase) @(negedge clk);
-      configure(40, 1, 1, 0, phase, 60, 3);
+      configure(40, 1, 1, 0, phase, 60, 3, 62);
       start();
       wait (counting && absolute >= 2);
       zero_checks++;
@@ -833,9 +982,56 @@ module acq_ctrl_tb;
       abort_req = 1'b0;
       counting = 0;
       repeat (phase * 7 + 3) @(negedge clk);
-      configure(40, 2, 1, 0, phase, 60, 3);
+      configure(40, 2, 1, 0, phase, 60, 3, 57);
       start();
       wait_bursts(1);
+    end
+
+    // I: an ABORT in the settle burst two samples before its sample 4, then one in the
+    // cycle that delivers sample 4; neither may read back or load the refined word. A third
+    // comes 20 cycles into the read-back, which it cuts, and the next run reads back whole.
+    // Last, a START in the cycle that delivers sample 4, which must not read back either,
+    // and whose search the ABORT ends.
+    for (int late = 0; late < 4; late++) begin
+      cadence = 22;
+      configure(40, 1, 1, 0, 16'h0040, 70, 3, 71);
+      first_readbacks = readbacks_seen;
+      first_cuts = streams_cut;
+      start();
+      if (late == 0) begin
+        wait (counting && absolute >= longint'(settle) * samples + READBACK_SAMPLE - 2);
+        repeat (3) @(negedge clk);
+      end else if (late == 2) begin
+        wait (readbacks_seen == first_readbacks + 1);
+        repeat (20) @(negedge clk);
+      end else begin
+        do @(negedge clk);
+        while (!(counting && absolute == longint'(settle) * samples + READBACK_SAMPLE - 1 &&
+                 odd_delay[DECIMATOR_DELAY - 2]));
+        @(negedge clk);
+        check("I: sample 4 delivered in the cycle of the request", dec_valid, 1);
+      end
+      if (late == 3) begin
+        counting = 0;
+        context_due = 0;
+        start_req = 1'b1;
+        start_centre = 16'(centre);
+        loads_expected++;
+        @(negedge clk);
+        start_req = 1'b0;
+        wait (counting && absolute >= 2);
+        repeat (5) @(negedge clk);
+        check("I3: state in the search after the START", status_word1[2:0], STATE_SEARCH);
+      end
+      abort_req = 1'b1;
+      counting = 0;
+      @(negedge clk);
+      abort_req = 1'b0;
+      repeat (2 * samples * 2 * cadence) @(negedge clk);
+      check($sformatf("I%0d: read-backs after the request", late), readbacks_seen, first_readbacks + (late == 2));
+      check($sformatf("I%0d: read-backs cut", late), streams_cut, first_cuts + (late == 2));
+      check($sformatf("I%0d: state after the ABORT", late), status_word1[2:0], STATE_IDLE);
+      check($sformatf("I%0d: track_enable after the ABORT", late), track_enable, 0);
     end
 
     // H: START or ABORT in the cycle before, of and after a measure pulse
@@ -849,7 +1045,10 @@ module acq_ctrl_tb;
     check("load pulses", loads_seen, loads_expected);
     check("tracking bursts checked", u_checked >= 25, 1);
     check("sample 0 phases", zero_checks, 42);
-    $display("acq_ctrl_tb: %0d loads, %0d captures, %0d tracked bursts, %0d checks", loads_seen, caps_seen, u_checked, checks);
+    check("read-backs driven whole or cut", streams_done + streams_cut, readbacks_seen);
+    check("runs whose start sample differs from the best sample", starts_apart >= 10, 1);
+    $display("acq_ctrl_tb: %0d loads, %0d read-backs (%0d cut), %0d captures, %0d tracked bursts, %0d starts apart from the best sample, %0d checks",
+             loads_seen, readbacks_seen, streams_cut, caps_seen, u_checked, starts_apart, checks);
     if (errors == 0) $display("acq_ctrl_tb PASS");
     else $error("acq_ctrl_tb FAIL, %0d errors", errors);
     $finish;

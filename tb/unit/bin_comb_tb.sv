@@ -8,6 +8,7 @@ module bin_comb_tb;
   localparam int LANES = FREQ_HYPOTHESES;
   localparam int CENTRE = CENTRE_LANE;
   localparam int MAX_BINS = 64;
+  localparam int SLOTS = 12;
 
   // sample timing after the context update, as freq_comb delivers them
   localparam int LANE_DELAY = 36;
@@ -35,6 +36,8 @@ module bin_comb_tb;
   logic [8:0] sample_address;
   logic burst_first;
   logic burst_last;
+  logic refine_readback;
+  logic track_settled;
   logic track_enable;
   logic [15:0] track_sample;
   logic track_burst;
@@ -76,22 +79,30 @@ module bin_comb_tb;
   logic [8:0] comb_addr;
   logic [31:0] comb_wdata;
   logic [31:0] comb_rdata;
+  logic [31:0] comb_memory_rdata;
   logic [31:0] unused_rdata1 [6];
 
   bin_comb dut (.*);
 
-  sram_512x32 u_bins0 (.clk, .cs0(bins_cs[0]), .we0(bins_we), .wmask0(bins_wmask), .addr0(bins_addr),
-                       .wdata0(bins_wdata), .rdata0(bins_rdata[0]), .cs1(1'b0), .addr1(9'd0), .rdata1(unused_rdata1[0]));
-  sram_512x32 u_bins1 (.clk, .cs0(bins_cs[1]), .we0(bins_we), .wmask0(bins_wmask), .addr0(bins_addr),
-                       .wdata0(bins_wdata), .rdata0(bins_rdata[1]), .cs1(1'b0), .addr1(9'd0), .rdata1(unused_rdata1[1]));
-  sram_512x32 u_bins2 (.clk, .cs0(bins_cs[2]), .we0(bins_we), .wmask0(bins_wmask), .addr0(bins_addr),
-                       .wdata0(bins_wdata), .rdata0(bins_rdata[2]), .cs1(1'b0), .addr1(9'd0), .rdata1(unused_rdata1[2]));
-  sram_512x32 u_bins3 (.clk, .cs0(bins_cs[3]), .we0(bins_we), .wmask0(bins_wmask), .addr0(bins_addr),
-                       .wdata0(bins_wdata), .rdata0(bins_rdata[3]), .cs1(1'b0), .addr1(9'd0), .rdata1(unused_rdata1[3]));
-  sram_512x32 u_bins4 (.clk, .cs0(bins_cs[4]), .we0(bins_we), .wmask0(bins_wmask), .addr0(bins_addr),
-                       .wdata0(bins_wdata), .rdata0(bins_rdata[4]), .cs1(1'b0), .addr1(9'd0), .rdata1(unused_rdata1[4]));
-  sram_512x32 u_comb (.clk, .cs0(comb_cs), .we0(comb_we), .wmask0(comb_wmask), .addr0(comb_addr),
-                      .wdata0(comb_wdata), .rdata0(comb_rdata), .cs1(1'b0), .addr1(9'd0), .rdata1(unused_rdata1[5]));
+  // The wrappers' clock gates open on their own chip select, as in the block.
+  sram_512x32 u_bins0 (.clk, .rst_n, .test_mode, .clk_en0(bins_cs[0]), .cs0(bins_cs[0]), .we0(bins_we),
+                       .wmask0(bins_wmask), .addr0(bins_addr), .wdata0(bins_wdata), .rdata0(bins_rdata[0]),
+                       .cs1(1'b0), .clk_en1(1'b0), .addr1(9'd0), .rdata1(unused_rdata1[0]));
+  sram_512x32 u_bins1 (.clk, .rst_n, .test_mode, .clk_en0(bins_cs[1]), .cs0(bins_cs[1]), .we0(bins_we),
+                       .wmask0(bins_wmask), .addr0(bins_addr), .wdata0(bins_wdata), .rdata0(bins_rdata[1]),
+                       .cs1(1'b0), .clk_en1(1'b0), .addr1(9'd0), .rdata1(unused_rdata1[1]));
+  sram_512x32 u_bins2 (.clk, .rst_n, .test_mode, .clk_en0(bins_cs[2]), .cs0(bins_cs[2]), .we0(bins_we),
+                       .wmask0(bins_wmask), .addr0(bins_addr), .wdata0(bins_wdata), .rdata0(bins_rdata[2]),
+                       .cs1(1'b0), .clk_en1(1'b0), .addr1(9'd0), .rdata1(unused_rdata1[2]));
+  sram_512x32 u_bins3 (.clk, .rst_n, .test_mode, .clk_en0(bins_cs[3]), .cs0(bins_cs[3]), .we0(bins_we),
+                       .wmask0(bins_wmask), .addr0(bins_addr), .wdata0(bins_wdata), .rdata0(bins_rdata[3]),
+                       .cs1(1'b0), .clk_en1(1'b0), .addr1(9'd0), .rdata1(unused_rdata1[3]));
+  sram_512x32 u_bins4 (.clk, .rst_n, .test_mode, .clk_en0(bins_cs[4]), .cs0(bins_cs[4]), .we0(bins_we),
+                       .wmask0(bins_wmask), .addr0(bins_addr), .wdata0(bins_wdata), .rdata0(bins_rdata[4]),
+                       .cs1(1'b0), .clk_en1(1'b0), .addr1(9'd0), .rdata1(unused_rdata1[4]));
+  sram_512x32 u_comb (.clk, .rst_n, .test_mode, .clk_en0(comb_cs), .cs0(comb_cs), .we0(comb_we), .wmask0(comb_wmask),
+                      .addr0(comb_addr), .wdata0(comb_wdata), .rdata0(comb_memory_rdata), .cs1(1'b0), .clk_en1(1'b0),
+                      .addr1(9'd0), .rdata1(unused_rdata1[5]));
 
   //--------------------------------------------------------------------------
   // Reference of the specification's arithmetic
@@ -108,8 +119,9 @@ module bin_comb_tb;
   int model_winner;
   longint burst_max [MAX_BINS];
   int burst_root [MAX_BINS];
-  longint refine_sum [12][LANES];
+  longint refine_sum [SLOTS][LANES];
   int window_first;
+  int model_lane;
 
   function automatic longint saturate32(longint value);
     return value > 64'hFFFF_FFFF ? 64'hFFFF_FFFF : value;
@@ -145,6 +157,20 @@ module bin_comb_tb;
     return best;
   endfunction
 
+  // the first slot k of a lane at which 2 (S_0 + ... + S_k) >= S_0 + ... + S_11
+  function automatic int median_slot(input int lane);
+    longint total;
+    longint part;
+    total = 0;
+    part = 0;
+    for (int j = 0; j < SLOTS; j++) total += refine_sum[j][lane];
+    for (int j = 0; j < SLOTS; j++) begin
+      part += refine_sum[j][lane];
+      if (2 * part >= total) return j;
+    end
+    return SLOTS;
+  endfunction
+
   //--------------------------------------------------------------------------
   // Stimulus
   //--------------------------------------------------------------------------
@@ -158,7 +184,7 @@ module bin_comb_tb;
   int measures_seen;
   longint expected_measure [3];
   bit expect_measure;
-  bit check_tracked;
+  int settled_measures;
 
   int checks = 0;
 
@@ -195,11 +221,12 @@ module bin_comb_tb;
 
   // deliver one sample: context now, lanes and best later, as the pipeline does
   task automatic deliver(input bit search, input bit refine, input bit track, input int index, input bit burst,
-                         input bit first, input bit last);
+                         input bit first, input bit last, input bit readback = 0);
     logic [31:0] sample_best;
     logic [1:0] sample_root;
     int word;
     @(negedge clk);
+    refine_readback = readback;
     sample_search = search;
     sample_refine = refine;
     sample_track = track;
@@ -212,6 +239,7 @@ module bin_comb_tb;
     burst_last = last;
     repeat (LANE_DELAY - 1) begin
       @(negedge clk);
+      refine_readback = 1'b0;
       lane_energy = {LANES{$urandom()}};
     end
     for (int r = 0; r < 3; r++) begin
@@ -263,15 +291,125 @@ module bin_comb_tb;
         check("energy_centre", energy_centre, expected_measure[1]);
         check("energy_plus", energy_plus, expected_measure[2]);
         expect_measure = 0;
-        check_tracked = 1;
-      end else if (check_tracked) begin
-        check("tracked_energy", tracked_energy,
-              (expected_measure[1] >> sigma) > 65535 ? 65535 : expected_measure[1] >> sigma);
-        check("locked", locked, ((expected_measure[1] >> sigma) >= threshold) ? 1 : 0);
-        check_tracked = 0;
       end
     end
   end
+
+  // Tracked energy and locked change only on settled measurements and are 0 after a
+  // start. Each edge checks them as the edge before left them, then takes what this
+  // edge does.
+  longint expected_tracked;
+  bit expected_locked;
+  int tracked_faults;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (tracked_energy !== 16'(expected_tracked) || locked !== expected_locked) begin
+        if (tracked_faults == 0) begin
+          $display("ERROR tracked_energy %0d and locked %b, expected %0d and %b at %0t", tracked_energy, locked,
+                   expected_tracked, expected_locked, $time);
+        end
+        tracked_faults++;
+      end
+      if (acq_start) begin
+        expected_tracked = 0;
+        expected_locked = 0;
+      end else if (track_measured && track_settled) begin
+        expected_tracked = (expected_measure[1] >> sigma) > 65535 ? 65535 : expected_measure[1] >> sigma;
+        expected_locked = expected_tracked >= threshold;
+        settled_measures++;
+      end
+    end
+  end
+
+  // u_comb requests, counted by phase, so that a request lost to another shows
+  typedef enum int {PHASE_OTHER, PHASE_REFINE, PHASE_READBACK} phase_t;
+
+  phase_t comb_phase;
+  int comb_reads [3];
+  int comb_writes [3];
+
+  always @(negedge clk) begin
+    if (rst_n && comb_cs) begin
+      if (comb_we) comb_writes[comb_phase]++;
+      else comb_reads[comb_phase]++;
+    end
+  end
+
+  // Read-back, sampled at each rising edge: 24 reads of the winning lane's sums, slots 0
+  // to 11 twice, two cycles apart, the first within 4 cycles of the pulse. A START or
+  // ABORT cuts it, and no read may come after the cycle that follows the cut. From
+  // MEDIAN_LATENCY cycles after the last read until the settle burst's sample 8,
+  // refine_sample must carry the median start.
+  localparam int READS = 2 * SLOTS;
+  localparam int MEDIAN_LATENCY = 6;
+
+  bit readback_open;
+  int pulse_cycle;
+  int cut_cycle;
+  int reads;
+  int last_read;
+  int stream_faults;
+  int median_expected;
+  int median_faults;
+
+  task automatic stream_check(input string name, input longint seen, input longint wanted);
+    if (seen != wanted) begin
+      if (stream_faults == 0) $display("ERROR read-back %s: %0d, expected %0d at %0t", name, seen, wanted, $time);
+      stream_faults++;
+    end
+  endtask
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (refine_readback) pulse_cycle = cycle;
+      if (comb_cs && !comb_we && comb_phase == PHASE_READBACK) begin
+        if (reads == 0) begin
+          stream_check("first read within 4 cycles of the pulse", cycle > pulse_cycle && cycle <= pulse_cycle + 4, 1);
+        end else begin
+          stream_check("cycles between reads", cycle - last_read, 2);
+        end
+        stream_check($sformatf("address of read %0d", reads), comb_addr, (reads % SLOTS) * LANES + model_lane);
+        if (cut_cycle >= 0) stream_check("read after the cycle that follows the cut", cycle <= cut_cycle + 1, 1);
+        last_read = cycle;
+        reads++;
+      end
+      if (readback_open && cut_cycle < 0 && reads == READS && cycle >= last_read + MEDIAN_LATENCY &&
+          refine_sample != 16'(median_expected)) begin
+        if (median_faults == 0) begin
+          $display("ERROR refine_sample %0d, the median of the sums is sample %0d, %0d cycles after the last read at %0t",
+                   refine_sample, median_expected, cycle - last_read, $time);
+        end
+        median_faults++;
+      end
+    end
+  end
+
+  // Through the read-back comb_rdata carries noise but in the cycle two after each read,
+  // where bin_comb takes the word, so that a word taken in any other cycle shows. The
+  // wrapper itself would hold the word until its next read.
+  logic [2:0] read_history;
+  logic rdata_noise;
+  logic [31:0] noise_word;
+
+  always @(negedge clk) begin
+    read_history = {read_history[1:0], comb_cs & ~comb_we};
+    rdata_noise = readback_open & ~read_history[2];
+    noise_word = $urandom();
+  end
+
+  assign comb_rdata = rdata_noise ? noise_word : comb_memory_rdata;
+
+  task automatic open_read_back();
+    comb_phase = PHASE_READBACK;
+    comb_reads[PHASE_READBACK] = 0;
+    comb_writes[PHASE_READBACK] = 0;
+    reads = 0;
+    pulse_cycle = -1000;
+    cut_cycle = -1;
+    median_expected = (window_first + median_slot(model_lane)) % (4 * period);
+    readback_open = 1;
+  endtask
 
   //--------------------------------------------------------------------------
   // Acquisition
@@ -346,25 +484,59 @@ module bin_comb_tb;
     check("winner_root", winner_root, model_root[model_winner]);
   endtask
 
-  // refine bursts over the window around the winner
-  task automatic refine(input int bursts, input bit saturate);
+  // Refine bursts over the window around the winner. SATURATE drives every lane of the
+  // winning root near 2^32, so all sums saturate and tie. WIDE does the same in the window
+  // but for slot WIDE_HOLE, which stays 0. CRAFTED gives lane crafted_lane of the winning
+  // root the energies crafted[slot], every other lane less than their largest, and each
+  // rival lane that largest at its slot. With sigma 0 and one burst the sums are those
+  // energies.
+  localparam int SHAPE_RANDOM = 0;
+  localparam int SHAPE_SATURATE = 1;
+  localparam int SHAPE_WIDE = 2;
+  localparam int SHAPE_CRAFTED = 3;
+  localparam int WIDE_HOLE = 5;
+
+  longint crafted [SLOTS];
+  int crafted_lane;
+  int rival_slots [$];
+  int rival_lanes [$];
+  int best_slot;
+
+  task automatic refine(input int bursts, input int shape);
     int samples;
     int slot;
-    int best_slot;
     int best_lane;
+    int root;
+    longint largest;
     samples = 4 * period;
+    root = model_root[model_winner];
     window_first = (4 * (model_winner - 1) + samples) % samples;
+    largest = 0;
+    foreach (crafted[j]) if (crafted[j] > largest) largest = crafted[j];
+    comb_phase = PHASE_REFINE;
+    comb_reads[PHASE_REFINE] = 0;
+    comb_writes[PHASE_REFINE] = 0;
     for (int burst = 0; burst < bursts; burst++) begin
       for (int s = 0; s < samples; s++) begin
         random_energies(0);
-        if (saturate) begin
-          for (int m = 0; m < LANES; m++) energies[model_root[model_winner]][m] = 32'hFFFF_FFFF - 32'($urandom_range(1, 0));
-        end
         slot = (s - window_first + samples) % samples;
+        if (shape == SHAPE_SATURATE || (shape == SHAPE_WIDE && slot < 12)) begin
+          for (int m = 0; m < LANES; m++) energies[root][m] = 32'hFFFF_FFFF - 32'($urandom_range(1, 0));
+        end
+        if (shape == SHAPE_WIDE && slot == WIDE_HOLE) begin
+          for (int m = 0; m < LANES; m++) energies[root][m] = '0;
+        end
+        if (shape == SHAPE_CRAFTED && slot < 12) begin
+          for (int m = 0; m < LANES; m++) begin
+            energies[root][m] = largest == 0 ? 32'd0 : 32'(longint'($urandom()) % largest);
+          end
+          energies[root][crafted_lane] = 32'(crafted[slot]);
+          foreach (rival_slots[k]) if (rival_slots[k] == slot) energies[root][rival_lanes[k]] = 32'(largest);
+        end
         if (slot < 12) begin
           for (int m = 0; m < LANES; m++) begin
             if (burst == 0) refine_sum[slot][m] = 0;
-            refine_sum[slot][m] = saturate32(refine_sum[slot][m] + (longint'(energies[model_root[model_winner]][m]) >> sigma));
+            refine_sum[slot][m] = saturate32(refine_sum[slot][m] + (longint'(energies[root][m]) >> sigma));
           end
         end
         deliver(0, 1, 0, s, 1'(burst), burst == 0, burst == bursts - 1);
@@ -382,25 +554,114 @@ module bin_comb_tb;
         end
       end
     end
-    check("refine_sample", refine_sample, (window_first + best_slot) % samples);
     check("refine_lane", refine_lane, best_lane);
+    if (shape == SHAPE_CRAFTED) begin
+      check("the crafted lane is the best lane", best_lane, crafted_lane);
+      for (int j = 0; j < 12; j++) check($sformatf("crafted sum %0d", j), refine_sum[j][crafted_lane], crafted[j]);
+    end
+    model_lane = best_lane;
+
+    // the first burst only writes, the later ones read and write each sum
+    check("u_comb reads in the refinement", comb_reads[PHASE_REFINE], 12 * LANES * (bursts - 1));
+    check("u_comb writes in the refinement", comb_writes[PHASE_REFINE], 12 * LANES * bursts);
+    comb_phase = PHASE_OTHER;
+  endtask
+
+  // The settle burst up to its sample 8: the winning lane's sums are read back twice from
+  // the pulse at sample 4, nothing is written, and at sample 8 refine_sample is the median.
+  int readbacks;
+  int cuts;
+
+  task automatic settle(input bit burst_id, input string name);
+    int slot;
+    open_read_back();
+    slot = median_slot(model_lane);
+    for (int s = 0; s <= 8; s++) begin
+      random_energies(0);
+      if (s == 8) check({name, ": refine_sample at sample 8"}, refine_sample, median_expected);
+      deliver(0, 0, 1, s, burst_id, 0, 0, s == 4);
+    end
+    readback_open = 0;
+    check({name, ": reads in the read-back"}, comb_reads[PHASE_READBACK], READS);
+    check({name, ": u_comb writes in the read-back"}, comb_writes[PHASE_READBACK], 0);
+    check({name, ": refine_lane after the read-back"}, refine_lane, model_lane);
+    comb_phase = PHASE_OTHER;
+    readbacks++;
+    $display("%s: winner bin %0d, lane %0d, best slot %0d, median slot %0d, start sample %0d of %0d", name,
+             model_winner, model_lane, best_slot, slot, median_expected, 4 * period);
+  endtask
+
+  // A read-back cut by a START or ABORT that bin_comb sees late cycles after its read
+  // number reads - 1, or in the cycle after the pulse with reads 0. It reads nothing
+  // after the cycle that follows the cut.
+  task automatic cut_read_back(input int reads_before, input bit by_start, input int late);
+    int waited;
+    open_read_back();
+    @(negedge clk);
+    refine_readback = 1'b1;
+    @(negedge clk);
+    refine_readback = 1'b0;
+    waited = 0;
+    while (reads < reads_before && waited < 8 * SLOTS) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (reads < reads_before) begin
+      check("reads before a cut", reads, reads_before);
+      readback_open = 0;
+      comb_phase = PHASE_OTHER;
+      return;
+    end
+    repeat (late) @(negedge clk);
+    if (by_start) acq_start = 1'b1;
+    else acq_stop = 1'b1;
+    cut_cycle = cycle;
+    @(negedge clk);
+    acq_start = 1'b0;
+    acq_stop = 1'b0;
+    repeat (4 * SLOTS) @(negedge clk);
+    readback_open = 0;
+    comb_phase = PHASE_OTHER;
+    check($sformatf("reads before the %s and in the cycle after it", by_start ? "START" : "ABORT"),
+          reads >= reads_before && reads <= reads_before + late + 1 && reads < READS, 1);
+    check("u_comb writes in a cut read-back", comb_writes[PHASE_READBACK], 0);
+    cuts++;
+  endtask
+
+  // One search burst that makes winner the winning bin, and one refine burst of the
+  // crafted sums, at sigma 0
+  task automatic crafted_run(input string name, input int winner, input int lane);
+    start_acquisition(40, 0, 100);
+    search(1, winner, 31);
+    check_bins();
+    check({name, ": winner bin"}, model_winner, winner);
+    crafted_lane = lane;
+    refine(1, SHAPE_CRAFTED);
+    settle(1'b1, name);
+    rival_slots.delete();
+    rival_lanes.delete();
   endtask
 
   // Tracking bursts with a fixed tracked sample u. The burst marks step after each
   // measurement, as the filter's would, and the centre energy of u is put on the
-  // threshold in even bursts and one under it in odd ones.
-  task automatic track(input int bursts, input int u, input bit burst_id);
+  // threshold in even bursts and one under it in odd ones. track_settled rises after
+  // measurement settle_from - 1, as the filter's would after its first update; 0 means
+  // settled throughout and -1 never.
+  task automatic track(input int bursts, input int u, input bit burst_id, input int settle_from);
     int samples;
     int after_position;
     bit after_next;
     bit on_threshold;
     bit sample_id;
     longint level;
+    int measured;
     samples = 4 * period;
     after_position = (u + 1) % samples;
     after_next = u == samples - 1;
     level = longint'(threshold) << sigma;
+    measured = 0;
     @(negedge clk);
+    track_settled = settle_from == 0;
     track_enable = 1'b1;
     track_sample = 16'(u);
     track_burst = burst_id;
@@ -417,7 +678,7 @@ module bin_comb_tb;
             expect_strobe = 0;
           end else begin
             energies[model_root[model_winner]][CENTRE] = 32'(on_threshold ? level : level - 1);
-            expect_strobe = on_threshold;
+            expect_strobe = on_threshold && track_settled;
           end
           strobes_expected += int'(expect_strobe);
         end
@@ -434,11 +695,14 @@ module bin_comb_tb;
         if (s == after_position && sample_id == after_burst) begin
           track_burst = ~track_burst;
           after_burst = ~after_burst;
+          measured++;
+          if (measured == settle_from) track_settled = 1'b1;
         end
       end
     end
     @(negedge clk);
     track_enable = 1'b0;
+    track_settled = 1'b0;
   endtask
 
   initial begin
@@ -457,6 +721,8 @@ module bin_comb_tb;
     sample_address = '0;
     burst_first = 1'b0;
     burst_last = 1'b0;
+    refine_readback = 1'b0;
+    track_settled = 1'b0;
     track_enable = 1'b0;
     track_sample = '0;
     track_burst = 1'b0;
@@ -476,31 +742,121 @@ module bin_comb_tb;
     strobes_expected = 0;
     measures_seen = 0;
     measures_expected = 0;
-    check_tracked = 0;
+    settled_measures = 0;
+    expected_tracked = 0;
+    expected_locked = 0;
+    tracked_faults = 0;
+    comb_phase = PHASE_OTHER;
+    comb_reads = '{default: 0};
+    comb_writes = '{default: 0};
+    readbacks = 0;
+    cuts = 0;
+    readback_open = 0;
+    read_history = '0;
+    pulse_cycle = -1000;
+    cut_cycle = -1;
+    last_read = -10;
+    reads = 0;
+    stream_faults = 0;
+    median_faults = 0;
+    crafted = '{default: 0};
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
 
-    // A: 60 bins, sigma 16; bins saturate, so the exponent steps and ties at 63 test the first maximum
+    // A: 60 bins, sigma 16; bins saturate, so the exponent steps and ties at 63 test the
+    // first maximum. Measurement 0 is on the threshold but not settled, so it neither
+    // strobes nor reports; then a settled one under the threshold and one on it. Two
+    // more bursts unsettled again must change nothing.
     start_acquisition(60, 16, 300);
     search(4, 37, 0);
     check_bins();
-    refine(2, 0);
-    track(3, 25, 1'b0);
+    refine(2, SHAPE_RANDOM);
+    settle(1'b0, "A, random sums");
+    track(3, 25, 1'b1, 1);
+    track(2, 25, 1'b1, -1);
 
-    // B: 40 bins, sigma 0, winner in bin 0 so the window wraps, and saturated sums tie
+    // B: 40 bins, sigma 0, winner in bin 0 so the window wraps, and every sum saturates at
+    // 2^32 - 1, so lane 0 wins and the median, slot 5, is sample 1. A read-back cut by an
+    // ABORT is followed by a whole one, then one cut by a START in its second pass.
     start_acquisition(40, 0, 40000);
     search(2, 0, 8);
     check_bins();
-    refine(3, 1);
+    refine(3, SHAPE_SATURATE);
+    settle(1'b1, "B, every sum 2^32 - 1");
+    cut_read_back(5, 0, 0);
+    settle(1'b1, "B, after a cut");
+    cut_read_back(17, 1, 1);
+
+    // a START in the cycle after the pulse
+    start_acquisition(40, 0, 40000);
+    search(1, 7, 31);
+    check_bins();
+    refine(1, SHAPE_RANDOM);
+    cut_read_back(0, 1, 0);
+
+    // B2: the wrapping window with random sums, then tracking settled after one measurement
+    start_acquisition(40, 2, 500);
+    search(2, 0, 8);
+    check_bins();
+    refine(2, SHAPE_RANDOM);
+    settle(1'b0, "B2, random sums");
+    track(3, 2, 1'b1, 1);
+
+    // W: sums at 2^32 - 1 but one at 0
+    start_acquisition(40, 0, 100);
+    search(1, 20, 8);
+    check_bins();
+    refine(2, SHAPE_WIDE);
+    settle(1'b1, "W, a hole in the widest sums");
+
+    // Crafted sums. M: a plateau whose median (slot 5) lies before its largest sum
+    // (slot 7), with lane 1 as large at slot 9 and lane 4 at slot 7, where lane 3 comes
+    // first in the order sample, lane.
+    crafted = '{0, 0, 10, 10, 10, 10, 10, 12, 0, 0, 0, 0};
+    rival_slots = '{9, 7};
+    rival_lanes = '{1, 4};
+    crafted_run("M, median inside a plateau", 20, 3);
+
+    // Z: every sum 0, slot 0
+    crafted = '{default: 0};
+    crafted_run("Z, every sum 0", 11, 0);
+
+    // L0: slot 0 at 2^32 - 1 outweighs the other eleven
+    crafted = '{default: 64'h1000_0000};
+    crafted[0] = 64'hFFFF_FFFF;
+    crafted_run("L0, a large slot 0", 30, 2);
+
+    // L11: slot 11 at 2^32 - 1 after eleven sums of 1, then slot 11 by a sum of 4 against 3
+    crafted = '{default: 1};
+    crafted[11] = 64'hFFFF_FFFF;
+    crafted_run("L11, a large slot 11", 25, 4);
+    crafted = '{3, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 4};
+    crafted_run("L11, slot 11 past half", 25, 1);
+
+    // H: slots 0 to 3 hold exactly half, so the median is slot 3, not slot 9
+    crafted = '{1, 0, 0, 4, 0, 0, 0, 0, 0, 5, 0, 0};
+    crafted_run("H, exactly half", 16, 4);
+
+    // F: every sum of lane 1 at 2^32 - 1, a total of 36 bits
+    crafted = '{default: 64'hFFFF_FFFF};
+    crafted_run("F, every sum 2^32 - 1 in lane 1", 5, 1);
+
+    // P1: winner P - 1, the window from 4P - 8 and the median at slot 9, sample 1
+    crafted = '{0, 0, 0, 0, 0, 0, 0, 0, 1, 4, 3, 0};
+    crafted_run("P1, window across the burst end from bin P - 1", 39, 1);
+
+    // Z0: winner 0, the window from 4P - 4 and the median at slot 4, sample 0
+    crafted = '{0, 0, 0, 1, 6, 1, 0, 0, 0, 0, 0, 0};
+    crafted_run("Z0, window across the burst end from bin 0", 0, 2);
 
     // C: the tracked sample at the end of a burst, so u+1 is sample 0 of the next
     start_acquisition(40, 3, 2000);
     search(1, 39, 8);
     check_bins();
-    track(2, 159, 1'b1);
+    track(2, 159, 1'b1, 0);
 
     // D: the tracked sample at 0, so u-1 is the last sample of the burst before
-    track(2, 0, 1'b1);
+    track(2, 0, 1'b1, 0);
 
     // F: moderate bins, so the halving and the kept root fields show
     start_acquisition(40, 6, 1);
@@ -511,12 +867,18 @@ module bin_comb_tb;
     start_acquisition(40, 20, 65535);
     search(1, 12, 8);
     check_bins();
-    track(2, 100, 1'b0);
+    track(2, 100, 1'b0, 0);
 
     repeat (50) @(negedge clk);
     check("strobes", strobes_seen, strobes_expected);
     check("measures", measures_seen, measures_expected);
-    $display("bin_comb_tb: %0d strobes, %0d measurements, %0d checks", strobes_seen, measures_seen, checks);
+    check("edges with a wrong tracked energy or locked", tracked_faults, 0);
+    check("u_comb requests outside the refinement and read-back", comb_reads[PHASE_OTHER] + comb_writes[PHASE_OTHER], 0);
+    check("faults in the read-back", stream_faults, 0);
+    check("cycles with refine_sample off the median after a read-back", median_faults, 0);
+    check("read-backs cut", cuts, 3);
+    $display("bin_comb_tb: %0d strobes, %0d measurements (%0d settled), %0d read-backs, %0d cut, %0d checks",
+             strobes_seen, measures_seen, settled_measures, readbacks, cuts, checks);
     if (errors == 0) $display("bin_comb_tb PASS");
     else $error("bin_comb_tb FAIL, %0d errors", errors);
     $finish;
