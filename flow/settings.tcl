@@ -48,13 +48,15 @@ set min_signal_layer met1
 set max_signal_layer met4
 set min_clock_layer met3
 
-# Placement
-set place_density 0.52
-# The placer's seed (its default is 1). The layout is a draw of the seed: on release 1.6's
-# netlist seeds 1, 2 and 4 left 1,000 to 3,100 gcell edges short in H2 east under
-# u_bins1 after global route, seed 6 left 317 at the west end of H2, and seed 5 left 149
-# and routed with no violation (runs r100 to r105)
-set place_seed 5
+# Placement. The target stays just above the cells' share of the free area, 52.2% with
+# release 1.7's netlist: below it the placer falls back to a uniform density and stops
+# swelling crowded cells after one round.
+set place_density 0.54
+# The placer's seed (its default is 1). The layout is a draw of the seed: on release
+# 1.7's netlist at the density above, seed 6 left 147 gcell edges short after global
+# route, seed 3 left 720, and seed 5 kept its crowded cells after one round of swelling
+# in placement (runs/r25_median_start.rst)
+set place_seed 6
 set fifo_padding 4
 set reset_leaf_sinks 24
 set reset_leaf_span 600.0
