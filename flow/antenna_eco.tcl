@@ -36,9 +36,27 @@ global_route -end_incremental
 detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
   -output_drc $::env(STAGE_OUT).drc.rpt -verbose 1
 
-# Nets that the new routes led round get their slew and load mended.
+# Nets that the new routes led round get their slew and load mended. An antenna buffer's
+# large input at the far end of a long wire stays on a weak driver where the layout's
+# extraction reads the net within the repair's margin: sign-off read 82.66 fF against
+# 81.49 and 1.52 ns at the buffer from a buf_1 (run r122). A buffer of drive 1 or 2 that
+# drives an antenna buffer takes drive 4 first.
 extract_corners $::env(STAGE_OUT).routed
 global_route -start_incremental
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match antenna_buffer* [$inst getName]]} continue
+  set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set source [$driver getInst]
+  if {[regexp {^sky130_fd_sc_hd__buf_[12]$} [[$source getMaster] getName]] && ![$source isDoNotTouch]} {
+    puts "Antenna: [$source getName] ([[$source getMaster] getName]) drives [$inst getName], sized to buf_4"
+    replace_cell [$source getName] sky130_fd_sc_hd__buf_4
+    foreach pin {A X} {
+      set wire [[[$source findITerm $pin] getNet] getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+  }
+}
 repair_design_every_net 1
 buffer_slow_sram_inputs
 detailed_placement

@@ -54,6 +54,11 @@ set spare_leaf_added 4
 set spare_leaf_reach 80.0
 # Share of the base's worst leaf transition up to which a leaf takes spare flops
 set spare_leaf_slew_share 0.97
+# Rise of a leaf's own estimated transition up to which it takes spare flops. The
+# placement's estimate misses the routed detour to a far flop: a two-sink leaf whose
+# estimate rose from 0.181 to 0.219 ns with one flop 60 um away read 151.8 ps at tt in
+# sign-off against 150 (run r122), where leaves that rose by 17% or less stayed under it.
+set spare_leaf_slew_rise 1.20
 # Extra distance, in um, of a scan link that is a register's output rather than a
 # chain buffer's net of its own
 set spare_shared_link_penalty 80.0

@@ -424,7 +424,8 @@ proc leaf_slew {net} {
 }
 
 # The nearest leaf within reach that takes the flop without a transition at its clock
-# pins worse than the worst leaf of the base; the flop's clock pin stays on it.
+# pins worse than the worst leaf of the base, or more than spare_leaf_slew_rise times
+# its own; the flop's clock pin stays on it.
 # A cluster's later flops try its first flop's leaf first, so that the shift path
 # between them stays on one clock branch.
 proc attach_leaf {flop x y {preferred ""}} {
@@ -445,8 +446,10 @@ proc attach_leaf {flop x y {preferred ""}} {
     $clock connect $net
     estimate_parasitics -placement
     set slew [leaf_slew $net]
-    if {$slew > $::leaf_slew_limit} {
-      note [format "Spares: %s refused by %s, clock transition %.3f ns over %.3f ns" [$flop getName] $name $slew $::leaf_slew_limit]
+    set own_limit [expr {[dict get $::base_slew $name] * $::spare_leaf_slew_rise}]
+    if {$slew > $::leaf_slew_limit || $slew > $own_limit} {
+      note [format "Spares: %s refused by %s, clock transition %.3f ns over %.3f ns" [$flop getName] $name $slew \
+        [expr {min($::leaf_slew_limit, $own_limit)}]]
       $clock disconnect
       continue
     }
