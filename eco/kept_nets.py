@@ -160,17 +160,20 @@ def main():
 
         # Synthesis may fold a kept bit into the gates that read it, as the AND of two
         # nets that those gates read together (the stored bit and the complement of halve
-        # for the top bit). Such a bit is given as the pair.
+        # for the top bit), or its complement as their OR (the stored bit's complement and
+        # halve). Such a bit is given as the pairs, each with its form.
         def pairs_of(value):
             pairs = set()
             for instance in cone.netlist.instances.values():
                 if cone.source(instance) or instance.master not in cone.outputs:
                     continue
-                nets = sorted({n for n in cone.inputs(instance).values() if n in candidates})
+                nets = sorted({n for n in cone.inputs(instance).values() if n in cone.values})
                 for i, a in enumerate(nets):
                     for b in nets[i + 1:]:
                         if cone.values[a] & cone.values[b] == value:
-                            pairs.add((a, b))
+                            pairs.add(("pair", a, b))
+                        elif cone.values[a] | cone.values[b] == (~value) & MASK:
+                            pairs.add(("orpair", a, b))
             return sorted(pairs)
 
         found = {}
@@ -181,14 +184,13 @@ def main():
             found[k] = (true, false)
             if not true and not false:
                 paired[k] = pairs_of(kept[k])
-                if len(paired[k]) != 1:
-                    raise NetlistError(f"no net carries kept_energy[{k}]"
-                                       + (f", and {len(paired[k])} pairs of nets do" if paired[k] else ""))
+                if not paired[k]:
+                    raise NetlistError(f"no net or pair of nets carries kept_energy[{k}]")
 
         # Every gate that reads the kept value's cone from outside it must read one of
         # the found nets, or else carry no stored energy bit (the byte and macro selects).
         chosen = {net for true, false in found.values() for net in true + false}
-        chosen |= {net for pairs in paired.values() for pair in pairs for net in pair}
+        chosen |= {net for pairs in paired.values() for _, *pair in pairs for net in pair}
         upstream = set()
         for net in chosen:
             upstream |= cone.fan_in(net)
@@ -236,11 +238,13 @@ def main():
                     for net in nets:
                         if not derived(net, bit_nets):
                             print(f"kept {k} {polarity} {net}", file=report)
-                for a, b in paired.get(k, []):
-                    print(f"kept {k} pair {a} {b}", file=report)
+                for form, a, b in paired.get(k, []):
+                    print(f"kept {k} {form} {a} {b}", file=report)
         for k in range(ENERGY_BITS):
             if k in paired:
-                print(f"kept_energy[{k}]: the AND of {' and '.join(paired[k][0])}")
+                forms = [f"the AND of {a} and {b}" if form == "pair" else f"the NOR of {a} and {b}"
+                         for form, a, b in paired[k]]
+                print(f"kept_energy[{k}]: {', '.join(forms)}")
             else:
                 print(f"kept_energy[{k}]: {' '.join(found[k][0]) or '-'} / inverted {' '.join(found[k][1]) or '-'}")
     except NetlistError as error:

@@ -190,25 +190,34 @@ proc buffered_source {net} {
 }
 
 # The load net of a base register's a22o hold multiplexer, which every bit of the
-# register's word shares. The routed repair may buffer it between the bits; the first
-# bit's net is then taken, once both are seen to repeat one net.
+# register's word shares. Synthesis may put the hold term (the register's output, or a
+# buffer's copy of it, with the hold enable) on either pin pair, so the load term is the
+# other pair. The routed repair may buffer the load between the bits; the first bit's net
+# is then taken, once both are seen to repeat one net.
 proc load_of {word} {
-  set loads {}
+  set terms {}
   foreach bit {0 1} {
     set model [flop [format $word $bit]]
     set driver [[pin_net $model D] getFirstOutput]
     if {$driver eq "NULL"} { error "[$model getName]/D has no driver" }
     set gate [$driver getInst]
     set master [[$gate getMaster] getName]
-    if {![string match *__a22o_* $master] || [pin_net $gate A2] ne [pin_net $model Q]} {
+    set output [buffered_source [pin_net $model Q]]
+    set pair_a [list [pin_net $gate A1] [pin_net $gate A2]]
+    set pair_b [list [pin_net $gate B1] [pin_net $gate B2]]
+    set hold_a [expr {[lsearch -exact [lmap net $pair_a { buffered_source $net }] $output] >= 0}]
+    set hold_b [expr {[lsearch -exact [lmap net $pair_b { buffered_source $net }] $output] >= 0}]
+    if {![string match *__a22o_* $master] || $hold_a == $hold_b} {
       error "[$model getName]/D is not the a22o hold mux of its enable ($master)"
     }
-    lappend loads [pin_net $gate B1]
+    lappend terms [expr {$hold_a ? $pair_b : $pair_a}]
   }
-  if {[lindex $loads 0] ne [lindex $loads 1] && [buffered_source [lindex $loads 0]] ne [buffered_source [lindex $loads 1]]} {
-    error "the bits of $word have different loads"
+  foreach net [lindex $terms 0] {
+    foreach other [lindex $terms 1] {
+      if {$net eq $other || [buffered_source $net] eq [buffered_source $other]} { return $net }
+    }
   }
-  lindex $loads 0
+  error "the bits of $word have different loads"
 }
 
 #----------------------------------------------------------------------------
@@ -254,16 +263,16 @@ lassign $leak leak0 leak1
 #----------------------------------------------------------------------------
 
 # The nets of kept_energy come from the netlist by simulation: a true net carries the
-# bit, a false net its complement, and a pair of nets that the gates reading the bit
-# read together carries it as their AND.
+# bit, a false net its complement, a pair of nets that the gates reading the bit read
+# together carries it as their AND, and an OR pair its complement as their OR.
 set channel [open $::env(KEPT_NETS)]
 set kept_found [dict create]
 set kept_pairs [dict create]
 foreach line [split [string trim [read $channel]] \n] {
   lassign $line word bit polarity name other
-  if {$word ne "kept" || $polarity ni {true false pair}} { error "cannot read '$line' in $::env(KEPT_NETS)" }
-  if {$polarity eq "pair"} {
-    dict set kept_pairs $bit [list [net_named $name] [net_named $other]]
+  if {$word ne "kept" || $polarity ni {true false pair orpair}} { error "cannot read '$line' in $::env(KEPT_NETS)" }
+  if {$polarity in {pair orpair}} {
+    dict lappend kept_pairs $bit [list $polarity [net_named $name] [net_named $other]]
   } else {
     dict lappend kept_found $bit,$polarity [net_named $name]
   }
@@ -271,9 +280,14 @@ foreach line [split [string trim [read $channel]] \n] {
 close $channel
 set kept_base $kept_found
 set kept_buffered [dict create]
-dict for {k pair} $kept_pairs {
-  lassign $pair first second
-  dict set kept_found $k,false [list [gate nand2_2 bin_leak_kept_pair_n_$k [list A $first B $second Y]]]
+dict for {k pairs} $kept_pairs {
+  if {[dict exists $kept_found $k,true] || [dict exists $kept_found $k,false]} continue
+  lassign [lindex $pairs 0] form first second
+  if {$form eq "pair"} {
+    dict set kept_found $k,false [list [gate nand2_2 bin_leak_kept_pair_n_$k [list A $first B $second Y]]]
+  } else {
+    dict set kept_found $k,true [list [gate nor2_2 bin_leak_kept_pair_$k [list A $first B $second Y]]]
+  }
 }
 for {set k 0} {$k < 6} {incr k} {
   if {![dict exists $kept_found $k,true] && ![dict exists $kept_found $k,false]} { error "no net of kept_energy\[$k\]" }
@@ -354,11 +368,17 @@ set result(5) [gate mux2_2 bin_leak_r5 [list A0 $high_agree A1 [kept 5] S $borro
 # nets read the register. A net of the complement gets an inverter behind it.
 set stage3_flop [flop {u_bin_comb.update_stage\[3\]$_DFF_PP0_}]
 set stage3 [pin_net $stage3_flop Q]
+# The kept registers lie across the spare clusters, so their enable takes a spare buffer
+# at the middle of the result gates: update_stage[3] alone read 129.9 fF against 115.4 and
+# 1.67 ns at their enables in sign-off (run r124).
+set kept_points {}
+for {set k 0} {$k < 6} {incr k} { lappend kept_points [source_of $result($k)] }
+set kept_enable [gate buf_2 bin_leak_kept_enable [list A $stage3 X] [centroid $kept_points]]
 set patch_cells {}
 # The top bit ends the borrow chain, the longest path, so it takes the nearest flop first.
 for {set k 5} {$k >= 0} {incr k -1} {
   lassign [source_of $result($k)] x y
-  set register [register kept_energy\[$k\] sedfxtp_2 $x $y [list D $result($k) DE $stage3] 0]
+  set register [register kept_energy\[$k\] sedfxtp_2 $x $y [list D $result($k) DE $kept_enable] 0]
   set q [pin_net $register Q]
   if {[dict exists $kept_base $k,true]} {
     foreach net [dict get $kept_base $k,true] {
@@ -378,19 +398,30 @@ for {set k 5} {$k >= 0} {incr k -1} {
     }
   }
   # A gate that reads both nets of a pair reads the bit as their AND, so both of its
-  # pins take the register, whose AND with itself is the bit.
+  # pins take the register, whose AND with itself is the bit. Both pins of a gate that
+  # reads an OR pair take the register's complement.
   if {[dict exists $kept_pairs $k]} {
-    lassign [dict get $kept_pairs $k] first second
-    set readers {}
-    foreach iterm [net_loads $first] {
-      set inst [$iterm getInst]
-      if {[lsearch -exact $::used $inst] >= 0} continue
-      foreach other [$inst getITerms] {
-        if {[$other getNet] eq $second} { lappend readers $iterm $other }
+    foreach pair [dict get $kept_pairs $k] {
+      lassign $pair form first second
+      set readers {}
+      foreach iterm [net_loads $first] {
+        set inst [$iterm getInst]
+        if {[lsearch -exact $::used $inst] >= 0} continue
+        foreach other [$inst getITerms] {
+          if {[$other getNet] eq $second} { lappend readers $iterm $other }
+        }
       }
+      if {[llength $readers] == 0} { error "no gate reads both nets of a pair of kept_energy\[$k\]" }
+      if {$form eq "pair"} {
+        set target $q
+      } else {
+        if {![info exists register_n($k)]} {
+          set register_n($k) [gate inv_2 bin_leak_kept_register_nor_$k [list A $q Y]]
+        }
+        set target $register_n($k)
+      }
+      foreach iterm $readers { join_pin $iterm $target }
     }
-    if {[llength $readers] == 0} { error "no gate reads both nets of kept_energy\[$k\]" }
-    foreach iterm $readers { join_pin $iterm $q }
   }
 }
 
