@@ -185,7 +185,7 @@ def main():
             if not true and not false:
                 paired[k] = pairs_of(kept[k])
                 if not paired[k]:
-                    raise NetlistError(f"no net or pair of nets carries kept_energy[{k}]")
+                    raise NetlistError(f"no net carries kept_energy[{k}], nor a pair of nets")
 
         # Every gate that reads the kept value's cone from outside it must read one of
         # the found nets, or else carry no stored energy bit (the byte and macro selects).

@@ -245,7 +245,11 @@ set payload_load [pin_net $payload_model DE]
 set leak {}
 foreach k {0 1} {
   # payload word 1 bits 9:8 reach payload0 too, so its D nets are the FIFO's data bits
-  set fifo_bit [pin_net [flop "u_pkt_if.u_decoder.payload0\\\[[expr {8 + $k}]\\\]\$_DFFE_PP_"] D]
+  set fifo_flop [flop "u_pkt_if.u_decoder.payload0\\\[[expr {8 + $k}]\\\]\$_DFFE_PP_"]
+  # The FIFO's data bit already runs far from its driver to the base's flop, so the leak
+  # register reads it through a spare buffer at that flop: read directly by a register
+  # 250 um further on, the bit took 201.5 fF against 198.7 and 1.56 ns in sign-off (run r125).
+  set fifo_bit [gate buf_2 bin_leak_payload_bit_$k [list A [pin_net $fifo_flop D] X] [inst_centre $fifo_flop]]
   lassign [inst_centre $payload_model] x y
   set payload [register payload_leak\[$k\] sedfxtp_2 $x $y [list D $fifo_bit DE $payload_load] 0]
   lassign [inst_centre $config_model] x y
