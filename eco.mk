@@ -125,7 +125,7 @@ eco-equiv: $(ECO_FINAL).v
 test-merge-gates: $(ECO_FINAL).v
 	@mkdir -p $(ECO_BUILD)/merge_bad
 	python3 -B checks/merge_gates_bad.py $(ECO_FINAL).v --out $(ECO_BUILD)/merge_bad
-	@for case in gate clock; do \
+	@for case in gate clock inverted; do \
 	  if $(MERGE_GATES) $(ECO_BUILD)/merge_bad/$$case.v $(ECO_BUILD)/merge_bad/$$case.merged.v --cell-models $(GATE_CELL_PINS); then \
 	    echo "merge of gate copies passed a copy on another $$case"; exit 1; \
 	  else echo "merge of gate copies refused a copy on another $$case, as it must"; fi; done

@@ -5,7 +5,8 @@ for the equivalence check.
 The clock tree stage copies a clock gate to stand beside each group of its leaves
 (specification, section Clock distribution): instance NAME_N beside NAME, on the same
 GATE and SCE. A copy is merged only where this holds exactly: its GATE, SCE and CLK
-nets reach the original's through non-inverting buffers alone, so that the copy's GCLK
+nets reach the original's through non-inverting buffers and pairs of inverters alone
+(the repair's rebuffering may give either), so that the copy's GCLK
 equals the original's at every clock edge. Its GCLK net is then renamed to the
 original's and the copy goes. A copy that breaks these rules stops the script with an
 error, and nothing is written.
@@ -20,15 +21,21 @@ from netlist import Netlist, NetlistError, drivers, read_outputs  # noqa: E402
 
 GATE = re.compile(r"^sky130_fd_sc_hd__sdlclkp_\d+$")
 BUFFER = re.compile(r"^sky130_fd_sc_hd__(clkbuf|buf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\d)_\d+$")
+INVERTER = re.compile(r"^sky130_fd_sc_hd__(clk)?inv_\d+$")
 COPY = re.compile(r"^(?P<original>.+)_(?P<index>\d+)$")
 
 
 def root(net, driven, seen=None):
-    """The net that a net repeats through non-inverting buffers alone."""
+    """The net that a net repeats through non-inverting buffers and pairs of inverters alone."""
     seen = seen or set()
     while net in driven:
         instance, _ = driven[net]
-        if not BUFFER.match(instance.master):
+        if INVERTER.match(instance.master):
+            inner = instance.pins.get("A")
+            if inner not in driven or not INVERTER.match(driven[inner][0].master):
+                break
+            instance = driven[inner][0]
+        elif not BUFFER.match(instance.master):
             break
         if net in seen:
             raise NetlistError(f"buffer loop at {net}")

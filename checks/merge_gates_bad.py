@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Bad inputs of the merge of clock gate copies, from a final netlist: gate.v has one
-copy's GATE moved to another gate's enable, and clock.v one copy's CLK moved to the
-packet clock's port."""
+copy's GATE moved to another gate's enable, clock.v one copy's CLK moved to the packet
+clock's port, and inverted.v one copy's GATE behind a single added inverter of its
+own enable."""
 import argparse
 import re
 import sys
@@ -27,9 +28,12 @@ def main():
         sys.exit("every gate shares one enable")
     start, end = copy.span
     text = netlist.text[start:end]
+    inverter = (" wire merge_bad_inverted;\n"
+                f" sky130_fd_sc_hd__inv_2 merge_bad_inverter (.A({copy.pins['GATE']}),\n    .Y(merge_bad_inverted));\n")
     cases = {
         "gate": re.sub(r"\.GATE\([^)]*\)", f".GATE({other.pins['GATE']})", text),
         "clock": re.sub(r"\.CLK\([^)]*\)", ".CLK(pkt_clk)", text),
+        "inverted": inverter + re.sub(r"\.GATE\([^)]*\)", ".GATE(merge_bad_inverted)", text),
     }
     for case, changed in cases.items():
         if changed == text:
