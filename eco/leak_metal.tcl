@@ -439,6 +439,29 @@ set stage4_flop [register update_stage\[4\] sdfrtp_2 $x $y [list D $stage3] 1]
 set stage4 [pin_net $stage4_flop Q]
 set stage1 [pin_net [flop {u_bin_comb.update_stage\[1\]$_DFF_PP0_}] Q]
 set stage2 [pin_net [flop {u_bin_comb.update_stage\[2\]$_DFF_PP0_}] Q]
+# A scan input that reads update_stage[3] through the repair's buffers, with functional
+# loads beside it, stays on update_stage[3] itself when those buffers move to
+# update_stage[4]; moved with them, it took the chain past the seven flops between the
+# two registers (run r126's scan shift check).
+proc scan_pins_behind {net depth} {
+  set found {}
+  foreach load [net_loads $net] {
+    set inst [$load getInst]
+    if {[[$load getMTerm] getName] eq "SCD"} {
+      if {$depth > 0} { lappend found $load }
+      continue
+    }
+    if {[lsearch -exact $::used $inst] >= 0} continue
+    if {![regexp {__(clk)?buf_|__dlygate|__dlymetal|__clkdlybuf} [[$inst getMaster] getName]]} continue
+    foreach pin [$inst getITerms] {
+      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+        lappend found {*}[scan_pins_behind [$pin getNet] [expr {$depth + 1}]]
+      }
+    }
+  }
+  return $found
+}
+set stage3_scan [scan_pins_behind $stage3 0]
 set busy_gates {}
 set moving {}
 foreach iterm [net_loads $stage3] {
@@ -453,6 +476,10 @@ foreach iterm [net_loads $stage3] {
 }
 if {[llength $busy_gates] != 1} { error "[llength $busy_gates] gates read update_stage\[3\] with an earlier stage, not one busy gate" }
 foreach iterm $moving { join_pin $iterm $stage4 }
+foreach iterm $stage3_scan {
+  join_pin $iterm $stage3
+  note "ECO: [[$iterm getInst] getName]/SCD stays on update_stage\[3\]"
+}
 set busy_n [gate nor2_2 bin_leak_busy_n [list A $stage3 B $stage4 Y]]
 set busy [gate inv_2 bin_leak_busy [list A $busy_n Y]]
 join_pin [lindex $busy_gates 0] $busy
