@@ -5,6 +5,29 @@ A release is named by its commit in the project's records, because tags are not
 kept in every clone of the project. Only a commit whose clean-checkout ``make
 signoff`` passed is named. Each commit named below is in the project's history.
 
+Release 1.7
+-----------
+
+Release 1.7 mends the start of tracking and lays both revisions out again
+(``runs/r25_median_start.rst``). Its candidate signed off in runs r123 and
+r127, but no clean-checkout ``make signoff`` of it has run, so it is not named.
+The filter now starts from the median of the winning lane's refine sums, which
+stands in the middle of the plateau that a drifting peak leaves, rather than
+from the largest sum. Its first measurement places it and sends no strobe and
+starts no capture, its first three updates take the whole innovation, and the
+measured offset is read through a table, so that small offsets are not read
+short (specification, section Tracking and the strobe). STATUS locked and the
+tracked energy change from the second measurement on, so locked stands for a
+strobe. In the model's tracking grid of 480 scenarios the strobing measurements
+more than 0.6 sample from the PSS peak fell from 436 to 46 (listed), so the
+strobe target stays open in ``signoff/pending`` (``strobe_peak``).
+
+The netlist grew by 720 cells, past the placer's target density, so the target
+is now 0.54 and the placer seed 6. The antenna and spare stages now leave more
+room to sign-off's extraction, and the leaky revision's change finds the kept
+bit that synthesis now folds into an OR of two nets and buffers the kept
+registers' enable and the leak field's data bit.
+
 Release 1.6
 -----------
 

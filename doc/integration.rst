@@ -177,7 +177,10 @@ of a burst. The first tracking measurement after a START only places the
 tracking filter and sends no strobe, so the first strobe comes with the second
 SSB after the settle burst. The tracked sample is the decimated sample nearest
 the PSS peak, or either sample where the peak lies within 0.1 sample of the
-half-way point between two samples.
+half-way point between two samples, but in 46 of the 13,920 strobing
+measurements of the model's tracking grid (1 to 10 ppm, 10 dB), where it lies
+up to 0.744 sample from the peak and the strobe comes one decimated sample (43
+cycles) early or late.
 
 Timing budgets
 --------------

@@ -986,10 +986,12 @@ sign-off's ``power_mw`` on a layout of that step, with its breakdown by part.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 5808154, the tracking across burst starts and the
-staged clock crossings of release 1.6 (sections Tracking and the strobe and
-Clock crossings). Releases 1.3 to 1.5 were frozen at commit 32849e4, the power
-recovery of release 1.3 (section Power), and release 1.2 at commit 76c0176. A later change needs a reason
+The RTL is frozen at commit 04ddb15, the start of tracking from the median of
+the refine sums of release 1.7 (section Tracking and the strobe). Release 1.6
+was frozen at commit 5808154, the tracking across burst starts and the staged
+clock crossings (sections Tracking and the strobe and Clock crossings),
+releases 1.3 to 1.5 at commit 32849e4, the power recovery of release 1.3
+(section Power), and release 1.2 at commit 76c0176. A later change needs a reason
 from a report, a review or a failing test, and the ECO revision's change stands
 as a patch beside the frozen sources.
 

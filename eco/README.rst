@@ -68,11 +68,14 @@ whose pins changed lose their wires and are routed again on met1 to met4. The
 nets that carry the halved value are found by ``kept_nets.py``, which simulates
 the base netlist on random words and compares every net of the bin update's
 cone with ``kept_energy`` as the RTL defines it. Where synthesis folded a bit into
-the gates that read it, the finder gives the pair of nets whose AND is the bit
-(``kept_energy[5]`` of release 1.6's base is the AND of the stored bit 5 and the
-complement of ``halve``, read by one and3 and one a21o). The change then makes
-the bit from the pair with a spare nand2 and an inverter, and joins both of the
-pair's pins of each reading gate to the kept register. Everything else is found by
+the gates that read it, the finder gives the pairs of nets whose AND is the bit
+or whose OR is its complement. In release 1.6's base ``kept_energy[5]`` was the
+AND of the stored bit 5 and the complement of ``halve``, read by one and3 and
+one a21o; in release 1.7's it is the NOR of ``halve`` and the stored bit's
+complement, read by an o21bai and a nor3b. The change makes the bit from the
+first pair with a spare nand2 and an inverter, or a spare nor2, and joins both
+of a pair's pins of each reading gate to the kept register, or to its
+complement for an OR pair. Everything else is found by
 name and by structure: the registers of the same configuration word give the
 hold multiplexer's load net and the place of a new register, and the busy gate
 is the one load of ``update_stage[3]`` that reads stages 1 and 2 as well.

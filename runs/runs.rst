@@ -118,6 +118,24 @@ r106   bf47a71   sign-off FAIL, slew     48,459 placed   +0.230  0.0     0.107  
 r107   bf47a71   ECO stopped             -               -       -       -      -          -    -        ``r24_tracking_fifo.rst``
 r108   0241802   sign-off PASS, record   48,460 placed   +0.223  0.0     0.107  149        0    572,896  ``r24_tracking_fifo.rst``
 r109   0241802   sign-off PASS, ECO      48,460 placed   +0.223  0.0     0.107  -          0    572,896  ``r24_tracking_fifo.rst``
+r110   -         global route, seed 5    40,361          -       -       -      3,457      -    -        ``r25_median_start.rst``
+r111   -         global route, seed 6    40,361          -       -       -      1,627      -    -        ``r25_median_start.rst``
+r112   -         global route, seed 5    40,458          -       -       -      3,608      -    -        ``r25_median_start.rst``
+r113   -         global route, seed 6    40,458          -       -       -      1,798      -    -        ``r25_median_start.rst``
+r114   -         global route, seed 5    39,760          -       -       -      3,365      -    -        ``r25_median_start.rst``
+r115   -         global route, seed 6    39,760          -       -       -      6,789      -    -        ``r25_median_start.rst``
+r116   -         clock tree, seed 5      39,337          -       -       -      -          -    -        ``r25_median_start.rst``
+r117   -         clock tree, seed 6      39,337          -       -       -      -          -    -        ``r25_median_start.rst``
+r118   9b1fa9c   clock tree, seed 5      38,614          -       -       -      -          -    -        ``r25_median_start.rst``
+r119   -         placement, seed 5       39,337          -       -       -      -          -    -        ``r25_median_start.rst``
+r120   -         final layout, seed 6    39,337          -       -       -      147 short  0    -        ``r25_median_start.rst``
+r121   -         global route, seed 3    39,337          -       -       -      720 short  -    -        ``r25_median_start.rst``
+r122   d4022a6   sign-off FAIL, base     -               -       -       -      147 short  0    -        ``r25_median_start.rst``
+r123   e832ddc   sign-off PASS, record   50,632 placed   +0.055  0.0     0.100  147 short  0    583,983  ``r25_median_start.rst``
+r124   -         sign-off FAIL, ECO      -               -       -       -      -          0    -        ``r25_median_start.rst``
+r125   -         sign-off FAIL, ECO      -               -       -       -      -          0    -        ``r25_median_start.rst``
+r126   f611acc   ECO scan check FAIL     50,632 placed   +0.096  0.0     0.100  -          0    583,983  ``r25_median_start.rst``
+r127   bd5766c   sign-off PASS, ECO      50,632 placed   +0.096  0.0     0.100  -          0    583,983  ``r25_median_start.rst``
 =====  ========  ======================  ==============  ======  ======  =====  =========  ===  =======  ===========================
 
 Cell counts are all cells of the synthesized netlist, the nine macros included.
