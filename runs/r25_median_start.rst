@@ -198,5 +198,6 @@ eight chains and the four-state simulation. The
 hand-off views of both revisions were built and read back (``make views-only``,
 13 read-back steps passed on each), and the integration notes' insertion table
 was generated from the base's (``make insertion-doc``). No clean-checkout
-``make signoff`` or ``signoff run --release`` was run. CI on a clean clone of
-commit e7a8b66 with an empty HOME passed its 10 steps in 764 s.
+``make signoff`` or ``signoff run --release`` was run. CI on clean clones with
+an empty HOME passed its 10 steps on commit e7a8b66 (764 s) and on commit
+b4b5ac7, the records of this run (570 s).
