@@ -173,14 +173,12 @@ no cell in one pass starts a second one around a centre 15 kHz higher or lower.
 In tracking, ``ts_strobe`` pulses 47 core cycles after the ``fe_valid`` of input
 ``2u + 1``, where ``u`` is the tracked sample, once for each SSB whose tracked
 energy clears the lock threshold, also where the peak drifts across the start
-of a burst. The first tracking measurement after a START only places the
-tracking filter and sends no strobe, so the first strobe comes with the second
+of a burst. The first three tracking measurements after a START only place the
+tracking filter and send no strobe, so the first strobe comes with the fourth
 SSB after the settle burst. The tracked sample is the decimated sample nearest
 the PSS peak, or either sample where the peak lies within 0.1 sample of the
-half-way point between two samples, but in 46 of the 13,920 strobing
-measurements of the model's tracking grid (1 to 10 ppm, 10 dB), where it lies
-up to 0.744 sample from the peak and the strobe comes one decimated sample (43
-cycles) early or late.
+half-way point between two samples. This holds wherever only noise lies under
+the PSS, as at every SSB period of the standard (5 ms or more).
 
 Timing budgets
 --------------

@@ -166,7 +166,7 @@ word  bits     field                meaning
                                     pass, 5 DMRS pass, 6 tracking
 1     7:4      burst                bursts done in the present state, modulo 16
 1     8        locked               the last tracking measurement strobed (0
-                                    from START until measurement 1)
+                                    from START until measurement 3)
 1     9        cell_valid           word 3 holds a cell ID
 1     10       ssb_valid            word 4 holds an SSB index
 1     15:12    exponent             block exponent of the search
@@ -181,7 +181,7 @@ word  bits     field                meaning
 3     25:16    cell_id              N_ID
 4     2:0      ssb_index            SSB index with the half-frame bit (bit 2)
 4     31:16    tracked_energy       E0 >> sigma of the last tracking
-                                    measurement from measurement 1 on,
+                                    measurement from measurement 3 on,
                                     saturated to 16 bits (0 from START until
                                     then)
 ====  =======  ===================  ==============================================

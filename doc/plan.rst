@@ -203,9 +203,9 @@ sample ``4P - 1`` is sample 0 of the burst after. After the measurement
   0, 53, 85, 109, 132, 153, 179, 225, 307
 - ``i = u * 256 + g - p``, the innovation, taken modulo ``4P * 256`` into the
   range ``-4P * 128 .. 4P * 128 - 1``
-- in measurements 0 to 2 after the start, ``p = p + i + d``, and in measurements
-  1 and 2 also ``d = d + (i >>> 2)``
-- from measurement 3 on, ``p = p + (i >>> 1) + d`` and ``d = d + (i >>> 3)``,
+- in measurements 0 to 2 after the start, ``p = p + i + d``, where measurements
+  1 and 2 first set ``d = d + (i >>> 2)``
+- from measurement 3 on, ``d = d + (i >>> 3)`` and then ``p = p + (i >>> 1) + d``,
   modulo ``4P * 256`` for ``p``
 
 ``e`` reads about half of a small offset and reaches half a sample just beyond
@@ -216,25 +216,31 @@ tracking grid (reference model, section Tracking), so that ``g`` reads the
 offset itself.
 Read raw, ``e`` left the filter lagging a drifting peak. The first three measurements take the whole
 innovation, so that a start up to a sample off is removed at once, and a drift
-error of up to half a lane (0.066 sample a burst) within two more.
+error of up to half a lane (0.066 sample a burst) within two more. Each
+measurement steps ``p`` on by the drift that it has just corrected. Stepped on
+by the old drift, a first measurement that read a peak about a sample away 0.2
+sample too far left the next position that far ahead and the drift short for
+several bursts.
 
-Measurement 0 only places the filter. From measurement 1 on, ``ts_strobe``
+Measurements 0 to 2 only place the filter. From measurement 3 on, ``ts_strobe``
 pulses for one cycle a fixed ``STROBE_LATENCY`` cycles after the decimator
 delivered sample ``u``, when ``(E0 >> sigma) >= lock_threshold``. The latency is
 the pipeline depth, at most 56 cycles, and does not depend on data. The
 testbench measures it from the ``fe_valid`` of input ``2u+1``, which also counts
 the decimator's fixed delay. STATUS ``locked`` and the tracked energy change
-from measurement 1 on, so both read 0 from a START until then, and ``locked``
+from measurement 3 on, so both read 0 from a START until then, and ``locked``
 is set exactly where the last measurement strobed.
 
 The strobe is meant for the sample nearest the PSS peak, and either sample where
 the peak lies within 0.1 sample of the half-way point, so a tracked sample at
-most 0.6 sample from the peak meets it. The three energies scatter about the
-table even without noise, by a few hundredths of a sample and in some bursts by
-more than 0.1, so where the peak passes a half sample the filter can keep the
-far sample a burst too long. The model's self-test holds every strobing
-measurement of its tracking grid to 0.6 sample, and lists those that the
-scatter moves further (reference model, section Tracking).
+most 0.6 sample from the peak meets it. That holds wherever nothing but noise
+lies under the PSS, which is so at every SSB period of the standard (2,400 bins
+and more). At a test period shorter than an SSB (137 bins), the SSS and PBCH of
+each SSB lie under the next SSB's PSS and move its correlation peak by up to
+0.14 sample from the PSS timing, which no measure of that correlation can see.
+The model's self-test holds every strobing measurement of its tracking grid to
+0.6 sample both ways and lists the measurements that such overlap moves further
+(reference model, section Tracking).
 
 SSB capture and identification
 ------------------------------
@@ -242,8 +248,8 @@ SSB capture and identification
 Capture
 ~~~~~~~
 
-The SSB is captured at 3.84 Msps on a strobing tracking measurement, so never on
-measurement 0. The PSS symbol
+The SSB is captured at 3.84 Msps on every tracking measurement from measurement
+3 on, whatever its energy. The PSS symbol
 begins with the input that follows the delivery of the decimated sample 130
 samples before the tracked sample, counted in time, so it lies in the burst
 before the tracked sample's where ``u`` is below 130. Symbol ``l`` (0..3) is the

@@ -264,9 +264,10 @@ def divide_toward_zero(numerator, denominator):
     return quotient if (numerator >= 0) == (denominator > 0) else -quotient
 
 
-# The first measurement only places the filter: no strobe and no capture on it. The first
-# FAST_MEASUREMENTS take the whole innovation into p, and d a quarter of it from the second.
-SETTLE_MEASUREMENTS = 1
+# The first SETTLE_MEASUREMENTS only place the filter: no strobe and no capture on them. The
+# first FAST_MEASUREMENTS take the whole innovation into p, and d a quarter of it from the
+# second. The new d steps p on from each measurement.
+SETTLE_MEASUREMENTS = 3
 FAST_MEASUREMENTS = 3
 # offset table: the measured offset |e| = 32 k reads as OFFSET_TABLE[k] / 256 sample
 OFFSET_TABLE = (0, 53, 85, 109, 132, 153, 179, 225, 307)
@@ -320,12 +321,12 @@ def track(centre_energies, start_position, freq_word, first_burst, bursts, confi
         offset = linear_offset(measured)
         innovation = (u * 256 + offset - position + modulus // 2) % modulus - modulus // 2
         if count >= FAST_MEASUREMENTS:
-            position = (position + (innovation >> 1) + drift) % modulus
             drift += innovation >> 3
+            position = (position + (innovation >> 1) + drift) % modulus
         else:
-            position = (position + innovation + drift) % modulus
             if count > 0:
                 drift += innovation >> 2
+            position = (position + innovation + drift) % modulus
         count += 1
 
         # the next SSB lies one period on, in whichever burst its sample falls

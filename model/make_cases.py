@@ -20,7 +20,8 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 ROOT = Path(__file__).resolve().parent.parent
 
-from isonzo_model import FREQ_HYPOTHESES, LANE_STEP_WORD, Config, bin_words, lane_offsets, nco_words, run  # noqa: E402
+from isonzo_model import (FREQ_HYPOTHESES, LANE_STEP_WORD, SETTLE_MEASUREMENTS, Config, bin_words,  # noqa: E402
+                          lane_offsets, nco_words, run)
 from scenario import Scenario  # noqa: E402
 
 LANE_HZ = 7500.0
@@ -66,7 +67,7 @@ def all_cases():
         Case("acquire", "full acquisition, one capture a pass",
              Config(period_bins=256, search_bursts=2, refine_bursts=1, capture_bursts=1, scale_shift=16,
                     lock_threshold=2, cadence=22),
-             short_period(256, 7, offset_hz=-7000.0, cell_id=517, ssb_index=1, half_frame=1, pss_start=600,
+             short_period(256, 9, offset_hz=-7000.0, cell_id=517, ssb_index=1, half_frame=1, pss_start=600,
                           snr_db=10.0, rms_lsb=200.0, seed=3)),
         Case("drift", "+10 ppm reference, peak followed over many short bursts (design review R1)",
              Config(period_bins=144, search_bursts=2, refine_bursts=1, scale_shift=15, lock_threshold=4, cadence=22,
@@ -80,12 +81,12 @@ def all_cases():
         Case("lowsnr", "one capture alone picks a wrong cell group, two capture bursts a pass (design review R4)",
              Config(period_bins=256, search_bursts=2, refine_bursts=1, capture_bursts=2, scale_shift=16,
                     lock_threshold=1, cadence=22),
-             short_period(256, 10, offset_hz=2500.0, cell_id=731, ssb_index=2, half_frame=0, pss_start=1050,
-                          snr_db=-7.0, rms_lsb=200.0, seed=110)),
+             short_period(256, 12, offset_hz=2500.0, cell_id=731, ssb_index=2, half_frame=0, pss_start=1050,
+                          snr_db=-7.0, rms_lsb=200.0, seed=102)),
         Case("timing", "half a decimated sample of timing error and two paths (design review R5)",
              Config(period_bins=256, search_bursts=2, refine_bursts=1, capture_bursts=1, scale_shift=16,
                     lock_threshold=2, cadence=22),
-             short_period(256, 7, offset_hz=-1200.0, cell_id=908, ssb_index=3, half_frame=1, pss_start=801,
+             short_period(256, 9, offset_hz=-1200.0, cell_id=908, ssb_index=3, half_frame=1, pss_start=801,
                           snr_db=10.0, rms_lsb=200.0, paths=[(0.0, 1.0), (3.0, 0.5 * np.exp(2.0j))], seed=8)),
         # Seven bursts would give both captures, but at seven and eight the START after the
         # testbench's core reset falls between an even and an odd input, and the testbench
@@ -101,7 +102,7 @@ def all_cases():
         Case("residual", "1.75 kHz off the nearest lane, full acquisition",
              Config(period_bins=256, search_bursts=2, refine_bursts=1, capture_bursts=1, scale_shift=16,
                     lock_threshold=2, cadence=22),
-             short_period(256, 8, offset_hz=LANE_HZ + 1750.0, cell_id=250, ssb_index=1, half_frame=0,
+             short_period(256, 10, offset_hz=LANE_HZ + 1750.0, cell_id=250, ssb_index=1, half_frame=0,
                           pss_start=1250, snr_db=10.0, rms_lsb=200.0, seed=10)),
         Case("weak", "weak cell: one refine burst picks a wrong lane and sample, four find them",
              Config(period_bins=160, search_bursts=4, refine_bursts=4, scale_shift=13, lock_threshold=1, cadence=22),
@@ -173,7 +174,7 @@ def tracking_misses(scenario, config, result):
         at = entry.burst * samples + entry.sample
         ssb = ssb_of(entry)
         peak = true_peak(scenario, ssb)
-        if entry.settled != (number > 0):
+        if entry.settled != (number >= SETTLE_MEASUREMENTS):
             misses.append(f"burst {entry.burst}: measurement {number} {'' if entry.settled else 'not '}settled")
         if entry.settled:
             if abs(at - peak) > TRACKING_REACH:
@@ -352,7 +353,8 @@ compares each of them.
 The model captures on every settled tracking measurement, from the first one
 whose capture start (the input after sample ``u - 130``) comes at or after the
 input from which the refined word applies, with the SSS pass first. The first
-tracking measurement only places the filter, so it neither strobes nor captures.
+three tracking measurements only place the filter, so they neither strobe nor
+capture.
 This holds while each capture is processed within its burst, which the periods of
 256 bins of these cases allow (about 45,000 core cycles a burst at a cadence of 22).
 """
@@ -373,7 +375,7 @@ def write_summary(out, rows):
         f"acquired N_ID2 and lane index ({(FREQ_HYPOTHESES - 1) // 2} is the centre lane), bin and energy the",
         "search winner, exp the block exponent and word the refined ``fe_freq_word``.",
         "The strobes column counts the tracking bursts that expect ``ts_strobe`` out of",
-        "all tracking bursts, whose first never strobes.",
+        "all tracking bursts, whose first three never strobe.",
         "",
     ]
     lines += summary(rows)

@@ -117,6 +117,9 @@ class Scenario:
     rms_lsb: float = 200.0
     paths: list = field(default_factory=lambda: [(0.0, 1.0)])
     seed: int = 1
+    # only the PSS symbol of each SSB, so that none lies under the next SSB's PSS at a
+    # period shorter than the SSB
+    pss_only: bool = False
 
     @property
     def ssb_hypothesis(self):
@@ -148,6 +151,11 @@ class Scenario:
 
         for burst in range(self.bursts + 1):
             grid = ssb_grid(self.cell_id, self.ssb_hypothesis, rng)
+            # the SSB's own energy, whole even where only the PSS is sent, from the first
+            # SSB that starts within the inputs
+            ssb_first = int(np.ceil(self.ssb_start(burst) - CYCLIC_PREFIX))
+            measured = ssb_energy is None and ssb_first >= 0
+            own = np.zeros(ssb_length, dtype=complex)
             for delay, gain in self.paths:
                 start = self.ssb_start(burst) + delay
                 for symbol in range(SSB_SYMBOLS):
@@ -159,10 +167,14 @@ class Scenario:
                         continue
                     tau = (n - useful) * time_scale
                     phases = np.exp(2j * np.pi * np.outer(tau, frequencies) / FFT_SIZE)
-                    signal[n] += gain * (phases @ grid[symbol]) / np.sqrt(FFT_SIZE)
-            if ssb_energy is None:
-                first = int(np.ceil(self.ssb_start(0) - CYCLIC_PREFIX))
-                ssb_energy = np.sum(np.abs(signal[first:first + ssb_length]) ** 2)
+                    values = gain * (phases @ grid[symbol]) / np.sqrt(FFT_SIZE)
+                    if measured:
+                        inside = (n >= ssb_first) & (n < ssb_first + ssb_length)
+                        own[n[inside] - ssb_first] += values[inside]
+                    if symbol == 0 or not self.pss_only:
+                        signal[n] += values
+            if measured:
+                ssb_energy = np.sum(np.abs(own) ** 2)
 
         # carrier offset, continuous over the whole scenario
         n = np.arange(total)

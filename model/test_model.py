@@ -30,7 +30,7 @@ from scenario import SSS_X0, SSS_X1, Scenario  # noqa: E402
 # a centre word 15 kHz down brings the 22 kHz of a 10 ppm reference within the lanes
 CLEAN_CONFIG = model.Config(period_bins=512, search_bursts=2, refine_bursts=1, capture_bursts=1,
                             scale_shift=16, lock_threshold=2, centre=(-2 * model.LANE_STEP_WORD) & 0xFFFF)
-CLEAN_SCENARIO = Scenario(period_bins=512, bursts=8, cell_id=662, ssb_index=2, half_frame=1, pss_start=1400,
+CLEAN_SCENARIO = Scenario(period_bins=512, bursts=10, cell_id=662, ssb_index=2, half_frame=1, pss_start=1400,
                           clock_ppm=10.0, drift_scale=9600 / 512, snr_db=20.0, rms_lsb=200.0, seed=21)
 
 
@@ -55,65 +55,51 @@ class ListedMiss(Exception):
 # Misses of the strobe rule that stand listed, by test, each group with its cause. Any
 # other miss fails, and so does a listed line that no longer comes.
 LISTED_MISSES = {
-    # At burst 7 the measure on 158 reads the peak 0.11 to 0.27 sample below its 158.32, and
-    # the word's drift falls 0.06 sample a burst short of the reference's, so burst 8 is still
-    # taken on 158. Seeds 9 and 27 do the same at bursts 10 and 11.
+    # These scenarios run at periods shorter than an SSB (88, 84, 60, 87 and 72 bins against
+    # 137), so the SSS and PBCH of each SSB lie under the next SSB's PSS and move its
+    # correlation peak by up to 0.14 sample from the PSS timing. The same scenarios with
+    # only the PSS sent have no miss (the tests ending in _pss_only).
     "late_drift": [
-        "seed 9, burst 8: tracked sample 158, true peak 158.65, error -0.649",
         "seed 9, burst 11: tracked sample 159, true peak 159.62, error -0.622",
-        "seed 24, burst 8: tracked sample 158, true peak 158.65, error -0.649",
-        "seed 27, burst 8: tracked sample 158, true peak 158.65, error -0.649",
         "seed 27, burst 11: tracked sample 159, true peak 159.62, error -0.622",
-        "seed 30, burst 8: tracked sample 158, true peak 158.65, error -0.649",
     ],
-    # 0.60 to 0.75 sample off the peak, from the scatter of the three-point measure at 10 dB
-    # where the peak lies near a half sample
+    "start_at_range_end": [
+        "run A, seed 1, peak 120.96, burst 13: tracked sample 121, true peak 121.61, error -0.613",
+        "run A, seed 9, peak 120.96, burst 13: tracked sample 121, true peak 121.61, error -0.613",
+        "run B, seed 3, peak 200.20, burst 12: tracked sample 200, true peak 199.32, error +0.679",
+    ],
     "tracking_grid": [
         "+1 ppm, R 1, centre +0, peak +0.0, burst 14: tracked sample 201, true peak 200.38, error +0.616",
         "+1 ppm, R 1, centre -256, peak +0.3, burst 12: tracked sample 200, true peak 200.61, error -0.607",
-        "+1 ppm, R 16, centre -256, peak +0.5, burst 22: tracked sample 200, true peak 200.62, error -0.615",
         "+1 ppm, R 4, centre +256, peak +0.3, burst 15: tracked sample 200, true peak 200.61, error -0.607",
         "+1 ppm, R 4, centre +256, peak +0.5, burst 10: tracked sample 200, true peak 200.62, error -0.615",
-        "+2 ppm, R 1, centre +0, peak +0.2, burst 6: tracked sample 201, true peak 200.35, error +0.646",
         "+2 ppm, R 4, centre +0, peak +0.0, burst 28: tracked sample 201, true peak 201.61, error -0.613",
         "+2 ppm, R 4, centre +0, peak +0.3, burst 24: tracked sample 201, true peak 201.61, error -0.606",
         "+2 ppm, R 4, centre +0, peak +0.3, burst 25: tracked sample 201, true peak 201.68, error -0.682",
-        "+2 ppm, R 4, centre -256, peak +0.7, burst 16: tracked sample 202, true peak 201.39, error +0.609",
         "+2 ppm, R 16, centre -256, peak +0.8, burst 30: tracked sample 201, true peak 201.64, error -0.645",
         "+2 ppm, R 16, centre -256, peak +0.8, burst 43: tracked sample 202, true peak 202.64, error -0.643",
         "+5 ppm, R 1, centre +0, peak +0.4, burst 9: tracked sample 202, true peak 201.36, error +0.640",
         "+5 ppm, R 1, centre +0, peak +0.4, burst 30: tracked sample 206, true peak 205.39, error +0.608",
+        "+5 ppm, R 1, centre +0, peak +0.5, burst 15: tracked sample 202, true peak 202.61, error -0.612",
         "+5 ppm, R 1, centre +0, peak +0.7, burst 9: tracked sample 201, true peak 201.66, error -0.660",
         "+5 ppm, R 4, centre +0, peak +0.4, burst 12: tracked sample 202, true peak 201.36, error +0.640",
         "+5 ppm, R 4, centre +0, peak +0.6, burst 11: tracked sample 202, true peak 201.37, error +0.632",
         "+5 ppm, R 4, centre +0, peak +0.9, burst 20: tracked sample 204, true peak 203.40, error +0.604",
         "+5 ppm, R 16, centre +0, peak +0.2, burst 42: tracked sample 204, true peak 204.62, error -0.616",
         "+5 ppm, R 16, centre +0, peak +0.4, burst 26: tracked sample 201, true peak 201.74, error -0.744",
-        "+5 ppm, R 16, centre -256, peak +0.0, burst 21: tracked sample 201, true peak 200.38, error +0.616",
+        "+5 ppm, R 1, centre -256, peak +0.8, burst 7: tracked sample 202, true peak 201.38, error +0.624",
         "+5 ppm, R 16, centre -256, peak +0.5, burst 30: tracked sample 202, true peak 202.61, error -0.612",
-        "+10 ppm, R 4, centre -256, peak +0.0, burst 8: tracked sample 201, true peak 200.38, error +0.616",
-        "+10 ppm, R 16, centre -256, peak +0.6, burst 21: tracked sample 202, true peak 201.37, error +0.632",
         "-1 ppm, R 4, centre +256, peak +0.5, burst 10: tracked sample 201, true peak 200.38, error +0.615",
-        "-1 ppm, R 16, centre +256, peak +0.4, burst 20: tracked sample 201, true peak 200.36, error +0.638",
-        "-2 ppm, R 1, centre +0, peak +0.0, burst 25: tracked sample 199, true peak 198.39, error +0.613",
         "-2 ppm, R 1, centre +0, peak +0.3, burst 29: tracked sample 199, true peak 198.38, error +0.620",
-        "-2 ppm, R 4, centre +0, peak +0.1, burst 13: tracked sample 199, true peak 199.64, error -0.639",
         "-2 ppm, R 4, centre +0, peak +0.6, burst 10: tracked sample 201, true peak 200.37, error +0.630",
-        "-2 ppm, R 4, centre +0, peak +0.7, burst 8: tracked sample 200, true peak 200.62, error -0.623",
-        "-2 ppm, R 4, centre +0, peak +0.7, burst 34: tracked sample 198, true peak 198.63, error -0.626",
         "-2 ppm, R 16, centre +0, peak +0.2, burst 26: tracked sample 199, true peak 199.66, error -0.662",
+        "-2 ppm, R 16, centre +256, peak +0.7, burst 23: tracked sample 201, true peak 200.39, error +0.607",
         "-5 ppm, R 4, centre +0, peak +0.2, burst 27: tracked sample 197, true peak 196.36, error +0.640",
         "-5 ppm, R 4, centre +0, peak +0.2, burst 32: tracked sample 196, true peak 195.40, error +0.600",
         "-5 ppm, R 4, centre +0, peak +0.3, burst 17: tracked sample 199, true peak 198.38, error +0.620",
+        "-5 ppm, R 4, centre +0, peak +0.4, burst 32: tracked sample 195, true peak 195.60, error -0.600",
         "-5 ppm, R 16, centre +0, peak +0.1, burst 23: tracked sample 200, true peak 199.33, error +0.668",
         "-5 ppm, R 4, centre +256, peak +0.1, burst 20: tracked sample 197, true peak 197.60, error -0.604",
-        "-5 ppm, R 4, centre +256, peak +0.8, burst 8: tracked sample 200, true peak 200.61, error -0.608",
-        "-10 ppm, R 4, centre +256, peak +0.0, burst 8: tracked sample 199, true peak 199.62, error -0.616",
-        "+5 ppm, R 1, centre -256, peak +0.0, burst 11: tracked sample 202, true peak 201.34, error +0.656",
-        "+5 ppm, R 16, centre -256, peak +0.7, burst 29: tracked sample 202, true peak 202.62, error -0.620",
-        "-2 ppm, R 16, centre +256, peak +0.7, burst 23: tracked sample 201, true peak 200.39, error +0.607",
-        "-5 ppm, R 16, centre +256, peak +0.5, burst 25: tracked sample 200, true peak 199.35, error +0.652",
-        "-5 ppm, R 16, centre +256, peak +0.7, burst 26: tracked sample 200, true peak 199.36, error +0.644",
         "-10 ppm, R 16, centre +256, peak +0.7, burst 25: tracked sample 199, true peak 198.40, error +0.604",
     ],
 }
@@ -339,7 +325,8 @@ def test_tracking_check_finds_misses():
     entries = []
     for number, ssb in enumerate(range(FIRST_TRACKING, scenario.bursts - 1)):
         at = int(np.floor(true_peak(scenario, ssb) + 0.5))
-        entries.append(model.TrackingBurst(at // samples, at % samples, number > 0, (0, 0, 0), number > 0))
+        settled = number >= model.SETTLE_MEASUREMENTS
+        entries.append(model.TrackingBurst(at // samples, at % samples, settled, (0, 0, 0), settled))
 
     def check(tracking):
         return tracking_misses(scenario, config, SimpleNamespace(tracking=tracking))
@@ -354,23 +341,23 @@ def test_tracking_check_finds_misses():
     def other(entry):
         return replace(entry, sample=entry.sample + (1 if distance(entry) > 0 else -1))
 
-    near = next(number for number, entry in enumerate(entries) if number and abs(distance(entry)) > 0.45)
-    far = next(number for number, entry in enumerate(entries) if number and abs(distance(entry)) < 1 - TRACKING_REACH)
+    near = next(number for number, entry in enumerate(entries) if entry.settled and abs(distance(entry)) > 0.45)
+    far = next(number for number, entry in enumerate(entries) if entry.settled and abs(distance(entry)) < 1 - TRACKING_REACH)
     assert check(entries[:near] + [other(entries[near])] + entries[near + 1:]) == []
     misses = check(entries[:far] + [other(entries[far])] + entries[far + 1:])
     assert len(misses) == 1 and "error" in misses[0], miss_text(misses)
 
-    # the first measurement is not held to the peak
+    # the measurements that place the filter are not held to the peak
     assert check([replace(entries[0], sample=entries[0].sample + 3)] + entries[1:]) == []
 
     # one fault of each kind
     early = replace(entries[0], strobe=True)
-    unsettled = replace(entries[1], settled=False, strobe=False)
-    moved = replace(entries[3], sample=entries[3].sample + 2)
-    dark = replace(entries[5], strobe=False)
-    faulty = [early, unsettled, entries[2], moved, entries[4], dark] + entries[7:9] + entries[8:-1]
+    unsettled = replace(entries[3], settled=False, strobe=False)
+    moved = replace(entries[5], sample=entries[5].sample + 2)
+    dark = replace(entries[7], strobe=False)
+    faulty = [early] + entries[1:3] + [unsettled, entries[4], moved, entries[6], dark] + entries[9:11] + entries[10:-1]
     misses = check(faulty)
-    kinds = ("strobe before the filter settles", "measurement 1 not settled", "error +", "no strobe", "skipped",
+    kinds = ("strobe before the filter settles", "measurement 3 not settled", "error +", "no strobe", "skipped",
              "measured again", "not tracked by the end")
     assert all(any(kind in line for line in misses) for kind in kinds), miss_text(misses)
     assert len(misses) == len(kinds), miss_text(misses)
@@ -459,11 +446,13 @@ def late_drift_scenario(seed):
     return reference_scenario(84, 8.45, 6, 158.0, 2 + 3 + 1 + 12, seed), reference_config(84, 3, -256)
 
 
-def late_drift_run(seed):
+def late_drift_run(seed, pss_only=False):
     scenario, config = late_drift_scenario(seed)
+    scenario = replace(scenario, pss_only=pss_only)
     result = model.run(config, *scenario.input_words(), scenario.bursts)
     misses = []
-    if result.lane != 2:
+    # with the PSS alone three seeds refine to lane -1, which the tracking must serve too
+    if result.lane != 2 and not pss_only:
         misses.append(f"lane {result.lane}, not the centre lane")
     return labelled(f"seed {seed}", misses + tracking_misses(scenario, config, result))
 
@@ -493,6 +482,63 @@ LATE_DRIFT_SEEDS = (3, 9, 21, 23, 24, 25, 27, 30)
 def test_late_drift():
     misses = pool_map(late_drift_run, LATE_DRIFT_SEEDS)
     judge("late_drift", [line for lines in misses for line in lines])
+
+
+def late_drift_run_pss_only(seed):
+    return late_drift_run(seed, pss_only=True)
+
+
+def test_late_drift_pss_only():
+    misses = pool_map(late_drift_run_pss_only, LATE_DRIFT_SEEDS)
+    judge("late_drift_pss_only", [line for lines in misses for line in lines])
+
+
+# Starts whose first measurement reads the peak at the end of the measure's range. In
+# run A the reference is 4.25 ppm fast and the peak lies at sample 120.96 of the first
+# tracking burst, so measurement 0 on sample 120 reads e = 255. Runs B and C drift the
+# other way, with the peak at each tenth of a sample.
+START_RUNS = {
+    "A": (60, 4.25, 4, 4, [(seed, 120.96) for seed in range(1, 13)]),
+    "B": (87, -4.58, 2, 4, [(1 + tenths, 200.0 + tenths / 10) for tenths in range(10)]),
+    "C": (72, -4.45, 4, 4, [(1 + tenths, 150.0 + tenths / 10) for tenths in range(10)]),
+}
+START_RUN_BURSTS = 14
+
+
+def start_run_items():
+    return [(name, seed, sample) for name, (_, _, _, _, runs) in START_RUNS.items() for seed, sample in runs]
+
+
+def start_run_scenario(item, pss_only=False):
+    name, seed, sample = item
+    period_bins, ppm, search_bursts, refine_bursts, _ = START_RUNS[name]
+    first = search_bursts + refine_bursts + 1
+    scenario = replace(reference_scenario(period_bins, ppm, first, sample, first + START_RUN_BURSTS, seed),
+                       pss_only=pss_only)
+    config = model.Config(period_bins=period_bins, search_bursts=search_bursts, refine_bursts=refine_bursts,
+                          scale_shift=17, lock_threshold=0, cadence=22)
+    return scenario, config
+
+
+def start_run(item, pss_only=False):
+    scenario, config = start_run_scenario(item, pss_only)
+    result = model.run(config, *scenario.input_words(), scenario.bursts)
+    name, seed, sample = item
+    return labelled(f"run {name}, seed {seed}, peak {sample:.2f}", tracking_misses(scenario, config, result))
+
+
+def start_run_pss_only(item):
+    return start_run(item, pss_only=True)
+
+
+def test_start_at_range_end():
+    misses = pool_map(start_run, start_run_items())
+    judge("start_at_range_end", [line for lines in misses for line in lines])
+
+
+def test_start_at_range_end_pss_only():
+    misses = pool_map(start_run_pss_only, start_run_items())
+    judge("start_at_range_end_pss_only", [line for lines in misses for line in lines])
 
 
 # Tracking grid
@@ -528,23 +574,39 @@ def grid_scenario(item):
     return scenario, reference_config(GRID_PERIOD_BINS, refine_bursts, centre)
 
 
-def grid_run(item):
+def grid_run(item, pss_only=False):
     _, ppm, centre, refine_bursts, tenths = item
     scenario, config = grid_scenario(item)
+    scenario = replace(scenario, pss_only=pss_only)
     result = model.run(config, *scenario.input_words(), scenario.bursts)
     label = f"{ppm:+g} ppm, R {refine_bursts}, centre {centre:+d}, peak +0.{tenths}"
     strobes = sum(entry.strobe for entry in result.tracking)
     return labelled(label, tracking_misses(scenario, config, result)), strobes
 
 
-def test_tracking_grid():
+def grid_run_pss_only(item):
+    return grid_run(item, pss_only=True)
+
+
+def grid_test(name, function):
     started = time.time()
     items = grid_items()
-    runs = pool_map(grid_run, items)
+    runs = pool_map(function, items)
     misses = [line for lines, _ in runs for line in lines]
-    print(f"tracking grid: {len(items)} scenarios, {sum(strobes for _, strobes in runs)} strobing measurements, "
+    print(f"{name}: {len(items)} scenarios, {sum(strobes for _, strobes in runs)} strobing measurements, "
           f"{len(misses)} misses, {time.time() - started:.0f} s on {pool_size()} processes")
-    judge("tracking_grid", misses)
+    judge(name, misses)
+
+
+def test_tracking_grid():
+    grid_test("tracking_grid", grid_run)
+
+
+# The same scenarios with only the PSS of each SSB sent. At 88 bins the period is
+# shorter than an SSB, so otherwise the last two symbols of each SSB lie under the next
+# PSS, and their SSS and PBCH move its correlation peak by up to 0.14 sample.
+def test_tracking_grid_pss_only():
+    grid_test("tracking_grid_pss_only", grid_run_pss_only)
 
 
 def test_cases_meet_their_purpose():

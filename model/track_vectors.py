@@ -94,6 +94,20 @@ def grid_case(ppm, refine_bursts, centre, tenths):
     return TrackCase(name, purpose, config, scenario)
 
 
+# Start runs of the self-test by run, seed and whether only the PSS is sent
+START_CASES = (("A", 1, False), ("A", 1, True), ("A", 3, False), ("A", 3, True), ("B", 3, False), ("C", 6, False))
+
+
+def start_case(run, seed, pss_only):
+    item = next(item for item in test_model.start_run_items() if item[:2] == (run, seed))
+    scenario, config = test_model.start_run_scenario(item, pss_only)
+    period_bins, ppm = test_model.START_RUNS[run][:2]
+    name = f"start_{run.lower()}_s{seed}{'_pss' if pss_only else ''}"
+    purpose = (f"run {run} seed {seed}, {ppm:+g} ppm at P = {period_bins}, peak {item[2]:.2f} when tracking "
+               f"starts{', PSS alone' if pss_only else ''}")
+    return TrackCase(name, purpose, config, scenario)
+
+
 def all_cases():
     # first peaks spread over the fractions of a sample
     cases = []
@@ -112,6 +126,7 @@ def all_cases():
     scenario, config = test_model.late_drift_scenario(test_model.LATE_DRIFT_SEEDS[0])
     cases.append(TrackCase("late_drift", "+8.45 ppm, the centre word's drift 0.06 a burst short", config, scenario))
     cases += [grid_case(*settings) for settings in GRID_CASES]
+    cases += [start_case(*settings) for settings in START_CASES]
     return cases
 
 
@@ -175,42 +190,28 @@ def build(case):
 
 
 # Strobing measurements more than TRACKING_REACH from their SSB's peak, by case and
-# measurement number. The self-test lists the grid cases' misses with their cause.
+# measurement number. Every one comes from a period shorter than an SSB (88, 60 and 87
+# bins against 137): the next SSB's PSS lies under the last two symbols of the SSB
+# before, whose SSS and PBCH move its correlation peak. The same scenarios with only the
+# PSS sent have none (start_a_s1_pss is one of them).
 LISTED_MISSES = {
     "grid_p1_r1_c0_f0": [10],
     "grid_p2_r4_c0_f3": [17, 18],
     "grid_p2_r16_cm_f8": [11, 24],
     "grid_p5_r1_c0_f4": [5, 26],
-    "grid_p10_r16_cm_f6": [2],
-    "grid_p10_r4_cm_f0": [1],
     "grid_m1_r4_cp_f5": [3],
     "grid_m2_r16_c0_f2": [7],
     "grid_m5_r16_c0_f1": [4],
-    "grid_m5_r4_cp_f8": [1],
     "grid_m10_r16_cp_f7": [6],
+    "start_a_s1": [4],
+    "start_b_s3": [5],
 }
 
 
-def write_case(out, case):
+def evaluate(case):
     config, scenario = case.config, case.scenario
     result, ssbs, tracked, measured, windows, errors, energies = build(case)
     start = start_sample(config, result)
-    folder = out / case.name
-    folder.mkdir(parents=True, exist_ok=True)
-    setup = [config.period_bins, config.refine_bursts, result.refined_sample, result.freq_word,
-             config.search_bursts + config.refine_bursts + 1, scenario.bursts, len(tracked), len(ssbs),
-             start, config.lock_threshold, config.scale_shift]
-    write_hex(folder / "setup.hex", setup)
-    write_hex(folder / "tracked.hex", [entry.settled << 31 | entry.strobe << 30 | at
-                                       for entry, at in zip(result.tracking, tracked)])
-    table = []
-    words = []
-    for ssb, (low, high) in zip(ssbs, windows):
-        table += [int(np.floor(256 * true_peak(scenario, ssb) + 0.5)), low, high - low]
-        words += [int(value) for value in energies[low:high]]
-    write_hex(folder / "peaks.hex", table)
-    write_hex(folder / "energy.hex", words)
-
     missed = [number for number, (entry, error) in enumerate(zip(result.tracking, errors))
               if entry.strobe and abs(error) > TRACKING_REACH]
 
@@ -219,24 +220,52 @@ def write_case(out, case):
         written = abs(256 * at - int(np.floor(256 * true_peak(scenario, ssb) + 0.5))) / 256
         if entry.strobe and (written > TRACKING_REACH) != (number in missed):
             raise SystemExit(f"{case.name}: measurement {number} lies {written:.4f} sample from the written peak")
-    listed = LISTED_MISSES.get(case.name, [])
-    if missed != listed:
-        raise SystemExit(f"{case.name}: strobing measurements {missed} lie more than {TRACKING_REACH} sample "
-                         f"from the peak, and {listed} are listed")
-    write_hex(folder / "listed.hex", [len(listed)] + listed)
+
+    setup = [config.period_bins, config.refine_bursts, result.refined_sample, result.freq_word,
+             config.search_bursts + config.refine_bursts + 1, scenario.bursts, len(tracked), len(ssbs),
+             start, config.lock_threshold, config.scale_shift]
+    table = []
+    words = []
+    for ssb, (low, high) in zip(ssbs, windows):
+        table += [int(np.floor(256 * true_peak(scenario, ssb) + 0.5)), low, high - low]
+        words += [int(value) for value in energies[low:high]]
     settled = [error for entry, error in zip(result.tracking, errors) if entry.settled]
-    return dict(case=case, result=result, ssbs=ssbs, tracked=tracked, missed=missed,
-                strobes=sum(entry.strobe for entry in result.tracking),
-                worst=max(settled, key=abs) if settled else 0.0, words=len(words))
+    return dict(case=case, result=result, ssbs=ssbs, tracked=tracked, missed=missed, setup=setup, peaks=table,
+                energy=words, strobes=sum(entry.strobe for entry in result.tracking),
+                worst=max(settled, key=abs) if settled else 0.0)
+
+
+def write_case(out, row):
+    folder = out / row["case"].name
+    folder.mkdir(parents=True, exist_ok=True)
+    write_hex(folder / "setup.hex", row["setup"])
+    write_hex(folder / "tracked.hex", [entry.settled << 31 | entry.strobe << 30 | at
+                                       for entry, at in zip(row["result"].tracking, row["tracked"])])
+    write_hex(folder / "peaks.hex", row["peaks"])
+    write_hex(folder / "energy.hex", row["energy"])
+    listed = LISTED_MISSES.get(row["case"].name, [])
+    write_hex(folder / "listed.hex", [len(listed)] + listed)
+
+
+def unlisted(rows):
+    """Cases whose missed measurements differ from their listed ones, and listed cases that do not exist."""
+    faults = [f"{row['case'].name}: strobing measurements {row['missed']} lie more than {TRACKING_REACH} sample "
+              f"from the peak, and {LISTED_MISSES.get(row['case'].name, [])} are listed"
+              for row in rows if row["missed"] != LISTED_MISSES.get(row["case"].name, [])]
+    names = {row["case"].name for row in rows}
+    faults += [f"{name}: listed, but no such case" for name in LISTED_MISSES if name not in names]
+    return faults
 
 
 def readme(rows):
+    all_strobe = all(entry.strobe == entry.settled for row in rows for entry in row["result"].tracking)
     lines = [
         "Tracking filter vectors",
         "=======================",
         "",
         "Generated by ``model/track_vectors.py``; do not edit. Regenerate with",
-        "``python3 model/track_vectors.py --out tests/cases/unit_track``.",
+        "``python3 model/track_vectors.py --out tests/cases/unit_track``, whose pool of",
+        "processes ``MODEL_PROCESSES`` can make smaller.",
         "",
         "Each case is a scenario acquired by the block model and followed through its",
         "tracking bursts. The drift and crossing cases have P = 144 bins, 2 search bursts,",
@@ -253,15 +282,25 @@ def readme(rows):
         "self-test (seed 4 of the first and seed 3 of the second), and the ``grid_`` cases",
         "are scenarios of its tracking grid at P = 88, 10 dB and 30 tracking bursts, named",
         "by ppm, refine bursts, centre (0, -256 or +256) and the tenths of a sample of the",
-        "peak when tracking starts. These cases have lock threshold 0 and scale_shift 17,",
-        "so every settled measurement strobes.",
+        "peak when tracking starts. The ``start_`` cases are runs A, B and C of the",
+        "self-test's starts at the end of the measure's range, named by run and seed, and",
+        "those ending in ``_pss`` send only the PSS of each SSB. In run A the first",
+        "measurement reads e = 255. The reference error and start cases have lock",
+        "threshold 0 and scale_shift 17, so every settled measurement strobes.",
+        "",
+        "The first three measurements of every case only place the filter, are not",
+        "settled and never strobe."
+        + (" Every later measurement of these cases strobes." if all_strobe else ""),
         "",
         "The true peak of an SSB is where its PSS correlation peaks in the scenario",
         "(``true_peak`` in ``make_cases.py``). A strobing measurement more than",
         f"{TRACKING_REACH} sample from it misses the strobe rule, and each such measurement stands",
-        "as a listed miss in ``LISTED_MISSES`` of the generator, which stops when the",
-        "model's misses differ from the list. Worst gives the largest error of a settled",
-        "measurement in samples.",
+        "as a listed miss in ``LISTED_MISSES`` of the generator, which writes nothing when",
+        "the model's misses differ from the list. Every listed miss lies in a case whose",
+        "period is shorter than an SSB, where the next SSB's PSS lies under the last two",
+        "symbols of the SSB before and their SSS and PBCH move its correlation peak. The",
+        "same scenario with only the PSS sent has none (``start_a_s1_pss``). Worst gives",
+        "the largest error of a settled measurement in samples.",
         "",
     ]
     header = ["case", "P", "R", "word", "refined", "start", "measurements", "strobes", "SSBs", "listed",
@@ -314,15 +353,23 @@ def main():
     parser.add_argument("--out", default=str(ROOT / "tests/cases/unit_track"))
     args = parser.parse_args()
     out = Path(args.out)
-    out.mkdir(parents=True, exist_ok=True)
-    rows = []
-    for case in all_cases():
-        row = write_case(out, case)
-        rows.append(row)
-        print(f"{case.name:20s} word 0x{row['result'].freq_word:04x} refined {row['result'].refined_sample} "
+    rows = test_model.pool_map(evaluate, all_cases())
+    for row in rows:
+        print(f"{row['case'].name:20s} word 0x{row['result'].freq_word:04x} refined {row['result'].refined_sample} "
               f"measurements {len(row['tracked'])} strobes {row['strobes']} SSBs {len(row['ssbs'])} "
-              f"listed {len(row['missed'])} worst {row['worst']:+.3f} energy words {row['words']}")
+              f"missed {row['missed']} worst {row['worst']:+.3f} energy words {len(row['energy'])}")
+
+    # nothing is written while a listed miss is out of date
+    faults = unlisted(rows)
+    if faults:
+        print("\n".join(faults))
+        return 1
+    out.mkdir(parents=True, exist_ok=True)
+    for row in rows:
+        write_case(out, row)
     (out / "README.rst").write_text(readme(rows))
+    print(f"{len(rows)} cases, {sum(row['strobes'] for row in rows)} strobing measurements, "
+          f"{sum(len(row['missed']) for row in rows)} listed misses")
     return 0
 
 

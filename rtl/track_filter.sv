@@ -6,7 +6,8 @@
 // more cycles, and publishes the next tracked sample u, whether it lies outside the burst
 // after the measured one, its successor and the capture sample 18 cycles after the
 // measure pulse. The first FAST_MEASUREMENTS updates take the whole innovation into p,
-// and the first measurement strobes nothing and starts no capture.
+// and those measurements strobe nothing and start no capture. Each update steps p on by
+// the drift that it has just formed.
 module track_filter (
   input  logic clk,
   input  logic test_mode,
@@ -198,12 +199,12 @@ module track_filter (
     endcase
   end
 
-  // updates since the start, held at FAST_MEASUREMENTS; one update settles the filter
+  // updates since the start, held at FAST_MEASUREMENTS; the filter settles there
   logic [1:0] settle_count;
   logic fast;
 
-  assign settled = settle_count != 2'd0;
   assign fast = settle_count != FAST_MEASUREMENTS;
+  assign settled = !fast;
 
   always_ff @(posedge filter_clk or negedge rst_n) begin
     if (!rst_n) settle_count <= '0;
@@ -211,8 +212,8 @@ module track_filter (
     else if (step == STEP_DRIFT_WRAP && fast) settle_count <= settle_count + 2'd1;
   end
 
-  // p + (i >>> 1) + d and d + (i >>> 3), each brought back into 0 .. M - 1; the first
-  // updates take the whole innovation into p and a quarter of it into d from the second
+  // d + (i >>> 3) and p + (i >>> 1) + the new d, each brought back into 0 .. M - 1; the
+  // first updates take the whole innovation into p and a quarter of it into d from the second
   logic signed [25:0] moved;
   logic signed [25:0] drift_next;
 
@@ -235,7 +236,7 @@ module track_filter (
         else if (drift_next >= $signed({2'b00, modulus})) drift_next <= drift_next - $signed({2'b00, modulus});
       end
       STEP_DRIFT: begin
-        moved <= moved + $signed({2'b00, drift});
+        moved <= moved + drift_next;
       end
       default: begin
       end

@@ -12,6 +12,7 @@ module acq_ctrl_tb;
   localparam int CAPTURE_LEAD = 130;
   localparam int READBACK_SAMPLE = 4;
   localparam int SLOTS = 12;
+  localparam int SETTLE_UPDATES = 3;
 
   // offset table in 1/256 sample at |e| = 0, 32, 64 .. 256
   localparam int OFFSET_TABLE [9] = '{0, 53, 85, 109, 132, 153, 179, 225, 307};
@@ -175,15 +176,15 @@ module acq_ctrl_tb;
   endfunction
 
   // p and d after measurement number count: the first three take the whole innovation,
-  // and d moves from the second on
+  // d moves from the second on, and the new d steps p on
   task automatic filter_update(inout longint position, inout longint drift, input longint innovation,
                                input int count, input longint modulus);
     if (count < 3) begin
-      position = position + innovation + drift;
       if (count > 0) drift = drift + (innovation >>> 2);
+      position = position + innovation + drift;
     end else begin
-      position = position + (innovation >>> 1) + drift;
       drift = drift + (innovation >>> 3);
+      position = position + (innovation >>> 1) + drift;
     end
     position = (position % modulus + modulus) % modulus;
   endtask
@@ -336,7 +337,7 @@ module acq_ctrl_tb;
     if (!(sample_track && track_enable && sample_index == after_sample && sample_burst == after_burst)) return;
     u_checked++;
     check("tracked sample u", track_sample, (sample - 1) % samples);
-    check("track_settled at a measurement", track_settled, m_of(sample - 1) > 0);
+    check("track_settled at a measurement", track_settled, m_of(sample - 1) >= SETTLE_UPDATES);
     m = -1;
     for (int k = 0; k < MEASURES; k++) begin
       if (model_at[k] == sample - 1) m = k;
@@ -521,9 +522,9 @@ module acq_ctrl_tb;
           errors++;
           $display("ERROR missing cap_start at %0t", $time);
         end
-        // Measurement 0 only places the filter, so captures start from measurement 1, on a
-        // tracked sample that the measurement before gave two samples after its own at least.
-        for (int m = 1; m < MEASURES; m++) begin
+        // Measurements 0 to 2 only place the filter, so captures start from measurement 3, on
+        // a tracked sample that the measurement before gave two samples after its own at least.
+        for (int m = SETTLE_UPDATES; m < MEASURES; m++) begin
           if (absolute == model_at[m] - CAPTURE_LEAD && cap_issued < 2 * capture_bursts && !ssb_busy &&
               absolute >= model_at[m - 1] + 3) begin
             expect_cap = 1;

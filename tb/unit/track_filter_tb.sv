@@ -13,6 +13,7 @@ module track_filter_tb;
   localparam int DONE_LIMIT = 100;
   localparam int MAX_STEPS = 16;
   localparam int RANDOM_TESTS = 300;
+  localparam int SETTLE_UPDATES = 3;
 
   // a strobing measurement may stand up to 0.6 sample from the true peak
   localparam longint PEAK_REACH = 153;
@@ -91,7 +92,9 @@ module track_filter_tb;
     SECOND_SLOW,
     SECOND_KEEPS_DRIFT,
     THIRD_SLOW,
-    FOURTH_FAST
+    FOURTH_FAST,
+    FAST_OLD_DRIFT,
+    STEADY_OLD_DRIFT
   } variant_t;
 
   typedef enum int {GAIN_FIRST, GAIN_FAST, GAIN_SLOW} gain_t;
@@ -205,17 +208,20 @@ module track_filter_tb;
     longint previous;
     innovation = wrapped(state.u * 256 + table_offset(measured_offset(minus, centre, plus), variant) - state.position,
                          state.modulus);
+    // the new drift steps p on; the OLD_DRIFT variants step it on by the drift before
     case (gain_of(state.count, variant))
       GAIN_FIRST: begin
         state.position = state.position + innovation + state.drift;
       end
       GAIN_FAST: begin
-        state.position = state.position + innovation + state.drift;
+        previous = state.drift;
         state.drift = state.drift + (innovation >>> 2);
+        state.position = state.position + innovation + (variant == FAST_OLD_DRIFT ? previous : state.drift);
       end
       default: begin
-        state.position = state.position + (innovation >>> 1) + state.drift;
+        previous = state.drift;
         state.drift = state.drift + (innovation >>> 3);
+        state.position = state.position + (innovation >>> 1) + (variant == STEADY_OLD_DRIFT ? previous : state.drift);
       end
     endcase
     state.position = modulo(state.position, state.modulus);
@@ -329,7 +335,7 @@ module track_filter_tb;
     energy_plus = $urandom();
     wait_done(seen);
     if (seen && settles) begin
-      check("settled with the first done after a measurement", settled, 1);
+      check($sformatf("settled with the done of update %0d", SETTLE_UPDATES), settled, 1);
       settled_rule = SETTLED_HIGH;
     end
   endtask
@@ -416,7 +422,7 @@ module track_filter_tb;
       end
     end
     for (int k = 0; k < test_steps && seen; k++) begin
-      measure_filter(test_energy[k][0], test_energy[k][1], test_energy[k][2], k == 0, seen);
+      measure_filter(test_energy[k][0], test_energy[k][1], test_energy[k][2], k == SETTLE_UPDATES - 1, seen);
       if (seen) begin
         check_published($sformatf("%s measurement %0d", test_name, k), expected[k + 1] / 2, 1'(expected[k + 1] % 2),
                         test_samples);
@@ -556,17 +562,38 @@ module track_filter_tb;
     add_offset(-150);
     add_offset(-220);
     repeat (8) add_offset(0);
-    test_variants = '{FIRST_TAKES_DRIFT, FIRST_HALF, SECOND_SLOW, SECOND_KEEPS_DRIFT, THIRD_SLOW, FOURTH_FAST};
+    test_variants = '{FIRST_TAKES_DRIFT, FIRST_HALF, SECOND_SLOW, SECOND_KEEPS_DRIFT, THIRD_SLOW, FOURTH_FAST,
+                      FAST_OLD_DRIFT, STEADY_OLD_DRIFT};
     run_test();
 
     new_test("gains, negative drift across sample 0", 160, 2, 1, 16'h0180);
     add_offset(-250);
     add_offset(-250);
     add_offset(255);
-    add_offset(-96);
+    add_offset(-128);
     add_offset(64);
     repeat (8) add_offset(-20);
-    test_variants = '{FIRST_TAKES_DRIFT, FIRST_HALF, SECOND_SLOW, SECOND_KEEPS_DRIFT, THIRD_SLOW, FOURTH_FAST};
+    test_variants = '{FIRST_TAKES_DRIFT, FIRST_HALF, SECOND_SLOW, SECOND_KEEPS_DRIFT, THIRD_SLOW, FOURTH_FAST,
+                      FAST_OLD_DRIFT, STEADY_OLD_DRIFT};
+    run_test();
+
+    // Update order. With d = 0 and p on sample 80, measurement 1 reads g = 109 (e = 96):
+    // the new drift 27 takes p to 80.53, which rounds to 81, where the old drift leaves it
+    // at 80.43.
+    new_test("update order, fast phase", 160, 1, 80, 16'h0000);
+    add_offset(0);
+    add_offset(96);
+    repeat (4) add_offset(0);
+    test_variants = '{FAST_OLD_DRIFT};
+    run_test();
+
+    // Three centred measurements keep d at 0, then measurement 3 reads g = 225 (e = 224):
+    // p moves by 112 + 28 to 80.55 with the new drift and by 112 to 80.44 with the old.
+    new_test("update order, steady phase", 160, 1, 80, 16'h0000);
+    repeat (3) add_offset(0);
+    add_offset(224);
+    repeat (4) add_offset(0);
+    test_variants = '{STEADY_OLD_DRIFT};
     run_test();
   endtask
 
@@ -597,43 +624,65 @@ module track_filter_tb;
     end
   endtask
 
-  // settled low after reset, after each start and after a clear; no done after a clear
-  task automatic settle_tests();
+  // A clear some cycles into the third update since the start, with settled risen or not
+  // in the cycle before. No done may follow it.
+  task automatic clear_in_update(input string name, input int delay, input bit risen);
     bit seen;
-    int errors_before;
-    errors_before = errors + settled_faults + cleared_faults;
-
-    // a second start after updates begins a new settle
-    new_test("settle, restart", 160, 1, 50, 16'h0000);
-    add_offset(10);
-    add_offset(-10);
-    run_test();
-    check("settled after two updates", settled, 1);
     start_filter(160, 4, 90, 16'h0000, seen);
-    check("settled after a new start", settled, 0);
-    measure_filter(0, 100, 0, 1, seen);
-    check_published("settle, restart, first update", 90, 0, 160);
-
-    // a clear after updates, and a clear in the middle of an update
-    measure_filter(0, 100, 0, 0, seen);
-    check("settled before a clear", settled, 1);
-    clear_filter();
-    check("settled after a clear", settled, 0);
-    start_filter(160, 4, 90, 16'h0000, seen);
-    measure_filter(0, 100, 0, 1, seen);
+    repeat (SETTLE_UPDATES - 1) measure_filter(0, 100, 0, 0, seen);
     @(negedge clk);
     measure = 1'b1;
     settled_rule = SETTLED_FREE;
     @(negedge clk);
     measure = 1'b0;
-    repeat (5) @(negedge clk);
+    repeat (delay) @(negedge clk);
+    check({"settled before a clear ", name}, settled, risen);
     clear = 1'b1;
     settled_rule = SETTLED_CLEARED;
     @(negedge clk);
     clear = 1'b0;
-    check("settled after a clear in an update", settled, 0);
+    check({"settled after a clear ", name}, settled, 0);
     repeat (DONE_LIMIT) @(negedge clk);
-    check("settled long after a clear in an update", settled, 0);
+    check({"settled long after a clear ", name}, settled, 0);
+  endtask
+
+  // Settled rises with the third update since the last start or clear and falls with the
+  // next start or clear. The monitor holds it low or high between.
+  task automatic settle_tests();
+    bit seen;
+    int errors_before;
+    errors_before = errors + settled_faults + cleared_faults;
+
+    // a new start after four updates counts three again
+    new_test("settle, restart", 160, 1, 50, 16'h0000);
+    add_offset(10);
+    add_offset(-10);
+    add_offset(20);
+    add_offset(0);
+    run_test();
+    check("settled after four updates", settled, 1);
+    start_filter(160, 4, 90, 16'h0000, seen);
+    check("settled after a new start", settled, 0);
+    repeat (SETTLE_UPDATES - 1) measure_filter(0, 100, 0, 0, seen);
+    check("settled two updates after a new start", settled, 0);
+    measure_filter(0, 100, 0, 1, seen);
+    check_published("settle, restart, third update", 90, 0, 160);
+
+    // a start two updates in, before the filter settled
+    start_filter(160, 4, 90, 16'h0000, seen);
+    repeat (SETTLE_UPDATES - 1) measure_filter(0, 100, 0, 0, seen);
+    start_filter(160, 4, 90, 16'h0000, seen);
+    repeat (SETTLE_UPDATES - 1) measure_filter(0, 100, 0, 0, seen);
+    check("settled two updates after a start that came two updates in", settled, 0);
+    measure_filter(0, 100, 0, 1, seen);
+
+    // a clear after the filter settled, and clears in the divide and just after the
+    // third update moved the count
+    check("settled before a clear", settled, 1);
+    clear_filter();
+    check("settled after a clear", settled, 0);
+    clear_in_update("in the divide", 5, 0);
+    clear_in_update("after the count moved", 16, 1);
     if (errors + settled_faults + cleared_faults != errors_before && !quiet) $display("ERROR settle tests failed");
   endtask
 
@@ -816,7 +865,7 @@ module track_filter_tb;
                              name, k, strobe ? "strobes" : "no strobe", real'(error) / 256.0);
       end
 
-      measure_filter(values[0], values[1], values[2], k == 0, seen);
+      measure_filter(values[0], values[1], values[2], k == SETTLE_UPDATES - 1, seen);
       tally.measurements++;
       if (!seen) break;
 
