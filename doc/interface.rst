@@ -186,6 +186,9 @@ word  bits     field                meaning
                                     then)
 ====  =======  ===================  ==============================================
 
+Words 1 to 4 are taken in four consecutive core cycles, so a change among them
+shows only in the later words.
+
 Unused bits are 0. START clears cell_valid and ssb_valid, and cell_id and
 ssb_index read 0 while their valid bit is low. After a capture count of 0 the
 acquisition stays in tracking with cell_valid and ssb_valid low.

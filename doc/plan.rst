@@ -179,7 +179,8 @@ steps of the word) at 2.2 GHz, because a reference 10 ppm fast makes the
 carrier appear 22 kHz low and the period 0.38 samples long. The figure takes
 every burst as one 20 ms SSB period, whatever ``period_bins`` is, so a shorter
 configured period sees the drift of a 20 ms one. The whole word counts, since
-a centre word also stands for reference error.
+a centre word also stands for reference error; tracking is specified for refined
+words within ±16,000 (about 125 lanes).
 
 Each tracking measurement takes the SSB one period after the last one. Its
 tracked sample is ``u = ((p + 128) >> 8) mod 4P``, and it lies in the burst

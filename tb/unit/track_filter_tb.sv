@@ -509,7 +509,8 @@ module track_filter_tb;
 
     // The widest words at the shortest period and R = 16 give a lead of 323 samples, more
     // than two periods of 160, so that p needs more than one period added or taken off.
-    // The filter adds or takes off one period only, so both stand as listed tests.
+    // The filter adds or takes off one period only. Tracking is specified for refined words
+    // within +-16,000, so these words lie outside it, and both stand as listed tests.
     new_test("start, lead of two periods and more below 0", 4 * PERIOD_MIN_BINS, 16, 0, 16'h7FFF);
     test_variants = '{START_WRAPPED_ONCE, LEAD_DROPPED};
     run_test(1);
