@@ -993,8 +993,9 @@ sign-off's ``power_mw`` on a layout of that step, with its breakdown by part.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 04ddb15, the start of tracking from the median of
-the refine sums of release 1.7 (section Tracking and the strobe). Release 1.6
+The RTL is frozen at commit 9331e85, the filter of release 1.8 that settles over
+three measurements (section Tracking and the strobe). Release 1.7 was frozen at
+commit 04ddb15, the start of tracking from the median of the refine sums. Release 1.6
 was frozen at commit 5808154, the tracking across burst starts and the staged
 clock crossings (sections Tracking and the strobe and Clock crossings),
 releases 1.3 to 1.5 at commit 32849e4, the power recovery of release 1.3

@@ -71,8 +71,9 @@ cone with ``kept_energy`` as the RTL defines it. Where synthesis folded a bit in
 the gates that read it, the finder gives the pairs of nets whose AND is the bit
 or whose OR is its complement. In release 1.6's base ``kept_energy[5]`` was the
 AND of the stored bit 5 and the complement of ``halve``, read by one and3 and
-one a21o; in release 1.7's it is the NOR of ``halve`` and the stored bit's
-complement, read by an o21bai and a nor3b. The change makes the bit from the
+one a21o; in release 1.7's it was the NOR of ``halve`` and the stored bit's
+complement, read by an o21bai and a nor3b, and in release 1.8's it is an AND
+pair again. The change makes the bit from the
 first pair with a spare nand2 and an inverter, or a spare nor2, and joins both
 of a pair's pins of each reading gate to the kept register, or to its
 complement for an OR pair. Everything else is found by

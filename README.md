@@ -11,82 +11,82 @@ valid/ready streams. The memories' clocks and the rarely loaded register groups
 are gated. The core clock's tree is designed from the floorplan, with a trunk
 along the channels, each register gate at the head of its group's branches,
 leaves sized by their load, and a final balance on the routed wires. Its pins
-come from a committed table. The block draws 74.44 mW on the workload run. Two
-revisions are delivered: the base, which carries 1,018 spare cells, and an ECO
+come from a committed table. The block draws 74.10 mW on the workload run. Two
+revisions are delivered: the base, which carries 1,021 spare cells, and an ECO
 revision with leaky bin combining, made in metal alone on those spares.
 
 ![final base layout](doc/images/isonzo_routed.png)
 
-The picture is the final base revision of run r123 (`make routed-picture`):
+The picture is the final base revision of run r130 (`make routed-picture`):
 nine SRAM macros in a 3 by 3 grid and the logic in the channels, wires not
 drawn. The spare cells' sites are mapped over the base's congestion in
 `doc/images/spare_sites.png` (specification, section Spare cells).
 
 ## Targets and results
 
-The figures are from the full sign-off of each revision of release 1.7's
-candidate: run r123 for the base, on the sources and flow of commit e832ddc, and
-run r127 for the ECO revision in metal alone, on those of commit bd5766c, both
-SIGNOFF PASS with 30 checks, with the strobe target and two targets of the clock
-tree open. Figures marked (e) rest on the SRAMs' typical-only views, read beyond
-the last point of their tables, and are estimates. Release 1.6's candidate is
-runs r108 and r109 (`runs/r24_tracking_fifo.rst`), and the runs of release 1.7
-are recorded in `runs/r25_median_start.rst`. Clock arrivals at ss are the
-project's clock tree check on r123's final layout.
+The figures are from the full sign-off of each revision of release 1.8's
+candidate: run r130 for the base and run r131 for the ECO revision in metal
+alone, both on the sources and flow of commit 41bc432 and both SIGNOFF PASS with
+30 checks, with the strobe target and the clock power target open. Figures
+marked (e) rest on the SRAMs' typical-only views, read beyond the last point of
+their tables, and are estimates. Release 1.7's candidate is runs r123 and r127
+(`runs/r25_median_start.rst`), and the runs of release 1.8 are recorded in
+`runs/r26_settle_three.rst`. Clock arrivals at ss are the project's clock tree
+check on r130's final layout.
 
 | target | specification | base | ECO | run |
 |---|---|---|---|---|
-| power on the workload run | at most 78 mW (locked goal) | 74.44 mW (1.6: 74.41) | 74.45 mW | r123, r127 |
-| setup at ss_100C_1v60, 12.0 ns, 5% OCV | slack 0 or more | +0.055 ns (e) | +0.096 ns (e) | r123, r127 |
-| shift setup at ss, 40 ns | slack 0 or more | +1.431 ns | +1.427 ns | r123, r127 |
-| hold, every corner and mode | slack 0 or more | +0.100 ns at ff | +0.100 ns at ff | r123, r127 |
-| clock trees and gates on the workload | at most 7.24 mW | open: 8.17 mW (1.6: 7.94) | frozen tree | r123 |
-| core_clk spread at ss | at most 0.30 ns | open: 0.379 ns; 0.149 ns at ff (own check) | frozen tree | r123 |
-| core_clk latest arrival at ss | at most 4.0 ns | 3.888 ns | frozen tree | r123 |
-| mean insertion, hand-off | within 0.15 ns of 1.4's | 3.503 / 1.926 / 1.259 ns at ss / tt / ff (1.4: 3.402 / 1.881 / 1.236) | frozen tree | r123 |
-| clock buffers after the tree | none | none | frozen tree | r123 |
-| SRAM clock pins | at most 0.125 ns ahead of and 0.25 ns after their flops | -0.112 to +0.156 ns against their capture flops | frozen tree | r123 |
-| clock transition at tt | 150 ps | 139.1 ps | frozen tree | r123 |
-| samples tested within | 43 cycles | 42 | 42 | r123, r127 (bench) |
-| strobe after the peak sample | at most 56 cycles, equal on every burst | open: 47 cycles after the tracked sample on every burst, and no strobe on the first measurement, but the tracked sample is more than 0.6 sample off the PSS peak in 46 of 13,920 strobing measurements of the model's tracking grid (0.3%), where the strobe comes 4 or 90 cycles after the peak sample | same | r123, r127 (bench), model self-test, `tb/unit/track_filter_tb.sv` |
-| a strobe for each SSB | one, also where the peak drifts across a burst start | one for each SSB but the first after the settle burst, in every crossing case | same | `tb/unit/acq_ctrl_tb.sv`, model self-test |
+| power on the workload run | at most 78 mW (locked goal) | 74.10 mW (1.7: 74.44) | 74.11 mW | r130, r131 |
+| setup at ss_100C_1v60, 12.0 ns, 5% OCV | slack 0 or more | +0.098 ns (e) | +0.098 ns (e) | r130, r131 |
+| shift setup at ss, 40 ns | slack 0 or more | +0.964 ns | +0.944 ns | r130, r131 |
+| hold, every corner and mode | slack 0 or more | +0.135 ns at ff | +0.135 ns at ff | r130, r131 |
+| clock trees and gates on the workload | at most 7.24 mW | open: 7.93 mW (1.7: 8.17, 1.6: 7.94) | frozen tree | r130 |
+| core_clk spread at ss | at most 0.30 ns | 0.259 ns; 0.126 ns at ff (own check) | frozen tree | r130 |
+| core_clk latest arrival at ss | at most 4.0 ns | 3.719 ns | frozen tree | r130 |
+| mean insertion, hand-off | within 0.15 ns of 1.4's | 3.471 / 1.909 / 1.248 ns at ss / tt / ff (1.4: 3.402 / 1.881 / 1.236) | frozen tree | r130 |
+| clock buffers after the tree | none | none | frozen tree | r130 |
+| SRAM clock pins | at most 0.125 ns ahead of and 0.25 ns after their flops | -0.078 to +0.141 ns against their capture flops | frozen tree | r130 |
+| clock transition at tt | 150 ps | 132.5 ps | 134.4 ps | r130, r131 |
+| samples tested within | 43 cycles | 42 | 42 | r130, r131 (bench) |
+| strobe after the peak sample | at most 56 cycles, equal on every burst | open: 47 cycles after the tracked sample on every burst, no strobe on the first three measurements, and the tracked sample within 0.6 sample of the PSS peak in every strobing measurement of the model's tests with only the PSS sent; with whole SSBs at the tests' periods, shorter than an SSB, 32 of the grid's 12,960 strobing measurements and 5 lines of the start and 8.45 ppm runs lie 0.600 to 0.679 off, where the strobe comes 4 or 90 cycles after the peak sample | same | r130, r131 (bench), model self-test, `tb/unit/track_filter_tb.sv` |
+| a strobe for each SSB | one, also where the peak drifts across a burst start | one for each SSB but the first three after the settle burst, in every crossing case | same | `tb/unit/acq_ctrl_tb.sv`, model self-test |
 | no false word at a reset | interface, section Resets | no register that the other clock reads moves on logic that a reset changes at once (20 findings in 1.5) | same RTL | `make check-reset-crossing` |
 | frequency lanes | 5 to 9, nearest 37,000 cells | 5 | 5 | r01, r02 |
-| cells | about 37,000, at most 74,000 | 39,328 synthesized, 50,632 placed with 1,018 spares | 39,066 synthesized, 50,632 placed | r123, r127 |
-| die area | at most 3,675,000 um2 | 3,674,057 um2 | 3,674,057 um2 | r123, r127 |
-| outline | rectangle 1.6:1, 46% at the start | core 2,396.14 x 1,498.72 um, the released outline | same, frozen | r123 |
+| cells | about 37,000, at most 74,000 | 39,285 synthesized, 48,357 placed with 1,021 spares | 39,133 synthesized, 48,357 placed | r130, r131 |
+| die area | at most 3,675,000 um2 | 3,674,057 um2 | 3,674,057 um2 | r130, r131 |
+| outline | rectangle 1.6:1, 46% at the start | core 2,396.14 x 1,498.72 um, the released outline | same, frozen | r130 |
 | pins | front end south, packets west, strobe east | from the committed table at release 1.3's places | frozen | floorplan check |
 | pin order for the neighbours | designed by the block's team | open: the pin placer's order of 1.3 (`doc/pin_order.rst`) | same | r16 to r18, r24 to r26, r39 to r42 |
-| placement by region | the specification's region plan | open: flat placement, one placer seed of three routes at density 0.54 | same | r24, r25, r30 to r38, r100 to r105, r110 to r121 |
-| SRAM input transition | 0.20 ns, derived in the specification | 0.178 ns worst at ss (own check) | frozen layout | r123 |
-| static IR drop | 2% per rail with 6 mW a macro | 0.030% | 0.030% | r123, r127 |
-| DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | r123, r127 |
-| spare cells | a metal-only path for late changes (specification) | 1,018 in 46 clusters | 62 used | r123, r127 |
-| ECO size | at most 150 cells added, 400 moved | - | 0 added, 0 moved, 1,253 nets rerouted (sign-off's count); masks mcon to met4 only | r127 |
+| placement by region | the specification's region plan | open: flat placement at density 0.54 and placer seed 6 | same | r24, r25, r30 to r38, r100 to r105, r110 to r121, r128 |
+| SRAM input transition | 0.20 ns, derived in the specification | 0.176 ns worst at ss (own check) | frozen layout | r130 |
+| static IR drop | 2% per rail with 6 mW a macro | 0.030% | 0.030% | r130, r131 |
+| DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | r130, r131 |
+| spare cells | a metal-only path for late changes (specification) | 1,021 in 46 clusters | 67 used | r130, r131 |
+| ECO size | at most 150 cells added, 400 moved | - | 0 added, 0 moved, 787 nets rerouted (sign-off's count); masks mcon to met4 only | r131 |
 
 Worst slack of sign-off in ns, setup / hold, by mode and corner:
 
-| mode, corner | base (r123) | ECO (r127) | base of 1.6 (r108) |
+| mode, corner | base (r130) | ECO (r131) | base of 1.7 (r123) |
 |---|---|---|---|
-| func, ss_100C_1v60 | 0.055 / 0.419 | 0.096 / 0.420 | 0.223 / 0.473 |
-| func, tt_025C_1v80 | 2.043 / 0.180 | 2.037 / 0.180 | 2.038 / 0.205 |
-| func, ff_n40C_1v95 | 2.738 / 0.100 | 2.735 / 0.100 | 2.681 / 0.107 |
-| shift, ss_100C_1v60 | 1.431 / 0.419 | 1.427 / 0.420 | 0.562 / 0.473 |
-| shift, tt_025C_1v80 | 5.303 / 0.180 | 5.301 / 0.180 | 4.776 / 0.205 |
-| shift, ff_n40C_1v95 | 6.974 / 0.100 | 6.973 / 0.100 | 6.595 / 0.107 |
+| func, ss_100C_1v60 | 0.098 / 0.536 | 0.098 / 0.536 | 0.055 / 0.419 |
+| func, tt_025C_1v80 | 2.008 / 0.246 | 2.007 / 0.246 | 2.043 / 0.180 |
+| func, ff_n40C_1v95 | 2.689 / 0.135 | 2.689 / 0.135 | 2.738 / 0.100 |
+| shift, ss_100C_1v60 | 0.964 / 0.536 | 0.944 / 0.536 | 1.431 / 0.419 |
+| shift, tt_025C_1v80 | 4.989 / 0.246 | 4.979 / 0.246 | 5.303 / 0.180 |
+| shift, ff_n40C_1v95 | 6.770 / 0.135 | 6.765 / 0.135 | 6.974 / 0.100 |
 
 Power by part, design's own share in mW (sign-off's 54 mW for the macros'
 supply check comes on top; `checks/power_breakdown.py`):
 
-| part | 1.4 (r82) | 1.5 (r94) | 1.6 candidate (r108) | 1.7 candidate (r123) |
-|---|---|---|---|---|
-| SRAM macros | 0.18 | 0.18 | 0.18 | 0.18 |
-| clock tree | 10.89 | 7.71 | 7.52 | 7.76 |
-| clock gates | 0.90 | 0.45 | 0.42 | 0.41 |
-| flops | 8.50 | 8.45 | 8.75 | 8.81 |
-| spare cells | 0.22 | 0.19 | 0.17 | 0.15 |
-| other cells | 3.15 | 3.13 | 3.37 | 3.14 |
-| all | 23.83 | 20.10 | 20.41 | 20.45 |
+| part | 1.4 (r82) | 1.5 (r94) | 1.6 candidate (r108) | 1.7 candidate (r123) | 1.8 candidate (r130) |
+|---|---|---|---|---|---|
+| SRAM macros | 0.18 | 0.18 | 0.18 | 0.18 | 0.18 |
+| clock tree | 10.89 | 7.71 | 7.52 | 7.76 | 7.55 |
+| clock gates | 0.90 | 0.45 | 0.42 | 0.41 | 0.38 |
+| flops | 8.50 | 8.45 | 8.75 | 8.81 | 8.74 |
+| spare cells | 0.22 | 0.19 | 0.17 | 0.15 | 0.17 |
+| other cells | 3.15 | 3.13 | 3.37 | 3.14 | 3.10 |
+| all | 23.83 | 20.10 | 20.41 | 20.45 | 20.10 |
 
 Utilization is the standard-cell area with taps over the core less the macros,
 as the specification defines it; sign-off's utilisation_pct counts the macros.
@@ -94,51 +94,47 @@ The block is flat.
 
 ## What is closed and what is open
 
-The RTL is frozen at commit 04ddb15, with the start of tracking from the median
-of the refine sums of release 1.7; the ECO revision's change is a patch in
+The RTL is frozen at commit 9331e85, with the tracking filter of release 1.8,
+which settles over three measurements; the ECO revision's change is a patch in
 `eco/`, rebased on it. Closed: the specification, interface, integration notes
 and design review (`doc/`), the reference model and its cases, the RTL, the unit
 benches, the top-level testbench, constraints for both modes, the flow from
 synthesis to GDS, the designed reset tree and core_clk tree with its routed trim
 (specification, sections Clock distribution and Clock power and routed balance),
 the pins from a committed table, the power goal of at most 78 mW, the spare
-cells and the ECO revision in metal alone on them. Both revisions of release
-1.7's candidate give SIGNOFF PASS (runs r123, r127), `make own-checks` passed
-on them, each check beside its bad input, and the hand-off views of both were
-built and read back; the integration notes' insertion table is generated from
-the base's.
+cells and the ECO revision in metal alone on them, and the core_clk spread at
+ss. Both revisions of release 1.8's candidate give SIGNOFF PASS (runs r130,
+r131), `make own-checks` passed on them, each check beside its bad input, and
+the hand-off views of both were built and read back; the integration notes'
+insertion table is generated from the base's.
 
 Release 1.5 is commit 5290b18 and stays the named release, buildable from it;
-release 1.4 is a7c427f and 1.3 52993cb (`doc/history.rst`). Neither release
-1.6's candidate (9b1fa9c) nor release 1.7's is named: no clean-checkout
-`make signoff` of either has run, nor `signoff run --release`. No
+release 1.4 is a7c427f and 1.3 52993cb (`doc/history.rst`). The candidates of
+releases 1.6 (9b1fa9c), 1.7 and 1.8 are not named: no clean-checkout
+`make signoff` of any has run, nor `signoff run --release`. No
 ECO script or patch became obsolete: the leaky change runs on the new base.
 
 Open, with their records:
 
-- The strobe comes a sample early or late in 46 of the 13,920 strobing
-  measurements of the model's tracking grid, where the tracked sample lies
-  0.600 to 0.744 sample from the PSS peak, and in 4 of the 8 seeds of the
-  8.45 ppm start case; each is a listed miss of the self-test, 14 of them also
-  of the filter's bench (`signoff/pending`, `strobe_peak`;
-  `runs/r25_median_start.rst`). The top-level bench's 47 cycles are counted
-  from the tracked sample.
-- The clock trees and gates draw 8.17 mW against 7.24 mW (`signoff/pending`,
-  `clock_tree_power`; `runs/r23_clock_power.rst`), and the core_clk registers
-  spread over 0.379 ns at ss against 0.30: a few late leaves at 3.888 ns stay
-  behind the routed trim's target of 3.72 ns.
+- With whole SSBs at the model's test periods of 60 to 88 bins, shorter than
+  an SSB, the SSS and PBCH of one SSB lie under the next PSS and move its
+  correlation peak by up to 0.14 sample. There 32 of the 12,960 strobing
+  measurements of the tracking grid, 3 start runs and 2 lines of the 8.45 ppm
+  case track a sample 0.600 to 0.679 from the PSS timing; each is a listed miss
+  of the self-test, 13 of them also of the filter's bench (`signoff/pending`,
+  `strobe_peak`; `runs/r26_settle_three.rst`). The same tests with only the
+  PSS sent have no miss. The top-level bench's 47 cycles are counted from the
+  tracked sample.
+- The clock trees and gates draw 7.93 mW against 7.24 mW (`signoff/pending`,
+  `clock_tree_power`; `runs/r23_clock_power.rst`).
 - The buses are not in bit order (`signoff/pending`, `pin_order`;
   `doc/history.rst`). `make check-pin-order` fails on the routed layout and is
   kept out of CI and the own checks.
-- The placement does not follow the region plan, and of three placer seeds on
-  the new netlist at density 0.54 one routed, with 147 gcell edges short after
-  global route, which detailed routing clears (`runs/r25_median_start.rst`).
+- The placement does not follow the region plan. Release 1.8's netlist routed
+  at density 0.54 and placer seed 6 with 943 gcell edges short after global
+  route, which detailed routing clears (`runs/r26_settle_three.rst`).
 - The staged FIFOs carry a READ report at 0.78 words a pkt_clk cycle and
   commands at 0.89, against 0.99 and 1.00 before (interface, section Streams).
-- The tracking filter brings its start into the period with one addition or
-  subtraction, so at a period of 40 bins with 16 refine bursts a frequency word
-  120 lanes or more off starts it at the wrong sample; the filter's bench lists
-  the case.
 - The locked top-level testbench lets an odd input through after a START's load
   pulse, so its reacquire run passes or fails by where the START falls in the
   input cadence; the reacquire scenario has 9 bursts, at which it passes.
@@ -152,7 +148,8 @@ Open, with their records:
   the static drop with every strap fed, the bench's wall time, the packet
   interface's unit bench, which fails in the second simulator (outside CI) on
   release 1.5's sources too, and the metal fill left to the chip (`doc/design_review.rst`,
-  `doc/history.rst`). The changed tracking was not reviewed again.
+  `doc/history.rst`). The tracking changes of releases 1.7 and 1.8 were not
+  reviewed again.
 
 ## Using it
 
