@@ -100,8 +100,13 @@ proc items_centre {items} {
 }
 
 # Clusters of at most max_count items, none wider or taller than max_span um. Each cut is
-# across the longer side, where a whole number of full clusters lies on one side.
+# across the longer side, where a whole number of full clusters lies on one side. The
+# cuts of scattered items leave small clusters side by side, so the two whose joint box
+# is smallest are then joined while any pair keeps both limits.
 proc cluster_items {items max_count max_span} {
+  merge_clusters [cut_items $items $max_count $max_span] $max_count $max_span
+}
+proc cut_items {items max_count max_span} {
   set count [llength $items]
   if {$count == 0} { return {} }
   lassign [items_box $items] x0 y0 x1 y1
@@ -112,8 +117,34 @@ proc cluster_items {items max_count max_span} {
   set sorted [lsort -real -index $axis $items]
   set left [expr {int(round($count * floor($parts / 2.0) / $parts))}]
   set left [expr {min(max($left, 1), $count - 1)}]
-  concat [cluster_items [lrange $sorted 0 [expr {$left - 1}]] $max_count $max_span] \
-    [cluster_items [lrange $sorted $left end] $max_count $max_span]
+  concat [cut_items [lrange $sorted 0 [expr {$left - 1}]] $max_count $max_span] \
+    [cut_items [lrange $sorted $left end] $max_count $max_span]
+}
+proc merge_clusters {clusters max_count max_span} {
+  set boxes [lmap cluster $clusters { items_box $cluster }]
+  while {1} {
+    set best ""
+    set best_span 1e12
+    set count [llength $clusters]
+    for {set i 0} {$i < $count} {incr i} {
+      lassign [lindex $boxes $i] ax0 ay0 ax1 ay1
+      set size [llength [lindex $clusters $i]]
+      for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+        if {$size + [llength [lindex $clusters $j]] > $max_count} continue
+        lassign [lindex $boxes $j] bx0 by0 bx1 by1
+        set span [expr {max(max($ax1, $bx1) - min($ax0, $bx0), max($ay1, $by1) - min($ay0, $by0))}]
+        if {$span <= $max_span && $span < $best_span} {
+          set best [list $i $j]
+          set best_span $span
+        }
+      }
+    }
+    if {$best eq ""} { return $clusters }
+    lassign $best i j
+    set joined [concat [lindex $clusters $i] [lindex $clusters $j]]
+    set clusters [lreplace [lreplace $clusters $j $j] $i $i $joined]
+    set boxes [lreplace [lreplace $boxes $j $j] $i $i [items_box $joined]]
+  }
 }
 
 # A clock net is named after the cell that drives it, with a suffix: a net and an instance
@@ -239,6 +270,70 @@ proc tap_arrivals {taps} {
       [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [llength $values]]
   }
   return $result
+}
+
+# A clock cell whose place lies on a macro or its halo stands just outside it instead, on
+# the side with the shortest wires to its loads and its driver. Left to the legalizer it
+# takes the nearest free site, which can be on the macro's far side: run r123's west tap
+# of H1 went to the west strip beside u_comb, about 900 um from its trunk buffer and
+# 360 um round the macro's corner from a gate in H1, and the registers below that gate
+# were the latest of the tree. Returns 1 if the cell moved.
+proc clear_of_macros {inst} {
+  set block [ord::get_db_block]
+  if {![info exists ::macro_keepouts]} {
+    set ::macro_keepouts {}
+    foreach macro [$block getInsts] {
+      if {![[$macro getMaster] isBlock]} continue
+      set box [$macro getBBox]
+      lappend ::macro_keepouts [list [expr {[um [$box xMin]] - $::macro_halo}] [expr {[um [$box yMin]] - $::macro_halo}] \
+        [expr {[um [$box xMax]] + $::macro_halo}] [expr {[um [$box yMax]] + $::macro_halo}]]
+    }
+  }
+  set boxes $::macro_keepouts
+  set box [$inst getBBox]
+  set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set inside ""
+  foreach macro $boxes {
+    lassign $macro x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { set inside $macro; break }
+  }
+  if {$inside eq ""} { return 0 }
+
+  # Points just outside each side, scored by the wire to the loads and the driver
+  set output [$inst findITerm X]
+  if {$output eq "NULL"} { set output [$inst findITerm GCLK] }
+  set input [$inst findITerm A]
+  if {$input eq "NULL"} { set input [$inst findITerm CLK] }
+  set ends [lmap item [load_items [$output getNet]] { lrange $item 1 2 }]
+  set driver [[$input getNet] getFirstOutput]
+  if {$driver ne "NULL"} { lappend ends [iterm_xy $driver] }
+  lassign $inside x0 y0 x1 y1
+  set core [$block getCoreArea]
+  set step $::clock_gate_pin_offset
+  set best ""
+  set best_length 1e12
+  foreach point [list [list [expr {$x0 - $step}] $y] [list [expr {$x1 + $step}] $y] [list $x [expr {$y0 - $step}]] [list $x [expr {$y1 + $step}]]] {
+    lassign $point px py
+    if {$px < [um [$core xMin]] || $px > [um [$core xMax]] || $py < [um [$core yMin]] || $py > [um [$core yMax]]} continue
+    set blocked 0
+    foreach macro $boxes {
+      lassign $macro bx0 by0 bx1 by1
+      if {$px > $bx0 && $px < $bx1 && $py > $by0 && $py < $by1} { set blocked 1; break }
+    }
+    if {$blocked} continue
+    set length 0.0
+    foreach end $ends {
+      set length [expr {$length + abs($px - [lindex $end 0]) + abs($py - [lindex $end 1])}]
+    }
+    if {$length < $best_length} {
+      set best $point
+      set best_length $length
+    }
+  }
+  if {$best eq ""} { return 0 }
+  place_cell $inst {*}$best
+  return 1
 }
 
 # A memory's clock gate stands just outside the macro at its clock pin.

@@ -165,6 +165,22 @@ dict for {region items} $taps {
     move_items [list $item] [dict get $trunk_nets $node]
   }
 }
+
+# Cells on macros move off them, top down, so that each is judged from its driver's new place.
+set moved 0
+set stack [list [$block findInst ctree_trunk_root]]
+while {[llength $stack]} {
+  set inst [lindex $stack 0]
+  set stack [lrange $stack 1 end]
+  incr moved [clear_of_macros $inst]
+  set output [$inst findITerm X]
+  if {$output eq "NULL"} { set output [$inst findITerm GCLK] }
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isOutputSignal] && [clock_level [$iterm getInst]] ne ""} { lappend stack [$iterm getInst] }
+  }
+}
+puts "Clock cells moved off macros: $moved"
+
 foreach {layer adjustment} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }

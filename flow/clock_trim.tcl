@@ -323,10 +323,42 @@ proc trim_before {inst chain} {
   return $nets
 }
 
+# A memory gate whose lead is too small for any chain within the lag bound (under about
+# 0.13 ns, since the shortest cell adds 0.28 ns and the lag may reach 0.15 ns) can still
+# be made later where a delay cell stands in front of it: that cell takes the slower
+# delay cell whose extra delay brings the lead within clock_trim_memory_lead without
+# passing the lag bound. Returns the swapped cell, or "".
+proc trim_slower_delay {gate lead} {
+  set cell [trim_driver $gate]
+  if {$cell eq "" || [clock_level $cell] ni {delay trim}} { return "" }
+  set master [[$cell getMaster] getName]
+  if {![dict exists $::clock_trim_delays $master]} { return "" }
+  set now [dict get $::clock_trim_delays $master]
+  set best ""
+  dict for {other delay} $::clock_trim_delays {
+    set added [expr {$delay - $now}]
+    if {$added >= $lead - $::clock_trim_memory_lead && $added <= $lead + $::clock_trim_memory_lag} {
+      if {$best eq "" || $added < $best_added} {
+        set best $other
+        set best_added $added
+      }
+    }
+  }
+  if {$best eq ""} { return "" }
+  $cell setDoNotTouch 0
+  $cell swapMaster [[ord::get_db] findMaster $best]
+  $cell setDoNotTouch 1
+  puts [format "Clock trim: %s in front of %s takes %s, %.2f ns more" [$cell getName] [$gate getName] $best $best_added]
+  return $cell
+}
+
 # Leaves later than the target by more than the tolerance are made earlier: on the path
 # from the tap to each of them, the cell lowest on its size ladder, the upper one of
-# equals, takes the next size, and the timer reads the new cells on the extracted
-# wires. Returns the resized cells, whose nets are routed again.
+# equals, takes the next size. A larger cell loads the net above it, so a step is taken
+# back, and the cell not tried again, if the latest leaf below the cell's driver comes
+# later. In run r123 leaves stepped up to clkbuf_16 made their branches 0.025 and
+# 0.044 ns later, and the latest registers of u_dmrs_search went from 3.844 to 3.880 ns.
+# Returns the resized cells, whose nets are routed again.
 proc trim_ladder {inst} {
   set level [clock_level $inst]
   switch $level {
@@ -336,11 +368,20 @@ proc trim_ladder {inst} {
   }
   return {}
 }
+proc trim_driver {inst} {
+  set input [$inst findITerm A]
+  if {$input eq "NULL"} { set input [$inst findITerm CLK] }
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} { return "" }
+  set driver [[$input getNet] getFirstOutput]
+  expr {$driver eq "NULL" ? "" : [$driver getInst]}
+}
 proc trim_speed_up {target} {
   set block [ord::get_db_block]
   set resized [dict create]
+  set refused [dict create]
   for {set round 0} {$round < $::clock_trim_speed_rounds} {incr round} {
     trim_leaf_means
+    set stuck 0
     set chosen [dict create]
     dict for {name mean} $::trim_leaf_mean {
       if {[dict get $::trim_levels $name] ne "leaf" || $mean <= $target + $::clock_trim_speed_tolerance} continue
@@ -350,29 +391,42 @@ proc trim_speed_up {target} {
       while {$inst ne "" && [clock_level $inst] ni {tap trunk pad}} {
         set ladder [trim_ladder $inst]
         set index [lsearch $ladder [[$inst getMaster] getName]]
-        if {$index >= 0 && $index < [llength $ladder] - 1 && $index <= $best_room} {
+        if {$index >= 0 && $index < [llength $ladder] - 1 && $index <= $best_room && ![dict exists $refused [$inst getName]]} {
           set best $inst
           set best_room $index
         }
-        set input [$inst findITerm A]
-        if {$input eq "NULL"} { set input [$inst findITerm CLK] }
-        set driver [[$input getNet] getFirstOutput]
-        set inst [expr {$driver eq "NULL" ? "" : [$driver getInst]}]
+        set inst [trim_driver $inst]
       }
-      if {$best ne ""} { dict set chosen [$best getName] $best }
+      if {$best ne ""} {
+        dict set chosen [$best getName] $best
+      } else {
+        incr stuck
+      }
     }
-    if {[dict size $chosen] == 0} break
+    set kept 0
     dict for {name inst} $chosen {
+      set driver [trim_driver $inst]
+      set judged [expr {$driver eq "" ? $name : [$driver getName]}]
+      set before [fresh_latest_below $judged]
       set ladder [trim_ladder $inst]
-      set next [lindex $ladder [expr {[lsearch $ladder [[$inst getMaster] getName]] + 1}]]
+      set master [[$inst getMaster] getName]
       $inst setDoNotTouch 0
-      $inst swapMaster [[ord::get_db] findMaster $next]
+      $inst swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {[lsearch $ladder $master] + 1}]]]
+      set after [fresh_latest_below $judged]
+      if {$before ne "" && $after > $before + 0.001} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        dict set refused $name 1
+      } else {
+        dict set resized $name $inst
+        incr kept
+      }
       $inst setDoNotTouch 1
-      dict set resized $name $inst
     }
-    puts "Clock trim speed-up step $round: [dict size $chosen] cells one size up"
+    puts "Clock trim speed-up step $round: [dict size $chosen] cells tried one size up, $kept kept"
+    if {[dict size $chosen] == 0} break
   }
   trim_leaf_means
+  puts "Clock trim speed-up: $stuck late leaves with no cell left to size"
   return [dict values $resized]
 }
 
@@ -430,7 +484,12 @@ for {set round 1} {$round <= $clock_trim_rounds} {incr round} {
     lassign $entry name macro port lead
     if {$lead > $clock_trim_memory_lead} {
       lassign [trim_chain $lead $clock_trim_memory_lag $clock_trim_memory_lead] chain added
-      if {[llength $chain]} { lappend edits [list $name $chain $added] }
+      if {[llength $chain]} {
+        lappend edits [list $name $chain $added]
+      } else {
+        set slower [trim_slower_delay [$block findInst $name] $lead]
+        if {$slower ne ""} { lappend resized_cells $slower }
+      }
     }
     puts [format "Clock trim round %d: memory %s/clk%s leads its capture flops by %+.3f ns" $round $macro $port $lead]
   }
