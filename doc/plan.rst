@@ -238,10 +238,11 @@ most 0.6 sample from the peak meets it. That holds wherever nothing but noise
 lies under the PSS, which is so at every SSB period of the standard (2,400 bins
 and more). At a test period shorter than an SSB (137 bins), the SSS and PBCH of
 each SSB lie under the next SSB's PSS and move its correlation peak by up to
-0.14 sample from the PSS timing, which no measure of that correlation can see.
-The model's self-test holds every strobing measurement of its tracking grid to
-0.6 sample both ways and lists the measurements that such overlap moves further
-(reference model, section Tracking).
+0.14 sample from the PSS timing. The block sees only that correlation, so it
+tracks the moved peak. The model's self-test holds every strobing measurement
+of its tracking grid to 0.6 sample, with whole SSBs and with the PSS alone, and
+lists the measurements that the overlap moves further (reference model, section
+Tracking).
 
 SSB capture and identification
 ------------------------------
@@ -1250,9 +1251,17 @@ tap           clkbuf_16                at most 4 middle buffers           600 um
 Each level is made by cutting what it drives in two across the longer side of
 its box, where a whole number of full clusters lies on one side, until a
 cluster keeps to the count and the span, and the buffer stands at the
-cluster's centre. A register is therefore never farther than a leaf's span
-from its leaf buffer, which leaves no far sink for the routed ECO; release
+cluster's centre. The cuts of scattered registers leave small clusters side by
+side, so the two clusters whose joint box is smallest are then joined while any
+pair keeps both limits. A register is therefore never farther than a leaf's
+span from its leaf buffer, which leaves no far sink for the routed ECO; release
 1.3's builder left some 300 to 590 um away.
+
+A clock cell whose cluster centre lies on a macro or its halo stands just
+outside it, on the side with the shortest wires to its loads and its driver.
+Left to legalisation it took the nearest free site, which in run r123 put H1's
+west tap on the far side of u_comb, about 900 um from its trunk buffer, and the
+registers below it arrived 0.17 ns after the routed trim's target.
 
 Clock gates
 ~~~~~~~~~~~
@@ -1514,7 +1523,9 @@ arrival that 99.5% of the registers reach and 3.72 ns, fixed in the first
 round. Each round has four steps:
 
 1. A leaf later than the target by more than 0.02 ns gets the next size on the
-   cell of its path that is lowest on its ladder.
+   cell of its path that is lowest on its ladder. A larger cell loads the net
+   above it, so the step is taken back, and that cell not tried again, if the
+   latest leaf below the cell's driver comes later.
 2. Top down, a middle buffer, gate, branch or leaf whose latest leaf stands
    more than 0.06 ns before the target takes the next size down. The step is
    taken back if a leaf below passes the target by more than 0.02 ns, a
@@ -1532,7 +1543,9 @@ round. Each round has four steps:
 4. A memory gate that leads its capture flops by more than 0.06 ns gets the
    chain that leaves it at most 0.15 ns behind them. The 0.10 ns left to the
    lag bound covers a delay cell that adds more in front of a memory gate than
-   the table gives (a clkbuf_2 added 0.38 ns there in run r104).
+   the table gives (a clkbuf_2 added 0.38 ns there in run r104). A lead too
+   small for any chain within that bound (under about 0.13 ns) is taken up by
+   the next slower delay cell in front of the gate, where one stands.
 
 The sizes are judged by the timer on the extracted wires. The new and resized
 cells are placed with every other cell locked, their clock nets lose their
