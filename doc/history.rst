@@ -10,7 +10,7 @@ Release 1.8
 
 Release 1.8 settles the tracking filter over three measurements and lays both
 revisions out again (``runs/r26_settle_three.rst``). Its candidate signed off
-in runs r130 and r131, but no clean-checkout ``make signoff`` of it has run, so
+in runs r132 and r133, but no clean-checkout ``make signoff`` of it has run, so
 it is not named. Each update now forms the drift first and steps the position
 on by it, so a first measurement that reads a peak about a sample away at the
 end of the measure's range no longer leaves the drift short, and the first
@@ -20,9 +20,13 @@ from the fourth measurement on. Tracking is specified for refined words within
 ±16,000. The model's tests with only the PSS sent have no miss. With whole SSBs
 at the tests' periods of 60 to 88 bins, shorter than an SSB, the next PSS lies
 under the last two symbols of the SSB before, and 37 measurements stay listed,
-so the strobe target stays open in ``signoff/pending`` (``strobe_peak``). The
-new placement brought the core_clk spread at ss back to 0.259 ns and the clock
-trees and gates to 7.93 mW with release 1.7's clock flow.
+so the strobe target stays open in ``signoff/pending`` (``strobe_peak``).
+
+The clock tree stage now moves clock cells off the macros and joins small
+clusters, and the routed trim takes back a size-up that makes its branch later
+(specification, section Clock distribution). The core_clk spread at ss is
+0.245 ns and the clock trees and gates draw 7.49 mW, against 0.379 ns and
+8.17 mW in release 1.7.
 
 Release 1.7
 -----------

@@ -93,38 +93,77 @@ spot) and routed with no detailed-route violation. Run r128 is that layout,
 run r129 the leaky revision on it (67 spares, the kept bit 5 now an AND pair,
 which the finder gives). Both passed every check but the record, whose figures
 came from release 1.7; runs r130 and r131 are the same layouts signed off with
-``--record``.
+``--record``. They met the core_clk spread (0.259 ns) and release 1.6's clock
+power (7.93 mW) without a change of the clock stages.
 
-=============================  ================  ================  ================
-figure                         base r130         ECO r131          base of 1.7 r123
-=============================  ================  ================  ================
-setup at ss (func / shift)     +0.098 / +0.964   +0.098 / +0.944   +0.055 / +1.431
-hold at ff                     +0.135            +0.135            +0.100
-power_mw                       74.10             74.11             74.44
-clock trees and gates (mW)     7.93              frozen            8.17
-core_clk at ss (own check)     3.460 to 3.719,   frozen            3.509 to 3.888,
-                               spread 0.259                        spread 0.379
-core_clk at ff (own check)     1.221 to 1.346,   frozen            1.240 to 1.389,
-                               spread 0.126                        spread 0.149
-clock transition at tt         132.5 ps          134.4 ps          139.1 ps
-cells synthesized / placed     39,285 / 48,357   39,133 / 48,357   39,328 / 50,632
-spares                         1,021 in 46       67 used           1,018 in 46
-cell area (um2)                571,887           571,887           583,983
-=============================  ================  ================  ================
+Clock tree stages
+-----------------
 
-The core_clk spread is back within the specification's 0.30 ns and the trees and
-gates within release 1.6's 7.94 mW, with the clock flow of release 1.7 unchanged:
-release 1.7's late leaves (3.888 ns) do not recur in this placement.
+Release 1.7's late leaves were traced on r123's layout. The 205 registers over
+3.80 ns at ss were all in u_dmrs_search in H1, below two gate copies fed from
+H1's west tap. That tap's cluster centre fell inside u_comb, and legalisation
+moved it to the nearest free site on the macro's far side, about 900 um from its
+trunk buffer::
 
-``make own-checks`` on r130 passed every check of the base, each beside its bad
-input: the floorplan and final pins, the clock tree at ss and ff (every SRAM
-clock pin within its bounds), SRAM inputs at most 0.176 ns at ss, the reset
-tree, the 41 spare flops' clocks, scan shift and the four-state simulation on
-the final netlists, and the revision's checks on r131 (36 held layers equal and
-15 metal-only layers compared, the kept net finder, the revision's bench, the
-equivalence with the patched RTL after 83 gate copies were merged into 26
-originals, EQUIVALENT, and scan shift through all eight chains). The hand-off
-views of both revisions were built and read back (``make views-only``, 13
-read-back steps passed on each), and the integration notes' insertion table
-was regenerated from the base's: 3.471, 1.909 and 1.248 ns mean at ss, tt and
-ff. No clean-checkout ``make signoff`` or ``signoff run --release`` was run.
+    ctree_trunk_h1_west    clkbuf_16 (783.4,508.6)  out 1.663 ns
+    ctree_tap_h1_west_1212 clkbuf_16 (16.6,378.1)   out 2.313 ns
+    u_clock_gate.u_cell_8  sdlclkp_4 (231.4,519.5)  out 2.949 ns
+    ctree_branch_386       clkbuf_16 (314.2,497.8)  out 3.465 ns
+    ctree_leaf_356         clkbuf_16                3.888 ns at the registers
+
+Every cell on that path was at the top of its ladder, so the trim's speed-up
+sized the sibling leaves up instead; their larger input pins made the shared
+branches 0.025 and 0.044 ns later. Release 1.7's trees drew 0.21 mW more than
+release 1.6's on the tree estimate, all of it in the ungated part: the free
+registers were cut into 124 leaves against 103, which gave more branches and
+middle buffers, and the late tail held the trim's target at its 3.72 ns cap, so
+476 delay cells went in against 311.
+
+The tree stage now moves a clock cell that lands on a macro or its halo just
+outside it, on the side with the shortest wires (35 cells on release 1.8's
+placement), and joins the two clusters with the smallest joint box while a pair
+keeps the count and span limits. The trim takes a size-up back, and does not try
+that cell again, where it makes the latest leaf below the cell's driver later,
+and a memory gate whose lead is too small for any chain takes the next slower
+delay cell in front of it. Splitting late branches, repeated slow-down passes
+and smaller taps were tried on r123's routed database and left out (the latest
+arrival reached 4.03 and 3.95 ns, or the power rose). Runs r132 and r133 are
+release 1.8's netlist through these stages, both SIGNOFF PASS with ``--record``.
+
+=============================  ================  ================  ================  ================
+figure                         base r132         ECO r133          base r130 (old    base of 1.7 r123
+                                                                   clock stages)
+=============================  ================  ================  ================  ================
+setup at ss (func / shift)     +0.165 / +0.559   +0.165 / +0.529   +0.098 / +0.964   +0.055 / +1.431
+hold at ff                     +0.131            +0.135            +0.135            +0.100
+power_mw                       73.67             73.68             74.10             74.44
+clock trees and gates (mW)     7.49 (7.13 +      frozen            7.93 (7.55 +      8.17 (7.76 +
+                               0.35)                               0.38)             0.41)
+core_clk at ss (own check)     3.513 to 3.758,   frozen            3.460 to 3.719,   3.509 to 3.888,
+                               spread 0.245                        spread 0.259      spread 0.379
+core_clk at ff (own check)     1.237 to 1.350,   frozen            1.221 to 1.346,   1.240 to 1.389,
+                               spread 0.112                        spread 0.126      spread 0.149
+SRAM clocks against capture    -0.064 to +0.159  frozen            -0.078 to +0.141  -0.112 to +0.156
+flops at ss (ns)
+clock transition at tt         138.3 ps          138.3 ps          132.5 ps          139.1 ps
+cells synthesized / placed     39,285 / 48,000   39,133 / 48,000   39,285 / 48,357   39,328 / 50,632
+spares                         1,043 in 47       67 used           1,021 in 46       1,018 in 46
+global route, edges short      834               -                 943               147
+cell area (um2)                571,184           571,184           571,887           583,983
+=============================  ================  ================  ================  ================
+
+``make own-checks`` on r132 passed every check of the base, each beside its bad
+input: the floorplan and final pins, the clock tree at ff (every SRAM clock pin
+within its bounds), SRAM inputs at most 0.178 ns at ss, the reset tree, the 41
+spare flops' clocks, scan shift and the four-state simulation on the final
+netlists, and the revision's checks on r133 (36 held layers equal and 15
+metal-only layers compared, the kept net finder, the revision's bench, the
+equivalence with the patched RTL after 79 gate copies were merged into 26
+originals, EQUIVALENT, and scan shift through all eight chains). The clock tree
+check at ss gave the figures above. The hand-off views of both revisions were
+built and read back (``make views-only``, 13 read-back steps passed on each),
+and the integration notes' insertion table was regenerated from the base's:
+3.485, 1.916 and 1.253 ns mean at ss, tt and ff. The same checks passed on r130
+and r131. No clean-checkout ``make signoff`` or ``signoff run --release`` was
+run. CI on a clean clone of commit 015b50e with an empty HOME passed its 10
+steps in 937 s.

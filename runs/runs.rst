@@ -140,6 +140,8 @@ r128   9331e85   sign-off FAIL, record   48,357 placed   +0.098  0.0     0.135  
 r129   9331e85   ECO, FAIL on record     48,357 placed   +0.098  0.0     0.135  -          0    571,887  ``r26_settle_three.rst``
 r130   41bc432   sign-off PASS, record   48,357 placed   +0.098  0.0     0.135  943 short  0    571,887  ``r26_settle_three.rst``
 r131   41bc432   sign-off PASS, ECO      48,357 placed   +0.098  0.0     0.135  -          0    571,887  ``r26_settle_three.rst``
+r132   fc71659   sign-off PASS, record   48,000 placed   +0.165  0.0     0.131  834 short  0    571,184  ``r26_settle_three.rst``
+r133   fc71659   sign-off PASS, ECO      48,000 placed   +0.165  0.0     0.135  -          0    571,184  ``r26_settle_three.rst``
 =====  ========  ======================  ==============  ======  ======  =====  =========  ===  =======  ===========================
 
 Cell counts are all cells of the synthesized netlist, the nine macros included.
@@ -181,10 +183,11 @@ r52 are the runs of release 1.2.
 r87 to r98 are the clock power and routed balance of release 1.5
 (``runs/r23_clock_power.rst``). r89 to r93 ran on copies of the working tree;
 r90 and r93's WNS is the routed ECO's own, and r92 stopped after the trim.
-r128 to r131 are release 1.8 (``runs/r26_settle_three.rst``). r128 and r129
+r128 to r133 are release 1.8 (``runs/r26_settle_three.rst``). r128 and r129
 are the base and the leaky revision on it, whose sign-off failed only the
 record check against release 1.7's figures; r130 and r131 are the same layouts
-signed off with ``--record``.
+signed off with ``--record``; r132 and r133 are the candidate, with the new
+clock tree stages.
 r99 to r109 are release 1.6 (``runs/r24_tracking_fifo.rst``). r101 to r105 ran
 on copies of the working tree with one placer seed each; their overflow is the
 count of gcell edges short at the last pass of global route and WNS the router's

@@ -11,13 +11,13 @@ valid/ready streams. The memories' clocks and the rarely loaded register groups
 are gated. The core clock's tree is designed from the floorplan, with a trunk
 along the channels, each register gate at the head of its group's branches,
 leaves sized by their load, and a final balance on the routed wires. Its pins
-come from a committed table. The block draws 74.10 mW on the workload run. Two
-revisions are delivered: the base, which carries 1,021 spare cells, and an ECO
+come from a committed table. The block draws 73.67 mW on the workload run. Two
+revisions are delivered: the base, which carries 1,043 spare cells, and an ECO
 revision with leaky bin combining, made in metal alone on those spares.
 
 ![final base layout](doc/images/isonzo_routed.png)
 
-The picture is the final base revision of run r130 (`make routed-picture`):
+The picture is the final base revision of run r132 (`make routed-picture`):
 nine SRAM macros in a 3 by 3 grid and the logic in the channels, wires not
 drawn. The spare cells' sites are mapped over the base's congestion in
 `doc/images/spare_sites.png` (specification, section Spare cells).
@@ -25,68 +25,68 @@ drawn. The spare cells' sites are mapped over the base's congestion in
 ## Targets and results
 
 The figures are from the full sign-off of each revision of release 1.8's
-candidate: run r130 for the base and run r131 for the ECO revision in metal
-alone, both on the sources and flow of commit 41bc432 and both SIGNOFF PASS with
+candidate: run r132 for the base and run r133 for the ECO revision in metal
+alone, both on the sources and flow of commit fc71659 and both SIGNOFF PASS with
 30 checks, with the strobe target and the clock power target open. Figures
 marked (e) rest on the SRAMs' typical-only views, read beyond the last point of
 their tables, and are estimates. Release 1.7's candidate is runs r123 and r127
 (`runs/r25_median_start.rst`), and the runs of release 1.8 are recorded in
 `runs/r26_settle_three.rst`. Clock arrivals at ss are the project's clock tree
-check on r130's final layout.
+check on r132's final layout.
 
 | target | specification | base | ECO | run |
 |---|---|---|---|---|
-| power on the workload run | at most 78 mW (locked goal) | 74.10 mW (1.7: 74.44) | 74.11 mW | r130, r131 |
-| setup at ss_100C_1v60, 12.0 ns, 5% OCV | slack 0 or more | +0.098 ns (e) | +0.098 ns (e) | r130, r131 |
-| shift setup at ss, 40 ns | slack 0 or more | +0.964 ns | +0.944 ns | r130, r131 |
-| hold, every corner and mode | slack 0 or more | +0.135 ns at ff | +0.135 ns at ff | r130, r131 |
-| clock trees and gates on the workload | at most 7.24 mW | open: 7.93 mW (1.7: 8.17, 1.6: 7.94) | frozen tree | r130 |
-| core_clk spread at ss | at most 0.30 ns | 0.259 ns; 0.126 ns at ff (own check) | frozen tree | r130 |
-| core_clk latest arrival at ss | at most 4.0 ns | 3.719 ns | frozen tree | r130 |
-| mean insertion, hand-off | within 0.15 ns of 1.4's | 3.471 / 1.909 / 1.248 ns at ss / tt / ff (1.4: 3.402 / 1.881 / 1.236) | frozen tree | r130 |
-| clock buffers after the tree | none | none | frozen tree | r130 |
-| SRAM clock pins | at most 0.125 ns ahead of and 0.25 ns after their flops | -0.078 to +0.141 ns against their capture flops | frozen tree | r130 |
-| clock transition at tt | 150 ps | 132.5 ps | 134.4 ps | r130, r131 |
-| samples tested within | 43 cycles | 42 | 42 | r130, r131 (bench) |
-| strobe after the peak sample | at most 56 cycles, equal on every burst | open: 47 cycles after the tracked sample on every burst, no strobe on the first three measurements, and the tracked sample within 0.6 sample of the PSS peak in every strobing measurement of the model's tests with only the PSS sent; with whole SSBs at the tests' periods, shorter than an SSB, 32 of the grid's 12,960 strobing measurements and 5 lines of the start and 8.45 ppm runs lie 0.600 to 0.679 off, where the strobe comes 4 or 90 cycles after the peak sample | same | r130, r131 (bench), model self-test, `tb/unit/track_filter_tb.sv` |
+| power on the workload run | at most 78 mW (locked goal) | 73.67 mW (1.7: 74.44) | 73.68 mW | r132, r133 |
+| setup at ss_100C_1v60, 12.0 ns, 5% OCV | slack 0 or more | +0.165 ns (e) | +0.165 ns (e) | r132, r133 |
+| shift setup at ss, 40 ns | slack 0 or more | +0.559 ns | +0.529 ns | r132, r133 |
+| hold, every corner and mode | slack 0 or more | +0.131 ns at ff | +0.135 ns at ff | r132, r133 |
+| clock trees and gates on the workload | at most 7.24 mW | open: 7.49 mW (1.7: 8.17, 1.6: 7.94) | frozen tree | r132 |
+| core_clk spread at ss | at most 0.30 ns | 0.245 ns; 0.112 ns at ff (own check) | frozen tree | r132 |
+| core_clk latest arrival at ss | at most 4.0 ns | 3.758 ns | frozen tree | r132 |
+| mean insertion, hand-off | within 0.15 ns of 1.4's | 3.485 / 1.916 / 1.253 ns at ss / tt / ff (1.4: 3.402 / 1.881 / 1.236) | frozen tree | r132 |
+| clock buffers after the tree | none | none | frozen tree | r132 |
+| SRAM clock pins | at most 0.125 ns ahead of and 0.25 ns after their flops | -0.064 to +0.159 ns against their capture flops | frozen tree | r132 |
+| clock transition at tt | 150 ps | 138.3 ps | 138.3 ps | r132, r133 |
+| samples tested within | 43 cycles | 42 | 42 | r132, r133 (bench) |
+| strobe after the peak sample | at most 56 cycles, equal on every burst | open: 47 cycles after the tracked sample on every burst, no strobe on the first three measurements, and the tracked sample within 0.6 sample of the PSS peak in every strobing measurement of the model's tests with only the PSS sent; with whole SSBs at the tests' periods, shorter than an SSB, 32 of the grid's 12,960 strobing measurements and 5 lines of the start and 8.45 ppm runs lie 0.600 to 0.679 off, where the strobe comes 4 or 90 cycles after the peak sample | same | r132, r133 (bench), model self-test, `tb/unit/track_filter_tb.sv` |
 | a strobe for each SSB | one, also where the peak drifts across a burst start | one for each SSB but the first three after the settle burst, in every crossing case | same | `tb/unit/acq_ctrl_tb.sv`, model self-test |
 | no false word at a reset | interface, section Resets | no register that the other clock reads moves on logic that a reset changes at once (20 findings in 1.5) | same RTL | `make check-reset-crossing` |
 | frequency lanes | 5 to 9, nearest 37,000 cells | 5 | 5 | r01, r02 |
-| cells | about 37,000, at most 74,000 | 39,285 synthesized, 48,357 placed with 1,021 spares | 39,133 synthesized, 48,357 placed | r130, r131 |
-| die area | at most 3,675,000 um2 | 3,674,057 um2 | 3,674,057 um2 | r130, r131 |
-| outline | rectangle 1.6:1, 46% at the start | core 2,396.14 x 1,498.72 um, the released outline | same, frozen | r130 |
+| cells | about 37,000, at most 74,000 | 39,285 synthesized, 48,000 placed with 1,043 spares | 39,133 synthesized, 48,000 placed | r132, r133 |
+| die area | at most 3,675,000 um2 | 3,674,057 um2 | 3,674,057 um2 | r132, r133 |
+| outline | rectangle 1.6:1, 46% at the start | core 2,396.14 x 1,498.72 um, the released outline | same, frozen | r132 |
 | pins | front end south, packets west, strobe east | from the committed table at release 1.3's places | frozen | floorplan check |
 | pin order for the neighbours | designed by the block's team | open: the pin placer's order of 1.3 (`doc/pin_order.rst`) | same | r16 to r18, r24 to r26, r39 to r42 |
-| placement by region | the specification's region plan | open: flat placement at density 0.54 and placer seed 6 | same | r24, r25, r30 to r38, r100 to r105, r110 to r121, r128 |
-| SRAM input transition | 0.20 ns, derived in the specification | 0.176 ns worst at ss (own check) | frozen layout | r130 |
-| static IR drop | 2% per rail with 6 mW a macro | 0.030% | 0.030% | r130, r131 |
-| DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | r130, r131 |
-| spare cells | a metal-only path for late changes (specification) | 1,021 in 46 clusters | 67 used | r130, r131 |
-| ECO size | at most 150 cells added, 400 moved | - | 0 added, 0 moved, 787 nets rerouted (sign-off's count); masks mcon to met4 only | r131 |
+| placement by region | the specification's region plan | open: flat placement at density 0.54 and placer seed 6 | same | r24, r25, r30 to r38, r100 to r105, r110 to r121, r128, r132 |
+| SRAM input transition | 0.20 ns, derived in the specification | 0.178 ns worst at ss (own check) | frozen layout | r132 |
+| static IR drop | 2% per rail with 6 mW a macro | 0.030% | 0.030% | r132, r133 |
+| DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | r132, r133 |
+| spare cells | a metal-only path for late changes (specification) | 1,043 in 47 clusters | 67 used | r132, r133 |
+| ECO size | at most 150 cells added, 400 moved | - | 0 added, 0 moved, 737 nets rerouted (sign-off's count); masks mcon to met4 only | r133 |
 
 Worst slack of sign-off in ns, setup / hold, by mode and corner:
 
-| mode, corner | base (r130) | ECO (r131) | base of 1.7 (r123) |
+| mode, corner | base (r132) | ECO (r133) | base of 1.7 (r123) |
 |---|---|---|---|
-| func, ss_100C_1v60 | 0.098 / 0.536 | 0.098 / 0.536 | 0.055 / 0.419 |
-| func, tt_025C_1v80 | 2.008 / 0.246 | 2.007 / 0.246 | 2.043 / 0.180 |
-| func, ff_n40C_1v95 | 2.689 / 0.135 | 2.689 / 0.135 | 2.738 / 0.100 |
-| shift, ss_100C_1v60 | 0.964 / 0.536 | 0.944 / 0.536 | 1.431 / 0.419 |
-| shift, tt_025C_1v80 | 4.989 / 0.246 | 4.979 / 0.246 | 5.303 / 0.180 |
-| shift, ff_n40C_1v95 | 6.770 / 0.135 | 6.765 / 0.135 | 6.974 / 0.100 |
+| func, ss_100C_1v60 | 0.165 / 0.553 | 0.165 / 0.553 | 0.055 / 0.419 |
+| func, tt_025C_1v80 | 1.983 / 0.248 | 1.983 / 0.248 | 2.043 / 0.180 |
+| func, ff_n40C_1v95 | 2.654 / 0.131 | 2.654 / 0.135 | 2.738 / 0.100 |
+| shift, ss_100C_1v60 | 0.559 / 0.553 | 0.529 / 0.553 | 1.431 / 0.419 |
+| shift, tt_025C_1v80 | 4.778 / 0.248 | 4.762 / 0.248 | 5.303 / 0.180 |
+| shift, ff_n40C_1v95 | 6.627 / 0.131 | 6.617 / 0.135 | 6.974 / 0.100 |
 
 Power by part, design's own share in mW (sign-off's 54 mW for the macros'
 supply check comes on top; `checks/power_breakdown.py`):
 
-| part | 1.4 (r82) | 1.5 (r94) | 1.6 candidate (r108) | 1.7 candidate (r123) | 1.8 candidate (r130) |
+| part | 1.4 (r82) | 1.5 (r94) | 1.6 candidate (r108) | 1.7 candidate (r123) | 1.8 candidate (r132) |
 |---|---|---|---|---|---|
 | SRAM macros | 0.18 | 0.18 | 0.18 | 0.18 | 0.18 |
-| clock tree | 10.89 | 7.71 | 7.52 | 7.76 | 7.55 |
-| clock gates | 0.90 | 0.45 | 0.42 | 0.41 | 0.38 |
-| flops | 8.50 | 8.45 | 8.75 | 8.81 | 8.74 |
-| spare cells | 0.22 | 0.19 | 0.17 | 0.15 | 0.17 |
-| other cells | 3.15 | 3.13 | 3.37 | 3.14 | 3.10 |
-| all | 23.83 | 20.10 | 20.41 | 20.45 | 20.10 |
+| clock tree | 10.89 | 7.71 | 7.52 | 7.76 | 7.13 |
+| clock gates | 0.90 | 0.45 | 0.42 | 0.41 | 0.35 |
+| flops | 8.50 | 8.45 | 8.75 | 8.81 | 8.72 |
+| spare cells | a metal-only path for late changes (specification) | 1,043 in 47 clusters | 67 used | r132, r133 |
+| other cells | 3.15 | 3.13 | 3.37 | 3.14 | 3.12 |
+| all | 23.83 | 20.10 | 20.41 | 20.45 | 19.67 |
 
 Utilization is the standard-cell area with taps over the core less the macros,
 as the specification defines it; sign-off's utilisation_pct counts the macros.
@@ -103,8 +103,8 @@ synthesis to GDS, the designed reset tree and core_clk tree with its routed trim
 (specification, sections Clock distribution and Clock power and routed balance),
 the pins from a committed table, the power goal of at most 78 mW, the spare
 cells and the ECO revision in metal alone on them, and the core_clk spread at
-ss. Both revisions of release 1.8's candidate give SIGNOFF PASS (runs r130,
-r131), `make own-checks` passed on them, each check beside its bad input, and
+ss. Both revisions of release 1.8's candidate give SIGNOFF PASS (runs r132,
+r133), `make own-checks` passed on them, each check beside its bad input, and
 the hand-off views of both were built and read back; the integration notes'
 insertion table is generated from the base's.
 
@@ -125,13 +125,13 @@ Open, with their records:
   `strobe_peak`; `runs/r26_settle_three.rst`). The same tests with only the
   PSS sent have no miss. The top-level bench's 47 cycles are counted from the
   tracked sample.
-- The clock trees and gates draw 7.93 mW against 7.24 mW (`signoff/pending`,
-  `clock_tree_power`; `runs/r23_clock_power.rst`).
+- The clock trees and gates draw 7.49 mW against 7.24 mW (`signoff/pending`,
+  `clock_tree_power`; `runs/r23_clock_power.rst`, `runs/r26_settle_three.rst`).
 - The buses are not in bit order (`signoff/pending`, `pin_order`;
   `doc/history.rst`). `make check-pin-order` fails on the routed layout and is
   kept out of CI and the own checks.
 - The placement does not follow the region plan. Release 1.8's netlist routed
-  at density 0.54 and placer seed 6 with 943 gcell edges short after global
+  at density 0.54 and placer seed 6 with 834 gcell edges short after global
   route, which detailed routing clears (`runs/r26_settle_three.rst`).
 - The staged FIFOs carry a READ report at 0.78 words a pkt_clk cycle and
   commands at 0.89, against 0.99 and 1.00 before (interface, section Streams).
