@@ -138,6 +138,10 @@ Open, with their records:
 - The locked top-level testbench lets an odd input through after a START's load
   pulse, so its reacquire run passes or fails by where the START falls in the
   input cadence; the reacquire scenario has 9 bursts, at which it passes.
+- STATUS locked and the tracked energy staying 0 up to tracking measurement 3
+  are checked only by the top-level bench: the unit benches of acq_ctrl and
+  bin_comb drive the settled flag themselves. On an RTL with the old update
+  order, acq_ctrl's bench prints about 150,000 lines before its watchdog stops it.
 - The project's equivalence of the ECO revision merges the tree's gate copies
   into their originals before the check, since the checker finds no partner for
   a copy (`eco/README.rst`).
