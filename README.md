@@ -152,8 +152,8 @@ Open, with their records:
   the static drop with every strap fed, the bench's wall time, the packet
   interface's unit bench, which fails in the second simulator (outside CI) on
   release 1.5's sources too, and the metal fill left to the chip (`doc/design_review.rst`,
-  `doc/history.rst`). The tracking changes of releases 1.7 and 1.8 were not
-  reviewed again.
+  `doc/history.rst`). The tracking changes of releases 1.7 and 1.8 and the
+  clock tree stages of release 1.8 were not design-reviewed.
 
 ## Using it
 
