@@ -165,5 +165,7 @@ built and read back (``make views-only``, 13 read-back steps passed on each),
 and the integration notes' insertion table was regenerated from the base's:
 3.485, 1.916 and 1.253 ns mean at ss, tt and ff. The same checks passed on r130
 and r131. No clean-checkout ``make signoff`` or ``signoff run --release`` was
-run. CI on a clean clone of commit 015b50e with an empty HOME passed its 10
-steps in 937 s.
+run. CI on clean clones with an empty HOME passed its 10 steps on commit
+015b50e (937 s), on commit 4295419, the records of r132 and r133 (1,180 s, beside
+another run), and on commit 6edcb2a, which changes only the README after them
+(1,155 s).
